@@ -1,0 +1,547 @@
+Fallow-CAE interface
+====================
+
+Fallow-CAE takes completions from the flash back-end and the network pipeline,
+holds them per queue until they can be posted in identifier order, and writes
+them to the host's completion queues as 64-byte lines. Everything here is what
+a user of the block sees at its pins and registers. The internal structure is
+in the specification.
+
+Every port is synchronous to ``clk`` (1.000 GHz in ``func``). All valid/ready
+interfaces transfer on a rising edge where both are high. A valid, once
+asserted, is held with its data until the transfer.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Fabric clock, the only clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, asynchronous at the pin
+   * - ``fl_valid``
+     - in
+     - 1
+     - Flash back-end completion valid
+   * - ``fl_data``
+     - in
+     - 72
+     - Flash completion (format below)
+   * - ``fl_ready``
+     - out
+     - 1
+     - Flash completion accepted, driven from a register
+   * - ``nw_valid``, ``nw_data``, ``nw_ready``
+     - in/in/out
+     - 1/72/1
+     - Network pipeline completions, as for ``fl_``
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - AHB-Lite slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - Byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - Transfer type (IDLE, BUSY, NONSEQ, SEQ)
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - Write when high
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - Transfer size; only 32-bit (``3'b010``) is accepted
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - Write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - Bus ready, from the interconnect's multiplexer
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - Slave ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ERROR response when high
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - Read data
+   * - ``post_valid``
+     - out
+     - 1
+     - Completion-queue write valid
+   * - ``post_addr``
+     - out
+     - 64
+     - Byte address of the 64-byte line; bits 5:0 are always zero
+   * - ``post_data``
+     - out
+     - 512
+     - Line data, entry slot ``j`` in bits ``128*j+127 : 128*j``
+   * - ``post_mask``
+     - out
+     - 4
+     - Entry mask, bit ``j`` set where slot ``j`` holds an entry
+   * - ``post_ready``
+     - in
+     - 1
+     - Write accepted
+   * - ``irq_valid``
+     - out
+     - 1
+     - Interrupt message valid
+   * - ``irq_vector``
+     - out
+     - 11
+     - Interrupt vector of the queue
+   * - ``irq_ready``
+     - in
+     - 1
+     - Interrupt accepted
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs
+
+Slice ports
+-----------
+
+``cae_slice`` is hardened and placed four times. Its ports are listed here
+for integration. Every output is driven from a register, apart from the tied
+``scan_out`` before stitching.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Gated clock from the root clock gate of this slice (the tap)
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, from the spine's distribution register
+   * - ``cfg_slice``
+     - in
+     - 2
+     - Position ``k`` of the slice, tied at the top
+   * - ``cpl_fl_valid``, ``cpl_fl_data``, ``cpl_fl_ready``
+     - in/in/out
+     - 1/72/1
+     - Flash completion lane
+   * - ``cpl_nw_valid``, ``cpl_nw_data``, ``cpl_nw_ready``
+     - in/in/out
+     - 1/72/1
+     - Network completion lane
+   * - ``cfg_valid``, ``cfg_write``
+     - in
+     - 1/1
+     - Configuration request, held until ``cfg_done``
+   * - ``cfg_addr``
+     - in
+     - 9
+     - Bit 8 clear: queue register, bits 7:3 local queue, bits 2:0 register.
+       Bit 8 set: slice register in bits 1:0
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``cfg_done``, ``cfg_error``
+     - out
+     - 1/1
+     - One-cycle answer, with ERROR
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - Read data, valid with ``cfg_done``
+   * - ``ts_value``
+     - in
+     - 16
+     - Timestamp
+   * - ``post_valid``, ``post_ready``
+     - out/in
+     - 1/1
+     - Write handshake towards the merge
+   * - ``post_addr``
+     - out
+     - 58
+     - Line address bits 63:6
+   * - ``post_data``, ``post_mask``
+     - out
+     - 512/4
+     - Line data and entry mask; a mask of 0 is an empty marker
+   * - ``post_urgent``
+     - out
+     - 1
+     - The write is of a coalescing-off queue
+   * - ``post_irq``, ``post_vector``
+     - out
+     - 1/11
+     - An interrupt follows this write, with its vector
+   * - ``idle``
+     - out
+     - 1
+     - The slice holds no work and its clock may stop
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in/in/out
+     - 1/8/8
+     - Scan
+
+Completion format
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 71:64
+     - queue
+     - Queue number, 0 to 127; bit 71 set is an error
+   * - 63:48
+     - identifier
+     - Command identifier
+   * - 47:16
+     - result
+     - Command-specific result (dword 0 of the entry)
+   * - 15:0
+     - status
+     - Bits 15:1 are the NVMe status field; bit 0 is ignored
+
+Queue ``q`` belongs to slice ``q mod 4`` and is that slice's local queue
+``q / 4``.
+
+Entry format
+------------
+
+Each entry is a 16-byte NVMe completion-queue entry, written little-endian in
+its 128-bit slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:0
+     - dword 0
+     - result of the completion
+   * - 63:32
+     - dword 1
+     - zero (reserved)
+   * - 79:64
+     - submission-queue head
+     - (completion-queue slot + 1) modulo the queue size
+   * - 95:80
+     - submission-queue identifier
+     - queue number, 0 to 127
+   * - 111:96
+     - command identifier
+     - identifier of the completion
+   * - 112
+     - phase
+     - phase of the queue at this slot
+   * - 127:113
+     - status
+     - status bits 15:1 of the completion
+
+A completion queue of ``N`` entries starts at ``BASE``. The entry in slot
+``t`` lies at ``BASE + 16 t``. The first pass over the ring writes phase 1,
+and the phase flips each time the tail wraps to slot 0. A write covers the
+slots ``t`` to ``t + n - 1`` of one line, so ``post_addr`` is
+``BASE + 16 (t - t mod 4)`` and the entry for slot ``t + i`` is in line slot
+``(t + i) mod 4``. Slots of the line that the mask leaves out carry zero.
+
+Posting rules
+-------------
+
+The following hold at ``post_`` for every queue:
+
+- Entries post in identifier order, one slot after another, from the
+  identifier that was written when the queue was enabled.
+- A write never crosses a 64-byte line or the end of the ring.
+- With coalescing off, a write leaves as soon as its entries are contiguous
+  from the queue's head, and every write is followed by an interrupt.
+- With coalescing on, a write leaves when it fills its line up to the line
+  end or the ring end, or when a force is active (see Coalescing).
+- Writes of different queues, and of different slices, may leave in any
+  order.
+
+Coalescing
+----------
+
+A coalescing queue keeps a count of completions accepted since its last
+interrupt and a deadline.
+
+- An accepted completion adds one to the count. When the count leaves zero
+  the deadline is set to the timestamp plus ``TIME``.
+- A force is raised when the count reaches ``THRESHOLD + 1``, or when the
+  deadline has passed with a non-zero count. Raising a force clears the count.
+- A force holds until every entry of the run that was contiguous from the
+  head when it was raised has posted. Partial lines may post while it holds.
+  The write that posts the last of those entries is followed by one
+  interrupt. A force raised while another holds extends it to the new run,
+  and the two give one interrupt.
+- Where the run is empty when the force is raised (the counted completions
+  have already posted in full lines, or lie behind a gap), an interrupt is
+  sent on its own. It is still ordered behind every write that the slice
+  produced before it.
+
+The deadline has passed when ``(timestamp - deadline) mod 2^16 < 2^15``. Each
+slice visits its coalescing queues with a non-zero count in turn, so a
+deadline is seen up to about 40 cycles after it passes.
+
+Interrupts
+----------
+
+``irq_vector`` is the ``VECTOR`` of the queue. An interrupt is presented on
+``irq_`` only after every write that it follows has been accepted on
+``post_``. Interrupts leave in the order of the writes that they follow.
+Up to four interrupts are held while ``irq_ready`` is low. After that, writes
+that carry an interrupt wait at ``post_``.
+
+Completion acceptance and errors
+--------------------------------
+
+For a completion of queue ``q`` with identifier ``id``, let the distance
+``d = (id - HEAD(q)) mod 2^16``, where ``W`` is the window depth (32).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+   * - queue 128 or more
+     - dropped at the spine; ``STATUS.RANGE`` set, ``DROP_RANGE`` counts
+   * - queue disabled
+     - dropped; slice ``STATUS.DISABLED`` set, ``DROP_DISABLED`` counts
+   * - ``d >= 2^15`` (behind the head)
+     - dropped; slice ``STATUS.BEHIND`` set, ``DROP_BEHIND`` counts
+   * - ``d < W`` and the slot already holds a completion
+     - dropped; slice ``STATUS.DUPLICATE`` set, ``DROP_DUPLICATE`` counts
+   * - ``d < W``, slot free
+     - accepted into the window
+   * - ``W <= d < 2^15``
+     - held; the producer's lane into that slice stalls until the head moves
+
+Errors never stall a producer. The stall holds only the lane of the producer
+that sent the completion, into that one slice. Other slices keep accepting
+that producer's completions until its routing buffer for the stalled slice
+fills. Integration notes give the rule on outstanding commands under which no
+stall can last.
+
+Register map
+------------
+
+All registers are 32 bits wide. An access with ``ahb_hsize`` other than
+32 bits, an address that is not word-aligned or not listed, a write to a
+read-only register and the writes marked below get a two-cycle ERROR
+response and change nothing. Bits not listed read as zero and are ignored on
+write.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0000
+     - ``TICK``
+     - RW
+     - 99
+     - Bits 15:0. The timestamp advances once every ``TICK + 1`` cycles
+   * - 0x0004
+     - ``STATUS``
+     - RW1C
+     - 0
+     - Bit 0 ``RANGE``: a completion with queue 128 or more was dropped
+   * - 0x0008
+     - ``DROP_RANGE``
+     - RW
+     - 0
+     - Bits 15:0, saturating count of range drops; any write clears it
+   * - 0x000C
+     - ``TIMESTAMP``
+     - RO
+     - 0
+     - Bits 15:0, the current timestamp
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+Slice ``k`` (0 to 3) has its registers at ``0x0100 + 0x10 k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0
+     - ``STATUS``
+     - RW1C
+     - 0
+     - Bit 0 ``DISABLED``, bit 1 ``BEHIND``, bit 2 ``DUPLICATE``: sticky drop flags
+   * - 0x4
+     - ``DROP_DISABLED``
+     - RW
+     - 0
+     - Bits 15:0, saturating count; any write clears it
+   * - 0x8
+     - ``DROP_BEHIND``
+     - RW
+     - 0
+     - As above, for identifiers behind the head
+   * - 0xC
+     - ``DROP_DUPLICATE``
+     - RW
+     - 0
+     - As above, for duplicate identifiers
+
+Queue registers
+~~~~~~~~~~~~~~~
+
+Queue ``q`` (0 to 127) has its registers at ``0x1000 + 0x20 q``. The SRAM
+fields (``BASE``, ``SIZE``, ``VECTOR``, ``COALESCE``) have no reset value and
+must be written before the queue is enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Function
+   * - 0x00
+     - ``BASE_LO``
+     - RW
+     - Bits 31:12 of the ring's base address (bits 11:0 read as zero). ERROR while enabled
+   * - 0x04
+     - ``BASE_HI``
+     - RW
+     - Bits 63:32 of the base address. ERROR while enabled
+   * - 0x08
+     - ``SIZE``
+     - RW
+     - Bits 11:0, entries minus one (2 to 4096 entries). ERROR while enabled, or for 0
+   * - 0x0C
+     - ``VECTOR``
+     - RW
+     - Bits 10:0, interrupt vector
+   * - 0x10
+     - ``COALESCE``
+     - RW
+     - Bits 7:0 ``THRESHOLD`` (count minus one), bits 15:8 ``TIME`` (timestamp ticks)
+   * - 0x14
+     - ``ENABLE``
+     - RW
+     - Bit 0 enable, bit 1 coalescing enable, bits 31:16 first identifier on
+       write and the head on read. ERROR for a write that enables an enabled queue
+
+A write of ``ENABLE`` with bit 0 set enables a disabled queue with the given
+coalescing mode and first identifier: the window is emptied, the tail is set
+to slot 0, the phase to 1 and the count to 0. A write with bit 0 clear
+disables the queue: completions still in its window are dropped without
+being posted and without counting as errors, and writes already granted
+still leave. The coalescing mode can therefore change only while the queue
+is disabled. Reset disables every queue.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Both producers, same queue, same cycle
+     - Both are checked against the same head. Their order into the window is
+       free, and the posted order is by identifier
+   * - Both producers, same identifier
+     - The first into the window is kept. The other is a duplicate and is
+       dropped. Which one is first is free
+   * - A completion and a post of its queue in the same cycle
+     - The completion is checked against the head before the post moves it
+   * - An AHB access and completion traffic on one slice
+     - Traffic goes first. An AHB access waits at most about 10 cycles, then
+       holds the slice's posting for the cycles it needs
+   * - ``ENABLE`` write and a completion of the same queue in one cycle
+     - The completion is checked against the state before the write
+   * - ``COALESCE`` or ``VECTOR`` write to an enabled queue
+     - Takes effect from the next arrival, post or deadline that reads it
+   * - ``STATUS`` clear and a new drop in the same cycle
+     - The flag stays set
+   * - Counter write and a new drop in the same cycle
+     - The counter is cleared and the drop is not counted
+   * - Writes from several slices ready in one cycle
+     - Writes of coalescing-off queues first, then the others, oldest first
+       within each class. A write that has waited 16 cycles ranks with the
+       coalescing-off writes
+
+Reset
+-----
+
+There is one clock domain and one reset. While ``rst_n`` is low, and until
+the reset has passed its synchronizer and distribution register (the third
+rising edge of ``clk`` after ``rst_n`` rises), ``fl_ready`` and ``nw_ready`` are low,
+``post_valid`` and ``irq_valid`` are low, ``ahb_hreadyout`` is high with an
+OKAY response and no AHB transfer is taken. Every register goes to its reset
+value, every queue is disabled and all buffered completions, writes and
+interrupts are discarded. In the first cycle after the reset has passed
+through (the first cycle with ``fl_ready`` high), every port accepts a
+transfer. The SRAMs keep their contents, but nothing in them is read before
+it is written again.
+
+Latency
+-------
+
+A completion that closes a run of a coalescing-off queue is presented on
+``post_`` at most 13 cycles after it is accepted on ``fl_`` or ``nw_``, with
+``post_ready`` high, in these cases:
+
+- an isolated completion, with its slice's clock stopped,
+- a burst of up to four such completions, to different queues, accepted over
+  two consecutive cycles, with no other write waiting.
+
+The bound is not kept when more writes are ready than one per cycle.

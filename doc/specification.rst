@@ -1,0 +1,423 @@
+Fallow-CAE specification
+========================
+
+Fallow-CAE is the completion aggregation engine of the NVMe-oF target NIC. It
+serves all 128 queue pairs: it takes one 72-bit completion per cycle from the
+flash back-end and one from the network pipeline, holds each in a reorder
+window until its queue's completions are contiguous, and posts them to the
+host's completion queues as 64-byte writes on one 512-bit interface, with
+interrupts behind them. It is built in ASAP7 at 1.0 GHz as two levels: a
+hardened slice, ``cae_slice``, placed four times, and the top, ``cae_top``,
+which holds the spine. The ports, record formats and registers are in the
+interface document, and the software rules in the integration notes.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - slice (hardened)
+     - ``cae_slice``
+     - ``u_slice_sw`` (slice 0), ``u_slice_nw`` (1), ``u_slice_se`` (2), ``u_slice_ne`` (3)
+     - 22,000
+     - 7 each
+   * - top
+     - ``cae_top``
+     - 1
+     - 13,000 of its own
+     - 28 through the slices
+
+Slice ``k`` owns the queues with ``q mod 4 = k``, 32 of them, as local queues
+``q / 4``. The top ties each slice's ``cfg_slice`` input to its ``k``.
+
+The window depth ``WINDOW_DEPTH`` is 32, a parameter default of
+``cae_slice`` (16, 32 and 64 are allowed). It sets the tag SRAMs per slice at
+``WINDOW_DEPTH / 8`` and the bitmap at ``32 x WINDOW_DEPTH`` flops. At 32 the
+slice has four tag SRAMs, three state and configuration SRAMs and the
+seven-SRAM column of the floorplan.
+
+Clock, reset and modes
+----------------------
+
+``clk`` is the only clock. AHB-Lite runs on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Period
+     - Use
+   * - ``func``
+     - 0
+     - 1.000 ns
+     - Functional operation
+   * - ``shift``
+     - 1
+     - 10 ns
+     - Scan shift, 100 MHz
+
+Timing corners are SS (0.63 V, 100 C) for setup and hold and FF (0.77 V,
+0 C) for hold, with a 5% derate early and late and an uncertainty of 30 ps
+for setup and 8 ps for hold. TT is used for power and IR drop.
+
+``rst_n`` is asynchronous at the pin. ``reset_sync`` samples it with a
+two-flop synchronizer. A distribution register then drives the spine's reset
+and, through one register per slice, each slice's ``rst_n``, so that the
+spine and the slices leave reset on the same edge. Every flop resets
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The
+SRAMs are not reset.
+
+Pipeline
+--------
+
+The edges are counted from the top input register. A completion that closes
+a run of a coalescing-off queue moves through these stages when nothing is
+waiting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Unit
+   * - 0
+     - top input register
+     - ``cpl_ingress``
+   * - 1
+     - routing buffer written; slice clock enable registered
+     - ``slice_router``, ``wake_control``
+   * - 2
+     - slice lane register (the slice clock runs)
+     - ``slice_ingress``
+   * - 3
+     - window check, tag write, bitmap set
+     - ``slice_ingress``, ``tag_table``, ``window_bitmap``
+   * - 4
+     - grant register
+     - ``ring_writer``
+   * - 5
+     - tag, queue-state and configuration reads; head advances
+     - ``tag_table``, ``queue_state``, ``config_store``, ``window_bitmap``
+   * - 6
+     - read data registered
+     - ``ring_writer``, ``queue_state``, ``config_store``
+   * - 7
+     - entries built, address added, slice output buffer; queue state written
+     - ``ring_writer``, ``queue_state``
+   * - 8
+     - merge register at the die centre
+     - ``post_merge``
+   * - 9
+     - output buffer at the north edge, ``post_valid``
+     - ``post_merge``
+
+Nine edges leave four cycles of the 13-cycle bound for waits at the slice's
+lane merge, the grant and the merge. The wake enable (edge 0 to the
+enable register at the clock root) and the 512-bit merge (slice output to
+the merge register) take one cycle each.
+
+Slice
+-----
+
+The slice units and the signals between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``slice_ingress``
+     - Two lanes (``cpl_fl_``, ``cpl_nw_``), each a two-entry buffer with a
+       registered ready, and the window check on the head of each lane.
+       A round-robin merge takes one lane per cycle.
+   * - ``tag_table``
+     - Four banks of 256x64 single-port SRAM. Bank = identifier mod 4,
+       row = {local queue, slot / 4}, slot = identifier mod 32.
+   * - ``window_bitmap``
+     - Per queue, in flops: enable, coalescing enable, head (16 bits), the
+       window (32 bits, bit ``i`` for identifier ``head + i``), tail mod 4,
+       slots left to the ring end (13 bits), force and force end (16 bits).
+       Computes each queue's write and its request.
+   * - ``queue_state``
+     - The read-modify-write loop on the 32x46 1R1W register file: tail,
+       phase, count and deadline. Its slot arbiter picks one operation per
+       cycle.
+   * - ``moderation_timer``
+     - A flag per queue with a non-zero count, and a round-robin scan of the
+       flagged queues that issues timer operations.
+   * - ``config_store``
+     - Two 32x46 single-port SRAMs (base, size, vector, threshold, time),
+       the ``cfg_`` port, the ENABLE register and the slice's drop status and
+       counters.
+   * - ``ring_writer``
+     - The grant, the read stage, the entry build and the two-entry output
+       buffer on ``post_``.
+
+Window check
+~~~~~~~~~~~~
+
+For the completion at the head of each lane, the check reads the queue's
+enable, head and window and computes ``d = (identifier - head) mod 2^16``.
+The outcomes are in the interface document. A held lane does not take part
+in the merge. A lane that is not held takes part when its completion is a
+drop, or when it is accepted and both of these hold:
+
+- its tag bank is not being read at the coming edge (``tag_read_valid``),
+- its queue has coalescing off, or the loop's operation buffer has room.
+
+An accepted completion writes its tag row, sets window bit ``d`` and, for a
+coalescing queue, enqueues an arrival operation. A drop pulses the matching
+counter in ``config_store``. The merge alternates priority between the lanes
+when both can go.
+
+The tag word is ``{1'b0, identifier[15:0], status[15:1], result[31:0]}``.
+
+Window and write selection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each queue, ``window_bitmap`` computes:
+
+- ``run``, the number of set window bits from bit 0, up to 4,
+- ``count = min(run, 4 - tail mod 4, slots left)``,
+- a line-complete write: ``count > 0`` and the write ends at the line end
+  (``count = 4 - tail mod 4``) or at the ring end (``count = slots left``),
+- ``interrupt``: coalescing off, or a force whose end lies within the write
+  (``(force end - head) mod 2^16 <= count``).
+
+A queue requests as **urgent** when it has coalescing off and ``count > 0``,
+or when its force is set (with ``count > 0``, or with the force end equal to
+the head, which asks for an interrupt without entries). It requests as
+**normal** when it has coalescing on, no force and a line-complete write. A
+disabled queue, a queue whose slots-left value is 0 (waiting for the ring
+length after an enable or a wrap) and the queue in the current grant
+register request nothing.
+
+On the edge after a grant of ``n`` entries, the head advances by ``n``, the
+window shifts down by ``n``, tail mod 4 advances, slots left falls by ``n``
+and, if the grant carried the interrupt of a force, the force clears. An
+arrival that sets a bit on the same edge is placed against the old head.
+
+When ``queue_state`` raises a force for a queue, the force end becomes the
+head plus the full length of the contiguous run (up to 32) on the next edge.
+A reload from ``queue_state`` sets slots left to the ring length.
+
+ENABLE writes reach ``window_bitmap`` through ``config_store``. Enabling sets
+enable, the coalescing mode and the head, and clears the window, tail mod 4,
+slots left and the force. Disabling clears enable, the window and the force.
+
+Ring writer
+~~~~~~~~~~~
+
+Between edges 3 and 4 the writer picks one queue, urgent requests first,
+each class in round-robin order, and loads the grant register with the
+queue, head, entry count, interrupt and urgent flags. It grants only when
+``queue_state`` allows a post in the next slot and the output buffer has a
+free place for every write in flight (grant, read and data stages and the
+buffer together hold at most two writes).
+
+The grant register drives the tag reads of the ``count`` banks that hold
+slots ``head`` to ``head + count - 1`` and the post operation of the loop,
+both captured at edge 5. At edge 6 the tag data is registered. Between edges
+6 and 7 the writer takes tail and phase from the loop's update stage and
+base, size and vector from ``config_store``, builds the entries in their line
+slots, zeroes the slots that the mask leaves out and computes the line address
+``base + 16 (tail - tail mod 4)``. A grant with no entries writes an empty
+marker (mask 0, interrupt set). At edge 7 the write enters the output buffer
+with its urgent flag, interrupt flag and vector.
+
+Queue-state loop
+~~~~~~~~~~~~~~~~
+
+The record in the register file is ``{8'b0, deadline[15:0], count[8:0],
+phase, tail[11:0]}``. One operation issues per cycle, in this order of
+priority:
+
+#. a post, from the grant register,
+#. a timer operation that has waited 16 cycles or more,
+#. the head of the operation buffer (arrivals and inits, four entries, in
+   order),
+#. a timer operation.
+
+An operation reads the register file and the configuration SRAMs at its issue
+edge ``I``, registers the read data at ``I + 1`` and writes the result at
+``I + 2``. When an operation reads, the operations issued at ``I - 1`` and
+``I - 2`` have not yet written (the second writes on the read edge itself),
+so the update takes the state from the newer of these two if it has the same
+queue, and from the register file otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Update
+   * - init
+     - tail 0, phase 1, count 0, deadline 0; reload slots left with the
+       ring length
+   * - arrival
+     - count + 1 (saturating at 511); deadline = timestamp + ``TIME`` when
+       the count was 0; a force when the new count is ``THRESHOLD + 1`` or
+       more, which clears the count
+   * - post
+     - tail + n; at the ring length, tail 0, the phase flips and slots left
+       is reloaded
+   * - timer
+     - a force, and count 0, when the count is non-zero and the deadline has
+       passed; otherwise no change
+
+A force, a reload and changes of the non-zero-count flags are registered
+with the write and reach ``window_bitmap`` and ``moderation_timer`` on the
+next edge. The loop ignores the result of an operation whose queue has been
+disabled in the meantime.
+
+While ``config_store`` holds the configuration SRAMs for an AHB access, only
+a post already in the grant register and timer operations issue, and no new
+post is allowed.
+
+Configuration store
+~~~~~~~~~~~~~~~~~~~
+
+SRAM A holds base bits 57:12. SRAM B holds ``{1'b0, base[63:58],
+size[11:0], vector[10:0], threshold[7:0], time[7:0]}``. The loop's reads go
+first. An AHB access waits for a cycle in which the loop issues no read, and
+after 8 cycles of waiting it raises a hold for the cycles it needs. A write
+reads both words, merges the field and writes both back. The checks against
+the enable use the flops of ``window_bitmap``.
+
+On the ``cfg_`` port the spine holds ``cfg_valid`` and its fields until the
+slice answers with a one-cycle ``cfg_done`` (with ``cfg_rdata`` and
+``cfg_error``). The slice takes a new request only when ``cfg_valid`` is high
+and ``cfg_done`` is low.
+
+Idle
+~~~~
+
+The slice drives ``idle`` from a register. It is high when the lanes, the
+merge, the operation buffer, every loop and writer stage and the output
+buffer are empty, every window is empty, no force is set, no count is
+non-zero, no ``cfg_`` request is being served and the slice is out of reset.
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``cpl_ingress`` (two)
+     - Two-entry input buffer for ``fl_`` or ``nw_`` with a registered ready
+   * - ``slice_router``
+     - Decodes the slice, drops queues of 128 or more, and keeps a two-entry
+       buffer for each slice and producer, which drives that slice's lane
+   * - ``wake_control``
+     - One clock enable register per slice and the four root clock gates
+   * - ``ahb_slave``
+     - AHB-Lite slave, global registers, and the ``cfg_`` requests
+   * - ``timestamp``
+     - Prescaler and 16-bit timestamp, broadcast on ``ts_value``
+   * - ``post_merge``
+     - Merge of the four slices' writes into the merge register, and the
+       two-entry output buffer on ``post_``
+   * - ``irq_merge``
+     - Four-entry interrupt buffer on ``irq_``
+   * - ``reset_sync``
+     - Synchronizer and reset distribution
+
+The routing buffer passes a completion to a slice lane only in a cycle in
+which that slice's clock enable is on.
+
+The clock enable of slice ``k`` is registered at the clock root. It is on in
+reset, while the slice reports busy (``idle`` low), while an input buffer
+holds a completion for it, while either of its routing buffers is not empty,
+while a ``cfg_`` request to it is pending, and for three cycles after the
+last transfer to it. Each root clock gate is an ICG with its test enable on
+``scan_en``, so every clock runs in shift.
+
+The merge ranks the slices' writes: coalescing-off writes, and writes that
+have waited 16 cycles, first, then the others, oldest first within a rank.
+It takes a write when the merge register is empty or moves on in that cycle.
+A write leaves the output buffer when it is accepted on ``post_``. Its
+interrupt then enters the interrupt buffer. A write that carries an
+interrupt is presented only while the interrupt buffer has room. An empty
+marker is not presented on ``post_``. It leaves the output buffer in its
+first cycle at the head, when the interrupt buffer has room, so its
+interrupt still follows every earlier write of the output buffer.
+
+The spine's routing buffers, merge register and output buffer load only on
+a transfer, so synthesis gives them clock gates. Only the input buffers, the
+AHB slave, the timestamp, the wake control and the reset logic run on the
+free clock.
+
+Floorplan
+---------
+
+The die is a rectangle with the spine as a north-south strip in its middle.
+``u_slice_nw`` and ``u_slice_sw`` stand west of it, ``u_slice_ne`` and
+``u_slice_se`` east. ``u_slice_se`` is R0, ``u_slice_sw`` MY, ``u_slice_ne``
+MX and ``u_slice_nw`` R180, so that each slice's posting pins face the die
+centre, where ``post_merge`` stands.
+
+In the slice as drawn (the east slice, R0) the seven SRAMs stand in one
+column on the east edge, in R0, with their pins on their west edge facing the
+logic. From north to south: tag 0, tag 1, configuration A, queue state,
+configuration B, tag 2, tag 3. The column is 4 x 42.0 + 2 x 11.2 + 16.8 =
+207.2 um tall and 16.7 um wide.
+
+The slice's pins are on its west (inner) edge. Completion, configuration,
+timestamp and reset pins stand in the south half (away from the die centre
+when the slice is placed as ``u_slice_se``), posting and interrupt pins in
+the north half, and the clock pin in the middle. The slices route on M1 to
+M5 and have their supply pins on M5.
+
+The utilization is (standard cells + SRAMs) / core area, at 52%. With about
+3,100 um2 of standard cells (a first estimate) and 3,050 um2 of SRAM, the
+core is about 11,800 um2, or about 55 x 215 um. The synthesized netlist
+corrects this estimate, and the flow derives the outline from it.
+
+The spine is about 40 um wide, set by the merge's four 580-bit buses into
+the die centre and one bus north, so the die is about 150 x 440 um. The two
+slices of a side are separated by a plain channel of at most 12 um.
+
+Clock tree
+----------
+
+``clk`` enters at the south end of the spine. A trunk on M7 takes it to the
+root at the die centre, where the four clock gates stand. From each gate a
+scripted H-tree branch on M6 and M7 reaches its slice's clock pin (the tap)
+in the middle of its inner edge. The four branches are mirror images with the
+same length and buffering. The spine's registers hang on an ordinary tree
+from the root, balanced to the slice's routed register arrival as flat
+extracted timing shows it. Targets over every register of both levels:
+insertion delay at most 595 ps, skew at most 100 ps, and tap arrivals within
+20 ps of each other.
+
+Power grid
+----------
+
+M8 and M9 carry power only. The top's grid comes down through M7 and M6 to
+the slices' M5 supply pins and to the spine's own grid. The top is fed at
+modelled bump sites on M9 at a 50 um pitch for each rail, each a 16 um pad
+with feed points on the M9 straps under it, and the M8 and M9 straps are
+about 1.6 um wide.
+
+The static drop is at most 3% per rail in total, 0.5% inside the slice and
+2.5% at the top. For IR drop each 256x64 SRAM draws 6 mW and each 32x46
+SRAM 2 mW, 120 mW in all, about 1.8 W/mm2 over a 150 x 440 um die before the
+standard cells.
+
+Scan
+----
+
+Each slice has eight chains, stitched by placement, each ending in a lockup
+latch. The spine has eight chains. Top chain ``k`` runs from ``scan_in[k]``
+through the spine's chain ``k`` and then the chains ``k`` of ``u_slice_sw``,
+``u_slice_nw``, ``u_slice_se`` and ``u_slice_ne`` to ``scan_out[k]``. The
+RTL declares the scan ports, and the slice's ``scan_out`` is tied low until
+the chains are stitched.
