@@ -1,0 +1,180 @@
+Fallow-CAE design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case that
+was worked through the plan. A second round of cases, read from the plan
+and the requirements, is listed after the first. The last column names the
+test or run that covers the finding. Where that test has not passed yet, the
+verification note and the pending lists say so.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Head 100, window 32. ``fl_`` sends identifier 132, then ``nw_`` sends
+       100 for the same queue. With the window check after the merge of the
+       producers, 100 waits behind the held 132 and both producers stop.
+     - Two lanes per slice, each with its own buffer, check and ready. The
+       integration rule on outstanding commands.
+     - Message model; bench run ``reorder``
+   * - R2
+     - serious
+     - Two operations of one queue two cycles apart. The second reads the
+       state on the edge the first one's write lands and loses the update.
+     - Forwarding from both writes in flight (distances 1 and 2).
+     - Pipeline model; bench run ``reorder``
+   * - R3
+     - serious
+     - Ring of 8, tail 6, run of 4: the write crossed the ring end and its
+       line. A ring of 24 across identifier 65535 gave a wrong
+       submission-queue head.
+     - Each write capped at the line and the ring end. The phase flips at
+       the wrap. Head = slot + 1 modulo the size.
+     - Bench run ``ring`` (sizes 6 and 24)
+   * - R4
+     - serious
+     - A reset in traffic, or a queue deleted and re-created, kept an old
+       tail and phase.
+     - Enables in flops, cleared by reset. Enabling sets the head and runs an
+       init. Disabled queues drop. Base and size are locked while enabled.
+     - Bench runs ``reset`` and ``lifecycle``
+   * - R5
+     - serious
+     - The slice reported idle during reset and one cycle after a wake, so
+       its clock stopped with work inside.
+     - Busy covers reset and every full buffer. The spine keeps the clock on
+       while work is pending and for three cycles after the last transfer.
+     - Bench runs ``reset`` and ``latency``
+   * - R6
+     - serious
+     - A burst of run-closing coalescing-off completions met waits at the
+       router and the merge and left after 14 cycles.
+     - Coalescing-off queues go first at the grant and the merge. Posts go
+       before arrivals in the loop. Coalescing-off arrivals skip the loop.
+       The interface document states the burst that the bound covers.
+     - Bench run ``latency`` (assertion of 13 cycles)
+   * - R7
+     - serious
+     - With single-point bumps a 2.0% top share of the drop could not hold at
+       about 1.8 W/mm2 of SRAM power.
+     - 0.5% slice and 2.5% top. Bumps modelled as 16 um pads on wide M8 and
+       M9 straps.
+     - IR drop of each level's sign-off run
+   * - R8
+     - serious
+     - With only the slices gated, about 3,100 spine registers kept switching
+       when idle, 16 to 20% of full-load power (estimate).
+     - Clock gates on the spine's routing buffers, merge and output buffers.
+     - Idle and full-load windows of the bench run ``workload``
+   * - R9
+     - moderate
+     - A timer-forced interrupt with no new entries was released while the
+       write it covers waited on ``post_ready``.
+     - Interrupts travel on the last write or an empty marker through the
+       posting path.
+     - Bench run ``coalesce``
+   * - R10
+     - moderate
+     - Four posting buses gathered at the north edge filled 90% of the M7
+       tracks over the north slices.
+     - North slices mirrored, merge at the die centre, one bus north.
+     - Global-route congestion map of the top
+   * - R11
+     - moderate
+     - The spine balanced to the slice's timing view came out 25 to 40 ps
+       late and needed hold buffers on about 1,160 boundary bits.
+     - Balance to the routed slice's flat extracted arrival. Views written
+       one corner per session without set_driving_cell.
+     - Flat hold timing at FF; hold-buffer area per level
+   * - R12
+     - moderate
+     - Queue 130 aliased onto queue 2. An identifier behind the head read as
+       65,535 ahead and stalled for ever.
+     - Both are dropped, counted and flagged.
+     - Bench run ``errors``
+   * - R13
+     - moderate
+     - At depth 16 four slots cannot be read in one cycle. At 64 the SRAM
+       column is 375 um tall.
+     - Two-cycle read at 16. The floorplan is derived again if the depth
+       changes.
+     - Cell count and floorplan at depth 32
+   * - R14
+     - moderate
+     - The kit's SRAM models OR each write into the old data, and the
+       register file's model does not compile.
+     - The project's own models.
+     - Four-state simulation after reset; every bench run
+   * - R15
+     - minor
+     - A 16-bit status and the phase do not both fit in dword 3.
+     - Status bit 0 is ignored and the phase takes its place.
+     - Bench run ``coalesce`` (entry fields)
+
+One finding was not upheld. It took the queue-state SRAM to be single-port,
+but the kit has a 32x46 register file with separate read and write ports.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Queues 0 and 4 of one slice, head 0, window 32. Each producer returns
+       each queue in identifier order, yet flash holds queue 0 identifier 32
+       ahead of queue 4 identifier 0, and network the reverse. Neither head
+       can move.
+     - The identifier-order alternative is removed. The only rule is at most
+       32 commands of a queue issued and not yet posted.
+     - Message model (counterexample and proof under the rule)
+   * - S2
+     - serious
+     - Coalescing turned on for a live queue whose last completion waits in
+       the window without a count. It is never posted.
+     - The coalescing mode is set only by the ENABLE write that enables the
+       queue, so it cannot change while the queue is enabled.
+     - Bench run ``lifecycle``
+   * - S3
+     - serious
+     - Threshold 16, five completions held until the deadline. A forced
+       post that clears the count and ends after one line leaves the fifth
+       entry with no count, deadline or full line.
+     - The count clears when the force is raised. The force holds until the
+       run present then has posted, and one interrupt follows its last
+       write.
+     - Pipeline model; bench run ``coalesce``
+   * - S4
+     - moderate
+     - ``fl_ready`` has 550 ps of output delay. A tree at 595 ps of insertion
+       would leave its register no time, since the budget was read from the
+       clock pin.
+     - The port budgets count from the mean clock arrival at the block's
+       registers, as the sign-off timing does. The case holds only for a
+       register far from that mean, which the clock check bounds.
+     - Port timing in every sign-off run
+   * - S5
+     - moderate
+     - Coalescing-off load from two slices near one write per cycle held a
+       forced write of a third slice at the merge without bound.
+     - A write that has waited 16 cycles at the merge ranks with the
+       coalescing-off writes, oldest first.
+     - Bench run ``merge``

@@ -1,0 +1,111 @@
+Fallow-CAE integration notes
+============================
+
+Fallow-CAE sits between the offload pipelines, which deliver completions at
+its south edge, and the host interface, which takes its completion-queue
+writes and interrupt messages at its north edge. These notes give what the
+surrounding logic and the driver must do for the block to work as the
+interface document describes.
+
+Outstanding commands
+--------------------
+
+Identifiers are issued in order on each queue, one after another modulo
+2^16, starting from the first identifier written at enable. The issuing side
+must keep at most 32 commands of one queue (the window depth) issued and not
+yet posted. A command counts as posted once its entry has been accepted on
+``post_``.
+
+Under this rule every completion falls inside its queue's window when it
+arrives, so no lane is ever held and the two producers cannot block each
+other. A completion that arrives a full window or more past the head holds
+its producer's lane into that slice until the head moves. If the command that
+would move the head is queued behind it on the same producer, or behind a
+held completion of the other producer, the stall does not clear. A rule that
+only asks each producer to return one queue's completions in identifier order
+is not enough, because two queues of one slice can each hold one producer's
+lane while waiting for a completion that sits behind the other. The model
+checking note shows both cases.
+
+Queue set-up and removal
+------------------------
+
+To set up a queue:
+
+#. Write ``BASE_LO``, ``BASE_HI``, ``SIZE``, ``VECTOR`` and ``COALESCE``.
+#. Write ``ENABLE`` with bit 0 set, the coalescing mode in bit 1 and the
+   identifier of the next command to be issued in bits 31:16.
+
+The ring starts at slot 0 with phase 1, so the host's completion queue must
+be cleared to phase 0 before the queue is enabled. ``BASE``, ``SIZE`` and the
+coalescing mode cannot change while the queue is enabled.
+
+To remove a queue, stop issuing commands on it, wait until its outstanding
+commands have posted, and write ``ENABLE`` with bit 0 clear. Completions that
+arrive for a disabled queue are dropped and counted in the slice's
+``DROP_DISABLED``. A queue that is re-enabled starts again at slot 0 with
+phase 1 and the new first identifier.
+
+Both queues of a pair must have the same size, since the submission-queue
+head in each entry is taken from the completion-queue slot.
+
+Interrupt coalescing
+--------------------
+
+With coalescing off, every write is followed by an interrupt. With coalescing
+on, a queue posts full lines as they fill and sends an interrupt when
+``THRESHOLD + 1`` completions have arrived since its last interrupt, or when
+``TIME`` timestamp ticks have passed since the first of them. The timestamp
+advances once every ``TICK + 1`` cycles (100 ns after reset). Entries that
+arrive behind a gap in the identifiers wait until the gap is filled.
+
+Ports and timing
+----------------
+
+All ports are on ``clk``. The port budgets below are those of the
+specification, counted from the mean clock arrival at the block's registers,
+and hold for inputs and outputs alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Input and output delay
+   * - ``fl_``
+     - south
+     - 550 ps
+   * - ``nw_``
+     - south
+     - 450 ps
+   * - ``ahb_``
+     - south
+     - 400 ps
+   * - ``post_``, ``irq_``
+     - north
+     - 500 ps
+
+Each port is driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
+``rst_n`` is asynchronous and may change at any time. It is synchronized in
+the block and takes three cycles to reach every register. ``scan_en`` must be
+low in functional operation.
+
+Clock gating and idle power
+---------------------------
+
+Each slice's clock stops when the slice holds no work, and starts again on a
+completion or a register access for it, with no visible effect at the ports
+beyond the latency that the interface document states.
+
+Scan
+----
+
+The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
+shifted at 100 MHz with ``scan_en`` high. Every clock gate is open during
+shift. There is no at-speed capture mode.
+
+Hand-off views
+--------------
+
+``make views`` builds, for each level, the GDS, the LEF abstract, the Liberty
+timing views (one per corner), the netlist, the SPEF and the SDC.
