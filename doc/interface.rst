@@ -523,13 +523,14 @@ Reset
 -----
 
 There is one clock domain and one reset. While ``rst_n`` is low, and until
-the reset has passed its synchronizer and distribution register (the third
-rising edge of ``clk`` after ``rst_n`` rises), ``fl_ready`` and ``nw_ready`` are low,
-``post_valid`` and ``irq_valid`` are low, ``ahb_hreadyout`` is high with an
-OKAY response and no AHB transfer is taken. Every register goes to its reset
-value, every queue is disabled and all buffered completions, writes and
-interrupts are discarded. In the first cycle after the reset has passed
-through (the first cycle with ``fl_ready`` high), every port accepts a
+the reset has passed its synchronizer and distribution register,
+``fl_ready`` and ``nw_ready`` are low, ``post_valid`` and ``irq_valid`` are
+low, ``ahb_hreadyout`` is high with an OKAY response and no AHB transfer is
+taken. Every register goes to its reset value, every queue is disabled and
+all buffered completions, writes and interrupts are discarded.
+
+``fl_ready`` and ``nw_ready`` rise after the fourth rising edge of ``clk``
+that follows the rise of ``rst_n``. From that cycle on, every port accepts a
 transfer. The SRAMs keep their contents, but nothing in them is read before
 it is written again.
 

@@ -143,7 +143,8 @@ The slice units and the signals between them:
    * - ``window_bitmap``
      - Per queue, in flops: enable, coalescing enable, head (16 bits), the
        window (32 bits, bit ``i`` for identifier ``head + i``), tail mod 4,
-       slots left to the ring end (13 bits), force and force end (16 bits).
+       slots left to the ring end (13 bits), the force and its remaining
+       length from the head (6 bits).
        Computes each queue's write and its request.
    * - ``queue_state``
      - The read-modify-write loop on the 32x46 1R1W register file: tail,
@@ -188,25 +189,28 @@ For each queue, ``window_bitmap`` computes:
 - ``count = min(run, 4 - tail mod 4, slots left)``,
 - a line-complete write: ``count > 0`` and the write ends at the line end
   (``count = 4 - tail mod 4``) or at the ring end (``count = slots left``),
-- ``interrupt``: coalescing off, or a force whose end lies within the write
-  (``(force end - head) mod 2^16 <= count``).
+- ``interrupt``: coalescing off, or a force whose remaining length is at
+  most ``count``.
 
 A queue requests as **urgent** when it has coalescing off and ``count > 0``,
-or when its force is set (with ``count > 0``, or with the force end equal to
-the head, which asks for an interrupt without entries). It requests as
+or when its force is set (with ``count > 0``, or with a remaining length of
+0, which asks for an interrupt without entries). It requests as
 **normal** when it has coalescing on, no force and a line-complete write. A
 disabled queue, a queue whose slots-left value is 0 (waiting for the ring
 length after an enable or a wrap) and the queue in the current grant
 register request nothing.
 
 On the edge after a grant of ``n`` entries, the head advances by ``n``, the
-window shifts down by ``n``, tail mod 4 advances, slots left falls by ``n``
-and, if the grant carried the interrupt of a force, the force clears. An
+window shifts down by ``n``, tail mod 4 advances, slots left and the force's
+remaining length fall by ``n`` and, if the grant carried the interrupt of a
+force and reached its end, the force clears. An
 arrival that sets a bit on the same edge is placed against the old head.
 
-When ``queue_state`` raises a force for a queue, the force end becomes the
-head plus the full length of the contiguous run (up to 32) on the next edge.
-A reload from ``queue_state`` sets slots left to the ring length.
+When ``queue_state`` raises a force for a queue, its remaining length
+becomes the full length of the contiguous run from the head (up to 32) on
+the next edge. A second force sets it again, to a run that contains the
+first. A reload from ``queue_state`` sets slots left to the ring length and
+tail mod 4 to 0.
 
 ENABLE writes reach ``window_bitmap`` through ``config_store``. Enabling sets
 enable, the coalescing mode and the head, and clears the window, tail mod 4,
@@ -261,7 +265,7 @@ queue, and from the register file otherwise.
      - tail 0, phase 1, count 0, deadline 0; reload slots left with the
        ring length
    * - arrival
-     - count + 1 (saturating at 511); deadline = timestamp + ``TIME`` when
+     - count + 1 (at most 256, since a force clears it); deadline = timestamp + ``TIME`` when
        the count was 0; a force when the new count is ``THRESHOLD + 1`` or
        more, which clears the count
    * - post
