@@ -1,0 +1,283 @@
+// Write arbiter, tag read, entry build and output buffer of the slice.
+module ring_writer (
+    input              clk,
+    input              rst_n,
+    input  [1:0]       cfg_slice,
+    input  [31:0]      request_urgent,
+    input  [31:0]      request_normal,
+    input  [31:0]      queue_coalesce,
+    input  [32*3-1:0]  post_count,
+    input  [31:0]      post_interrupt,
+    input  [32*16-1:0] queue_head,
+    input              post_allowed,
+    output             grant_valid,
+    output [4:0]       grant_queue,
+    output [2:0]       grant_count,
+    output             grant_interrupt,
+    output [3:0]       tag_read_valid,
+    output [4*8-1:0]   tag_read_row,
+    input  [4*64-1:0]  tag_read_data,
+    input  [11:0]      state_tail,
+    input              state_phase,
+    input  [63:12]     config_base,
+    input  [12:0]      config_entries,
+    input  [10:0]      config_vector,
+    output             post_valid,
+    output [63:6]      post_addr,
+    output [511:0]     post_data,
+    output [3:0]       post_mask,
+    output             post_urgent,
+    output             post_irq,
+    output [10:0]      post_vector,
+    input              post_ready,
+    output             busy
+);
+
+    integer i;
+    integer lane;
+    genvar bank;
+    genvar slot;
+
+    // PICK
+    reg  [4:0]  urgent_last;
+    reg  [4:0]  normal_last;
+
+    wire [31:0] urgent_above = request_urgent & (32'hffff_fffe << urgent_last);
+    wire [31:0] normal_above = request_normal & (32'hffff_fffe << normal_last);
+    wire [31:0] urgent_first_above = urgent_above & (~urgent_above + 32'd1);
+    wire [31:0] urgent_first = request_urgent & (~request_urgent + 32'd1);
+    wire [31:0] normal_first_above = normal_above & (~normal_above + 32'd1);
+    wire [31:0] normal_first = request_normal & (~request_normal + 32'd1);
+    wire        urgent_any = |request_urgent;
+    wire        normal_any = |request_normal;
+    wire [31:0] urgent_pick = (|urgent_above) ? urgent_first_above : urgent_first;
+    wire [31:0] normal_pick = (|normal_above) ? normal_first_above : normal_first;
+    wire [31:0] pick = urgent_any ? urgent_pick : normal_pick;
+
+    reg  [4:0]  pick_queue;
+    reg  [4:0]  pick_head;
+    reg  [2:0]  pick_count;
+    reg         pick_interrupt;
+    reg         pick_urgent;
+
+    always @(*) begin
+        pick_queue = 5'd0;
+        pick_head = 5'd0;
+        pick_count = 3'd0;
+        pick_interrupt = 1'b0;
+        pick_urgent = 1'b0;
+        for (i = 0; i < 32; i = i + 1) begin
+            pick_queue = pick_queue | ({5{pick[i]}} & i[4:0]);
+            pick_head = pick_head | ({5{pick[i]}} & queue_head[i*16 +: 5]);
+            pick_count = pick_count | ({3{pick[i]}} & post_count[i*3 +: 3]);
+            pick_interrupt = pick_interrupt | (pick[i] & post_interrupt[i]);
+            pick_urgent = pick_urgent | (pick[i] & !queue_coalesce[i]);
+        end
+    end
+
+    // CREDIT
+    // At most two writes are held from the grant to the output buffer, and a write
+    // leaving the buffer on this edge frees its place for the grant.
+    reg         grant_q;
+    reg         read_valid;
+    reg         data_valid;
+    reg         main_valid;
+    reg         skid_valid;
+
+    wire        leaving = main_valid & post_ready;
+    wire [2:0]  held = {2'd0, grant_q} + {2'd0, read_valid} + {2'd0, data_valid} + {2'd0, main_valid} + {2'd0, skid_valid};
+    wire        room = (held < 3'd2) | leaving;
+    wire        grant_load = (urgent_any | normal_any) & post_allowed & room;
+
+    // GRANT REGISTER
+    reg  [4:0]  grant_queue_q;
+    reg  [4:0]  grant_head;                   // slot of the first entry
+    reg  [2:0]  grant_count_q;
+    reg         grant_interrupt_q;
+    reg         grant_urgent;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            grant_q <= 1'b0;
+            urgent_last <= 5'd0;
+            normal_last <= 5'd0;
+        end else begin
+            grant_q <= grant_load;
+            if (grant_load & urgent_any) begin
+                urgent_last <= pick_queue;
+            end
+            if (grant_load & !urgent_any) begin
+                normal_last <= pick_queue;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        grant_queue_q <= pick_queue;
+        grant_head <= pick_head;
+        grant_count_q <= pick_count;
+        grant_interrupt_q <= pick_interrupt;
+        grant_urgent <= pick_urgent;
+    end
+
+    assign grant_valid = grant_q;
+    assign grant_queue = grant_queue_q;
+    assign grant_count = grant_count_q;
+    assign grant_interrupt = grant_interrupt_q;
+
+    // TAG READ
+    // Entry i of the grant is in bank (head + i) mod 4, one row further on where
+    // the bank number is below the head's.
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
+            localparam [1:0] INDEX = bank;
+
+            wire [2:0] distance = {1'b0, INDEX} - {1'b0, grant_head[1:0]};
+            wire [2:0] row_slot = grant_head[4:2] + {2'd0, distance[2]};
+
+            assign tag_read_valid[bank] = grant_q & ({1'b0, distance[1:0]} < grant_count_q);
+            assign tag_read_row[bank*8 +: 8] = {grant_queue_q, row_slot};
+        end
+    endgenerate
+
+    // READ STAGE
+    reg  [4:0]  read_queue;
+    reg  [1:0]  read_head;
+    reg  [2:0]  read_count;
+    reg         read_interrupt;
+    reg         read_urgent;
+
+    always @(posedge clk) begin
+        read_queue <= grant_queue_q;
+        read_head <= grant_head[1:0];
+        read_count <= grant_count_q;
+        read_interrupt <= grant_interrupt_q;
+        read_urgent <= grant_urgent;
+    end
+
+    // DATA STAGE
+    reg  [4:0]  data_queue;
+    reg  [1:0]  data_head;
+    reg  [2:0]  data_count;
+    reg         data_interrupt;
+    reg         data_urgent;
+    reg  [4*63-1:0] data_tags;
+
+    always @(posedge clk) begin
+        data_queue <= read_queue;
+        data_head <= read_head;
+        data_count <= read_count;
+        data_interrupt <= read_interrupt;
+        data_urgent <= read_urgent;
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            data_tags[lane*63 +: 63] <= tag_read_data[lane*64 +: 63];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+            data_valid <= 1'b0;
+        end else begin
+            read_valid <= grant_q;
+            data_valid <= read_valid;
+        end
+    end
+
+    // ENTRY BUILD
+    // Line slot j holds entry (j - tail) mod 4, which is in bank (j + head - tail) mod 4.
+    wire [1:0]   tail_low = state_tail[1:0];
+    wire [1:0]   rotate = data_head - tail_low;
+    wire [15:0]  submission_queue = {9'd0, data_queue, cfg_slice};
+    wire [12:0]  line_start = {1'b0, state_tail[11:2], 2'd0};
+    wire [3:0]   built_mask;
+    wire [511:0] built_data;
+
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
+            localparam [1:0] INDEX = slot;
+
+            wire [1:0]  entry_index = INDEX - tail_low;
+            wire [1:0]  source = INDEX + rotate;
+            wire [62:0] tag = data_tags[source*63 +: 63];
+
+            // Submission-queue head: the slot after this one, modulo the ring size
+            wire [12:0] next_slot = line_start + {10'd0, INDEX} + 13'd1;
+            wire [11:0] submission_head = (next_slot == config_entries) ? 12'd0 : next_slot[11:0];
+
+            assign built_mask[slot] = {1'b0, entry_index} < data_count;
+            assign built_data[slot*128 +: 128] = {128{built_mask[slot]}} & {tag[46:32], state_phase, tag[62:47], submission_queue, 4'd0, submission_head, 32'd0, tag[31:0]};
+        end
+    endgenerate
+
+    wire [63:6]  built_addr = {config_base, 6'd0} + {48'd0, state_tail[11:2]};
+
+    // OUTPUT BUFFER
+    // The main entry drives the port and the skid entry takes a write that arrives
+    // while the main one is held.
+    reg  [63:6]  main_addr;
+    reg  [511:0] main_data;
+    reg  [3:0]   main_mask;
+    reg          main_urgent;
+    reg          main_irq;
+    reg  [10:0]  main_vector;
+    reg  [63:6]  skid_addr;
+    reg  [511:0] skid_data;
+    reg  [3:0]   skid_mask;
+    reg          skid_urgent;
+    reg          skid_irq;
+    reg  [10:0]  skid_vector;
+
+    wire         main_free = !main_valid | post_ready;
+    wire         main_load = main_free & (skid_valid | data_valid);
+    wire         skid_load = data_valid & (main_free ? skid_valid : main_valid);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            main_valid <= 1'b0;
+            skid_valid <= 1'b0;
+            main_mask <= 4'd0;
+            main_urgent <= 1'b0;
+            main_irq <= 1'b0;
+        end else begin
+            if (main_free) begin
+                main_valid <= skid_valid | data_valid;
+                skid_valid <= skid_valid & data_valid;
+            end else begin
+                skid_valid <= skid_valid | data_valid;
+            end
+            if (main_load) begin
+                main_mask <= skid_valid ? skid_mask : built_mask;
+                main_urgent <= skid_valid ? skid_urgent : data_urgent;
+                main_irq <= skid_valid ? skid_irq : data_interrupt;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (main_load) begin
+            main_addr <= skid_valid ? skid_addr : built_addr;
+            main_data <= skid_valid ? skid_data : built_data;
+            main_vector <= skid_valid ? skid_vector : config_vector;
+        end
+        if (skid_load) begin
+            skid_addr <= built_addr;
+            skid_data <= built_data;
+            skid_mask <= built_mask;
+            skid_urgent <= data_urgent;
+            skid_irq <= data_interrupt;
+            skid_vector <= config_vector;
+        end
+    end
+
+    assign post_valid = main_valid;
+    assign post_addr = main_addr;
+    assign post_data = main_data;
+    assign post_mask = main_mask;
+    assign post_urgent = main_urgent;
+    assign post_irq = main_irq;
+    assign post_vector = main_vector;
+
+    assign busy = grant_q | read_valid | data_valid | main_valid | skid_valid;
+
+endmodule

@@ -1,0 +1,151 @@
+// Routes completions from the two input buffers to per-slice, per-producer buffers.
+module slice_router (
+    input              clk,
+    input              rst_n,
+
+    input              fl_valid,
+    input      [71:1]  fl_data,
+    output             fl_ready,
+    input              nw_valid,
+    input      [71:1]  nw_data,
+    output             nw_ready,
+
+    input      [3:0]   slice_enable,      // clock enable register of each slice
+    output     [3:0]   lane_fl_valid,
+    output     [4*72-1:0] lane_fl_data,
+    input      [3:0]   lane_fl_ready,
+    output     [3:0]   lane_nw_valid,
+    output     [4*72-1:0] lane_nw_data,
+    input      [3:0]   lane_nw_ready,
+
+    output     [3:0]   slice_busy,        // a routing buffer of slice k holds a completion
+    output reg         range_drop_fl,
+    output reg         range_drop_nw
+);
+
+    wire [3:0] fl_room;
+    wire [3:0] nw_room;
+
+    // DECODE
+    wire       fl_range = fl_data[71];
+    wire       nw_range = nw_data[71];
+    wire [1:0] fl_slice = fl_data[65:64];
+    wire [1:0] nw_slice = nw_data[65:64];
+
+    assign fl_ready = fl_range || fl_room[fl_slice];
+    assign nw_ready = nw_range || nw_room[nw_slice];
+
+    wire fl_take = fl_valid && !fl_range && fl_room[fl_slice];
+    wire nw_take = nw_valid && !nw_range && nw_room[nw_slice];
+
+    // RANGE DROPS
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            range_drop_fl <= 1'b0;
+            range_drop_nw <= 1'b0;
+        end else begin
+            range_drop_fl <= fl_valid && fl_range;
+            range_drop_nw <= nw_valid && nw_range;
+        end
+    end
+
+    // ROUTING BUFFERS
+    // An entry keeps the local queue and bits 63:1. The slice number and the
+    // range bit follow from the buffer's position, and status bit 0 is unused.
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_slice
+            localparam [1:0] SLICE = k;
+
+            reg        fl_valid_0;
+            reg        fl_valid_1;
+            reg        fl_write_pointer;
+            reg        fl_read_pointer;
+            reg [67:0] fl_entry_0;
+            reg [67:0] fl_entry_1;
+            reg        nw_valid_0;
+            reg        nw_valid_1;
+            reg        nw_write_pointer;
+            reg        nw_read_pointer;
+            reg [67:0] nw_entry_0;
+            reg [67:0] nw_entry_1;
+
+            wire fl_push = fl_take && fl_slice == SLICE;
+            wire nw_push = nw_take && nw_slice == SLICE;
+            wire fl_head_valid = fl_read_pointer ? fl_valid_1 : fl_valid_0;
+            wire nw_head_valid = nw_read_pointer ? nw_valid_1 : nw_valid_0;
+            wire fl_pop = lane_fl_valid[k] && lane_fl_ready[k];
+            wire nw_pop = lane_nw_valid[k] && lane_nw_ready[k];
+            wire [67:0] fl_head = fl_read_pointer ? fl_entry_1 : fl_entry_0;
+            wire [67:0] nw_head = nw_read_pointer ? nw_entry_1 : nw_entry_0;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    fl_valid_0       <= 1'b0;
+                    fl_valid_1       <= 1'b0;
+                    fl_write_pointer <= 1'b0;
+                    fl_read_pointer  <= 1'b0;
+                end else begin
+                    if (fl_push && !fl_write_pointer)
+                        fl_valid_0 <= 1'b1;
+                    else if (fl_pop && !fl_read_pointer)
+                        fl_valid_0 <= 1'b0;
+                    if (fl_push && fl_write_pointer)
+                        fl_valid_1 <= 1'b1;
+                    else if (fl_pop && fl_read_pointer)
+                        fl_valid_1 <= 1'b0;
+                    if (fl_push)
+                        fl_write_pointer <= !fl_write_pointer;
+                    if (fl_pop)
+                        fl_read_pointer <= !fl_read_pointer;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    nw_valid_0       <= 1'b0;
+                    nw_valid_1       <= 1'b0;
+                    nw_write_pointer <= 1'b0;
+                    nw_read_pointer  <= 1'b0;
+                end else begin
+                    if (nw_push && !nw_write_pointer)
+                        nw_valid_0 <= 1'b1;
+                    else if (nw_pop && !nw_read_pointer)
+                        nw_valid_0 <= 1'b0;
+                    if (nw_push && nw_write_pointer)
+                        nw_valid_1 <= 1'b1;
+                    else if (nw_pop && nw_read_pointer)
+                        nw_valid_1 <= 1'b0;
+                    if (nw_push)
+                        nw_write_pointer <= !nw_write_pointer;
+                    if (nw_pop)
+                        nw_read_pointer <= !nw_read_pointer;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (fl_push && !fl_write_pointer)
+                    fl_entry_0 <= {fl_data[70:66], fl_data[63:1]};
+                if (fl_push && fl_write_pointer)
+                    fl_entry_1 <= {fl_data[70:66], fl_data[63:1]};
+                if (nw_push && !nw_write_pointer)
+                    nw_entry_0 <= {nw_data[70:66], nw_data[63:1]};
+                if (nw_push && nw_write_pointer)
+                    nw_entry_1 <= {nw_data[70:66], nw_data[63:1]};
+            end
+
+            // A full buffer takes no completion, even in the cycle it pops,
+            // so that the ready towards the input buffer depends on registers only.
+            assign fl_room[k] = !(fl_valid_0 && fl_valid_1);
+            assign nw_room[k] = !(nw_valid_0 && nw_valid_1);
+
+            // LANE OUTPUTS
+            assign lane_fl_valid[k] = fl_head_valid && slice_enable[k];
+            assign lane_nw_valid[k] = nw_head_valid && slice_enable[k];
+            assign lane_fl_data[72*k +: 72] = {1'b0, fl_head[67:63], SLICE, fl_head[62:0], 1'b0};
+            assign lane_nw_data[72*k +: 72] = {1'b0, nw_head[67:63], SLICE, nw_head[62:0], 1'b0};
+            assign slice_busy[k] = fl_valid_0 || fl_valid_1 || nw_valid_0 || nw_valid_1;
+        end
+    endgenerate
+
+endmodule
