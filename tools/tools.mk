@@ -1,0 +1,96 @@
+THREADS      ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+SYNTHESIS    := gatesyn
+LAYOUT       := /usr/local/bin/laypnr
+EQUIVALENCE  := eqcheck
+SIMULATOR    := poppy
+PICTURES     := openroad
+
+# LIBRARIES (slow corner, RVT first: it gives the flops and clock buffers)
+VT_TAGS      := RVT LVT
+STD_LIBS     := $(foreach vt,$(VT_TAGS),\
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+STD_LIBS_FAST := $(subst _SS_,_FF_,$(STD_LIBS))
+STD_LIBS_TYPICAL := $(subst _SS_,_TT_,$(STD_LIBS))
+STD_LEFS     := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+SRAM_VIEWS   := fakeram_256x64 fakeram_32x46 fakeregfile_32x46
+SRAM_LIBS    := $(foreach view,$(SRAM_VIEWS),$(LIB_DIR)/$(view).lib)
+SRAM_LEFS    := $(foreach view,$(SRAM_VIEWS),$(LEF_DIR)/$(view).lef)
+
+# The platform sets DONT_USE_CELLS itself, so the flow takes the full list on its command line.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+
+TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) --version; $(EQUIVALENCE) --version; $(SIMULATOR) --version
+
+# SYNTHESIS
+# $(call synthesize,TOP,OUT_DIR,SDC,RTL,BLACKBOXES,MACRO_LIBS,MACRO_LEFS)
+# A constraint that synthesis cannot apply (SDC-002) fails the step.
+define synthesize
+	rm -rf $(2) && mkdir -p $(2)
+	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_RTL='$(4)' SYNTH_BLACKBOXES='$(5)' \
+	SYNTH_LIBS='$(STD_LIBS)' SYNTH_MACRO_LIBS='$(6)' SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_LEFS='$(STD_LEFS) $(7)' \
+	SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATING=1 SYNTH_EFFORT=medium \
+	$(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
+	@if grep -n 'SDC-002\|ERROR' $(2)/synth.log; then echo 'synthesis: the constraints did not apply cleanly'; exit 1; fi
+	@grep 'FLOW-040' $(2)/synth.log
+endef
+
+# LAYOUT
+# $(call layout,CONFIG,WORK_DIR,NETLIST,NICKNAME,TARGETS)
+# The netlist comes from our own synthesis, so the flow's synthesis outputs are marked as up to date.
+# A constraint that the timer cannot match, when the flow reads the SDC, fails the step.
+define layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
+	  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(3) \
+	  DONT_USE_CELLS='$(DONT_USE)' \
+	  -o $(abspath $(2))/results/asap7/$(4)/base/1_2_yosys.v \
+	  -o $(abspath $(2))/results/asap7/$(4)/base/1_2_yosys.sdc $(5)
+	@if grep -n 'WARNING STA.*\(not found\|matches nothing\|no match\)' $(2)/logs/asap7/$(4)/base/1_synth.log; then \
+	  echo 'layout: the constraints did not apply cleanly'; exit 1; fi
+endef
+
+# $(call layout_script,SCRIPT,LOG) runs a script of the layout tool on its own.
+define layout_script
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# $(call picture,DEF,LEFS,PNG)
+# Cells under a pixel are not drawn, so the picture is taken at 0.25 um a pixel and then cut to 16 colours.
+define picture
+	PICTURE_DEF=$(1) PICTURE_LEFS='$(2)' PICTURE_PNG=$(3).full.png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	$(PICTURES) -no_init -threads $(THREADS) -exit scripts/picture.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+	magick $(3).full.png -colors 16 PNG8:$(3)
+endef
+
+# EQUIVALENCE
+# $(call equivalence,DIR,TOP,RTL,NETLIST,STAGES)
+# The checker refuses links and inputs in its own folder, so it runs in the real folder with the inputs one
+# folder below. Scan is held off and the scan outputs are left out of both sides.
+define equivalence
+	rm -rf $(1) && mkdir -p $(1)/inputs
+	$(SYNTHESIS) ref --top $(2) $(foreach lib,$(STD_LIBS) $(SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --threads $(THREADS) -o $(1)/inputs/reference.v $(3) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	cp $(4) $(1)/inputs/netlist.v
+	cp -r $(5) $(1)/inputs/stages
+	printf '%s\n' \
+	  "input_paths:" "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+	  "verilog_design1_top: '$(2)'" "verilog_design2_top: '$(2)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(STD_LIBS) $(SRAM_LIBS),'$(lib)')))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" \
+	  "constants: {scan_en: 0}" "clock_gates: as_enables" "hints: ['inputs/stages']" \
+	  "threads: $(THREADS)" "budget_wall_s: 1200" "report_json: report.json" "log_file: eqcheck.log" \
+	  > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+endef
+empty :=
+space := $(empty) $(empty)
+comma := ,
