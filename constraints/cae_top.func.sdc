@@ -1,0 +1,15 @@
+set clock_period 1000
+
+set scan_in_budget 100
+set scan_enable_budget 200
+set scan_out_budget 100
+
+source constraints/cae_top.common.sdc
+
+# Functional mode holds the scan enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+# With scan_en low every scan flop takes D, so the scan hops into the slices and out to scan_out carry no data
+# in this mode. Their setup is timed in shift mode, and their hold stays checked here.
+set_false_path -setup -to [get_pins {u_slice_*/scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
