@@ -1,0 +1,55 @@
+export DESIGN_NAME     = cae_slice
+export DESIGN_NICKNAME = cae_slice
+export PLATFORM        = asap7
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= build/cae_slice/synth/cae_slice.v
+export SDC_FILE             = constraints/cae_slice.func.sdc
+
+# LIBRARIES
+export ASAP7_USE_VT = RVT LVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+SRAM_VIEWS = fakeram_256x64 fakeram_32x46 fakeregfile_32x46
+SRAM_LIBS  = $(foreach view,$(SRAM_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(view).lib)
+
+export ADDITIONAL_LEFS  = $(foreach view,$(SRAM_VIEWS),$(PLATFORM_DIR)/lef/$(view).lef)
+export ADDITIONAL_LIBS  = $(SRAM_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# FLOORPLAN
+# The outline follows the synthesized area (outline.tcl), so neither CORE_UTILIZATION nor DIE_AREA is set here.
+export SLICE_UTILIZATION = 0.52
+export SLICE_MARGIN      = 1.08
+export PRE_FLOORPLAN_TCL = flow/cae_slice/outline.tcl
+export POST_FLOORPLAN_TCL = flow/cae_slice/floorplan.tcl
+
+# SRAM column, north to south: tag 0, tag 1, configuration A, queue state, configuration B, tag 2, tag 3
+export SRAM_COLUMN ?= u_tag_table.g_bank?0?.* u_tag_table.g_bank?1?.* u_config_store.u_sram_a.* \
+                      u_queue_state.u_regfile.* u_config_store.u_sram_b.* u_tag_table.g_bank?2?.* u_tag_table.g_bank?3?.*
+export SRAM_HALO            = 2.16
+export MACRO_PLACEMENT_TCL  = flow/cae_slice/macros.tcl
+export MACRO_PLACE_HALO     = 2.16 2.16
+export MACRO_ROWS_HALO_X    = 2.16
+export MACRO_ROWS_HALO_Y    = 2.16
+
+export PDN_TCL      = flow/cae_slice/pdn.tcl
+export POST_PDN_TCL = flow/common/supply.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+
+# PLACEMENT AND SCAN
+export PLACE_DENSITY                 = 0.62
+export SCAN_CHAINS                   = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/cae_slice/scan.tcl
+export PRE_IO_PLACEMENT_TCL          = flow/cae_slice/pins.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/common/checks.tcl
+export POST_RESIZE_TCL               = flow/common/repair.tcl
+export POST_DETAIL_PLACE_TCL         = flow/common/placed.tcl

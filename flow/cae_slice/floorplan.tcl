@@ -1,0 +1,2 @@
+source flow/common/scan.tcl
+scan::swap

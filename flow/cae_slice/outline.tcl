@@ -1,0 +1,50 @@
+# OUTLINE
+# The core is sized so that standard cells and SRAMs fill SLICE_UTILIZATION of it. Each flop counts at the
+# area of its scan twin, which replaces it after the floorplan. The height is the SRAM column's, rounded up to
+# whole rows, and the die is kept on a 2.16 um grid (rows and M4 tracks), so that mirrored copies at the top
+# stay on track.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+
+set cell_area 0.0
+set sram_area 0.0
+set column_height 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set sram_area [expr {$sram_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        set column_height [expr {$column_height + [$master getHeight] / double($dbu)}]
+        continue
+    }
+    set name [$master getName]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(.*)$} $name -> size vt]} {
+        set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+set grid 2.16
+set margin $::env(SLICE_MARGIN)
+set core_area [expr {($cell_area + $sram_area) / $::env(SLICE_UTILIZATION)}]
+set core_height [expr {ceil($column_height / $row_height) * $row_height}]
+set die_height [expr {ceil(($core_height + 2 * $margin) / $grid) * $grid}]
+set core_height [expr {$die_height - 2 * $margin}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set die_width [expr {round(($core_width + 2 * $margin) / 0.432) * 0.432}]
+set core_width [expr {$die_width - 2 * $margin}]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+    [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+
+puts [format "Outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, utilization %.4f" \
+    $cell_area $sram_area $core_width $core_height \
+    [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]]

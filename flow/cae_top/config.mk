@@ -1,0 +1,51 @@
+export DESIGN_NAME     = cae_top
+export DESIGN_NICKNAME = cae_top
+export PLATFORM        = asap7
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= build/cae_top/synth/cae_top.v
+export SDC_FILE             = constraints/cae_top.func.sdc
+
+# LIBRARIES
+# The slices enter as macros, from the abstract and the per-corner timing views of the placed slice.
+SLICE_ABSTRACT = build/cae_slice/views
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/cae_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_ABSTRACT)/cae_slice_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/cae_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT)/cae_slice_fast.lib
+export GDS_ALLOW_EMPTY = fake.* cae_slice
+
+# FLOORPLAN
+# The die holds the four slices around a spine strip in the middle, with a channel between the two slices of
+# each side (outline.tcl).
+export TOP_MARGIN         = 2.16
+export TOP_SPINE          = 40.176
+export TOP_CHANNEL        = 4.32
+export PRE_FLOORPLAN_TCL  = flow/cae_top/outline.tcl
+export POST_FLOORPLAN_TCL = flow/cae_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/cae_top/macros.tcl
+export MACRO_PLACE_HALO   = 2.16 2.16
+export MACRO_ROWS_HALO_X  = 2.16
+export MACRO_ROWS_HALO_Y  = 2.16
+
+export PDN_TCL      = flow/cae_top/pdn.tcl
+export POST_PDN_TCL = flow/common/supply.tcl
+
+# ROUTING
+# M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H       = M6
+export IO_PLACER_V       = M5 M7
+
+# PLACEMENT AND SCAN
+export PLACE_DENSITY                 = 0.50
+export SCAN_CHAINS                   = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/cae_top/scan.tcl
+export PRE_IO_PLACEMENT_TCL          = flow/cae_top/pins.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/common/checks.tcl
+export POST_RESIZE_TCL               = flow/common/repair.tcl
+export POST_DETAIL_PLACE_TCL         = flow/common/placed.tcl

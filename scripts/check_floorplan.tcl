@@ -1,0 +1,302 @@
+set level $::env(CHECK_LEVEL)
+set failures {}
+set lines {}
+
+proc note {text} {
+    global lines
+    lappend lines $text
+}
+
+proc check {condition text} {
+    global failures
+    if {[uplevel 1 [list expr $condition]]} {
+        note "PASS $text"
+    } else {
+        note "FAIL $text"
+        lappend failures $text
+    }
+}
+
+# FLOW SETTINGS
+# Variables of the level's config.mk, with continuation lines joined.
+proc read_config {file} {
+    set text [read [open $file]]
+    regsub -all {\\\n} $text " " text
+    set settings {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+            dict set settings $name [string trim $value]
+        }
+    }
+    return $settings
+}
+set config [read_config flow/$level/config.mk]
+
+# DESIGN
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+
+# A DEF holds no core area, and its rows stop at the SRAM halos, so the core is the die less the flow's margin.
+set margin [expr {round([dict get $config [expr {$level eq "cae_slice" ? "SLICE_MARGIN" : "TOP_MARGIN"}]] * $dbu)}]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+    [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
+
+proc um {value} {
+    global dbu
+    expr {$value / $dbu}
+}
+
+proc plain {name} {
+    string map {\\ ""} $name
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
+        lappend cells $inst
+    }
+}
+
+# ROUTING LAYERS
+set top_layer [expr {$level eq "cae_slice" ? "M5" : "M7"}]
+check {[dict get $config MAX_ROUTING_LAYER] eq $top_layer} "routing layers end at $top_layer in the flow settings"
+set tech [[ord::get_db] getTech]
+set highest 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set highest [expr {max($highest, [[$box getTechLayer] getRoutingLevel])}]
+        }
+    }
+}
+check {$highest <= [[$tech findLayer $top_layer] getRoutingLevel]} "signal pins lie on $top_layer or below"
+
+# PIN SIDES
+proc pins {patterns} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend found $bterm
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc pins_within {patterns side low high} {
+    global die dbu
+    set bad {}
+    set bterms [pins $patterns]
+    foreach bterm $bterms {
+        lassign [$bterm getFirstPinLocation] ok x y
+        set along [expr {$side in {west east} ? $y : $x}]
+        set edge [dict get [list west [$die xMin] east [$die xMax] south [$die yMin] north [$die yMax]] $side]
+        set across [expr {$side in {west east} ? $x : $y}]
+        if {!$ok || abs($across - $edge) > $dbu || $along < $low || $along > $high} {
+            lappend bad [$bterm getName]
+        }
+    }
+    if {[llength $bterms] == 0} {
+        return "no pins"
+    }
+    return [lrange $bad 0 4]
+}
+
+set height [$die yMax]
+set width [$die xMax]
+if {$level eq "cae_slice"} {
+    set middle [expr {$height / 2}]
+    set tolerance [expr {round(2.0 * $dbu)}]
+    foreach {group patterns} {
+        completion {cpl_*} configuration {cfg_*} timestamp {ts_value*} reset {rst_n} scan {scan_*}
+    } {
+        set bad [pins_within $patterns west 0 $middle]
+        check {$bad eq ""} "$group pins in the south half of the west edge $bad"
+    }
+    foreach {group patterns} {post {post_*} idle {idle}} {
+        set bad [pins_within $patterns west $middle $height]
+        check {$bad eq ""} "$group pins in the north half of the west edge $bad"
+    }
+    set bad [pins_within clk west [expr {$middle - $tolerance}] [expr {$middle + $tolerance}]]
+    check {$bad eq ""} "clk within 2 um of the middle of the west edge"
+} else {
+    foreach {group patterns} {
+        clock {clk} reset {rst_n} flash {fl_*} network {nw_*} bus {ahb_*} scan {scan_*}
+    } {
+        set bad [pins_within $patterns south 0 $width]
+        check {$bad eq ""} "$group pins on the south edge $bad"
+    }
+    foreach {group patterns} {posting {post_*} interrupt {irq_*}} {
+        set bad [pins_within $patterns north 0 $width]
+        check {$bad eq ""} "$group pins on the north edge $bad"
+    }
+}
+
+# UTILIZATION
+# Standard cells (taps and fill left out) and macros over the core. The flow sizes the core for 52% at the
+# floorplan; port buffers and repair in placement add up to 3 points.
+if {$level eq "cae_slice"} {
+    set area 0.0
+    foreach inst [concat $cells $macros] {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
+    set utilization [expr {100.0 * $area / $core_area}]
+    set target [expr {100.0 * [dict get $config SLICE_UTILIZATION]}]
+    check {$target == 52.0} "the flow sizes the core for 52% utilization"
+    check {$utilization >= 51.0 && $utilization <= 55.0} [format "utilization %.2f%% within 51%% to 55%%" $utilization]
+}
+
+# MACROS
+if {$level eq "cae_slice"} {
+    set halo [expr {round([dict get $config SRAM_HALO] * $dbu)}]
+    set column {}
+    foreach pattern [dict get $config SRAM_COLUMN] {
+        set found {}
+        foreach inst $macros {
+            if {[string match $pattern [plain [$inst getName]]]} {
+                lappend found $inst
+            }
+        }
+        check {[llength $found] == 1} "one SRAM matches $pattern"
+        lappend column [lindex $found 0]
+    }
+    check {[llength $macros] == 7} "seven SRAMs"
+    set below [$die yMax]
+    set east [$core xMax]
+    foreach inst $column {
+        set name [plain [$inst getName]]
+        set box [$inst getBBox]
+        check {[$inst getOrient] eq "R0"} "$name in R0"
+        check {[$box yMax] <= $below} "$name below the SRAM above it"
+        check {abs([$box xMax] - $east) <= round(0.5 * $dbu)} "$name flush with the east edge of the core"
+        set below [$box yMin]
+    }
+
+    # Keep-outs: no standard cell within the halo west, north and south of an SRAM.
+    set intruders 0
+    foreach inst $cells {
+        set cell [$inst getBBox]
+        foreach sram $column {
+            set box [$sram getBBox]
+            if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] &&
+                [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+                incr intruders
+                break
+            }
+        }
+    }
+    check {$intruders == 0} "no cell within the SRAM keep-outs ($intruders found)"
+} else {
+    set orients {u_slice_se R0 u_slice_sw MY u_slice_ne MX u_slice_nw R180}
+    set slices {}
+    foreach {name orient} $orients {
+        set inst [$block findInst $name]
+        check {$inst ne "NULL"} "$name is placed"
+        if {$inst eq "NULL"} continue
+        dict set slices $name [$inst getBBox]
+        check {[$inst getOrient] eq $orient} "$name in $orient"
+    }
+    if {[dict size $slices] == 4} {
+        set centre [expr {[$die xMax] / 2}]
+        check {[[dict get $slices u_slice_sw] xMax] < $centre && [[dict get $slices u_slice_nw] xMax] < $centre} \
+            "u_slice_sw and u_slice_nw stand west of the spine"
+        check {[[dict get $slices u_slice_se] xMin] > $centre && [[dict get $slices u_slice_ne] xMin] > $centre} \
+            "u_slice_se and u_slice_ne stand east of the spine"
+        foreach {south north} {u_slice_sw u_slice_nw u_slice_se u_slice_ne} {
+            set channel [um [expr {[[dict get $slices $north] yMin] - [[dict get $slices $south] yMax]}]]
+            check {$channel >= 0 && $channel <= 12.0} [format "channel of %.2f um between %s and %s, at most 12" \
+                $channel $south $north]
+        }
+        set spine [um [expr {[[dict get $slices u_slice_se] xMin] - [[dict get $slices u_slice_sw] xMax]}]]
+        check {$spine >= 30.0 && $spine <= 50.0} [format "spine strip of %.2f um, about 40" $spine]
+    }
+}
+
+# SCAN
+# Each chain is traced from its scan_in port through the SI pins, and the buffers and inverters that repair put on the
+# way, to a lockup latch.
+proc chain_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    lappend loads {*}[chain_loads [$pin getNet]]
+                }
+            }
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set chains [dict get $config SCAN_CHAINS]
+check {$chains == 8} "the flow stitches eight chains"
+set on_chain {}
+set lengths {}
+for {set k 0} {$k < $chains} {incr k} {
+    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set length 0
+    set lockup ""
+    while {$net ne "NULL" && $lockup eq ""} {
+        set next "NULL"
+        foreach iterm [chain_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match DLLx1* $master] && $pin eq "D"} {
+                set lockup $inst
+            } elseif {[string match SDFH* $master] && $pin eq "SI"} {
+                incr length
+                dict set on_chain [$inst getName] $k
+                set next [[$inst findITerm QN] getNet]
+            }
+        }
+        set net $next
+    }
+    lappend lengths $length
+    check {$lockup ne ""} "chain $k ends in a DLLx1 lockup latch after $length flops"
+}
+set flops 0
+foreach inst $cells {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr flops
+    } elseif {[regexp {^DFF} [[$inst getMaster] getName]]} {
+        check 0 "[plain [$inst getName]] is a flop without scan"
+    }
+}
+check {[dict size $on_chain] == $flops} "all $flops scan flops are on a chain ([dict size $on_chain] found)"
+if {$flops > 0} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    check {$spread <= 1} "chains balanced to one flop ($lengths)"
+}
+
+# RESULT
+# Every check is written to CHECK_LOG, and any failure exits 1.
+set out [open $::env(CHECK_LOG) w]
+puts $out [join $lines \n]
+puts $out [expr {[llength $failures] ? "FLOORPLAN CHECK FAILED: [llength $failures] of [llength $lines]" : "FLOORPLAN CHECK PASSED: [llength $lines] checks"}]
+close $out
+if {[llength $failures]} {
+    puts "FLOORPLAN CHECK FAILED: [join $failures {; }]"
+    exit 1
+}

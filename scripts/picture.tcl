@@ -1,0 +1,11 @@
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros only: the supply and signal layers would hide the floorplan.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
