@@ -14,6 +14,78 @@ sdc = ["constraints/cae_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/cae_slice.shift.sdc"]
 
+# Port budgets derived from the top's floorplan (doc/budgets.rst)
+[[timing.port]]
+name = ["cpl_fl_valid", "cpl_fl_data*", "cpl_nw_valid", "cpl_nw_data*"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["cpl_fl_ready", "cpl_nw_ready"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["cfg_slice*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["cfg_done", "cfg_error", "cfg_rdata*"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["ts_value*"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["post_ready"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["post_*"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["idle"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
