@@ -14,8 +14,18 @@
     "rtl/slice/cae_slice.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cae_tb",
     "files": [
@@ -33,17 +43,47 @@
       "tb/cae_model.sv",
       "tb/cae_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_slice_se",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=latency",
+      "+test=reorder",
+      "+test=ring",
+      "+test=lifecycle",
+      "+test=errors",
+      "+test=coalesce",
+      "+test=merge",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/cae_model.sv",
-  "macros": ["fakeram_256x64", "fakeram_32x46", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_32x46",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cae_slice/config.mk", "sdc": ["constraints/cae_slice.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cae_slice/config.mk",
+    "sdc": [
+      "constraints/cae_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

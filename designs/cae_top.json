@@ -25,21 +25,65 @@
     "rtl/spine/cae_top.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "cae_tb",
-    "files": ["tb/cae_model.sv", "tb/cae_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/cae_model.sv",
+      "tb/cae_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=latency",
+      "+test=reorder",
+      "+test=ring",
+      "+test=lifecycle",
+      "+test=errors",
+      "+test=coalesce",
+      "+test=merge",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/cae_model.sv",
-  "macros": ["fakeram_256x64", "fakeram_32x46", "fakeregfile_32x46", "cae_slice"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_32x46",
+    "fakeregfile_32x46",
+    "cae_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cae_top/config.mk", "sdc": ["constraints/cae_top.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cae_top/config.mk",
+    "sdc": [
+      "constraints/cae_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

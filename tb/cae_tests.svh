@@ -1,0 +1,985 @@
+// COMMON CHECKS
+
+task automatic expect_posted(int q, int want, string what);
+  if (m.ring[q].posted != want)
+    fail($sformatf("%s: q%0d posted %0d entries, expected %0d", what, q, m.ring[q].posted, want));
+endtask
+
+task automatic expect_irqs(int q, int want, string what);
+  if (m.ring[q].irqs != want)
+    fail($sformatf("%s: q%0d had %0d interrupts, expected %0d", what, q, m.ring[q].irqs, want));
+endtask
+
+// waits up to timeout cycles for q to reach the given posted and interrupt counts
+task automatic wait_for(int q, int posted, int irqs, int timeout, string what);
+  int waited = 0;
+  while (!(m.ring[q].posted >= posted && m.ring[q].irqs >= irqs) && waited < timeout) begin
+    @(negedge clk);
+    waited++;
+  end
+  expect_posted(q, posted, what);
+  expect_irqs(q, irqs, what);
+endtask
+
+task automatic read_all_status();
+  bit [31:0] value;
+  reg_read(TICK, value);
+  reg_read(STATUS, value);
+  reg_read(DROP_RANGE, value);
+  reg_read(TIMESTAMP, value);
+  for (int k = 0; k < 4; k++)
+    for (int i = 0; i < 4; i++) reg_read(sreg(k, i), value);
+endtask
+
+task automatic set_tick(int value);
+  reg_write(TICK, 32'(value));
+endtask
+
+// WORKLOAD
+// 32 coalescing queues, eight per slice. Each producer sends every cycle,
+// and the pattern of queues repeats every 32 cycles.
+task automatic test_workload();
+  localparam int WINDOW = 64 * 32;
+  longint    start_cycle, end_cycle;
+  real       start_ns, end_ns, idle_start_ns, idle_end_ns;
+  int        in_start, bytes_start, partial_start, writes_idle, irqs_idle, accepted_idle;
+  int        in_count, bytes;
+
+  set_tick(15);
+  for (int q = 0; q < 32; q++) queue_open(q, 64, 1'b1, 255, 255, 16'(rnd()));
+  traffic_pattern = 1'b1;
+  traffic_on = 1'b1;
+  cycles(400);
+
+  start_cycle = cyc;
+  start_ns = $realtime;
+  in_start = accepted_total;
+  bytes_start = m.posted_bytes;
+  partial_start = m.partial_writes;
+  cycles(WINDOW);
+  end_cycle = cyc;
+  end_ns = $realtime;
+  in_count = accepted_total - in_start;
+  bytes = m.posted_bytes - bytes_start;
+  if (m.partial_writes != partial_start)
+    fail($sformatf("%0d partial writes in the steady window, where no force is due",
+                   m.partial_writes - partial_start));
+  $display("FIGURE cpl_in_per_kcycle %0d", (in_count * 1000 + WINDOW / 2) / WINDOW);
+  $display("FIGURE post_bytes_per_kcycle %0d", (bytes * 1000 + WINDOW / 2) / WINDOW);
+  $display("FIGURE full_start_ns %0d", longint'(start_ns));
+  $display("FIGURE full_end_ns %0d", longint'(end_ns));
+  $display("window %0d cycles: %0d completions in, %0d bytes posted", end_cycle - start_cycle,
+           in_count, bytes);
+
+  // drain, and flush the partial lines at their deadlines
+  traffic_pattern = 1'b0;
+  traffic_stop();
+  settle(8000, 1'b1, "workload drain");
+  cycles(100);
+
+  idle_start_ns = $realtime;
+  writes_idle = m.posted_writes;
+  irqs_idle = m.irq_count;
+  accepted_idle = accepted_total;
+  cycles(2200);
+  idle_end_ns = $realtime;
+  if (m.posted_writes != writes_idle || m.irq_count != irqs_idle)
+    fail("writes or interrupts in the idle window");
+  $display("FIGURE idle_start_ns %0d", longint'(idle_start_ns));
+  $display("FIGURE idle_end_ns %0d", longint'(idle_end_ns));
+endtask
+
+// RESET
+task automatic test_reset();
+  bit [31:0] value;
+  int        queues[$] = '{0, 1, 2, 3, 4, 9, 14, 19};
+
+  // traffic with writes and interrupts held when the reset comes
+  for (int i = 0; i < queues.size(); i++)
+    queue_open(queues[i], 24, i % 2, 3, 8, 16'(rnd()));
+  set_tick(3);
+  traffic_list = queues;
+  traffic_spread = 4;
+  traffic_rate = 80;
+  traffic_on = 1'b1;
+  post_pct = 40;
+  irq_pct = 30;
+  cycles(600);
+  post_pct = 0;
+  irq_pct = 0;
+  cycles(40);
+  for (int i = 0; i < 3; i++) void'(ahb_push(1'b0, qreg(queues[i], SIZE), 0));
+  cycles(2);
+  reset_begin();
+  cycles(14);
+  post_pct = 100;
+  irq_pct = 100;
+
+  // Each round leaves reset with a completion on both producers and an
+  // AHB transfer to slice r in the first cycle, then one to each other slice.
+  for (int r = 0; r < 4; r++) begin
+    int tag_first, tags[4];
+    send(FL, 32 + r, 16'(rnd()), OUT_DISABLED);
+    send(NW, 32 + (r + 1) % 4, 16'(rnd()), OUT_DISABLED);
+    send(FL, 36 + (r + 2) % 4, 16'(rnd()), OUT_DISABLED);
+    send(NW, 36 + (r + 3) % 4, 16'(rnd()), OUT_DISABLED);
+    for (int k = 0; k < 4; k++)
+      tags[k] = ahb_push(1'b1, qreg(40 + (r + k) % 4, VECTOR), 32'(100 * r + k));
+    void'(ahb_push(1'b0, sreg(r, 0), 0));
+    tag_first = tags[0];
+    log_accepts = 1'b1;
+    accept_log.delete();
+    reset_end();
+    wait_judge();
+    ahb_wait(tags[3]);
+    cycles(60);
+    log_accepts = 1'b0;
+    if (accept_log.size() != 4) begin
+      fail($sformatf("reset round %0d: %0d of 4 completions accepted", r, accept_log.size()));
+    end else begin
+      if (accept_log[0].cycle != first_cycle || accept_log[1].cycle != first_cycle)
+        fail($sformatf("reset round %0d: first completions accepted at %0d and %0d, first cycle %0d",
+                       r, accept_log[0].cycle, accept_log[1].cycle, first_cycle));
+    end
+    if (!ahb_taken_cycle.exists(tag_first) || ahb_taken_cycle[tag_first] != first_cycle)
+      fail($sformatf("reset round %0d: first AHB transfer not taken in the first cycle", r));
+
+    // registers at their reset values, apart from the drops just made
+    read_all_status();
+    for (int k = 0; k < 4; k++) begin
+      int q = 40 + (r + k) % 4;
+      reg_expect(qreg(q, VECTOR), 32'(100 * r + k));
+    end
+    if (r < 3) begin
+      @(negedge clk);
+      reset_begin();
+      cycles(12);
+    end
+  end
+
+  // no queue survives the reset
+  for (int q = 0; q < QUEUES; q++) reg_read(qreg(q, ENABLE), value);
+  for (int q = 0; q < QUEUES; q++)
+    if (m.enabled[q]) fail($sformatf("q%0d enabled after reset", q));
+
+  // new incarnations, so that anything from before the reset fails the write checks
+  for (int i = 0; i < queues.size(); i++)
+    queue_open(queues[i], 24, i % 2, 3, 8, 16'(rnd()));
+  set_tick(3);
+  traffic_list = queues;
+  traffic_on = 1'b1;
+  post_pct = 70;
+  irq_pct = 70;
+  cycles(1500);
+  post_pct = 100;
+  irq_pct = 100;
+  traffic_stop();
+  settle(3000, 1'b1, "after reset");
+  read_all_status();
+endtask
+
+// LATENCY
+task automatic check_latencies(int bound, string what, ref int worst);
+  string line = "";
+  foreach (m.latencies[i]) line = {line, $sformatf(" %0d", m.latencies[i].latency)};
+  $display("%s: latency%s", what, line);
+  foreach (m.latencies[i]) begin
+    if (m.latencies[i].latency > worst) worst = int'(m.latencies[i].latency);
+    if (m.latencies[i].latency > bound)
+      fail($sformatf("%s: q%0d id %0d posted %0d cycles after it was accepted, bound %0d", what,
+                     m.latencies[i].q, m.latencies[i].id, m.latencies[i].latency, bound));
+  end
+  m.latencies.delete();
+endtask
+
+task automatic test_latency();
+  int worst = 0;
+  int slice_queues[4][4];
+
+  for (int k = 0; k < 4; k++)
+    for (int j = 0; j < 4; j++) begin
+      slice_queues[k][j] = 4 * (2 * j + 1) + k;
+      queue_open(slice_queues[k][j], 64, 1'b0, 0, 0, 16'(rnd()));
+    end
+  m.track_latency = 1'b1;
+
+  // isolated completions into a stopped slice
+  for (int k = 0; k < 4; k++)
+    for (int p = 0; p < 2; p++) begin
+      cycles(40);
+      m.latencies.delete();
+      send_next(p, slice_queues[k][p]);
+      cycles(30);
+      if (m.latencies.size() != 1) fail($sformatf("isolated completion to slice %0d not posted", k));
+      check_latencies(13, $sformatf("isolated, slice %0d producer %0d", k, p), worst);
+    end
+
+  // bursts of four completions to different queues over two cycles
+  for (int b = 0; b < 16; b++) begin
+    int     qs[4];
+    longint start;
+    case (b % 4)
+      0: for (int i = 0; i < 4; i++) qs[i] = slice_queues[i][b / 4];
+      1: for (int i = 0; i < 4; i++) qs[i] = slice_queues[b / 4][i];
+      2: for (int i = 0; i < 4; i++) qs[i] = slice_queues[(b / 4 + i / 2) % 4][i % 2 + 2 * (b / 8)];
+      default: for (int i = 0; i < 4; i++) qs[i] = slice_queues[urange(0, 3)][i];
+    endcase
+    cycles(40);
+    m.latencies.delete();
+    log_accepts = 1'b1;
+    accept_log.delete();
+    start = cyc + 3;
+    send_next(FL, qs[0], start);
+    send_next(NW, qs[1], start);
+    send_next(FL, qs[2], start + 1);
+    send_next(NW, qs[3], start + 1);
+    cycles(40);
+    log_accepts = 1'b0;
+    if (accept_log.size() != 4 || accept_log[3].cycle - accept_log[0].cycle != 1)
+      fail($sformatf("burst %0d not accepted over two consecutive cycles", b));
+    if (m.latencies.size() != 4) fail($sformatf("burst %0d: %0d of 4 posted", b, m.latencies.size()));
+    check_latencies(13, $sformatf("burst %0d", b), worst);
+  end
+  m.track_latency = 1'b0;
+  settle(200, 1'b0, "latency");
+  $display("FIGURE latency_max_cycles %0d", worst);
+endtask
+
+// REORDER
+task automatic stall_pass(int held_producer, int q, int others[$], string what);
+  int        passer = 1 - held_producer;
+  bit [15:0] head = m.ring[q].next_id;
+  int        posted_before[$];
+
+  // the completion one past the window holds only its own lane into its slice
+  send(held_producer, q, head + 16'(WINDOW_DEPTH), OUT_HOLD);
+  cycles(20);
+  foreach (others[i]) begin
+    posted_before.push_back(m.ring[others[i]].posted);
+    send_next(held_producer, others[i]);
+  end
+  cycles(40);
+  foreach (others[i]) expect_posted(others[i], posted_before[i] + 1, {what, ", other slice behind the stall"});
+
+  // the other producer's head completion passes it and moves the head
+  send(passer, q, head, OUT_ACCEPT);
+  cycles(30);
+  if (m.ring[q].next_id != head + 16'd1)
+    fail($sformatf("%s: head completion %0d did not pass the held one", what, head));
+
+  // the held one now fits the window and posts once the gap is filled
+  for (int i = 1; i < WINDOW_DEPTH; i++) pool[q].push_back(head + 16'(i));
+  issue_next[q] = head + 16'(WINDOW_DEPTH + 1);
+  while (pool[q].size() != 0) begin
+    int index = urange(0, pool[q].size() - 1);
+    send(urange(0, 1), q, pool[q][index], OUT_ACCEPT);
+    pool[q].delete(index);
+  end
+  settle(400, 1'b0, what);
+  if (m.ring[q].next_id != head + 16'(WINDOW_DEPTH + 1))
+    fail($sformatf("%s: head %0d after the stall, expected %0d", what, m.ring[q].next_id,
+                   head + 16'(WINDOW_DEPTH + 1)));
+endtask
+
+task automatic forward_pair(int q, int spacing, int count, string what);
+  longint start = cyc + 3;
+  int     posted = m.ring[q].posted;
+  int     irqs = m.ring[q].irqs;
+  for (int i = 0; i < count; i++) begin
+    if (spacing == 0) send_next(i % 2, q, start + i / 2);
+    else send_next(FL, q, start + i * spacing);
+  end
+  wait_for(q, posted + count, irqs + 1, 150, what);
+endtask
+
+task automatic test_reorder();
+  bit [31:0] value;
+
+  // R1 with head 100 and window 32
+  queue_open(5, 64, 1'b0, 0, 0, 16'd100);
+  queue_open(4, 64, 1'b0, 0, 0, 16'(rnd()));
+  queue_open(6, 64, 1'b0, 0, 0, 16'(rnd()));
+  queue_open(7, 64, 1'b0, 0, 0, 16'(rnd()));
+  stall_pass(FL, 5, '{4, 6, 7}, "R1 fl held");
+  stall_pass(NW, 5, '{4, 6, 7}, "R1 nw held");
+  for (int i = 0; i < 4; i++) reg_read(sreg(1, i), value);
+
+  // R2 operations of one coalescing queue one and two cycles apart
+  queue_open(8, 64, 1'b1, 1, 255, 16'(rnd()));
+  for (int round = 0; round < 3; round++)
+    for (int spacing = 0; spacing < 4; spacing++)
+      forward_pair(8, spacing, 2, $sformatf("R2 arrivals %0d apart", spacing));
+  reg_write(qreg(8, COALESCE), {16'h0, 8'd255, 8'd2});
+  for (int spacing = 1; spacing < 3; spacing++)
+    forward_pair(8, spacing, 3, $sformatf("R2 three arrivals %0d apart", spacing));
+
+  // R2 back-to-back posts of one queue, and of two queues of one slice
+  queue_open(9, 6, 1'b0, 0, 0, 16'(rnd()));
+  queue_open(13, 64, 1'b0, 0, 0, 16'(rnd()));
+  queue_open(17, 64, 1'b1, 255, 2, 16'(rnd()));
+  begin
+    longint start = cyc + 3;
+    for (int i = 0; i < 14; i++) send_next(FL, 9, start + i);
+    for (int i = 0; i < 14; i++) send_next(NW, 13, start + i);
+  end
+  settle(200, 1'b0, "R2 back-to-back posts");
+  begin
+    longint start = cyc + 3;
+    for (int i = 0; i < 12; i++) send_next(i % 2, i % 4 == 0 ? 9 : 13, start + i / 2);
+    for (int i = 0; i < 12; i++) send_next(FL, 17, start + 10 + i);
+  end
+  settle(200, 1'b0, "R2 mixed posts");
+  wait_for(17, 12, 1, 800, "R2 arrivals beside posts, then the deadline");
+
+  // R6 coalescing-off bursts in any order over both producers
+  begin
+    int burst_queues[$] = '{20, 21, 22, 23, 24, 25, 26, 27};
+    foreach (burst_queues[i]) queue_open(burst_queues[i], 32, 1'b0, 0, 0, 16'(rnd()));
+    post_pct = 70;
+    for (int b = 0; b < 12; b++) begin
+      int q = burst_queues[urange(0, 7)];
+      int length = urange(8, WINDOW_DEPTH);
+      for (int i = 0; i < length; i++) begin
+        bit [15:0] id;
+        if (pick_id(q, 8, id)) send(urange(0, 1), q, id, OUT_ACCEPT);
+        if (chance(40)) begin
+          int other = burst_queues[urange(0, 7)];
+          if (pick_id(other, 8, id)) send(urange(0, 1), other, id, OUT_ACCEPT);
+        end
+      end
+      cycles(urange(0, 30));
+    end
+    foreach (burst_queues[i]) begin
+      int q = burst_queues[i];
+      while (pool[q].size() != 0) begin
+        send(urange(0, 1), q, pool[q][0], OUT_ACCEPT);
+        void'(pool[q].pop_front());
+      end
+    end
+    post_pct = 100;
+    settle(3000, 1'b0, "R6 bursts");
+  end
+  for (int k = 0; k < 4; k++) reg_read(sreg(k, 0), value);
+endtask
+
+// RING
+task automatic test_ring();
+  int queues[$] = '{0, 1, 2, 3, 5, 6};
+  int sizes[$] = '{6, 6, 24, 24, 2, 24};
+
+  set_tick(7);
+  queue_open(0, 6, 1'b0, 0, 0, 16'd65530);
+  queue_open(1, 6, 1'b1, 255, 3, 16'd65533);
+  queue_open(2, 24, 1'b0, 0, 0, 16'd65500);
+  queue_open(3, 24, 1'b1, 7, 10, 16'd65520);
+  queue_open(5, 2, 1'b0, 0, 0, 16'd65535);
+  queue_open(6, 24, 1'b1, 2, 6, 16'd65534, 64'h7fff_ffff_ffff_f000);
+  // the largest ring, across a 4 GB boundary of the address
+  queue_open(4, 4096, 1'b1, 255, 255, 16'd63000, 64'h8000_0000_ffff_8000);
+
+  traffic_list = queues;
+  traffic_spread = 4;
+  traffic_rate = 70;
+  traffic_producers = 2'b01;
+  post_pct = 85;
+  traffic_on = 1'b1;
+  // nw_ feeds q4 alone, so that it passes its ring end
+  for (int i = 0; i < 7000 && m.ring[4].posted < 4160; i++) begin
+    if (nw_q.size() < 2) begin
+      bit [15:0] id;
+      if (pick_id(4, 6, id)) send(NW, 4, id, OUT_ACCEPT);
+    end
+    @(negedge clk);
+  end
+  traffic_stop();
+  traffic_producers = 2'b11;
+  while (pool[4].size() != 0) begin
+    send(NW, 4, pool[4][0], OUT_ACCEPT);
+    void'(pool[4].pop_front());
+  end
+  post_pct = 100;
+  settle(8000, 1'b1, "ring");
+  foreach (queues[i])
+    if (m.ring[queues[i]].posted < 3 * sizes[i])
+      fail($sformatf("q%0d posted only %0d entries of a ring of %0d", queues[i],
+                     m.ring[queues[i]].posted, sizes[i]));
+  if (m.ring[4].posted <= 4096) fail($sformatf("q4 posted %0d, did not wrap", m.ring[4].posted));
+endtask
+
+// LIFECYCLE
+task automatic test_lifecycle();
+  bit [31:0] value;
+  bit [15:0] unlisted[$] = '{16'h0010, 16'h0014, 16'h0020, 16'h00fc, 16'h0140, 16'h0144,
+                             16'h01fc, 16'h0200, 16'h0ffc, 16'h1018, 16'h101c, 16'h1ff8,
+                             16'h1ffc, 16'h2000, 16'h4000, 16'h8000, 16'hfffc};
+  int        q;
+
+  // reset values
+  reg_expect(TICK, 32'd99);
+  reg_expect(STATUS, 32'h0);
+  reg_expect(DROP_RANGE, 32'h0);
+  for (int k = 0; k < 4; k++)
+    for (int i = 0; i < 4; i++) reg_expect(sreg(k, i), 32'h0);
+  reg_read(TIMESTAMP, value);
+  for (int qq = 0; qq < QUEUES; qq++) reg_read(qreg(qq, ENABLE), value);
+
+  // every field of every queue, written with unlisted bits set and read back
+  junk_bits = 1'b1;
+  for (int qq = 0; qq < QUEUES; qq++) begin
+    void'(ahb_push(1'b1, qreg(qq, BASE_LO), rnd()));
+    void'(ahb_push(1'b1, qreg(qq, BASE_HI), rnd()));
+    void'(ahb_push(1'b1, qreg(qq, SIZE), rnd() | 32'h1));
+    void'(ahb_push(1'b1, qreg(qq, VECTOR), rnd()));
+    void'(ahb_push(1'b1, qreg(qq, COALESCE), rnd()));
+  end
+  for (int qq = 0; qq < QUEUES; qq++)
+    for (int i = 0; i < 5; i++) void'(ahb_push(1'b0, qreg(qq, i), 0));
+  ahb_wait(ahb_next_tag);
+  reg_write(TICK, 32'hdead_0007);
+  reg_expect(TICK, 32'h0000_0007);
+  set_tick(99);
+
+  // ERROR cases of the map
+  foreach (unlisted[i]) begin
+    reg_refused(1'b0, unlisted[i], 0);
+    reg_refused(1'b1, unlisted[i], 32'hffff_ffff);
+  end
+  reg_refused(1'b0, 16'h0001, 0);
+  reg_refused(1'b1, 16'h0002, 32'h5);
+  reg_refused(1'b1, qreg(3, VECTOR) + 16'd1, 32'h5);
+  reg_refused(1'b0, sreg(2, 1) + 16'd3, 0);
+  reg_refused(1'b1, TICK, 32'h5, 3'b000);
+  reg_refused(1'b1, TICK, 32'h5, 3'b001);
+  reg_refused(1'b0, TICK, 0, 3'b011);
+  reg_refused(1'b0, qreg(9, SIZE), 0, 3'b001);
+  reg_refused(1'b1, TIMESTAMP, 32'h1234);
+  reg_refused(1'b1, qreg(9, SIZE), 32'h0);
+  reg_refused(1'b1, qreg(9, SIZE), 32'hf000);
+  reg_expect(TICK, 32'd99);
+  read_all_status();
+
+  // pipelined transfers, SEQ, and cycles with no transfer
+  void'(ahb_push(1'b1, qreg(10, VECTOR), 32'h123));
+  void'(ahb_push(1'b0, qreg(10, VECTOR), 0, 3'b010, 2'b11));
+  void'(ahb_push(1'b1, qreg(10, VECTOR), 32'h321, 3'b010, 2'b01));
+  void'(ahb_push(1'b1, qreg(10, VECTOR), 32'h321, 3'b010, 2'b00));
+  void'(ahb_push(1'b1, qreg(10, VECTOR), 32'h321, 3'b010, 2'b10, 1'b0));
+  void'(ahb_push(1'b0, qreg(10, VECTOR), 0));
+  ahb_wait(ahb_next_tag);
+  reg_expect(qreg(10, VECTOR), 32'h123);
+  junk_bits = 1'b0;
+
+  // enable and the writes it forbids
+  q = 10;
+  queue_open(q, 24, 1'b0, 0, 0, 16'd5000);
+  reg_expect(qreg(q, ENABLE), {16'd5000, 16'h0001});
+  reg_refused(1'b1, qreg(q, ENABLE), {16'd7000, 16'h0001});
+  reg_refused(1'b1, qreg(q, ENABLE), {16'd7000, 16'h0003});
+  reg_refused(1'b1, qreg(q, BASE_LO), 32'h0001_0000);
+  reg_refused(1'b1, qreg(q, BASE_HI), 32'h0000_0001);
+  reg_refused(1'b1, qreg(q, SIZE), 32'h0000_0007);
+  for (int i = 0; i < 6; i++) reg_read(qreg(q, i), value);
+  for (int i = 0; i < 10; i++) send_next(urange(0, 1), q);
+  settle(200, 1'b0, "lifecycle first incarnation");
+  reg_expect(qreg(q, ENABLE), {16'd5010, 16'h0001});
+
+  // VECTOR and COALESCE may change while enabled
+  reg_write(qreg(q, VECTOR), 32'(vector_next));
+  vector_next++;
+  reg_write(qreg(q, COALESCE), 32'h0000_0505);
+  for (int i = 0; i < 3; i++) send_next(urange(0, 1), q);
+  settle(200, 1'b0, "lifecycle new vector");
+
+  // R4 delete with completions in the window, re-create with a new first identifier
+  send(FL, q, 16'd5015, OUT_ACCEPT);
+  send(NW, q, 16'd5017, OUT_ACCEPT);
+  cycles(40);
+  queue_close(q);
+  reg_read(qreg(q, ENABLE), value);
+  for (int k = 0; k < 4; k++) reg_read(sreg(k, 0), value);
+  queue_open(q, 24, 1'b1, 3, 4, 16'd40000, m.ring[q].base);
+  reg_expect(qreg(q, ENABLE), {16'd40000, 16'h0003});
+  for (int i = 0; i < 8; i++) send_next(urange(0, 1), q);
+  settle(200, 1'b0, "R4 re-created");
+  wait_for(q, 8, 1, 300, "R4 re-created queue");
+  for (int k = 0; k < 4; k++)
+    for (int i = 0; i < 4; i++) reg_read(sreg(k, i), value);
+
+  // delete and re-create while writes are waiting at post_
+  q = 11;
+  queue_open(q, 64, 1'b0, 0, 0, 16'(rnd()));
+  post_pct = 0;
+  for (int i = 0; i < 12; i++) send_next(urange(0, 1), q);
+  cycles(30);
+  queue_close(q);
+  queue_open(q, 64, 1'b0, 0, 0, 16'(rnd()));
+  for (int i = 0; i < 6; i++) send_next(urange(0, 1), q);
+  cycles(30);
+  post_pct = 100;
+  settle(300, 1'b0, "delete with writes waiting");
+  for (int i = 0; i < 6; i++) send_next(urange(0, 1), q);
+  settle(300, 1'b0, "after delete with writes waiting");
+  queue_close(q);
+  queue_close(q);
+  read_all_status();
+endtask
+
+// ERRORS
+task automatic test_errors();
+  bit [31:0] value;
+  bit [15:0] head;
+  longint    first, last;
+
+  queue_open(0, 64, 1'b0, 0, 0, 16'(rnd()));
+  queue_open(1, 64, 1'b0, 0, 0, 16'd1000);
+  queue_open(2, 64, 1'b0, 0, 0, 16'(rnd()));
+  queue_open(3, 64, 1'b1, 255, 255, 16'(rnd()));
+  for (int i = 0; i < 4; i++) send_next(urange(0, 1), i);
+  settle(200, 1'b0, "errors setup");
+
+  // range drops at full rate, with no stall
+  log_accepts = 1'b1;
+  accept_log.delete();
+  first = cyc + 3;
+  for (int i = 0; i < 20; i++) begin
+    for (int p = 0; p < 2; p++) begin
+      int        q = urange(128, 255);
+      bit [15:0] id = 16'(rnd());
+      send(p, q, id, OUT_RANGE, first);
+    end
+  end
+  cycles(60);
+  log_accepts = 1'b0;
+  if (accept_log.size() != 40 || accept_log[39].cycle - accept_log[0].cycle > 20)
+    fail("range drops stalled a producer");
+  reg_expect(STATUS, 32'h1);
+  reg_expect(DROP_RANGE, 32'd40);
+  reg_write(STATUS, 32'h0);
+  reg_expect(STATUS, 32'h1);
+  reg_write(STATUS, 32'hffff_fffe);
+  reg_expect(STATUS, 32'h1);
+  reg_write(STATUS, 32'h1);
+  reg_expect(STATUS, 32'h0);
+  reg_write(DROP_RANGE, 32'h0000_1234);
+  reg_expect(DROP_RANGE, 32'h0);
+
+  // disabled queues
+  for (int i = 0; i < 3; i++) send(FL, 8, 16'(rnd()), OUT_DISABLED);
+  for (int i = 0; i < 2; i++) send(NW, 13, 16'(rnd()), OUT_DISABLED);
+  cycles(80);
+  reg_expect(sreg(0, 0), 32'h1);
+  reg_expect(sreg(0, 1), 32'd3);
+  reg_expect(sreg(1, 0), 32'h1);
+  reg_expect(sreg(1, 1), 32'd2);
+
+  // R12 distances 2^15 (behind) and 2^15 - 1 (held)
+  head = m.ring[1].next_id;
+  send(FL, 1, head - 16'd1, OUT_BEHIND);
+  send(NW, 1, head + 16'h8000, OUT_BEHIND);
+  send(FL, 1, head + 16'h8001, OUT_BEHIND);
+  send(NW, 1, head - 16'd2, OUT_BEHIND);
+  cycles(80);
+  reg_expect(sreg(1, 0), 32'h3);
+  reg_expect(sreg(1, 2), 32'd4);
+  for (int i = 0; i < 3; i++) send_next(urange(0, 1), 1);
+  settle(200, 1'b0, "after behind drops");
+
+  head = m.ring[2].next_id;
+  send(FL, 2, head + 16'h7fff, OUT_HOLD);
+  cycles(20);
+  send_next(FL, 0);
+  send_next(FL, 1);
+  send_next(NW, 2);
+  cycles(60);
+  reg_expect(sreg(2, 0), 32'h0);
+  // disabling the queue turns the held completion into a disabled drop
+  queue_close(2);
+  m.slice_count[2][0].add(cyc);
+  m.slice_flag[2][0].add(cyc);
+  cycles(80);
+  reg_expect(sreg(2, 0), 32'h1);
+  reg_expect(sreg(2, 1), 32'd1);
+  send(FL, 6, 16'(rnd()), OUT_DISABLED);
+  send_next(FL, 0);
+  settle(200, 1'b0, "fl released by the disable");
+  cycles(40);
+  reg_expect(sreg(2, 1), 32'd2);
+
+  // duplicates after a gap and from both producers at once
+  head = m.ring[0].next_id;
+  issue_next[0] = head + 16'd4;
+  send(FL, 0, head + 16'd1, OUT_ACCEPT);
+  cycles(40);
+  send(NW, 0, head + 16'd1, OUT_DUPLICATE);
+  send(FL, 0, head + 16'd2, OUT_EITHER, cyc + 40);
+  send(NW, 0, head + 16'd2, OUT_EITHER, cyc + 40);
+  cycles(100);
+  reg_expect(sreg(0, 0), 32'h5);
+  reg_expect(sreg(0, 3), 32'd2);
+  send(FL, 0, head + 16'd3, OUT_ACCEPT);
+  send(NW, 0, head, OUT_ACCEPT);
+  settle(200, 1'b0, "after duplicates");
+
+  // sticky flags clear bit by bit, counters on any write
+  reg_write(sreg(0, 0), 32'h0000_0004);
+  reg_expect(sreg(0, 0), 32'h1);
+  send(FL, 12, 16'(rnd()), OUT_DISABLED);
+  cycles(40);
+  reg_write(sreg(0, 0), 32'hffff_fffe);
+  reg_expect(sreg(0, 0), 32'h1);
+  reg_write(sreg(0, 0), 32'h0000_0001);
+  reg_expect(sreg(0, 0), 32'h0);
+  reg_write(sreg(0, 1), 32'hffff_ffff);
+  reg_expect(sreg(0, 1), 32'h0);
+  reg_write(sreg(0, 3), 32'h0);
+  reg_expect(sreg(0, 3), 32'h0);
+  reg_write(sreg(1, 2), 32'h1);
+  reg_expect(sreg(1, 2), 32'h0);
+  reg_write(sreg(1, 0), 32'h7);
+  reg_write(sreg(2, 0), 32'h7);
+  reg_write(sreg(2, 1), 32'h7);
+
+  // every counter past 65535
+  queue_open(2, 64, 1'b0, 0, 0, 16'(rnd()));
+  head = m.ring[2].next_id;
+  issue_next[2] = head + 16'd8;
+  send(FL, 2, head + 16'd5, OUT_ACCEPT);
+  cycles(40);
+  begin
+    bit [15:0] behind = m.ring[1].next_id - 16'd1;
+    for (int i = 0; i < 65540; i++) begin
+      while (fl_q.size() >= 4) @(negedge clk);
+      send(FL, 8, 16'(i), OUT_DISABLED);
+      send(NW, 1, behind, OUT_BEHIND);
+    end
+    for (int i = 0; i < 65540; i++) begin
+      while (fl_q.size() >= 4) @(negedge clk);
+      send(FL, 2, head + 16'd5, OUT_DUPLICATE);
+      send(NW, 128 + (i % 128), 16'(i), OUT_RANGE);
+    end
+  end
+  while (!producers_empty()) @(negedge clk);
+  cycles(80);
+  reg_expect(sreg(0, 1), 32'd65535);
+  reg_expect(sreg(1, 2), 32'd65535);
+  reg_expect(sreg(2, 3), 32'd65535);
+  reg_expect(DROP_RANGE, 32'd65535);
+  reg_expect(sreg(0, 0), 32'h1);
+  reg_expect(sreg(1, 0), 32'h2);
+  reg_expect(sreg(2, 0), 32'h4);
+  reg_write(sreg(0, 1), 32'h0);
+  reg_write(sreg(1, 2), 32'h0);
+  reg_write(sreg(2, 3), 32'h0);
+  reg_write(DROP_RANGE, 32'h0);
+  read_all_status();
+
+  // fill the gap so that the window empties
+  for (int i = 0; i < 8; i++) if (i != 5) send(urange(0, 1), 2, head + 16'(i), OUT_ACCEPT);
+  settle(300, 1'b0, "errors end");
+endtask
+
+// COALESCE
+task automatic test_coalesce();
+  longint    accepted, fired;
+  int        ticks = 4;
+  bit [15:0] head;
+
+  set_tick(ticks - 1);
+
+  // force at THRESHOLD + 1 completions
+  queue_open(0, 64, 1'b1, 5, 255, 16'(rnd()));
+  for (int i = 0; i < 5; i++) send_next(urange(0, 1), 0);
+  cycles(200);
+  expect_posted(0, 4, "threshold, below");
+  expect_irqs(0, 0, "threshold, below");
+  send_next(FL, 0);
+  wait_for(0, 6, 1, 80, "threshold reached");
+
+  // COALESCE written while enabled applies from the next arrival
+  reg_write(qreg(0, COALESCE), {16'h0, 8'd255, 8'd1});
+  for (int i = 0; i < 2; i++) send_next(urange(0, 1), 0);
+  wait_for(0, 8, 2, 80, "threshold changed while enabled");
+
+  // deadline counted from the first completion after a zero count
+  queue_open(1, 64, 1'b1, 255, 20, 16'(rnd()));
+  for (int round = 0; round < 3; round++) begin
+    int irqs = m.ring[1].irqs;
+    int posted = m.ring[1].posted;
+    log_accepts = 1'b1;
+    accept_log.delete();
+    send_next(FL, 1);
+    cycles(10 + 20 * round);
+    send_next(NW, 1);
+    while (accept_log.size() < 2) @(negedge clk);
+    accepted = accept_log[0].cycle;
+    log_accepts = 1'b0;
+    wait_for(1, posted + 2, irqs + 1, 400, "deadline");
+    fired = m.ring[1].last_irq_cycle;
+    if (fired - accepted < 19 * ticks)
+      fail($sformatf("deadline force %0d cycles after the first completion, before TIME", fired - accepted));
+    if (fired - accepted > 21 * ticks + SCAN_CYCLES + 20)
+      fail($sformatf("deadline force %0d cycles after the first completion", fired - accepted));
+    cycles(urange(0, 7));
+  end
+
+  // forced run of five held back by post_ready
+  queue_open(2, 64, 1'b1, 16, 10, 16'(rnd()));
+  queue_open(6, 64, 1'b0, 0, 0, 16'(rnd()));
+  post_pct = 0;
+  for (int i = 0; i < 6; i++) begin
+    send_next(FL, 6);
+    cycles(4);
+  end
+  cycles(30);
+  for (int i = 0; i < 5; i++) send_next(i % 2, 2);
+  cycles(300);
+  expect_irqs(2, 0, "five held, before post_ready");
+  post_pct = 100;
+  wait_for(2, 5, 1, 200, "five held, after post_ready");
+  if (m.ring[2].last_irq_cycle <= m.ring[2].last_post_cycle)
+    fail("five held: interrupt not after the write of the fifth entry");
+  cycles(200);
+  expect_irqs(2, 1, "five held, one interrupt");
+
+  // an interrupt with no entries, ordered behind a write of the slice
+  queue_open(3, 64, 1'b1, 3, 255, 16'(rnd()));
+  queue_open(7, 64, 1'b0, 0, 0, 16'(rnd()));
+  head = m.ring[3].next_id;
+  issue_next[3] = head + 16'd5;
+  post_pct = 0;
+  send_next(FL, 7);
+  cycles(30);
+  for (int i = 1; i <= 4; i++) send(i % 2, 3, head + 16'(i), OUT_ACCEPT);
+  cycles(80);
+  expect_irqs(3, 0, "empty marker behind a held write");
+  post_pct = 100;
+  wait_for(3, 0, 1, 80, "empty marker");
+  wait_for(7, 1, 1, 10, "write ahead of the empty marker");
+  if (m.ring[3].last_irq_cycle <= m.ring[7].last_irq_cycle)
+    fail("empty marker's interrupt not behind the earlier write's");
+  send(FL, 3, head, OUT_ACCEPT);
+  wait_for(3, 4, 1, 80, "line after the empty marker");
+  wait_for(3, 5, 2, 256 * ticks + 200, "deadline after the empty marker");
+
+  // R9 post_ready low while the deadline passes
+  queue_open(4, 64, 1'b1, 255, 10, 16'(rnd()));
+  post_pct = 0;
+  send_next(FL, 4);
+  send_next(NW, 4);
+  cycles(250);
+  expect_irqs(4, 0, "R9 while post_ready low");
+  irq_pct = 0;
+  post_pct = 100;
+  cycles(20);
+  expect_posted(4, 2, "R9 write accepted");
+  irq_pct = 100;
+  wait_for(4, 2, 1, 40, "R9 interrupt after the write");
+  if (m.ring[4].last_irq_cycle <= m.ring[4].last_post_cycle) fail("R9: interrupt before its write");
+
+  // R15 status bit 0 ignored, bit 112 the phase
+  queue_open(9, 6, 1'b0, 0, 0, 16'(rnd()));
+  for (int i = 0; i < 18; i++) begin
+    bit [15:0] id;
+    bit [15:0] status = (i % 3 == 0) ? 16'hffff : (i % 3 == 1) ? 16'h0001 : 16'h8001;
+    item_t     it;
+    void'(pick_id(9, 1, id));
+    it = make_item(9, id, OUT_ACCEPT, 0, status, 1'b1);
+    send_item(urange(0, 1), it);
+    cycles(urange(0, 3));
+  end
+  settle(200, 1'b0, "R15");
+
+  // random coalescing parameters under backpressure
+  for (int q = 16; q < 24; q++) begin
+    int        entries = urange(2, 40);
+    int        threshold = urange(0, 9);
+    int        time_ticks = urange(0, 12);
+    bit [15:0] first = 16'(rnd());
+    queue_open(q, entries, 1'b1, threshold, time_ticks, first);
+  end
+  traffic_list = '{16, 17, 18, 19, 20, 21, 22, 23};
+  traffic_spread = 6;
+  traffic_rate = 60;
+  post_pct = 75;
+  irq_pct = 60;
+  traffic_on = 1'b1;
+  cycles(2500);
+  traffic_stop();
+  post_pct = 100;
+  irq_pct = 100;
+  settle(3000, 1'b1, "coalesce random");
+endtask
+
+// MERGE
+task automatic test_merge();
+  int off_queues[2][4];
+  int worst = 0;
+  int writes_seen = 0;
+
+  for (int k = 0; k < 2; k++)
+    for (int j = 0; j < 4; j++) begin
+      off_queues[k][j] = 4 * j + k;
+      queue_open(off_queues[k][j], 64, 1'b0, 0, 0, 16'(rnd()));
+    end
+  queue_open(2, 64, 1'b1, 255, 255, 16'(rnd()));
+  queue_open(3, 64, 1'b1, 255, 255, 16'(rnd()));
+
+  // Slices 0 and 1 offer about one coalescing-off write a cycle. Every
+  // 40 cycles a line of a coalescing queue completes in slice 2 or 3.
+  m.track_latency = 1'b1;
+  m.latencies.delete();
+  for (int c = 0; c < 2400; c++) begin
+    if (c % 40 == 0) begin
+      int q = 2 + (c / 40) % 2;
+      for (int i = 0; i < 4; i++) send_next(i % 2, q);
+    end else begin
+      if (fl_q.size() < 2 && chance(55)) send_next(FL, off_queues[0][urange(0, 3)]);
+      if (nw_q.size() < 2 && chance(55)) send_next(NW, off_queues[1][urange(0, 3)]);
+    end
+    @(negedge clk);
+    // latency of each coalescing write, from its last completion
+    begin
+      int best[int];
+      int owner[int];
+      foreach (m.latencies[i]) begin
+        latency_t l = m.latencies[i];
+        if (l.q == 2 || l.q == 3) begin
+          if (!best.exists(l.write_no) || l.latency < best[l.write_no]) best[l.write_no] = int'(l.latency);
+          owner[l.write_no] = l.q;
+        end
+      end
+      foreach (best[key]) begin
+        writes_seen++;
+        if (best[key] > worst) worst = best[key];
+        if (best[key] > 13 + 16 + 12)
+          fail($sformatf("coalescing write of q%0d waited %0d cycles behind coalescing-off load",
+                         owner[key], best[key]));
+      end
+      m.latencies.delete();
+    end
+  end
+  m.track_latency = 1'b0;
+  settle(3000, 1'b0, "merge fairness");
+  $display("FIGURE merge_wait_max_cycles %0d", worst);
+  if (writes_seen < 50) fail($sformatf("only %0d coalescing writes seen", writes_seen));
+
+  // four interrupts are held, then writes that carry one wait
+  begin
+    int writes_before = m.posted_writes;
+    irq_pct = 0;
+    for (int i = 0; i < 8; i++) send_next(i % 2, off_queues[i % 2][i / 2]);
+    cycles(100);
+    if (m.irq_expect.size() != IRQ_DEPTH)
+      fail($sformatf("irq_ready low: %0d writes accepted with interrupts pending, expected %0d",
+                     m.irq_expect.size(), IRQ_DEPTH));
+    irq_pct = 100;
+    settle(200, 1'b0, "interrupt buffer");
+    if (m.posted_writes - writes_before != 8) fail("interrupt buffer: writes lost");
+  end
+
+  // random backpressure on both outputs
+  traffic_list = '{0, 1, 2, 3, 4, 5, 8, 9, 12, 13};
+  traffic_spread = 8;
+  traffic_rate = 90;
+  post_pct = 60;
+  irq_pct = 50;
+  traffic_on = 1'b1;
+  cycles(3000);
+  traffic_stop();
+  post_pct = 100;
+  irq_pct = 100;
+  settle(4000, 1'b0, "merge backpressure");
+  reg_write(qreg(2, COALESCE), {16'h0, 8'd2, 8'd255});
+  reg_write(qreg(3, COALESCE), {16'h0, 8'd2, 8'd255});
+  set_tick(0);
+  settle(4000, 1'b1, "merge flush");
+endtask
+
+// RANDOM
+task automatic test_random();
+  int sizes[$] = '{2, 3, 4, 5, 6, 7, 8, 12, 24, 33, 64, 100, 256, 1000, 4096};
+  int active[$];
+
+  set_tick(urange(0, 7));
+  junk_bits = 1'b1;
+  for (int q = 0; q < 96; q++) begin
+    if (chance(50)) begin
+      bit        coalesce = chance(50);
+      int        entries = sizes[urange(0, sizes.size() - 1)];
+      int        threshold = chance(20) ? 255 : urange(0, 12);
+      int        time_ticks = urange(0, 30);
+      bit [15:0] first = 16'(rnd());
+      queue_open(q, entries, coalesce, threshold, time_ticks, first);
+      active.push_back(q);
+    end
+  end
+  for (int q = 96; q < 128; q++) disabled_list.push_back(q);
+  traffic_list = active;
+  traffic_error_pct = 3;
+  for (int phase = 0; phase < 10; phase++) begin
+    traffic_spread = urange(1, 16);
+    traffic_rate = urange(30, 100);
+    post_pct = chance(30) ? 100 : urange(30, 95);
+    irq_pct = chance(30) ? 100 : urange(20, 95);
+    traffic_on = 1'b1;
+    for (int c = 0; c < 1500; c += 50) begin
+      cycles(50);
+      // register reads under traffic
+      if (chance(30)) begin
+        bit [31:0] value;
+        int        q = active[urange(0, active.size() - 1)];
+        reg_read(qreg(q, urange(0, 5)), value);
+      end
+      if (chance(10)) begin
+        bit [31:0] value;
+        int        k = urange(0, 3);
+        int        index = urange(0, 3);
+        reg_read(sreg(k, index), value);
+      end
+    end
+    // one queue is deleted and re-created
+    if (chance(60)) begin
+      int index = urange(0, active.size() - 1);
+      int q = active[index];
+      int rest[$];
+      foreach (traffic_list[i]) if (traffic_list[i] != q) rest.push_back(traffic_list[i]);
+      traffic_list = rest;
+      cycles(60);
+      queue_close(q);
+      cycles(urange(0, 20));
+      begin
+        bit        coalesce = chance(50);
+        int        entries = sizes[urange(0, sizes.size() - 1)];
+        int        threshold = urange(0, 12);
+        int        time_ticks = urange(0, 30);
+        bit [15:0] first = 16'(rnd());
+        queue_open(q, entries, coalesce, threshold, time_ticks, first);
+      end
+      traffic_list.push_back(q);
+    end
+  end
+  traffic_stop();
+  post_pct = 100;
+  irq_pct = 100;
+  settle(6000, 1'b0, "random drain");
+  set_tick(0);
+  settle(2000, 1'b1, "random flush");
+  cycles(100);
+  read_all_status();
+endtask
+
+task automatic run_test(string name);
+  case (name)
+    "workload":  begin cycle_limit = 40000;  test_workload();  end
+    "reset":     begin cycle_limit = 40000;  test_reset();     end
+    "latency":   begin cycle_limit = 20000;  test_latency();   end
+    "reorder":   begin cycle_limit = 40000;  test_reorder();   end
+    "ring":      begin cycle_limit = 40000;  test_ring();      end
+    "lifecycle": begin cycle_limit = 40000;  test_lifecycle(); end
+    "errors":    begin cycle_limit = 200000; test_errors();    end
+    "coalesce":  begin cycle_limit = 40000;  test_coalesce();  end
+    "merge":     begin cycle_limit = 40000;  test_merge();     end
+    "random":    begin cycle_limit = 60000;  test_random();    end
+    default: fail($sformatf("unknown test %s", name));
+  endcase
+endtask
