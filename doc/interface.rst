@@ -136,7 +136,8 @@ Slice ports
 
 ``cae_slice`` is hardened and placed four times. Its ports are listed here
 for integration. Every output is driven from a register, apart from the tied
-``scan_out`` before stitching.
+``scan_out`` before stitching. The clock must run from the rise of
+``cfg_valid`` until the slice has registered its fall.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +154,8 @@ for integration. Every output is driven from a register, apart from the tied
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, active low, from the spine's distribution register
+     - Synchronous reset, active low, from the spine's distribution register.
+       Registered on entry, and the slice's reset net is driven from that flop
    * - ``cfg_slice``
      - in
      - 2
@@ -169,7 +171,10 @@ for integration. Every output is driven from a register, apart from the tied
    * - ``cfg_valid``, ``cfg_write``
      - in
      - 1/1
-     - Configuration request, held until ``cfg_done``
+     - Configuration request. Registered on entry, and a request starts on a
+       rising edge of the registered ``cfg_valid``. The spine holds
+       ``cfg_valid`` and the fields until ``cfg_done``, then drops
+       ``cfg_valid`` for at least one cycle before the next request
    * - ``cfg_addr``
      - in
      - 9
@@ -373,6 +378,30 @@ read-only register and the writes marked below get a two-cycle ERROR
 response and change nothing. Bits not listed read as zero and are ignored on
 write.
 
+The slave registers the address phase and decodes it in the first cycle of
+the data phase, so every access has at least one wait state
+(``ahb_hreadyout`` low in that cycle). An access that the decode refuses
+gets its two-cycle ERROR response after that wait state. An access to a
+slice or queue register waits for the slice's answer, and one that the slice
+refuses gets the ERROR response after it. With the slice's clock running and
+its SRAMs free of traffic, the data phase has these wait states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Wait states
+   * - Global register
+     - 1
+   * - Slice register, or a read of ``ENABLE``
+     - 5
+   * - Read of ``BASE_LO`` to ``COALESCE``
+     - 7
+   * - Write of ``BASE_LO`` to ``COALESCE``
+     - 8
+
+An access to a slice whose clock is stopped takes one cycle more.
+
 Global registers
 ~~~~~~~~~~~~~~~~
 
@@ -523,13 +552,13 @@ Reset
 -----
 
 There is one clock domain and one reset. While ``rst_n`` is low, and until
-the reset has passed its synchronizer and distribution register,
+the reset has passed its synchronizer and distribution registers,
 ``fl_ready`` and ``nw_ready`` are low, ``post_valid`` and ``irq_valid`` are
 low, ``ahb_hreadyout`` is high with an OKAY response and no AHB transfer is
 taken. Every register goes to its reset value, every queue is disabled and
 all buffered completions, writes and interrupts are discarded.
 
-``fl_ready`` and ``nw_ready`` rise after the fourth rising edge of ``clk``
+``fl_ready`` and ``nw_ready`` rise after the fifth rising edge of ``clk``
 that follows the rise of ``rst_n``. From that cycle on, every port accepts a
 transfer. The SRAMs keep their contents, but nothing in them is read before
 it is written again.

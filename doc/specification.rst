@@ -68,11 +68,12 @@ Timing corners are SS (0.63 V, 100 C) for setup and hold and FF (0.77 V,
 for setup and 8 ps for hold. TT is used for power and IR drop.
 
 ``rst_n`` is asynchronous at the pin. ``reset_sync`` samples it with a
-two-flop synchronizer. A distribution register then drives the spine's reset
-and, through one register per slice, each slice's ``rst_n``, so that the
-spine and the slices leave reset on the same edge. Every flop resets
-synchronously, because no ASAP7 scan flop has an asynchronous reset. The
-SRAMs are not reset.
+two-flop synchronizer, which loads one distribution register for the spine
+and one per slice. Each slice registers its ``rst_n`` once more on entry and
+drives its own reset net from that flop. The spine's reset passes a second
+register as well, so that the spine and the slices leave reset on the same
+edge. Every flop resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The SRAMs are not reset.
 
 Pipeline
 --------
@@ -294,10 +295,15 @@ after 8 cycles of waiting it raises a hold for the cycles it needs. A write
 reads both words, merges the field and writes both back. The checks against
 the enable use the flops of ``window_bitmap``.
 
-On the ``cfg_`` port the spine holds ``cfg_valid`` and its fields until the
-slice answers with a one-cycle ``cfg_done`` (with ``cfg_rdata`` and
-``cfg_error``). The slice takes a new request only when ``cfg_valid`` is high
-and ``cfg_done`` is low.
+The slice registers the ``cfg_`` inputs on entry and starts a request on a
+rising edge of its registered ``cfg_valid``. The spine holds ``cfg_valid`` and
+the fields until the slice answers with a one-cycle ``cfg_done`` (with
+``cfg_rdata`` and ``cfg_error``), drops ``cfg_valid`` on the edge that samples
+``cfg_done`` and keeps it low for at least one cycle before the next request.
+The slice's clock runs for the whole exchange, because ``wake_control`` keeps
+it on while the request is pending and for three cycles after. The spine
+captures each slice's answer in a register of its own and loads the AHB read
+data from these registers in the next cycle.
 
 Idle
 ~~~~
@@ -319,11 +325,13 @@ Spine
      - Two-entry input buffer for ``fl_`` or ``nw_`` with a registered ready
    * - ``slice_router``
      - Decodes the slice, drops queues of 128 or more, and keeps a two-entry
-       buffer for each slice and producer, which drives that slice's lane
+       buffer for each slice and producer, whose head register holds the
+       oldest entry and drives that slice's lane
    * - ``wake_control``
      - One clock enable register per slice and the four root clock gates
    * - ``ahb_slave``
-     - AHB-Lite slave, global registers, and the ``cfg_`` requests
+     - AHB-Lite slave with a registered address phase, global registers,
+       the ``cfg_`` requests and the slices' answer registers
    * - ``timestamp``
      - Prescaler and 16-bit timestamp, broadcast on ``ts_value``
    * - ``post_merge``
@@ -353,6 +361,11 @@ interrupt is presented only while the interrupt buffer has room. An empty
 marker is not presented on ``post_``. It leaves the output buffer in its
 first cycle at the head, when the interrupt buffer has room, so its
 interrupt still follows every earlier write of the output buffer.
+
+The output buffer's two entries load only from the merge register, and a
+read pointer selects the entry on ``post_``. ``post_ready`` is a late input,
+so it reaches only the pointers, the valid and presentation flags and the
+interrupt credit count, and never the data enables.
 
 The spine's routing buffers, merge register and output buffer load only on
 a transfer, so synthesis gives them clock gates. Only the input buffers, the

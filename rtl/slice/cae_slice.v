@@ -108,6 +108,13 @@ module cae_slice #(
     wire [15:0]     control_first;
     wire            config_busy;
 
+    // RESET ENTRY
+    reg             reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     // TIMESTAMP
     reg  [15:0]     timestamp;
 
@@ -118,7 +125,7 @@ module cae_slice #(
     // UNITS
     slice_ingress u_ingress (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (reset_n),
         .cpl_fl_valid   (cpl_fl_valid),
         .cpl_fl_data    (cpl_fl_data),
         .cpl_fl_ready   (cpl_fl_ready),
@@ -161,7 +168,7 @@ module cae_slice #(
 
     window_bitmap u_window_bitmap (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .set_valid        (set_valid),
         .set_queue        (set_queue),
         .set_offset       (set_offset),
@@ -193,7 +200,7 @@ module cae_slice #(
 
     queue_state u_queue_state (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .grant_valid       (grant_valid),
         .grant_queue       (grant_queue),
         .grant_count       (grant_count),
@@ -233,7 +240,7 @@ module cae_slice #(
 
     moderation_timer u_moderation_timer (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .armed_set    (armed_set),
         .armed_clear  (armed_clear),
         .armed_queue  (armed_queue),
@@ -247,7 +254,7 @@ module cae_slice #(
 
     config_store u_config_store (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .cfg_valid         (cfg_valid),
         .cfg_write         (cfg_write),
         .cfg_addr          (cfg_addr),
@@ -282,7 +289,7 @@ module cae_slice #(
 
     ring_writer u_ring_writer (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .cfg_slice       (cfg_slice),
         .request_urgent  (request_urgent),
         .request_normal  (request_normal),
@@ -318,7 +325,7 @@ module cae_slice #(
     reg idle_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             idle_q <= 1'b0;
         end else begin
             idle_q <= !ingress_busy & !loop_busy & !writer_busy & !config_busy & window_empty & !armed_any;

@@ -61,22 +61,47 @@ module config_store (
     reg  [45:0] word_a;
     reg  [45:0] word_b;
 
+    // REQUEST REGISTERS
+    // The cfg_ inputs are registered on entry. A request starts on a rising
+    // edge of the registered valid, and the spine holds the fields until
+    // cfg_done, so the registered fields are used in place.
+    reg         request_valid;
+    reg         request_seen;
+    reg         request_write;
+    reg  [8:0]  request_addr;
+    reg  [31:0] request_wdata;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            request_valid <= 1'b0;
+            request_seen <= 1'b0;
+        end else begin
+            request_valid <= cfg_valid;
+            request_seen <= request_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        request_write <= cfg_write;
+        request_addr <= cfg_addr;
+        request_wdata <= cfg_wdata;
+    end
+
     // REQUEST DECODE
-    // The spine holds the request fields until cfg_done, so they are used in place.
-    wire        slice_register = cfg_addr[8];
-    wire [4:0]  queue = cfg_addr[7:3];
-    wire [2:0]  index = cfg_addr[2:0];
+    wire        slice_register = request_addr[8];
+    wire [4:0]  queue = request_addr[7:3];
+    wire [2:0]  index = request_addr[2:0];
     wire        queue_enabled = queue_enable[queue];
-    wire        bad_address = slice_register ? (cfg_addr[7:2] != 6'd0) : (index[2:1] == 2'b11);
+    wire        bad_address = slice_register ? (request_addr[7:2] != 6'd0) : (index[2:1] == 2'b11);
     wire        locked = queue_enabled & (index <= SIZE);
-    wire        size_zero = (index == SIZE) & (cfg_wdata[11:0] == 12'd0);
-    wire        double_enable = (index == ENABLE_REGISTER) & cfg_wdata[0] & queue_enabled;
-    wire        refused = bad_address | (!slice_register & cfg_write & (locked | size_zero | double_enable));
+    wire        size_zero = (index == SIZE) & (request_wdata[11:0] == 12'd0);
+    wire        double_enable = (index == ENABLE_REGISTER) & request_wdata[0] & queue_enabled;
+    wire        refused = bad_address | (!slice_register & request_write & (locked | size_zero | double_enable));
     wire        sram_field = !slice_register & (index <= COALESCE);
     wire        enable_register = !slice_register & (index == ENABLE_REGISTER);
 
-    wire        take = cfg_valid & !done_q & (state == IDLE);
-    wire        answer_now = refused | slice_register | (enable_register & !cfg_write);
+    wire        take = request_valid & !request_seen & (state == IDLE);
+    wire        answer_now = refused | slice_register | (enable_register & !request_write);
 
     // SRAM ACCESS
     // Loop reads go first, and the cfg access takes a cycle in which the loop reads nothing.
@@ -85,7 +110,7 @@ module config_store (
     wire        sram_enable = config_read | sram_slot;
     wire        sram_write = sram_slot & (state == WRITE);
     wire [4:0]  sram_address = config_read ? config_read_queue : queue;
-    wire        sram_finish = sram_slot & ((state == WRITE) | !cfg_write);
+    wire        sram_finish = sram_slot & ((state == WRITE) | !request_write);
 
     sram_32x46 u_sram_a (
         .clk        (clk),
@@ -161,27 +186,27 @@ module config_store (
         merged_b = {1'b0, read_b[44:0]};
         case (index)
             BASE_LO: begin
-                merged_a[19:0] = cfg_wdata[31:12];
+                merged_a[19:0] = request_wdata[31:12];
             end
             BASE_HI: begin
-                merged_a[45:20] = cfg_wdata[25:0];
-                merged_b[44:39] = cfg_wdata[31:26];
+                merged_a[45:20] = request_wdata[25:0];
+                merged_b[44:39] = request_wdata[31:26];
             end
             SIZE: begin
-                merged_b[38:27] = cfg_wdata[11:0];
+                merged_b[38:27] = request_wdata[11:0];
             end
             VECTOR: begin
-                merged_b[26:16] = cfg_wdata[10:0];
+                merged_b[26:16] = request_wdata[10:0];
             end
             default: begin
-                merged_b[15:8] = cfg_wdata[7:0];
-                merged_b[7:0] = cfg_wdata[15:8];
+                merged_b[15:8] = request_wdata[7:0];
+                merged_b[7:0] = request_wdata[15:8];
             end
         endcase
     end
 
     always @(posedge clk) begin
-        if ((state == DATA) & cfg_write) begin
+        if ((state == DATA) & request_write) begin
             word_a <= merged_a;
             word_b <= merged_b;
         end
@@ -206,11 +231,11 @@ module config_store (
     reg  [15:0] count_behind;
     reg  [15:0] count_duplicate;
 
-    wire        slice_write = take & !refused & slice_register & cfg_write;
-    wire [2:0]  status_clear = (slice_write & (cfg_addr[1:0] == 2'd0)) ? cfg_wdata[2:0] : 3'd0;
-    wire        clear_disabled = slice_write & (cfg_addr[1:0] == 2'd1);
-    wire        clear_behind = slice_write & (cfg_addr[1:0] == 2'd2);
-    wire        clear_duplicate = slice_write & (cfg_addr[1:0] == 2'd3);
+    wire        slice_write = take & !refused & slice_register & request_write;
+    wire [2:0]  status_clear = (slice_write & (request_addr[1:0] == 2'd0)) ? request_wdata[2:0] : 3'd0;
+    wire        clear_disabled = slice_write & (request_addr[1:0] == 2'd1);
+    wire        clear_behind = slice_write & (request_addr[1:0] == 2'd2);
+    wire        clear_duplicate = slice_write & (request_addr[1:0] == 2'd3);
 
     // A drop on the edge of a clear keeps its flag and is not counted.
     always @(posedge clk) begin
@@ -245,7 +270,7 @@ module config_store (
         if (!slice_register) begin
             register_rdata = {queue_head[queue*16 +: 16], 14'd0, queue_coalesce[queue], queue_enabled};
         end else begin
-            case (cfg_addr[1:0])
+            case (request_addr[1:0])
                 2'd0: register_rdata = {29'd0, status};
                 2'd1: register_rdata = {16'd0, count_disabled};
                 2'd2: register_rdata = {16'd0, count_behind};
@@ -264,7 +289,7 @@ module config_store (
                     if (take & !answer_now) begin
                         if (sram_field) begin
                             state <= READ;
-                        end else if (cfg_wdata[0]) begin
+                        end else if (request_wdata[0]) begin
                             state <= ENABLE;
                         end else begin
                             state <= DISABLE;
@@ -277,7 +302,7 @@ module config_store (
                     end
                 end
                 DATA: begin
-                    state <= cfg_write ? WRITE : IDLE;
+                    state <= request_write ? WRITE : IDLE;
                 end
                 WRITE: begin
                     if (sram_slot) begin
@@ -297,7 +322,7 @@ module config_store (
     end
 
     // ANSWER
-    wire answer = (take & answer_now) | ((state == DATA) & !cfg_write) | ((state == WRITE) & sram_slot) | ((state == ENABLE) & init_ready) | (state == DISABLE);
+    wire answer = (take & answer_now) | ((state == DATA) & !request_write) | ((state == WRITE) & sram_slot) | ((state == ENABLE) & init_ready) | (state == DISABLE);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -310,9 +335,9 @@ module config_store (
     end
 
     always @(posedge clk) begin
-        if (take & answer_now & !refused & !cfg_write) begin
+        if (take & answer_now & !refused & !request_write) begin
             rdata_q <= register_rdata;
-        end else if ((state == DATA) & !cfg_write) begin
+        end else if ((state == DATA) & !request_write) begin
             rdata_q <= field_rdata;
         end
     end
@@ -328,10 +353,10 @@ module config_store (
     assign init_queue = queue;
     assign control_valid = (state == DISABLE) | ((state == ENABLE) & init_ready);
     assign control_queue = queue;
-    assign control_enable = cfg_wdata[0];
-    assign control_coalesce = cfg_wdata[1];
-    assign control_first = cfg_wdata[31:16];
+    assign control_enable = request_wdata[0];
+    assign control_coalesce = request_wdata[1];
+    assign control_first = request_wdata[31:16];
 
-    assign busy = (state != IDLE) | done_q;
+    assign busy = take | (state != IDLE) | done_q;
 
 endmodule

@@ -126,65 +126,78 @@ module post_merge (
     end
 
     // OUTPUT BUFFER
-    // Entry 0 drives the port. post_ready reaches only the registers below.
-    // An empty marker (mask 0) is never shown on post_. It leaves from entry 0
-    // once the interrupt buffer has room, behind every earlier write.
-    reg [WIDTH-1:0] head_q;
-    reg [WIDTH-1:0] second_q;
-    reg             head_valid_q;
-    reg             second_valid_q;
+    // Two entries with a read and a write pointer. The entries load only from
+    // the merge register, so post_ready reaches the pointers, the flags and the
+    // credit count, never the data enables. An empty marker (mask 0) is never
+    // shown on post_. It leaves at the head once the interrupt buffer has room,
+    // behind every earlier write.
+    reg [WIDTH-1:0] entry_0;
+    reg [WIDTH-1:0] entry_1;
+    reg             entry_0_valid;
+    reg             entry_1_valid;
+    reg             read_pointer;
+    reg             write_pointer;
     reg             show_q;             // head holds a write with entries
     reg             may_go_q;           // head needs no interrupt place, or one is free
     reg [2:0]       credit_q;           // free places in the interrupt buffer
 
-    wire head_irq   = head_q[11];
-    wire head_leave = head_valid_q && may_go_q && (!show_q || post_ready);
+    wire [WIDTH-1:0] head       = read_pointer ? entry_1 : entry_0;
+    wire             head_valid = read_pointer ? entry_1_valid : entry_0_valid;
+    wire             head_irq   = head[11];
+    wire             head_leave = head_valid && may_go_q && (!show_q || post_ready);
 
-    wire head_load        = head_leave || !head_valid_q;
-    wire head_from_second = head_load && second_valid_q;
-    wire head_from_merge  = head_load && !second_valid_q && move;
-    wire second_load      = move && !head_from_merge;
+    wire entry_0_load = move && !write_pointer;
+    wire entry_1_load = move && write_pointer;
+    wire entry_0_valid_next = entry_0_load || (entry_0_valid && !(head_leave && !read_pointer));
+    wire entry_1_valid_next = entry_1_load || (entry_1_valid && !(head_leave && read_pointer));
+    wire read_pointer_next  = read_pointer ^ head_leave;
 
-    wire             head_valid_next   = (head_valid_q && !head_leave) || head_from_second || head_from_merge;
-    wire             second_valid_next = second_load || (second_valid_q && !head_load);
-    wire [WIDTH-1:0] head_next         = head_from_second ? second_q : merge_q;
-    wire [15:11]     head_flags        = head_load ? head_next[15:11] : head_q[15:11];
+    // Flags of the head after this edge, for the registered show and go.
+    wire [15:11] flags_0    = entry_0_load ? merge_q[15:11] : entry_0[15:11];
+    wire [15:11] flags_1    = entry_1_load ? merge_q[15:11] : entry_1[15:11];
+    wire [15:11] head_flags = read_pointer_next ? flags_1 : flags_0;
+    wire         head_valid_next = read_pointer_next ? entry_1_valid_next : entry_0_valid_next;
 
     wire       irq_leave   = head_leave && head_irq;
     wire [2:0] credit_next = credit_q - {2'd0, irq_leave} + {2'd0, irq_freed};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            head_valid_q   <= 1'b0;
-            second_valid_q <= 1'b0;
-            show_q         <= 1'b0;
-            may_go_q       <= 1'b1;
-            room_q         <= 1'b1;
-            credit_q       <= 3'd4;
-            irq_push       <= 1'b0;
+            entry_0_valid <= 1'b0;
+            entry_1_valid <= 1'b0;
+            read_pointer  <= 1'b0;
+            write_pointer <= 1'b0;
+            show_q        <= 1'b0;
+            may_go_q      <= 1'b1;
+            room_q        <= 1'b1;
+            credit_q      <= 3'd4;
+            irq_push      <= 1'b0;
         end else begin
-            head_valid_q   <= head_valid_next;
-            second_valid_q <= second_valid_next;
-            show_q         <= head_valid_next && head_flags[15:12] != 4'd0;
-            may_go_q       <= !(head_valid_next && head_flags[11]) || credit_next != 3'd0;
-            room_q         <= !(head_valid_next && second_valid_next);
-            credit_q       <= credit_next;
-            irq_push       <= irq_leave;
+            entry_0_valid <= entry_0_valid_next;
+            entry_1_valid <= entry_1_valid_next;
+            read_pointer  <= read_pointer_next;
+            write_pointer <= write_pointer ^ move;
+            show_q        <= head_valid_next && head_flags[15:12] != 4'd0;
+            may_go_q      <= !(head_valid_next && head_flags[11]) || credit_next != 3'd0;
+            room_q        <= !(entry_0_valid_next && entry_1_valid_next);
+            credit_q      <= credit_next;
+            irq_push      <= irq_leave;
         end
     end
 
+    // The vector is taken every cycle, so that post_ready reaches only
+    // irq_push. The interrupt buffer reads it only with a push.
     always @(posedge clk) begin
-        if (head_from_second || head_from_merge)
-            head_q <= head_next;
-        if (second_load)
-            second_q <= merge_q;
-        if (irq_leave)
-            irq_push_vector <= head_q[10:0];
+        if (entry_0_load)
+            entry_0 <= merge_q;
+        if (entry_1_load)
+            entry_1 <= merge_q;
+        irq_push_vector <= head[10:0];
     end
 
     assign post_valid = show_q && may_go_q;
-    assign post_addr  = {head_q[WIDTH-1 -: 58], 6'd0};
-    assign post_data  = head_q[16 +: 512];
-    assign post_mask  = head_q[15:12];
+    assign post_addr  = {head[WIDTH-1 -: 58], 6'd0};
+    assign post_data  = head[16 +: 512];
+    assign post_mask  = head[15:12];
 
 endmodule

@@ -16,16 +16,19 @@ module reset_sync (
 
     // DISTRIBUTION
     // One register for the spine and one per slice, all loaded from the
-    // synchronizer, so that every level leaves reset on the same edge.
+    // synchronizer. Each slice registers its rst_n once more on entry, so the
+    // spine's reset passes a second register to leave reset on the same edge.
     reg       spine_q;
+    reg       spine_stage_q;
     reg [3:0] slice_q;
 
     always @(posedge clk) begin
-        spine_q <= synced_rst_n;
-        slice_q <= {4{synced_rst_n}};
+        spine_q       <= synced_rst_n;
+        spine_stage_q <= spine_q;
+        slice_q       <= {4{synced_rst_n}};
     end
 
-    assign spine_rst_n = spine_q;
+    assign spine_rst_n = spine_stage_q;
     assign slice_rst_n = slice_q;
 
 endmodule

@@ -52,99 +52,72 @@ module slice_router (
     // ROUTING BUFFERS
     // An entry keeps the local queue and bits 63:1. The slice number and the
     // range bit follow from the buffer's position, and status bit 0 is unused.
+    // The head register always holds the oldest entry and drives the lane.
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_slice
             localparam [1:0] SLICE = k;
 
-            reg        fl_valid_0;
-            reg        fl_valid_1;
-            reg        fl_write_pointer;
-            reg        fl_read_pointer;
-            reg [67:0] fl_entry_0;
-            reg [67:0] fl_entry_1;
-            reg        nw_valid_0;
-            reg        nw_valid_1;
-            reg        nw_write_pointer;
-            reg        nw_read_pointer;
-            reg [67:0] nw_entry_0;
-            reg [67:0] nw_entry_1;
+            reg        fl_head_valid;
+            reg        fl_next_valid;
+            reg [67:0] fl_head;
+            reg [67:0] fl_next;
+            reg        nw_head_valid;
+            reg        nw_next_valid;
+            reg [67:0] nw_head;
+            reg [67:0] nw_next;
 
             wire fl_push = fl_take && fl_slice == SLICE;
             wire nw_push = nw_take && nw_slice == SLICE;
-            wire fl_head_valid = fl_read_pointer ? fl_valid_1 : fl_valid_0;
-            wire nw_head_valid = nw_read_pointer ? nw_valid_1 : nw_valid_0;
-            wire fl_pop = lane_fl_valid[k] && lane_fl_ready[k];
-            wire nw_pop = lane_nw_valid[k] && lane_nw_ready[k];
-            wire [67:0] fl_head = fl_read_pointer ? fl_entry_1 : fl_entry_0;
-            wire [67:0] nw_head = nw_read_pointer ? nw_entry_1 : nw_entry_0;
+            wire fl_pop  = lane_fl_valid[k] && lane_fl_ready[k];
+            wire nw_pop  = lane_nw_valid[k] && lane_nw_ready[k];
+
+            // A push never meets a full buffer, so the head takes the next
+            // entry when there is one and the new completion otherwise.
+            wire fl_head_load = (fl_push && (!fl_head_valid || fl_pop)) || (fl_pop && fl_next_valid);
+            wire fl_next_load = fl_push && fl_head_valid && !fl_pop;
+            wire nw_head_load = (nw_push && (!nw_head_valid || nw_pop)) || (nw_pop && nw_next_valid);
+            wire nw_next_load = nw_push && nw_head_valid && !nw_pop;
+
+            wire [67:0] fl_entry = {fl_data[70:66], fl_data[63:1]};
+            wire [67:0] nw_entry = {nw_data[70:66], nw_data[63:1]};
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    fl_valid_0       <= 1'b0;
-                    fl_valid_1       <= 1'b0;
-                    fl_write_pointer <= 1'b0;
-                    fl_read_pointer  <= 1'b0;
+                    fl_head_valid <= 1'b0;
+                    fl_next_valid <= 1'b0;
+                    nw_head_valid <= 1'b0;
+                    nw_next_valid <= 1'b0;
                 end else begin
-                    if (fl_push && !fl_write_pointer)
-                        fl_valid_0 <= 1'b1;
-                    else if (fl_pop && !fl_read_pointer)
-                        fl_valid_0 <= 1'b0;
-                    if (fl_push && fl_write_pointer)
-                        fl_valid_1 <= 1'b1;
-                    else if (fl_pop && fl_read_pointer)
-                        fl_valid_1 <= 1'b0;
-                    if (fl_push)
-                        fl_write_pointer <= !fl_write_pointer;
-                    if (fl_pop)
-                        fl_read_pointer <= !fl_read_pointer;
+                    fl_head_valid <= fl_pop ? (fl_next_valid || fl_push) : (fl_head_valid || fl_push);
+                    fl_next_valid <= fl_pop ? 1'b0 : (fl_next_valid || (fl_head_valid && fl_push));
+                    nw_head_valid <= nw_pop ? (nw_next_valid || nw_push) : (nw_head_valid || nw_push);
+                    nw_next_valid <= nw_pop ? 1'b0 : (nw_next_valid || (nw_head_valid && nw_push));
                 end
             end
 
             always @(posedge clk) begin
-                if (!rst_n) begin
-                    nw_valid_0       <= 1'b0;
-                    nw_valid_1       <= 1'b0;
-                    nw_write_pointer <= 1'b0;
-                    nw_read_pointer  <= 1'b0;
-                end else begin
-                    if (nw_push && !nw_write_pointer)
-                        nw_valid_0 <= 1'b1;
-                    else if (nw_pop && !nw_read_pointer)
-                        nw_valid_0 <= 1'b0;
-                    if (nw_push && nw_write_pointer)
-                        nw_valid_1 <= 1'b1;
-                    else if (nw_pop && nw_read_pointer)
-                        nw_valid_1 <= 1'b0;
-                    if (nw_push)
-                        nw_write_pointer <= !nw_write_pointer;
-                    if (nw_pop)
-                        nw_read_pointer <= !nw_read_pointer;
-                end
-            end
-
-            always @(posedge clk) begin
-                if (fl_push && !fl_write_pointer)
-                    fl_entry_0 <= {fl_data[70:66], fl_data[63:1]};
-                if (fl_push && fl_write_pointer)
-                    fl_entry_1 <= {fl_data[70:66], fl_data[63:1]};
-                if (nw_push && !nw_write_pointer)
-                    nw_entry_0 <= {nw_data[70:66], nw_data[63:1]};
-                if (nw_push && nw_write_pointer)
-                    nw_entry_1 <= {nw_data[70:66], nw_data[63:1]};
+                if (fl_head_load)
+                    fl_head <= fl_next_valid ? fl_next : fl_entry;
+                if (fl_next_load)
+                    fl_next <= fl_entry;
+                if (nw_head_load)
+                    nw_head <= nw_next_valid ? nw_next : nw_entry;
+                if (nw_next_load)
+                    nw_next <= nw_entry;
             end
 
             // A full buffer takes no completion, even in the cycle it pops,
             // so that the ready towards the input buffer depends on registers only.
-            assign fl_room[k] = !(fl_valid_0 && fl_valid_1);
-            assign nw_room[k] = !(nw_valid_0 && nw_valid_1);
+            assign fl_room[k] = !(fl_head_valid && fl_next_valid);
+            assign nw_room[k] = !(nw_head_valid && nw_next_valid);
 
             // LANE OUTPUTS
             assign lane_fl_valid[k] = fl_head_valid && slice_enable[k];
             assign lane_nw_valid[k] = nw_head_valid && slice_enable[k];
             assign lane_fl_data[72*k +: 72] = {1'b0, fl_head[67:63], SLICE, fl_head[62:0], 1'b0};
             assign lane_nw_data[72*k +: 72] = {1'b0, nw_head[67:63], SLICE, nw_head[62:0], 1'b0};
-            assign slice_busy[k] = fl_valid_0 || fl_valid_1 || nw_valid_0 || nw_valid_1;
+            assign slice_busy[k] = fl_head_valid || fl_next_valid || nw_head_valid || nw_next_valid;
         end
     endgenerate
 
