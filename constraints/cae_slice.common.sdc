@@ -45,7 +45,7 @@ set_output_delay {*}$outside -min 0 $cfg_outputs
 set_input_delay {*}$outside -max 300 [get_ports {ts_value[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {ts_value[*]}]
 
-set_input_delay {*}$outside -max 150 [get_ports rst_n]
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 set_output_delay {*}$outside -max 550 $post_outputs

@@ -101,11 +101,11 @@ Budgets
      - Placed top (ps)
    * - cpl_fl_valid, cpl_fl_data, cpl_nw_valid, cpl_nw_data
      - in
-     - read select of the router's two-entry buffer
+     - head register of the router's two-entry buffer
      - 400
-     - 130 + 60 + 220 = 410
+     - 80 + 220 = 300
      - 450
-     - 487
+     - 
    * - cpl_fl_ready, cpl_nw_ready
      - out
      - router buffer pointers
@@ -122,9 +122,9 @@ Budgets
      - 322
    * - cfg_done, cfg_error, cfg_rdata
      - out
-     - AHB slave read data register, after a four-way select
+     - the AHB slave's capture register for this slice
      - 400
-     - 220 + 100 + 40 = 360
+     - 220 + 40 = 260
      - 400
      - 
    * - ts_value
@@ -136,10 +136,10 @@ Budgets
      - 
    * - rst_n
      - in
-     - the slice's own distribution register, placed at the pin
-     - 50
-     - 80 + 30 = 110
-     - 150
+     - the spine's distribution register for this slice; the slice registers it on entry
+     - 400
+     - 80 + 220 = 300
+     - 400
      - 
    * - post_valid, post_addr, post_data, post_mask, post_urgent, post_irq, post_vector
      - out
@@ -166,10 +166,9 @@ Budgets
 The last column is the measured outside delay on the worst slice after the top's placement, where we took it.
 Three rows need a comment:
 
-- The router drives a lane through the read select of its two-entry buffer, not straight from a register, and
-  the select register drives 72 bits. The placed top shows 487 ps against the 450 ps budget, with 77 ps of
-  slack left because the slice's own lane path takes 406 ps. The router should drive the lanes from a
-  register, or the budget must rise to 500 ps.
+- The lanes come from the head register of each routing buffer. The first placement, when they still
+  passed the buffer's read select, showed 487 ps, and the register took the path down to about 260 ps of
+  slack at the slice pins.
 - The 580 merge bits spread over about 200 um of the spine, so each posting output passes a buffer chain
   before the select. We budget 550 ps, which covers the placed figure, because the slice's own output path is
   short (235 ps from clk to post_data).

@@ -37,7 +37,7 @@ input_ns = [0.0, 0.30]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 0.15]
+input_ns = [0.0, 0.40]
 
 [[timing.port]]
 name = ["post_ready"]
