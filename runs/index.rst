@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst at SS with the
+5% derate and 30 ps (setup) or 8 ps (hold) of uncertainty. Before the clock
+tree the clocks are ideal, so the hold figure there is only a guide. Overflow
+and DRC are counted once a run reaches routing. Area is the placed
+standard-cell area with the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slice-place-1
+     - cae_slice
+     - 96e210a
+     - detailed placement
+     - +29.2
+     - 0
+     - -1.7
+     - not routed
+     - not routed
+     - 6,479 (synthesized)
+     - slice-place.rst
+   * - top-place-1
+     - cae_top
+     - 96e210a
+     - detailed placement
+     - -66.4
+     - -1,618.9
+     - +20.1
+     - not routed
+     - not routed
+     - 30,338 (synthesized, slices as views)
+     - top-place.rst
+   * - slice-place-2
+     - cae_slice
+     - 358c766
+     - detailed placement
+     - +52.9
+     - 0
+     - -6.0
+     - not routed
+     - not routed
+     - 7,349
+     - slice-place.rst
+   * - top-place-2
+     - cae_top
+     - 358c766
+     - detailed placement
+     - +32.6
+     - 0
+     - +16.7
+     - not routed
+     - not routed
+     - 30,770 (synthesized, slices as views)
+     - top-place.rst
