@@ -13,8 +13,11 @@ Outstanding commands
 Identifiers are issued in order on each queue, one after another modulo
 2^16, starting from the first identifier written at enable. The issuing side
 must keep at most 32 commands of one queue (the window depth) issued and not
-yet posted. A command counts as posted once its entry has been accepted on
-``post_``.
+yet posted, and never more than the queue's size less one. A command counts
+as posted once its entry has been accepted on ``post_``. The second bound
+follows from the submission-queue head in each entry, which frees a
+submission slot only when its completion has posted, and it keeps the
+completion queue from overflowing.
 
 Under this rule every completion falls inside its queue's window when it
 arrives, so no lane is ever held and the two producers cannot block each

@@ -315,14 +315,21 @@ interrupt and a deadline.
 - An accepted completion adds one to the count. When the count leaves zero
   the deadline is set to the timestamp plus ``TIME``.
 - A force is raised when the count reaches ``THRESHOLD + 1``, or when the
-  deadline has passed with a non-zero count. Raising a force clears the count.
-- A force holds until every entry of the run that was contiguous from the
-  head when it was raised has posted. Partial lines may post while it holds.
-  The write that posts the last of those entries is followed by one
-  interrupt. A force raised while another holds extends it to the new run,
-  and the two give one interrupt.
-- Where the run is empty when the force is raised (the counted completions
-  have already posted in full lines, or lie behind a gap), an interrupt is
+  deadline has passed with a non-zero count. Raising a force clears the
+  count, so the completions that arrive after it count towards the next
+  force.
+- A force covers the run that is contiguous from the head when it is
+  raised, and holds until every entry of that run has posted. Partial lines
+  may post while it holds. The write that posts the last of those entries is
+  followed by one interrupt.
+- A force raised while another holds does not extend it. It is kept
+  pending, and further forces raised in that time join it. Once the holding
+  force has given its interrupt, the pending force becomes the queue's force
+  with the run that is contiguous at that moment. Each force therefore ends
+  with its own run of at most 32 entries (the window depth), however many
+  completions keep arriving.
+- Where the run is empty when a force is raised or takes over (the counted
+  completions have already posted, or lie behind a gap), an interrupt is
   sent on its own. It is still ordered behind every write that the slice
   produced before it.
 
@@ -366,8 +373,9 @@ For a completion of queue ``q`` with identifier ``id``, let the distance
 Errors never stall a producer. The stall holds only the lane of the producer
 that sent the completion, into that one slice. Other slices keep accepting
 that producer's completions until its routing buffer for the stalled slice
-fills. Integration notes give the rule on outstanding commands under which no
-stall can last.
+fills. The integration notes give the rule on outstanding commands (at most
+32 per queue, and at most the queue's size less one) under which no stall
+can last.
 
 Register map
 ------------

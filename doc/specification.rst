@@ -144,8 +144,8 @@ The slice units and the signals between them:
    * - ``window_bitmap``
      - Per queue, in flops: enable, coalescing enable, head (16 bits), the
        window (32 bits, bit ``i`` for identifier ``head + i``), tail mod 4,
-       slots left to the ring end (13 bits), the force and its remaining
-       length from the head (6 bits).
+       slots left to the ring end (13 bits), the force, its remaining
+       length from the head (6 bits) and a pending force.
        Computes each queue's write and its request.
    * - ``queue_state``
      - The read-modify-write loop on the 32x46 1R1W register file: tail,
@@ -202,20 +202,41 @@ length after an enable or a wrap) and the queue in the current grant
 register request nothing.
 
 On the edge after a grant of ``n`` entries, the head advances by ``n``, the
-window shifts down by ``n``, tail mod 4 advances, slots left and the force's
-remaining length fall by ``n`` and, if the grant carried the interrupt of a
-force and reached its end, the force clears. An
-arrival that sets a bit on the same edge is placed against the old head.
+window shifts down by ``n``, tail mod 4 advances, and slots left and the
+force's remaining length fall by ``n``. A grant that carries the interrupt of
+a force clears the force, also where its write reaches past the force end
+onto entries that became contiguous after the raise. An arrival that sets a
+bit on the same edge is placed against the old head.
 
-When ``queue_state`` raises a force for a queue, its remaining length
-becomes the full length of the contiguous run from the head (up to 32) on
-the next edge. A second force sets it again, to a run that contains the
-first. A reload from ``queue_state`` sets slots left to the ring length and
-tail mod 4 to 0.
+When a force is raised for a queue that has none, its remaining length
+becomes the length of the contiguous run from the head (up to 32) on the
+next edge, less a grant of that edge. A force raised for a queue whose force
+holds leaves the force as it is and sets the queue's pending flag, which
+later raises leave set. Once the holding force has cleared, the pending
+force is raised again inside ``window_bitmap``:
+
+- a re-raise register takes one queue that has its pending flag set and no
+  force, in round-robin order,
+- in the next cycle in which ``queue_state`` raises no force, the register's
+  queue takes the place of ``force_queue`` at the window multiplexer (a 2:1
+  select on the queue index), and the raise takes the run that is
+  contiguous at that moment and clears the pending flag,
+- a raise from ``queue_state`` for that queue in the meantime does the same,
+  and the register's raise is then dropped.
+
+The pick is kept out of the raise path, because the path from
+``force_queue`` through the 32:1 window multiplexer and the run length to
+the force flops has only about 30 ps of slack at SS. While a pending flag
+is set or the re-raise register is loaded, ``window_bitmap`` does not report
+its windows empty, so the slice is not idle.
+
+A reload from ``queue_state`` sets slots left to the ring length and tail
+mod 4 to 0.
 
 ENABLE writes reach ``window_bitmap`` through ``config_store``. Enabling sets
 enable, the coalescing mode and the head, and clears the window, tail mod 4,
-slots left and the force. Disabling clears enable, the window and the force.
+slots left, the force and the pending flag. Disabling clears enable, the
+window, the force and the pending flag.
 
 Ring writer
 ~~~~~~~~~~~
@@ -278,7 +299,9 @@ queue, and from the register file otherwise.
 
 A force, a reload and changes of the non-zero-count flags are registered
 with the write and reach ``window_bitmap`` and ``moderation_timer`` on the
-next edge. The loop ignores the result of an operation whose queue has been
+next edge. A force clears the count even where ``window_bitmap`` keeps it
+pending, so the completions that arrive after the raise are counted for the
+next force. The loop ignores the result of an operation whose queue has been
 disabled in the meantime.
 
 While ``config_store`` holds the configuration SRAMs for an AHB access, only
@@ -310,7 +333,7 @@ Idle
 
 The slice drives ``idle`` from a register. It is high when the lanes, the
 merge, the operation buffer, every loop and writer stage and the output
-buffer are empty, every window is empty, no force is set, no count is
+buffer are empty, every window is empty, no force is set or pending, no count is
 non-zero, no ``cfg_`` request is being served and the slice is out of reset.
 
 Spine

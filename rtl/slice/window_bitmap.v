@@ -40,6 +40,7 @@ module window_bitmap #(
     localparam RUN_BITS = $clog2(W) + 1;
 
     integer bit_index;
+    integer queue_index;
     genvar q;
 
     // QUEUE FLOPS
@@ -51,6 +52,7 @@ module window_bitmap #(
     reg  [32*13-1:0]         slots_left;
     reg  [31:0]              force_set;
     reg  [32*RUN_BITS-1:0]   force_left;
+    reg  [31:0]              force_pending;
 
     // GRANT AND SET BITS
     // An arrival on the edge of a grant is placed against the old head, so its bit
@@ -59,9 +61,61 @@ module window_bitmap #(
     wire [W-1:0]        set_bit_shifted = set_bit >> grant_count;
     wire [RUN_BITS-1:0] grant_run = {{(RUN_BITS-3){1'b0}}, grant_count};
 
+    // RE-RAISE STAGE
+    // A pending force whose queue has no force left is picked round-robin into a
+    // register, so the pick stays off the raise path. The raise from queue_state
+    // has priority, and the register holds its queue until a cycle without one.
+    reg                 reraise_valid;
+    reg  [4:0]          reraise_queue;
+    reg  [4:0]          reraise_start;
+    reg                 ready_found;
+    reg  [4:0]          ready_queue;
+    reg                 ahead_found;
+    reg  [4:0]          ahead_queue;
+
+    wire                reraise_go = reraise_valid & !force_valid;
+    wire                reraise_load = !reraise_valid | reraise_go;
+    wire [31:0]         reraise_held = reraise_valid ? (32'd1 << reraise_queue) : 32'd0;
+    wire [31:0]         reraise_ready = force_pending & ~force_set & ~reraise_held;
+    wire [31:0]         reraise_ahead = reraise_ready & ~((32'd1 << reraise_start) - 32'd1);
+
+    always @(*) begin
+        ready_found = 1'b0;
+        ready_queue = 5'd0;
+        ahead_found = 1'b0;
+        ahead_queue = 5'd0;
+        for (queue_index = 31; queue_index >= 0; queue_index = queue_index - 1) begin
+            if (reraise_ready[queue_index]) begin
+                ready_found = 1'b1;
+                ready_queue = queue_index[4:0];
+            end
+            if (reraise_ahead[queue_index]) begin
+                ahead_found = 1'b1;
+                ahead_queue = queue_index[4:0];
+            end
+        end
+    end
+
+    wire [4:0]          picked_queue = ahead_found ? ahead_queue : ready_queue;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reraise_valid <= 1'b0;
+            reraise_queue <= 5'd0;
+            reraise_start <= 5'd0;
+        end else if (reraise_load) begin
+            reraise_valid <= ready_found;
+            if (ready_found) begin
+                reraise_queue <= picked_queue;
+                reraise_start <= picked_queue + 5'd1;
+            end
+        end
+    end
+
     // FORCED QUEUE
     // The new force covers the whole contiguous run, less a grant of the same edge.
-    wire [W-1:0]        forced_window = window[force_queue*W +: W];
+    wire [4:0]          raise_queue = force_valid ? force_queue : reraise_queue;
+    wire [W-1:0]        forced_window = window[raise_queue*W +: W];
     reg  [RUN_BITS-1:0] forced_run;
 
     always @(*) begin
@@ -73,9 +127,8 @@ module window_bitmap #(
         end
     end
 
-    wire                force_granted = grant_valid & (grant_queue == force_queue);
+    wire                force_granted = grant_valid & (grant_queue == raise_queue);
     wire [RUN_BITS-1:0] raised_force_left = forced_run - (force_granted ? grant_run : {RUN_BITS{1'b0}});
-    wire                raised_force_done = force_granted & grant_interrupt & (raised_force_left == {RUN_BITS{1'b0}});
 
     // PER QUEUE
     generate
@@ -85,7 +138,8 @@ module window_bitmap #(
             wire control_here = control_valid & (control_queue == INDEX);
             wire grant_here = grant_valid & (grant_queue == INDEX);
             wire set_here = set_valid & (set_queue == INDEX);
-            wire force_here = force_valid & (force_queue == INDEX) & enable[q];
+            wire reraise_here = reraise_go & (reraise_queue == INDEX) & force_pending[q];
+            wire force_here = ((force_valid & (force_queue == INDEX)) | reraise_here) & enable[q];
             wire reload_here = reload_valid & (reload_queue == INDEX);
 
             wire [W-1:0]        window_now = window[q*W +: W];
@@ -95,7 +149,6 @@ module window_bitmap #(
             wire [1:0]          tail_low_advanced = tail_low[q*2 +: 2] + grant_count[1:0];
             wire [12:0]         slots_advanced = slots_left[q*13 +: 13] - {10'd0, grant_count};
             wire [RUN_BITS-1:0] force_left_advanced = force_left[q*RUN_BITS +: RUN_BITS] - grant_run;
-            wire                force_done = grant_interrupt & (force_left_advanced == {RUN_BITS{1'b0}});
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -107,10 +160,12 @@ module window_bitmap #(
                     slots_left[q*13 +: 13] <= 13'd0;
                     force_set[q] <= 1'b0;
                     force_left[q*RUN_BITS +: RUN_BITS] <= {RUN_BITS{1'b0}};
+                    force_pending[q] <= 1'b0;
                 end else if (control_here) begin
                     enable[q] <= control_enable;
                     window[q*W +: W] <= {W{1'b0}};
                     force_set[q] <= 1'b0;
+                    force_pending[q] <= 1'b0;
                     if (control_enable) begin
                         coalesce[q] <= control_coalesce;
                         head[q*16 +: 16] <= control_first;
@@ -134,11 +189,20 @@ module window_bitmap #(
                         tail_low[q*2 +: 2] <= tail_low_advanced;
                     end
 
-                    if (force_here) begin
-                        force_set[q] <= !raised_force_done;
+                    // A raise while a force holds is kept pending, so the held force
+                    // still ends with its own run.
+                    if (force_here & force_set[q]) begin
+                        force_pending[q] <= 1'b1;
+                    end
+
+                    if (force_here & !force_set[q]) begin
+                        force_set[q] <= 1'b1;
                         force_left[q*RUN_BITS +: RUN_BITS] <= raised_force_left;
+                        force_pending[q] <= 1'b0;
                     end else if (grant_here) begin
-                        force_set[q] <= force_set[q] & !force_done;
+                        // The write with the interrupt can run past the force end onto
+                        // entries that arrived since, so the interrupt alone ends the force.
+                        force_set[q] <= force_set[q] & !grant_interrupt;
                         force_left[q*RUN_BITS +: RUN_BITS] <= force_left_advanced;
                     end
                 end
@@ -172,6 +236,6 @@ module window_bitmap #(
     assign queue_head = head;
     assign queue_window = window;
     assign queue_tail_low = tail_low;
-    assign empty = !(|window) & !(|force_set);
+    assign empty = !(|window) & !(|force_set) & !(|force_pending) & !reraise_valid;
 
 endmodule
