@@ -42,6 +42,13 @@ The window depth ``WINDOW_DEPTH`` is 32, a parameter default of
 slice has four tag SRAMs, three state and configuration SRAMs and the
 seven-SRAM column of the floorplan.
 
+We keep 32. The first synthesis at that depth gave 24,964 cells per slice
+(4,821 registers) and 13,082 in the spine (run records, slice and top
+placement). A depth of 16 would take out roughly 1,500 cells of window
+logic (an estimate, not synthesized) but leave 20 SRAMs, and 64 would add at
+least as many and need 44 SRAMs in two columns, so 32 comes nearest both the 22,000 cells and the 28 SRAMs of the
+plan.
+
 Clock, reset and modes
 ----------------------
 
