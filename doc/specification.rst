@@ -459,6 +459,37 @@ The static drop is at most 3% per rail in total, 0.5% inside the slice and
 SRAM 2 mW, 120 mW in all, about 1.8 W/mm2 over a 150 x 440 um die before the
 standard cells.
 
+Targets
+-------
+
+Beside the timing of both modes at both corners, the block is held to these
+figures, which the project's own checks measure where the sign-off command
+does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Clock insertion delay, every register of both levels
+     - at most 595 ps
+   * - Clock skew, every register of both levels
+     - at most 100 ps
+   * - Spread of the four tap arrivals
+     - at most 20 ps
+   * - Standard-cell power in the idle window, against the full-load window
+     - at most 15%
+   * - Hold-buffer area
+     - at most 10% of the standard-cell area, per level
+   * - SLVT cells
+     - at most 32% of the cells, per level
+   * - Slice utilization
+     - 52%
+   * - Plain channel between the slices of a side
+     - at most 12 um
+   * - Static IR drop per rail
+     - at most 0.5% in the slice and 2.5% at the top
+
 Scan
 ----
 
