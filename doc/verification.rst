@@ -24,10 +24,12 @@ sequences that queue work for that process:
 - ``post_ready`` and ``irq_ready``, each high on a set percentage of cycles.
 
 Host traffic follows the integration rule. Identifiers are issued in order
-per queue, at most ``WINDOW_DEPTH`` (32) of a queue are outstanding until
-they are posted, and the bench returns any of the oldest few, so completions
-arrive out of order but are never held. Tests that need a held lane break
-the rule on purpose.
+per queue, and a queue of ``N`` entries has at most ``min(32, N - 1)``
+commands outstanding until they are posted. The bench returns any of the
+oldest few, so completions arrive out of order but are never held. A
+directed sequence that would issue past the limit waits for a post, as a
+driver waits for a free submission slot. Only the R1 and held-lane cases
+break the rule, on purpose.
 
 Each run is selected by ``+test=NAME`` and, for the random runs, ``+seed=N``.
 The bench uses its own random generator, so a run repeats exactly for a
@@ -60,6 +62,9 @@ These checks are always on, from the first cycle after reset onwards:
 - the AHB slave answers every transfer, drives ``ahb_hreadyout`` low only in
   a data phase, and gives ERROR as two cycles, on exactly the accesses that
   the register map refuses,
+- no completion that the bench sends as accepted arrives ``min(32, N - 1)``
+  or more identifiers past the next one to post (a bench fault, reported
+  with the prefix ``bench:``),
 - every read matches the model. Drop counters and flags are read as a range
   while a drop may still be on its way to the counter, and ``TIMESTAMP``
   within two ticks of the model's prescaler,
@@ -175,7 +180,8 @@ past 65535. The status is for the RTL as it stands.
        ``post_ready`` until the deadline, an interrupt with no entries
        ordered behind an earlier write, ``post_ready`` low while a deadline
        passes, status bit 0 against the phase bit, random parameters under
-       backpressure
+       backpressure, then all 128 queues in turn with a threshold force of
+       three entries and a deadline force across a line end
      - R9, R15
      - pass
    * - ``test=merge``
@@ -189,7 +195,7 @@ past 65535. The status is for the RTL as it stands.
        random backpressure, drops, register reads under traffic, queues
        deleted and re-created
      -
-     - seeds 1 and 2 pass, seed 3 fails the coverage check (Open points)
+     - pass, as do seeds 4 to 13
 
 Checking the bench
 ------------------
@@ -244,6 +250,13 @@ fault below was caught, by at least the run named.
    * - ``post_valid`` dropped for a cycle after an interrupt leaves
      - coalesce, ring, reset, random
      - write changed or withdrawn before it was accepted
+   * - a force raised while another holds extends it (the window logic
+       before the pending force)
+     - random seed 3 (also seeds 12 and 13)
+     - entry posted but no interrupt by its deadline
+
+Every run also passes on the RTL as the mutant check reads it (flattened,
+two-state, no delays), from zeros, from ones and from random start values.
 
 The unknown-value checks do nothing in a two-state simulator. The bench
 also runs in a four-state simulator, with the same verdicts and messages,
@@ -252,18 +265,73 @@ apart from unknown read data from SRAM words that were never written.
 Open points
 -----------
 
-Seed 3 of the random run fails the coverage check, as do seeds 6, 10, 11
-and 12 of the twelve we tried, and the RTL behaves as the interface document
-says. When a coalescing queue's writes back up behind other traffic, every
-force that is raised before the previous one has finished extends it to the
-new run, and the two give one interrupt. Each new force moves the force end
-about a window ahead of the head, so under steady arrivals the interrupt
-does not come until the traffic eases. With seed 3, queue 80 (2 entries,
-THRESHOLD 3, TIME 3, TICK 5) has no interrupt for 4941 cycles, while 88
-completions of it arrive and 50 writes of it are accepted, each having
-waited 366 to 2275 cycles. A host cannot then rely on the deadline. One way
-out would be to let a force that is extended still give its interrupt when
-its first run has posted.
+No run fails. The coverage bound (deadline plus 664 cycles) is the bench's
+own estimate of 64 cycles of scan and 600 of posting, not a figure of the
+interface document. It holds because the integration rule caps the
+outstanding commands of a queue at ``min(32, N - 1)``, so a force never
+covers more than that many entries. With the earlier stimulus, which kept up
+to 32 commands outstanding on rings of 2 to 24 entries, a pending force
+could take over a run of 30 entries posted two at a time, and seeds 3 and 13
+failed the bound. The window logic from before the pending force still
+fails it under the corrected stimulus (seed 3: queue 95, 4096 entries, no
+interrupt from cycle 7138 to 9196 while 75 completions arrive and 24 writes
+are accepted).
+
+The mutant check catches 22 of 30 mutants over all modules (the bar is 26)
+and 15 of 20 in control logic (the bar is 14) with the bench as it was
+before the sweep of all 128 queues in ``test=coalesce``. That sweep catches
+three more, 101 and 108 (control) and 3, which sit in queues 102, 119 and
+127 that no other run enables, so the counts become 23 of 30 and 17 of 20.
+The survivors left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Mutant
+     - Change
+     - Why no run fails
+   * - 0
+     - ``init_ready`` of ``queue_state`` stuck at 1 (slice 1)
+     - The init is never delayed behind another loop operation in any run,
+       so the ready is always high when it is read
+   * - 4
+     - bit 4 of ``armed`` stuck at 1 in ``armed_any`` (slice 1)
+     - The timer scan runs without need and the slice is never idle. That
+       costs power only, because an idle slice and a running one answer
+       alike at the pins
+   * - 8
+     - ``!fl_coalesce`` stuck at 1 in ``fl_loop_free`` (slice 1)
+     - The operation buffer of four entries never fills in the runs, so
+       the room check never refuses a coalescing arrival
+   * - 14
+     - ``fl_hold[2]`` stuck at 1 in the clock enable of slice 2
+     - The clock of slice 2 runs when it could stop, which has no effect at
+       the pins
+   * - 20
+     - write clock of the queue-state register file inverted (slice 3)
+     - Not analysed in the time
+   * - 26
+     - reset of the coalescing flag in ``window_bitmap`` lost (slice 3)
+     - Reset disables every queue, and enabling loads the flag, so its value
+       while disabled is never used
+   * - 27
+     - coalescing-off term inverted in ``pick_urgent`` (slice 3)
+     - Not analysed in the time
+   * - 92
+     - ``reraise_load`` stuck at 1 (slice 2)
+     - Not analysed in the time
+   * - 94
+     - ``distance < grant_count_q`` stuck at 1 in ``tag_read_valid`` (slice 0)
+     - A lane then waits for any tag read, not only one of its bank. The
+       cost is a cycle of latency that no bound sees outside the latency
+       run, which has no tag read in flight
+   * - 97
+     - ``(state == DATA) & request_write`` stuck at 1 for ``word_b`` (slice 3)
+     - Not analysed in the time
+
+The reasons given for 0, 8 and 94 are our reading of the change and were
+not confirmed by a directed test.
 
 To repeat a failing case, run the bench with its plusargs and
 ``+trace_q=Q`` for the queue in the first error message.

@@ -276,6 +276,14 @@ package cae_model_pkg;
       return longint'(r.time_max + 1) * longint'(tick_max + 1) + SCAN_CYCLES;
     endfunction
 
+    // Commands of q that may be issued and not yet posted: the window
+    // depth, and one less than the ring, whose submission-queue head frees
+    // a submission slot only when an entry posts.
+    function int issue_limit(int q);
+      int entries = ring[q].entries;
+      return (entries - 1 < WINDOW_DEPTH) ? entries - 1 : WINDOW_DEPTH;
+    endfunction
+
     // OUTCOME OF A COMPLETION SENT NOW
     function outcome_e predict(int q, bit [15:0] id);
       cae_ring r;
@@ -313,6 +321,9 @@ package cae_model_pkg;
             return;
           end
           r = ring[q];
+          if (item.outcome != OUT_HOLD && int'(16'(id - int'(r.next_id))) >= issue_limit(q))
+            fail($sformatf("bench: q%0d id %0d arrived %0d past the next to post, beyond the %0d outstanding allowed",
+                           q, id, 16'(id - int'(r.next_id)), issue_limit(q)));
           if (r.pending.exists(id)) begin
             if (item.outcome == OUT_EITHER && !r.pending[id].has_alt) begin
               r.pending[id].has_alt = 1;

@@ -523,11 +523,12 @@ module cae_tb;
     return int'(16'(issue_next[q] - m.ring[q].next_id));
   endfunction
 
-  // The host issues identifiers in order, at most WINDOW_DEPTH of a queue
-  // outstanding, and returns one of the oldest `spread` of them.
+  // The host issues identifiers in order, keeps no more of a queue
+  // outstanding than the integration rule allows, and returns one of the
+  // oldest `spread` of them.
   function automatic bit pick_id(int q, int spread, output bit [15:0] id);
     int index;
-    while (pool[q].size() < spread && outstanding(q) < WINDOW_DEPTH) begin
+    while (pool[q].size() < spread && outstanding(q) < m.issue_limit(q)) begin
       pool[q].push_back(issue_next[q]);
       issue_next[q]++;
     end
@@ -563,6 +564,19 @@ module cae_tb;
     bit [15:0] id;
     if (!pick_id(q, 1, id)) fail($sformatf("bench: q%0d has no identifier left to issue", q));
     else send(producer, q, id, OUT_ACCEPT, not_before);
+  endtask
+
+  // The next identifier of q, waiting for an earlier command of q to post
+  // while q has all it may have outstanding.
+  task automatic issue_wait(int q, output bit ok, output bit [15:0] id);
+    int waited = 0;
+    ok = pick_id(q, 1, id);
+    while (!ok && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+      ok = pick_id(q, 1, id);
+    end
+    if (!ok) fail($sformatf("bench: q%0d issued nothing new in %0d cycles", q, waited));
   endtask
 
   function automatic bit producers_empty();

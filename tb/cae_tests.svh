@@ -317,12 +317,13 @@ task automatic test_reorder();
   queue_open(9, 6, 1'b0, 0, 0, 16'(rnd()));
   queue_open(13, 64, 1'b0, 0, 0, 16'(rnd()));
   queue_open(17, 64, 1'b1, 255, 2, 16'(rnd()));
-  begin
+  // A ring of 6 allows five outstanding, so q9 takes its 15 in rounds of five.
+  for (int round = 0; round < 3; round++) begin
     longint start = cyc + 3;
-    for (int i = 0; i < 14; i++) send_next(FL, 9, start + i);
-    for (int i = 0; i < 14; i++) send_next(NW, 13, start + i);
+    for (int i = 0; i < 5; i++) send_next(FL, 9, start + i);
+    if (round == 0) for (int i = 0; i < 14; i++) send_next(NW, 13, start + i);
+    settle(200, 1'b0, "R2 back-to-back posts");
   end
-  settle(200, 1'b0, "R2 back-to-back posts");
   begin
     longint start = cyc + 3;
     for (int i = 0; i < 12; i++) send_next(i % 2, i % 4 == 0 ? 9 : 13, start + i / 2);
@@ -782,7 +783,9 @@ task automatic test_coalesce();
     bit [15:0] id;
     bit [15:0] status = (i % 3 == 0) ? 16'hffff : (i % 3 == 1) ? 16'h0001 : 16'h8001;
     item_t     it;
-    void'(pick_id(9, 1, id));
+    bit        ok;
+    issue_wait(9, ok, id);
+    if (!ok) break;
     it = make_item(9, id, OUT_ACCEPT, 0, status, 1'b1);
     send_item(urange(0, 1), it);
     cycles(urange(0, 3));
@@ -808,6 +811,30 @@ task automatic test_coalesce();
   post_pct = 100;
   irq_pct = 100;
   settle(3000, 1'b1, "coalesce random");
+
+  // every queue of every slice, with a threshold force of three entries in
+  // one write and a deadline force split at a line end
+  for (int q = 0; q < QUEUES; q++) if (m.enabled[q]) queue_close(q);
+  for (int q = 0; q < QUEUES; q++) queue_open(q, 8, 1'b1, 2, 4, 16'(rnd()));
+  for (int round = 0; round < 2; round++) begin
+    int want_posted = (round == 0) ? 3 : 5;
+    int waited = 0;
+    bit done = 1'b0;
+    for (int q = 0; q < QUEUES; q++)
+      for (int i = 0; i < 3 - round; i++) send_next((q + i) % 2, q);
+    while (!done && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+      done = 1'b1;
+      for (int q = 0; q < QUEUES; q++)
+        if (m.ring[q].posted < want_posted || m.ring[q].irqs < round + 1) done = 1'b0;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      expect_posted(q, want_posted, $sformatf("all queues, force %0d", round + 1));
+      expect_irqs(q, round + 1, $sformatf("all queues, force %0d", round + 1));
+    end
+  end
+  for (int q = 0; q < QUEUES; q++) queue_close(q);
 endtask
 
 // MERGE
