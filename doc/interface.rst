@@ -514,7 +514,8 @@ must be written before the queue is enabled.
      - ``ENABLE``
      - RW
      - Bit 0 enable, bit 1 coalescing enable, bits 31:16 first identifier on
-       write and the head on read. ERROR for a write that enables an enabled queue
+       write and the head on read. Reads 0 after reset. ERROR for a write
+       that enables an enabled queue
 
 A write of ``ENABLE`` with bit 0 set enables a disabled queue with the given
 coalescing mode and first identifier: the window is emptied, the tail is set
@@ -522,7 +523,9 @@ to slot 0, the phase to 1 and the count to 0. A write with bit 0 clear
 disables the queue: completions still in its window are dropped without
 being posted and without counting as errors, and writes already granted
 still leave. The coalescing mode can therefore change only while the queue
-is disabled. Reset disables every queue.
+is disabled. Reset disables every queue. A disabled queue's ``ENABLE`` reads
+bit 0 clear, with bit 1 and bits 31:16 still showing the mode and head it
+had when it was disabled.
 
 Where requests meet
 -------------------
