@@ -1,0 +1,243 @@
+Model checking of ordering and posting
+======================================
+
+We checked the reorder window, the posting rules and the interrupt ordering of
+one slice with two Murphi models before trusting the RTL. ``model/messages.m``
+follows completions, writes and interrupts as messages between the host, the
+two producers and the slice. ``model/pipeline.m`` follows the slice cycle by
+cycle from its lane buffers to its output buffer. ``model/run.sh`` (run by
+``make model``, outside CI) generates each configuration with Rumur, compiles
+the verifier with ``cc -O2 -mcx16`` and runs it on two threads. It exits
+non-zero when any result differs from the one expected below, including a run
+that cannot be built or does not finish within five minutes.
+
+Both models keep identifiers relative to the oldest one still owed an
+interrupt, and the ring phase relative to the host's, so that states which
+differ only by such an offset are stored once. Fields of empty buffer entries
+and free tag slots are undefined for the same reason.
+
+Message model
+-------------
+
+The model holds two producers (flash and network), each with a lane into the
+slice, and two queues of slice 0 (queues 0 and 4). Every combination of
+coalescing off and on is a start state. The slice part holds the window check,
+the window bits, the tag slots (identifier mod ``WINDOW_DEPTH``), the write
+selection with the caps at the line end and the ring end, the coalescing count
+and force, the empty marker, the output buffer and the interrupt buffer. The
+host gives out commands, takes every write and interrupt and checks them.
+
+A grant and its queue-state update are one step, and a deadline may pass at
+any step while the count is non-zero. The spine's buffers are reduced to one
+entry each, AHB traffic and ENABLE writes are left out, and the slices other
+than slice 0 are not modelled.
+
+The integration rule is a constant. With ``DEPTH_RULE`` the host has at most
+``WINDOW_DEPTH`` commands of a queue outstanding and any producer may return
+them in any order, so the run also covers every order that the older rule
+allowed. With ``ORDERED_RETURN`` and no depth rule, the host hands each command
+to one producer, which returns each queue in identifier order, and up to
+``WINDOW_DEPTH + 1`` commands are outstanding. ``CHECK_AFTER_MERGE`` moves the
+window check behind the lane merge.
+
+Cycle model
+-----------
+
+The model holds the two lanes with their two-entry buffers and registered
+ready, the window check on each lane head with its stalls (held, tag bank read
+at the coming edge, operation buffer full), the merge with its alternating
+priority, the tag banks, the window bits, head, tail mod 4, slots left and
+force of each queue, the operation buffer, the queue-state loop with its issue,
+data and update stages, forwarding from the operations one and two cycles
+older, the register file, the loop events (force, reload, count flag), the
+timer scan, the grant register with both classes and their round-robin order,
+the read and data stages and the two-entry output buffer with ``post_ready``
+from the outside. A ghost copy of each queue's state is updated in issue order,
+as a serial machine would do it, and the update stage must see exactly that
+state.
+
+At most one new completion enters the two lanes per cycle, and a deadline
+passes at a timer operation by free choice. The aged timer priority, AHB
+holds, ENABLE writes and init operations, and the spine are left out. Queues
+with both coalescing modes at once gave a state space that did not finish in
+five minutes, so the cycle model runs two coalescing-off queues, and one
+coalescing queue with the other queue idle. The mix of modes is covered only at
+message level.
+
+``FORWARD_DISTANCE_2``, ``FORCE_HOLDS`` and ``RELOAD_CLEARS_TAIL`` switch the
+three rules found below, and ``SCENARIO_E`` restricts the inputs to the second
+review's case 3.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+   * - Ownership
+     - A completion enters only a free tag slot, a grant reads only slots that
+       hold its identifiers, and a tag bank is never read and written in one
+       cycle. Window bits and tag slots agree in every state.
+   * - Data
+     - The host expects each entry once, with the next identifier of its
+       queue, at its slot and with the phase of that slot. A completion that
+       no state expects (a duplicate, one behind the head, an entry not given
+       out) is an error.
+   * - Order
+     - Entries arrive in identifier order from slot 0. No write crosses a line
+       or the ring end. Every write of a coalescing-off queue carries an
+       interrupt, and an interrupt is never ahead of the entries it covers.
+   * - Serial equivalence
+     - In the cycle model, the state that the update stage takes (forwarded or
+       read) equals the serial state, and the register file equals it when the
+       loop is empty.
+   * - Progress
+     - From every state, a state can be reached in which every command given
+       out has been posted and covered by an interrupt (Rumur's liveness
+       property). The message model also reports a state with no move left as
+       a deadlock.
+
+Runs
+----
+
+The table gives the results of ``make model`` on this machine, with two
+threads and Rumur 2025.02.02. Every result matched its expectation. A run that
+stops at an error reports the states seen until then, which vary a little from
+run to run because two threads search at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Expected
+     - States
+     - Time
+   * - ``messages_spec``
+     - window 2, ring 5, depth rule
+     - pass
+     - 2,564,551
+     - 143 s
+   * - ``messages_r1_after_merge``
+     - check after the merge, ordered return, no depth rule
+     - deadlock
+     - 20,945
+     - 0 s
+   * - ``messages_ordered_only``
+     - ordered return, no depth rule
+     - deadlock
+     - 11,674
+     - 1 s
+   * - ``pipeline_spec``
+     - window 2, ring 6, two coalescing-off queues
+     - pass
+     - 123,784
+     - 27 s
+   * - ``pipeline_coalesce``
+     - window 3, ring 6, one coalescing queue, threshold 1
+     - pass
+     - 579,025
+     - 180 s
+   * - ``pipeline_r2_no_forward2``
+     - as ``pipeline_spec``, no distance-2 forwarding
+     - serial state differs
+     - 3,345
+     - 1 s
+   * - ``pipeline_tail_not_cleared``
+     - as ``pipeline_spec``, reload keeps tail mod 4
+     - write crosses a line
+     - 349,145
+     - 22 s
+   * - ``pipeline_case3``
+     - window 8, ring 8, threshold 4, case-3 inputs
+     - pass, one interrupt
+     - 267,039
+     - 214 s
+   * - ``pipeline_case3_one_shot``
+     - as ``pipeline_case3``, the forced post ends the force
+     - liveness violated
+     - 267,035
+     - 228 s
+
+Counterexamples
+---------------
+
+Each counterexample is kept as a testbench case in ``tests/cases``, written
+for any window depth ``W``.
+
+R1, window check after the merge (``r1_window_after_merge.txt``). The host
+gives queue 0 identifier 0 and queue 4 identifiers 0 and 1 to the flash
+producer, and queue 4 identifier 2 to the network producer. The network
+producer returns identifier 2 of queue 4 first, and it enters the merge. Its
+distance from the head is 2 = ``W``, so it is held, and it holds the merge. The
+flash lane's completion of queue 0 waits behind it, and queue 4's identifiers
+0 and 1 never reach the slice. Each producer kept identifier order, so the
+rule of the time did not exclude this.
+
+Ordered return across two queues (``r1b_ordered_return_two_queues.txt``). With
+the check on each lane, the host gives queue 0 identifiers 0 and 1 to flash and
+2 to network, and queue 4 identifiers 0 and 1 to network and 2 to flash. The
+network producer returns queue 0 identifier 2 and the flash producer returns
+queue 4 identifier 2. Both are held at the head of their lanes, and each lane
+holds the completions that the other queue needs. Each producer returned each
+queue in order, so that rule does not prevent the deadlock.
+
+Depth rule (``r1c_depth_rule_two_queues.txt``). With at most ``W`` commands of
+a queue outstanding, ``messages_spec`` finds no deadlock for any assignment of
+commands to producers and any return order. No completion can then be ``W``
+or more ahead of the head, so no lane is ever held.
+
+R2, no forwarding at distance 2 (``r2_forward_distance_2.txt``). Queue 4 gets
+identifier 0 and, two cycles later, identifier 1. The first write is granted
+at cycle 3 and its post issues at cycle 4. Queue 4 is excluded while it sits in
+the grant register, so the second write is granted at cycle 5 and its post
+issues at cycle 6, the edge at which the first post writes the register file.
+The read returns tail 0, the operation one cycle older is a bubble, and
+without the bypass from the operation two cycles older the update stage takes
+tail 0 where the serial state has tail 1. Both entries would go to slot 0.
+
+Case 3, count cleared by a force capped at a line (``case3_force_capped.txt``).
+Queue 4 coalesces with a threshold of 4, and queue 0 has coalescing off. The
+network lane takes queue 4 identifiers 0, 1, 2 and 4, then queue 0 identifiers
+0 and 1, then queue 4 identifier 3, one per cycle, while ``post_ready`` is low.
+The two writes of queue 0 fill the writer, so queue 4's full line is not
+granted, and the fifth arrival raises the force with its end at identifier 5
+and clears the count. When one write leaves, the writer grants queue 4's forced
+write, capped at the line end at 4 entries. With the rule "the forced post
+clears the count and ends", that write carries the interrupt and ends the
+force. Identifier 4 then stays in the window with a count of 0, no force and
+no deadline to raise one, and is never posted. With the specified rule the
+force holds, identifier 4 follows in the next write, and that write carries
+the only interrupt of queue 4. The ``pipeline_case3`` run checks that no
+second interrupt is sent.
+
+Ring wrap keeps the line slot (``ring_wrap_line_slot.txt``). This one was not
+a review finding. The specification advances tail mod 4 at each grant and
+reloads slots left at the wrap, but does not restart tail mod 4. With a ring
+of 6 entries, the wrap after slot 5 leaves tail mod 4 at 2 while the tail is 0.
+From then on the line caps are wrong, and a write of two entries was built at
+slots 3 and 4, across the line end.
+
+Decisions
+---------
+
+The models made us fix the following rules. They are part of the
+specification.
+
+- The window check is made on the head of each lane, before the merge. A held
+  lane never takes part in the merge and never blocks the other lane.
+- Integration rule: the host has at most ``WINDOW_DEPTH`` commands of one
+  queue issued and not yet posted. No rule on the order in which producers
+  return completions is needed or given.
+- The queue-state update takes the state of the operation issued one cycle
+  earlier when it has the same queue, else that of the operation issued two
+  cycles earlier when it has the same queue, else the register file read.
+  Both bypasses are required.
+- A force ends only with the grant whose write contains its force end. A
+  forced write that is capped at the line end or the ring end does not end it
+  and carries no interrupt. The count is cleared when the force is raised, not
+  by the post.
+- A reload from the queue-state loop sets slots left to the ring length and
+  tail mod 4 to 0.

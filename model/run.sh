@@ -1,0 +1,95 @@
+#!/bin/sh
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/model
+threads=2
+limit=${MODEL_TIME_LIMIT:-300}
+failures=0
+
+command -v rumur >/dev/null || { echo "run.sh: rumur not found (apt-get install rumur)" >&2; exit 2; }
+command -v cc >/dev/null || { echo "run.sh: no C compiler" >&2; exit 2; }
+mkdir -p "$work" || exit 2
+
+# Build one configuration of a model and check it against the expected result:
+# "pass", or the message the verifier must report.
+check() {
+    name=$1 model=$2 expect=$3 flags=$4
+    shift 4
+    src=$work/$name.m
+    cp "$root/model/$model" "$src" || { failures=$((failures + 1)); return; }
+
+    # Override constants named on the command line. A name the model lacks is a
+    # mistake in this script, so it fails the run.
+    for setting in "$@"; do
+        key=${setting%%=*}
+        value=${setting#*=}
+        if ! grep -q "^  $key *: " "$src"; then
+            echo "$name: FAIL, constant $key not in $model"
+            failures=$((failures + 1))
+            return
+        fi
+        sed -i "s/^\(  $key *: \).*;/\1$value;/" "$src"
+    done
+
+    if ! rumur --threads $threads $flags --output "$work/$name.c" "$src" >"$work/$name.gen" 2>&1 \
+        || ! cc -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread 2>>"$work/$name.gen"; then
+        echo "$name: FAIL, build (see $work/$name.gen)"
+        failures=$((failures + 1))
+        return
+    fi
+
+    start=$(date +%s)
+    timeout "$limit" "$work/$name" >"$work/$name.log" 2>&1
+    rc=$?
+    seconds=$(( $(date +%s) - start ))
+    states=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$work/$name.log" | tail -1)
+    [ -n "$states" ] || states="no state count"
+
+    if [ $rc -eq 124 ]; then
+        result="FAIL, no answer within $limit s"
+    elif [ "$expect" = pass ]; then
+        if [ $rc -eq 0 ] && grep -q 'No error found' "$work/$name.log"; then
+            result=ok
+        else
+            result="FAIL, expected a pass: $(grep -v '^$' "$work/$name.log" | grep -m1 -A1 -E 'error trace|violated' | tail -1 | tr -s '\t' ' ')"
+        fi
+    else
+        if [ $rc -ne 0 ] && grep -qF "$expect" "$work/$name.log"; then
+            result="ok, reports: $expect"
+        else
+            result="FAIL, expected \"$expect\", exit $rc"
+        fi
+    fi
+    case $result in FAIL*) failures=$((failures + 1)) ;; esac
+    echo "$name: $result ($states, ${seconds} s)"
+}
+
+# MESSAGE MODEL
+check messages_spec messages.m pass ""
+check messages_r1_after_merge messages.m "deadlock" "" \
+    CHECK_AFTER_MERGE=true ORDERED_RETURN=true DEPTH_RULE=false
+check messages_ordered_only messages.m "deadlock" "" \
+    ORDERED_RETURN=true DEPTH_RULE=false
+
+# CYCLE MODEL
+# Every state has a clock edge, so a run that ends idle would count as a
+# deadlock. Progress is checked by the liveness property instead.
+cycle="--deadlock-detection off"
+check pipeline_spec pipeline.m pass "$cycle"
+check pipeline_coalesce pipeline.m pass "$cycle" \
+    ACTIVE_0=false COALESCE_1=true WINDOW_DEPTH=3
+check pipeline_r2_no_forward2 pipeline.m "forwarded state differs from the serial state" "$cycle" \
+    FORWARD_DISTANCE_2=false
+check pipeline_tail_not_cleared pipeline.m "write crosses a line" "$cycle" \
+    RELOAD_CLEARS_TAIL=false
+case3="SCENARIO_E=true COALESCE_1=true WINDOW_DEPTH=8 RING_SIZE=8 THRESHOLD=4 INPUT_SPAN=5 ID_RANGE=16 HALF_RANGE=8"
+check pipeline_case3 pipeline.m pass "$cycle" $case3
+check pipeline_case3_one_shot pipeline.m 'liveness property "every completion posted and interrupted" violated' "$cycle" \
+    $case3 FORCE_HOLDS=false
+
+if [ $failures -ne 0 ]; then
+    echo "model: $failures result(s) differ from the expectation"
+    exit 1
+fi
+echo "model: all results as expected"
