@@ -58,6 +58,17 @@ define layout
 	  echo 'layout: the constraints did not apply cleanly'; exit 1; fi
 endef
 
+# $(call route_layout,CONFIG,WORK_DIR,TARGETS,LOG)
+# The stages after placement, each started from the database that the one before left (the flow's do- targets),
+# so the flow itself remakes nothing upstream. The tree builder spends skew on timing unless -max_skew bounds
+# it (30 ps here), and the final extraction keeps its result over a short with -allow_connection_faults.
+define route_layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
+	  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	  CTS_TOOL_ARGS='-max_skew 30' FINAL_EXTRACT_ARGS='-allow_connection_faults' \
+	  $(3) > $(4) 2>&1 || { tail -40 $(4); exit 1; }
+endef
+
 # $(call layout_script,SCRIPT,LOG) runs a script of the layout tool on its own.
 define layout_script
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
@@ -69,6 +80,23 @@ define picture
 	PICTURE_DEF=$(1) PICTURE_LEFS='$(2)' PICTURE_PNG=$(3).full.png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	$(PICTURES) -no_init -threads $(THREADS) -exit scripts/picture.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 	magick $(3).full.png -colors 16 PNG8:$(3)
+endef
+
+# $(call picture_script,SCRIPT,DEF,LEFS,PNG) takes the picture with a script of its own.
+define picture_script
+	PICTURE_DEF=$(2) PICTURE_LEFS='$(3)' PICTURE_PNG=$(4).full.png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	$(PICTURES) -no_init -threads $(THREADS) -exit $(1) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+	magick $(4).full.png -colors 16 PNG8:$(4)
+endef
+
+# SIMULATION
+# $(call simulate,TOP,LOG,LIBRARIES,SOURCES,INCLUDE_DIRS,DEFINES)
+# Four states, timing paths and checks off. Cell and macro models are read as libraries, so only the bench is a
+# top. A run that does not end with its bench's PASS line fails, also where the simulator exits 0.
+define simulate
+	$(SIMULATOR) sim --top $(1) --seed 1 --threads $(THREADS) --build-threads $(THREADS) -nospecify \
+	  --timescale 1ns/1ps $(addprefix -v ,$(3)) $(addprefix +incdir+,$(5)) $(addprefix -D,$(6)) $(4) \
+	  > $(2) 2>&1; status=$$?; tail -12 $(2); [ $$status -eq 0 ] && grep -q '^$(1): PASS' $(2)
 endef
 
 # EQUIVALENCE
