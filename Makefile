@@ -21,7 +21,7 @@ TOP_REPORTS   := $(TOP_DIR)/orfs/reports/asap7/cae_top/base
 
 STAGES := 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 
-.PHONY: all synth-slice place-slice equivalence-slice abstract-slice synth-top place-top \
+.PHONY: all ci tools-check synth-slice place-slice equivalence-slice abstract-slice synth-top place-top \
         picture-slice picture-top floorplan-check bench model signoff versions FORCE
 
 all: place-slice equivalence-slice floorplan-check
@@ -90,10 +90,14 @@ runs/img/cae_slice_place.png: $(SLICE_DIR)/place/3_place.def scripts/picture.tcl
 	cp $(SLICE_DIR)/place/picture.png $@
 
 # SLICE ABSTRACT
-# The top takes the placed slice as a macro: its LEF and one timing view per corner, each written in a session
-# of its own from constraints without the driving cell.
+# The top takes the slice as a macro: its LEF and one timing view per corner, each written in a session of its
+# own from constraints without the driving cell. Once views-slice has written the routed slice's views, these
+# stand for the abstract, and are rebuilt from the routed slice when it changes. Until then the abstract comes
+# from the placement, with ideal clocks.
 SLICE_ABSTRACT := $(SLICE_DIR)/views
+ROUTED_VIEWS   := $(SLICE_ABSTRACT)/routed.txt
 
+ifeq ($(wildcard $(ROUTED_VIEWS)),)
 $(SLICE_ABSTRACT)/cae_slice.lef: $(SLICE_DIR)/place/3_place.def flow/cae_slice/abstract.tcl
 	rm -rf $(SLICE_ABSTRACT) && mkdir -p $(SLICE_ABSTRACT)
 	ABSTRACT_ODB=$(SLICE_RESULTS)/3_place.odb ABSTRACT_DIR=$(SLICE_ABSTRACT) ABSTRACT_CORNER=slow \
@@ -107,6 +111,103 @@ $(SLICE_ABSTRACT)/cae_slice.lef: $(SLICE_DIR)/place/3_place.def flow/cae_slice/a
 	  $(call layout_script,flow/cae_slice/abstract.tcl,$(SLICE_ABSTRACT)/typical.log)
 
 abstract-slice: $(SLICE_ABSTRACT)/cae_slice.lef
+else
+$(SLICE_ABSTRACT)/cae_slice.lef: $(ROUTED_VIEWS)
+
+abstract-slice: $(ROUTED_VIEWS)
+endif
+
+# SLICE CLOCK TREE AND ROUTING
+# The stages run in a work folder of their own, from a copy of the placed database, so that a new placement
+# does not pull the floor from under a running route. Each stage has its own stamp over its settings and the
+# database of the stage before, so a change reruns the stages from the one it touches, and a stage whose
+# database comes out the same stops the rerun there.
+ROUTE_DIR     := $(SLICE_DIR)/route
+ROUTE_CONFIG  := flow/cae_slice/route/config.mk
+ROUTE_RESULTS := $(ROUTE_DIR)/orfs/results/asap7/cae_slice/base
+ROUTE_REPORTS := $(ROUTE_DIR)/orfs/reports/asap7/cae_slice/base
+FINAL_DIR     := $(SLICE_DIR)/final
+ROUTE_COMMON  := $(ROUTE_CONFIG) flow/cae_slice/route/rc.tcl flow/cae_slice/route/flow.sdc $(SLICE_SDC) \
+                 flow/cae_slice/config.mk tools/tools.mk
+CTS_FLOW      := flow/cae_slice/route/cts.mk flow/cae_slice/route/pre_cts.tcl flow/cae_slice/route/post_cts.tcl \
+                 flow/cae_slice/route/clock.tcl
+GRT_FLOW      := flow/cae_slice/route/grt.mk flow/cae_slice/route/post_grt.tcl
+DETAIL_FLOW   := flow/cae_slice/route/detail.mk flow/cae_slice/route/post_drt.tcl
+FINAL_FLOW    := flow/cae_slice/route/final.mk flow/cae_slice/route/pre_final.tcl flow/cae_slice/route/final.tcl
+
+.PHONY: route-slice gds-slice views-slice picture-slice-route
+
+$(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/place/3_place.def $(ROUTE_COMMON) $(CTS_FLOW) FORCE
+	$(stamp)
+
+$(ROUTE_RESULTS)/4_cts.odb: $(SLICE_DIR)/cts.stamp
+	mkdir -p $(ROUTE_RESULTS) && rm -f $(ROUTE_RESULTS)/3_* $(ROUTE_RESULTS)/4_*
+	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc $(ROUTE_RESULTS)/
+	$(call route_layout,$(ROUTE_CONFIG),$(ROUTE_DIR)/orfs,do-4_1_cts do-4_cts,$(ROUTE_DIR)/cts.log)
+	cat $(ROUTE_REPORTS)/4_cts_repaired.rpt
+
+$(SLICE_DIR)/grt.stamp: $(ROUTE_RESULTS)/4_cts.odb $(GRT_FLOW) FORCE
+	$(stamp)
+
+$(ROUTE_RESULTS)/5_1_grt.odb: $(SLICE_DIR)/grt.stamp
+	rm -f $(ROUTE_RESULTS)/5_1_*
+	$(call route_layout,$(ROUTE_CONFIG),$(ROUTE_DIR)/orfs,do-5_1_grt,$(ROUTE_DIR)/grt.log)
+	cat $(ROUTE_REPORTS)/5_1_grt_slack.rpt
+
+$(SLICE_DIR)/detail.stamp: $(ROUTE_RESULTS)/5_1_grt.odb $(DETAIL_FLOW) FORCE
+	$(stamp)
+
+$(ROUTE_RESULTS)/5_route.odb: $(SLICE_DIR)/detail.stamp
+	rm -f $(ROUTE_RESULTS)/5_2_* $(ROUTE_RESULTS)/5_3_* $(ROUTE_RESULTS)/5_route.*
+	$(call route_layout,$(ROUTE_CONFIG),$(ROUTE_DIR)/orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_DIR)/detail.log)
+
+route-slice: $(ROUTE_RESULTS)/5_route.odb
+
+# SLICE GDS
+# The final report writes the DEF, netlist and SPEF; KLayout then streams the GDS, in which the SRAMs stay empty
+# (GDS_ALLOW_EMPTY).
+$(SLICE_DIR)/final.stamp: $(ROUTE_RESULTS)/5_route.odb $(FINAL_FLOW) FORCE
+	$(stamp)
+
+$(FINAL_DIR)/cae_slice.gds: $(SLICE_DIR)/final.stamp
+	rm -rf $(FINAL_DIR) $(ROUTE_RESULTS)/6_*
+	$(call route_layout,$(ROUTE_CONFIG),$(ROUTE_DIR)/orfs,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(ROUTE_DIR)/final.log)
+	mkdir -p $(FINAL_DIR)
+	cp $(ROUTE_RESULTS)/6_final.def $(FINAL_DIR)/cae_slice.def
+	cp $(ROUTE_RESULTS)/6_final.v $(FINAL_DIR)/cae_slice.v
+	cp $(ROUTE_RESULTS)/6_final.spef $(FINAL_DIR)/cae_slice.spef
+	cp $(ROUTE_RESULTS)/6_final.gds $(FINAL_DIR)/cae_slice.gds
+	cat $(ROUTE_REPORTS)/6_final_slack.rpt
+
+$(FINAL_DIR)/cae_slice.def: $(FINAL_DIR)/cae_slice.gds
+
+gds-slice: $(FINAL_DIR)/cae_slice.gds
+
+# SLICE VIEWS
+# One session a corner, each with only that corner's libraries, from the functional SDC without the driving cell.
+$(SLICE_DIR)/views.stamp: $(FINAL_DIR)/cae_slice.def flow/cae_slice/route/views.tcl $(SLICE_SDC) FORCE
+	$(stamp)
+
+$(ROUTED_VIEWS): $(SLICE_DIR)/views.stamp
+	rm -rf $(SLICE_ABSTRACT) && mkdir -p $(SLICE_ABSTRACT)
+	$(foreach corner,slow fast typical,\
+	  VIEW_ODB=$(ROUTE_RESULTS)/6_final.odb VIEW_SPEF=$(FINAL_DIR)/cae_slice.spef VIEW_DIR=$(SLICE_ABSTRACT) \
+	  VIEW_CORNER=$(corner) VIEW_LIBS='$(VIEW_LIBS_$(corner)) $(SRAM_LIBS)' SDC_NO_DRIVER=1 \
+	  $(call layout_script,flow/cae_slice/route/views.tcl,$(SLICE_ABSTRACT)/$(corner).log);)
+	echo "routed: $(FINAL_DIR)/cae_slice.def" > $@
+
+VIEW_LIBS_slow    := $(STD_LIBS)
+VIEW_LIBS_fast    := $(STD_LIBS_FAST)
+VIEW_LIBS_typical := $(STD_LIBS_TYPICAL)
+
+views-slice: $(ROUTED_VIEWS)
+
+picture-slice-route: runs/img/cae_slice_route.png
+
+runs/img/cae_slice_route.png: $(FINAL_DIR)/cae_slice.def flow/cae_slice/route/picture.tcl
+	mkdir -p runs/img
+	$(call picture_script,flow/cae_slice/route/picture.tcl,$(FINAL_DIR)/cae_slice.def,$(TECH_LEF) $(STD_LEFS) $(SRAM_LEFS),$(FINAL_DIR)/picture.png)
+	cp $(FINAL_DIR)/picture.png $@
 
 # TOP
 TOP_MACRO_LIBS := $(SLICE_ABSTRACT)/cae_slice_slow.lib
@@ -141,7 +242,92 @@ runs/img/cae_top_place.png: $(TOP_DIR)/place/3_place.def scripts/picture.tcl
 	$(call picture,$(TOP_DIR)/place/3_place.def,$(TECH_LEF) $(STD_LEFS) $(TOP_MACRO_LEFS),$(TOP_DIR)/place/picture.png)
 	cp $(TOP_DIR)/place/picture.png $@
 
+# OWN CHECKS
+# These read the flow's results as they stand and never remake them, so that a check cannot start a placement
+# or a route under a running flow. A result that is missing fails the check.
+OWN_DIR     := $(BUILD)/own
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SLICE_ODB   := $(SLICE_RESULTS)/3_place.odb
+TOP_ODB     := $(TOP_RESULTS)/3_place.odb
+
+.PHONY: xcheck scan-check cell-mix
+xcheck scan-check cell-mix: THREADS := 3
+
+# $(call need,FILE,CHECK)
+need = test -f $(1) || { echo "$(2): $(1) is missing"; exit 1; }
+
+# Reset from an unknown start, in four states, on the RTL (or a copy of it in XCHECK_RTL_DIR).
+XCHECK_DIR     := $(OWN_DIR)/xcheck
+XCHECK_RTL_DIR ?= rtl
+XCHECK_RTL     = $(sort $(wildcard $(XCHECK_RTL_DIR)/lib/*.v $(XCHECK_RTL_DIR)/slice/*.v $(XCHECK_RTL_DIR)/spine/*.v))
+XCHECK_MODELS  = $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v) $(wildcard sim/*.v)
+
+xcheck:
+	@$(call need,$(XCHECK_RTL_DIR)/spine/cae_top.v,xcheck)
+	mkdir -p $(XCHECK_DIR)
+	$(call simulate,reset_xcheck_tb,$(XCHECK_DIR)/sim.log,$(XCHECK_MODELS),$(XCHECK_RTL) tests/cases/reset_xcheck_tb.sv)
+
+# Scan shift through every chain of the placed slice, of the routed slice when it exists, and of the placed
+# top with the placed slice in it. SCAN_SLICE_NETLIST takes another slice netlist in place of the placed one.
+SCAN_DIR           := $(OWN_DIR)/scan
+SCAN_MODELS         = $(SCAN_DIR)/cells.v $(wildcard sim/*.v)
+SCAN_SLICE_NETLIST ?= $(SCAN_DIR)/cae_slice/cae_slice.v
+SCAN_BENCH         := tests/cases/scan_shift_tb.sv
+
+# $(call scan_shift,DIR,DUT,NETLIST,LIBRARIES,CHAIN_OPTIONS)
+define scan_shift
+	scripts/scan_chains.py --netlist $(3) $(5) --out $(1)/chains.svh
+	$(call simulate,scan_shift_tb,$(1)/sim.log,$(SCAN_MODELS) $(4),$(3) $(SCAN_BENCH),$(1),SCAN_DUT=$(2))
+endef
+
+scan-check:
+	@$(call need,$(SLICE_ODB),scan-check)
+	mkdir -p $(SCAN_DIR)/cae_slice $(SCAN_DIR)/cae_slice_routed $(SCAN_DIR)/cae_top
+	scripts/scan_cells.py --kit $(CELL_MODELS) --out $(SCAN_DIR)/cells.v
+	SCAN_ODB=$(SLICE_ODB) SCAN_NETLIST=$(SCAN_DIR)/cae_slice/cae_slice.v \
+	  $(call layout_script,scripts/scan_netlist.tcl,$(SCAN_DIR)/cae_slice/netlist.log)
+	$(call scan_shift,$(SCAN_DIR)/cae_slice,cae_slice,$(SCAN_SLICE_NETLIST))
+	$(if $(wildcard $(FINAL_DIR)/cae_slice.v),\
+	  cp $(FINAL_DIR)/cae_slice.v $(SCAN_DIR)/cae_slice_routed/cae_slice.v)
+	$(if $(wildcard $(FINAL_DIR)/cae_slice.v),\
+	  $(call scan_shift,$(SCAN_DIR)/cae_slice_routed,cae_slice,$(SCAN_DIR)/cae_slice_routed/cae_slice.v))
+	$(if $(wildcard $(TOP_ODB)),\
+	  SCAN_ODB=$(TOP_ODB) SCAN_NETLIST=$(SCAN_DIR)/cae_top/cae_top.v \
+	  $(call layout_script,scripts/scan_netlist.tcl,$(SCAN_DIR)/cae_top/netlist.log))
+	$(if $(wildcard $(TOP_ODB)),\
+	  $(call scan_shift,$(SCAN_DIR)/cae_top,cae_top,$(SCAN_DIR)/cae_top/cae_top.v,$(SCAN_SLICE_NETLIST),--slice-netlist $(SCAN_SLICE_NETLIST)))
+
+# Hold-buffer area and SLVT share of the placed slice, the routed slice when it exists, and the placed top.
+CELL_MIX_DIR        := $(OWN_DIR)/cell_mix
+CELL_MIX_HOLD_LIMIT ?= 10
+CELL_MIX_SLVT_LIMIT ?= 32
+
+# $(call cell_mix,DEF,LEFS,NAME)
+define cell_mix
+	MIX_DEF=$(1) MIX_LEFS='$(2)' MIX_REPORT=$(CELL_MIX_DIR)/$(3).rpt \
+	  MIX_HOLD_LIMIT=$(CELL_MIX_HOLD_LIMIT) MIX_SLVT_LIMIT=$(CELL_MIX_SLVT_LIMIT) \
+	  $(call layout_script,scripts/cell_mix.tcl,$(CELL_MIX_DIR)/$(3).log)
+endef
+
+cell-mix:
+	@$(call need,$(SLICE_DIR)/place/3_place.def,cell-mix)
+	mkdir -p $(CELL_MIX_DIR)
+	$(call cell_mix,$(SLICE_DIR)/place/3_place.def,$(TECH_LEF) $(STD_LEFS) $(SRAM_LEFS),cae_slice_place)
+	cat $(CELL_MIX_DIR)/cae_slice_place.rpt
+	$(if $(wildcard $(FINAL_DIR)/cae_slice.def),\
+	  $(call cell_mix,$(FINAL_DIR)/cae_slice.def,$(TECH_LEF) $(STD_LEFS) $(SRAM_LEFS),cae_slice_final) \
+	  && cat $(CELL_MIX_DIR)/cae_slice_final.rpt)
+	$(if $(and $(wildcard $(TOP_DIR)/place/3_place.def),$(wildcard $(TOP_MACRO_LEFS))),\
+	  $(call cell_mix,$(TOP_DIR)/place/3_place.def,$(TECH_LEF) $(STD_LEFS) $(TOP_MACRO_LEFS),cae_top_place) \
+	  && cat $(CELL_MIX_DIR)/cae_top_place.rpt)
+
 # VERIFICATION AND SIGN-OFF
+ci:
+	scripts/ci.sh
+
+tools-check:
+	@$(TOOL_VERSIONS)
+
 bench:
 	signoff run signoff/cae_top.toml --only design,bench --out build/signoff_bench
 

@@ -103,3 +103,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch on the clock of its last flop, which holds the last bit for half a cycle so that the next slice's first flop cannot race it in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["cpl_fl_data[0]", "cpl_fl_data[64]", "cpl_fl_data[65]", "cpl_fl_data[71]",
+         "cpl_nw_data[0]", "cpl_nw_data[64]", "cpl_nw_data[65]", "cpl_nw_data[71]"]
+reason = "status bit 0 is ignored, queue bits 65:64 are this slice's number, and the spine drops completions with bit 71 set before they reach a slice (interface, completion format)"
