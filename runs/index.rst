@@ -65,3 +65,14 @@ standard-cell area with the SRAMs.
      - not routed
      - 30,770 (synthesized, slices as views)
      - top-place.rst
+   * - slice-route-1
+     - cae_slice
+     - 90be18a
+     - GDS and views
+     - +36.1
+     - 0
+     - +9.3 (FF)
+     - 22 to 37 edges, with free tracks
+     - 8 (6 at sign-off)
+     - 7,442
+     - slice-route.rst
