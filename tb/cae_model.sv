@@ -184,6 +184,9 @@ package cae_model_pkg;
     bit        vector_known[QUEUES];
     bit        coalesce_known[QUEUES];
     bit        enabled[QUEUES];
+    bit        ever_enabled[QUEUES];   // since the last reset
+    bit [15:0] stop_head[QUEUES];      // head range at the last disable
+    int        stop_run[QUEUES];
     cae_ring   ring[QUEUES];
     cae_ring   retired[$];
     cae_ring   vector_owner[int];
@@ -242,6 +245,9 @@ package cae_model_pkg;
         end
       for (int q = 0; q < QUEUES; q++) begin
         enabled[q] = 0;
+        ever_enabled[q] = 0;
+        stop_head[q] = 0;
+        stop_run[q] = 0;
         ring[q] = null;
         base_lo_known[q] = 0;
         base_hi_known[q] = 0;
@@ -680,7 +686,19 @@ package cae_model_pkg;
             5: begin
               if (rdata[0] != enabled[q] || rdata[15:2] != 0)
                 fail($sformatf("%s reads %h, expected enable %0d", name, rdata, enabled[q]));
-              else if (enabled[q]) begin
+              else if (!ever_enabled[q]) begin
+                if (rdata != 0) fail($sformatf("%s reads %h, expected 0 after reset", name, rdata));
+              end else if (!enabled[q]) begin
+                // A granted write may still be on its way, so the head it
+                // stopped at lies anywhere in the run that was contiguous.
+                bit [15:0] ahead = rdata[31:16] - stop_head[q];
+                if (rdata[1] != ring[q].coalesce)
+                  fail($sformatf("%s reads %h while disabled, expected coalescing %0d", name, rdata,
+                                 ring[q].coalesce));
+                if (int'(ahead) > stop_run[q])
+                  fail($sformatf("%s reads %h while disabled, expected head %0d to %0d", name, rdata,
+                                 stop_head[q], 16'(stop_head[q] + 16'(stop_run[q]))));
+              end else begin
                 cae_ring   r = ring[q];
                 bit [15:0] ahead = rdata[31:16] - r.next_id;
                 if (rdata[1] != r.coalesce)
@@ -708,6 +726,7 @@ package cae_model_pkg;
       if (ring[q] != null) if (!ring[q].retired) retire(ring[q]);
       ring[q] = r;
       enabled[q] = 1;
+      ever_enabled[q] = 1;
       if (vector_owner.exists(vector[q])) begin
         cae_ring other = vector_owner[vector[q]];
         if (!other.retired && other.q != q)
@@ -775,6 +794,8 @@ package cae_model_pkg;
               if (wdata[0]) enable_queue(q, wdata[1], wdata[31:16]);
               else if (enabled[q]) begin
                 enabled[q] = 0;
+                stop_head[q] = ring[q].next_id;
+                stop_run[q] = ring[q].run_length();
                 retire(ring[q]);
               end
             end

@@ -240,9 +240,66 @@ task automatic test_latency();
     if (m.latencies.size() != 4) fail($sformatf("burst %0d: %0d of 4 posted", b, m.latencies.size()));
     check_latencies(13, $sformatf("burst %0d", b), worst);
   end
+
+  // bursts of three into one slice, the third meeting the first one's tag read
+  for (int b = 0; b < 16; b++) begin
+    int     k = b % 4;
+    int     order = b / 4;
+    longint start;
+    cycles(40);
+    m.latencies.delete();
+    start = cyc + 3;
+    send_next(order % 2, slice_queues[k][0], start);
+    send_next(1 - order % 2, slice_queues[k][1], start);
+    send_next(order / 2, slice_queues[k][2], start + 1);
+    cycles(40);
+    if (m.latencies.size() != 3) fail($sformatf("burst of three %0d: %0d of 3 posted", b, m.latencies.size()));
+    check_latencies(13, $sformatf("burst of three %0d", b), worst);
+  end
   m.track_latency = 1'b0;
   settle(200, 1'b0, "latency");
   $display("FIGURE latency_max_cycles %0d", worst);
+
+  check_wait_states(slice_queues);
+endtask
+
+// AHB WAIT STATES
+task automatic expect_wait_states(bit write, bit [15:0] addr, bit [31:0] data, int want, string what);
+  int    tag = ahb_push(write, addr, data);
+  string kind = write ? "write" : "read";
+  int    waited;
+  ahb_wait(tag);
+  waited = int'(ahb_done_cycle[tag] - ahb_taken_cycle[tag]) - 1;
+  if (waited != want)
+    fail($sformatf("%s: AHB %s %h took %0d wait states, expected %0d", what, kind, addr, waited, want));
+endtask
+
+// Wait states of each access kind, into a slice whose clock has stopped and
+// into one kept running by a coalescing count, with its SRAMs free.
+task automatic check_wait_states(int slice_queues[4][4]);
+  expect_wait_states(1'b0, TICK, 0, 1, "global");
+  for (int k = 0; k < 4; k++) begin
+    int q = slice_queues[k][0];
+    int coalescing = slice_queues[k][3] + 64;
+    for (int running = 0; running < 2; running++) begin
+      int    extra = running ? 0 : 1;
+      string what = $sformatf("slice %0d, clock %s", k, running ? "running" : "stopped");
+      cycles(40);
+      expect_wait_states(1'b0, sreg(k, 1), 0, 5 + extra, what);
+      cycles(40);
+      expect_wait_states(1'b0, qreg(q, ENABLE), 0, 5 + extra, what);
+      cycles(40);
+      expect_wait_states(1'b0, qreg(q, VECTOR), 0, 7 + extra, what);
+      cycles(40);
+      expect_wait_states(1'b1, qreg(q, VECTOR), 32'(m.vector[q]), 8 + extra, what);
+      if (!running) begin
+        // one completion short of a line keeps the timer scan and the clock going
+        queue_open(coalescing, 64, 1'b1, 255, 255, 16'(rnd()));
+        send_next(FL, coalescing);
+      end
+    end
+    queue_close(coalescing);
+  end
 endtask
 
 // REORDER
@@ -522,6 +579,35 @@ task automatic test_lifecycle();
   settle(300, 1'b0, "after delete with writes waiting");
   queue_close(q);
   queue_close(q);
+
+  // Fields written while the slice's loop reads its configuration for
+  // traffic. A write merges its field into a word that was read first, so
+  // every other field of the queue must read back unchanged.
+  traffic_list = '{15, 19, 23, 27};
+  foreach (traffic_list[i]) queue_open(traffic_list[i], 64, 1'b0, 0, 0, 16'(rnd()));
+  traffic_spread = 4;
+  traffic_rate = 100;
+  traffic_on = 1'b1;
+  cycles(50);
+  for (int round = 0; round < 8; round++) begin
+    bit [63:0] base = ring_base(31);
+    void'(ahb_push(1'b1, qreg(31, BASE_LO), base[31:0]));
+    void'(ahb_push(1'b1, qreg(31, BASE_HI), base[63:32]));
+    void'(ahb_push(1'b1, qreg(31, SIZE), 32'(urange(1, 4095))));
+    void'(ahb_push(1'b1, qreg(31, VECTOR), 32'(vector_next + round)));
+    void'(ahb_push(1'b1, qreg(31, COALESCE), rnd() & 32'hffff));
+    for (int i = 0; i < 5; i++) void'(ahb_push(1'b0, qreg(31, i), 0));
+    reg_write(qreg(15 + 4 * (round % 4), COALESCE), rnd() & 32'hffff);
+    for (int i = 0; i < 6; i++) reg_read(qreg(15 + 4 * (round % 4), i), value);
+  end
+  vector_next += 8;
+  q = 31;
+  queue_open(q, 64, 1'b0, 0, 0, 16'(rnd()));
+  traffic_list.push_back(q);
+  cycles(300);
+  traffic_stop();
+  settle(400, 1'b0, "fields written under traffic");
+  foreach (traffic_list[i]) queue_close(traffic_list[i]);
   read_all_status();
 endtask
 
@@ -835,6 +921,72 @@ task automatic test_coalesce();
     end
   end
   for (int q = 0; q < QUEUES; q++) queue_close(q);
+
+  full_operation_buffer();
+endtask
+
+// Keeps slice 1's loop busy with posts of one entry each while both producers
+// send arrivals of its coalescing queue 29, so that the operation buffer
+// fills. Queue 29 must still count every arrival: with THRESHOLD 15 the
+// sixteenth raises the force that covers them all and leaves a count of 0,
+// so no deadline force may follow. Queue 41, enabled meanwhile, must start
+// at slot 0 and keep its tail.
+task automatic full_operation_buffer();
+  int        backlog[$];
+  int        counted = 29;
+  int        late = 41;
+  bit [15:0] first = 16'(rnd());
+  longint    start;
+  int        tag;
+  int        irqs;
+  int        waited = 0;
+
+  queue_open(late, 64, 1'b0, 0, 0, 16'(rnd()));
+  queue_close(late);
+  queue_open(counted, 64, 1'b1, 15, 255, 16'(rnd()));
+  // Single entries in tag bank 0, so that the lanes pass the posts' tag reads.
+  for (int q = 45; q < QUEUES; q += 4) begin
+    queue_open(q, 64, 1'b0, 0, 0, 16'(rnd()) & 16'hfffc);
+    backlog.push_back(q);
+  end
+
+  post_pct = 0;
+  foreach (backlog[i]) send_next(i % 2, backlog[i]);
+  while (!producers_empty()) @(negedge clk);
+  cycles(20);
+
+  start = cyc + 3;
+  post_pct = 100;
+  for (int i = 0; i < 16; i++) send_next(i % 2, counted, start + 2);
+  while (cyc < start + 12) @(negedge clk);
+  tag = ahb_push(1'b1, qreg(late, ENABLE), {first, 16'h0001});
+  ahb_wait(tag);
+  issue_next[late] = first;
+  pool[late].delete();
+  send_next(FL, late);
+
+  while (!(m.ring[counted].posted == 16 && m.ring[counted].uncovered_id.size() == 0) && waited < 400) begin
+    @(negedge clk);
+    waited++;
+  end
+  expect_posted(counted, 16, "threshold under a full operation buffer");
+  if (m.ring[counted].uncovered_id.size() != 0)
+    fail($sformatf("threshold under a full operation buffer: q%0d id %0d not covered %0d cycles on",
+                   counted, m.ring[counted].uncovered_id[0], waited));
+
+  send_next(NW, late);
+  send_next(FL, late);
+  settle(400, 1'b0, "queue enabled under a full operation buffer");
+  expect_posted(late, 3, "queue enabled under a full operation buffer");
+  // A pending force may still end with an interrupt of its own. After that,
+  // nothing may come at the deadline of a count that was left over.
+  while (cyc < start + 400) @(negedge clk);
+  irqs = m.ring[counted].irqs;
+  cycles(256 * 4 + SCAN_CYCLES + 200);
+  expect_irqs(counted, irqs, "no count left after 16 arrivals");
+  foreach (backlog[i]) queue_close(backlog[i]);
+  queue_close(counted);
+  queue_close(late);
 endtask
 
 // MERGE
@@ -920,6 +1072,49 @@ task automatic test_merge();
   reg_write(qreg(3, COALESCE), {16'h0, 8'd2, 8'd255});
   set_tick(0);
   settle(4000, 1'b1, "merge flush");
+
+  // coalescing-off writes first among writes that meet at the merge
+  for (int q = 64; q < 80; q++) queue_open(q, 64, 1'b0, 0, 0, 16'(rnd()));
+  for (int q = 80; q < 84; q++) queue_open(q, 64, 1'b1, 255, 255, 16'(rnd()));
+  set_tick(99);
+  urgent_first(3);
+  urgent_first(1);
+  urgent_first(0);
+  set_tick(0);
+  settle(4000, 1'b1, "urgent first");
+endtask
+
+// Holds post_ready low until three writes of slice `urgent` fill the spine,
+// then lets line-complete coalescing writes of the other slices and a
+// coalescing-off write of slice `urgent` meet at the merge, and releases
+// post_ready before any of them has waited the 16 cycles of ageing.
+task automatic urgent_first(int urgent);
+  int     others[$];
+  int     off = 76 + urgent;
+  int     posted[$];
+  longint start;
+
+  for (int k = 0; k < 4; k++) if (k != urgent) others.push_back(80 + k);
+  foreach (others[i]) for (int n = 0; n < 3; n++) send_next(n % 2, others[i]);
+  settle(200, 1'b0, "urgent first, lines filled to three");
+  foreach (others[i]) posted.push_back(m.ring[others[i]].posted);
+  post_pct = 0;
+  for (int i = 0; i < 3; i++) send_next(i % 2, 64 + 4 * i + urgent);
+  cycles(40);
+
+  start = cyc + 3;
+  send_next(FL, others[0], start);
+  send_next(NW, others[1], start);
+  send_next(FL, others[2], start + 1);
+  send_next(NW, off, start + 2);
+  while (cyc < start + 16) @(negedge clk);
+  post_pct = 100;
+  settle(200, 1'b0, "urgent first");
+  foreach (others[i]) wait_for(others[i], posted[i] + 4, m.ring[others[i]].irqs, 100, "urgent first, line");
+  foreach (others[i])
+    if (m.ring[others[i]].last_post_cycle <= m.ring[off].last_post_cycle)
+      fail($sformatf("coalescing write of q%0d left before the coalescing-off write of q%0d",
+                     others[i], off));
 endtask
 
 // RANDOM
