@@ -7,9 +7,13 @@ follows completions, writes and interrupts as messages between the host, the
 two producers and the slice. ``model/pipeline.m`` follows the slice cycle by
 cycle from its lane buffers to its output buffer. ``model/run.sh`` (run by
 ``make model``, outside CI) generates each configuration with Rumur, compiles
-the verifier with ``cc -O2 -mcx16`` and runs it on two threads. It exits
-non-zero when any result differs from the one expected below, including a run
-that cannot be built or does not finish within five minutes.
+the verifier with ``cc -O2 -mcx16`` and runs it on two threads. The verifiers
+keep their states unpacked in a seen-state set of 1 GiB allocated at the start,
+which takes about a fifth off the longest runs. The script exits non-zero when
+any result differs from the one expected below, including a run that cannot be
+built or does not finish within five minutes. Given run names, it runs only
+those, and a name it does not know fails. ``MODEL_WORK`` moves its build folder
+away from ``build/model``.
 
 Both models keep identifiers relative to the oldest one still owed an
 interrupt, and the ring phase relative to the host's, so that states which
@@ -23,14 +27,16 @@ The model holds two producers (flash and network), each with a lane into the
 slice, and two queues of slice 0 (queues 0 and 4). Every combination of
 coalescing off and on is a start state. The slice part holds the window check,
 the window bits, the tag slots (identifier mod ``WINDOW_DEPTH``), the write
-selection with the caps at the line end and the ring end, the coalescing count
-and force, the empty marker, the output buffer and the interrupt buffer. The
-host gives out commands, takes every write and interrupt and checks them.
+selection with the caps at the line end and the ring end, the coalescing count,
+the force and the pending force, the empty marker, the output buffer and the
+interrupt buffer. The host gives out commands, takes every write and interrupt
+and checks them.
 
-A grant and its queue-state update are one step, and a deadline may pass at
-any step while the count is non-zero. The spine's buffers are reduced to one
-entry each, AHB traffic and ENABLE writes are left out, and the slices other
-than slice 0 are not modelled.
+A grant and its queue-state update are one step, and a deadline may pass at any
+step while the count is non-zero. A pending force takes over in the step of the
+grant that carries the holding force's interrupt. The spine's buffers are
+reduced to one entry each, AHB traffic and ENABLE writes are left out, and the
+slices other than slice 0 are not modelled.
 
 The integration rule is a constant. With ``DEPTH_RULE`` the host has at most
 ``WINDOW_DEPTH`` commands of a queue outstanding and any producer may return
@@ -46,23 +52,43 @@ Cycle model
 The model holds the two lanes with their two-entry buffers and registered
 ready, the window check on each lane head with its stalls (held, tag bank read
 at the coming edge, operation buffer full), the merge with its alternating
-priority, the tag banks, the window bits, head, tail mod 4, slots left and
-force of each queue, the operation buffer, the queue-state loop with its issue,
-data and update stages, forwarding from the operations one and two cycles
-older, the register file, the loop events (force, reload, count flag), the
-timer scan, the grant register with both classes and their round-robin order,
-the read and data stages and the two-entry output buffer with ``post_ready``
-from the outside. A ghost copy of each queue's state is updated in issue order,
-as a serial machine would do it, and the update stage must see exactly that
-state.
+priority, the tag banks, the window bits, head, tail mod 4, slots left, force
+and pending force of each queue, the operation buffer, the queue-state loop
+with its issue, data and update stages, forwarding from the operations one and
+two cycles older, the register file, the loop events (force, reload, count
+flag), the timer scan, the grant register with both classes and their
+round-robin order, the read and data stages and the two-entry output buffer
+with ``post_ready`` from the outside. A ghost copy of each queue's state is
+updated in issue order, as a serial machine would do it, and the update stage
+must see exactly that state.
 
 At most one new completion enters the two lanes per cycle, and a deadline
-passes at a timer operation by free choice. The aged timer priority, AHB
-holds, ENABLE writes and init operations, and the spine are left out. Queues
-with both coalescing modes at once gave a state space that did not finish in
-five minutes, so the cycle model runs two coalescing-off queues, and one
-coalescing queue with the other queue idle. The mix of modes is covered only at
-message level.
+passes at a timer operation by free choice. The aged timer priority, AHB holds,
+ENABLE writes and init operations (with their clearing of the force and the
+pending flag), and the spine are left out. Queues with both coalescing modes at
+once gave a state space that did not finish in five minutes, so the cycle model
+runs two coalescing-off queues, and one coalescing queue with the other queue
+idle. The mix of modes is covered only at message level.
+
+A pending force takes over on the first edge after the holding force has
+cleared, with the run contiguous before that edge. The RTL passes it through
+the re-raise register and waits for a cycle in which the loop raises no force,
+so there it takes over one edge later or more. We kept the earlier edge because
+it adds no state. A later takeover sees a run that further arrivals or a
+full-line write may have changed, as any other raise does, but the states of
+those extra edges are not reached. The re-raise register, its round-robin pick
+among queues and the wait behind forces of other queues are not modelled. Every
+cycle-model run has at most one coalescing queue, so that wait would not arise
+in them.
+
+Neither model bounds the time to an interrupt. The progress property asks only
+that a state with every entry posted and covered can be reached, and the
+producers can always stop. The earlier rule, which moved the force end at each
+new raise, therefore passed every run, although a steady write backlog
+postponed its interrupt without bound. It is not kept as a variant, since no
+property of the models fails with it. The bound follows from the rule itself: a
+force's end is fixed when it is raised or takes over, at most ``WINDOW_DEPTH``
+entries from the head.
 
 ``FORWARD_DISTANCE_2``, ``FORCE_HOLDS`` and ``RELOAD_CLEARS_TAIL`` switch the
 three rules found below, and ``SCENARIO_E`` restricts the inputs to the second
@@ -89,6 +115,8 @@ Checks
      - Entries arrive in identifier order from slot 0. No write crosses a line
        or the ring end. Every write of a coalescing-off queue carries an
        interrupt, and an interrupt is never ahead of the entries it covers.
+       In the cycle model, a write without an interrupt never reaches past
+       the end of a force that holds.
    * - Serial equivalence
      - In the cycle model, the state that the update stage takes (forwarded or
        read) equals the serial state, and the register file equals it when the
@@ -103,9 +131,13 @@ Runs
 ----
 
 The table gives the results of ``make model`` on this machine, with two
-threads and Rumur 2025.02.02. Every result matched its expectation. A run that
-stops at an error reports the states seen until then, which vary a little from
-run to run because two threads search at once.
+threads and Rumur 2025.02.02, after the change to pending forces. Every result
+matched its expectation. A run that stops at an error reports the states seen
+until then, which vary a little from run to run because two threads search at
+once. The pending flag doubled the states of ``messages_spec`` and added 42 %
+to those of ``pipeline_coalesce``. Before the verifiers kept their states
+unpacked, these two runs took up to 288 s and 289 s, too close to the limit.
+The case-3 runs raise a single force and kept their state counts.
 
 .. list-table::
    :header-rows: 1
@@ -118,48 +150,48 @@ run to run because two threads search at once.
    * - ``messages_spec``
      - window 2, ring 5, depth rule
      - pass
-     - 2,564,551
-     - 143 s
+     - 5,397,467
+     - 237 s
    * - ``messages_r1_after_merge``
      - check after the merge, ordered return, no depth rule
      - deadlock
-     - 20,945
+     - 21,632
      - 0 s
    * - ``messages_ordered_only``
      - ordered return, no depth rule
      - deadlock
-     - 11,674
-     - 1 s
+     - 12,856
+     - 0 s
    * - ``pipeline_spec``
      - window 2, ring 6, two coalescing-off queues
      - pass
      - 123,784
-     - 27 s
+     - 23 s
    * - ``pipeline_coalesce``
      - window 3, ring 6, one coalescing queue, threshold 1
      - pass
-     - 579,025
-     - 180 s
+     - 824,975
+     - 224 s
    * - ``pipeline_r2_no_forward2``
      - as ``pipeline_spec``, no distance-2 forwarding
      - serial state differs
-     - 3,345
-     - 1 s
+     - 232
+     - 0 s
    * - ``pipeline_tail_not_cleared``
      - as ``pipeline_spec``, reload keeps tail mod 4
      - write crosses a line
-     - 349,145
-     - 22 s
+     - 320,365
+     - 18 s
    * - ``pipeline_case3``
      - window 8, ring 8, threshold 4, case-3 inputs
      - pass, one interrupt
      - 267,039
-     - 214 s
+     - 212 s
    * - ``pipeline_case3_one_shot``
      - as ``pipeline_case3``, the forced post ends the force
      - liveness violated
      - 267,035
-     - 228 s
+     - 218 s
 
 Counterexamples
 ---------------
@@ -229,15 +261,24 @@ specification.
 - The window check is made on the head of each lane, before the merge. A held
   lane never takes part in the merge and never blocks the other lane.
 - Integration rule: the host has at most ``WINDOW_DEPTH`` commands of one
-  queue issued and not yet posted. No rule on the order in which producers
-  return completions is needed or given.
+  queue issued and not yet posted, and never more than the queue's size less
+  one (see ``doc/integration.rst``). No rule on the order in which producers
+  return completions is needed or given. Every run in the table keeps within
+  the second bound.
 - The queue-state update takes the state of the operation issued one cycle
   earlier when it has the same queue, else that of the operation issued two
   cycles earlier when it has the same queue, else the register file read.
   Both bypasses are required.
-- A force ends only with the grant whose write contains its force end. A
-  forced write that is capped at the line end or the ring end does not end it
-  and carries no interrupt. The count is cleared when the force is raised, not
-  by the post.
+- A force covers the run contiguous from the head when it is raised, and
+  holds until every entry of that run has posted. The write that posts the
+  last of them carries the interrupt, or an empty marker does when the run is
+  empty. A forced write that is capped at the line end or the ring end before
+  the force end carries no interrupt and does not end the force. The interrupt
+  alone clears the force, also where its write reaches past the force end.
+- A force raised while another holds is kept pending, and further raises join
+  it. Once the holding force has given its interrupt, the pending force takes
+  over with the run contiguous at that moment.
+- The count is cleared when a force is raised, also when it is kept pending,
+  and not by the post.
 - A reload from the queue-state loop sets slots left to the ring length and
   tail mod 4 to 0.

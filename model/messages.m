@@ -74,6 +74,7 @@ type
     count     : 0..THRESHOLD;
     force     : boolean;
     force_end : Id;
+    pending   : boolean;
   end;
 
   HostQueue : record
@@ -181,13 +182,23 @@ begin
   return slice[q].coalesce & !slice[q].force & line_complete(q);
 end;
 
--- A force that meets a held force moves its end to the new run, so the two
--- give one interrupt.
+-- A force that meets a held force waits until that one has given its
+-- interrupt, so each force ends with its own run.
+procedure take_force(q : Queue);
+begin
+  slice[q].force := true;
+  slice[q].force_end := plus(slice[q].head, run_length(q));
+  slice[q].pending := false;
+end;
+
 procedure raise_force(q : Queue);
 begin
   slice[q].count := 0;
-  slice[q].force := true;
-  slice[q].force_end := plus(slice[q].head, run_length(q));
+  if slice[q].force then
+    slice[q].pending := true;
+  else
+    take_force(q);
+  endif;
 end;
 
 -- SLICE ACTIONS
@@ -282,6 +293,7 @@ begin
     if s.force & w.irq then
       s.force := false;
       undefine s.force_end;
+      if s.pending then take_force(q); endif;
     endif;
     w.upto := s.head;
   endalias;
@@ -462,6 +474,7 @@ ruleset c0 : boolean; c1 : boolean do
       slice[q].phase := true;
       slice[q].count := 0;
       slice[q].force := false;
+      slice[q].pending := false;
 
       host[q].issued := 0;
       host[q].received := 0;

@@ -93,6 +93,7 @@ type
     left      : Left;
     force     : boolean;
     force_end : Id;
+    pending   : boolean;  -- force raised while another held
   end;
 
   Grant : record
@@ -424,6 +425,7 @@ startstate "queues enabled and initialized"
     win[q].tail4 := 0;
     win[q].left := RING_SIZE;
     win[q].force := false;
+    win[q].pending := false;
     flag[q] := false;
 
     rf[q].tail := 0;
@@ -752,6 +754,10 @@ ruleset fl_in : Input; nw_in : Input; ready : boolean; passed : boolean do
         s.tail4 := (s.tail4 + old_grant.n) % 4;
         assert s.left >= old_grant.n "grant past the ring end";
         s.left := s.left - old_grant.n;
+        if s.force & !old_grant.irq then
+          assert dist(s.force_end, old_win[old_grant.q].head) >= old_grant.n
+                 "grant past the force end without its interrupt";
+        endif;
         if old_grant.irq & s.force then
           s.force := false;
           undefine s.force_end;
@@ -783,13 +789,28 @@ ruleset fl_in : Input; nw_in : Input; ready : boolean; passed : boolean do
       lane[taken].count := lane[taken].count - 1;
     endif;
 
+    -- FORCES TAKE THE RUN CONTIGUOUS BEFORE THE EDGE
+    -- A pending force takes over on the first edge after the holding force has
+    -- cleared. The RTL goes through its re-raise register and takes over one
+    -- edge later or more, which adds states without adding a new kind of run.
+    for q : Queue do
+      alias s : win[q] do
+        if (old_event.valid & old_event.q = q & old_event.force)
+           | (old_win[q].pending & !old_win[q].force) then
+          if old_win[q].force then
+            s.pending := true;
+          else
+            s.force := true;
+            s.force_end := plus(old_win[q].head, run_length(old_win[q]));
+            s.pending := false;
+          endif;
+        endif;
+      endalias;
+    endfor;
+
     -- LOOP EVENTS REACH THE WINDOW AND THE TIMER
     if old_event.valid then
       alias s : win[old_event.q] do
-        if old_event.force then
-          s.force := true;
-          s.force_end := plus(old_win[old_event.q].head, run_length(old_win[old_event.q]));
-        endif;
         -- The reload also restarts tail mod 4, or a ring whose length is not a
         -- multiple of 4 goes on counting line slots from before the wrap.
         if old_event.reload then

@@ -2,10 +2,13 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/model
+work=${MODEL_WORK:-$root/build/model}
 threads=2
 limit=${MODEL_TIME_LIMIT:-300}
+set_bytes=1073741824  # seen-state set, allocated once
 failures=0
+selected=" $* "
+ran=" "
 
 command -v rumur >/dev/null || { echo "run.sh: rumur not found (apt-get install rumur)" >&2; exit 2; }
 command -v cc >/dev/null || { echo "run.sh: no C compiler" >&2; exit 2; }
@@ -16,6 +19,8 @@ mkdir -p "$work" || exit 2
 check() {
     name=$1 model=$2 expect=$3 flags=$4
     shift 4
+    [ "$selected" = "  " ] || case $selected in *" $name "*) ;; *) return ;; esac
+    ran="$ran$name "
     src=$work/$name.m
     cp "$root/model/$model" "$src" || { failures=$((failures + 1)); return; }
 
@@ -32,7 +37,7 @@ check() {
         sed -i "s/^\(  $key *: \).*;/\1$value;/" "$src"
     done
 
-    if ! rumur --threads $threads $flags --output "$work/$name.c" "$src" >"$work/$name.gen" 2>&1 \
+    if ! rumur --threads $threads --pack-state off --set-capacity $set_bytes $flags --output "$work/$name.c" "$src" >"$work/$name.gen" 2>&1 \
         || ! cc -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread 2>>"$work/$name.gen"; then
         echo "$name: FAIL, build (see $work/$name.gen)"
         failures=$((failures + 1))
@@ -87,6 +92,14 @@ case3="SCENARIO_E=true COALESCE_1=true WINDOW_DEPTH=8 RING_SIZE=8 THRESHOLD=4 IN
 check pipeline_case3 pipeline.m pass "$cycle" $case3
 check pipeline_case3_one_shot pipeline.m 'liveness property "every completion posted and interrupted" violated' "$cycle" \
     $case3 FORCE_HOLDS=false
+
+# A run named on the command line that the script does not know fails.
+for name in $selected; do
+    case $ran in
+        *" $name "*) ;;
+        *) echo "$name: FAIL, no such run"; failures=$((failures + 1)) ;;
+    esac
+done
 
 if [ $failures -ne 0 ]; then
     echo "model: $failures result(s) differ from the expectation"
