@@ -28,7 +28,8 @@ The placed top gives these figures:
    * - Die centre (merge and clock root)
      - x = 88.8 um, y = 213.8 um
 
-In the slice as drawn, the pin groups on the west edge lie at these heights:
+The routed slice is 66.528 x 211.680 um, 2.16 um taller than the slice in the placed top above,
+because its SRAMs now stand apart. In the slice as drawn, the pin groups on the west edge lie at these heights:
 
 .. list-table::
    :header-rows: 1
@@ -38,31 +39,31 @@ In the slice as drawn, the pin groups on the west edge lie at these heights:
      - To (um)
    * - scan
      - 2.0
-     - 8.3
+     - 8.4
    * - cfg
-     - 9.3
-     - 38.6
+     - 9.4
+     - 39.0
    * - ts
-     - 39.6
-     - 45.5
+     - 40.0
+     - 46.0
    * - completion
-     - 46.5
-     - 101.4
+     - 47.0
+     - 102.5
    * - rst_n
-     - 102.4
-     - 102.8
+     - 103.5
+     - 103.8
    * - clk
-     - 104.8
-     - 104.8
+     - 105.8
+     - 105.8
    * - idle
-     - 106.8
-     - 106.9
+     - 107.8
+     - 108.0
    * - post
-     - 107.9
-     - 204.5
+     - 109.0
+     - 206.7
    * - irq (post_irq, post_vector)
-     - 205.5
-     - 207.5
+     - 207.7
+     - 209.7
 
 The north slices are mirrored north to south, so their completion pins lie 324 to 379 um from the south
 edge and their configuration pins 387 to 416 um. The spine's input registers, the slice router, the AHB

@@ -413,9 +413,22 @@ centre, where ``post_merge`` stands.
 
 In the slice as drawn (the east slice, R0) the seven SRAMs stand in one
 column on the east edge, in R0, with their pins on their west edge facing the
-logic. From north to south: tag 0, tag 1, configuration A, queue state,
-configuration B, tag 2, tag 3. The column is 4 x 42.0 + 2 x 11.2 + 16.8 =
-207.2 um tall and 16.7 um wide.
+logic. From north to south: tag 0, tag 1, tag 2, tag 3, configuration A,
+queue state, configuration B. Every line of the ring takes one entry from
+each tag bank, so all 252 bits of tag read data run north to the ring
+writer's data stage beside the posting pins. The four tag SRAMs therefore
+stand together at the north end, and the three narrow SRAMs at the south
+end, next to the configuration pins, so that the tag read data need not turn
+around a step in the column.
+
+Each SRAM stands on an M4 track, at least 0.192 um (four tracks) above the
+one below it. Each SRAM's lowest pin lies 48 nm above its edge, and the
+router treats the obstruction of the SRAM below as wide metal, which needs
+72 nm of space on M4. A gap of 72 + 24 + 72 = 168 nm leaves one free M4
+track between the two obstructions, and four tracks is the next whole
+number. The 11.2 um SRAMs are not a whole number of tracks tall, so the gap
+above each of them is 0.224 um. The column is 4 x 42.0 + 2 x 11.2 + 16.8 =
+207.2 um of SRAM and 1.216 um of gaps, 208.416 um tall, and 16.72 um wide.
 
 The slice's pins are on its west (inner) edge. Completion, configuration,
 timestamp and reset pins stand in the south half (away from the die centre
@@ -427,6 +440,11 @@ The utilization is (standard cells + SRAMs) / core area, at 52%. With about
 3,100 um2 of standard cells (a first estimate) and 3,050 um2 of SRAM, the
 core is about 11,800 um2, or about 55 x 215 um. The synthesized netlist
 corrects this estimate, and the flow derives the outline from it.
+The core is as tall as the column in whole rows, with the die on a 2.16 um
+grid and a margin of 1.08 um, so the core is 209.52 um tall. Its width
+follows from the utilization. For the current netlist (3,943 um2 of
+standard cells with scan) the core is 64.368 x 209.520 um and the die
+66.528 x 211.680 um.
 
 The spine is about 40 um wide, set by the merge's four 580-bit buses into
 the die centre and one bus north, so the die is about 150 x 440 um. The two
@@ -453,6 +471,14 @@ the slices' M5 supply pins and to the spine's own grid. The top is fed at
 modelled bump sites on M9 at a 50 um pitch for each rail, each a 16 um pad
 with feed points on the M9 straps under it, and the M8 and M9 straps are
 about 1.6 um wide.
+
+The slice has M1 and M2 rails along its rows and VDD and VSS strap pairs on
+M5 (0.12 um wide, 0.072 um apart) at a pitch of 2.976 um, which are its
+supply pins, with an M4 and M5 ring that joins the straps over the SRAM
+column to the rest. The SRAMs take their supply through their own M4 rails,
+which the M5 straps cross. Over the column a second set of pairs stands
+midway between the first, so that the M5 pitch there is 1.488 um and the
+gap between pairs is 1.176 um.
 
 The static drop is at most 3% per rail in total, 0.5% inside the slice and
 2.5% at the top. For IR drop each 256x64 SRAM draws 6 mW and each 32x46

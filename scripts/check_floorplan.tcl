@@ -177,15 +177,24 @@ if {$level eq "cae_slice"} {
         lappend column [lindex $found 0]
     }
     check {[llength $macros] == 7} "seven SRAMs"
-    set below [$die yMax]
+    # Each SRAM stands at least SRAM_GAP below the one above it, with its pins on the M4 tracks.
+    set gap [expr {round([dict get $config SRAM_GAP] * $dbu)}]
+    set track [expr {round(0.048 * $dbu)}]
     set east [$core xMax]
+    set above ""
     foreach inst $column {
         set name [plain [$inst getName]]
         set box [$inst getBBox]
         check {[$inst getOrient] eq "R0"} "$name in R0"
-        check {[$box yMax] <= $below} "$name below the SRAM above it"
+        if {$above eq ""} {
+            check {[$box yMax] <= [$core yMax]} "$name within the core"
+        } else {
+            set space [expr {[$above yMin] - [$box yMax]}]
+            check {$space >= $gap} [format "%s %.3f um below the SRAM above it, at least %.3f" $name [um $space] [um $gap]]
+        }
+        check {[$box yMin] % $track == 0} "$name on an M4 track"
         check {abs([$box xMax] - $east) <= round(0.5 * $dbu)} "$name flush with the east edge of the core"
-        set below [$box yMin]
+        set above $box
     }
 
     # Keep-outs: no standard cell within the halo west, north and south of an SRAM.

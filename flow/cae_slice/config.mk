@@ -27,10 +27,13 @@ export SLICE_MARGIN      = 1.08
 export PRE_FLOORPLAN_TCL = flow/cae_slice/outline.tcl
 export POST_FLOORPLAN_TCL = flow/cae_slice/floorplan.tcl
 
-# SRAM column, north to south: tag 0, tag 1, configuration A, queue state, configuration B, tag 2, tag 3
-export SRAM_COLUMN ?= u_tag_table.g_bank?0?.* u_tag_table.g_bank?1?.* u_config_store.u_sram_a.* \
-                      u_queue_state.u_regfile.* u_config_store.u_sram_b.* u_tag_table.g_bank?2?.* u_tag_table.g_bank?3?.*
+# SRAM column, north to south: tag 0 to 3, then configuration A, queue state and configuration B. The tag read
+# data all go north to the ring writer, so the four tag SRAMs stand together at the north end and the narrow
+# SRAMs at the south end, next to the configuration pins.
+export SRAM_COLUMN ?= u_tag_table.g_bank?0?.* u_tag_table.g_bank?1?.* u_tag_table.g_bank?2?.* u_tag_table.g_bank?3?.* \
+                      u_config_store.u_sram_a.* u_queue_state.u_regfile.* u_config_store.u_sram_b.*
 export SRAM_HALO            = 2.16
+export SRAM_GAP             = 0.192
 export MACRO_PLACEMENT_TCL  = flow/cae_slice/macros.tcl
 export MACRO_PLACE_HALO     = 2.16 2.16
 export MACRO_ROWS_HALO_X    = 2.16

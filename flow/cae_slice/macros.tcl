@@ -1,11 +1,14 @@
 # SRAM COLUMN
 # The seven SRAMs stand in one column on the east edge of the core, in R0, with their pins facing west.
-# Each is stacked on the next M4 track above the one below it, so that its pins stay on track.
+# Each stands SRAM_GAP above the one below it, rounded up to the next M4 track, so that its pins stay on track.
+# Without the gap the lowest pin (rd_out[0], 48 nm above the edge) can only be reached within the wide-metal
+# spacing of the obstruction below.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set track [expr {round(0.048 * $dbu)}]
 set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+set gap [expr {round($::env(SRAM_GAP) * $dbu)}]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -40,9 +43,10 @@ foreach inst [lreverse $column] {
     $inst setPlacementStatus FIRM
     puts [format "Placed %s (%s) at %.3f %.3f" [$inst getName] [$master getName] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set y [expr {$y + [$master getHeight]}]
+    set y [expr {$y + [$master getHeight] + $gap}]
     set y [expr {(($y + $track - 1) / $track) * $track}]
 }
+set y [expr {$y - $gap}]
 if {$y > [$core yMax]} {
     utl::error FLW 903 "the SRAM column ends at [expr {$y / double($dbu)}] um, above the core"
 }

@@ -1,8 +1,8 @@
 # OUTLINE
 # The core is sized so that standard cells and SRAMs fill SLICE_UTILIZATION of it. Each flop counts at the
-# area of its scan twin, which replaces it after the floorplan. The height is the SRAM column's, rounded up to
-# whole rows, and the die is kept on a 2.16 um grid (rows and M4 tracks), so that mirrored copies at the top
-# stay on track.
+# area of its scan twin, which replaces it after the floorplan. The height is the SRAM column's, with each SRAM
+# and each gap rounded up to whole M4 tracks and one track for the start, then rounded up to whole rows. The die
+# is kept on a 2.16 um grid (rows and M4 tracks), so that mirrored copies at the top stay on track.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,15 +13,20 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
+set track 0.048
+set gap [expr {ceil($::env(SRAM_GAP) / $track - 1e-6) * $track}]
 
 set cell_area 0.0
 set sram_area 0.0
-set column_height 0.0
+set column_height $track
+set srams 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set sram_area [expr {$sram_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        set column_height [expr {$column_height + [$master getHeight] / double($dbu)}]
+        set height [expr {ceil([$master getHeight] / double($dbu) / $track - 1e-6) * $track}]
+        set column_height [expr {$column_height + $height}]
+        incr srams
         continue
     }
     set name [$master getName]
@@ -30,6 +35,8 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
+
+set column_height [expr {$column_height + ($srams - 1) * $gap}]
 
 set grid 2.16
 set margin $::env(SLICE_MARGIN)
@@ -45,6 +52,6 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 
-puts [format "Outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, utilization %.4f" \
-    $cell_area $sram_area $core_width $core_height \
+puts [format "Outline: cells %.1f um2, SRAMs %.1f um2, column %.3f um, core %.3f x %.3f um, utilization %.4f" \
+    $cell_area $sram_area $column_height $core_width $core_height \
     [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]]

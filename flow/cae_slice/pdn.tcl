@@ -13,6 +13,35 @@ add_pdn_ring -grid core -layers {M5 M4} -widths {0.12 0.12} -spacings {0.072} -c
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5 -extend_to_core_ring
+
+# COLUMN STRAPS
+# Over the SRAM column a second set of pairs stands midway between those of the core, which halves the M5 pitch
+# there. The SRAMs take their supply through M4 rails between the straps, and at 2.976 um the register file
+# dropped 0.53% (VDD) and 0.56% (VSS) against the slice's 0.5%.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set column_west [$core xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set column_west [expr {min($column_west, [[$inst getBBox] xMin])}]
+    }
+}
+set pitch 2.976
+set pair 0.312
+set offset [expr {1.5 + $pitch / 2}]
+set west [expr {($column_west - [$core xMin]) / double($dbu)}]
+set east [expr {[$core dx] / double($dbu) - $pair}]
+set offset [expr {$offset + ceil(($west - $offset) / $pitch) * $pitch}]
+set pairs [expr {int(floor(($east - $offset) / $pitch)) + 1}]
+if {$pairs < 1} {
+    utl::error FLW 940 "no room for column straps between [format %.3f $west] and [format %.3f $east] um"
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $offset \
+    -number_of_straps [expr {2 * $pairs}] -extend_to_core_ring
+utl::info FLW 941 [format "Column straps: %d pairs from %.3f um, over the column from %.3f um" \
+    $pairs [expr {$offset + [$core xMin] / double($dbu)}] [expr {$column_west / double($dbu)}]]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M4 M5}
