@@ -76,3 +76,14 @@ standard-cell area with the SRAMs.
      - 8 (6 at sign-off)
      - 7,442
      - slice-route.rst
+   * - slice-floorplan-1
+     - cae_slice
+     - 90be18a
+     - GDS and views
+     - +25.5
+     - 0
+     - +9.7 (FF)
+     - 17 edges, with free tracks
+     - 0
+     - 7,505
+     - slice-floorplan.rst
