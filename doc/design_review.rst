@@ -178,3 +178,36 @@ Second round
      - A write that has waited 16 cycles at the merge ranks with the
        coalescing-off writes, oldest first.
      - Bench run ``merge``
+
+Later changes
+-------------
+
+Changes to the plan made after the first layout, reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - The seven SRAMs of the slice stood in the plan's order with no gap.
+       Each SRAM's lowest pin lies 48 nm above its edge, so the router broke
+       M4 spacing and shorted a read data pin to VSS, and the step of the
+       column at tag SRAM 1 left 22 to 37 global-route edges over capacity,
+       where all 252 tag read bits turn north.
+     - The four tag SRAMs stand together at the north end, the three narrow
+       SRAMs at the south end, each four M4 tracks above the one below.
+     - Sign-off routing, lvs and ir of the routed slice; the floorplan check
+   * - L2
+     - serious
+     - A force raised while another held extended it, so under a write
+       backlog a coalescing queue went thousands of cycles without an
+       interrupt.
+     - A later force waits in a pending flag and takes over once the holding
+       force has given its interrupt.
+     - Pipeline model; bench runs coalesce and random
