@@ -87,3 +87,14 @@ standard-cell area with the SRAMs.
      - 0
      - 7,505
      - slice-floorplan.rst
+   * - top-place-3
+     - cae_top
+     - 90be18a
+     - detailed placement, on the routed slice's views
+     - +50.2
+     - 0
+     - +17.7
+     - not routed
+     - not routed
+     - 31,629 (synthesized, slices as views)
+     - top-place.rst

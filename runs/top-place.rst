@@ -87,4 +87,25 @@ clocks, so this timing leaves out the slices' clock trees. Not run: the
 H-tree, the spine's tree, routing, flat timing and every sign-off layout
 check.
 
+Third run
+---------
+
+The slice was then routed, its SRAM column stood apart (a slice of
+66.528 x 211.680 um) and its timing views written from the routed layout,
+one corner a session. The top placed on those views, on a die of
+177.552 x 432.000 um:
+
+::
+
+    worst slack max 50.21
+    worst slack min 17.66
+    tns max 0.00
+
+    slack     depth  startpoint                   endpoint
+    50.2      11     u_post_merge.read_pointer    post_data[225]
+
+The worst path is now the output buffer's read select into ``post_data``.
+The floorplan check passed its 34 items again, with spine chains of 448 and
+449 flops.
+
 .. image:: img/cae_top_place.png
