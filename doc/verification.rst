@@ -99,7 +99,7 @@ The bounds used by the checks are:
      - 41 cycles
      - 13 plus the 16-cycle ageing of the merge, plus 12 for the queue ahead
    * - Deadline force after the first completion
-     - 19 to 21 ticks plus 84 cycles
+     - ``TIME - 1`` to ``TIME + 1`` ticks plus 84 cycles
      - ``TIME`` ticks, the scan and the posting pipeline
    * - Entry to its covering interrupt
      - deadline plus 664 cycles
@@ -147,7 +147,9 @@ past 65535. The status is for the RTL as it stands.
      - isolated completions into each stopped slice from each producer, 16
        bursts of four completions to different queues over two cycles, 16
        bursts of three into one slice, and the AHB wait states of every access
-       kind into each slice, with its clock stopped and running
+       kind into each slice, with its clock stopped and running. The clock
+       must keep running while a lane holds a completion one past the window,
+       and must stop again once a threshold force has posted
      -
      - pass (worst 13 cycles, wait states as in the interface document)
    * - ``test=reorder``
@@ -184,16 +186,18 @@ past 65535. The status is for the RTL as it stands.
      - pass
    * - ``test=coalesce``
      - threshold, THRESHOLD changed while enabled, deadline from the first
-       completion of a count, a forced run of five held back by
-       ``post_ready`` until the deadline, an interrupt with no entries
-       ordered behind an earlier write, ``post_ready`` low while a deadline
-       passes, status bit 0 against the phase bit, random parameters under
-       backpressure, then all 128 queues in turn with a threshold force of
-       three entries and a deadline force across a line end. Last, slice 1's
-       operation buffer is filled with arrivals while one-entry posts keep
-       its loop busy: a THRESHOLD of 15 must still be reached by the 16th
-       arrival, with no deadline force after it, and a queue enabled
-       meanwhile must start at slot 0 and keep its tail
+       completion of a count with ``TIME`` of 20 and 100, a forced run of
+       five held back by ``post_ready`` until the deadline, an interrupt with
+       no entries ordered behind an earlier write, ``post_ready`` low while a
+       deadline passes, status bit 0 against the phase bit, random parameters
+       under backpressure, then all 128 queues in turn with a threshold force
+       of three entries and a deadline force across a line end. Pending
+       forces of slots 26 and 25 of slice 0 follow, each taking over after
+       the holding force's interrupt and ending with an interrupt of its own.
+       Last, slice 1's operation buffer is filled with arrivals while
+       one-entry posts keep its loop busy: a THRESHOLD of 15 must still be
+       reached by the 16th arrival, with no deadline force after it, and a
+       queue enabled meanwhile must start at slot 0 and keep its tail
      - R9, R15
      - pass
    * - ``test=merge``
@@ -279,9 +283,9 @@ apart from unknown read data from SRAM words that were never written.
 Mutants
 -------
 
-The mutant check catches 29 of 30 mutants over all modules (the bar is 26)
-and 18 of 20 in control logic (the bar is 14). Without the directed cases
-below, the bench caught 23 and 17. Each of these cases fails on its mutant
+The top's mutant check catches 29 of 30 mutants over all modules (the bar
+is 26) and 18 of 20 in control logic (the bar is 14). Without the directed
+cases below, the bench caught 23 and 17. Each of these cases fails on its mutant
 and passes on the RTL:
 
 .. list-table::
@@ -350,6 +354,93 @@ The survivors have no effect that a run at the pins can see:
        cycles with and without the change. Only the acceptance rate of a
        slice under a stream of short writes drops, and the interface does
        not bound it
+
+Slice mutants
+~~~~~~~~~~~~~
+
+The slice's mutant check draws its mutants only inside ``cae_slice`` and
+runs the same bench through the top, so a mutant is present in all four
+slices at once. It catches 27 of 30 over all modules (the bar is 26) and
+17 of 20 in control logic. Before the cases below it caught 24 and 16.
+Each case fails on its mutant and passes on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 9
+     - ``!ingress_busy`` stuck at 1 in the slice's idle flag
+     - latency, a lane holding a completion one past the window (the slice
+       reports idle with a busy lane, so its clock stops and a read of a
+       slice register has 6 wait states where 5 are due)
+   * - 12
+     - bit 6 of ``TIME`` stuck at 0 in the deadline sum
+     - coalesce, deadline with ``TIME`` of 100 (the force comes about 40
+       ticks after the first completion)
+   * - 28
+     - ``reraise_ready[25]`` stuck at 0 in the pick that wraps past slot 31
+     - coalesce, pending force of slot 25 after one of slot 26 (the pending
+       force never takes over, so the interrupt that it owes on its own
+       never comes)
+   * - 107
+     - ``raise`` stuck at 0 where the non-zero-count flag is cleared
+     - latency, wait states after a threshold force (the timer keeps
+       visiting a queue whose count is 0, so the clock never stops and a
+       read has 5 wait states where 6 are due)
+
+The survivors have no effect that we could reach at the pins within the
+figures of the interface document:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Change
+     - Why no run fails
+   * - 1
+     - ``!timer_first`` stuck at 1 in the issue of the operation buffer
+     - A timer operation that has waited 16 cycles no longer takes the slot
+       ahead of the buffer, so a deadline is seen late only while arrivals
+       keep the buffer occupied for longer than the scan. The interface gives
+       the scan as "about 40 cycles", not as a bound, so we have no limit to
+       test the delay against
+   * - 5
+     - bit 2 of the wait counter of the timer inverted
+     - The timer operation takes its priority after another number of cycles
+       of waiting. As for 1, only the cycle in which a deadline is seen moves
+   * - 14
+     - bit 3 of the slot picked on the wrap past slot 31 stuck at 0
+     - The pick names a slot 8 below the pending one. A re-raise acts only on
+       a slot with a pending force, so the pick either does nothing and the
+       next one, which starts above the wrong slot, finds the right queue a
+       few cycles later, or it serves another pending slot first. Only the
+       order and the cycle in which pending forces of different queues take
+       over change, and the interface leaves those free
+   * - 98
+     - the pick term of slot 14's re-raise stuck at 1
+     - Slot 14's pending force takes over as soon as its holding force ends,
+       without waiting for the pick. Only the order changes, as for 14
+   * - 105
+     - ``control_enable`` inverted for the low tail bits of the window
+     - A disabling write clears the two low tail bits and an enabling write
+       keeps them, where the RTL does the reverse. While a queue is disabled
+       only a reload, which also clears them, or a grant changes them, and a
+       disabled queue's window is empty. We found no sequence that leaves
+       them non-zero at an enable
+   * - 106
+     - ``head_kill`` stuck at 0 in the operation buffer
+     - An arrival of a queue that was disabled while the arrival waited in the
+       buffer is still issued. If the queue is enabled again, its init comes
+       after the arrival and rewrites the record. Otherwise the count left on
+       the disabled queue keeps the timer, and so the clock, on until its
+       deadline, whose force the disabled window ignores. A run would have to
+       land a disable in the few cycles that an arrival waits in a full
+       buffer, and then measure wait states within ``TIME`` ticks. We have
+       not built that case
 
 Open points
 -----------

@@ -299,7 +299,41 @@ task automatic check_wait_states(int slice_queues[4][4]);
       end
     end
     queue_close(coalescing);
+    held_lane_wait_states(k, slice_queues[k][1]);
+    force_wait_states(k, coalescing);
   end
+endtask
+
+// A threshold force leaves a count of 0, which the timer no longer visits, so
+// the slice's clock must stop again once the force has posted.
+task automatic force_wait_states(int k, int q);
+  string what = $sformatf("slice %0d, clock stopped after a threshold force", k);
+
+  queue_open(q, 64, 1'b1, 1, 255, 16'(rnd()));
+  send_next(FL, q);
+  send_next(NW, q);
+  wait_for(q, 2, 1, 150, what);
+  cycles(40);
+  expect_wait_states(1'b0, sreg(k, 1), 0, 6, what);
+  queue_close(q);
+endtask
+
+// A completion held one past the window leaves the routing buffers empty but
+// keeps its lane busy, so the slice's clock must keep running.
+task automatic held_lane_wait_states(int k, int q);
+  bit [15:0] head = m.ring[q].next_id;
+  string     what = $sformatf("slice %0d, lane holding a completion", k);
+
+  send(FL, q, head + 16'(WINDOW_DEPTH), OUT_HOLD);
+  cycles(40);
+  expect_wait_states(1'b0, sreg(k, 1), 0, 5, what);
+
+  send(NW, q, head, OUT_ACCEPT);
+  for (int i = 1; i < WINDOW_DEPTH; i++) send(NW, q, head + 16'(i), OUT_ACCEPT);
+  issue_next[q] = head + 16'(WINDOW_DEPTH + 1);
+  settle(400, 1'b0, what);
+  if (m.ring[q].next_id != head + 16'(WINDOW_DEPTH + 1))
+    fail($sformatf("%s: head %0d, expected %0d", what, m.ring[q].next_id, head + 16'(WINDOW_DEPTH + 1)));
 endtask
 
 // REORDER
@@ -769,6 +803,8 @@ endtask
 task automatic test_coalesce();
   longint    accepted, fired;
   int        ticks = 4;
+  int        deadline_queue[2] = '{1, 5};
+  int        deadline_ticks[2] = '{20, 100};
   bit [15:0] head;
 
   set_tick(ticks - 1);
@@ -787,26 +823,33 @@ task automatic test_coalesce();
   for (int i = 0; i < 2; i++) send_next(urange(0, 1), 0);
   wait_for(0, 8, 2, 80, "threshold changed while enabled");
 
-  // deadline counted from the first completion after a zero count
-  queue_open(1, 64, 1'b1, 255, 20, 16'(rnd()));
-  for (int round = 0; round < 3; round++) begin
-    int irqs = m.ring[1].irqs;
-    int posted = m.ring[1].posted;
-    log_accepts = 1'b1;
-    accept_log.delete();
-    send_next(FL, 1);
-    cycles(10 + 20 * round);
-    send_next(NW, 1);
-    while (accept_log.size() < 2) @(negedge clk);
-    accepted = accept_log[0].cycle;
-    log_accepts = 1'b0;
-    wait_for(1, posted + 2, irqs + 1, 400, "deadline");
-    fired = m.ring[1].last_irq_cycle;
-    if (fired - accepted < 19 * ticks)
-      fail($sformatf("deadline force %0d cycles after the first completion, before TIME", fired - accepted));
-    if (fired - accepted > 21 * ticks + SCAN_CYCLES + 20)
-      fail($sformatf("deadline force %0d cycles after the first completion", fired - accepted));
-    cycles(urange(0, 7));
+  // deadline counted from the first completion after a zero count, with
+  // TIME both below and above 64
+  foreach (deadline_queue[k]) begin
+    int q = deadline_queue[k];
+    int time_ticks = deadline_ticks[k];
+    queue_open(q, 64, 1'b1, 255, time_ticks, 16'(rnd()));
+    for (int round = 0; round < 3; round++) begin
+      int irqs = m.ring[q].irqs;
+      int posted = m.ring[q].posted;
+      log_accepts = 1'b1;
+      accept_log.delete();
+      send_next(FL, q);
+      cycles(10 + 20 * round);
+      send_next(NW, q);
+      while (accept_log.size() < 2) @(negedge clk);
+      accepted = accept_log[0].cycle;
+      log_accepts = 1'b0;
+      wait_for(q, posted + 2, irqs + 1, (time_ticks + 2) * ticks + 300, "deadline");
+      fired = m.ring[q].last_irq_cycle;
+      if (fired - accepted < (time_ticks - 1) * ticks)
+        fail($sformatf("deadline force %0d cycles after the first completion, before TIME %0d",
+                       fired - accepted, time_ticks));
+      if (fired - accepted > (time_ticks + 1) * ticks + SCAN_CYCLES + 20)
+        fail($sformatf("deadline force %0d cycles after the first completion, TIME %0d",
+                       fired - accepted, time_ticks));
+      cycles(urange(0, 7));
+    end
   end
 
   // forced run of five held back by post_ready
@@ -922,7 +965,42 @@ task automatic test_coalesce();
   end
   for (int q = 0; q < QUEUES; q++) queue_close(q);
 
+  // Slice 0 takes over a pending force of its slot 26 and then one of slot
+  // 25, which the pick can reach only by wrapping past slot 31.
+  pending_force(104, 96, "pending force, slot 26");
+  pending_force(100, 96, "pending force, slot 25 after slot 26");
+
   full_operation_buffer();
+endtask
+
+// Raises a second force on q while post_ready holds back the writes of the
+// coalescing-off queue blocker, so that the first force cannot be granted yet
+// and the second waits as the pending force. That one takes over after the
+// first interrupt and must end with an interrupt of its own, even when the
+// first force's write has already taken every entry.
+task automatic pending_force(int q, int blocker, string what);
+  queue_open(q, 64, 1'b1, 1, 255, 16'(rnd()));
+  queue_open(blocker, 64, 1'b0, 0, 0, 16'(rnd()));
+  post_pct = 0;
+  for (int i = 0; i < 6; i++) begin
+    send_next(FL, blocker);
+    cycles(4);
+  end
+  cycles(30);
+
+  send_next(FL, q);
+  send_next(NW, q);
+  cycles(60);
+  send_next(FL, q);
+  send_next(NW, q);
+  cycles(60);
+  expect_irqs(q, 0, what);
+
+  post_pct = 100;
+  wait_for(q, 4, 2, 400, what);
+  wait_for(blocker, 6, 6, 100, what);
+  queue_close(q);
+  queue_close(blocker);
 endtask
 
 // Keeps slice 1's loop busy with posts of one entry each while both producers
