@@ -41,6 +41,7 @@ or 8 ps (hold) of uncertainty.
 | Entry bytes posted | 32000 per kcycle | 32000 | bench run `workload` |
 | Coalescing-off latency | at most 13 cycles | 13 | bench run `latency` |
 | Mutants caught, top (all modules; control) | 26 of 30; 14 of 20 | 29; 18 | CI mutants run |
+| Mutants caught, slice's own draw (all; control) | 26 of 30; 14 of 20 | 27; 17 | doc/verification.rst |
 | Top clock insertion, skew and tap spread; idle power; top IR drop, DRC and LVS; flat timing | see the specification | not measured yet | |
 
 The figures come from the runs that the records name, on the RTL of commit
@@ -68,8 +69,7 @@ Closed:
 
 Open, each miss with its figure in `signoff/pending`:
 
-- the slice's mutants (24 of 30 caught over the slice's own draw, against
-  26) and its sign-off record
+- the slice's sign-off record (`runs/signoff.csv`)
 - the slice's whole sign-off run on the fixed floorplan (only placement,
   macros, grid, routing, lvs, ir, power and slack were run again)
 - the top's H-tree, clock trees, routing, GDS and sign-off run, the flat
