@@ -155,3 +155,48 @@ Not checked
   runs (22 to 37 edges on the old floorplan) is larger than one run shows.
 
 .. image:: img/cae_slice_route.png
+
+Whole sign-off on the fixed layout
+----------------------------------
+
+One whole run of the sign-off command on this layout, with ``--record``
+(the figures are in ``runs/signoff.csv``):
+
+::
+
+    PASS  placement, grid, design, macros, size, structure, equiv, crossings,
+          lvs, electrical, parasitics, corners, slack, coverage, bench, rtl,
+          routing, drc, gatesim, power, ir, exceptions, clocks, constrained, sdc
+    FAIL  mutants      fail pending/all: nothing fails under the pending row
+                       cae_slice:mutants:all: remove the row
+    FAIL  record       fail pending/run: nothing fails under the pending row
+                       cae_slice:record:run: remove the row
+    SIGNOFF FAIL cae_slice (not signed off): 26 passed; failed: mutants, record
+
+The two failures are pending rows that no longer had a failure under them:
+the mutants check caught 27 of 30 and 17 of 20 in this run, and the run
+itself wrote the record. Both rows are now removed, so the pending list is
+empty. A clean run that gives SIGNOFF PASS has not been made, so the slice is
+not signed off yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func SS / FF / TT (ps)
+     - +25.5 / +225.8 / +181.8
+   * - Hold slack, func SS / FF / TT (ps)
+     - +32.9 / +9.7 / +19.8
+   * - Clock latency and skew at SS (ps)
+     - 195.4, 26.4
+   * - Clock slew (ps)
+     - 26.8
+   * - Router violations
+     - 0
+   * - IR drop (worst rail)
+     - 0.291% (2.04 mV), an estimate on the typical-only SRAM power
+   * - Power, workload (mW)
+     - 45.79, of which 43.01 in the SRAMs (an estimate)
+   * - Die
+     - 66.528 x 211.680 um
