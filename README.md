@@ -112,6 +112,6 @@ are listed in `tools/README.rst`.
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and layout scripts by level |
 | `scripts/` | the project's own checks and the CI steps |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations, locked limits and, while items are open, the pending list |
 | `runs/` | run table, run records and layout pictures |
 | `tools/` | everything that names the EDA tools |
