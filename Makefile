@@ -22,7 +22,7 @@ TOP_REPORTS   := $(TOP_DIR)/orfs/reports/asap7/cae_top/base
 STAGES := 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 
 .PHONY: all ci tools-check synth-slice place-slice equivalence-slice abstract-slice synth-top place-top \
-        picture-slice picture-top floorplan-check bench model signoff versions FORCE
+        picture-slice picture-top floorplan-check bench model signoff release versions FORCE
 
 all: place-slice equivalence-slice floorplan-check
 
@@ -458,6 +458,10 @@ model:
 # Both levels from the RTL to GDS, the sign-off command on each, and the project's own checks.
 signoff:
 	scripts/signoff.sh
+
+# The same with the sign-off command's release bars at both levels: nothing may be open.
+release:
+	RELEASE=1 scripts/signoff.sh
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -26,3 +26,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: cells and SRAMs at 52% of the core, the SRAM column's height
+[[goal]]
+figure = "die_area_um2"
+max = 14100                    # 66.5 x 211.7 um

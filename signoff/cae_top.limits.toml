@@ -64,3 +64,13 @@ min = 2000                     # two completions accepted per cycle
 [[goal]]
 figure = "bench_post_bytes_per_kcycle"
 min = 32000                    # one 64-byte write every second cycle
+
+# Coalescing-off completion that closes a run, wake of a gated slice included
+[[goal]]
+figure = "bench_latency_max_cycles"
+max = 13
+
+# Outline at RTL freeze: four slice outlines, the spine and the channel between them
+[[goal]]
+figure = "die_area_um2"
+max = 76800                    # 177.6 x 432.0 um
