@@ -30,6 +30,9 @@ FLAT_LIBS_FF       := $(STD_LIBS_FAST) $(SRAM_LIBS)
 # and two tie nets into u_slice_ne are joined to their drivers only in the top's file.
 FLAT_UNANNOTATED_LIMIT ?= 4
 
+# Added to every -max port delay of the SDC, in ps, to see the port classes fail on a tighter budget.
+FLAT_PORT_TIGHTEN ?= 0
+
 CLOCK_INSERTION_LIMIT ?= 595
 CLOCK_SKEW_LIMIT      ?= 100
 CLOCK_TAP_LIMIT       ?= 20
@@ -63,10 +66,10 @@ FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 flat-timing:
 	$(call flat_inputs,flat-timing)
 	mkdir -p $(FLAT_DIR)
-	rm -f $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt) $(FLAT_DIR)/summary.txt
+	rm -f $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt $(FLAT_DIR)/$(run).paths) $(FLAT_DIR)/summary.txt
 	$(foreach run,$(FLAT_RUNS),\
 	  $(call flat_session,scripts/flat_timing.tcl,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(FLAT_CLOCKS),\
-	  $(FLAT_DIR)/$(run).log,FLAT_REPORT=$(FLAT_DIR)/$(run).rpt) && tail -1 $(FLAT_DIR)/$(run).log;)
+	  $(FLAT_DIR)/$(run).log,FLAT_REPORT=$(FLAT_DIR)/$(run).rpt FLAT_PORT_TIGHTEN=$(FLAT_PORT_TIGHTEN)) && tail -1 $(FLAT_DIR)/$(run).log;)
 	tclsh scripts/flat_summary.tcl $(FLAT_DIR)/summary.txt $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt)
 
 # The clock report always propagates the clocks. On the placed top that times the top's clock nets unbuffered.

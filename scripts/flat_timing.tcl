@@ -1,9 +1,33 @@
+source scripts/flat_ports.tcl
 source scripts/flat_load.tcl
+flat::release
 
 set lines {}
 proc say {args} {
     lappend ::lines [join $args]
 }
+
+# CLOCK GATES
+set spine_gates {}
+foreach slice $slices {
+    set slice_gates($slice) {}
+}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $cell]
+    set level spine
+    foreach slice $slices {
+        if {[string match $slice/* $name]} {
+            set level $slice
+            break
+        }
+    }
+    if {$level eq "spine"} {
+        lappend spine_gates $cell
+    } else {
+        lappend slice_gates($level) $cell
+    }
+}
+set gates [concat $spine_gates {*}[lmap slice $slices {set slice_gates($slice)}]]
 
 # HEADER
 say "flat timing of cae_top, mode $mode, corner $corner"
@@ -17,6 +41,7 @@ if {$clocks eq "propagated"} {
     say "clocks: ideal, because the top has no clock tree yet (the slices' own trees are not counted either)"
 }
 say "registers: spine [llength $spine_registers], [join [lmap slice $slices {format {%s %d} $slice [llength $slice_registers($slice)]}] {, }]"
+say "clock gates: spine [llength $spine_gates], [join [lmap slice $slices {format {%s %d} $slice [llength $slice_gates($slice)]}] {, }]"
 
 # ANNOTATION
 # A driver whose net has no load carries no parasitics in any SPEF (unused adder and SRAM outputs, tied
@@ -64,115 +89,191 @@ foreach entry [lrange $missing 0 19] {
 }
 say "annotation: [expr {$without <= $limit ? "PASS" : "FAIL"}]"
 
-# SLACK
-# Register-to-register paths across and inside both levels are judged here. Port paths are reported only:
-# their budgets count from the mean register arrival, which sign-off times at the top against the top's own
-# registers, while here the slices' registers join that mean and a slice register becomes the reference.
-proc register_slack {side} {
-    set ends [find_timing_paths -from [all_registers] -to [all_registers] -path_delay $side \
-        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-    if {![llength $ends]} {
-        return {- 0.0}
+# PORT REFERENCE
+say ""
+say "PORT REFERENCE"
+if {[dict get $flat::reference kind] eq "pin"} {
+    dict with flat::reference {
+        say "spine registers measured: $count"
+        say [format "spine mean arrival: %.1f ps" $mean]
+        say [format "reference pin: %s, %.1f ps (early %.1f, late %.1f)" $name $latency $early $late]
     }
     set total 0.0
-    foreach end $ends {
-        set slack [sta::time_sta_ui [$end slack]]
-        if {$slack < 0} {
-            set total [expr {$total + $slack}]
-        }
+    set count 0
+    foreach cell [all_registers -cells] {
+        if {[regexp {^fake(ram|regfile)} [get_property $cell ref_name]]} continue
+        set pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+        set total [expr {$total + [flat::latency $pin [flat::active_edge $cell]]}]
+        incr count
     }
-    list [ps [[lindex $ends 0] slack]] [format %.1f $total]
+    say [format "mean arrival over the flops and latches of both levels: %.1f ps (%d), not used" [expr {$total / $count}] $count]
+} else {
+    say "reference: the clock edge, because the clocks are ideal"
 }
-proc port_slack {side} {
-    set worst {}
-    foreach {from to} [list [all_inputs -no_clocks] [all_registers] [all_registers] [all_outputs]] {
-        foreach end [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1] {
-            set slack [sta::time_sta_ui [$end slack]]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-            }
-        }
-    }
-    expr {$worst eq "" ? "-" : [format %.1f $worst]}
-}
-lassign [register_slack max] setup_wns setup_tns
-lassign [register_slack min] hold_wns hold_tns
-say ""
-say "SLACK"
-say "setup worst slack: $setup_wns ps, TNS $setup_tns ps"
-say "hold worst slack: $hold_wns ps, TNS $hold_tns ps"
-say "port paths: setup [port_slack max] ps, hold [port_slack min] ps (reported, not judged)"
+say [format "port budgets tightened by: %.1f ps" $flat::tighten]
 
-# BOUNDARY AND INSIDE PATHS
-# One worst path per class and slice; a class without a path shows a dash. Other slices' paths run through
-# the spine into this slice.
-proc worst {from to side} {
-    set ends [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} {
+# PATH CLASSES
+# One worst path a class; a dash stands for a class without a path. Input-to-output paths count in both port
+# classes. The SDC cuts hold from rst_n, which the reset row shows as cut once its setup path is found.
+proc worst {side args} {
+    set paths [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
         return {}
     }
-    set end [lindex $ends 0]
-    list [ps [$end slack]] [get_full_name [[$end startpoint] pin]] [get_full_name [$end pin]]
+    set path [lindex $paths 0]
+    list [ps [$path slack]] [get_full_name [[$path startpoint] pin]] [get_full_name [$path pin]]
 }
-set spine_starts [concat [all_inputs -no_clocks] $spine_registers]
-set spine_ends [concat $spine_registers [all_outputs]]
-set classes {
-    "spine to slice, setup" spine_in max
-    "spine to slice, hold"  spine_in min
-    "slice to spine, setup" spine_out max
-    "slice to spine, hold"  spine_out min
-    "other slices, setup"   across max
-    "other slices, hold"    across min
-    "inside slice, setup"   inside max
-    "inside slice, hold"    inside min
+set reset_port [get_ports rst_n]
+set sync_pin [get_pins {u_reset.u_sync.stage_1*/D}]
+if {[llength $sync_pin] != 1} {
+    error "flat timing: the reset synchronizer's first stage is not found"
 }
-foreach slice $slices {
-    set others($slice) [concat {*}[lmap other $slices {expr {$other eq $slice ? [continue] : $slice_registers($other)}}]]
-}
-set table {}
+set inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] eq "rst_n" ? [continue] : $port}}]
+set classes [list \
+    "register to register"        [list -from [all_registers] -to [all_registers]] \
+    "register to clock gate"      [list -from [all_registers] -to $gates] \
+    "input ports"                 [list -from $inputs] \
+    "output ports"                [list -to [all_outputs]] \
+    "reset into its synchronizer" [list -from $reset_port -to $sync_pin]]
 set ends {}
-foreach {label class side} $classes {
+set worst_setup {}
+set worst_hold {}
+say ""
+say "PATH CLASSES (worst slack, ps)"
+say [format "%-30s %10s %10s" class setup hold]
+foreach {label selection} $classes {
     set row [list $label]
-    foreach slice $slices {
-        set own $slice_registers($slice)
-        switch $class {
-            spine_in  { set found [worst $spine_starts $own $side] }
-            spine_out { set found [worst $own $spine_ends $side] }
-            inside    { set found [worst $own $own $side] }
-            across    { set found [worst $others($slice) $own $side] }
-        }
+    foreach side {max min} check {setup hold} {
+        set found [worst $side {*}$selection]
         if {![llength $found]} {
-            lappend row -
+            lappend row [expr {$check eq "hold" && $label eq "reset into its synchronizer" && [lindex $row 1] ne "-" ? "cut" : "-"}]
             continue
         }
         lassign $found slack start end
         lappend row $slack
-        lappend ends "$label, $slice: $slack ps, $start -> $end"
+        lappend worst_$check $slack
+        lappend ends [list $label $check {} $slack $start $end $side $selection]
     }
-    lappend table $row
-}
-say ""
-say "BOUNDARY AND INSIDE PATHS (worst slack, ps)"
-say [format "%-24s %11s %11s %11s %11s" class {*}$slices]
-foreach row $table {
-    say [format "%-24s %11s %11s %11s %11s" {*}$row]
-}
-say ""
-foreach entry $ends {
-    say $entry
+    say [format "%-30s %10s %10s" {*}$row]
 }
 
-# WORST PATHS
-with_output_to_variable setup_path {report_checks -path_delay max -group_path_count 1 -sort_by_slack -digits 1}
-with_output_to_variable hold_path {report_checks -path_delay min -group_path_count 1 -sort_by_slack -digits 1}
+# BOUNDARY
+# Paths between the spine's registers and each slice's registers and clock gates, both ways, beside those from
+# the other slices through the spine and those inside the slice. Ports are left to the port classes.
+set boundary {
+    "spine to slice"        spine_in
+    "slice to spine"        spine_out
+    "other slices to slice" across
+    "inside slice"          inside
+}
+foreach slice $slices {
+    set others($slice) [concat {*}[lmap other $slices {expr {$other eq $slice ? [continue] : $slice_registers($other)}}]]
+}
+set spine_ends [concat $spine_registers $spine_gates]
 say ""
-say "WORST SETUP PATHS (one a path group)"
-say [string trim $setup_path]
+say "BOUNDARY (worst slack, ps)"
+say [format "%-30s %11s %11s %11s %11s" class {*}$slices]
+foreach {label class} $boundary {
+    foreach side {max min} check {setup hold} {
+        set row [list "$label, $check"]
+        foreach slice $slices {
+            set own [concat $slice_registers($slice) $slice_gates($slice)]
+            switch $class {
+                spine_in  { set selection [list -from $spine_registers -to $own] }
+                spine_out { set selection [list -from $slice_registers($slice) -to $spine_ends] }
+                across    { set selection [list -from $others($slice) -to $own] }
+                inside    { set selection [list -from $slice_registers($slice) -to $own] }
+            }
+            set found [worst $side {*}$selection]
+            if {![llength $found]} {
+                lappend row -
+                continue
+            }
+            lassign $found slack start end
+            lappend row $slack
+            lappend ends [list $label $check $slice $slack $start $end $side $selection]
+        }
+        say [format "%-30s %11s %11s %11s %11s" {*}$row]
+    }
+}
+
 say ""
-say "WORST HOLD PATHS (one a path group)"
-say [string trim $hold_path]
+say "WORST PATH OF EACH CLASS"
+foreach entry $ends {
+    lassign $entry label check slice slack start end
+    say "[join [concat [list $label $check] $slice] {, }]: $slack ps, $start -> $end"
+}
+
+# COVERAGE
+# The worst path into every endpoint must fall into one of the classes above, and the worst of the classes
+# must be the worst of the run; otherwise a kind of path goes unjudged.
+foreach cell [concat [all_registers -cells] $gates] {
+    set sequential([get_full_name $cell]) 1
+}
+proc class_of {path} {
+    set start [[$path startpoint] pin]
+    set end [$path pin]
+    set end_name [get_full_name $end]
+    if {[get_property $start is_port]} {
+        set start_kind [expr {[get_full_name $start] eq "rst_n" ? "reset" : "input"}]
+    } elseif {[info exists ::sequential([get_full_name [get_property $start instance]])]} {
+        set start_kind register
+    } else {
+        return ""
+    }
+    if {$start_kind eq "reset"} {
+        return [expr {$end_name eq [get_full_name $::sync_pin] ? "reset" : ""}]
+    }
+    if {[get_property $end is_port]} {
+        return output
+    }
+    if {![info exists ::sequential([get_full_name [get_property $end instance]])]} {
+        return ""
+    }
+    return $start_kind
+}
+say ""
+say "COVERAGE"
+set outside {}
+foreach side {max min} check {setup hold} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack]
+    set stray 0
+    set total 0.0
+    foreach path $paths {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+        if {[class_of $path] eq ""} {
+            incr stray
+            lappend outside "$check [get_full_name [[$path startpoint] pin]] -> [get_full_name [$path pin]]"
+        }
+    }
+    set worst_all [expr {[llength $paths] ? [ps [[lindex $paths 0] slack]] : "-"}]
+    say [format "endpoints, %s: %d timed, %d outside the classes, worst %s ps, TNS %.1f ps" \
+        $check [llength $paths] $stray $worst_all $total]
+}
+foreach entry [lrange $outside 0 9] {
+    say "  outside: $entry"
+}
+set worst_classes [lmap check {setup hold} {
+    set values [set worst_$check]
+    expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "-"}
+}]
+say "worst of the classes: setup [lindex $worst_classes 0] ps, hold [lindex $worst_classes 1] ps"
 
 set out [open $::env(FLAT_REPORT) w]
 puts $out [join $lines \n]
 close $out
-puts "setup $setup_wns ps (TNS $setup_tns), hold $hold_wns ps (TNS $hold_tns), unannotated $without"
+
+# WORST PATHS
+set out [open [file rootname $::env(FLAT_REPORT)].paths w]
+foreach entry $ends {
+    lassign $entry label check slice slack start end side selection
+    with_output_to_variable text {report_checks {*}$selection -path_delay $side -group_path_count 1 -sort_by_slack -digits 1}
+    puts $out "[join [concat [list $label $check] $slice] {, }]"
+    puts $out [string trim $text]
+    puts $out ""
+}
+close $out
+puts "worst setup [lindex $worst_classes 0] ps, hold [lindex $worst_classes 1] ps, unannotated $without"
