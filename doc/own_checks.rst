@@ -229,7 +229,8 @@ top netlist and the slice netlist, links ``cae_top``, reads the top's SPEF,
 and reads the slice's SPEF once for each of the four instances with
 ``read_spef -path``. The SDC is read over the parasitics, because its port
 budgets count from the mean register arrival, and the parasitics are read
-again after it.
+again after it. A session takes about 30 s, and the whole target about two
+minutes with ``THREADS=2``.
 
 .. list-table::
    :header-rows: 1
@@ -250,13 +251,16 @@ again after it.
      - ``propagated`` for the routed top, ``ideal`` for the placed one
    * - ``FLAT_UNANNOTATED_LIMIT``
      - 4
+   * - ``FLAT_PORT_TIGHTEN``
+     - 0 ps, added to every ``-max`` port delay while the SDC is read
 
 Until ``build/cae_top/final/cae_top.spef`` exists, ``scripts/flat_placed.tcl``
 writes the top's netlist from ``3_place.odb`` and its wires, estimated from
 the placement, to ``build/own/flat/placed/``. The top has no clock tree then,
-so every clock is ideal, the slices' own trees included, and the report
-header says so. Once the routed top is there, the SDC is read with
-``::clock_tree_built`` set and every clock is propagated.
+so every clock is ideal, the slices' own trees included, and the port budgets
+count from the clock edge, as at sign-off before the tree. Once the routed
+top is there, the SDC is read with ``::clock_tree_built`` set and every clock
+is propagated.
 
 The functional SDC cuts setup on the scan hops into the slices with
 ``-to`` on ``u_slice_*/scan_in[*]``. With the slices flat these are
@@ -265,47 +269,177 @@ warns, STA-3440). The script makes the same cut through those pins. Without
 it the placed top's worst functional setup slack at SS is -772 ps, on scan
 hops from one slice's lockup latch to the next slice's first scan flop.
 
-Each report (``build/own/flat/MODE_CORNER.rpt``) has a header with the
-inputs and the clocks, the parasitic annotation, the worst slack and TNS of
-setup and hold, a table of the worst slack per slice for paths from the
-spine into the slice, from the slice to the spine, from the other slices
-through the spine into the slice and inside the slice, the start and end of
-each of those paths, and the worst setup and hold path of
-each path group. The spine side is the spine's registers and the top's ports.
-A path whose launch and capture are in the same slice counts as inside,
-whichever way it runs. ``scripts/flat_summary.tcl`` collects the four runs
-into ``build/own/flat/summary.txt``.
+Path classes
+~~~~~~~~~~~~
 
-Register-to-register paths, inside either level and across the boundary,
-are judged. Port paths are listed beside them (``port setup``, ``port
-hold``) and not judged, because their budgets count from the mean register
-arrival: sign-off times them at the top against the top's own registers,
-while here the slices' registers join that mean and a slice register
-becomes the reference. The check fails when an input or a library is
-missing (before any session starts), when any run has negative
-register-to-register setup or hold slack, when more than
-``FLAT_UNANNOTATED_LIMIT`` drivers with a load have no parasitics or only part
-of them, or when a report lacks one of its sections. Drivers whose nets have
-no load carry no parasitics in any SPEF and are not counted. On the placed
-top these are 183: 45 in each slice (the unused carry outputs of 32 adders and
-13 unused SRAM outputs) and 3 unused inputs of the top. Three drivers with a
-load count against the limit: the tie cell on ``post_addr[0]``, which the
-placement estimate leaves out, and two tie cells of the top
-(``u_slice_ne_11254``, ``u_slice_ne_11255``) whose nets into ``u_slice_ne``
-the slice's SPEF describes without their driver.
+Each run takes the worst setup and the worst hold path of every class below.
+A register is a flop, a latch or an SRAM of either level. The clock gates are
+the ICG cells, 88 in the spine and 505 in each slice. A clock gate is no
+register, so paths into its enable are a class of their own.
 
-These figures are from commit ``b66920f``, with the routed top
-(``build/cae_top/final/cae_top.v`` and ``cae_top.spef``), the routed slice
-(``build/cae_slice/final``) and propagated clocks. Every driver with a load
-was annotated. Slacks are in ps::
+.. list-table::
+   :header-rows: 1
 
-    mode   corner    setup WNS    setup TNS     hold WNS     hold TNS   port setup    port hold annotation  result
-    func   SS             35.2          0.0         30.7          0.0         16.5         18.4       PASS  PASS
-    func   FF            357.6          0.0          8.8          0.0        228.0         14.9       PASS  PASS
-    shift  SS           3272.8          0.0         30.7          0.0        221.6         18.4       PASS  PASS
-    shift  FF           4110.9          0.0          8.8          0.0        564.4         14.9       PASS  PASS
+   * - Class
+     - From
+     - To
+   * - Register to register
+     - every register
+     - every register
+   * - Register to clock gate
+     - every register
+     - every clock gate
+   * - Input ports
+     - every input but ``clk`` and ``rst_n``
+     - anything, against the SDC's input budgets
+   * - Output ports
+     - anything
+     - every output, against the SDC's output budgets
+   * - Reset into its synchronizer
+     - ``rst_n``
+     - ``D`` of ``u_reset.u_sync.stage_1``, bounded by the SDC's 1,000 ps
+       ``set_max_delay``
+   * - Spine to slice
+     - the spine's registers
+     - the slice's registers and clock gates
+   * - Slice to spine
+     - the slice's registers
+     - the spine's registers and clock gates
+   * - Other slices to slice
+     - the other three slices' registers
+     - the slice's registers and clock gates
+   * - Inside slice
+     - the slice's registers
+     - the slice's registers and clock gates
 
-The worst slack of each class at SS in functional mode, per slice:
+The last four are taken for each slice, and the summary sets the four mirrored
+slices side by side. A path from an input to an output counts in both port
+classes. The SDC cuts hold from ``rst_n``, and the reset row reads ``cut``
+for hold. The summary accepts ``cut`` there alone, and the script writes it
+only when the reset's setup path was found.
+
+To catch a kind of path that no class names, the session also takes the worst
+path into every endpoint (49,859 at setup in functional mode, 49,899 in shift
+mode, and 49,898 at hold). Each must start at an input or a register and end
+at a register, a clock gate or an output, and the worst of the classes must
+equal the worst of all paths.
+
+Each report (``build/own/flat/MODE_CORNER.rpt``) gives the inputs and clocks,
+the parasitic annotation, the port reference, the classes, the boundary table,
+the start and end of every worst path and the coverage. The full paths go to
+``MODE_CORNER.paths``, which is not parsed. ``scripts/flat_summary.tcl`` reads
+the four reports into ``build/own/flat/summary.txt`` and exits non-zero when:
+
+- a slack is negative, or a class has no path,
+- a report is missing, lacks a section or a row, or has a line that matches
+  none of the patterns of its section,
+- an endpoint's worst path is outside the classes, or the worst of the classes
+  is not the worst of all paths,
+- more than ``FLAT_UNANNOTATED_LIMIT`` drivers with a load have no parasitics
+  or only part of them,
+- the port reference is a slice register.
+
+Drivers whose nets have no load carry no parasitics in any SPEF and are not
+counted (181 on the routed top). An input or a library that is missing stops
+the target before any session starts.
+
+Port reference
+~~~~~~~~~~~~~~
+
+The SDC counts every port budget from ``at_mean_arrival clk``. At sign-off the
+slices are macros, so the mean is taken over the spine's own flops and latches
+(macros and clock gates are no sinks), and the spine register nearest the mean
+becomes the ``-reference_pin``. Flat, the helper sees the registers of both
+levels. The mean over all 23,082 flops and latches is 392.0 ps at SS against
+the spine's 401.8 ps, and the helper took a slice flop
+(``u_slice_sw/u_ring_writer.skid_data[179]``) as the reference at SS.
+
+In the flat run the port budgets therefore count from the mean clock arrival
+of the spine's 3,594 flops and latches alone. ``scripts/flat_ports.tcl``
+replaces ``at_mean_arrival`` as soon as the SDC has sourced the helper. It
+takes the midpoint of the early and late arrival at the edge on which each
+register takes its data (the falling edge for the eight lockup latches),
+averages these, and returns the spine register whose rising-edge midpoint is
+nearest the mean. These are the registers and the statistic of sign-off, so
+the reference is the same. The pin itself can differ, because hundreds of
+spine registers lie within 1 ps of the mean and sign-off extracts its own
+parasitics. The pin that sign-off chose (in its constraints as read) lies
+within 0.4 ps of the flat spine mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Spine mean
+     - Flat reference pin
+     - Sign-off's reference pin
+     - Its distance from the spine mean
+   * - SS
+     - 401.8 ps
+     - ``u_post_merge.entry_0[299]``
+     - ``u_post_merge.entry_0[508]``
+     - 0.07 ps
+   * - FF
+     - 233.6 ps
+     - ``u_post_merge.entry_0[434]``
+     - ``u_ahb.drop_q[3]``
+     - 0.36 ps
+
+The reset's input delay also counts from the reference pin, because
+``-ignore_clock_latency`` drops only the capture register's latency. Its slack
+at SS is now 134.8 ps, against 134.2 ps at sign-off and 141.9 ps with the
+mean over both levels.
+
+Results
+~~~~~~~
+
+These figures are from the scripts of commit ``05e2e08``, on the routed top of
+commit ``9dfd522`` (``build/cae_top/final``) and the routed slice of commit
+``1ac2fea`` (``build/cae_slice/final``), with propagated clocks. Every driver
+with a load was annotated, no endpoint fell outside the classes, and every
+run passed. Worst slack in ps, setup / hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - Register to register
+     - 35.2 / 30.7
+     - 358.9 / 8.8
+     - 3,321.7 / 30.7
+     - 4,127.6 / 8.8
+   * - Register to clock gate
+     - 31.2 / 186.6
+     - 430.1 / 89.9
+     - 9,031.2 / 186.6
+     - 9,430.1 / 89.9
+   * - Input ports
+     - 47.8 / 30.6
+     - 229.1 / 12.3
+     - 7,302.1 / 30.6
+     - 7,649.6 / 12.3
+   * - Output ports
+     - 37.3 / 166.8
+     - 235.0 / 82.9
+     - 1,338.4 / 166.8
+     - 2,133.0 / 82.9
+   * - Reset into its synchronizer
+     - 134.8 / cut
+     - 536.3 / cut
+     - 134.8 / cut
+     - 536.3 / cut
+
+The worst functional setup path of the run ends at a clock gate inside each
+slice (``u_window_bitmap.head[274]`` to ``clockgate$_104/ENA``, 31.2 ps), which
+the register-to-register judgement alone had missed. The worst hold path is a
+scan hop inside the spine at FF (``u_ahb.cfg_wdata[14]`` to the ``SI`` of
+``u_router.g_slice[1].nw_head[11]``, 8.8 ps). The boundary per slice, setup in functional
+mode at SS and hold in functional mode at FF (the hold figures in shift mode
+are the same), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -316,76 +450,119 @@ The worst slack of each class at SS in functional mode, per slice:
      - ``u_slice_se``
      - ``u_slice_ne``
    * - Spine to slice, setup
-     - 142.3
-     - 118.0
-     - 133.8
-     - 93.7
-   * - Spine to slice, hold
-     - 148.0
-     - 273.0
-     - 134.9
-     - 218.5
+     - 167.8
+     - 85.5
+     - 124.2
+     - 40.0
    * - Slice to spine, setup
-     - 67.6
-     - 79.2
-     - 40.4
-     - 57.6
-   * - Slice to spine, hold
-     - 141.1
-     - 110.9
-     - 128.3
-     - 124.3
+     - 83.3
+     - 72.6
+     - 39.5
+     - 78.4
    * - Other slices to slice, setup
-     - 75.1
-     - 78.6
-     - 56.8
-     - 94.4
-   * - Inside the slice, setup
-     - 35.2
-     - 35.2
-     - 35.2
-     - 35.2
-   * - Inside the slice, hold
-     - 30.7
-     - 30.7
-     - 30.7
-     - 30.7
+     - 38.4
+     - 38.5
+     - 35.6
+     - 45.9
+   * - Inside slice, setup
+     - 31.2
+     - 31.2
+     - 31.2
+     - 31.2
+   * - Spine to slice, hold
+     - 56.5
+     - 90.7
+     - 51.0
+     - 82.6
+   * - Slice to spine, hold
+     - 74.0
+     - 52.5
+     - 64.6
+     - 64.1
+   * - Other slices to slice, hold
+     - 249.4
+     - 247.2
+     - 247.6
+     - 239.5
+   * - Inside slice, hold
+     - 9.6
+     - 9.6
+     - 9.6
+     - 9.6
 
 The mirrored slices differ on the boundary because the spine's logic is not
-mirrored. Inside the slices they agree, as each reads the same SPEF.
+mirrored. Inside the slices they agree within 0.3 ps, as each reads the same
+SPEF. In shift mode the tightest boundary paths are the scan hops from a
+lockup latch into the first scan flop of the next level, at SS 3,961.5 ps from
+the spine into ``u_slice_sw`` and 3,321.7 ps from ``u_slice_nw`` into
+``u_slice_se``.
 
-The first routed top (commit ``3f9380d``) failed here: setup -40.0 ps at SS,
-with 504 spine-to-output paths down to -40.0 ps, ten paths from one slice's
-``u_ring_writer.main_urgent`` through the spine into another slice down to
--24.4 ps, and two hold misses on input paths (-1.7 ps). At that point the
-check still judged port paths. The loop misses went away with the slice's
-handshake pins moved to the end of its edge next to the die centre (commit
-``1ac2fea``), and the port misses came from the flat port reference
-described above, which is why port paths are now listed apart.
+Against the former check, which judged register-to-register paths only and
+counted the ports from the mean over both levels, functional mode at SS reads:
 
-On the placed top at commit ``a05572e``, with ideal clocks and the top's
-wires estimated, every run passed: the worst setup slack was 40.7 ps (SS, functional) and the worst
-hold slack 2.8 ps (FF, inside each slice).
+.. list-table::
+   :header-rows: 1
 
-Beside the routed top's own misses, we saw it fail three ways on the placed
-top:
+   * - Figure at func, SS
+     - Before (ps)
+     - Now (ps)
+   * - Worst setup slack of the run
+     - 35.2, register to register
+     - 31.2, register to clock gate
+   * - Port paths, setup
+     - 7.8, listed only
+     - 37.3 (outputs), 47.8 (inputs)
+   * - Port paths, hold
+     - 18.1, listed only
+     - 30.6 (inputs), 166.8 (outputs)
+   * - Reset into its synchronizer, setup
+     - 141.9, listed only
+     - 134.8
 
-- ``make flat-timing FLAT_SLICE_SPEF=build/own/flat/missing/cae_slice.spef``
-  stopped before any session:
-  ``flat-timing: build/own/flat/missing/cae_slice.spef is missing``.
-- With a copy of the slice's SPEF cut after its first 19,999 of 31,297 nets
-  (``FLAT_SLICE_SPEF=build/own/flat/bad/cae_slice_cut.spef``), every run
-  reported 41,825 drivers without parasitics and failed
-  (``FLAT TIMING FAILED: func SS: parasitics missing on more drivers than
-  allowed; ...``). The functional setup slack at SS then read 50.2 ps, better
-  than with the whole file.
-- ``make flat-timing FLAT_CLOCKS=propagated`` on the placed top times its
-  clock nets unbuffered, and every run failed, at SS in functional mode with
-  setup -15,048.5 ps and hold -13,782.2 ps.
+Seen failing
+~~~~~~~~~~~~
 
-A report with its boundary section taken out also failed the summary
-(``FLAT TIMING FAILED: func_SS.rpt: no line matches {^BOUNDARY AND INSIDE
-PATHS}; ...``).
+``make flat-timing THREADS=2 FLAT_PORT_TIGHTEN=100`` adds 100 ps to every
+``-max`` port delay, the reset's included. Functional mode at SS then misses
+on both port classes and the target fails; the other runs keep their margin::
+
+    input ports                         -52.2       30.6  FAIL
+    output ports                        -62.7      166.8  FAIL
+    reset into its synchronizer          34.8        cut  PASS
+    port budgets tightened by 100.0 ps
+    setup: 49859 endpoints, 0 outside the classes, worst -62.7 ps, TNS -24865.6 ps
+    FLAT TIMING FAILED: func SS: input ports, setup -52.2 ps; func SS: output ports, setup -62.7 ps; func SS: worst setup of all paths -62.7 ps
+    make: *** [mk/flat.mk:71: flat-timing] Error 1
+
+The summary also failed on copies of the functional SS report: with one slack
+made negative (``func SS: input ports, setup -4.8 ps``), with the coverage
+section cut off (``no section COVERAGE``), with a line added
+(``line 21 (PORT REFERENCE): not understood: some stray text``), with the
+output row taken out (``no row 'output ports'``) and with a report missing
+(``missing.rpt is missing``).
+
+With the former script, on the placed top, a missing slice SPEF stopped the
+target before any session
+(``flat-timing: build/own/flat/missing/cae_slice.spef is missing``), a slice
+SPEF cut after 19,999 of its 31,297 nets left 41,825 drivers without
+parasitics and failed every run, and ``FLAT_CLOCKS=propagated`` timed the
+placed top's clock nets unbuffered and failed every run (setup -15,048.5 ps
+at SS). The first routed top (commit ``3f9380d``) failed with setup -40.0 ps
+at SS on 504 spine-to-output paths and -24.4 ps on ten paths from one slice
+through the spine into another. The handshake pins moved to the slices'
+centre end (commit ``1ac2fea``) mended the paths between slices.
+
+Not judged
+~~~~~~~~~~
+
+- The TT corner, which sign-off times, is not run.
+- Recovery and removal have no paths, since neither level has a register with
+  an asynchronous set or reset.
+- Clock-pin slew, pulse width and the electrical limits (slew, capacitance,
+  fanout) are left to sign-off, and the clock tree to the clock report.
+- Hold from ``rst_n`` and functional setup on the scan hops are cut by the SDC,
+  as at sign-off.
+- Unconstrained paths are not listed.
 
 Clock report
 ------------
