@@ -12,6 +12,11 @@ package cae_model_pkg;
   localparam int POST_SLACK   = 4000;   // backlog allowance, in cycles with both readies high
   localparam int COVER_SLACK  = 600;
 
+  // Deadline force bound (specification, Deadline bound), in cycles with both readies high
+  localparam int DEADLINE_ARRIVAL   = 80;     // completion at the pins to the count's first update
+  localparam int DEADLINE_TO_IRQ    = 625;    // tick that passes the deadline to the interrupt
+  localparam int DEADLINE_PER_WRITE = 21;     // added for each write of the slice
+
   typedef enum int {
     OUT_ACCEPT,      // enters the window at once
     OUT_HOLD,        // stalls its lane, enters the window later
@@ -38,6 +43,7 @@ package cae_model_pkg;
     outcome_e  outcome;
     longint    accept_cycle;
     longint    accept_eff;
+    int        accept_writes;
   } entry_t;
 
   typedef struct {
@@ -110,6 +116,9 @@ package cae_model_pkg;
     longint    ready_eff;
     int        uncovered_id[$];
     longint    uncovered_due[$];
+    longint    deadline_due[$];
+    int        deadline_writes[$];
+    int        ready_writes;
     int        posted;
     int        writes;
     int        irqs;
@@ -172,6 +181,11 @@ package cae_model_pkg;
     drop_track slice_count[SLICES][3];
     drop_track slice_flag[SLICES][3];
 
+    // writes of each slice, and interrupts of its coalescing queues for the empty markers
+    int        slice_writes[SLICES];
+    int        deadline_to_irq;
+    int        deadline_per_write;
+
     // queue registers
     bit [19:0] base_lo[QUEUES];
     bit [31:0] base_hi[QUEUES];
@@ -206,6 +220,8 @@ package cae_model_pkg;
     function new();
       print_limit = 40;
       errors = 0;
+      deadline_to_irq = DEADLINE_TO_IRQ;
+      deadline_per_write = DEADLINE_PER_WRITE;
       range_count = new();
       range_flag = new();
       for (int k = 0; k < SLICES; k++)
@@ -255,6 +271,7 @@ package cae_model_pkg;
         vector_known[q] = 0;
         coalesce_known[q] = 0;
       end
+      for (int k = 0; k < SLICES; k++) slice_writes[k] = 0;
       retired.delete();
       vector_owner.delete();
       irq_expect.delete();
@@ -280,6 +297,11 @@ package cae_model_pkg;
 
     function longint deadline_cycles(cae_ring r);
       return longint'(r.time_max + 1) * longint'(tick_max + 1) + SCAN_CYCLES;
+    endfunction
+
+    // Latest cycle of the tick that passes the deadline of a count started by a completion ready at 0
+    function longint deadline_tick(cae_ring r);
+      return longint'(r.time_max + 1) * longint'(tick_max + 1) + DEADLINE_ARRIVAL;
     endfunction
 
     // Commands of q that may be issued and not yet posted: the window
@@ -350,6 +372,7 @@ package cae_model_pkg;
           e.outcome = item.outcome;
           e.accept_cycle = now;
           e.accept_eff = eff;
+          e.accept_writes = slice_writes[slice];
           r.pending[id] = e;
           if (q == trace_q || trace_q == 999) $display("trace %0d: q%0d accepted id %0d (%s)", now, q, id, item.outcome.name());
         end
@@ -421,12 +444,15 @@ package cae_model_pkg;
         int     id = int'(16'(r.next_id + 16'(i)));
         entry_t e  = r.pending[id];
         longint ready = (e.accept_eff > r.ready_eff) ? e.accept_eff : r.ready_eff;
+        if (e.accept_eff > r.ready_eff) r.ready_writes = e.accept_writes;
         r.ready_eff = ready;
         if (r.coalesce && !r.retired) begin
           longint due = ready + deadline_cycles(r);
           if (due < eff) due = eff;
           r.uncovered_id.push_back(id);
           r.uncovered_due.push_back(due + COVER_SLACK);
+          r.deadline_due.push_back(ready + deadline_tick(r) + deadline_to_irq);
+          r.deadline_writes.push_back(r.ready_writes);
         end
         if (track_latency) begin
           latency_t l;
@@ -446,6 +472,7 @@ package cae_model_pkg;
       end
       r.posted += count;
       r.writes++;
+      slice_writes[r.q % SLICES]++;
       r.last_post_eff = eff;
       r.last_post_cycle = now;
       r.stuck_reported = 0;
@@ -516,8 +543,11 @@ package cae_model_pkg;
       end
       r.irqs++;
       r.last_irq_cycle = now;
+      slice_writes[r.q % SLICES]++;
       r.uncovered_id.delete();
       r.uncovered_due.delete();
+      r.deadline_due.delete();
+      r.deadline_writes.delete();
     endfunction
 
     // PERIODIC CHECKS
@@ -531,9 +561,22 @@ package cae_model_pkg;
         if (r.uncovered_due.size() != 0 && r.uncovered_due[0] < eff)
           fail($sformatf("q%0d entry id %0d posted but no interrupt by its deadline", q,
                          r.uncovered_id[0]));
+        if (r.deadline_due.size() != 0) begin
+          int     writes = slice_writes[q % SLICES] - r.deadline_writes[0];
+          longint due = r.deadline_due[0] + longint'(deadline_per_write) * longint'(writes);
+          if (due < eff) begin
+            fail($sformatf("q%0d entry id %0d: no interrupt %0d cycles after its latest deadline tick, with %0d writes of slice %0d (bound %0d)",
+                           q, r.uncovered_id[0], eff - r.deadline_due[0] + deadline_to_irq, writes, q % SLICES,
+                           deadline_to_irq + deadline_per_write * writes));
+            r.deadline_due.delete();
+            r.deadline_writes.delete();
+          end
+        end
         if (r.uncovered_due.size() != 0 && r.uncovered_due[0] < eff) begin
           r.uncovered_id.delete();
           r.uncovered_due.delete();
+          r.deadline_due.delete();
+          r.deadline_writes.delete();
         end
         if (!r.stuck_reported && r.pending.exists(int'(r.next_id))) begin
           entry_t e = r.pending[int'(r.next_id)];
@@ -724,6 +767,7 @@ package cae_model_pkg;
         $display("trace %0d: q%0d enabled, %0d entries, coalescing %0d, COALESCE %h, first id %0d, TICK %0d",
                  now, q, r.entries, coalesce, coalesce_field[q], first, tick);
       if (ring[q] != null) if (!ring[q].retired) retire(ring[q]);
+      r.ready_writes = slice_writes[q % SLICES];
       ring[q] = r;
       enabled[q] = 1;
       ever_enabled[q] = 1;
@@ -742,6 +786,8 @@ package cae_model_pkg;
       foreach (r.pending[id]) r.pending[id].outcome = OUT_MAYBE;
       r.uncovered_id.delete();
       r.uncovered_due.delete();
+      r.deadline_due.delete();
+      r.deadline_writes.delete();
       retired.push_back(r);
     endfunction
 

@@ -707,6 +707,9 @@ module cae_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace_q=%d", m.trace_q)) m.trace_q = -1;
+    // a lower deadline bound, to see its check fail
+    void'($value$plusargs("deadline_to_irq=%d", m.deadline_to_irq));
+    void'($value$plusargs("deadline_per_write=%d", m.deadline_per_write));
     for (int k = 0; k < 3; k++) begin
       rng_state[k] ^= 64'(seed) * 64'h2545_f491_4f6c_dd1d;
       rng_stream = k;
