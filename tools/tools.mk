@@ -122,3 +122,27 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# $(call equivalence_netlist,DIR,TOP,RTL,NETLIST,STAGES,CONSTANTS,GOLDEN_X,MACRO_LIBS,RESET,RESET_CYCLES)
+# For a netlist straight from synthesis, which keeps every port of the RTL, so no port is removed. CONSTANTS is
+# the job's map of held inputs ({} for none). GOLDEN_X is free, or dont_care where the reference's findings name
+# x (a behavioural macro model that reads x while disabled). MACRO_LIBS are the libraries of the macros that
+# stay boxes; a macro whose model is among the RTL is compared as logic. RESET ({rst_n: 0}) is held for
+# RESET_CYCLES ticks, so that both sides start from the reset, as every instance in the chip does.
+define equivalence_netlist
+	rm -rf $(1) && mkdir -p $(1)/inputs
+	$(SYNTHESIS) ref --top $(2) $(foreach lib,$(STD_LIBS) $(8),--lib $(lib)) --findings $(1)/findings.txt \
+	  --threads $(THREADS) -o $(1)/inputs/reference.v $(3) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	cp $(4) $(1)/inputs/netlist.v
+	cp -r $(5) $(1)/inputs/stages
+	printf '%s\n' \
+	  "input_paths:" "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+	  "verilog_design1_top: '$(2)'" "verilog_design2_top: '$(2)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(STD_LIBS) $(8),'$(lib)')))]" \
+	  "mode: replace" "golden_x: $(7)" "coarse_cells: true" "clock: ['clk']" \
+	  "reset: $(9)" "reset_cycles: $(10)" \
+	  "constants: $(6)" "clock_gates: as_enables" "hints: ['inputs/stages']" \
+	  "threads: $(THREADS)" "budget_wall_s: 1200" "report_json: report.json" "log_file: eqcheck.log" \
+	  > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+endef
