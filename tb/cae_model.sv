@@ -541,6 +541,7 @@ package cae_model_pkg;
           fail($sformatf("q%0d interrupt (vector %0d) with no write accepted before it", r.q, vec));
         return;
       end
+      check_deadline(r);
       r.irqs++;
       r.last_irq_cycle = now;
       slice_writes[r.q % SLICES]++;
@@ -548,6 +549,41 @@ package cae_model_pkg;
       r.uncovered_due.delete();
       r.deadline_due.delete();
       r.deadline_writes.delete();
+    endfunction
+
+    // DEADLINE BOUND
+    // The oldest entry of a coalescing queue that no interrupt has covered yet, posted or still waiting at the
+    // head of its run, must be covered within the bound of its latest deadline tick.
+    function void check_deadline(cae_ring r);
+      int        id;
+      longint    ready;
+      int        writes;
+      longint    due;
+      if (!r.coalesce || r.retired) return;
+      if (r.deadline_due.size() != 0) begin
+        id = r.uncovered_id[0];
+        due = r.deadline_due[0];
+        writes = slice_writes[r.q % SLICES] - r.deadline_writes[0];
+      end else if (r.pending.exists(int'(r.next_id))) begin
+        entry_t e = r.pending[int'(r.next_id)];
+        if (e.outcome == OUT_MAYBE) return;
+        id = int'(r.next_id);
+        ready = (e.accept_eff > r.ready_eff) ? e.accept_eff : r.ready_eff;
+        due = ready + deadline_tick(r) + deadline_to_irq;
+        writes = slice_writes[r.q % SLICES] - ((e.accept_eff > r.ready_eff) ? e.accept_writes : r.ready_writes);
+      end else begin
+        return;
+      end
+      due += longint'(deadline_per_write) * longint'(writes);
+      if (due >= eff) return;
+      fail($sformatf("q%0d entry id %0d: no interrupt %0d cycles after its latest deadline tick, with %0d writes of slice %0d (bound %0d)",
+                     r.q, id, eff - due + deadline_to_irq + deadline_per_write * writes, writes, r.q % SLICES,
+                     deadline_to_irq + deadline_per_write * writes));
+      // one report for each run
+      r.deadline_due.delete();
+      r.deadline_writes.delete();
+      r.ready_eff = eff;
+      r.ready_writes = slice_writes[r.q % SLICES];
     endfunction
 
     // PERIODIC CHECKS
@@ -561,17 +597,7 @@ package cae_model_pkg;
         if (r.uncovered_due.size() != 0 && r.uncovered_due[0] < eff)
           fail($sformatf("q%0d entry id %0d posted but no interrupt by its deadline", q,
                          r.uncovered_id[0]));
-        if (r.deadline_due.size() != 0) begin
-          int     writes = slice_writes[q % SLICES] - r.deadline_writes[0];
-          longint due = r.deadline_due[0] + longint'(deadline_per_write) * longint'(writes);
-          if (due < eff) begin
-            fail($sformatf("q%0d entry id %0d: no interrupt %0d cycles after its latest deadline tick, with %0d writes of slice %0d (bound %0d)",
-                           q, r.uncovered_id[0], eff - r.deadline_due[0] + deadline_to_irq, writes, q % SLICES,
-                           deadline_to_irq + deadline_per_write * writes));
-            r.deadline_due.delete();
-            r.deadline_writes.delete();
-          end
-        end
+        check_deadline(r);
         if (r.uncovered_due.size() != 0 && r.uncovered_due[0] < eff) begin
           r.uncovered_id.delete();
           r.uncovered_due.delete();
