@@ -9,7 +9,8 @@ in the specification.
 
 Every port is synchronous to ``clk`` (1.000 GHz in ``func``). All valid/ready
 interfaces transfer on a rising edge where both are high. A valid, once
-asserted, is held with its data until the transfer.
+asserted, is held with its data until the transfer. While a valid is low,
+its data carries no meaning.
 
 Top-level ports
 ---------------
@@ -323,19 +324,26 @@ interrupt and a deadline.
   may post while it holds. The write that posts the last of those entries is
   followed by one interrupt.
 - A force raised while another holds does not extend it. It is kept
-  pending, and further forces raised in that time join it. Once the holding
+  pending, and further forces raised in that time join it. After the holding
   force has given its interrupt, the pending force becomes the queue's force
-  with the run that is contiguous at that moment. Each force therefore ends
-  with its own run of at most 32 entries (the window depth), however many
-  completions keep arriving.
+  with the run that is contiguous when it takes over. The cycle of the
+  take-over is not fixed at the pins, so its run may include completions
+  that arrived after the interrupt. Pending forces of different queues take
+  over in any order. Each force therefore ends with its own run of at most
+  32 entries (the window depth), however many completions keep arriving.
 - Where the run is empty when a force is raised or takes over (the counted
   completions have already posted, or lie behind a gap), an interrupt is
   sent on its own. It is still ordered behind every write that the slice
   produced before it.
 
-The deadline has passed when ``(timestamp - deadline) mod 2^16 < 2^15``. Each
-slice visits its coalescing queues with a non-zero count in turn, so a
-deadline is seen up to about 40 cycles after it passes.
+The deadline has passed when ``(timestamp - deadline) mod 2^16 < 2^15``. With
+``post_ready`` and ``irq_ready`` high, the interrupt of a deadline force comes
+at most 625 cycles after the timer tick that passes the deadline, plus 21
+cycles for each write that the queue's slice posts in that time (an
+interrupt of one of the slice's coalescing queues counts as a write). Posts
+take a slice's queue-state loop ahead of its deadline checks, so a slice
+that posts a write in every cycle holds its deadlines back for as long as it
+does.
 
 Interrupts
 ----------
@@ -587,3 +595,6 @@ A completion that closes a run of a coalescing-off queue is presented on
   two consecutive cycles, with no other write waiting.
 
 The bound is not kept when more writes are ready than one per cycle.
+Outside these cases neither the latency nor the rate at which a slice takes
+completions is bounded. A completion may wait in its lane while the slice
+reads the tags of earlier writes.

@@ -315,6 +315,71 @@ While ``config_store`` holds the configuration SRAMs for an AHB access, only
 a post already in the grant register and timer operations issue, and no new
 post is allowed.
 
+Deadline bound
+~~~~~~~~~~~~~~
+
+The interface document bounds the time from the timer tick that passes a
+deadline to the interrupt of its force. We count it with ``post_ready`` and
+``irq_ready`` high, from the edge at which the spine's timestamp takes the
+deadline's value, for the worst load: all 32 queues of the slice with a
+count, an operation buffer that never runs empty, a forced run of 32
+entries (the outstanding limit of the integration notes) and coalescing-off
+writes of the other three slices at the merge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Term
+     - Cycles
+     - Reason
+   * - Timestamp register of the slice
+     - 1
+     - The loop reads ``ts_value`` one edge late
+   * - Scan round
+     - 544
+     - The queue's last timer operation may have read the old value. The
+       next one follows after the scan has passed all 32 queues, and each
+       queue with a count holds the scan for up to 16 cycles while the
+       operation buffer goes first and 1 more to issue (32 x 17)
+   * - Loop and force
+     - 4
+     - Read data, update, force register, force flop
+   * - Take-over of a pending force
+     - 64
+     - Where a force of the queue holds at the raise, the re-raise pick
+       passes the other 31 queues of the slice, one a cycle, and waits out
+       cycles in which the loop raises a force itself. This term is an
+       allowance, not counted cycle by cycle
+   * - Grant to interrupt
+     - 12
+     - Grant register, tag read, read data, slice output buffer, merge
+       register, output entry, ``post_`` transfer, interrupt push and the
+       interrupt buffer with three interrupts ahead
+   * - Fixed part
+     - 625
+     -
+   * - Each write of the slice in that time
+     - 21
+     - A post takes the loop's slot ahead of any timer operation (1), and a
+       write may wait at the merge for 16 cycles of ageing, 3 older writes
+       of the other slices and 1 to load (20). Writes of the forced run and
+       of other queues count alike. An interrupt of a coalescing queue of
+       the slice counts as a write, for its empty marker
+
+The bound is therefore ``625 + 21 W`` cycles, where ``W`` is the number of
+writes of the slice between the tick and the interrupt. The integration
+notes do not limit ``W``: coalescing-off completions at one a cycle into one
+slice, over two queues and in identifier order, give one grant in every
+cycle, and the timer operation then never issues. The bound is an upper
+bound from the terms above. We have not shown that a run reaches it.
+
+The testbench starts the count no later than 80 cycles after the first
+completion is accepted (four edges to the window check, three operations
+ahead in the buffer at 17 cycles each, read and update), so it takes the
+latest tick as ``(TIME + 1) (TICK + 1) + 80`` cycles after that completion
+and counts ``W`` from there.
+
 Configuration store
 ~~~~~~~~~~~~~~~~~~~
 
