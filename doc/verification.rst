@@ -56,6 +56,13 @@ These checks are always on, from the first cycle after reset onwards:
 - no more than four interrupts are owed to accepted writes,
 - every entry of a coalescing queue is covered by an interrupt of its queue
   within the bound in the table below,
+- every entry of a coalescing queue is also covered within the deadline
+  bound of the interface document (section Coalescing): 625 cycles after
+  the latest tick that can pass its deadline, plus 21 cycles for each write
+  of its slice since the completion that started the count. The latest tick
+  is taken as ``(TIME + 1) (TICK + 1) + 80`` cycles after that completion,
+  as the specification derives it (section Deadline bound). Interrupts of
+  the slice's coalescing queues count as writes,
 - a completion that is contiguous from the head is posted within the
   backlog bound,
 - ``post_`` and ``irq_`` hold valid and data stable until the transfer,
@@ -104,6 +111,9 @@ The bounds used by the checks are:
    * - Entry to its covering interrupt
      - deadline plus 664 cycles
      - ``(TIME + 1) (TICK + 1)`` plus 64 cycles of scan and 600 of posting
+   * - Deadline tick to the interrupt of its force
+     - 625 cycles plus 21 for each write of the slice
+     - interface document, Coalescing
    * - Contiguous completion to its write
      - 4000 cycles
      - backlog of 32 entries per queue over all queues
@@ -111,7 +121,7 @@ The bounds used by the checks are:
      - 64 cycles
      - lane and merge delay, generous
 
-The coverage and backlog bounds count only cycles in which both
+The coverage, deadline and backlog bounds count only cycles in which both
 ``post_ready`` and ``irq_ready`` are high.
 
 Test plan
@@ -280,6 +290,39 @@ fault below was caught, by at least the run named.
      - random seed 3 (also seeds 12 and 13)
      - entry posted but no interrupt by its deadline
 
+The deadline bound check takes a lower bound from the plusargs
+``+deadline_to_irq=N`` and ``+deadline_per_write=N``, so that it can be seen
+to fail without a change to the RTL. With 625 and 21 every run passes. With
+the per-write term at 0 we lowered the fixed part step by step:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Fixed part
+     - Runs that fail
+     - First message
+   * - 625 down to -60
+     - none
+     -
+   * - -300, -400
+     - random seeds 1 and 3
+     - ``q24 entry id 55553: no interrupt -278 cycles after its latest
+       deadline tick, with 0 writes of slice 0 (bound -300)``
+   * - -450
+     - coalesce and random
+     - ``q1 entry id 31185: no interrupt -439 cycles after its latest
+       deadline tick, with 32 writes of slice 1 (bound -450)``
+
+The bound therefore leaves a wide margin in these runs. Most of it is the
+latest tick, which the bench can only place from the completion (one tick
+period and 80 cycles of arrival allowance early), and the scan term, which
+assumes 32 queues with a count behind a full operation buffer. A first
+version of the check looked only at posted entries every 16 cycles and
+never failed, even at -120, because a deadline force posts its entries a
+few cycles before its interrupt. The check now also looks at the head of a
+run still waiting to post, and runs at every interrupt.
+
 Every run also passes on the RTL as the mutant check reads it (flattened,
 two-state, no delays), from zeros, from ones and from random start values.
 
@@ -330,57 +373,72 @@ and passes on the RTL:
      - lifecycle, fields written under traffic (the merged word is taken
        again from a loop read of another queue, so ``BASE_HI`` reads wrong)
 
-The survivors have no effect that a run at the pins can see:
+The survivors have no effect that a run at the pins can see, and none of
+them is killed by the bench. For the two on an inverted clock we tried a
+proof of the changed module against the RTL (``make mutant-proof-merge-12``
+and ``make mutant-proof-loop-20``, see Mutant proofs below). Both end as not
+equivalent, which we do not take as a difference, for the reason given in
+the table. The other two change only an order or a rate that the interface
+leaves free:
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 36 56
+   :widths: 8 30 62
 
    * - Mutant
      - Change
-     - Why no run fails
+     - Outcome
    * - 12
      - clock of the gate of output entry 1 in ``post_merge`` inverted
-     - The entry then loads at the falling edge inside the cycle of its load
-       instead of at the next rising edge. The merge register, its only
-       source, holds the same value over that whole cycle, and the gate's
-       enable comes from registers, so the entry takes the same word half a
-       cycle early. An entry loads only while it is empty, and an empty
-       head keeps ``post_valid`` low, so ``post_`` shows no difference at
-       any rising edge. Only a run with delays could see the half cycle,
-       which the bench does not run. This survivor came with the clock gates
-       of commit ``b66920f``; we reasoned it through and did not run it by
-       hand
+     - Not decided by the proof. The entry then loads at the falling edge
+       inside the cycle of its load instead of at the next rising edge. The
+       merge register, its only source, holds the same value over that whole
+       cycle, so the entry takes the same word half a cycle early. An entry
+       loads only while it is empty, and an empty head keeps ``post_valid``
+       low, so the change shows at a rising edge only on ``post_addr``,
+       ``post_data`` and ``post_mask`` while ``post_valid`` is low, where
+       the interface gives them no meaning (interface document, Top-level
+       ports: "While a valid is low, its data carries no meaning"). The
+       equivalence checker compares the designs at rising edges of ``clk``
+       only and has no falling-edge load, so it reports a difference at
+       ``post_addr[10]`` in frame 13 on the gate (``u_gate_entry_1.u_icg``),
+       with a trace in which ``post_valid`` of the mutant rises where the
+       RTL's stays low. The event-driven runs of the mutant check, which do
+       model the falling edge, show no such write: all twelve pass. A run
+       with delays at gate level could see the half cycle. We did not run
+       one
    * - 20
      - write clock of the queue-state register file inverted (slice 3)
-     - The record is written at the falling edge inside the update cycle
-       instead of the next rising edge. Only a read of the same queue at that
-       rising edge sees another word, and in exactly that case the loop takes
-       the record from its forwarding of the last two writes. The proof
-       cannot show this because the register file is outside it. With the
-       write clock inverted in all four slices, every run prints the same
-       log as on the RTL
+     - Not decided by the proof. The record is written at the falling edge
+       inside the update cycle instead of the next rising edge. Only a read
+       of the same queue at that rising edge sees another word, and in
+       exactly that case the loop takes the record from its forwarding of
+       the last two writes, so the read word is not used. In the mutant
+       check's proof the register file is a box, so the change lies outside
+       it. With the file's model as logic (``make mutant-proof-loop-20``,
+       ``queue_state`` against its RTL), the checker again has no
+       falling-edge write and reports a difference at ``force_valid`` in
+       frame 17. The mutant check's runs pass with the change
    * - 92
      - ``reraise_load`` stuck at 1 as the load of ``reraise_start``, the
        slot from which the re-raise pick searches (slice 2)
-     - The start slot follows every pick, also in the cycles in which the
-       re-raise register keeps its queue because the loop raises a force.
-       The register itself still holds its queue. Only the slot from which
-       the next pick searches moves, so at most the order in which pending
-       forces of different queues take over changes, and the interface
-       leaves that order free. With the change in all four slices, every run
-       prints the same log as on the RTL
+     - Left free. The start slot follows every pick, also in the cycles in
+       which the re-raise register keeps its queue because the loop raises
+       a force. Only the slot from which the next pick searches moves, so at
+       most the order in which pending forces of different queues take over
+       changes. The interface leaves that order free (interface document,
+       Coalescing: "Pending forces of different queues take over in any
+       order")
    * - 94
      - ``distance < grant_count_q`` stuck at 1 in ``tag_read_valid`` (slice 0)
-     - A lane waits for the tag read of any grant, not only one of its bank.
-       A write of four entries reads every bank anyway, and within the
-       bounds of the Latency section the two writes in flight of the ring
-       writer set the latency: the bursts of three post at 9, 10 and 12
-       cycles with and without the change. Only the acceptance rate of a
-       slice under a stream of short writes drops, and the interface does
-       not bound it. With the change in all four slices the latency run
-       still reports a worst case of 13 cycles, and only the split of
-       entries into writes differs
+     - Left free. A lane waits for the tag read of any grant, not only one
+       of its bank. Within the bounds of the Latency section the two writes
+       in flight of the ring writer set the latency: the bursts of three
+       post at 9, 10 and 12 cycles with and without the change. Only the
+       rate at which a slice takes completions under a stream of short
+       writes drops, and the interface does not bound it (interface
+       document, Latency: "Outside these cases neither the latency nor the
+       rate at which a slice takes completions is bounded")
 
 Slice mutants
 ~~~~~~~~~~~~~
@@ -439,49 +497,92 @@ mutant by hand to a scratch copy of the RTL and saw the same message there:
        visiting a queue whose count is 0, so the clock never stops and a
        read has 5 wait states where 6 are due)
 
-Two of the survivors are equivalent, and the third changes only when a
-pending force takes over:
+Of the three survivors, one is proved equivalent, one is not decided, and
+the third changes only when a pending force takes over:
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 36 56
+   :widths: 8 30 62
 
    * - Mutant
      - Change
-     - Why no run fails
+     - Outcome
    * - 5
      - bit 2 of the next value of the timer's wait counter inverted
-     - Equivalent. The counter is loaded with 4 instead of 0, and each step
-       of waiting adds one and then inverts bit 2. That walks the low four
-       bits through all 16 values, so the carry into bit 4 still comes after
-       exactly 16 steps. Bit 4, the priority of the waiting timer operation,
-       is the only bit that is read. Every run prints the same log with the
-       change as on the RTL. The proof does not finish within its minute
+     - Proved equivalent (``make mutant-proof-timer-5``). The counter is
+       loaded with 4 instead of 0, and each step of waiting adds one and
+       then inverts bit 2. That walks the low four bits through all 16
+       values, so the carry into bit 4 still comes after exactly 16 steps,
+       and bit 4 is the only bit that is read. The proof compares
+       ``moderation_timer`` with the change against its RTL from a reset, so
+       it holds in every slice
    * - 14
      - bit 3 of the slot picked on the wrap past slot 31 stuck at 0
-     - The pick names the slot 8 below the lowest pending one. That slot has
-       no pending force that can take over, so the re-raise does nothing,
-       and the next pick, which searches from the slot above it, finds the
-       right queue two cycles late. The pending force may then take over a
-       run that is one entry longer, which the interface allows, and it
-       still ends with its own interrupt. The coalesce run passes with the
-       change, with other timing
+     - Left free. The pick names the slot 8 below the lowest pending one,
+       which has no pending force that can take over, so the re-raise does
+       nothing, and the next pick finds the right queue two cycles late.
+       The pending force may then take over a run that is one entry longer,
+       and it still ends with its own interrupt. The interface does not fix
+       the cycle of the take-over (interface document, Coalescing: "The
+       cycle of the take-over is not fixed at the pins, so its run may
+       include completions that arrived after the interrupt")
    * - 105
      - ``control_enable`` inverted for the low tail bits of the window
-     - Equivalent. The tail bits are read only by the queue's own write
+       (queue 15)
+     - Not decided. The slice proof (``make mutant-proof-slice-105``) was
+       stopped after about eight minutes to free its thread for the mutant
+       check, with the search still at work, so it counts as undecided. The
+       argument stands unproved: the tail bits are read only by the queue's own write
        selection, which requests nothing while its slots left are 0. An
        enable clears slots left and pushes its init in the same cycle, and
        the init's reload sets the tail bits to 0 together with slots left,
        before the queue can request. So the value that an enable or a
-       disable leaves in the tail bits is never read. Every run prints the
-       same log with the change as on the RTL
+       disable leaves in the tail bits is never read
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+``make mutant-proofs`` applies each survivor's patch (``tests/cases/mutants``)
+to a copy of the RTL in ``MUTANT_DIR``, synthesizes the copy and proves the
+netlist against the unchanged RTL, from a reset, with registers free. A
+proof passes only on the checker's exit 0. Not equivalent, no answer and a
+time-out fail the target, so the target fails as long as mutants 12 and 20
+are in it. The runs below had one thread each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Target
+     - Compared
+     - Result
+   * - ``mutant-proof-timer-5``
+     - ``moderation_timer``
+     - equivalent, in about 30 s. Without the reset the search found no
+       relation between the registers and ended with no answer
+   * - ``mutant-proof-slice-105``
+     - ``cae_slice``
+     - stopped after about eight minutes, undecided
+   * - ``mutant-proof-merge-12``
+     - ``post_merge``
+     - not equivalent (exit 1), see mutant 12 of the top
+   * - ``mutant-proof-loop-20``
+     - ``queue_state`` with the register file's model
+     - not equivalent (exit 1), see mutant 20 of the top
+
+``mutant-proof-slice-5`` proves the whole slice with mutant 5 as well. We
+did not let it finish, since the module proof covers it.
 
 Open points
 -----------
 
 No run fails. The coverage bound (deadline plus 664 cycles) is the bench's
 own estimate of 64 cycles of scan and 600 of posting, not a figure of the
-interface document. It holds because the integration rule caps the
+interface document. The deadline bound beside it is the interface's figure,
+derived in the specification (section Deadline bound) as an upper bound from
+its terms. It is looser, and it grows with the writes of the slice, because
+posts take the loop ahead of the timer and a slice that posts in every
+cycle can hold a deadline back without limit. No run shows that case. It holds because the integration rule caps the
 outstanding commands of a queue at ``min(32, N - 1)``, so a force never
 covers more than that many entries. With the earlier stimulus, which kept up
 to 32 commands outstanding on rings of 2 to 24 entries, a pending force
