@@ -373,6 +373,12 @@ and passes on the RTL:
      - lifecycle, fields written under traffic (the merged word is taken
        again from a loop read of another queue, so ``BASE_HI`` reads wrong)
 
+A run of the top's mutant check with the deadline bound check in its first
+form (commit ``12614b4``, two threads) gave the same figures, 28 of 30 and
+18 of 20, with the same four survivors. The final form of the check (commit
+``856cb2b``) passes the slice's bench run. Its mutant checks at both levels
+were not run to the end.
+
 The survivors have no effect that a run at the pins can see, and none of
 them is killed by the bench. For the two on an inverted clock we tried a
 proof of the changed module against the RTL (``make mutant-proof-merge-12``
