@@ -441,6 +441,7 @@ cell-mix:
 
 include mk/flat.mk
 include mk/power.mk
+include mk/handoff.mk
 include mk/mutants.mk
 
 # VERIFICATION AND SIGN-OFF

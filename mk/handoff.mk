@@ -1,0 +1,123 @@
+# HAND-OFF
+# Both levels' views for integration, in build/handoff/<level>. The LEF and the Liberty views are those of
+# views-slice and views-top. The SDC of each mode and both netlists are written here from the final database,
+# and the rest is copied as it stands. No flow and no own check runs from here: a report that is missing
+# fails the target. The read-back step runs last, in fresh sessions.
+.PHONY: handoff handoff-current handoff-read
+handoff handoff-current handoff-read: THREADS := 2
+
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_READ    := $(HANDOFF_DIR)/readback
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_TIMER   := openroad
+
+HANDOFF_LIBS_cae_slice_SS := $(STD_LIBS) $(SRAM_LIBS)
+HANDOFF_LIBS_cae_slice_FF := $(STD_LIBS_FAST) $(SRAM_LIBS)
+HANDOFF_LIBS_cae_top_SS   := $(STD_LIBS) $(HANDOFF_DIR)/cae_slice/cae_slice_slow.lib
+HANDOFF_LIBS_cae_top_FF   := $(STD_LIBS_FAST) $(HANDOFF_DIR)/cae_slice/cae_slice_fast.lib
+HANDOFF_LEFS_cae_slice    := $(TECH_LEF) $(STD_LEFS) $(SRAM_LEFS)
+HANDOFF_LEFS_cae_top      := $(TECH_LEF) $(STD_LEFS) $(HANDOFF_DIR)/cae_slice/cae_slice.lef
+
+HANDOFF_ODB_cae_slice  := $(ROUTE_RESULTS)/6_final.odb
+HANDOFF_ODB_cae_top    := $(TOP_ROUTE_RESULTS)/6_final.odb
+HANDOFF_VIEWS_cae_slice := $(SLICE_ABSTRACT)
+HANDOFF_VIEWS_cae_top   := $(TOP_VIEW_DIR)
+HANDOFF_FINAL_cae_slice := $(FINAL_DIR)
+HANDOFF_FINAL_cae_top   := $(TOP_FINAL_DIR)
+
+HANDOFF_TAPS   := $(TOP_ROUTE_REPORTS)/6_final_taps.rpt
+HANDOFF_CLOCK  := $(CLOCK_DIR)/clock_report.txt
+
+# $(call handoff_level,LEVEL)
+define handoff_level
+	@$(foreach file,$(HANDOFF_ODB_$(1)) $(HANDOFF_FINAL_$(1))/$(1).gds $(HANDOFF_FINAL_$(1))/$(1).spef \
+	  $(HANDOFF_VIEWS_$(1))/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib),\
+	  $(call need,$(file),handoff);)
+	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)/written
+	cp $(HANDOFF_FINAL_$(1))/$(1).gds $(HANDOFF_FINAL_$(1))/$(1).spef $(HANDOFF_VIEWS_$(1))/$(1).lef $(HANDOFF_DIR)/$(1)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_$(1))/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	$(foreach mode,$(HANDOFF_MODES),\
+	  HANDOFF_LIBS_SLOW='$(HANDOFF_LIBS_$(1)_SS)' HANDOFF_LIBS_FAST='$(HANDOFF_LIBS_$(1)_FF)' \
+	  HANDOFF_ODB=$(HANDOFF_ODB_$(1)) HANDOFF_SPEF=$(HANDOFF_FINAL_$(1))/$(1).spef HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(mode) \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/written/$(1).$(mode).sdc \
+	  $(if $(filter func,$(mode)),HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).logical.v HANDOFF_PHYSICAL=$(HANDOFF_DIR)/$(1)/$(1).physical.v) \
+	  $(call layout_script,scripts/handoff_write.tcl,$(HANDOFF_DIR)/$(1)/written/$(mode).log) && \
+	  scripts/handoff_reasons.py --constraints constraints/$(1).$(mode).sdc \
+	    --written $(HANDOFF_DIR)/$(1)/written/$(1).$(mode).sdc --out $(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc || exit 1;)
+endef
+
+# $(call handoff_design,LEVEL,MODE,CORNER,PORTS)
+define handoff_design
+	HANDOFF_STEP=design HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) \
+	  HANDOFF_READ_DIR=$(HANDOFF_READ) HANDOFF_RUN=$(1)_$(2)_$(3) $(if $(4),HANDOFF_PORTS=1) \
+	  HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_LIBS='$(HANDOFF_LIBS_$(1)_$(3))' \
+	  $(HANDOFF_TIMER) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_read.tcl \
+	  > $(HANDOFF_READ)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF_READ)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+# $(call handoff_model,LEVEL,CORNER,STANDARD_LIBS,PORTS)
+define handoff_model
+	HANDOFF_STEP=model HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) HANDOFF_PERIOD=1000 \
+	  HANDOFF_READ_DIR=$(HANDOFF_READ) HANDOFF_RUN=$(1)_view_$(2) $(if $(4),HANDOFF_PORTS=1) \
+	  HANDOFF_LEFS='$(TECH_LEF) $(HANDOFF_DIR)/$(1)/$(1).lef' HANDOFF_LIBS='$(3) $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib' \
+	  $(HANDOFF_TIMER) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_read.tcl \
+	  > $(HANDOFF_READ)/$(1)_view_$(2).log 2>&1 || { tail -20 $(HANDOFF_READ)/$(1)_view_$(2).log; exit 1; }
+endef
+
+HANDOFF_DESIGN_RUNS := $(foreach level,cae_slice cae_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
+HANDOFF_MODEL_RUNS  := $(foreach level,cae_slice cae_top,$(foreach corner,$(HANDOFF_CORNERS),$(level)_view_$(corner)))
+
+# Stops before the views are remade when a stage of either layout would run again. HANDOFF_AS_BUILT=1 takes
+# the views as they stand instead, and lists the stages whose inputs changed in the folder.
+ifeq ($(HANDOFF_AS_BUILT),)
+handoff-current:
+	scripts/handoff_current.py --make '$(MAKE)' views-slice views-top
+
+.NOTPARALLEL: handoff
+handoff: handoff-current views-slice views-top
+else
+handoff-current:
+	@$(call need,$(ROUTED_VIEWS),handoff)
+	@$(call need,$(TOP_VIEW_DIR)/cae_top.lef,handoff)
+	mkdir -p $(HANDOFF_DIR)
+	scripts/handoff_current.py --make '$(MAKE)' --record $(HANDOFF_DIR)/changed_stages.txt views-slice views-top
+
+handoff: handoff-current
+endif
+	@$(call need,$(HANDOFF_TAPS),handoff)
+	@$(call need,$(HANDOFF_CLOCK),handoff)
+	@$(call need,doc/budgets.rst,handoff)
+	mkdir -p $(HANDOFF_DIR)
+	$(if $(HANDOFF_AS_BUILT),,rm -f $(HANDOFF_DIR)/changed_stages.txt)
+	$(call handoff_level,cae_slice)
+	$(call handoff_level,cae_top)
+	cp $(HANDOFF_TAPS) $(HANDOFF_DIR)/cae_top/taps.rpt
+	cp $(HANDOFF_CLOCK) $(HANDOFF_DIR)/cae_top/clock_report.txt
+	cp doc/budgets.rst $(HANDOFF_DIR)/cae_slice/budgets.rst
+	$(MAKE) --no-print-directory handoff-read
+	cd $(HANDOFF_DIR) && find cae_slice cae_top -maxdepth 1 -type f | sort | xargs sha256sum > manifest.sha256
+
+# Each view read once in a session of its own, with no script of the flow or of the sign-off command. Any
+# message of a read fails the step but two: the platform's libraries give STA-1212 (a timing group on an output
+# pin), and the view sessions read the standard cells' Liberty without their LEF (ORD-2056).
+HANDOFF_READ_ALLOW := STA-1212 ORD-2056
+
+handoff-read:
+	@$(foreach file,$(foreach level,cae_slice cae_top,$(HANDOFF_DIR)/$(level)/$(level).logical.v \
+	  $(HANDOFF_DIR)/$(level)/$(level).physical.v $(HANDOFF_DIR)/$(level)/$(level).gds),$(call need,$(file),handoff-read);)
+	rm -rf $(HANDOFF_READ) && mkdir -p $(HANDOFF_READ)
+	$(foreach level,cae_slice cae_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,\
+	  $(call handoff_design,$(level),$(mode),$(corner),$(and $(filter cae_slice,$(level)),$(filter func,$(mode)),1));)))
+	$(foreach level,cae_slice cae_top,$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_model,$(level),$(corner),$(STD_LIBS$(if $(filter fast,$(corner)),_FAST)$(if $(filter typical,$(corner)),_TYPICAL)),$(and $(filter cae_slice,$(level)),$(filter-out typical,$(corner)),1));))
+	$(PYTHON_EXE) scripts/handoff_gds.py --gds $(HANDOFF_DIR)/cae_slice/cae_slice.gds --top cae_slice \
+	  --netlist $(HANDOFF_DIR)/cae_slice/cae_slice.physical.v --empty 'fake*' --report $(HANDOFF_READ)/cae_slice_gds.txt \
+	  > $(HANDOFF_READ)/cae_slice_gds.log 2>&1 || { cat $(HANDOFF_READ)/cae_slice_gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/handoff_gds.py --gds $(HANDOFF_DIR)/cae_top/cae_top.gds --top cae_top --macro cae_slice \
+	  --netlist $(HANDOFF_DIR)/cae_top/cae_top.physical.v --netlist $(HANDOFF_DIR)/cae_slice/cae_slice.physical.v \
+	  --empty 'fake*' --report $(HANDOFF_READ)/cae_top_gds.txt \
+	  > $(HANDOFF_READ)/cae_top_gds.log 2>&1 || { cat $(HANDOFF_READ)/cae_top_gds.log; exit 1; }
+	scripts/handoff_summary.py --dir $(HANDOFF_READ) --allow $(HANDOFF_READ_ALLOW) --design $(HANDOFF_DESIGN_RUNS) --model $(HANDOFF_MODEL_RUNS) \
+	  --compare cae_slice_view_slow=cae_slice_func_SS cae_slice_view_fast=cae_slice_func_FF \
+	  --gds $(HANDOFF_READ)/cae_slice_gds.txt $(HANDOFF_READ)/cae_top_gds.txt --out $(HANDOFF_DIR)/readback.txt
