@@ -110,5 +110,6 @@ shift. There is no at-speed capture mode.
 Hand-off views
 --------------
 
-``make views`` builds, for each level, the GDS, the LEF abstract, the Liberty
-timing views (one per corner), the netlist, the SPEF and the SDC.
+The views of both levels, the steps that write them and the checks that read
+them back are described in Fallow-CAE hand-off views, with the supply, clock
+and reset assumptions behind them.

@@ -1,0 +1,261 @@
+Fallow-CAE hand-off views
+=========================
+
+Fallow-CAE is handed off as two hardened levels: ``cae_slice``, of which the
+chip holds four instances, and ``cae_top``, the spine with the four slices in
+it. ``make handoff`` gathers the views of both levels in
+``build/handoff/cae_slice`` and ``build/handoff/cae_top`` and reads them back.
+It runs no flow and no own check. The views come from the routed layouts in
+``build/`` and from reports as they stand, and a file that is missing stops
+the target with its name. The rules for the surrounding logic and the driver
+are in the Fallow-CAE integration notes.
+
+The target first compares the content stamps of every layout stage under
+``views-slice`` and ``views-top`` with their inputs. If one differs, the
+target stops, because those targets would then run the layout again. With
+``HANDOFF_AS_BUILT=1`` it takes the views as they stand instead and lists the
+stages whose inputs changed in ``build/handoff/changed_stages.txt``.
+
+Views
+-----
+
+Each level's folder holds the files below, named after the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written by
+     - Corners and modes
+     - Read back by
+   * - Layout
+     - ``.gds``
+     - the flow's GDS step; the top's GDS takes in the slice's own GDS
+     - all
+     - KLayout: cell list
+   * - Abstract
+     - ``.lef``
+     - ``write_abstract_lef`` in ``views-slice`` or ``views-top``, in the
+       slow session
+     - all
+     - the view sessions: pins and size
+   * - Timing views
+     - ``_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - ``write_timing_model`` in ``views-slice`` or ``views-top``, one session
+       a corner with that corner's libraries only, functional SDC without the
+       port driver
+     - SS, FF, TT; ``func``
+     - the view sessions; the slice's against its netlist
+   * - Netlist
+     - ``.logical.v``
+     - ``write_verilog`` from the final database, fill, tap and decap cells
+       removed
+     - all
+     - the timing sessions
+   * - Netlist with supplies
+     - ``.physical.v``
+     - ``write_verilog -include_pwr_gnd`` from the final database, with every
+       physical cell
+     - all
+     - KLayout: masters against the GDS
+   * - Parasitics
+     - ``.spef``
+     - the flow's final extraction
+     - one set for every corner, as the kit has one
+     - the timing sessions
+   * - Constraints
+     - ``.func.sdc``, ``.shift.sdc``
+     - ``write_sdc`` from the final database and SPEF with the mode's
+       constraints and propagated clocks, then the reasons added
+     - one file a mode, for any corner
+     - the timing sessions, SS and FF
+
+The SDC is written in a session that loads the slow and fast libraries, so
+the sign-off helper's mean clock arrival is resolved once for both corners.
+Every port delay then counts from the clock pin of one register, the one
+nearest the mean arrival at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reference pin of the port budgets (both modes)
+   * - ``cae_slice``
+     - ``u_ring_writer.skid_data[406]$_DFFE_PP_/CLK``
+   * - ``cae_top``
+     - ``u_post_merge.merge_q[83]$_DFFE_PP_/CLK``
+
+The file therefore needs the netlist. It sources nothing and calls no
+helper. ``write_sdc`` drops comments, so ``scripts/handoff_reasons.py`` puts
+the reason of every exception, case analysis and cell derate above it, as
+the constraints give it. The step fails where the constraints give such a
+line no reason, and where ``write_sdc`` leaves one out. The driving cell is
+written without its library name, so that the file reads with the libraries
+of any corner. The raw output of ``write_sdc`` and the session logs stay in
+``written/``.
+
+The top's folder also holds the final tap report (``taps.rpt``) and the
+clock report of ``make clock-report`` (``clock_report.txt``), both copied.
+The slice's folder holds a copy of the slice port budgets
+(``budgets.rst``), not a table generated from it.
+
+Read-back
+---------
+
+``make handoff-read`` runs last. Every session is fresh and reads only the
+hand-off files and the kit's libraries and LEFs. Its figures and logs are in
+``build/handoff/readback`` and the summary in ``build/handoff/readback.txt``.
+
+- Timing: each level's logical netlist, SPEF and SDC, in each mode at SS and
+  FF, with the slice's Liberty and LEF in the top. Setup and hold slack must
+  not be negative.
+- Views: each level's LEF and each Liberty view in a shell netlist that
+  holds one instance. The pins of the LEF, the Liberty and the netlist must
+  agree. For the slice at SS and FF, the arrival at six outputs and the
+  required time at six inputs are compared with its netlist. They must agree
+  within 10 ps. The shell gives the SDC's driver, load, uncertainty and
+  derate, and a propagated clock, because the views' delay arcs are written
+  without the derate and their clock tree counts only with a propagated
+  clock.
+- GDS: the top GDS must have ``cae_top`` as its only top cell and contain
+  ``cae_slice`` and every master of both physical netlists. The only empty
+  cells allowed are the SRAM placeholders (``fake*``).
+- Every message of a read fails the step, except the platform libraries'
+  STA-1212 and the view sessions' ORD-2056 (Liberty cells without a LEF).
+
+The figures of each run are in the run record Hand-off read-back.
+
+Estimates
+---------
+
+The SRAM models are typical only. The following rest on them and are
+estimates:
+
+- Power. The slice's sign-off configuration sets the SRAMs' power per macro
+  (6.0 mW for ``fakeram_256x64``, 2.0 mW for ``fakeram_32x46`` and
+  ``fakeregfile_32x46``), and in the slice's sign-off run the SRAMs draw
+  43.01 mW of its 45.78 mW. The top counts each slice with that run's power.
+- IR drop, which follows from that power.
+- SRAM timing. The SDC gives the SRAM cells a derate of 0.90 and 1.10 in
+  place of 0.95 and 1.05, in every corner. The SS and FF timing of paths
+  through the SRAMs is that margin on typical models, not a corner.
+
+Supply and IR drop
+------------------
+
+The static drop may take 3% of the 0.7 V supply on each rail. The slice is signed
+off at 0.5% of its own and the top at 2.5% over the whole chip, and the
+limits are locked in the sign-off configurations of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - Signed-off drop, worst rail (TT)
+   * - ``cae_slice``
+     - 0.5%
+     - 0.291%
+   * - ``cae_top``
+     - 2.5%
+     - 2.17% (15.2 mV)
+
+The top's figure is that of the second whole run in the top sign-off record,
+with each slice at the power of its own run. It assumes this bump pattern,
+which ``scripts/bumps.py`` derives from the top's DEF into the sign-off
+configuration's ``[power]`` sources:
+
+- one 16 um square pad every 50 um in x and y per rail, inside the die, VDD
+  on a grid through the die centre and VSS offset by 25 um in x and y,
+- each pad feeds every M9 strap of its rail under it, at four points 4 um
+  apart along the strap: 288 feed points on VDD and 352 on VSS,
+- the drop is counted from the feed points, so the bumps and the package
+  are outside it.
+
+The top's grid carries the supply down from M9: straps of 2 um every 3 um on
+M9 and M8 (each rail every 6 um), a pair of straps every 5.4 um on M7 and
+every 2.7 um on M6, and M6 crosses the slices' M5 supply pins. An integrator whose bumps or package
+differ must run the drop again.
+
+Clock
+-----
+
+``clk`` enters at the south edge, at x = 88.764 um on M5. The H-tree of
+``flow/cae_top/route/htree.tcl`` stands as the top's route placed it
+(positions of the cells' lower-left corners, in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Position
+   * - trunk, three BUFx12f on the spine's axis
+     - x 88.290, y 2.430, 109.080 and 215.730
+   * - root gates ``u_wake.u_gate_<slice>.u_icg`` (ICGx1)
+     - x 87.156 (west) and 89.424 (east), y 215.730 (south) and 216.000
+       (north)
+   * - branch buffers beside the gates (BUFx12f)
+     - x 86.184 (west) and 90.396 (east), same rows
+   * - tap buffers (BUFx12f)
+     - x 70.956 (west) and 105.624 (east), y 107.730 (south) and 324.000
+       (north)
+
+Each tap buffer drives the slice's ``clk`` pin, at the middle of the slice's
+inner edge. The spine's tree is balanced so that its mean register arrival at
+SS meets the slices' (tap arrival plus the slice's clock path from its view).
+The arrivals on the handed-off layout, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Tap arrival, late (final tap report)
+     - 224.3 to 228.4
+     - 140.8 to 144.3
+   * - Spread of the tap arrivals
+     - 4.0
+     - 3.6
+   * - Slice's tree, tap to latest register
+     - 212.3 to 212.4
+     - 126.5 to 126.6
+   * - Mean register arrival, spine
+     - 433.3
+     - 250.5
+   * - Mean register arrival, slices
+     - 422.9 to 427.0
+     - 255.9 to 259.5
+   * - Insertion, latest flop or latch
+     - 441.0
+     - 271.2
+
+The clock report allows a tap spread of 20 ps. A change of the slice's clock
+tree moves the slices' mean arrival, and the spine's tree must then be
+balanced again.
+
+Reset and scan
+--------------
+
+``rst_n`` enters at the top, asynchronous, and goes straight to the
+synchronizer ``u_reset.u_sync``. Its path is bounded to 1000 ps from the pin
+whatever the clock latency, and it has no hold check. The spine passes reset
+to each slice from a distribution register (``u_reset.slice_q[k]``), and
+the slice registers it on entry, so a slice's ``rst_n`` is an ordinary
+synchronous input with a 400 ps budget.
+
+The eight chains enter at ``scan_in[7:0]``, run through the spine's chain
+``k`` and its lockup latch into ``u_slice_sw`` and on from slice to slice,
+and leave at ``scan_out[7:0]``. Shift runs at 10 ns with ``scan_en`` high,
+and the shift SDC times it. In the functional SDC ``scan_en`` is held low and
+the scan hops have hold checks only.
+
+Port budgets
+------------
+
+The top's port budgets are those of the Fallow-CAE integration notes (Ports
+and timing). The slice's are derived in Slice port budgets. Both count from
+the mean register arrival, which the hand-off SDC gives as the reference pin
+above. The scan ports take 100, 200 and 100 ps (``scan_in``, ``scan_en``,
+``scan_out``) at the top in functional mode and 2000 ps each in shift mode.
