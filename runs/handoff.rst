@@ -134,7 +134,7 @@ Each part of the step failed once on a bad input:
   ``constraints/cae_top.common.sdc:54: set_false_path has no written reason above it``,
   and with that false path moved to another port, the written SDC's line had
   no reason to match,
-- the top GDS with ``cae_slice`` emptied: ``cell cae_slice is empty``, 56 top
+- the top GDS with ``cae_slice`` emptied: ``cell cae_slice is empty``, 55 top
   cells and the SRAM masters missing,
 - read-back figures with a setup slack of -3.0 ps, a port moved by 20 ps, an
   unexpected message in a log and a missing figure file, each a fault of the
