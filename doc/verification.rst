@@ -535,9 +535,9 @@ the third changes only when a pending force takes over:
    * - 105
      - ``control_enable`` inverted for the low tail bits of the window
        (queue 15)
-     - Not decided. The slice proof (``make mutant-proof-slice-105``) was
-       stopped after about eight minutes to free its thread for the mutant
-       check, with the search still at work, so it counts as undecided. The
+     - Not decided. The slice proof (``make mutant-proof-slice-105``, three
+       threads) ended after 18 minutes with no answer: its search used up
+       its budget without finding a relation between the registers. The
        argument stands unproved: the tail bits are read only by the queue's own write
        selection, which requests nothing while its slots left are 0. An
        enable clears slots left and pushes its init in the same cycle, and
@@ -568,7 +568,9 @@ are in it. The runs below had one thread each:
        relation between the registers and ended with no answer
    * - ``mutant-proof-slice-105``
      - ``cae_slice``
-     - stopped after about eight minutes, undecided
+     - no answer (exit 2) after 18 minutes on three threads, with the
+       search's budget used up; 505 registers of the mutated netlist, most
+       of them inferred clock gates, found no partner
    * - ``mutant-proof-merge-12``
      - ``post_merge``
      - not equivalent (exit 1), see mutant 12 of the top
@@ -588,7 +590,12 @@ interface document. The deadline bound beside it is the interface's figure,
 derived in the specification (section Deadline bound) as an upper bound from
 its terms. It is looser, and it grows with the writes of the slice, because
 posts take the loop ahead of the timer and a slice that posts in every
-cycle can hold a deadline back without limit. No run shows that case. It holds because the integration rule caps the
+cycle can hold a deadline back without limit. No run shows that case, and
+we list it as a weakness of the design: under a sustained stream of posts
+into one slice, a deadline of another queue of that slice has no bound in
+cycles.
+
+The coverage bound holds because the integration rule caps the
 outstanding commands of a queue at ``min(32, N - 1)``, so a force never
 covers more than that many entries. With the earlier stimulus, which kept up
 to 32 commands outstanding on rings of 2 to 24 entries, a pending force
