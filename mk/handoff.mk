@@ -26,6 +26,12 @@ HANDOFF_VIEWS_cae_top   := $(TOP_VIEW_DIR)
 HANDOFF_FINAL_cae_slice := $(FINAL_DIR)
 HANDOFF_FINAL_cae_top   := $(TOP_FINAL_DIR)
 
+# Ports at which each level's Liberty views are compared with its netlist, in functional mode at SS and FF.
+HANDOFF_PORTS_cae_slice := post_valid post_data[0] post_irq cfg_done cpl_fl_ready idle \
+                           cpl_fl_data[8] cpl_nw_valid cfg_addr[0] post_ready ts_value[0] rst_n
+HANDOFF_PORTS_cae_top   := post_valid post_data[100] irq_valid irq_vector[0] ahb_hreadyout ahb_hrdata[3] fl_ready nw_ready \
+                           fl_valid fl_data[8] nw_valid nw_data[8] ahb_haddr[4] ahb_hwdata[3] post_ready irq_ready
+
 HANDOFF_TAPS   := $(TOP_ROUTE_REPORTS)/6_final_taps.rpt
 HANDOFF_CLOCK  := $(CLOCK_DIR)/clock_report.txt
 
@@ -50,7 +56,7 @@ endef
 # $(call handoff_design,LEVEL,MODE,CORNER,PORTS)
 define handoff_design
 	HANDOFF_STEP=design HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) \
-	  HANDOFF_READ_DIR=$(HANDOFF_READ) HANDOFF_RUN=$(1)_$(2)_$(3) $(if $(4),HANDOFF_PORTS=1) \
+	  HANDOFF_READ_DIR=$(HANDOFF_READ) HANDOFF_RUN=$(1)_$(2)_$(3) $(if $(4),HANDOFF_PORTS='$(HANDOFF_PORTS_$(1))') \
 	  HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_LIBS='$(HANDOFF_LIBS_$(1)_$(3))' \
 	  $(HANDOFF_TIMER) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_read.tcl \
 	  > $(HANDOFF_READ)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF_READ)/$(1)_$(2)_$(3).log; exit 1; }
@@ -59,7 +65,7 @@ endef
 # $(call handoff_model,LEVEL,CORNER,STANDARD_LIBS,PORTS)
 define handoff_model
 	HANDOFF_STEP=model HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) HANDOFF_PERIOD=1000 \
-	  HANDOFF_READ_DIR=$(HANDOFF_READ) HANDOFF_RUN=$(1)_view_$(2) $(if $(4),HANDOFF_PORTS=1) \
+	  HANDOFF_READ_DIR=$(HANDOFF_READ) HANDOFF_RUN=$(1)_view_$(2) $(if $(4),HANDOFF_PORTS='$(HANDOFF_PORTS_$(1))') \
 	  HANDOFF_LEFS='$(TECH_LEF) $(HANDOFF_DIR)/$(1)/$(1).lef' HANDOFF_LIBS='$(3) $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib' \
 	  $(HANDOFF_TIMER) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_read.tcl \
 	  > $(HANDOFF_READ)/$(1)_view_$(2).log 2>&1 || { tail -20 $(HANDOFF_READ)/$(1)_view_$(2).log; exit 1; }
@@ -70,21 +76,17 @@ HANDOFF_MODEL_RUNS  := $(foreach level,cae_slice cae_top,$(foreach corner,$(HAND
 
 # Stops before the views are remade when a stage of either layout would run again. HANDOFF_AS_BUILT=1 takes
 # the views as they stand instead, and lists the stages whose inputs changed in the folder.
-ifeq ($(HANDOFF_AS_BUILT),)
-handoff-current:
-	scripts/handoff_current.py --make '$(MAKE)' views-slice views-top
+HANDOFF_LAYOUT := handoff-current $(if $(HANDOFF_AS_BUILT),,views-slice views-top)
 
-.NOTPARALLEL: handoff
-handoff: handoff-current views-slice views-top
-else
 handoff-current:
 	@$(call need,$(ROUTED_VIEWS),handoff)
 	@$(call need,$(TOP_VIEW_DIR)/cae_top.lef,handoff)
 	mkdir -p $(HANDOFF_DIR)
-	scripts/handoff_current.py --make '$(MAKE)' --record $(HANDOFF_DIR)/changed_stages.txt views-slice views-top
+	scripts/handoff_current.py --make '$(MAKE)' $(if $(HANDOFF_AS_BUILT),--record $(HANDOFF_DIR)/changed_stages.txt) \
+	  views-slice views-top
 
-handoff: handoff-current
-endif
+.NOTPARALLEL: handoff
+handoff: $(HANDOFF_LAYOUT)
 	@$(call need,$(HANDOFF_TAPS),handoff)
 	@$(call need,$(HANDOFF_CLOCK),handoff)
 	@$(call need,doc/budgets.rst,handoff)
@@ -108,9 +110,9 @@ handoff-read:
 	  $(HANDOFF_DIR)/$(level)/$(level).physical.v $(HANDOFF_DIR)/$(level)/$(level).gds),$(call need,$(file),handoff-read);)
 	rm -rf $(HANDOFF_READ) && mkdir -p $(HANDOFF_READ)
 	$(foreach level,cae_slice cae_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,\
-	  $(call handoff_design,$(level),$(mode),$(corner),$(and $(filter cae_slice,$(level)),$(filter func,$(mode)),1));)))
+	  $(call handoff_design,$(level),$(mode),$(corner),$(filter func,$(mode)));)))
 	$(foreach level,cae_slice cae_top,$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_model,$(level),$(corner),$(STD_LIBS$(if $(filter fast,$(corner)),_FAST)$(if $(filter typical,$(corner)),_TYPICAL)),$(and $(filter cae_slice,$(level)),$(filter-out typical,$(corner)),1));))
+	  $(call handoff_model,$(level),$(corner),$(STD_LIBS$(if $(filter fast,$(corner)),_FAST)$(if $(filter typical,$(corner)),_TYPICAL)),$(filter-out typical,$(corner)));))
 	$(PYTHON_EXE) scripts/handoff_gds.py --gds $(HANDOFF_DIR)/cae_slice/cae_slice.gds --top cae_slice \
 	  --netlist $(HANDOFF_DIR)/cae_slice/cae_slice.physical.v --empty 'fake*' --report $(HANDOFF_READ)/cae_slice_gds.txt \
 	  > $(HANDOFF_READ)/cae_slice_gds.log 2>&1 || { cat $(HANDOFF_READ)/cae_slice_gds.log; exit 1; }
@@ -119,5 +121,5 @@ handoff-read:
 	  --empty 'fake*' --report $(HANDOFF_READ)/cae_top_gds.txt \
 	  > $(HANDOFF_READ)/cae_top_gds.log 2>&1 || { cat $(HANDOFF_READ)/cae_top_gds.log; exit 1; }
 	scripts/handoff_summary.py --dir $(HANDOFF_READ) --allow $(HANDOFF_READ_ALLOW) --design $(HANDOFF_DESIGN_RUNS) --model $(HANDOFF_MODEL_RUNS) \
-	  --compare cae_slice_view_slow=cae_slice_func_SS cae_slice_view_fast=cae_slice_func_FF \
+	  --compare $(foreach level,cae_slice cae_top,$(level)_view_slow=$(level)_func_SS $(level)_view_fast=$(level)_func_FF) \
 	  --gds $(HANDOFF_READ)/cae_slice_gds.txt $(HANDOFF_READ)/cae_top_gds.txt --out $(HANDOFF_DIR)/readback.txt

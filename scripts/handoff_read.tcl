@@ -60,7 +60,7 @@ set step $::env(HANDOFF_STEP)
 set level $::env(HANDOFF_LEVEL)
 set folder $::env(HANDOFF_FOLDER)
 set ::figures [open [file join $::env(HANDOFF_READ_DIR) $::env(HANDOFF_RUN).txt] w]
-set compared {post_valid post_data[0] post_irq cfg_done cpl_fl_ready idle cpl_fl_data[8] cpl_nw_valid cfg_addr[0] post_ready ts_value[0] rst_n}
+set compared [expr {[info exists ::env(HANDOFF_PORTS)] ? $::env(HANDOFF_PORTS) : {}}]
 
 # LAYOUT VIEWS
 foreach lef $::env(HANDOFF_LEFS) {
@@ -80,12 +80,10 @@ if {$step eq "design"} {
     report_checks -path_delay min -digits 1
     figure setup_ps [format %.1f [worst_slack -max]]
     figure hold_ps [format %.1f [worst_slack -min]]
-    if {[info exists ::env(HANDOFF_PORTS)]} {
-        foreach port $compared {
-            foreach side {max min} {
-                lassign [port_timing $port $side] arrival required slack
-                figure "port $port $side" [format "%.1f %.1f" $arrival $required]
-            }
+    foreach port $compared {
+        foreach side {max min} {
+            lassign [port_timing $port $side] arrival required slack
+            figure "port $port $side" [format "%.1f %.1f" $arrival $required]
         }
     }
 } elseif {$step eq "model"} {
@@ -149,12 +147,10 @@ if {$step eq "design"} {
     set_case_analysis 0 [get_ports scan_en]
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
-    if {[info exists ::env(HANDOFF_PORTS)]} {
-        foreach port $compared {
-            foreach side {max min} {
-                lassign [port_timing $port $side] arrival required slack
-                figure "port $port $side" [format "%.1f %.1f" $arrival $required]
-            }
+    foreach port $compared {
+        foreach side {max min} {
+            lassign [port_timing $port $side] arrival required slack
+            figure "port $port $side" [format "%.1f %.1f" $arrival $required]
         }
     }
 } else {
