@@ -46,7 +46,7 @@ Each level's folder holds the files below, named after the level.
        a corner with that corner's libraries only, functional SDC without the
        port driver
      - SS, FF, TT; ``func``
-     - the view sessions; the slice's against its netlist
+     - the view sessions; SS and FF against the netlist
    * - Netlist
      - ``.logical.v``
      - ``write_verilog`` from the final database, fill, tap and decap cells
@@ -112,9 +112,9 @@ hand-off files and the kit's libraries and LEFs. Its figures and logs are in
   not be negative.
 - Views: each level's LEF and each Liberty view in a shell netlist that
   holds one instance. The pins of the LEF, the Liberty and the netlist must
-  agree. For the slice at SS and FF, the arrival at six outputs and the
-  required time at six inputs are compared with its netlist. They must agree
-  within 10 ps. The shell gives the SDC's driver, load, uncertainty and
+  agree. At SS and FF, the arrival at a few outputs and the required time at
+  a few inputs (six of each for the slice, eight for the top) are compared
+  with the level's netlist in functional mode. They must agree within 10 ps. The shell gives the SDC's driver, load, uncertainty and
   derate, and a propagated clock, because the views' delay arcs are written
   without the derate and their clock tree counts only with a propagated
   clock.
