@@ -4,7 +4,7 @@ Hand-off read-back
 ``make handoff`` gathered both levels' views in ``build/handoff`` from the
 routed top of commit ``9dfd522`` and the routed slice of commit ``1ac2fea``,
 as they stood in ``build/``, and read them back. The make include is that of
-commit ``cf50861``. The run took 7 minutes 44 seconds on two threads, most of
+commit ``e0ec66b``. The run took 7 minutes 20 seconds on two threads, most of
 it in the eight timing sessions.
 
 Layout stages under the views
@@ -69,12 +69,13 @@ Liberty view. Worst slack in ps:
 Every SDC read without a message. The sign-off command's own setup figures
 are 1.8 ps (slice) and 2.0 ps (top) higher. We did not look into the gap.
 
-The slice's Liberty against its netlist
----------------------------------------
+Liberty views against the netlists
+----------------------------------
 
-The slice's slow and fast views, each as the one cell of a shell netlist,
-against the netlist runs above at twelve ports. The first comparison kept the
-shell's clock ideal, and every output came out about 240 ps early at SS,
+Each level's slow and fast views, each as the one cell of a shell netlist,
+against the functional netlist runs above, at twelve ports of the slice and
+sixteen of the top. On the slice, the first comparison kept the shell's
+clock ideal, and every output came out about 240 ps early at SS,
 because the view counts its clock tree only with a propagated clock. With
 the clock propagated, every output was still 5% early at SS and 5% late in
 the hold paths:
@@ -111,7 +112,16 @@ the top does. The outputs then agree within 0.7 ps and the inputs within
    cpl_fl_data[8]      max    970.0    974.4    -4.4     (FF)
 
 The view is the tighter one there, by less than the 10 ps that the step
-allows.
+allows. The top's views agree with its netlist within 1.3 ps at all sixteen
+ports, at SS and at FF. Since its netlist meets the budgets of the hand-off
+SDC, so do the views at those ports:
+
+.. code-block:: text
+
+   port               path     view  netlist    diff
+   post_data[100]      max    806.9    806.0     0.9     (SS)
+   ahb_hwdata[3]       max   1099.0   1100.3    -1.3     (SS)
+   post_ready          min    292.2    291.0     1.2     (SS)
 
 Views and GDS
 -------------
@@ -149,9 +159,9 @@ Not read
 
 - The netlists were not timed at TT. The typical views were linked and their
   pins checked, but not compared.
-- The top's Liberty view was linked and its pins checked, but neither timed
-  against the port budgets nor compared with the top's netlist. Its SDC names
-  registers inside the top and does not apply to the view.
+- The Liberty views were not timed with the hand-off SDC itself, which names
+  registers inside each level and does not apply to a view. They were
+  compared with the netlists at 28 ports only, in functional mode.
 - The physical netlists were read only as text, for the GDS's cell list, and
   the LEF only for its pins and size, not for pin positions.
 - The GDS files had no DRC or LVS here, the tap and clock reports and the
