@@ -28,3 +28,26 @@ foreach {name text} [list clock "$skew\n$latency" setup $setup hold $hold] {
 
 # TAP REPORT
 clock::report_taps $reports/6_final_taps.rpt
+
+# BRANCH WIRES
+# Each branch's drawn wire next to its tap's late arrival in each scene.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scenes [lmap scene [sta::scenes] { $scene name }]
+set out [open $reports/6_final_taps.rpt a]
+puts $out ""
+puts $out [format "%-16s %9s %s" branch wire_um [join [lmap scene $scenes { format "%9s" ${scene}_late }] " "]]
+set lengths {}
+foreach slice {sw nw se ne} {
+    set net [$block findNet clk_branch_$slice]
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        utl::error FLW 952 "clk_branch_$slice has no ordinary wiring"
+    }
+    set length [expr {[[$net getWire] getLength] / double($dbu)}]
+    lappend lengths $length
+    set arrivals [lmap scene $scenes { format "%9.1f" [lindex [clock::arrival [get_pins u_slice_$slice/clk] $scene] 1] }]
+    puts $out [format "%-16s %9.3f %s" clk_branch_$slice $length [join $arrivals " "]]
+}
+puts $out [format "spread of the branch wires %.3f um" [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]]
+close $out
+puts [exec cat $reports/6_final_taps.rpt]

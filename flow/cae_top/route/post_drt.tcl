@@ -38,3 +38,12 @@ for {set round 0} {$round < 3 && [detailed_route_num_drvs] > 0} {incr round} {
 # CONNECTIONS
 # Cells added by repair and the tree take their supply pins here, ahead of fill and the final report.
 global_connect
+
+# BRANCH WIRES
+# The special wiring of the branches becomes ordinary wiring again, which extraction reads.
+source flow/cae_top/route/htree.tcl
+source flow/cae_top/route/wires.tcl
+htree::setup
+foreach slice {sw nw se ne} {
+    htree::lay_wire $slice
+}

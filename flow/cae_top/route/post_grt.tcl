@@ -16,3 +16,17 @@ set out [open $reports/5_1_grt_paths.rpt w]
 puts $out $ends
 puts $out $paths
 close $out
+
+# BRANCH WIRES
+# The four branches are laid as mirror images once repair at global route is done, and held as special wiring
+# through detailed routing. Global routing and its repair see the branches as the router's own global routes,
+# since a special net has no parasitics at that stage.
+source flow/cae_top/route/htree.tcl
+source flow/cae_top/route/wires.tcl
+htree::setup
+htree::check_mirror
+htree::check_clear
+foreach slice {sw nw se ne} {
+    htree::lay_special $slice
+}
+htree::report_wires $reports/5_1_grt_wires.rpt
