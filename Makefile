@@ -338,7 +338,7 @@ $(TOP_FINAL_DIR)/cae_top.sdc: $(TOP_FINAL_DIR)/cae_top.gds
 
 sdc-final: $(FINAL_DIR)/cae_slice.sdc $(TOP_FINAL_DIR)/cae_top.sdc
 
-picture-top-route: runs/img/cae_top_route.png runs/img/cae_top_clock.png
+picture-top-route: runs/img/cae_top_route.png runs/img/cae_top_clock.png runs/img/cae_top_htree.png
 
 TOP_PICTURE_LEFS = $(TECH_LEF) $(STD_LEFS) $(TOP_MACRO_LEFS)
 
@@ -351,6 +351,11 @@ runs/img/cae_top_clock.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/pict
 	mkdir -p runs/img
 	PICTURE_CLOCK=1 $(call picture_script,flow/cae_top/route/picture.tcl,$(TOP_FINAL_DIR)/cae_top.def,$(TOP_PICTURE_LEFS),$(TOP_FINAL_DIR)/clock.png)
 	cp $(TOP_FINAL_DIR)/clock.png $@
+
+runs/img/cae_top_htree.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
+	mkdir -p runs/img
+	PICTURE_CLOCK=1 PICTURE_HTREE=1 $(call picture_script,flow/cae_top/route/picture.tcl,$(TOP_FINAL_DIR)/cae_top.def,$(TOP_PICTURE_LEFS),$(TOP_FINAL_DIR)/htree.png)
+	cp $(TOP_FINAL_DIR)/htree.png $@
 
 # OWN CHECKS
 # These read the flow's results as they stand and never remake them, so that a check cannot start a placement

@@ -22,4 +22,14 @@ if {[info exists ::env(PICTURE_CLOCK)]} {
         lappend options -display_option [list Nets/$kind false]
     }
 }
+# With PICTURE_HTREE set only the trunk, the root net, the four branches and the tap nets stay clock nets in
+# this session, so that the picture shows the H-tree alone.
+if {[info exists ::env(PICTURE_HTREE)]} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        if {![regexp {^(clk_trunk_net_[0-9]+|clk_root|clk_branch_[ns][we]|clk_tap_[ns][we]|clk)$} [$net getName]]} {
+            $net setSigType SIGNAL
+        }
+    }
+}
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
