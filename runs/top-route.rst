@@ -193,6 +193,84 @@ adjusted capacity with free tracks, and a tap spread of 4.0 ps (SS) and
 3.6 ps (FF). The own checks on this layout are summed up at the top of
 ``doc/own_checks.rst``.
 
+Fifth pass: branch wires laid by the script (commit 3592e37)
+------------------------------------------------------------
+
+The first four passes placed the H-tree's cells as mirror images but left
+the branch wires to the router, which took 122.3 um for the south-west
+branch and 131.6 to 132.7 um for the others (wire lengths from the final
+database). The tap arrivals then spread by 4.0 ps at SS.
+
+``flow/cae_top/route/wires.tcl`` now lays each branch itself: the router's
+own via stack at the root buffer's output and at the tap buffer's input, M6
+to one M7 column 8.2 um from the root, M7 to the tap's row and M6 to the
+tap. The other three branches are the south-west one mirrored about the die
+centre. The track grids are not symmetric about the centre, and the router
+flags a wire off its track (RightWayOnGridOnly, 32 markers on the first
+try), so every mirrored via moves to the nearest tracks of its layers; no
+shape lies more than 0.048 um from the exact image. Each short wire in a
+stack is grown to its layer's minimum area.
+
+What was tried and what held:
+
+- Special wiring from before global routing. The router kept it, but the
+  tap arrivals at global route then had no parasitics for the branches, and
+  repair added 129 hold buffers against taps that looked early. Setup at the
+  final stage fell to +0.2 ps. The wiring is now laid after repair at global
+  route, whose estimate then rests on the router's own global routes of the
+  branches.
+- Double width on M6 and M7. The kit's width table on these layers allows
+  0.032 um and then nothing below 0.16 um, so the router flagged the wider
+  wires (Width Table, 12 markers), and it had written every earlier branch
+  at the least width too. The clock rule now asks for double spacing only,
+  and for the branches blockages over the next track on either side stand
+  in for it while the router runs.
+- After detailed routing the special wiring turns into the nets' ordinary
+  wiring and the blockages go, so extraction annotates the branches like any
+  other net. Sign-off's ``parasitics`` check passed on this layout.
+
+.. code-block:: text
+
+   branch             wire_um slow_late fast_late
+   clk_branch_sw      122.480     220.1     138.0
+   clk_branch_nw      122.496     220.9     138.6
+   clk_branch_se      122.480     219.9     137.8
+   clk_branch_ne      122.496     221.4     139.1
+   spread of the branch wires 0.016 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth pass (9dfd522)
+     - Fifth pass (3592e37)
+   * - Branch wires
+     - 122.3 to 132.7 um
+     - 122.480 to 122.496 um
+   * - Tap spread, late arrivals, SS and FF
+     - 4.0 and 3.6 ps
+     - 1.6 and 1.2 ps
+   * - Setup (SS) and hold (FF), final stage of the flow
+     - +32.0 and +8.8 ps
+     - +28.1 and +9.1 ps
+   * - Hold buffers in the top
+     - 1,233
+     - 1,230
+   * - Router markers after detailed routing
+     - 0
+     - 0
+
+The taps now arrive about 6 ps before the placement estimate with which
+the spine's tree is balanced at the clock tree stage (226.7 ps late at SS),
+since the laid branches run mostly on M7. The balance offset was left as it
+was, because the flat clock report measures the result.
+
+.. image:: img/cae_top_htree.png
+   :width: 45%
+
+The picture shows only the trunk, the root net, the branches and the tap
+nets.
+
 Flat timing and clock report
 ----------------------------
 
