@@ -258,8 +258,9 @@ TOP_ROUTE_COMMON  := $(TOP_ROUTE_CONFIG) flow/cae_top/route/rc.tcl flow/cae_top/
                      flow/cae_top/config.mk tools/tools.mk $(ROUTED_VIEWS)
 TOP_CTS_FLOW      := flow/cae_top/route/cts.mk flow/cae_top/route/pre_cts.tcl flow/cae_top/route/post_cts.tcl \
                      flow/cae_top/route/clock.tcl flow/cae_top/route/htree.tcl
-TOP_GRT_FLOW      := flow/cae_top/route/grt.mk flow/cae_top/route/pre_grt.tcl flow/cae_top/route/post_grt.tcl
-TOP_DETAIL_FLOW   := flow/cae_top/route/detail.mk flow/cae_top/route/post_drt.tcl
+TOP_GRT_FLOW      := flow/cae_top/route/grt.mk flow/cae_top/route/pre_grt.tcl flow/cae_top/route/post_grt.tcl \
+                     flow/cae_top/route/htree.tcl flow/cae_top/route/wires.tcl
+TOP_DETAIL_FLOW   := flow/cae_top/route/detail.mk flow/cae_top/route/post_drt.tcl flow/cae_top/route/wires.tcl
 TOP_FINAL_FLOW    := flow/cae_top/route/final.mk flow/cae_top/route/pre_final.tcl flow/cae_top/route/final.tcl \
                      flow/cae_top/route/clock.tcl
 
@@ -337,7 +338,7 @@ $(TOP_FINAL_DIR)/cae_top.sdc: $(TOP_FINAL_DIR)/cae_top.gds
 
 sdc-final: $(FINAL_DIR)/cae_slice.sdc $(TOP_FINAL_DIR)/cae_top.sdc
 
-picture-top-route: runs/img/cae_top_route.png runs/img/cae_top_clock.png
+picture-top-route: runs/img/cae_top_route.png runs/img/cae_top_clock.png runs/img/cae_top_htree.png
 
 TOP_PICTURE_LEFS = $(TECH_LEF) $(STD_LEFS) $(TOP_MACRO_LEFS)
 
@@ -350,6 +351,11 @@ runs/img/cae_top_clock.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/pict
 	mkdir -p runs/img
 	PICTURE_CLOCK=1 $(call picture_script,flow/cae_top/route/picture.tcl,$(TOP_FINAL_DIR)/cae_top.def,$(TOP_PICTURE_LEFS),$(TOP_FINAL_DIR)/clock.png)
 	cp $(TOP_FINAL_DIR)/clock.png $@
+
+runs/img/cae_top_htree.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
+	mkdir -p runs/img
+	PICTURE_CLOCK=1 PICTURE_HTREE=1 $(call picture_script,flow/cae_top/route/picture.tcl,$(TOP_FINAL_DIR)/cae_top.def,$(TOP_PICTURE_LEFS),$(TOP_FINAL_DIR)/htree.png)
+	cp $(TOP_FINAL_DIR)/htree.png $@
 
 # OWN CHECKS
 # These read the flow's results as they stand and never remake them, so that a check cannot start a placement
