@@ -467,9 +467,10 @@ model:
 signoff:
 	scripts/signoff.sh
 
-# The same with the sign-off command's release bars at both levels: nothing may be open.
+# The same with the sign-off command's release bars at both levels (nothing may be open), and then the
+# hand-off views, which are gathered whatever the verdict.
 release:
-	RELEASE=1 scripts/signoff.sh
+	RELEASE=1 scripts/signoff.sh; status=$$?; $(MAKE) --no-print-directory handoff || exit 1; exit $$status
 
 versions:
 	@$(TOOL_VERSIONS)
