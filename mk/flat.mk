@@ -36,6 +36,10 @@ FLAT_PORT_TIGHTEN ?= 0
 CLOCK_INSERTION_LIMIT ?= 595
 CLOCK_SKEW_LIMIT      ?= 100
 CLOCK_TAP_LIMIT       ?= 20
+# The branch wires are mirror images with each via on its nearest tracks, so they may differ by a few track
+# steps only.
+CLOCK_WIRE_LIMIT      ?= 0.1
+CLOCK_TAP_REPORT      ?= $(TOP_ROUTE_REPORTS)/6_final_taps.rpt
 
 # $(call flat_inputs,CHECK)
 define flat_inputs
@@ -81,4 +85,5 @@ clock-report:
 	  $(call flat_session,scripts/clock_arrivals.tcl,func,$(corner),propagated,$(CLOCK_DIR)/$(corner).log,\
 	  CLOCK_FIGURES=$(CLOCK_DIR)/$(corner).txt) && tail -1 $(CLOCK_DIR)/$(corner).log;)
 	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_TAP_LIMIT=$(CLOCK_TAP_LIMIT) \
+	  CLOCK_WIRE_LIMIT=$(CLOCK_WIRE_LIMIT) CLOCK_TAP_REPORT=$(CLOCK_TAP_REPORT) \
 	  tclsh scripts/clock_report.tcl $(CLOCK_DIR)/clock_report.txt $(CLOCK_DIR)/SS.txt $(CLOCK_DIR)/FF.txt

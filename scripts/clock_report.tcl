@@ -4,6 +4,61 @@ set limits [dict create insertion $env(CLOCK_INSERTION_LIMIT) skew $env(CLOCK_SK
 set failures {}
 set corners {}
 
+# TAP REPORT OF THE FLOW
+# The final stage's tap report lists each branch's drawn wire and its tap's late arrival at each corner. Its
+# branch table is read in full: a line it cannot place fails the report.
+set tap_lines {}
+if {![info exists env(CLOCK_TAP_REPORT)] || ![file exists $env(CLOCK_TAP_REPORT)]} {
+    lappend failures "the flow's tap report is missing"
+} else {
+    set channel [open $env(CLOCK_TAP_REPORT)]
+    set text [read $channel]
+    close $channel
+    set branches {}
+    set in_table 0
+    foreach line [split $text \n] {
+        if {[regexp {^\S+\s+u_slice_\S+/clk\s+early\s+[-0-9.]+ ps\s+late\s+[-0-9.]+ ps$} $line]} continue
+        if {[regexp {^\S+\s+spread of the late tap arrivals [-0-9.]+ ps$} $line]} continue
+        if {[regexp {^branch\s+wire_um\s+slow_late\s+fast_late$} $line]} {
+            set in_table 1
+            continue
+        }
+        if {$in_table && [regexp {^(clk_branch_[ns][we])\s+([0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)$} $line -> name wire slow fast]} {
+            dict set branches $name [list $wire $slow $fast]
+            continue
+        }
+        if {$in_table && [regexp {^spread of the branch wires ([0-9.]+) um$} $line -> spread]} continue
+        if {[string trim $line] eq ""} continue
+        lappend failures "tap report: line not understood: $line"
+    }
+    if {[dict size $branches] != 4} {
+        lappend failures "tap report: [dict size $branches] branches instead of 4"
+    } else {
+        set wires [lmap {name values} $branches {lindex $values 0}]
+        set wire_spread [expr {[tcl::mathfunc::max {*}$wires] - [tcl::mathfunc::min {*}$wires]}]
+        lappend tap_lines "tap report of the final stage (slices as views): branch wire and late tap arrival, ps"
+        dict for {name values} $branches {
+            lappend tap_lines [format "  %-16s %9.3f um %9.1f SS %9.1f FF" $name {*}$values]
+        }
+        set result PASS
+        if {$wire_spread > $env(CLOCK_WIRE_LIMIT)} {
+            lappend failures [format "branch wires spread %.3f um > %s um" $wire_spread $env(CLOCK_WIRE_LIMIT)]
+            set result FAIL
+        }
+        lappend tap_lines [format "  spread of the branch wires %.3f um (limit %s um) %s" $wire_spread $env(CLOCK_WIRE_LIMIT) $result]
+        foreach column {1 2} corner {SS FF} {
+            set arrivals [lmap {name values} $branches {lindex $values $column}]
+            set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+            set result PASS
+            if {$spread > $env(CLOCK_TAP_LIMIT)} {
+                lappend failures [format "tap report: %s tap spread %.1f ps > %s ps" $corner $spread $env(CLOCK_TAP_LIMIT)]
+                set result FAIL
+            }
+            lappend tap_lines [format "  %s spread of the late tap arrivals %.1f ps (limit %s ps) %s" $corner $spread $env(CLOCK_TAP_LIMIT) $result]
+        }
+    }
+}
+
 proc extent {entries} {
     set sorted [lsort -real -index 0 $entries]
     list [lindex $sorted 0] [lindex $sorted end]
@@ -140,6 +195,7 @@ foreach corner $corners {
         lappend lines [format "  latest %.1f ps at %s (%s)" $time $name $cell]
     }
 }
+lappend lines "" {*}$tap_lines
 lappend lines "" [expr {[llength $failures] ? "CLOCK REPORT FAILED: [join $failures {; }]" : "CLOCK REPORT PASSED"}]
 
 set channel [open $report w]
