@@ -671,7 +671,25 @@ On the placed top the report fails every limit (an insertion delay of
 16,833.9 ps at SS), because the top has no tree then and its clock nets from
 the root gates are timed unbuffered.
 
+The report also reads the tap report of the top's final stage
+(``6_final_taps.rpt``, ``CLOCK_TAP_REPORT``), which times the top with the
+slices as views. Its branch table gives each H-tree branch's drawn wire and
+its tap's late arrival at SS and FF. The report lists them and fails when
+the wires differ by more than 0.1 um (``CLOCK_WIRE_LIMIT``), since the
+branches are laid as mirror images with each via on its nearest tracks,
+when the tap arrivals there spread by more than ``CLOCK_TAP_LIMIT``, when
+the table has not exactly four branches, and on any line of the file that
+it cannot place.
+
 We saw it fail on a tighter limit and on a missing input:
+
+- The tap report of the fourth pass of the top (commit ``9dfd522``), which
+  has no branch table:
+  ``CLOCK REPORT FAILED: tap report: 0 branches instead of 4``.
+- ``CLOCK_WIRE_LIMIT=0.001`` on the fifth pass (commit ``3592e37``):
+  ``CLOCK REPORT FAILED: branch wires spread 0.016 um > 0.001 um``.
+- A tap report with a stray first line:
+  ``CLOCK REPORT FAILED: tap report: line not understood: slow   bogus line``.
 
 - ``make clock-report CLOCK_SKEW_LIMIT=50`` on the first routed top:
   ``CLOCK REPORT FAILED: SS: skew, flops and latches 54.9 ps > 50 ps``.
