@@ -29,16 +29,16 @@ cae_top,bench_idle_start_ns,6021
 cae_top,bench_latency_max_cycles,13
 cae_top,bench_merge_wait_max_cycles,27
 cae_top,bench_post_bytes_per_kcycle,32000
-cae_top,cell_area_um2,4127.82
+cae_top,cell_area_um2,4109.1
 cae_top,core_area_um2,15334.9
 cae_top,die_area_um2,76702.5
 cae_top,excepted_endpoints,44
 cae_top,exceptions,6
-cae_top,hold_slack_ns,0.008829
+cae_top,hold_slack_ns,0.009211
 cae_top,max_delays_ns,1
 cae_top,period_ns,1
 cae_top,power_mw,186.466
-cae_top,setup_slack_ns,0.040122
+cae_top,setup_slack_ns,0.038606
 cae_top,synth_cells,13095
 cae_top,timed_endpoints,17382
-cae_top,wire_length_um,572400
+cae_top,wire_length_um,573157
