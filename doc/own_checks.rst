@@ -14,32 +14,34 @@ input that is missing fails the check. Results go to ``build/own/``.
 
 The sections below give the figures of commit ``b66920f``, with the placed
 and routed slice and top that were in ``build/`` at the time, unless the text
-names another run. Commit ``9dfd522`` then widened the top's grid above M5,
-which rerouted the top, and every check ran again on that layout:
+names another run. The release run, ``make release`` on a clean clone of
+commit ``f43b545`` (run record Release 1.0), ran every check on the layout
+that commit builds, with the top's branch wires laid by the script:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result on the layout of ``9dfd522``
+     - Result in the release run (commit ``f43b545``)
    * - ``xcheck``
-     - PASS, outputs known from cycle 7 (the RTL is that of ``b66920f``)
+     - PASS, control outputs known from cycle 7, checked to cycle 2,243
    * - ``scan-check``
      - PASS on the placed and routed slice and top, 5,891 cycles at the top
    * - ``cell-mix``
-     - PASS, routed top 32,780 cells, hold buffers 2.26% of the area, routed
-       slice 2.47%, no SLVT cell
+     - PASS, hold buffers 2.47% of the routed slice's area and 2.27% of the
+       routed top's, no SLVT cell
    * - ``floorplan-check``
      - PASS, 60 checks on the slice and 34 on the top, slice utilization
-       51.83% at the floorplan and 53.87% once placed, channels 4.30 um
+       53.87% once placed, channels 4.30 um
    * - ``flat-timing``
-     - PASS, register-to-register setup +35.2 ps (func, SS), hold +8.8 ps
-       (FF); port paths +7.8 ps and +14.7 ps, listed only
+     - PASS in every class, mode and corner: worst setup +24.7 ps (output
+       ports, func, SS), register to register +35.2 ps, worst hold +9.1 ps
+       (func, FF)
    * - ``clock-report``
-     - PASS, insertion 441.0 ps, skew 30.2 ps, tap spread 4.0 ps (SS); 271.2,
-       28.5 and 3.6 ps at FF
+     - PASS, insertion 438.1 ps, skew 31.7 ps, tap spread 1.6 ps (SS); 265.8,
+       24.8 and 1.2 ps at FF; branch wires 122.480 to 122.496 um
    * - ``idle-power``
-     - PASS, 3.00% (0.999 mW idle against 33.304 mW at full load, TT)
+     - PASS, 3.00% (0.997 mW idle against 33.238 mW at full load, TT)
 
 Reset from an unknown start
 ---------------------------
