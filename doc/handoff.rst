@@ -74,7 +74,7 @@ Each level's folder holds the files below, named after the level.
 The SDC is written in a session that loads the slow and fast libraries, so
 the sign-off helper's mean clock arrival is resolved once for both corners.
 Every port delay then counts from the clock pin of one register, the one
-nearest the mean arrival at SS and FF:
+nearest the mean arrival at SS and FF (release run, commit ``f43b545``):
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ nearest the mean arrival at SS and FF:
    * - ``cae_slice``
      - ``u_ring_writer.skid_data[406]$_DFFE_PP_/CLK``
    * - ``cae_top``
-     - ``u_post_merge.merge_q[83]$_DFFE_PP_/CLK``
+     - ``u_post_merge.entry_0[512]$_DFF_P_/CLK``
 
 The file therefore needs the netlist. It sources nothing and calls no
 helper. ``write_sdc`` drops comments, so ``scripts/handoff_reasons.py`` puts
@@ -161,7 +161,7 @@ limits are locked in the sign-off configurations of both levels.
      - 2.5%
      - 2.17% (15.2 mV)
 
-The top's figure is that of the second whole run in the top sign-off record,
+Both figures are those of the release run (commit ``f43b545``), the top's
 with each slice at the power of its own run. It assumes this bump pattern,
 which ``scripts/bumps.py`` derives from the top's DEF into the sign-off
 configuration's ``[power]`` sources:
@@ -202,9 +202,13 @@ Clock
        (north)
 
 Each tap buffer drives the slice's ``clk`` pin, at the middle of the slice's
-inner edge. The spine's tree is balanced so that its mean register arrival at
-SS meets the slices' (tap arrival plus the slice's clock path from its view).
-The arrivals on the handed-off layout, in ps:
+inner edge. The four branch nets from the buffers beside the gates to the tap
+buffers are laid by ``flow/cae_top/route/wires.tcl`` as mirror images (M6,
+then M7 at x = 77.968 um in the west and 99.536 um in the east, then M6), each
+122.480 to 122.496 um long, and held through routing. The spine's tree is
+balanced so that its mean register arrival at SS meets the slices' (tap
+arrival plus the slice's clock path from its view). The arrivals on the
+handed-off layout (release run, commit ``f43b545``), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -213,23 +217,23 @@ The arrivals on the handed-off layout, in ps:
      - SS
      - FF
    * - Tap arrival, late (final tap report)
-     - 224.3 to 228.4
-     - 140.8 to 144.3
-   * - Spread of the tap arrivals
-     - 4.0
-     - 3.6
+     - 219.9 to 221.4
+     - 137.8 to 139.1
+   * - Spread of the tap arrivals (clock report)
+     - 1.6
+     - 1.2
    * - Slice's tree, tap to latest register
-     - 212.3 to 212.4
-     - 126.5 to 126.6
+     - 212.2 to 212.3
+     - 126.5
    * - Mean register arrival, spine
-     - 433.3
-     - 250.5
+     - 430.5
+     - 248.7
    * - Mean register arrival, slices
-     - 422.9 to 427.0
-     - 255.9 to 259.5
+     - 418.3 to 420.0
+     - 252.9 to 254.2
    * - Insertion, latest flop or latch
-     - 441.0
-     - 271.2
+     - 438.1
+     - 265.8
 
 The clock report allows a tap spread of 20 ps. A change of the slice's clock
 tree moves the slices' mean arrival, and the spine's tree must then be

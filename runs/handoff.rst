@@ -1,6 +1,10 @@
 Hand-off read-back
 ==================
 
+This record is of the first read-back, on the layouts of ``9dfd522`` (top)
+and ``1ac2fea`` (slice). The release run's read-back, on the layout of
+``f43b545``, is in the run record Release 1.0.
+
 ``make handoff`` gathered both levels' views in ``build/handoff`` from the
 routed top of commit ``9dfd522`` and the routed slice of commit ``1ac2fea``,
 as they stood in ``build/``, and read them back. The make include is that of

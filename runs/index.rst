@@ -175,4 +175,25 @@ standard-cell area with the SRAMs.
      - 0
      - 4,128 (spine cells)
      - top-route.rst, top-signoff.rst
-
+   * - top-route-5
+     - cae_top
+     - b66920f
+     - GDS, branch wires laid by the script (3592e37)
+     - +28.1 (flow)
+     - 0
+     - +9.1 (FF, flow)
+     - with free tracks
+     - 0
+     - 4,109 (spine cells)
+     - top-route.rst
+   * - release-1.0
+     - both
+     - b66920f
+     - clean rebuild of f43b545, whole sign-off with the release bars, PASS at both levels
+     - slice +26.9, top +38.6
+     - 0
+     - slice +9.5, top +9.2 (FF)
+     - with free tracks
+     - 0
+     - 4,481 (slice), 4,109 (spine cells)
+     - release.rst

@@ -138,3 +138,14 @@ cae_top``: that commit predates the rows of the run above. Its 22 recorded
 figures equal those rows, and every own check passed with the figures of
 ``doc/own_checks.rst``.
 
+
+Fifth pass and release run (commit f43b545)
+-------------------------------------------
+
+With the branch wires laid by the script (``top-route.rst``, fifth pass), a
+run of the layout checks on commit ``3592e37`` passed routing, DRC, LVS,
+parasitics, slack, clocks and the rest it ran, and wrote the top's rows of
+``runs/signoff.csv``. The whole run of the release, on a clean clone of
+``f43b545``, then gave SIGNOFF PASS under the release bars: setup +38.6 ps
+(SS), hold +9.2 ps (FF), IR drop 2.17% (an estimate), DRC and LVS clean
+(``release.rst``).

@@ -8,91 +8,100 @@ interface, with coalesced interrupts behind them. It is built in ASAP7 at
 1.0 GHz as a hardened slice (`cae_slice`, seven SRAMs), placed four times
 around a spine (`cae_top`).
 
-![Routed top, clock nets only](runs/img/cae_top_clock.png)
+![Routed top, H-tree only: trunk, root net, mirrored branches and taps](runs/img/cae_top_htree.png)
 
-**Both levels are signed off** by the sign-off command: `cae_slice` with
-SIGNOFF PASS on commit c7591f4 and `cae_top` with SIGNOFF PASS on commit
-9dfd522 (runs/top-signoff.rst). The slice's layout dates from commit
-1ac2fea and the top's from 9dfd522; the RTL is that of b66920f, now frozen.
-Power and IR drop rest on the typical-only SRAM models and are estimates.
-`make signoff` on a clean clone of commit 736118f rebuilt both levels in
-130 minutes on six threads with the same figures: the slice gave SIGNOFF
-PASS, and the top passed every check but `record`, because that commit's
-`runs/signoff.csv` had no row for the top yet (the rows came in ec06b12, and
-all 22 of them equal that run's figures).
+**Release 1.0 is commit f43b545** (annotated tag `v1.0`). `make release` on
+a clean clone of that commit rebuilt both levels from the RTL to GDS and
+their views, gave **SIGNOFF PASS for `cae_slice` and for `cae_top` under the
+sign-off command's release bars** (`signoff run --release`, nothing open),
+passed every own check, and built the hand-off views of both levels with
+`make handoff` (runs/release.rst). It took 109 minutes on ten threads.
+The RTL is that of b66920f, frozen. Power and IR drop rest on the
+typical-only SRAM models and are estimates. Commits after f43b545 change
+only documents and run records.
 
 ## Targets and results
 
+All figures are from the release run of commit f43b545 (runs/release.rst).
 Slack is at SS (setup) or FF (hold) with the 5% derate and 30 ps (setup)
-or 8 ps (hold) of uncertainty. Figures that rest on the typical-only SRAM
-models (power, IR drop) are estimates.
+or 8 ps (hold) of uncertainty.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 | --- | --- | --- | --- |
-| Clock | 1.000 ns | 1.000 ns | every run |
-| Slice setup and hold slack, sign-off | >= 0 | +26.9 ps (SS), +9.5 ps (FF) | slice sign-off, c7591f4 |
-| Top setup and hold slack, sign-off (slices as views) | >= 0 | +40.1 ps (SS), +8.8 ps (FF) | top sign-off, 9dfd522 |
-| Flat timing, both levels, register to register | >= 0 | +35.2 ps (func, SS), +8.8 ps (FF) | `make flat-timing`, 9dfd522 |
-| Clock insertion, every register of both levels | at most 595 ps | 441.0 ps (SS) | `make clock-report`, 9dfd522 |
-| Clock skew, every register of both levels | at most 100 ps | 30.2 ps (SS), 28.5 ps (FF) | `make clock-report`, 9dfd522 |
-| Tap arrivals | within 20 ps | 4.0 ps (SS), 3.6 ps (FF) | `make clock-report`, 9dfd522 |
-| Idle against full-load standard-cell power | at most 15% | 3.00% (0.999 against 33.304 mW, TT) | `make idle-power`, 9dfd522 |
-| Static IR drop, slice (an estimate) | at most 0.5% | 0.291% | slice sign-off, c7591f4 |
-| Static IR drop, top, bumps at 50 um (an estimate) | at most 2.5% | 2.17% | top sign-off, 9dfd522 |
-| Power, workload at TT (an estimate) | | 186.5 mW, 183.1 mW in the slices | top sign-off, 9dfd522 |
-| Hold-buffer area | at most 10% of the cell area | slice 2.47%, top 2.26% | `make cell-mix`, 9dfd522 |
-| SLVT cells | at most 32% | 0% on both levels | `make cell-mix`, 9dfd522 |
-| Slice utilization | 52% | 51.83% at the floorplan, 53.87% placed | `make floorplan-check`, 9dfd522 |
-| Channel between the slices of a side | at most 12 um | 4.30 um | `make floorplan-check`, 9dfd522 |
+| Clock | 1.000 ns | 1.000 ns | both sign-offs |
+| Slice setup and hold slack | >= 0 | +26.9 ps (SS), +9.5 ps (FF) | slice sign-off |
+| Top setup and hold slack (slices as views) | >= 0 | +38.6 ps (SS), +9.2 ps (FF) | top sign-off |
+| Flat timing, both levels, every path class and mode | >= 0 | +24.7 ps setup (output ports, func, SS), +35.2 ps register to register, +9.1 ps hold (FF) | `make flat-timing` |
+| Clock insertion, every register of both levels | at most 595 ps | 438.1 ps (SS) | `make clock-report` |
+| Clock skew, every register of both levels | at most 100 ps | 31.7 ps (SS), 24.8 ps (FF) | `make clock-report` |
+| Tap arrivals | within 20 ps | 1.6 ps (SS), 1.2 ps (FF) | `make clock-report` |
+| H-tree branch wires | equal | 122.480 to 122.496 um | `make clock-report` (tap report) |
+| Idle against full-load standard-cell power | at most 15% | 3.00% (0.997 against 33.238 mW, TT) | `make idle-power` |
+| Static IR drop, slice (an estimate) | at most 0.5% | 0.291% | slice sign-off |
+| Static IR drop, top, bumps at 50 um (an estimate) | at most 2.5% | 2.17% | top sign-off |
+| Power, workload at TT (an estimate) | | 186.4 mW, 183.1 mW in the slices | top sign-off |
+| Hold-buffer area | at most 10% of the cell area | slice 2.47%, top 2.27% | `make cell-mix` |
+| SLVT cells | at most 32% | 0% on both levels | `make cell-mix` |
+| Slice utilization | 52% | 53.87% placed | `make floorplan-check` |
+| Channel between the slices of a side | at most 12 um | 4.30 um | `make floorplan-check` |
+| Outline, slice and top | at most 14,100 and 76,800 um2 | 14,082.6 and 76,702.5 um2 | both sign-offs (goals) |
 | Router markers, DRC, LVS | none | 0, 0, clean on both levels | both sign-offs |
-| Cells | plan 22,000 a slice and 13,000 in the spine | 25,062 and 13,095 synthesized, 113,295 over all levels | both sign-offs |
+| Cells | plan 22,000 a slice and 13,000 in the spine | 25,062 and 13,095 synthesized | both sign-offs |
 | SRAMs | 28 | 28, 7 a slice | |
 | Completions accepted, entry bytes posted | 2000 and 32000 per kcycle | 2000 and 32000 | bench run `workload` |
 | Coalescing-off latency | at most 13 cycles | 13 | bench run `latency` |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 100% and 99.2% | both sign-offs |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | slice 28 and 19, top 28 and 18 | both sign-offs |
 
-The figures come from the commits that the last column names; the sign-off
-figures are also in `runs/signoff.csv`.
+The sign-off figures are also in `runs/signoff.csv`, whose rows the release
+run's `record` check matched.
 
 ## Status
 
 Closed:
 
-- specification, interface, integration notes, slice budgets and the design
-  review table (`doc/`)
+- specification, interface, integration notes, slice budgets, the design
+  review table and the hand-off notes (`doc/`)
 - Murphi models of the message ordering and the slice pipeline (`model/`,
   `make model`, needs Debian's `rumur`), with each counterexample written out
   as a testbench case (`tests/cases/`)
-- RTL of both levels at full size (`rtl/`), frozen (see below), with the
-  project's own SRAM models (`sim/`)
-- the self-checking top-level testbench and reference model (`tb/`): every
-  run passes, and the mutants that survive are written up in
-  `doc/verification.rst`
+- RTL of both levels at full size (`rtl/`), frozen, with the project's own
+  SRAM models (`sim/`)
+- the self-checking top-level testbench and reference model (`tb/`), which
+  now also bounds the time from a deadline to its interrupt in every run
 - constraints of both levels in both modes (`constraints/`)
-- synthesis, floorplan, power grid, scan, clock trees, routing, GDS and
-  hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) of both
-  levels (`flow/`, `Makefile`), with the top's scripted H-tree
-- the whole sign-off of the slice (SIGNOFF PASS)
+- synthesis, floorplan, power grid, scan, clock trees, routing and GDS of
+  both levels (`flow/`, `Makefile`), with the top's scripted H-tree, whose
+  four branch wires are laid as mirror images and held through routing
+- the whole sign-off of both levels under the release bars (SIGNOFF PASS)
 - the project's own checks (`doc/own_checks.rst`): four-state reset, scan
-  shift through every chain of the routed netlists, cell mix, floorplan and
-  channels, flat timing of both levels, the clock report and idle power
+  shift through every chain, cell mix, floorplan and channels, flat timing
+  of both levels judged in every path class, the clock report with the tap
+  report, and idle power
+- the hand-off views of both levels (`make handoff`, `doc/handoff.rst`)
 - coverage of both levels in CI
 
-Open:
+Open (none is a sign-off item, and the pending list is empty):
 
-- `make signoff` has not yet run on a commit whose `runs/signoff.csv` holds
-  the top's rows, so its top sign-off has not itself said SIGNOFF PASS.
-- Flat timing lists the port paths without judging them (+7.8 ps setup at
-  SS), since flat the slices' registers join the mean arrival that the port
-  budgets count from; sign-off judges the ports against the top's registers.
-- The four H-tree branches have mirrored cells, but the router lays their
-  wires on its own tracks (the first routed top had 124 um in the west and
-  132 to 135 um in the east), which leaves a tap spread of 4.0 ps.
+- The deadline bound is an upper bound that grows with the writes of the
+  slice (625 + 21 W cycles, specification, Deadline bound). Posts take the
+  slice's loop ahead of the timer, so under a sustained stream of posts into
+  one slice a deadline of another queue of that slice has no bound in
+  cycles. No run shows that case; the interface states the bound as it is.
+- Mutant survivors: top 12 and 20 (a clock inverted into a clock gate or a
+  register file) and slice 105 are neither proved nor killed
+  (`make mutant-proofs` fails on them: not equivalent at rising edges for
+  12 and 20, no answer after 18 minutes for 105). Slice 5 is proved
+  equivalent; slice 14 and top 92 and 94 change only what the interface
+  leaves free (`doc/verification.rst`).
 - Power and IR drop rest on the typical-only SRAM models, which also drive
   read data to X in cycles without a read.
-- The slice's SPEF is read once for the four slices in flat timing, and the
-  top's DRC deck runs on the windows the command draws (159 of 792).
+- The spine's tree is balanced at the clock tree stage against a placement
+  estimate of the taps, which the laid branches now beat by about 6 ps;
+  the flat clock report measures the result (spine 430.5 ps against the
+  slices' 418.3 to 420.0 ps mean at SS).
+- The top's DRC deck runs on the windows that the command draws (159 of
+  792).
 
 ## RTL freeze
 
@@ -115,15 +124,28 @@ failed steps, in about 10 minutes on 15 cores.
 
     make signoff
 
-rebuilds both levels from the RTL to GDS and their hand-off views, runs the
-whole sign-off of the slice and then of the top, and then the project's own
-checks. It takes about two hours.
+rebuilds both levels from the RTL to GDS and their views, runs the whole
+sign-off of the slice and then, beside the own checks, of the top.
+
+    make release
+
+does the same with the sign-off command's release bars at both levels and
+then builds the hand-off views. To rebuild only the hand-off from a built
+tree:
+
+    make handoff
+
+which writes `build/handoff/cae_slice` and `build/handoff/cae_top` (GDS,
+LEF, Liberty at SS, FF and TT, netlists with and without physical cells,
+SPEF, SDC a mode, the tap and clock reports and the slice budgets) and reads
+them back in fresh sessions (`doc/handoff.rst`).
 
 Other targets: `place-slice`, `route-slice`, `gds-slice`, `views-slice`,
 `place-top`, `route-top`, `gds-top`, `views-top`, `sdc-final`, `bench`,
 `model`, `xcheck`, `scan-check`, `cell-mix`, `floorplan-check`,
-`flat-timing`, `clock-report`, `idle-power`, and the pictures
-`picture-slice`, `picture-slice-route`, `picture-top`, `picture-top-route`.
+`flat-timing`, `clock-report`, `idle-power`, `mutant-proofs`, and the
+pictures `picture-slice`, `picture-slice-route`, `picture-top`,
+`picture-top-route`.
 
 ## Tools
 
@@ -137,16 +159,16 @@ are listed in `tools/README.rst`.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, integration notes, design review, budgets, verification, model checking and own checks |
+| `doc/` | specification, interface, integration notes, hand-off notes, design review, budgets, verification, model checking and own checks |
 | `rtl/` | RTL: `slice/`, `spine/` and the wrappers in `lib/` |
 | `sim/` | simulation models of the SRAM macros |
 | `tb/` | testbench and reference model |
 | `model/` | Murphi models |
-| `tests/cases/` | cases and benches written for the project's own checks |
+| `tests/cases/` | cases and benches written for the project's own checks, and the mutant patches |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and layout scripts by level |
-| `scripts/` | the project's own checks, the bump sites, the CI steps and the full rebuild |
-| `mk/` | make rules of the flat timing, clock report and idle-power checks |
+| `scripts/` | the project's own checks, the hand-off steps, the bump sites, the CI steps and the full rebuild |
+| `mk/` | make rules of the flat timing, clock report, idle-power, mutant-proof and hand-off targets |
 | `signoff/` | sign-off configurations, locked limits and, while items are open, the pending list |
 | `runs/` | run table, run records, sign-off figures (`signoff.csv`) and layout pictures |
 | `tools/` | everything that names the EDA tools |
