@@ -211,3 +211,68 @@ Changes to the plan made after the first layout, reviewed in the same way.
      - A later force waits in a pending flag and takes over once the holding
        force has given its interrupt.
      - Pipeline model; bench runs coalesce and random
+
+Timer slot ECO
+--------------
+
+After release 1.0 an ECO was planned that would have withheld the post
+permission while a timer operation was overdue. The plan was reviewed
+against the requirements, the plan and the release 1.0 specification,
+interface and RTL of the loop, the timer scan and the writer. The ECO was
+dropped, and release 1.0.1 changes the documents and the testbench only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The ECO's trigger cannot occur. Its case, one grant in every cycle
+       from one slice, is ruled out by the writer's credit: at most two
+       writes between the grant register and the output buffer, four
+       cycles each, so with ``post_ready`` high and requests always present
+       the grant register is full in cycles 1, 2, 5, 6, 9, 10 and so on.
+       A timer operation that has waited 16 cycles issues within two more,
+       so its wait never passes 18 cycles. The release 1.0 specification
+       and interface stated the impossible case.
+     - No ECO. The specification derives the deadline bound in cycles alone
+       from the credit, and the interface and the integration notes state
+       it.
+     - Probe assertion of the 18-cycle wait in every bench run
+       (``make bench-probes``); pipeline model, timer wait runs
+   * - E2
+     - serious
+     - The bound drafted for the ECO counted one write of the forced run.
+       A coalescing queue with threshold 255, tail mod 4 = 1 and a full
+       window is forced by its deadline while the other 31 queues of its
+       slice post coalescing-off writes. Its run of 32 entries takes nine
+       writes, and before each the round robin can serve every other urgent
+       queue, each with its merge wait, so hundreds to thousands of cycles
+       were missing.
+     - The bound counts every write of the forced run behind one write of
+       each other queue of the slice, with the merge wait of each, and
+       the holding run and the take-over where a force already holds
+       (specification, Deadline bound).
+     - Directed worst-load phase of the bench, its figure against the
+       2,247 cycles of its load; the 15,091-cycle bound asserted in every
+       run
+   * - E3
+     - minor
+     - A bound in cycles alone is looser than one in writes for a lightly
+       loaded slice.
+     - The specification keeps a bound in writes, ``672 + 21 W`` cycles,
+       beside the cycles-only figure.
+     - Both bounds asserted on every interrupt of every bench run
+   * - E4
+     - minor
+     - The ECO would have held the post permission low for two cycles also
+       with no grant pending, and an incremental reroute could have moved
+       the clock trunks and called for a new tap report.
+     - None needed: the ECO was dropped, and the layout is that of release
+       1.0.
+     - Release 1.0.1 run: GDS and netlists equal to release 1.0

@@ -62,6 +62,20 @@ on, a queue posts full lines as they fill and sends an interrupt when
 advances once every ``TICK + 1`` cycles (100 ns after reset). Entries that
 arrive behind a gap in the identifiers wait until the gap is filled.
 
+A deadline's interrupt comes at most 15,091 cycles (15.1 us at 1 GHz) after
+the timestamp tick that passes the deadline, under any traffic that these
+notes allow, with ``post_ready`` and ``irq_ready`` high and no write or
+read of ``BASE``, ``SIZE``, ``VECTOR`` or ``COALESCE`` of that slice's
+queues in the meantime. The figure covers a queue whose earlier force is
+still posting a run of 32 entries while the other 31 queues of its slice
+post forced runs and the other slices keep the write merge busy. Without an
+earlier force of the queue still posting, it is 7,407 cycles, and for a
+lightly loaded slice ``672 + 21 W`` cycles, where ``W`` counts the writes
+of that slice in the meantime. The derivation is in the Fallow-CAE
+specification, section Deadline bound. A driver that polls those four
+registers while queues of the slice are running adds the accesses' hold
+cycles to these figures.
+
 Ports and timing
 ----------------
 

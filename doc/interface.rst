@@ -336,14 +336,18 @@ interrupt and a deadline.
   sent on its own. It is still ordered behind every write that the slice
   produced before it.
 
-The deadline has passed when ``(timestamp - deadline) mod 2^16 < 2^15``. With
-``post_ready`` and ``irq_ready`` high, the interrupt of a deadline force comes
-at most 625 cycles after the timer tick that passes the deadline, plus 21
-cycles for each write that the queue's slice posts in that time (an
-interrupt of one of the slice's coalescing queues counts as a write). Posts
-take a slice's queue-state loop ahead of its deadline checks, so a slice
-that posts a write in every cycle holds its deadlines back for as long as it
-does.
+The deadline has passed when ``(timestamp - deadline) mod 2^16 < 2^15``.
+With ``post_ready`` and ``irq_ready`` high, and no register access to
+``BASE``, ``SIZE``, ``VECTOR`` or ``COALESCE`` of a queue of the slice in
+that time, the interrupt of a deadline force comes at most 15,091 cycles
+after the timer tick that passes the deadline, and at most 7,407 cycles
+where no force of the queue holds when the deadline's force is raised.
+This holds for any traffic that the integration notes allow. For a lightly
+loaded slice the bound ``672 + 21 W`` cycles is tighter, ``W`` being the
+number of writes that the queue's slice posts in that time (an interrupt of
+one of the slice's coalescing queues counts as a write). A slice grants at
+most two writes in any four cycles, so its posts never keep its deadline
+checks waiting for more than two cycles at a time.
 
 Interrupts
 ----------

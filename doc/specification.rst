@@ -253,7 +253,9 @@ each class in round-robin order, and loads the grant register with the
 queue, head, entry count, interrupt and urgent flags. It grants only when
 ``queue_state`` allows a post in the next slot and the output buffer has a
 free place for every write in flight (grant, read and data stages and the
-buffer together hold at most two writes).
+buffer together hold at most two writes). A write spends four cycles from
+the grant to the output buffer, so the writer grants at most twice in any
+four cycles and never in three cycles in a row.
 
 The grant register drives the tag reads of the ``count`` banks that hold
 slots ``head`` to ``head + count - 1`` and the post operation of the loop,
@@ -319,12 +321,81 @@ Deadline bound
 ~~~~~~~~~~~~~~
 
 The interface document bounds the time from the timer tick that passes a
-deadline to the interrupt of its force. We count it with ``post_ready`` and
-``irq_ready`` high, from the edge at which the spine's timestamp takes the
-deadline's value, for the worst load: all 32 queues of the slice with a
-count, an operation buffer that never runs empty, a forced run of 32
-entries (the outstanding limit of the integration notes) and coalescing-off
-writes of the other three slices at the merge.
+deadline to the interrupt of its force. We count it in cycles, from the edge
+at which the spine's timestamp takes the deadline's value, with
+``post_ready`` and ``irq_ready`` high and with no register access to a
+field that the configuration SRAMs hold (``BASE``, ``SIZE``, ``VECTOR``,
+``COALESCE``) of a queue of the slice in that time, since such an access
+stops new grants while its hold lasts. Every other load that the
+integration notes allow is counted: completions into every queue of the
+slice, an operation buffer that never runs empty, runs of 32 entries (the
+outstanding limit), forces of every queue, and writes of the other three
+slices at the merge. The bound rests on four facts about the hardware.
+
+Writer credit. The grant, read and data stages and the output buffer hold
+at most two writes, a write takes four cycles from the grant to the output
+buffer, and a grant needs a free place or a write leaving in the same
+cycle. With ``post_ready`` high and requests always present the grant
+register is full in cycles 1, 2, 5, 6, 9, 10 and so on. In no case is it
+full in three cycles in a row, so the loop never sees a post in three
+cycles in a row.
+
+Timer operation wait. A timer operation loaded into the scan register waits
+behind posts and the operation buffer for 16 cycles. From then on it goes
+ahead of the buffer, and only a post can hold it, for at most two cycles.
+It therefore waits at most 18 cycles and issues in the 19th, and an AHB
+hold only shortens the wait, since it stops the buffer and not the timer.
+
+Merge wait. A write at the head of the slice's output buffer is taken by
+the merge within ``m`` cycles, counting the cycle it is taken in. A
+coalescing-off write ranks with the urgent writes, oldest first, and a
+write presented later is younger than every write already waiting, so at
+most the three older writes of the other slices go first: ``m <= 4``. A
+write of a coalescing queue waits up to 16 cycles behind urgent writes,
+then ranks with them by age: ``m <= 16 + 3 + 1 = 20``.
+
+Write spacing. Let write ``k`` be granted in cycle ``g_k``, enter the
+output buffer's head in ``e_k = max(g_k + 4, L_(k-1) + 1)`` and leave in
+``L_k = e_k + m_k - 1``. The credit grants the next write no later than
+the cycle in which the write two places ahead leaves, or one cycle after
+the last grant (two, when only the queue just granted requests, since a
+queue does not request in its grant cycle). This gives
+``L_(k+1) - L_k <= m_(k+1) + max(1, 3 - m_k)``, and over any sequence of
+writes each write takes at most ``max(m + 1, 3)`` cycles of the slice's
+output: 5 for a coalescing-off write and 21 for a write of a coalescing
+queue. After a write that reaches the end of the ring its queue requests
+again only once the reload has reached the window (four cycles), which adds
+at most 3 cycles and lets at most one more write of another queue pass.
+
+Round robin. A forced queue requests as urgent until the grant that carries
+its interrupt, and the urgent class is served round-robin, so between two
+grants of the forced queue each of the other 31 queues of the slice is
+granted at most once, and at most 31 grants go before its first. A run of
+at most 32 entries takes at most ten writes. A run of 32 entries that starts
+at tail mod 4 = 1 takes nine (3, seven of 4, then 1), and a ring end that
+is not on a line end, on a ring whose size is not a multiple of 4, splits
+one line more.
+
+Take-over of a pending force. Where a force of the queue holds when the
+deadline's force is raised, the new force waits as pending until the
+holding force's interrupt is granted, so the holding run's writes come
+first. The holding force clears on the edge after its interrupt grant, the
+re-raise register loads on the next, and then each of at most 31 pending
+forces of other queues goes ahead of it, one a go. A go needs a cycle in
+which the loop raises no force. A raise makes its queue request, a grant
+follows within 22 cycles (the oldest held write reaches the output buffer
+within 3 and leaves within 20), and the cycle four after a grant carries a
+post and no raise, so a cycle without a raise comes within 27 cycles of
+any cycle. Each go therefore takes at most 28 cycles, and the take-over at
+most ``2 + 32 x 28 = 898`` cycles.
+
+Bound in cycles alone
+^^^^^^^^^^^^^^^^^^^^^
+
+The worst load has a force of the queue holding at the raise with a run of
+32 entries still to post, the other 31 queues of the slice forced with
+coalescing on (their writes wait up to 20 cycles at the merge) and the
+other three slices presenting urgent writes.
 
 .. list-table::
    :header-rows: 1
@@ -337,48 +408,118 @@ writes of the other three slices at the merge.
      - 1
      - The loop reads ``ts_value`` one edge late
    * - Scan round
-     - 544
+     - 608
      - The queue's last timer operation may have read the old value. The
-       next one follows after the scan has passed all 32 queues, and each
-       queue with a count holds the scan for up to 16 cycles while the
-       operation buffer goes first and 1 more to issue (32 x 17)
+       next one follows after the scan has passed all 32 queues, each with
+       a count, at 19 cycles each (32 x 19)
    * - Loop and force
      - 4
      - Read data, update, force register, force flop
+   * - Writes in flight at the raise
+     - 42
+     - Two writes granted earlier, 21 each
+   * - Holding run
+     - 6,720
+     - Ten writes of the queue, each after one write of each of the other
+       31 queues: 320 writes at 21
+   * - Take-over of the pending force
+     - 898
+     - Counted above, cycle by cycle
+   * - Writes in flight at the take-over
+     - 42
+     - Two writes, 21 each
+   * - Forced run
+     - 6,720
+     - Ten writes of the queue, each after one write of each other queue:
+       320 writes at 21
+   * - Ring ends
+     - 48
+     - One in each run: 3 cycles of reload and one more write of another
+       queue (21)
+   * - Leaving to interrupt
+     - 8
+     - Merge register, output entry, ``post_`` transfer, interrupt push and
+       the interrupt buffer with three interrupts ahead
+   * - Bound
+     - 15,091
+     -
+
+The interrupt of a deadline force therefore comes at most 15,091 cycles
+after the tick that passes the deadline. Where no force of the queue holds
+at the raise, the holding run, the take-over, its writes in flight and one
+ring end drop out, and the bound is 7,407 cycles.
+
+The directed load of the testbench (the design review's timer slot
+findings, case E2) is lighter: no force holds at the raise, the forced run
+of 32 entries starts at tail mod 4 = 1 with no ring end in it, and the
+other 31 queues of the slice post coalescing-off writes, which the merge
+takes within 4 cycles. Its bound is
+``1 + 608 + 4 + 42 + 9 x 21 + 279 x 5 + 8 = 2,247`` cycles.
+
+Bound in writes
+^^^^^^^^^^^^^^^
+
+For a lightly loaded slice a bound in ``W``, the number of writes of the
+slice between the tick and the interrupt, is tighter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Term
+     - Cycles
+     - Reason
+   * - Timestamp register of the slice
+     - 1
+     - As above
+   * - Scan round
+     - 544
+     - Each queue with a count holds the scan for up to 16 cycles behind
+       the buffer and posts, and 1 more to issue (32 x 17). A post in the
+       later cycles of a wait counts among the writes
+   * - Loop and force
+     - 4
+     - As above
+   * - Posts counted twice
+     - 2
+     - The two writes in flight at the raise may also have held a timer
+       operation for a cycle
    * - Take-over of a pending force
-     - 64
-     - Where a force of the queue holds at the raise, the re-raise pick
-       passes the other 31 queues of the slice, one a cycle, and waits out
-       cycles in which the loop raises a force itself. This term is an
-       allowance, not counted cycle by cycle
+     - 61
+     - Two edges, 32 goes and up to 27 cycles to the first cycle without
+       a raise. Each later wait ends with a post, whose write counts below
+   * - Writes in flight at the take-over
+     - 42
+     - Their time runs past the take-over, 21 each
+   * - Ring ends
+     - 6
+     - 3 cycles of reload in each run
    * - Grant to interrupt
      - 12
-     - Grant register, tag read, read data, slice output buffer, merge
-       register, output entry, ``post_`` transfer, interrupt push and the
-       interrupt buffer with three interrupts ahead
+     - Grant register, tag read, read data, slice output buffer, and the
+       8 cycles from leaving to interrupt
    * - Fixed part
-     - 625
+     - 672
      -
    * - Each write of the slice in that time
      - 21
-     - A post takes the loop's slot ahead of any timer operation (1), and a
-       write may wait at the merge for 16 cycles of ageing, 3 older writes
-       of the other slices and 1 to load (20). Writes of the forced run and
-       of other queues count alike. An interrupt of a coalescing queue of
-       the slice counts as a write, for its empty marker
+     - At most ``max(m + 1, 3)`` cycles of the slice's output each. Writes
+       of the forced run and of other queues count alike, and an
+       interrupt of a coalescing queue of the slice counts as a write, for
+       its empty marker
 
-The bound is therefore ``625 + 21 W`` cycles, where ``W`` is the number of
-writes of the slice between the tick and the interrupt. The integration
-notes do not limit ``W``: coalescing-off completions at one a cycle into one
-slice, over two queues and in identifier order, give one grant in every
-cycle, and the timer operation then never issues. The bound is an upper
-bound from the terms above. We have not shown that a run reaches it.
+The bound in writes is ``672 + 21 W`` cycles. It is the smaller of the two
+for ``W`` up to 686, and at ``W = 1`` it gives 693 cycles.
 
-The testbench starts the count no later than 80 cycles after the first
-completion is accepted (four edges to the window check, three operations
-ahead in the buffer at 17 cycles each, read and update), so it takes the
-latest tick as ``(TIME + 1) (TICK + 1) + 80`` cycles after that completion
-and counts ``W`` from there.
+The testbench asserts both bounds on every interrupt of every run, from
+the latest tick it can place. It starts the count no later than 80 cycles
+after the first completion is accepted (four edges to the window check,
+three operations ahead in the buffer at 17 cycles each, read and update),
+so it takes the latest tick as ``(TIME + 1) (TICK + 1) + 80`` cycles after
+that completion and counts ``W`` from there. The timer operation's wait of
+at most 18 cycles is asserted in every run of the bench built with its
+probes (verification note, Probes), and the pipeline model checks it at its
+sizes (model checking note, Cycle model).
 
 Configuration store
 ~~~~~~~~~~~~~~~~~~~
