@@ -99,6 +99,14 @@ define simulate
 	  > $(2) 2>&1; status=$$?; tail -12 $(2); [ $$status -eq 0 ] && grep -q '^$(1): PASS' $(2)
 endef
 
+# $(call simulate_plusargs,TOP,LOG,LIBRARIES,SOURCES,INCLUDE_DIRS,DEFINES,PLUSARGS)
+# As simulate, with plusargs (+NAME=VALUE) handed to the run.
+define simulate_plusargs
+	$(SIMULATOR) sim --top $(1) --seed 1 --threads $(THREADS) --build-threads $(THREADS) -nospecify \
+	  --timescale 1ns/1ps $(addprefix -v ,$(3)) $(addprefix +incdir+,$(5)) $(addprefix -D,$(6)) $(4) $(7) \
+	  > $(2) 2>&1; status=$$?; tail -12 $(2); [ $$status -eq 0 ] && grep -q '^$(1): PASS' $(2)
+endef
+
 # EQUIVALENCE
 # $(call equivalence,DIR,TOP,RTL,NETLIST,STAGES)
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with the inputs one
