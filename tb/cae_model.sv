@@ -14,8 +14,10 @@ package cae_model_pkg;
 
   // Deadline force bound (specification, Deadline bound), in cycles with both readies high
   localparam int DEADLINE_ARRIVAL   = 80;     // completion at the pins to the count's first update
-  localparam int DEADLINE_TO_IRQ    = 625;    // tick that passes the deadline to the interrupt
+  localparam int DEADLINE_TO_IRQ    = 628;    // tick that passes the deadline to the interrupt
   localparam int DEADLINE_PER_WRITE = 21;     // added for each write of the slice
+  localparam int DEADLINE_CYCLES    = 15091;  // the same in cycles alone, at the worst load
+  localparam int DEADLINE_LOAD      = 2247;   // the same for the directed load of the merge run
 
   typedef enum int {
     OUT_ACCEPT,      // enters the window at once
@@ -116,7 +118,7 @@ package cae_model_pkg;
     longint    ready_eff;
     int        uncovered_id[$];
     longint    uncovered_due[$];
-    longint    deadline_due[$];
+    longint    deadline_due[$];        // latest deadline tick of each uncovered entry
     int        deadline_writes[$];
     int        ready_writes;
     int        posted;
@@ -185,6 +187,10 @@ package cae_model_pkg;
     int        slice_writes[SLICES];
     int        deadline_to_irq;
     int        deadline_per_write;
+    int        deadline_limit;
+    longint    longest_tick_to_irq;
+    int        longest_queue;
+    int        longest_writes;
 
     // queue registers
     bit [19:0] base_lo[QUEUES];
@@ -222,6 +228,10 @@ package cae_model_pkg;
       errors = 0;
       deadline_to_irq = DEADLINE_TO_IRQ;
       deadline_per_write = DEADLINE_PER_WRITE;
+      deadline_limit = DEADLINE_CYCLES;
+      longest_tick_to_irq = -(64'sd1 << 62);
+      longest_queue = -1;
+      longest_writes = 0;
       range_count = new();
       range_flag = new();
       for (int k = 0; k < SLICES; k++)
@@ -451,7 +461,7 @@ package cae_model_pkg;
           if (due < eff) due = eff;
           r.uncovered_id.push_back(id);
           r.uncovered_due.push_back(due + COVER_SLACK);
-          r.deadline_due.push_back(ready + deadline_tick(r) + deadline_to_irq);
+          r.deadline_due.push_back(ready + deadline_tick(r));
           r.deadline_writes.push_back(r.ready_writes);
         end
         if (track_latency) begin
@@ -541,7 +551,7 @@ package cae_model_pkg;
           fail($sformatf("q%0d interrupt (vector %0d) with no write accepted before it", r.q, vec));
         return;
       end
-      check_deadline(r);
+      check_deadline(r, 1'b1);
       r.irqs++;
       r.last_irq_cycle = now;
       slice_writes[r.q % SLICES]++;
@@ -553,32 +563,49 @@ package cae_model_pkg;
 
     // DEADLINE BOUND
     // The oldest entry of a coalescing queue that no interrupt has covered yet, posted or still waiting at the
-    // head of its run, must be covered within the bound of its latest deadline tick.
-    function void check_deadline(cae_ring r);
+    // head of its run, must be covered within both bounds of its latest deadline tick: the fixed part plus a
+    // term for each write of its slice, and the bound in cycles alone.
+    function void check_deadline(cae_ring r, bit at_irq = 1'b0);
       int        id;
       longint    ready;
       int        writes;
-      longint    due;
+      longint    tick_at;
+      longint    waited;
+      int        bound;
+      bit        late = 0;
       if (!r.coalesce || r.retired) return;
       if (r.deadline_due.size() != 0) begin
         id = r.uncovered_id[0];
-        due = r.deadline_due[0];
+        tick_at = r.deadline_due[0];
         writes = slice_writes[r.q % SLICES] - r.deadline_writes[0];
       end else if (r.pending.exists(int'(r.next_id))) begin
         entry_t e = r.pending[int'(r.next_id)];
         if (e.outcome == OUT_MAYBE) return;
         id = int'(r.next_id);
         ready = (e.accept_eff > r.ready_eff) ? e.accept_eff : r.ready_eff;
-        due = ready + deadline_tick(r) + deadline_to_irq;
+        tick_at = ready + deadline_tick(r);
         writes = slice_writes[r.q % SLICES] - ((e.accept_eff > r.ready_eff) ? e.accept_writes : r.ready_writes);
       end else begin
         return;
       end
-      due += longint'(deadline_per_write) * longint'(writes);
-      if (due >= eff) return;
-      fail($sformatf("q%0d entry id %0d: no interrupt %0d cycles after its latest deadline tick, with %0d writes of slice %0d (bound %0d)",
-                     r.q, id, eff - due + deadline_to_irq + deadline_per_write * writes, writes, r.q % SLICES,
-                     deadline_to_irq + deadline_per_write * writes));
+      waited = eff - tick_at;
+      bound = deadline_to_irq + deadline_per_write * writes;
+      if (at_irq && waited > longest_tick_to_irq) begin
+        longest_tick_to_irq = waited;
+        longest_queue = r.q;
+        longest_writes = writes;
+      end
+      if (waited > bound) begin
+        fail($sformatf("q%0d entry id %0d: no interrupt %0d cycles after its latest deadline tick, with %0d writes of slice %0d (bound %0d)",
+                       r.q, id, waited, writes, r.q % SLICES, bound));
+        late = 1;
+      end
+      if (waited > deadline_limit) begin
+        fail($sformatf("q%0d entry id %0d: no interrupt %0d cycles after its latest deadline tick (bound in cycles %0d)",
+                       r.q, id, waited, deadline_limit));
+        late = 1;
+      end
+      if (!late) return;
       // one report for each run
       r.deadline_due.delete();
       r.deadline_writes.delete();

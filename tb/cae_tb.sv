@@ -124,6 +124,9 @@ module cae_tb;
   longint   judge_start = 0;
   longint   first_cycle = 0;
   int       bench_errors = 0;
+  bit       passed = 1'b0;
+  int       deadline_load_max = DEADLINE_LOAD;
+  int       load_queue = -1;                  // queue of the directed worst load, while it runs
 
   function automatic void fail(string text);
     bench_errors++;
@@ -707,9 +710,11 @@ module cae_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace_q=%d", m.trace_q)) m.trace_q = -1;
-    // a lower deadline bound, to see its check fail
+    // lower deadline bounds, to see their checks fail
     void'($value$plusargs("deadline_to_irq=%d", m.deadline_to_irq));
     void'($value$plusargs("deadline_per_write=%d", m.deadline_per_write));
+    void'($value$plusargs("deadline_cycles=%d", m.deadline_limit));
+    void'($value$plusargs("deadline_load_max=%d", deadline_load_max));
     for (int k = 0; k < 3; k++) begin
       rng_state[k] ^= 64'(seed) * 64'h2545_f491_4f6c_dd1d;
       rng_stream = k;
@@ -731,12 +736,16 @@ module cae_tb;
     traffic_on = 1'b0;
     m.final_check();
     $display("FIGURE cycles %0d", cyc);
+    if (m.longest_queue >= 0)
+      $display("deadline: longest wait %0d cycles from the latest tick to the interrupt (q%0d, %0d writes of its slice)",
+               m.longest_tick_to_irq, m.longest_queue, m.longest_writes);
     if (total_errors() != 0) begin
       $display("test %s: %0d errors", test_name, total_errors());
       $display("BENCH FAIL");
     end else begin
       $display("test %s: %0d completions, %0d writes, %0d interrupts", test_name, accepted_total,
                m.posted_writes, m.irq_count);
+      passed = 1'b1;
       $display("BENCH PASS");
     end
     $finish;

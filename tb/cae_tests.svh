@@ -1270,6 +1270,152 @@ task automatic test_merge();
   urgent_first(0);
   set_tick(0);
   settle(4000, 1'b1, "urgent first");
+
+  for (int q = 0; q < QUEUES; q++) if (m.enabled[q]) queue_close(q);
+  deadline_worst_load();
+endtask
+
+// DIRECTED WORST LOAD
+// Queue 50 of slice 2 takes a full window of 32 completions from tail slot 1,
+// nine writes, while the other 31 queues of the slice keep urgent requests up
+// with coalescing-off writes and the other slices keep the merge busy. Its
+// full lines therefore wait until its deadline forces the whole run, and each
+// of the nine writes then waits its turn behind the other queues and at the
+// merge. Both producers fill the backlog of the other 31 first, then fl_
+// keeps it up and nw_ feeds the other slices. The tick to the interrupt must
+// stay within the bound of this load as well as the model's two bounds.
+localparam int LOAD_TICK = 3;
+localparam int LOAD_TIME = 30;
+
+// the next identifier of the first of `queues` from `next` on that may take one
+task automatic feed(int producer, int queues[$], ref int next);
+  bit [15:0] id;
+  for (int tries = 0; tries < queues.size(); tries++) begin
+    int q = queues[next];
+    next = (next + 1) % queues.size();
+    if (pick_id(q, 1, id)) begin
+      send(producer, q, id, OUT_ACCEPT);
+      return;
+    end
+  end
+endtask
+
+task automatic deadline_worst_load();
+  int     target = 50;
+  int     slice = target % SLICES;
+  int     neighbours[$];
+  int     others[$];
+  int     next_neighbour = 0;
+  int     next_other = 0;
+  int     sent = 0;
+  int     taken = 0;
+  int     posted_before, writes_before, irqs_before;
+  int     slice_at[longint];
+  int     target_at[longint];
+  longint start, first_accept, last_accept, earliest_tick, latest_tick, fired;
+  int     late_cycles, early_cycles, late_writes, early_writes, target_writes;
+  string  what = "directed worst load";
+
+  set_tick(LOAD_TICK);
+  queue_open(target, 64, 1'b1, 255, LOAD_TIME, 16'(rnd()));
+  for (int j = 0; j < 32; j++) begin
+    int q = 4 * j + slice;
+    if (q == target) continue;
+    queue_open(q, 64, 1'b0, 0, 0, 16'(rnd()));
+    neighbours.push_back(q);
+  end
+  for (int k = 0; k < SLICES; k++)
+    for (int j = 0; j < 4 && k != slice; j++) begin
+      queue_open(4 * j + k, 64, 1'b0, 0, 0, 16'(rnd()));
+      others.push_back(4 * j + k);
+    end
+
+  // one entry forced by its deadline leaves the tail at slot 1
+  send_next(FL, target);
+  wait_for(target, 1, 1, (LOAD_TIME + 2) * (LOAD_TICK + 1) + 300, what);
+  if (m.ring[target].tail != 1) fail($sformatf("%s: q%0d tail at slot %0d, expected 1", what, target, m.ring[target].tail));
+  posted_before = m.ring[target].posted;
+  writes_before = m.ring[target].writes;
+  irqs_before = m.ring[target].irqs;
+
+  // backlog of the neighbours for 300 cycles, then the 32 completions of the target on both producers
+  start = cyc;
+  log_accepts = 1'b1;
+  accept_log.delete();
+  load_queue = target;
+  while (m.ring[target].irqs == irqs_before && cyc < start + 300 + 6000) begin
+    begin
+      bit loading;
+      loading = cyc >= start + 300 && sent < WINDOW_DEPTH;
+      if (fl_q.size() < 2) begin
+        if (loading) begin
+          send_next(FL, target);
+          sent++;
+        end else begin
+          feed(FL, neighbours, next_neighbour);
+        end
+      end
+      if (nw_q.size() < 2) begin
+        if (loading && sent < WINDOW_DEPTH) begin
+          send_next(NW, target);
+          sent++;
+        end else if (cyc < start + 300) begin
+          feed(NW, neighbours, next_neighbour);
+        end else begin
+          feed(NW, others, next_other);
+        end
+      end
+    end
+    @(negedge clk);
+    slice_at[cyc] = m.slice_writes[slice];
+    target_at[cyc] = m.ring[target].writes;
+  end
+  log_accepts = 1'b0;
+  load_queue = -1;
+  fired = m.ring[target].last_irq_cycle;
+
+  foreach (accept_log[i])
+    if (int'(accept_log[i].item.data[71:64]) == target) begin
+      if (taken == 0) first_accept = accept_log[i].cycle;
+      last_accept = accept_log[i].cycle;
+      taken++;
+    end
+  if (taken != WINDOW_DEPTH || m.ring[target].irqs == irqs_before) begin
+    fail($sformatf("%s: q%0d took %0d of %0d completions, %0d interrupts", what, target, taken, WINDOW_DEPTH,
+                   m.ring[target].irqs - irqs_before));
+  end else begin
+    // The count starts at the first completion. Its deadline tick comes at the
+    // earliest one cycle and TIME - 1 ticks after it, at the latest where the
+    // model places it.
+    earliest_tick = first_accept + 1 + (LOAD_TIME - 1) * (LOAD_TICK + 1);
+    latest_tick = first_accept + (LOAD_TIME + 1) * (LOAD_TICK + 1) + DEADLINE_ARRIVAL;
+    late_cycles = int'(fired - latest_tick);
+    early_cycles = int'(fired - earliest_tick);
+    late_writes = slice_at.exists(latest_tick) ? slice_at[fired] - slice_at[latest_tick] : 0;
+    early_writes = slice_at[fired] - slice_at[earliest_tick];
+    target_writes = m.ring[target].writes - writes_before;
+    if (last_accept >= earliest_tick)
+      fail($sformatf("%s: window not full at the earliest deadline tick (last completion at %0d, tick at %0d)",
+                     what, last_accept, earliest_tick));
+    if (target_at[earliest_tick] != writes_before)
+      fail($sformatf("%s: q%0d wrote before its deadline, so the force did not take the whole window", what, target));
+    if (target_writes != 9 || m.ring[target].posted - posted_before != WINDOW_DEPTH)
+      fail($sformatf("%s: forced run of q%0d took %0d writes and %0d entries, expected 9 and %0d", what, target,
+                     target_writes, m.ring[target].posted - posted_before, WINDOW_DEPTH));
+    $display("%s: q%0d forced run of %0d entries in %0d writes, %0d writes of slice %0d from the latest tick (%0d from the earliest)",
+             what, target, m.ring[target].posted - posted_before, target_writes, late_writes, slice, early_writes);
+    $display("%s: %0d cycles from the earliest tick to the interrupt, %0d from the latest (bounds %0d, %0d + %0d W = %0d, %0d)",
+             what, early_cycles, late_cycles, deadline_load_max, m.deadline_to_irq, m.deadline_per_write,
+             m.deadline_to_irq + m.deadline_per_write * late_writes, m.deadline_limit);
+    $display("FIGURE deadline_load_cycles %0d", late_cycles);
+    if (late_cycles > deadline_load_max)
+      fail($sformatf("%s: q%0d interrupt %0d cycles after its latest deadline tick (bound %0d)", what, target,
+                     late_cycles, deadline_load_max));
+  end
+
+  while (!producers_empty()) @(negedge clk);
+  settle(6000, 1'b1, what);
+  for (int q = 0; q < QUEUES; q++) if (m.enabled[q]) queue_close(q);
 endtask
 
 // Holds post_ready low until three writes of slice `urgent` fill the spine,
