@@ -449,6 +449,7 @@ include mk/flat.mk
 include mk/power.mk
 include mk/handoff.mk
 include mk/mutants.mk
+include mk/probes.mk
 
 # VERIFICATION AND SIGN-OFF
 ci:

@@ -25,6 +25,7 @@ verdict() {
 slice_lane() {
     step slice_function verdict signoff/cae_slice.toml --only lock,design,bench -j 4 --out "$out/signoff_slice_function"
     step slice_coverage verdict signoff/cae_slice.toml --only coverage -j 4 --out "$out/signoff_slice_coverage"
+    step bench_probes make --no-print-directory bench-probes THREADS=4 BENCH_PROBE_DIR="$out/bench_probes"
 }
 
 top_lane() {
@@ -48,7 +49,7 @@ flow_lane
 wait
 
 # RESULTS
-steps="slice_function slice_coverage top_function top_coverage slice_place slice_equivalence floorplan_check
+steps="slice_function slice_coverage bench_probes top_function top_coverage slice_place slice_equivalence floorplan_check
        slice_early top_synthesis top_early"
 passed=0
 failed=0
