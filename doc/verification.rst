@@ -56,13 +56,15 @@ These checks are always on, from the first cycle after reset onwards:
 - no more than four interrupts are owed to accepted writes,
 - every entry of a coalescing queue is covered by an interrupt of its queue
   within the bound in the table below,
-- every entry of a coalescing queue is also covered within the deadline
-  bound of the interface document (section Coalescing): 625 cycles after
-  the latest tick that can pass its deadline, plus 21 cycles for each write
-  of its slice since the completion that started the count. The latest tick
-  is taken as ``(TIME + 1) (TICK + 1) + 80`` cycles after that completion,
-  as the specification derives it (section Deadline bound). Interrupts of
-  the slice's coalescing queues count as writes,
+- every entry of a coalescing queue is also covered within both deadline
+  bounds of the specification (section Deadline bound), counted from the
+  latest tick that can pass its deadline: 15,091 cycles, the bound in
+  cycles alone, and 628 cycles plus 21 for each write of its slice since
+  the completion that started the count. The latest tick is taken as
+  ``(TIME + 1) (TICK + 1) + 80`` cycles after that completion. Interrupts
+  of the slice's coalescing queues count as writes. Each interrupt must
+  therefore come within the smaller of the two bounds, and each run prints
+  its longest wait from the latest tick,
 - a completion that is contiguous from the head is posted within the
   backlog bound,
 - ``post_`` and ``irq_`` hold valid and data stable until the transfer,
@@ -111,9 +113,19 @@ The bounds used by the checks are:
    * - Entry to its covering interrupt
      - deadline plus 664 cycles
      - ``(TIME + 1) (TICK + 1)`` plus 64 cycles of scan and 600 of posting
-   * - Deadline tick to the interrupt of its force
-     - 625 cycles plus 21 for each write of the slice
-     - interface document, Coalescing
+   * - Deadline tick to the interrupt of its force, in cycles alone
+     - 15,091 cycles
+     - specification, Deadline bound
+   * - Deadline tick to the interrupt of its force, in writes
+     - 628 cycles plus 21 for each write of the slice
+     - specification, Deadline bound, which derives a fixed part of 672.
+       The bench keeps the tighter 628
+   * - Deadline tick to the interrupt, directed worst load of the merge run
+     - 2,247 cycles
+     - specification, Deadline bound
+   * - Wait of a loaded timer operation (probe build only)
+     - 18 cycles
+     - specification, Deadline bound
    * - Contiguous completion to its write
      - 4000 cycles
      - backlog of 32 entries per queue over all queues
@@ -122,14 +134,21 @@ The bounds used by the checks are:
      - lane and merge delay, generous
 
 The coverage, deadline and backlog bounds count only cycles in which both
-``post_ready`` and ``irq_ready`` are high.
+``post_ready`` and ``irq_ready`` are high. Each bound can be lowered by a
+plusarg to see its check fail: ``+deadline_cycles=N``,
+``+deadline_to_irq=N``, ``+deadline_per_write=N``, ``+deadline_load_max=N``
+and, in the probe build, ``+timer_wait_max=N``.
 
 Test plan
 ---------
 
-Every run lasts well under a second in Verilator. The errors run is the
-longest (132,000 cycles, about 1.3 s) because it takes every drop counter
-past 65535. The status is for the RTL as it stands.
+Every run lasts well under a second in Verilator, far inside the sign-off
+bench budget of 40 s a run. The errors run is the longest (132,000 cycles,
+about 1.5 s) because it takes every drop counter past 65535. The merge run
+takes 13,234 cycles (0.28 s) with its directed load, where it took 8,109
+(0.15 s) before. The sign-off's bench check of the top, with its build,
+took 57 s in all, where it took 46 s before. The status is for the RTL as
+it stands.
 
 .. list-table::
    :header-rows: 1
@@ -222,15 +241,161 @@ past 65535. The status is for the RTL as it stands.
        coalescing writes of the other two, the four-interrupt buffer, random
        backpressure on both outputs, and a coalescing-off write that meets
        older coalescing writes of the other three slices at the merge within
-       the 16 cycles of ageing and must leave first (slices 3, 1 and 0)
-     -
-     - pass
+       the 16 cycles of ageing and must leave first (slices 3, 1 and 0).
+       Last, the directed worst load of the deadline (see below)
+     - E2
+     - pass (directed load 1,207 cycles from the latest tick, bound 2,247)
    * - ``test=random``, seeds 1 to 3
      - mixed random traffic over about 48 queues of random size and mode,
        random backpressure, drops, register reads under traffic, queues
        deleted and re-created
      -
      - pass, as do seeds 4 to 13
+
+Directed worst load
+-------------------
+
+The last phase of the merge run builds the load for which the
+specification (section Deadline bound) gives a deadline bound of 2,247
+cycles. All queues are closed first, and ``TICK`` is set to 3.
+
+- Queue 50 of slice 2 (``u_slice_se``, the slice that the slice-level
+  bench judges) coalesces with ``THRESHOLD`` 255, which is never reached,
+  and ``TIME`` 30, on a ring of 64 entries, so no ring end falls inside the
+  run.
+- One completion of queue 50 is forced by its deadline first, which leaves
+  the tail at slot 1.
+- The other 31 queues of slice 2 post coalescing-off writes. Both producers
+  fill their backlog for 300 cycles, and ``fl_`` keeps it up from then on,
+  so their urgent requests hold back the full-line writes of queue 50.
+- Queues 0 to 15 of the other three slices take every completion of
+  ``nw_``, to keep the merge busy with coalescing-off writes.
+- The 32 completions of queue 50 (a full window, at the outstanding limit)
+  go on both producers after the 300 cycles, with ``post_ready`` and
+  ``irq_ready`` high.
+
+The phase fails unless all 32 completions are accepted before the earliest
+tick that can pass the deadline, queue 50 writes nothing before that tick,
+and its forced run is 32 entries in nine writes (3, seven of 4, then 1)
+followed by one interrupt. The tick is placed from the pins. The earliest
+is one cycle and ``TIME - 1`` ticks after the first completion, the latest
+``(TIME + 1) (TICK + 1) + 80`` cycles after it, as the model places it. The
+probe build also times it from the spine's timestamp register, and reads
+the run that the force took at the raise, which was 32 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Bound
+   * - Forced run of queue 50
+     - 32 entries, 9 writes
+     -
+   * - Writes of slice 2, latest (earliest) tick to the interrupt
+     - 273 (295)
+     -
+   * - Latest tick to the interrupt (``FIGURE deadline_load_cycles``)
+     - 1,207 cycles
+     - 2,247
+   * - Earliest tick to the interrupt
+     - 1,294 cycles
+     -
+   * - Tick of the timestamp register to the interrupt (probe build)
+     - 1,286 cycles
+     -
+   * - Latest tick to the interrupt, against the bound in writes
+     - 1,207 cycles
+     - 6,361 (628 + 21 x 273)
+   * - Latest tick to the interrupt, against the bound in cycles alone
+     - 1,207 cycles
+     - 15,091
+
+The load reaches 54% of its bound. Most of the margin is the scan round,
+which the bound takes as 608 cycles for 32 queues with a count, where only
+queue 50 has one here. Slice 2 wrote once every 4.4 cycles from the latest
+tick, against the 5 cycles that the bound allows each write of the other
+queues.
+
+Probes
+------
+
+The sign-off command's rules for the bench forbid reaching inside ``dut``,
+so the bench proper judges only the pins. The timer-wait check reads the
+slices' timers and is therefore built apart, in ``tb/timer_probe.sv``: a
+top, ``timer_probe``, that instantiates ``cae_tb`` and watches
+``timer_valid`` and ``timer_ready`` of ``moderation_timer`` in every slice
+by hierarchical reference. A loaded timer operation may wait at most 18
+cycles (``TIMER_WAIT_MAX``, ``+timer_wait_max=N``), and the probe prints
+the longest wait of each slice at the end. In the directed load it also
+takes the deadline of queue 50 from the arrival that starts its count and
+prints the cycles from the edge at which the spine's timestamp reaches it
+to the interrupt, with the run that the force took.
+
+``make bench-probes`` (``BENCH_PROBE_DIR``, by default
+``build/bench_probes``) runs all twelve runs of the top's bench on the RTL
+in the simulator with the probe, on four threads, and fails unless every
+run ends with ``BENCH PASS``, no probe error and the probe's own PASS line.
+A run that does not build or does not finish fails too. The twelve runs
+take about 18 s. CI runs it in the slice lane after the slice's coverage.
+``BENCH_PROBE_PLUSARGS`` adds plusargs to every run. With
+``+timer_wait_max=16`` the target fails on the ring run, and with
+``+deadline_load_max=1206`` on the merge run, whose bench then fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Run
+     - Longest timer wait, slices 0 to 3 (cycles)
+     - Longest wait from the latest tick to an interrupt (cycles)
+   * - ``test=workload``
+     - 7, 6, 7, 7
+     - -21,554
+   * - ``test=reset``
+     - 4, 13, 4, 12
+     - -911
+   * - ``test=latency``
+     - 4, 4, 4, 4
+     - -25,663
+   * - ``test=reorder``
+     - 4, 12, 4, 4
+     - -217
+   * - ``test=ring``
+     - 17, 4, 4, 4
+     - -415
+   * - ``test=lifecycle``
+     - 4, 4, 4, 4
+     - -558
+   * - ``test=errors``
+     - 4, 4, 4, 4
+     - -185
+   * - ``test=coalesce``
+     - 7, 7, 16, 9
+     - -431
+   * - ``test=merge``
+     - 4, 4, 16, 4
+     - -1,773
+   * - ``test=random``, seed 1
+     - 5, 8, 9, 8
+     - -132
+   * - ``test=random``, seed 2
+     - 6, 16, 11, 13
+     - 235
+   * - ``test=random``, seed 3
+     - 16, 11, 4, 16
+     - 387
+
+No run reaches 18. The longest wait, 17 cycles, is in slice 0 of the ring
+run. The last column is the bench's own figure, printed at the end of each
+run. A negative value means that every interrupt came before the latest
+tick that the bench can place. The model takes the largest ``TICK`` written
+since reset for that tick (99 in the merge run), so it lies far after the
+real one where ``TICK`` was lowered, as in the directed load, which places
+its own tick from the ``TICK`` in force. Random seeds 4 to 13 also pass in
+the probe build, with timer waits of at most 16 cycles and at most 608
+cycles from the latest tick to an interrupt (seed 13).
 
 Checking the bench
 ------------------
@@ -290,38 +455,60 @@ fault below was caught, by at least the run named.
      - random seed 3 (also seeds 12 and 13)
      - entry posted but no interrupt by its deadline
 
-The deadline bound check takes a lower bound from the plusargs
-``+deadline_to_irq=N`` and ``+deadline_per_write=N``, so that it can be seen
-to fail without a change to the RTL. With 625 and 21 every run passes. With
-the per-write term at 0 we lowered the fixed part step by step:
+Each deadline and timer-wait check takes its bound from a plusarg, so that
+it can be seen to fail without a change to the RTL. We lowered each bound
+until a run failed, in the simulator with the probe build:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 22 18 16 44
 
-   * - Fixed part
-     - Runs that fail
-     - First message
-   * - 625 down to -60
-     - none
-     -
-   * - -300, -400
-     - random seeds 1 and 3
-     - ``q24 entry id 55553: no interrupt -278 cycles after its latest
-       deadline tick, with 0 writes of slice 0 (bound -300)``
-   * - -450
-     - coalesce and random
-     - ``q1 entry id 31185: no interrupt -439 cycles after its latest
-       deadline tick, with 32 writes of slice 1 (bound -450)``
+   * - Check and bound
+     - First failing value
+     - Run
+     - Failure
+   * - Timer wait, 18 cycles (``+timer_wait_max``)
+     - 16 (17 passes every run)
+     - ring
+     - ``PROBE ERROR at 635: slice 0 (sw) timer operation waited 17
+       cycles, more than 16``
+   * - Bound in cycles alone, 15,091 (``+deadline_cycles``)
+     - 386 (387 passes every run)
+     - random seed 3
+     - ``q95 entry id 29210: no interrupt 387 cycles after its latest
+       deadline tick (bound in cycles 386)``
+   * - Bound in writes, fixed part 628 with 21 a write
+       (``+deadline_to_irq``)
+     - -169 (-165 passes every run, -168 the random runs and errors)
+     - random seed 3
+     - ``q79 entry id 36452: no interrupt -168 cycles after its latest
+       deadline tick, with 0 writes of slice 3 (bound -169)``
+   * - Directed load, 2,247 (``+deadline_load_max``)
+     - 1,206 (1,207 passes)
+     - merge
+     - ``directed worst load: q50 interrupt 1207 cycles after its latest
+       deadline tick (bound 1206)``
 
-The bound therefore leaves a wide margin in these runs. Most of it is the
-latest tick, which the bench can only place from the completion (one tick
-period and 80 cycles of arrival allowance early), and the scan term, which
-assumes 32 queues with a count behind a full operation buffer. A first
-version of the check looked only at posted entries every 16 cycles and
-never failed, even at -120, because a deadline force posts its entries a
-few cycles before its interrupt. The check now also looks at the head of a
-run still waiting to post, and runs at every interrupt.
+The timer wait had to come down by 2 cycles, the directed-load bound by
+1,041, the bound in cycles alone by 14,705 and the fixed part of the bound
+in writes by 797. The last two leave wide margins in these runs, because
+the bench places the latest tick up to one tick period and 80 cycles of
+arrival allowance after the real one, and because the bounds take every
+queue of the slice as loaded. With ``+deadline_to_irq`` at 0, -50, -100 and -150 every run passes, and at
+-175 and below the random runs fail first, then most others (-600: nine of
+the twelve runs).
+
+The phase's own checks failed once while the phase was built. With
+``TIME`` 12 the deadline passed before the last of the 32 completions was
+accepted, and the merge run failed with ``directed worst load: window not
+full at the earliest deadline tick (last completion at 11258, tick at
+11258)`` and ``forced run of q50 took 7 writes and 27 entries, expected 9
+and 32``. ``TIME`` 30 leaves room for them.
+
+A first version of the deadline check looked only at posted entries every
+16 cycles and never failed, because a deadline force posts its entries a
+few cycles before its interrupt. The check also looks at the head of a run
+still waiting to post, and runs at every interrupt.
 
 Every run also passes on the RTL as the mutant check reads it (flattened,
 two-state, no delays), from zeros, from ones and from random start values.
@@ -586,14 +773,15 @@ Open points
 
 No run fails. The coverage bound (deadline plus 664 cycles) is the bench's
 own estimate of 64 cycles of scan and 600 of posting, not a figure of the
-interface document. The deadline bound beside it is the interface's figure,
-derived in the specification (section Deadline bound) as an upper bound from
-its terms. It is looser, and it grows with the writes of the slice, because
-posts take the loop ahead of the timer and a slice that posts in every
-cycle can hold a deadline back without limit. No run shows that case, and
-we list it as a weakness of the design: under a sustained stream of posts
-into one slice, a deadline of another queue of that slice has no bound in
-cycles.
+interface document. The two deadline bounds beside it are derived in the
+specification (section Deadline bound) as upper bounds from their terms.
+The hardware bounds the deadline in cycles alone, since the writer's credit
+never lets posts take the loop in three cycles in a row, so a timer
+operation waits at most 18 cycles. The bench asserts both bounds in every
+run, and the directed load in the merge run comes within 54% of its own
+bound. No run builds the worst load of the bound in cycles alone (a force
+of the queue holding at the raise, with all 32 queues of the slice forced),
+so that figure is shown only as an upper bound.
 
 The coverage bound holds because the integration rule caps the
 outstanding commands of a queue at ``min(32, N - 1)``, so a force never
