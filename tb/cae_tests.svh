@@ -1308,6 +1308,7 @@ task automatic deadline_worst_load();
   int     next_neighbour = 0;
   int     next_other = 0;
   int     sent = 0;
+  bit     loading;
   int     taken = 0;
   int     posted_before, writes_before, irqs_before;
   int     slice_at[longint];
@@ -1344,26 +1345,23 @@ task automatic deadline_worst_load();
   accept_log.delete();
   load_queue = target;
   while (m.ring[target].irqs == irqs_before && cyc < start + 300 + 6000) begin
-    begin
-      bit loading;
-      loading = cyc >= start + 300 && sent < WINDOW_DEPTH;
-      if (fl_q.size() < 2) begin
-        if (loading) begin
-          send_next(FL, target);
-          sent++;
-        end else begin
-          feed(FL, neighbours, next_neighbour);
-        end
+    loading = cyc >= start + 300 && sent < WINDOW_DEPTH;
+    if (fl_q.size() < 2) begin
+      if (loading) begin
+        send_next(FL, target);
+        sent++;
+      end else begin
+        feed(FL, neighbours, next_neighbour);
       end
-      if (nw_q.size() < 2) begin
-        if (loading && sent < WINDOW_DEPTH) begin
-          send_next(NW, target);
-          sent++;
-        end else if (cyc < start + 300) begin
-          feed(NW, neighbours, next_neighbour);
-        end else begin
-          feed(NW, others, next_other);
-        end
+    end
+    if (nw_q.size() < 2) begin
+      if (loading && sent < WINDOW_DEPTH) begin
+        send_next(NW, target);
+        sent++;
+      end else if (cyc < start + 300) begin
+        feed(NW, neighbours, next_neighbour);
+      end else begin
+        feed(NW, others, next_other);
       end
     end
     @(negedge clk);
