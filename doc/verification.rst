@@ -59,7 +59,7 @@ These checks are always on, from the first cycle after reset onwards:
 - every entry of a coalescing queue is also covered within both deadline
   bounds of the specification (section Deadline bound), counted from the
   latest tick that can pass its deadline: 15,091 cycles, the bound in
-  cycles alone, and 628 cycles plus 21 for each write of its slice since
+  cycles alone, and 672 cycles plus 21 for each write of its slice since
   the completion that started the count. The latest tick is taken as
   ``(TIME + 1) (TICK + 1) + 80`` cycles after that completion. Interrupts
   of the slice's coalescing queues count as writes. Each interrupt must
@@ -117,9 +117,8 @@ The bounds used by the checks are:
      - 15,091 cycles
      - specification, Deadline bound
    * - Deadline tick to the interrupt of its force, in writes
-     - 628 cycles plus 21 for each write of the slice
-     - specification, Deadline bound, which derives a fixed part of 672.
-       The bench keeps the tighter 628
+     - 672 cycles plus 21 for each write of the slice
+     - specification, Deadline bound
    * - Deadline tick to the interrupt, directed worst load of the merge run
      - 2,247 cycles
      - specification, Deadline bound
@@ -307,7 +306,7 @@ the run that the force took at the raise, which was 32 entries.
      -
    * - Latest tick to the interrupt, against the bound in writes
      - 1,207 cycles
-     - 6,361 (628 + 21 x 273)
+     - 6,405 (672 + 21 x 273)
    * - Latest tick to the interrupt, against the bound in cycles alone
      - 1,207 cycles
      - 15,091
@@ -477,7 +476,7 @@ until a run failed, in the simulator with the probe build:
      - random seed 3
      - ``q95 entry id 29210: no interrupt 387 cycles after its latest
        deadline tick (bound in cycles 386)``
-   * - Bound in writes, fixed part 628 with 21 a write
+   * - Bound in writes, fixed part 672 with 21 a write
        (``+deadline_to_irq``)
      - -169 (-165 passes every run, -168 the random runs and errors)
      - random seed 3
@@ -491,7 +490,7 @@ until a run failed, in the simulator with the probe build:
 
 The timer wait had to come down by 2 cycles, the directed-load bound by
 1,041, the bound in cycles alone by 14,705 and the fixed part of the bound
-in writes by 797. The last two leave wide margins in these runs, because
+in writes by 841. The last two leave wide margins in these runs, because
 the bench places the latest tick up to one tick period and 80 cycles of
 arrival allowance after the real one, and because the bounds take every
 queue of the slice as loaded. With ``+deadline_to_irq`` at 0, -50, -100 and -150 every run passes, and at

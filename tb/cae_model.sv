@@ -14,7 +14,7 @@ package cae_model_pkg;
 
   // Deadline force bound (specification, Deadline bound), in cycles with both readies high
   localparam int DEADLINE_ARRIVAL   = 80;     // completion at the pins to the count's first update
-  localparam int DEADLINE_TO_IRQ    = 628;    // tick that passes the deadline to the interrupt
+  localparam int DEADLINE_TO_IRQ    = 672;    // tick that passes the deadline to the interrupt
   localparam int DEADLINE_PER_WRITE = 21;     // added for each write of the slice
   localparam int DEADLINE_CYCLES    = 15091;  // the same in cycles alone, at the worst load
   localparam int DEADLINE_LOAD      = 2247;   // the same for the directed load of the merge run
