@@ -780,7 +780,14 @@ operation waits at most 18 cycles. The bench asserts both bounds in every
 run, and the directed load in the merge run comes within 54% of its own
 bound. No run builds the worst load of the bound in cycles alone (a force
 of the queue holding at the raise, with all 32 queues of the slice forced),
-so that figure is shown only as an upper bound.
+so that figure is shown only as an upper bound. Both bounds count from
+the latest tick that the bench can place, which uses the largest ``TICK``
+written since reset (99 in the merge run, whose directed load runs at 3),
+so in runs that change ``TICK`` the per-entry check is looser than its
+bound by up to that many tick periods. The directed load places its own
+ticks from the ``TICK`` in force. The bounds also assume no access to a
+queue's configuration SRAM fields of the slice while the deadline is
+running, and the bench does not try to build that case.
 
 The coverage bound holds because the integration rule caps the
 outstanding commands of a queue at ``min(32, N - 1)``, so a force never
