@@ -22,7 +22,7 @@ TOP_REPORTS   := $(TOP_DIR)/orfs/reports/asap7/cae_top/base
 STAGES := 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 
 .PHONY: all ci tools-check synth-slice place-slice equivalence-slice abstract-slice synth-top place-top \
-        picture-slice picture-top floorplan-check bench model signoff release versions FORCE
+        picture-slice picture-top floorplan-check bench model signoff release digests versions FORCE
 
 all: place-slice equivalence-slice floorplan-check
 
@@ -471,7 +471,20 @@ signoff:
 # The same with the sign-off command's release bars at both levels (nothing may be open), and then the
 # hand-off views, which are gathered whatever the verdict.
 release:
-	RELEASE=1 scripts/signoff.sh; status=$$?; $(MAKE) --no-print-directory handoff || exit 1; exit $$status
+	RELEASE=1 scripts/signoff.sh; status=$$?; $(MAKE) --no-print-directory handoff || exit 1; \
+	  $(MAKE) --no-print-directory digests || exit 1; exit $$status
+
+# Checksums of the final layouts and netlists of both levels and of the hand-off netlists, the GDS with its
+# time stamps zeroed, so that a rebuild can be compared with a release.
+DIGESTS := $(BUILD)/digests.txt
+digests:
+	@set -e; : > $(DIGESTS).tmp; \
+	for level in cae_slice cae_top; do \
+	  for file in $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.def $(BUILD)/$$level/final/$$level.spef \
+	      $(BUILD)/handoff/$$level/$$level.logical.v $(BUILD)/handoff/$$level/$$level.physical.v; do \
+	    sha256sum $$file >> $(DIGESTS).tmp; done; \
+	  scripts/gds_digest.py $(BUILD)/$$level/final/$$level.gds >> $(DIGESTS).tmp; done; \
+	mv $(DIGESTS).tmp $(DIGESTS); cat $(DIGESTS)
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -27,7 +27,7 @@ run() {
 }
 
 own_checks() {
-    for check in floorplan-check xcheck scan-check cell-mix flat-timing clock-report idle-power; do
+    for check in floorplan-check xcheck scan-check cell-mix flat-timing clock-report idle-power bench-probes; do
         run "$check" make --no-print-directory "$check"
     done
 }
@@ -54,8 +54,8 @@ wait "$top_job"
 echo
 failed=$(grep -l fail "$out"/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
 steps=$(ls "$out"/*.status 2>/dev/null | wc -l)
-if [ "$steps" -ne 11 ]; then
-    echo "signoff: $steps of 11 steps left a status"
+if [ "$steps" -ne 12 ]; then
+    echo "signoff: $steps of 12 steps left a status"
     exit 1
 fi
 if [ -n "$failed" ]; then
