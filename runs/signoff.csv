@@ -1,6 +1,7 @@
 name,figure,value
 cae_slice,bench_cpl_in_per_kcycle,2000
 cae_slice,bench_cycles,8221
+cae_slice,bench_deadline_load_cycles,1207
 cae_slice,bench_full_end_ns,4231
 cae_slice,bench_full_start_ns,2183
 cae_slice,bench_idle_end_ns,8221
@@ -22,6 +23,7 @@ cae_slice,timed_endpoints,22258
 cae_slice,wire_length_um,255718
 cae_top,bench_cpl_in_per_kcycle,2000
 cae_top,bench_cycles,8221
+cae_top,bench_deadline_load_cycles,1207
 cae_top,bench_full_end_ns,4231
 cae_top,bench_full_start_ns,2183
 cae_top,bench_idle_end_ns,8221
