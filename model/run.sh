@@ -93,6 +93,17 @@ check pipeline_case3 pipeline.m pass "$cycle" $case3
 check pipeline_case3_one_shot pipeline.m 'liveness property "every completion posted and interrupted" violated' "$cycle" \
     $case3 FORCE_HOLDS=false
 
+# TIMER WAIT
+# The writer's credit and the slot arbiter with free inputs, at the RTL's threshold.
+wait_failed='invariant "timer operation waits at most the bound" failed'
+check timer_wait timer_wait.m pass "$cycle"
+check timer_wait_ready_high timer_wait.m pass "$cycle" \
+    READY_ALWAYS=true
+check timer_wait_credit_three timer_wait.m "$wait_failed" "$cycle" \
+    CREDIT_LIMIT=3
+check timer_wait_bound_low timer_wait.m "$wait_failed" "$cycle" \
+    "WAIT_BOUND=AGED_AFTER + 1"
+
 # A run named on the command line that the script does not know fails.
 for name in $selected; do
     case $ran in
