@@ -6,6 +6,8 @@ const
   RING_SIZE    : 6;
   THRESHOLD    : 1;
   OP_DEPTH     : 4;
+  AGED_AFTER   : 2;               -- the RTL's 16, scaled down
+  WAIT_BOUND   : AGED_AFTER + 2;
   COALESCE_0   : false;
   COALESCE_1   : false;
   ACTIVE_0     : true;
@@ -15,6 +17,7 @@ const
   FORCE_HOLDS        : true;
   RELOAD_CLEARS_TAIL : true;
   SCENARIO_E         : false;
+  SCAN_REGISTER      : true;
 
   -- The case-3 stimulus is five completions of coalescing queue 1, with a
   -- deadline that does not pass during the run, and two completions of queue 0
@@ -41,6 +44,7 @@ type
   LineSlot : 0..3;
   OpKind   : enum { POST, ARRIVAL, TIMER };
   Input    : 0..2 * INPUT_SPAN;
+  Waited   : 0..AGED_AFTER + 3;
 
   Completion : record
     q  : Queue;
@@ -134,6 +138,11 @@ var
   flag  : array [Queue] of boolean;
   ops   : record count : 0..OP_DEPTH; item : array [0..OP_DEPTH - 1] of Queue; end;
   timer_next : Queue;
+  timer      : record
+    valid  : boolean;
+    q      : Queue;
+    waited : Waited;
+  end;
 
   rf     : array [Queue] of QueueRecord;
   serial : array [Queue] of QueueRecord;
@@ -445,6 +454,9 @@ startstate "queues enabled and initialized"
   undefine ops;
   ops.count := 0;
   timer_next := 0;
+  undefine timer;
+  timer.valid := false;
+  timer.waited := 0;
 
   undefine issue;
   issue.valid := false;
@@ -502,9 +514,16 @@ begin
   return true;
 end;
 
-function timer_may_issue() : boolean;
+function timer_first() : boolean;
 begin
-  return !grant_reg.valid & ops.count = 0 & (flag[0] | flag[1]);
+  return timer.valid & timer.waited >= AGED_AFTER;
+end;
+
+function timer_issues() : boolean;
+begin
+  return !grant_reg.valid
+         & ((SCAN_REGISTER & timer.valid) | (!SCAN_REGISTER & (flag[0] | flag[1])))
+         & (ops.count = 0 | timer_first());
 end;
 
 -- CLOCK EDGE
@@ -515,7 +534,7 @@ ruleset fl_in : Input; nw_in : Input; ready : boolean; passed : boolean do
   rule "clock edge"
     (fl_in = 0 | nw_in = 0)
     & input_allowed(FL, fl_in) & input_allowed(NW, nw_in)
-    & (passed -> (timer_may_issue() & !SCENARIO_E))
+    & (passed -> (timer_issues() & !SCENARIO_E))
     & (ready -> outbuf.count > 0)
   ==>
   var
@@ -537,10 +556,12 @@ ruleset fl_in : Input; nw_in : Input; ready : boolean; passed : boolean do
     w          : Write;
     g          : Grant;
     busy       : 0..5;
+    timer_issued : boolean;
     x          : Input;
     arriving   : array [Lane] of Completion;
   begin
     undefine arriving;
+    timer_issued := false;
     for l : Lane do
       if l = FL then x := fl_in; else x := nw_in; endif;
       if x != 0 then
@@ -602,7 +623,8 @@ ruleset fl_in : Input; nw_in : Input; ready : boolean; passed : boolean do
     -- WRITER GRANT
     undefine g;
     g.valid := false;
-    if busy <= 1 then
+    -- A write leaving the output buffer at this edge frees its place.
+    if busy <= 1 | ready then
       if urgent(0) | urgent(1) then
         if urgent(0) & urgent(1) then pick := urgent_next;
         elsif urgent(0) then pick := 0;
@@ -698,9 +720,14 @@ ruleset fl_in : Input; nw_in : Input; ready : boolean; passed : boolean do
     data := issue;
 
     -- LOOP ISSUE
+    -- Without the scan register, an armed queue is offered to this edge alone.
+    if !SCAN_REGISTER & (old_flag[timer_next] | old_flag[other(timer_next)]) then
+      timer.valid := true;
+      if old_flag[timer_next] then timer.q := timer_next; else timer.q := other(timer_next); endif;
+    endif;
     if grant_reg.valid then
       issue_op(POST, grant_reg.q, grant_reg.n, false);
-    elsif ops.count > 0 then
+    elsif ops.count > 0 & !timer_first() then
       issue_op(ARRIVAL, ops.item[0], 0, false);
       for i : 0..OP_DEPTH - 1 do
         if i + 1 < ops.count then
@@ -710,10 +737,9 @@ ruleset fl_in : Input; nw_in : Input; ready : boolean; passed : boolean do
         endif;
       endfor;
       ops.count := ops.count - 1;
-    elsif old_flag[timer_next] | old_flag[other(timer_next)] then
-      if old_flag[timer_next] then pick := timer_next; else pick := other(timer_next); endif;
-      issue_op(TIMER, pick, 0, passed);
-      timer_next := other(pick);
+    elsif timer.valid then
+      issue_op(TIMER, timer.q, 0, passed);
+      timer_issued := true;
     else
       undefine issue;
       issue.valid := false;
@@ -721,6 +747,28 @@ ruleset fl_in : Input; nw_in : Input; ready : boolean; passed : boolean do
     -- The read sees the register file before this edge writes it.
     if issue.valid then
       issue.read := old_rf[issue.op.q];
+    endif;
+
+    -- TIMER SCAN REGISTER
+    -- The scan is reduced to a round-robin pick among the armed queues, so an
+    -- armed queue is loaded in the first free cycle.
+    if !SCAN_REGISTER then
+      if timer_issued then timer_next := other(timer.q); endif;
+      undefine timer;
+      timer.valid := false;
+      timer.waited := 0;
+    elsif !timer.valid | timer_issued then
+      undefine timer;
+      timer.valid := false;
+      timer.waited := 0;
+      if old_flag[timer_next] | old_flag[other(timer_next)] then
+        if old_flag[timer_next] then pick := timer_next; else pick := other(timer_next); endif;
+        timer.valid := true;
+        timer.q := pick;
+        timer_next := other(pick);
+      endif;
+    elsif timer.waited < AGED_AFTER + 3 then
+      timer.waited := timer.waited + 1;
     endif;
 
     -- WRITER STAGES AND TAG READS
@@ -857,6 +905,9 @@ invariant "uncovered entries stay within the identifier range"
   | forall q : Queue do
     dist(plus(host[q].received, WINDOW_DEPTH), host[q].covered) < HALF_RANGE
   endforall;
+
+invariant "timer operation waits at most the bound"
+  timer.valid -> timer.waited <= WAIT_BOUND;
 
 liveness "every completion posted and interrupted"
   forall q : Queue do

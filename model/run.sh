@@ -81,21 +81,27 @@ check messages_ordered_only messages.m "deadlock" "" \
 # Every state has a clock edge, so a run that ends idle would count as a
 # deadlock. Progress is checked by the liveness property instead.
 cycle="--deadlock-detection off"
+wait_failed='invariant "timer operation waits at most the bound" failed'
+# The scan register took the coalescing and case-3 runs past the time limit, so
+# they offer an armed queue to the slot directly, as before the register.
 check pipeline_spec pipeline.m pass "$cycle"
 check pipeline_coalesce pipeline.m pass "$cycle" \
-    ACTIVE_0=false COALESCE_1=true WINDOW_DEPTH=3
+    ACTIVE_0=false COALESCE_1=true WINDOW_DEPTH=3 SCAN_REGISTER=false
+check pipeline_timer pipeline.m pass "$cycle" \
+    ACTIVE_0=false COALESCE_1=true
+check pipeline_timer_bound_low pipeline.m "$wait_failed" "$cycle" \
+    ACTIVE_0=false COALESCE_1=true WAIT_BOUND=AGED_AFTER
 check pipeline_r2_no_forward2 pipeline.m "forwarded state differs from the serial state" "$cycle" \
     FORWARD_DISTANCE_2=false
 check pipeline_tail_not_cleared pipeline.m "write crosses a line" "$cycle" \
     RELOAD_CLEARS_TAIL=false
-case3="SCENARIO_E=true COALESCE_1=true WINDOW_DEPTH=8 RING_SIZE=8 THRESHOLD=4 INPUT_SPAN=5 ID_RANGE=16 HALF_RANGE=8"
+case3="SCENARIO_E=true COALESCE_1=true WINDOW_DEPTH=8 RING_SIZE=8 THRESHOLD=4 INPUT_SPAN=5 ID_RANGE=16 HALF_RANGE=8 SCAN_REGISTER=false"
 check pipeline_case3 pipeline.m pass "$cycle" $case3
 check pipeline_case3_one_shot pipeline.m 'liveness property "every completion posted and interrupted" violated' "$cycle" \
     $case3 FORCE_HOLDS=false
 
 # TIMER WAIT
 # The writer's credit and the slot arbiter with free inputs, at the RTL's threshold.
-wait_failed='invariant "timer operation waits at most the bound" failed'
 check timer_wait timer_wait.m pass "$cycle"
 check timer_wait_ready_high timer_wait.m pass "$cycle" \
     READY_ALWAYS=true
