@@ -1,11 +1,13 @@
 Model checking of ordering and posting
 ======================================
 
-We checked the reorder window, the posting rules and the interrupt ordering of
-one slice with two Murphi models before trusting the RTL. ``model/messages.m``
-follows completions, writes and interrupts as messages between the host, the
-two producers and the slice. ``model/pipeline.m`` follows the slice cycle by
-cycle from its lane buffers to its output buffer. ``model/run.sh`` (run by
+We checked the reorder window, the posting rules, the interrupt ordering and
+the wait of timer operations in one slice with three Murphi models before
+trusting the RTL. ``model/messages.m`` follows completions, writes and
+interrupts as messages between the host, the two producers and the slice.
+``model/pipeline.m`` follows the slice cycle by cycle from its lane buffers to
+its output buffer. ``model/timer_wait.m`` follows the slot of the queue-state
+loop and the writer's credit cycle by cycle. ``model/run.sh`` (run by
 ``make model``, outside CI) generates each configuration with Rumur, compiles
 the verifier with ``cc -O2 -mcx16`` and runs it on two threads. The verifiers
 keep their states unpacked in a seen-state set of 1 GiB allocated at the start,
@@ -15,7 +17,7 @@ built or does not finish within five minutes. Given run names, it runs only
 those, and a name it does not know fails. ``MODEL_WORK`` moves its build folder
 away from ``build/model``.
 
-Both models keep identifiers relative to the oldest one still owed an
+The first two models keep identifiers relative to the oldest one still owed an
 interrupt, and the ring phase relative to the host's, so that states which
 differ only by such an offset are stored once. Fields of empty buffer entries
 and free tag slots are undefined for the same reason.
@@ -56,14 +58,23 @@ priority, the tag banks, the window bits, head, tail mod 4, slots left, force
 and pending force of each queue, the operation buffer, the queue-state loop
 with its issue, data and update stages, forwarding from the operations one and
 two cycles older, the register file, the loop events (force, reload, count
-flag), the timer scan, the grant register with both classes and their
-round-robin order, the read and data stages and the two-entry output buffer
-with ``post_ready`` from the outside. A ghost copy of each queue's state is
-updated in issue order, as a serial machine would do it, and the update stage
-must see exactly that state.
+flag), the timer scan register with its wait count, the grant register with
+both classes and their round-robin order, the read and data stages and the
+two-entry output buffer with ``post_ready`` from the outside. The writer grants
+while it holds fewer than two writes, or when a write leaves the output buffer
+at the same edge. The slot of the loop takes a post first, then a timer
+operation that has waited ``AGED_AFTER`` cycles, then the operation buffer
+head, then any timer operation. A ghost copy of each queue's state is updated
+in issue order, as a serial machine would do it, and the update stage must see
+exactly that state.
 
 At most one new completion enters the two lanes per cycle, and a deadline
-passes at a timer operation by free choice. The aged timer priority, AHB holds,
+passes at a timer operation by free choice. The scan over the queues is reduced
+to a round-robin pick among the armed queues, so an armed queue is loaded into
+the scan register in the first cycle in which the register is free. With the
+register, ``pipeline_coalesce`` and the case-3 runs did not finish within five
+minutes. They run with ``SCAN_REGISTER`` off, which offers an armed queue to
+the slot at each edge without holding it, as the model did before. AHB holds,
 ENABLE writes and init operations (with their clearing of the force and the
 pending flag), and the spine are left out. Queues with both coalescing modes at
 once gave a state space that did not finish in five minutes, so the cycle model
@@ -81,18 +92,81 @@ among queues and the wait behind forces of other queues are not modelled. Every
 cycle-model run has at most one coalescing queue, so that wait would not arise
 in them.
 
-Neither model bounds the time to an interrupt. The progress property asks only
-that a state with every entry posted and covered can be reached, and the
-producers can always stop. The earlier rule, which moved the force end at each
-new raise, therefore passed every run, although a steady write backlog
-postponed its interrupt without bound. It is not kept as a variant, since no
-property of the models fails with it. The bound follows from the rule itself: a
-force's end is fixed when it is raised or takes over, at most ``WINDOW_DEPTH``
-entries from the head.
+Neither the message model nor the cycle model bounds the time to an interrupt.
+The progress property asks only that a state with every entry posted and
+covered can be reached, and the producers can always stop. The earlier rule,
+which moved the force end at each new raise, therefore passed every run,
+although a steady write backlog postponed its interrupt without bound. It is
+not kept as a variant, since no property of the models fails with it. The bound
+follows from the rule itself: a force's end is fixed when it is raised or takes
+over, at most ``WINDOW_DEPTH`` entries from the head.
 
 ``FORWARD_DISTANCE_2``, ``FORCE_HOLDS`` and ``RELOAD_CLEARS_TAIL`` switch the
 three rules found below, and ``SCENARIO_E`` restricts the inputs to the second
 review's case 3.
+
+Timer wait bound
+----------------
+
+The writer holds at most two writes from its grant register to its output
+buffer, and a write spends at least four cycles there (grant, read, data,
+output buffer). A third grant in a row would need a write to leave, and none
+has reached the output buffer by then, so ``grant_valid`` is never high in
+three cycles in a row. A timer operation in the scan register gives way to
+posts and to the operation buffer head until it has waited ``K`` cycles, and
+after that to posts alone. It therefore waits at most ``K + 2`` cycles and
+issues in the next one. The first term depends only on the threshold and the
+second only on the credit, so the bound scales with ``K``. With the RTL's
+threshold of 16, a timer operation waits at most 18 cycles.
+
+``model/timer_wait.m`` holds the grant, read, data, main and skid registers of
+the writer, the count of the four-entry operation buffer and the scan register
+with its wait count. Every input is free in every cycle: a write request,
+``post_ready``, ``config_hold``, an arrival, and the armed bit that the scan
+register loads when it is free. ``config_hold`` stops the buffer head and new
+grants, but not a timer operation or a post already in the grant register.
+The model runs at the RTL's ``K = 16``, once with ``post_ready`` free and once
+with it high. ``CREDIT_LIMIT`` sets the number of writes the writer may hold.
+An init operation takes the slot as an arrival does, so the free arrivals
+cover it, and a killed arrival leaves the buffer without taking the slot. The
+cycles that the scan takes to reach an armed queue come before the load and
+are not part of the bound.
+
+The cycle model runs the aged priority at ``K = 2`` (``pipeline_timer``, window
+2, ring 6, one coalescing queue). Its window does not keep the slot busy long
+enough for the RTL's threshold to matter: in a run at ``K = 16`` outside
+``run.sh`` the wait reached 4 cycles and no more (128,074 states). At ``K = 2``
+the wait stops at 3, so there the aged priority is what holds it down. The wait
+cannot reach ``K + 2`` in this model, because a queue does not request while it
+sits in the grant register, and with one active queue no two grants follow each
+other. The two posts after the threshold are reached only in the free-input
+model. Holds are left out of the cycle model. A run of ``pipeline_timer`` with
+holds by free choice had passed 1.6 million states when we stopped it after
+130 s.
+
+Each bound was also seen to fail when lowered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``K``
+     - Checked bound
+     - Longest wait reached
+     - Fails with
+   * - ``timer_wait.m``
+     - 16
+     - 18
+     - 18
+     - bound 17, or three writes held (wait 19)
+   * - ``pipeline.m``
+     - 2
+     - 4
+     - 3
+     - bound 2
+
+The cycle model passed with the bound at 3 as well (143,937 states, 26 s, run
+outside ``run.sh``).
 
 Checks
 ------
@@ -121,6 +195,9 @@ Checks
      - In the cycle model, the state that the update stage takes (forwarded or
        read) equals the serial state, and the register file equals it when the
        loop is empty.
+   * - Wait bound
+     - A timer operation in the scan register has waited at most
+       ``WAIT_BOUND`` cycles (``AGED_AFTER + 2``) in every state.
    * - Progress
      - From every state, a state can be reached in which every command given
        out has been posted and covered by an interrupt (Rumur's liveness
@@ -131,13 +208,14 @@ Runs
 ----
 
 The table gives the results of ``make model`` on this machine, with two
-threads and Rumur 2025.02.02, after the change to pending forces. Every result
-matched its expectation. A run that stops at an error reports the states seen
-until then, which vary a little from run to run because two threads search at
-once. The pending flag doubled the states of ``messages_spec`` and added 42 %
-to those of ``pipeline_coalesce``. Before the verifiers kept their states
-unpacked, these two runs took up to 288 s and 289 s, too close to the limit.
-The case-3 runs raise a single force and kept their state counts.
+threads and Rumur 2025.02.02, after the scan register, the aged priority and
+the grant at a leaving write were added. Every result matched its expectation.
+A run that stops at an error reports the states seen until then, which vary a
+little from run to run because two threads search at once. The grant at a
+leaving write took ``pipeline_spec`` from 123,784 to 126,264 states and
+``pipeline_coalesce`` from 824,975 to 645,920, and the case-3 runs lost about
+800 states. ``pipeline_coalesce`` and the case-3 runs take more than two
+minutes each, and on a busy machine we saw up to 207 s.
 
 .. list-table::
    :header-rows: 1
@@ -151,47 +229,77 @@ The case-3 runs raise a single force and kept their state counts.
      - window 2, ring 5, depth rule
      - pass
      - 5,397,467
-     - 237 s
+     - 182 s
    * - ``messages_r1_after_merge``
      - check after the merge, ordered return, no depth rule
      - deadlock
-     - 21,632
+     - 21,749
      - 0 s
    * - ``messages_ordered_only``
      - ordered return, no depth rule
      - deadlock
-     - 12,856
+     - 13,616
      - 0 s
    * - ``pipeline_spec``
      - window 2, ring 6, two coalescing-off queues
      - pass
-     - 123,784
-     - 23 s
+     - 126,264
+     - 19 s
    * - ``pipeline_coalesce``
-     - window 3, ring 6, one coalescing queue, threshold 1
+     - window 3, ring 6, one coalescing queue, threshold 1, no scan register
      - pass
-     - 824,975
-     - 224 s
+     - 645,920
+     - 136 s
+   * - ``pipeline_timer``
+     - window 2, ring 6, one coalescing queue, threshold 1, ``K = 2``
+     - pass
+     - 143,937
+     - 19 s
+   * - ``pipeline_timer_bound_low``
+     - as ``pipeline_timer``, bound 2
+     - wait bound violated
+     - 3,180
+     - 0 s
    * - ``pipeline_r2_no_forward2``
      - as ``pipeline_spec``, no distance-2 forwarding
      - serial state differs
-     - 232
+     - 870
      - 0 s
    * - ``pipeline_tail_not_cleared``
      - as ``pipeline_spec``, reload keeps tail mod 4
      - write crosses a line
-     - 320,365
-     - 18 s
+     - 337,020
+     - 14 s
    * - ``pipeline_case3``
-     - window 8, ring 8, threshold 4, case-3 inputs
+     - window 8, ring 8, threshold 4, case-3 inputs, no scan register
      - pass, one interrupt
-     - 267,039
-     - 212 s
+     - 266,232
+     - 129 s
    * - ``pipeline_case3_one_shot``
      - as ``pipeline_case3``, the forced post ends the force
      - liveness violated
-     - 267,035
-     - 218 s
+     - 266,238
+     - 122 s
+   * - ``timer_wait``
+     - ``K = 16``, free inputs
+     - pass
+     - 977
+     - 0 s
+   * - ``timer_wait_ready_high``
+     - as ``timer_wait``, ``post_ready`` high
+     - pass
+     - 903
+     - 0 s
+   * - ``timer_wait_credit_three``
+     - as ``timer_wait``, three writes held
+     - wait bound violated
+     - 1,521
+     - 0 s
+   * - ``timer_wait_bound_low``
+     - as ``timer_wait``, bound 17
+     - wait bound violated
+     - 934
+     - 1 s
 
 Counterexamples
 ---------------
@@ -251,6 +359,17 @@ reloads slots left at the wrap, but does not restart tail mod 4. With a ring
 of 6 entries, the wrap after slot 5 leaves tail mod 4 at 2 while the tail is 0.
 From then on the line caps are wrong, and a write of two entries was built at
 slots 3 and 4, across the line end.
+
+Three writes held (``timer_wait_credit_three.txt``). With ``CREDIT_LIMIT``
+at 3, an arrival enters the operation buffer in cycle 1 while the scan register
+loads an armed queue, and an arrival enters in every cycle up to cycle 16, so
+the buffer head takes the slot up to cycle 17. The timer operation has waited
+16 cycles at cycle 18. A queue requests a write in cycles 17, 18 and 19 while
+``post_ready`` is low. The writer with its credit of two grants at 17 and 18
+only, and the timer operation issues at cycle 20 after 18 cycles of waiting.
+With three writes allowed, the grant at 19 goes through as well,
+``grant_valid`` is high in cycles 18 to 20, and the timer operation waits 19
+cycles.
 
 Decisions
 ---------
