@@ -1,9 +1,10 @@
 Model checking of ordering and posting
 ======================================
 
-We checked the reorder window, the posting rules, the interrupt ordering and
-the wait of timer operations in one slice with three Murphi models before
-trusting the RTL. ``model/messages.m`` follows completions, writes and
+We checked the reorder window, the posting rules and the interrupt ordering
+of one slice with two Murphi models before trusting the RTL, and, after
+release 1.0, the wait of timer operations with a third and with the cycle
+model extended. ``model/messages.m`` follows completions, writes and
 interrupts as messages between the host, the two producers and the slice.
 ``model/pipeline.m`` follows the slice cycle by cycle from its lane buffers to
 its output buffer. ``model/timer_wait.m`` follows the slot of the queue-state

@@ -518,8 +518,9 @@ three operations ahead in the buffer at 17 cycles each, read and update),
 so it takes the latest tick as ``(TIME + 1) (TICK + 1) + 80`` cycles after
 that completion and counts ``W`` from there. The timer operation's wait of
 at most 18 cycles is asserted in every run of the bench built with its
-probes (verification note, Probes), and the pipeline model checks it at its
-sizes (model checking note, Cycle model).
+probes (verification note, Probes). A Murphi model of the loop's slot and
+the writer's credit checks it at the RTL's threshold of 16, and the cycle
+model at a threshold scaled to 2 (model checking note, Timer wait bound).
 
 Configuration store
 ~~~~~~~~~~~~~~~~~~~
