@@ -244,7 +244,8 @@ dropped, and release 1.0.1 changes the documents and the testbench only.
        from the credit, and the interface and the integration notes state
        it.
      - Probe assertion of the 18-cycle wait in every bench run
-       (``make bench-probes``); pipeline model, timer wait runs
+       (``make bench-probes``); model runs ``timer_wait`` (threshold 16)
+       and ``pipeline_timer`` (threshold 2)
    * - E2
      - serious
      - The bound drafted for the ECO counted one write of the forced run.
@@ -258,9 +259,9 @@ dropped, and release 1.0.1 changes the documents and the testbench only.
        each other queue of the slice, with the merge wait of each, and
        the holding run and the take-over where a force already holds
        (specification, Deadline bound).
-     - Directed worst-load phase of the bench, its figure against the
-       2,247 cycles of its load; the 15,091-cycle bound asserted in every
-       run
+     - Directed worst-load phase of bench run ``merge``, 1,207 cycles
+       against the 2,247 of its load; the 15,091-cycle bound asserted in
+       every run
    * - E3
      - minor
      - A bound in cycles alone is looser than one in writes for a lightly
