@@ -197,3 +197,14 @@ standard-cell area with the SRAMs.
      - 0
      - 4,481 (slice), 4,109 (spine cells)
      - release.rst
+   * - release-1.0.1
+     - both
+     - b66920f
+     - clean rebuild of 91eb185 (documents and testbench only), whole sign-off with the release bars, PASS at both levels, checksums equal to release 1.0
+     - slice +26.9, top +38.6
+     - 0
+     - slice +9.5, top +9.2 (FF)
+     - with free tracks
+     - 0
+     - 4,481 (slice), 4,109 (spine cells)
+     - release.rst

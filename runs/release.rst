@@ -227,3 +227,118 @@ alone.
 
 .. image:: img/cae_top_htree.png
    :width: 45%
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit ``91eb185``. It changes only documents and the
+testbench of release 1.0. ``make release`` ran on a clean clone of it, with
+an empty home folder and ten threads, beside a rebuild of the layout and
+hand-off netlists of release 1.0 (commit ``f43b545``) in another clean
+clone:
+
+.. code-block:: text
+
+   env -i PATH=$PATH HOME=/tmp/hf101 FLOW_HOME=/opt/orfs/flow THREADS=10 make release
+
+It took 120 minutes (14:11 to 16:11 UTC). Every step passed, the probe
+build of the bench among them:
+
+.. code-block:: text
+
+   === slice_layout (14:11:19)
+   === top_layout (14:14:59)
+   === slice_signoff (14:14:59)
+   === floorplan-check (14:55:26)
+   === top_signoff (14:55:26)
+   === xcheck (14:55:27)
+   === scan-check (14:55:27)
+   === cell-mix (14:56:29)
+   === flat-timing (14:56:31)
+   === clock-report (14:57:41)
+   === idle-power (14:58:04)
+   === bench-probes (15:00:00)
+   signoff: every step passed
+
+Both sign-offs ended with SIGNOFF PASS under the release bars, the lock
+compared, with the pending list empty (excerpts):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 591 s
+   PASS  bench        15 of 15 items passed, 1377 s
+   PASS  drc          3 of 3 items passed, 1953 s
+   PASS  mutants      2 of 2 items passed, 2262 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS cae_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 597 s
+   PASS  mutants      2 of 2 items passed, 3177 s
+   PASS  drc          3 of 3 items passed, 4082 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS cae_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures of both levels equal those of release 1.0 above (setup +26.9
+and +38.6 ps at SS, hold +9.5 and +9.2 ps at FF, 25,062 and 13,095 cells,
+power 45.78 and 186.4 mW, estimates). The bench of both levels gave
+``bench_deadline_load_cycles=1207``. Mutants are unchanged: slice 28 of 30
+and 19 of 20 with survivors 5, 14 and 105; top 28 of 30 and 18 of 20 with
+survivors 12, 20, 92 and 94. The own checks gave the figures of release 1.0
+(flat timing +24.7 ps setup and +9.1 ps hold, insertion 438.1 ps, skew
+31.7 ps, cell mix 2.47% and 2.27%, idle 3.00%, scan 5,891 cycles), and the
+probe build passed its 12 runs with longest timer waits of 16, 11, 4 and 16
+cycles in slices 0 to 3 (limit 18). ``make handoff`` ended with
+``HANDOFF READ PASSED``.
+
+Same layout as release 1.0
+--------------------------
+
+``make digests`` wrote the SHA-256 of the final netlist, DEF and SPEF and of
+the hand-off logical and physical netlists of each level, and of each GDS
+with its library and structure time stamps zeroed
+(``scripts/gds_digest.py``). The release 1.0 clone gave the same twelve
+values:
+
+.. code-block:: text
+
+   3dabbc34e7549e2329cb104d120fea9488197772df1103ac970760c696a5b484  cae_slice/final/cae_slice.v
+   9269a41dfc39b42c29aea1817185f555de7fc5ad03120f62b4bd450d86d0a350  cae_slice/final/cae_slice.def
+   4618c852161a0d44ab14dd899d0211d0a72e32807bb50b85e221f2f819df942a  cae_slice/final/cae_slice.spef
+   f50af2025cfec01b13c2d7fefe866effcd6378d33083367e6fab8205979e70a8  handoff/cae_slice/cae_slice.logical.v
+   abeec45ac0a52c9d9cf16ef198efb83dcfad363df8abc1ed45e275efea1ab000  handoff/cae_slice/cae_slice.physical.v
+   208a8b8203adbd101477c59801618b5efa62801997cced6cbe6486ffb6b353bf  cae_slice/final/cae_slice.gds
+   bf985fe8676cd17180d31d643f6612d9fc6493ea272f4f8f62b6acb406ef7c0f  cae_top/final/cae_top.v
+   3a869b753febb47044ed722129ad4901802fd62859eb7431e937892af4cb441a  cae_top/final/cae_top.def
+   7c2424890dad318cf003800cb240354ba449eea9857909d9d4db1c8aea85ecfb  cae_top/final/cae_top.spef
+   eac19f1c88d7ef135f0bc2aa1a615ad5404144c95fca59a717226d906904d8bd  handoff/cae_top/cae_top.logical.v
+   68c4e4071d6de0e1bfb155de691c6dcd20ececd43f8d9a1bd40742b91249cf96  handoff/cae_top/cae_top.physical.v
+   901b99f2c4851e482091fd69a05f30aae8290724e3dcdb234b2d44b583249e92  cae_top/final/cae_top.gds
+
+The release 1.0 clone ran ``views-slice gds-slice`` on ten threads,
+``gds-top views-top sdc-final`` on five, ``clock-report`` and ``handoff``,
+the thread counts of its own release run, and not its sign-off.
+
+Deadline bound
+--------------
+
+The directed worst-load phase of bench run ``merge`` (queue 50 of slice 2,
+a forced run of 32 entries from tail slot 1 in nine writes) measured 1,207
+cycles from the latest tick that can pass the deadline, against 2,247
+cycles for that load and 15,091 in cycles alone (specification, Deadline
+bound). Each new assertion was seen to fail once with its bound lowered
+(doc/verification.rst, Probes): the timer wait at 16, the bound in cycles
+alone at 386, the fixed part of the bound in writes at -169 (841 below
+672) and the directed bound at 1,206. ``make model`` ran the timer-wait
+models before this release (doc/model_checking.rst, Timer wait bound);
+the release run does not run it.
+
+Not run
+-------
+
+``make mutant-proofs`` and ``make model`` are not part of the release run.

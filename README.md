@@ -10,19 +10,28 @@ around a spine (`cae_top`).
 
 ![Routed top, H-tree only: trunk, root net, mirrored branches and taps](runs/img/cae_top_htree.png)
 
-**Release 1.0 is commit f43b545** (annotated tag `v1.0`). `make release` on
-a clean clone of that commit rebuilt both levels from the RTL to GDS and
-their views, gave **SIGNOFF PASS for `cae_slice` and for `cae_top` under the
+**Release 1.0.1 is commit 91eb185** (annotated tag `v1.0.1`). It changes
+only documents and the testbench of release 1.0 (commit f43b545, tag `v1.0`):
+the specification now derives the deadline bound in cycles alone from the
+ring writer's two-write credit (15,091 cycles; specification, Deadline
+bound), the interface and the integration notes state it, the testbench
+asserts it and the timer operation's 18-cycle wait in every run, a directed
+run builds the worst load of one forced run, and a Murphi model checks the
+wait. The RTL (frozen at b66920f) and the layout are those of release 1.0:
+`make release` on a clean clone of 91eb185 rebuilt both levels from the RTL
+to GDS, gave **SIGNOFF PASS for `cae_slice` and for `cae_top` under the
 sign-off command's release bars** (`signoff run --release`, nothing open),
-passed every own check, and built the hand-off views of both levels with
-`make handoff` (runs/release.rst). It took 109 minutes on ten threads.
-The RTL is that of b66920f, frozen. Power and IR drop rest on the
-typical-only SRAM models and are estimates. Commits after f43b545 change
-only documents and run records.
+passed every own check, built the hand-off views, and wrote checksums of the
+final netlists, DEF, SPEF and GDS and of the hand-off netlists of both
+levels that equal those of a rebuild of release 1.0 (runs/release.rst,
+Release 1.0.1). It took 120 minutes on ten threads. Power and IR drop rest
+on the typical-only SRAM models and are estimates. Commits after 91eb185
+change only the README and run records.
 
 ## Targets and results
 
-All figures are from the release run of commit f43b545 (runs/release.rst).
+All figures are from the release run of commit 91eb185 (runs/release.rst,
+Release 1.0.1), which gave the same figures as that of release 1.0.
 Slack is at SS (setup) or FF (hold) with the 5% derate and 30 ps (setup)
 or 8 ps (hold) of uncertainty.
 
@@ -52,6 +61,8 @@ or 8 ps (hold) of uncertainty.
 | Coalescing-off latency | at most 13 cycles | 13 | bench run `latency` |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 100% and 99.2% | both sign-offs |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | slice 28 and 19, top 28 and 18 | both sign-offs |
+| Deadline to interrupt, cycles alone | 15,091 cycles (672 + 21 W for a lightly loaded slice) | asserted in every bench run; directed worst load of one forced run 1,207 against its bound of 2,247 | bench runs, `merge` (FIGURE) |
+| Wait of a timer operation | 18 cycles | 17 longest (ring slice 0), 16 in the probe run | `make bench-probes`, `make model` |
 
 The sign-off figures are also in `runs/signoff.csv`, whose rows the release
 run's `record` check matched.
@@ -68,7 +79,15 @@ Closed:
 - RTL of both levels at full size (`rtl/`), frozen, with the project's own
   SRAM models (`sim/`)
 - the self-checking top-level testbench and reference model (`tb/`), which
-  now also bounds the time from a deadline to its interrupt in every run
+  asserts the deadline bound in cycles alone (15,091) and in writes
+  (672 + 21 W) in every run, and, in the probe build (`make bench-probes`),
+  the 18-cycle wait of a timer operation; a directed phase of run `merge`
+  builds the worst load of one forced run (1,207 cycles against 2,247)
+- the derivation of the deadline bound from the ring writer's two-write
+  credit (specification, Deadline bound), stated in the interface and the
+  integration notes, and the design review rows E1 to E4
+- the Murphi model of the timer operation's wait (`model/timer_wait.m`) and
+  the aged timer priority in the pipeline model
 - constraints of both levels in both modes (`constraints/`)
 - synthesis, floorplan, power grid, scan, clock trees, routing and GDS of
   both levels (`flow/`, `Makefile`), with the top's scripted H-tree, whose
@@ -83,11 +102,20 @@ Closed:
 
 Open (none is a sign-off item, and the pending list is empty):
 
-- The deadline bound is an upper bound that grows with the writes of the
-  slice (625 + 21 W cycles, specification, Deadline bound). Posts take the
-  slice's loop ahead of the timer, so under a sustained stream of posts into
-  one slice a deadline of another queue of that slice has no bound in
-  cycles. No run shows that case; the interface states the bound as it is.
+- The deadline bounds hold while `post_ready` and `irq_ready` stay high and
+  no register access reaches BASE, SIZE, VECTOR or COALESCE of the slice's
+  queues; register accesses are not counted in the bound.
+- The worst load of the 15,091-cycle bound (a force held behind a pending
+  one, every other queue of the slice urgent, the merge full) is built by
+  no run; the directed run builds the load of one forced run (bound 2,247).
+- The per-entry deadline check counts from the latest tick that can pass the
+  deadline with the largest TICK since reset, so it is loose where TICK
+  changes during a run.
+- The timer wait is asserted only in the probe build, which reaches into the
+  timer scan; the sign-off command's bench runs the bench without it.
+- The pipeline model checks the timer wait with a scaled threshold (K = 2,
+  bound 4), and its coalescing runs keep the scan register off for time
+  (doc/model_checking.rst).
 - Mutant survivors: top 12 and 20 (a clock inverted into a clock gate or a
   register file) and slice 105 are neither proved nor killed
   (`make mutant-proofs` fails on them: not equivalent at rising edges for
@@ -105,7 +133,7 @@ Open (none is a sign-off item, and the pending list is empty):
 
 ## RTL freeze
 
-The RTL is frozen at commit b66920f. A later RTL change needs a reason from
+The RTL is frozen at commit b66920f (specification, RTL freeze). A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message
 (`doc/specification.rst`, RTL freeze).
 
@@ -119,8 +147,9 @@ It runs, in three lanes side by side, the sign-off command's lock, design,
 bench and coverage checks on both levels and its mutants on the top, the
 slice's flow through placement with the equivalence of the placed slice
 netlist with the RTL and the floorplan check, and the early sign-off of the
-placed slice and of the synthesized top. It ends with one line of passed and
-failed steps, in about 10 minutes on 15 cores.
+placed slice and of the synthesized top, and the probe build of the bench
+(`make bench-probes`). It ends with one line of passed and failed steps, in
+about 9 minutes on 15 cores.
 
     make signoff
 
@@ -130,7 +159,9 @@ sign-off of the slice and then, beside the own checks, of the top.
     make release
 
 does the same with the sign-off command's release bars at both levels and
-then builds the hand-off views. To rebuild only the hand-off from a built
+then builds the hand-off views and writes `build/digests.txt`, the checksums
+of the final netlists, DEF, SPEF and GDS (time stamps zeroed) and of the
+hand-off netlists of both levels (`make digests`). To rebuild only the hand-off from a built
 tree:
 
     make handoff
@@ -143,7 +174,8 @@ them back in fresh sessions (`doc/handoff.rst`).
 Other targets: `place-slice`, `route-slice`, `gds-slice`, `views-slice`,
 `place-top`, `route-top`, `gds-top`, `views-top`, `sdc-final`, `bench`,
 `model`, `xcheck`, `scan-check`, `cell-mix`, `floorplan-check`,
-`flat-timing`, `clock-report`, `idle-power`, `mutant-proofs`, and the
+`flat-timing`, `clock-report`, `idle-power`, `mutant-proofs`,
+`bench-probes`, `digests`, and the
 pictures `picture-slice`, `picture-slice-route`, `picture-top`,
 `picture-top-route`.
 
