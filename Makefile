@@ -1,15 +1,32 @@
 include tools/tools.mk
 
 BUILD     := build
-SLICE_DIR := $(BUILD)/cae_slice
-TOP_DIR   := $(BUILD)/cae_top
+
+# SPEED GRADE
+# GRADE selects the speed grade. Empty builds release 1.0 at 1.0 GHz; GRADE=1100mhz builds the 1.1 GHz grade
+# from the same RTL, floorplan and outline, in folders of its own and against sign-off configurations of its
+# own. The constraints read the grade from the environment (constraints/grade.tcl), so make exports it.
+GRADE ?=
+export GRADE
+GRADES := 1100mhz
+ifneq ($(filter-out $(GRADES),$(GRADE)),)
+$(error GRADE is '$(GRADE)': leave it empty for release 1.0, or give one of $(GRADES))
+endif
+GRADE_SUFFIX    := $(if $(GRADE),_$(GRADE))
+GRADE_PERIOD_PS := $(if $(GRADE),909,1000)
+GRADE_PERIOD_NS := $(if $(GRADE),0.909,1.0)
+SLICE_CONFIG    := signoff/cae_slice$(GRADE_SUFFIX).toml
+TOP_CONFIG      := signoff/cae_top$(GRADE_SUFFIX).toml
+
+SLICE_DIR := $(BUILD)/cae_slice$(GRADE_SUFFIX)
+TOP_DIR   := $(BUILD)/cae_top$(GRADE_SUFFIX)
 
 LIB_RTL   := $(sort $(wildcard rtl/lib/*.v))
 SLICE_RTL := $(LIB_RTL) $(sort $(wildcard rtl/slice/*.v))
 SPINE_RTL := $(LIB_RTL) $(sort $(wildcard rtl/spine/*.v))
 
-SLICE_SDC  := $(wildcard constraints/cae_slice.*.sdc)
-TOP_SDC    := $(wildcard constraints/cae_top.*.sdc)
+SLICE_SDC  := $(wildcard constraints/cae_slice.*.sdc) constraints/grade.tcl
+TOP_SDC    := $(wildcard constraints/cae_top.*.sdc) constraints/grade.tcl
 COMMON_FLOW := $(wildcard flow/common/*.tcl) scripts/picture.tcl
 SLICE_FLOW := flow/cae_slice/config.mk $(wildcard flow/cae_slice/*.tcl) $(COMMON_FLOW)
 TOP_FLOW   := flow/cae_top/config.mk $(wildcard flow/cae_top/*.tcl) $(COMMON_FLOW)
@@ -360,7 +377,7 @@ runs/img/cae_top_htree.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/pict
 # OWN CHECKS
 # These read the flow's results as they stand and never remake them, so that a check cannot start a placement
 # or a route under a running flow. A result that is missing fails the check.
-OWN_DIR     := $(BUILD)/own
+OWN_DIR     := $(BUILD)/own$(GRADE_SUFFIX)
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SLICE_ODB   := $(SLICE_RESULTS)/3_place.odb
 TOP_ODB     := $(TOP_RESULTS)/3_place.odb
@@ -459,7 +476,7 @@ tools-check:
 	@$(TOOL_VERSIONS)
 
 bench:
-	signoff run signoff/cae_top.toml --only design,bench --out build/signoff_bench
+	signoff run $(TOP_CONFIG) --only design,bench --out build/signoff_bench$(GRADE_SUFFIX)
 
 model:
 	model/run.sh
@@ -476,14 +493,15 @@ release:
 
 # Checksums of the final layouts and netlists of both levels and of the hand-off netlists, the GDS with its
 # time stamps zeroed, so that a rebuild can be compared with a release.
-DIGESTS := $(BUILD)/digests.txt
+DIGESTS := $(BUILD)/digests$(GRADE_SUFFIX).txt
 digests:
 	@set -e; : > $(DIGESTS).tmp; \
 	for level in cae_slice cae_top; do \
-	  for file in $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.def $(BUILD)/$$level/final/$$level.spef \
-	      $(BUILD)/handoff/$$level/$$level.logical.v $(BUILD)/handoff/$$level/$$level.physical.v; do \
+	  final=$(BUILD)/$$level$(GRADE_SUFFIX)/final; handoff=$(HANDOFF_DIR)/$$level; \
+	  for file in $$final/$$level.v $$final/$$level.def $$final/$$level.spef \
+	      $$handoff/$$level.logical.v $$handoff/$$level.physical.v; do \
 	    sha256sum $$file >> $(DIGESTS).tmp; done; \
-	  scripts/gds_digest.py $(BUILD)/$$level/final/$$level.gds >> $(DIGESTS).tmp; done; \
+	  scripts/gds_digest.py $$final/$$level.gds >> $(DIGESTS).tmp; done; \
 	mv $(DIGESTS).tmp $(DIGESTS); cat $(DIGESTS)
 
 versions:

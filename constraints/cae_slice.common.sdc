@@ -1,3 +1,5 @@
+source constraints/grade.tcl
+
 # CLOCK
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -22,7 +24,8 @@ if {![info exists ::env(SDC_NO_DRIVER)]} {
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Each figure is the part of the cycle spent outside the slice, from doc/budgets.rst.
+# Each figure is the part of the cycle spent outside the slice, from doc/budgets.rst, for the speed grade
+# (constraints/grade.tcl).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -32,28 +35,28 @@ set cfg_inputs [get_ports {cfg_slice[*] cfg_valid cfg_write cfg_addr[*] cfg_wdat
 set cfg_outputs [get_ports {cfg_done cfg_error cfg_rdata[*]}]
 set post_outputs [get_ports {post_valid post_addr[*] post_data[*] post_mask[*] post_urgent post_irq post_vector[*]}]
 
-set_input_delay {*}$outside -max 450 $lane_inputs
+set_input_delay {*}$outside -max $slice_budget(lane_in) $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
-set_output_delay {*}$outside -max 350 $lane_outputs
+set_output_delay {*}$outside -max $slice_budget(lane_out) $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 
-set_input_delay {*}$outside -max 350 $cfg_inputs
+set_input_delay {*}$outside -max $slice_budget(cfg_in) $cfg_inputs
 set_input_delay {*}$outside -min 0 $cfg_inputs
-set_output_delay {*}$outside -max 400 $cfg_outputs
+set_output_delay {*}$outside -max $slice_budget(cfg_out) $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
 
-set_input_delay {*}$outside -max 300 [get_ports {ts_value[*]}]
+set_input_delay {*}$outside -max $slice_budget(ts_in) [get_ports {ts_value[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {ts_value[*]}]
 
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -max $slice_budget(rst_in) [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-set_output_delay {*}$outside -max 550 $post_outputs
+set_output_delay {*}$outside -max $slice_budget(post_out) $post_outputs
 set_output_delay {*}$outside -min 0 $post_outputs
-set_input_delay {*}$outside -max 500 [get_ports post_ready]
+set_input_delay {*}$outside -max $slice_budget(post_ready_in) [get_ports post_ready]
 set_input_delay {*}$outside -min 0 [get_ports post_ready]
 
-set_output_delay {*}$outside -max 300 [get_ports idle]
+set_output_delay {*}$outside -max $slice_budget(idle_out) [get_ports idle]
 set_output_delay {*}$outside -min 0 [get_ports idle]
 
 # SCAN PORTS

@@ -1,3 +1,5 @@
+source constraints/grade.tcl
+
 # CLOCK
 # The slices' clocks come from the root clock gates of wake_control and follow clk through them.
 create_clock -name clk -period $clock_period [get_ports clk]
@@ -50,7 +52,7 @@ set_input_delay {*}$outside -max 0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asynchronous at the pin and goes straight to the two-flop synchronizer, so its path is bounded to
 # one period from the pin, whatever the clock latency.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_reset.u_sync.stage_1*/D}]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_reset.u_sync.stage_1*/D}]
 # The synchronizer's first stage may take rst_n at any edge, so no hold check applies to it.
 set_false_path -hold -from [get_ports rst_n]
 

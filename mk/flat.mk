@@ -21,8 +21,14 @@ FLAT_TOP_SPEF    ?= $(FLAT_PLACED)/cae_top.spef
 FLAT_TOP_ORIGIN  ?= placed top, wires estimated from the placement, no clock tree
 FLAT_CLOCKS      ?= ideal
 endif
+# The slice likewise: from its final netlist and SPEF once routed, else from its placed database.
+ifneq ($(wildcard $(FINAL_DIR)/cae_slice.spef),)
 FLAT_SLICE_NETLIST ?= $(FINAL_DIR)/cae_slice.v
 FLAT_SLICE_SPEF    ?= $(FINAL_DIR)/cae_slice.spef
+else
+FLAT_SLICE_NETLIST ?= $(FLAT_PLACED)/cae_slice.v
+FLAT_SLICE_SPEF    ?= $(FLAT_PLACED)/cae_slice.spef
+endif
 FLAT_LIBS_SS       := $(STD_LIBS) $(SRAM_LIBS)
 FLAT_LIBS_FF       := $(STD_LIBS_FAST) $(SRAM_LIBS)
 
@@ -43,6 +49,7 @@ CLOCK_TAP_REPORT      ?= $(TOP_ROUTE_REPORTS)/6_final_taps.rpt
 
 # $(call flat_inputs,CHECK)
 define flat_inputs
+	$(if $(filter $(FLAT_PLACED)/%,$(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)),$(call flat_placed_slice,$(1)))
 	@$(foreach file,$(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_LIBS_SS) $(FLAT_LIBS_FF),$(call need,$(file),$(1));)
 	$(if $(filter $(FLAT_PLACED)/%,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)),$(call flat_placed,$(1)))
 	@$(foreach file,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF),$(call need,$(file),$(1));)
@@ -55,6 +62,14 @@ define flat_placed
 	mkdir -p $(FLAT_PLACED)
 	PLACED_ODB=$(TOP_ODB) PLACED_DIR=$(FLAT_PLACED) PLACED_LIBS='$(FLAT_LIBS_SS) $(TOP_MACRO_LIBS)' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,scripts/flat_placed.tcl,$(FLAT_PLACED)/placed.log)
+endef
+
+# $(call flat_placed_slice,CHECK)
+define flat_placed_slice
+	@$(call need,$(SLICE_ODB),$(1))
+	mkdir -p $(FLAT_PLACED)
+	PLACED_ODB=$(SLICE_ODB) PLACED_DIR=$(FLAT_PLACED) PLACED_NAME=cae_slice PLACED_LIBS='$(FLAT_LIBS_SS)' \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(call layout_script,scripts/flat_placed.tcl,$(FLAT_PLACED)/placed_slice.log)
 endef
 
 # $(call flat_session,SCRIPT,MODE,CORNER,CLOCKS,LOG,OUTPUTS)

@@ -6,7 +6,7 @@
 .PHONY: handoff handoff-current handoff-read
 handoff handoff-current handoff-read: THREADS := 2
 
-HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_DIR     := $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_READ    := $(HANDOFF_DIR)/readback
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow fast typical
@@ -64,7 +64,7 @@ endef
 
 # $(call handoff_model,LEVEL,CORNER,STANDARD_LIBS,PORTS)
 define handoff_model
-	HANDOFF_STEP=model HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) HANDOFF_PERIOD=1000 \
+	HANDOFF_STEP=model HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) HANDOFF_PERIOD=$(GRADE_PERIOD_PS) \
 	  HANDOFF_READ_DIR=$(HANDOFF_READ) HANDOFF_RUN=$(1)_view_$(2) $(if $(4),HANDOFF_PORTS='$(HANDOFF_PORTS_$(1))') \
 	  HANDOFF_LEFS='$(TECH_LEF) $(HANDOFF_DIR)/$(1)/$(1).lef' HANDOFF_LIBS='$(3) $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib' \
 	  $(HANDOFF_TIMER) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_read.tcl \

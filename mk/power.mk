@@ -11,6 +11,8 @@ IDLE_POWER_MODELS         = $(IDLE_POWER_DIR)/cells.v $(wildcard sim/*.v)
 IDLE_POWER_BENCH         := tb/cae_model.sv tb/cae_tb.sv tests/cases/idle_power_tb.sv
 IDLE_POWER_SOURCES        = $(IDLE_POWER_DIR)/cae_top.v $(IDLE_POWER_DIR)/cae_slice.v $(IDLE_POWER_BENCH)
 IDLE_POWER_LIBS           = $(STD_LIBS_TYPICAL) $(SRAM_LIBS)
+# A speed grade's workload runs at the grade's period, which gives the activity at that clock.
+IDLE_POWER_PLUSARGS      := $(if $(GRADE),+period_ns=$(GRADE_PERIOD_NS))
 
 ifneq ($(wildcard $(IDLE_POWER_TOP_FINAL)/cae_top.spef),)
 IDLE_POWER_TOP_ODB ?=
@@ -45,7 +47,7 @@ idle-power:
 	cp $(FINAL_DIR)/cae_slice.v $(FINAL_DIR)/cae_slice.spef $(IDLE_POWER_DIR)/
 	scripts/scan_cells.py --kit $(CELL_MODELS) --out $(IDLE_POWER_DIR)/cells.v
 	$(if $(IDLE_POWER_TOP_ODB),$(idle_power_top_estimated),$(idle_power_top_final))
-	$(call simulate,idle_power_tb,$(IDLE_POWER_DIR)/sim.log,$(IDLE_POWER_MODELS),$(IDLE_POWER_SOURCES),tb,POWER_VCD='"$(IDLE_POWER_VCD)"')
+	$(call simulate_plusargs,idle_power_tb,$(IDLE_POWER_DIR)/sim.log,$(IDLE_POWER_MODELS),$(IDLE_POWER_SOURCES),tb,POWER_VCD='"$(IDLE_POWER_VCD)"',$(IDLE_POWER_PLUSARGS))
 	POWER_TOP_FROM='$(or $(IDLE_POWER_TOP_ODB),$(IDLE_POWER_TOP_FINAL))' POWER_SLICE_FROM=$(FINAL_DIR) \
 	  POWER_SIM_LOG=$(IDLE_POWER_DIR)/sim.log POWER_VCD=$(IDLE_POWER_VCD) POWER_SCOPE=idle_power_tb/bench/dut \
 	  POWER_LIBS='$(IDLE_POWER_LIBS)' POWER_TOP_NETLIST=$(IDLE_POWER_DIR)/cae_top.v \

@@ -1,9 +1,12 @@
 #!/bin/bash
 # Full rebuild of both levels to GDS, then the sign-off command and the project's own checks on each.
-# RELEASE=1 applies the sign-off command's release bars at both levels (nothing may be open).
+# RELEASE=1 applies the sign-off command's release bars at both levels (nothing may be open). GRADE selects the
+# speed grade as in the Makefile (empty for release 1.0); make passes it on to every step.
 set -u
 
-out=build/signoff_runs
+grade=${GRADE:-}
+suffix=${grade:+_$grade}
+out=build/signoff_runs$suffix
 mkdir -p "$out"
 threads=${THREADS:-8}
 release=()
@@ -39,14 +42,14 @@ rm -f "$out"/*.status
 # and the routed abstract when it reads the Makefile, so the top is built by a second make call. The top's
 # sign-off reads the slice's whole run (check levels), so it starts once that has ended.
 run slice_layout make --no-print-directory views-slice gds-slice THREADS="$threads"
-run slice_signoff signoff run signoff/cae_slice.toml "${release[@]}" -j "$half" --out build/signoff/cae_slice &
+run slice_signoff signoff run "signoff/cae_slice$suffix.toml" "${release[@]}" -j "$half" --out "build/signoff/cae_slice$suffix" &
 slice_job=$!
 run top_layout make --no-print-directory gds-top views-top sdc-final THREADS="$half"
 wait "$slice_job"
 
 # THE TOP'S SIGN-OFF BESIDE THE OWN CHECKS
 # The own checks read the flow's results and never remake them.
-run top_signoff signoff run signoff/cae_top.toml "${release[@]}" -j "$half" --out build/signoff/cae_top &
+run top_signoff signoff run "signoff/cae_top$suffix.toml" "${release[@]}" -j "$half" --out "build/signoff/cae_top$suffix" &
 top_job=$!
 own_checks
 wait "$top_job"

@@ -2,8 +2,12 @@ export DESIGN_NAME     = cae_slice
 export DESIGN_NICKNAME = cae_slice
 export PLATFORM        = asap7
 
+# SPEED GRADE
+# GRADE comes from the project's make (empty for release 1.0); the constraints read it from the environment.
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+
 # NETLIST AND CONSTRAINTS
-export SYNTH_NETLIST_FILES ?= build/cae_slice/synth/cae_slice.v
+export SYNTH_NETLIST_FILES ?= build/cae_slice$(GRADE_SUFFIX)/synth/cae_slice.v
 export SDC_FILE             = constraints/cae_slice.func.sdc
 
 # LIBRARIES
@@ -25,6 +29,10 @@ export GDS_ALLOW_EMPTY  = fake.*
 export SLICE_UTILIZATION = 0.52
 export SLICE_MARGIN      = 1.08
 export PRE_FLOORPLAN_TCL = flow/cae_slice/outline.tcl
+# A speed grade keeps release 1.0's outline, whatever its synthesized area.
+ifneq ($(GRADE),)
+export SLICE_DIE = 66.528 211.680
+endif
 export POST_FLOORPLAN_TCL = flow/cae_slice/floorplan.tcl
 
 # SRAM column, north to south: tag 0 to 3, then configuration A, queue state and configuration B. The tag read

@@ -48,6 +48,13 @@ set core_width [expr {round($core_area / $core_height / $site_width) * $site_wid
 set die_width [expr {round(($core_width + 2 * $margin) / 0.432) * 0.432}]
 set core_width [expr {$die_width - 2 * $margin}]
 
+# A speed grade keeps the outline of release 1.0 (SLICE_DIE, width and height).
+if {[info exists ::env(SLICE_DIE)]} {
+    lassign $::env(SLICE_DIE) die_width die_height
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -2,13 +2,17 @@ export DESIGN_NAME     = cae_top
 export DESIGN_NICKNAME = cae_top
 export PLATFORM        = asap7
 
+# SPEED GRADE
+# GRADE comes from the project's make (empty for release 1.0): a grade's top places the grade's slice.
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+
 # NETLIST AND CONSTRAINTS
-export SYNTH_NETLIST_FILES ?= build/cae_top/synth/cae_top.v
+export SYNTH_NETLIST_FILES ?= build/cae_top$(GRADE_SUFFIX)/synth/cae_top.v
 export SDC_FILE             = constraints/cae_top.func.sdc
 
 # LIBRARIES
 # The slices enter as macros, from the abstract and the per-corner timing views of the placed slice.
-SLICE_ABSTRACT = build/cae_slice/views
+SLICE_ABSTRACT = build/cae_slice$(GRADE_SUFFIX)/views
 export ASAP7_USE_VT    = RVT LVT
 export CORNER          = WC
 export CORNERS         = slow fast

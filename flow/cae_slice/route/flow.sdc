@@ -1,4 +1,5 @@
-set clock_period 1000
+source constraints/grade.tcl
+set clock_period $grade_period
 
 set scan_in_budget 700
 set scan_enable_budget 200

@@ -15,4 +15,4 @@ htree::report $::env(REPORTS_DIR)/4_htree_cells.rpt
 # SPINE TREE SOURCE
 # The tree builder starts at the clock's source, so for the spine's tree the clock is defined at the root,
 # behind the trunk. The functional SDC, read again once the tree is built, puts it back at the pin.
-create_clock -name clk -period 1000 [get_pins clk_trunk_2/Y]
+create_clock -name clk -period [get_property [get_clocks clk] period] [get_pins clk_trunk_2/Y]
