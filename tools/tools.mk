@@ -11,7 +11,11 @@ SIMULATOR    := poppy
 PICTURES     := openroad
 
 # LIBRARIES (slow corner, RVT first: it gives the flops and clock buffers)
-VT_TAGS      := RVT LVT
+# A speed grade's layout may also take SLVT, which the timing tools must then read. Synthesis keeps to RVT and
+# LVT in every grade, so that SLVT enters only where the layout's repair needs it.
+SYNTH_VT_TAGS := RVT LVT
+VT_TAGS      := $(SYNTH_VT_TAGS) $(if $(GRADE),SLVT)
+SYNTH_STD_LIBS = $(filter $(foreach vt,$(SYNTH_VT_TAGS),%_$(vt)_SS_nldm_211120.lib.gz %_$(vt)_SS_nldm_220122.lib.gz %_$(vt)_SS_nldm_220123.lib),$(STD_LIBS))
 STD_LIBS     := $(foreach vt,$(VT_TAGS),\
                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -20,7 +24,8 @@ STD_LIBS     := $(foreach vt,$(VT_TAGS),\
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 STD_LIBS_FAST := $(subst _SS_,_FF_,$(STD_LIBS))
 STD_LIBS_TYPICAL := $(subst _SS_,_TT_,$(STD_LIBS))
-STD_LEFS     := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+STD_LEFS     := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(if $(GRADE),$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef)
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 SRAM_VIEWS   := fakeram_256x64 fakeram_32x46 fakeregfile_32x46
 SRAM_LIBS    := $(foreach view,$(SRAM_VIEWS),$(LIB_DIR)/$(view).lib)
@@ -37,7 +42,7 @@ TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) --version; $(EQUIVALENCE) --ve
 define synthesize
 	rm -rf $(2) && mkdir -p $(2)
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_RTL='$(4)' SYNTH_BLACKBOXES='$(5)' \
-	SYNTH_LIBS='$(STD_LIBS)' SYNTH_MACRO_LIBS='$(6)' SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_LEFS='$(STD_LEFS) $(7)' \
+	SYNTH_LIBS='$(SYNTH_STD_LIBS)' SYNTH_MACRO_LIBS='$(6)' SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_LEFS='$(STD_LEFS) $(7)' \
 	SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATING=1 SYNTH_EFFORT=medium \
 	$(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 	@if grep -n 'SDC-002\|ERROR' $(2)/synth.log; then echo 'synthesis: the constraints did not apply cleanly'; exit 1; fi
