@@ -16,8 +16,8 @@ switch -- $grade {
     1100mhz {
         set grade_period 909
         array set slice_budget {
-            lane_in 450  lane_out 350  cfg_in 350  cfg_out 400  ts_in 300  rst_in 400
-            post_out 550  post_ready_in 500  idle_out 300
+            lane_in 405  lane_out 345  cfg_in 345  cfg_out 375  ts_in 300  rst_in 380
+            post_out 525  post_ready_in 495  idle_out 280
         }
     }
     default {

@@ -203,3 +203,116 @@ and the top therefore check only hold on the scan paths, and shift mode times th
      - 200 (held low)
      - 2000
      - pin at the south edge to the slice, through the spine's buffer tree
+
+1.1 GHz speed grade
+-------------------
+
+At 909 ps every boundary path loses 91 ps, and the port delays of the top do not shrink. The loss is taken
+once per path and split between the slice and the spine, so that the slice does not lose 91 ps at both ends
+of the ``post_ready`` loop (from one slice's ``post_valid`` and ``post_urgent`` through the merge into another
+slice). The budgets of the grade are in ``constraints/grade.tcl`` and in the grade's slice configuration.
+
+We split the 91 ps in proportion to the slack that each side had against the release 1.0 budget. The
+spine's slack is the budget less the measured outside delay. For ``post_*``, ``post_ready`` and the
+configuration inputs we take the outside delays of the placed release 1.0 top (480, 492 and 322 ps), and for
+the other groups the outside path of the derivation above. The slice's slack is its share of the flat slack
+through the worst pin of the group, measured on the routed release 1.0 chip by ``make flat-budgets`` (func,
+SS). The spine's share is subtracted from the budget, which is then rounded to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 1.0 budget (ps)
+     - Spine slack (ps)
+     - Slice slack (ps)
+     - Spine share (ps)
+     - Slice share (ps)
+     - 1.1 GHz budget (ps)
+   * - cpl lanes in
+     - 450
+     - 150
+     - 138.3
+     - 47.3
+     - 43.7
+     - 405
+   * - cpl_fl_ready, cpl_nw_ready
+     - 350
+     - 10
+     - 351.1
+     - 2.5
+     - 88.5
+     - 345
+   * - cfg inputs
+     - 350
+     - 28
+     - 421.0
+     - 5.7
+     - 85.3
+     - 345
+   * - cfg_done, cfg_error, cfg_rdata
+     - 400
+     - 140
+     - 334.6
+     - 26.8
+     - 64.2
+     - 375
+   * - ts_value
+     - 300
+     - 0
+     - 462.6
+     - 0
+     - 91
+     - 300
+   * - rst_n
+     - 400
+     - 100
+     - 355.8
+     - 20.0
+     - 71.0
+     - 380
+   * - post outputs
+     - 550
+     - 70
+     - 206.5
+     - 23.0
+     - 68.0
+     - 525
+   * - post_ready
+     - 500
+     - 8
+     - 92.5
+     - 7.2
+     - 83.8
+     - 495
+   * - idle
+     - 300
+     - 90
+     - 356.3
+     - 18.4
+     - 72.6
+     - 280
+
+The scan budgets do not change, since shift runs at 10 ns in both grades.
+
+Note that the routed release 1.0 top spends more than the budget outside the slice on every group: the top's
+repair works against the slice's timing view, which shows the slice's real input and output delays, and uses
+the time that the slice leaves. ``make flat-budgets`` on the routed release 1.0 chip gave these outside delays
+and flat slacks (worst pin of each group, func, SS):
+
+.. code-block:: text
+
+   group          slice       pin                         budget  outside     flat    spine    slice
+   lane_in        u_slice_ne  cpl_fl_data[69]                450    519.3     69.0    -69.3    138.3
+   lane_out       u_slice_nw  cpl_nw_ready                   350    587.3    113.9   -237.3    351.1
+   cfg_in         u_slice_se  cfg_wdata[21]                  350    656.5    114.4   -306.5    421.0
+   cfg_out        u_slice_ne  cfg_rdata[27]                  400    639.3     95.3   -239.3    334.6
+   ts_in          u_slice_ne  ts_value[12]                   300    591.1    171.5   -291.1    462.6
+   rst_in         u_slice_nw  rst_n                          400    216.6    539.2    183.4    355.8
+   post_out       u_slice_se  post_urgent                    550    720.7     35.8   -170.7    206.5
+   post_ready_in  u_slice_nw  post_ready                     500    556.7     35.8    -56.7     92.5
+   idle_out       u_slice_sw  idle                           300    417.5    238.9   -117.5    356.3
+
+The budget is therefore what the slice closes against, and flat timing is what the spine closes against. The
+slice's slack in this listing is the flat slack plus the outside delay less the budget, which is the slack of
+the slice's own timing against that budget.

@@ -91,6 +91,15 @@ flat-timing:
 	  $(FLAT_DIR)/$(run).log,FLAT_REPORT=$(FLAT_DIR)/$(run).rpt FLAT_PORT_TIGHTEN=$(FLAT_PORT_TIGHTEN)) && tail -1 $(FLAT_DIR)/$(run).log;)
 	tclsh scripts/flat_summary.tcl $(FLAT_DIR)/summary.txt $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).rpt)
 
+# Outside delay and slack of each slice port group, from flat timing at SS against the grade's budgets.
+.PHONY: flat-budgets
+flat-budgets: THREADS := 4
+flat-budgets:
+	$(call flat_inputs,flat-budgets)
+	mkdir -p $(FLAT_DIR)
+	$(call flat_session,scripts/flat_budgets.tcl,func,SS,$(FLAT_CLOCKS),$(FLAT_DIR)/budgets.log,FLAT_BUDGETS_REPORT=$(FLAT_DIR)/budgets.txt FLAT_PORT_TIGHTEN=0)
+	cat $(FLAT_DIR)/budgets.txt
+
 # The clock report always propagates the clocks. On the placed top that times the top's clock nets unbuffered.
 clock-report:
 	$(call flat_inputs,clock-report)

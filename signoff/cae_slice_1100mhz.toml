@@ -1,4 +1,3 @@
-# The 1.1 GHz speed grade of cae_slice: the RTL, floorplan and outline of release 1.0, built with GRADE=1100mhz
 include = "signoff/cae_slice_1100mhz.limits.toml"
 design = "designs/cae_slice_1100mhz.json"
 
@@ -17,22 +16,22 @@ name = "shift"
 sdc = ["constraints/cae_slice.shift.sdc"]
 vars = { GRADE = "1100mhz" }
 
-# Port budgets derived from the top's floorplan (doc/budgets.rst)
+# Port budgets of the grade, re-derived for 909 ps (doc/budgets.rst)
 [[timing.port]]
 name = ["cpl_fl_valid", "cpl_fl_data*", "cpl_nw_valid", "cpl_nw_data*"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.405]
 
 [[timing.port]]
 name = ["cpl_fl_ready", "cpl_nw_ready"]
-output_ns = [0.0, 0.35]
+output_ns = [0.0, 0.345]
 
 [[timing.port]]
 name = ["cfg_slice*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.345]
 
 [[timing.port]]
 name = ["cfg_done", "cfg_error", "cfg_rdata*"]
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = ["ts_value*"]
@@ -40,19 +39,19 @@ input_ns = [0.0, 0.30]
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = ["post_ready"]
-input_ns = [0.0, 0.50]
+input_ns = [0.0, 0.495]
 
 [[timing.port]]
 name = ["post_*"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.525]
 
 [[timing.port]]
 name = ["idle"]
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.28]
 
 [[timing.port]]
 name = ["scan_in*"]

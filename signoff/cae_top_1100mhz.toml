@@ -1,4 +1,3 @@
-# The 1.1 GHz speed grade of cae_top: the RTL, floorplan and outline of release 1.0, built with GRADE=1100mhz
 include = "signoff/cae_top_1100mhz.limits.toml"
 design = "designs/cae_top_1100mhz.json"
 

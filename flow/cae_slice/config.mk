@@ -11,7 +11,7 @@ export SYNTH_NETLIST_FILES ?= build/cae_slice$(GRADE_SUFFIX)/synth/cae_slice.v
 export SDC_FILE             = constraints/cae_slice.func.sdc
 
 # LIBRARIES
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = RVT LVT $(if $(GRADE),SLVT)
 export CORNER       = WC
 export CORNERS      = slow fast
 

@@ -13,7 +13,7 @@ export SDC_FILE             = constraints/cae_top.func.sdc
 # LIBRARIES
 # The slices enter as macros, from the abstract and the per-corner timing views of the placed slice.
 SLICE_ABSTRACT = build/cae_slice$(GRADE_SUFFIX)/views
-export ASAP7_USE_VT    = RVT LVT
+export ASAP7_USE_VT    = RVT LVT $(if $(GRADE),SLVT)
 export CORNER          = WC
 export CORNERS         = slow fast
 export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/cae_slice.lef

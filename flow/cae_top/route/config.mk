@@ -13,5 +13,7 @@ export ROUTE_SDC = flow/cae_top/route/flow.sdc
 export LAYER_PARASITICS_FILE = flow/cae_top/route/rc.tcl
 
 # REPAIR MARGINS
-export SETUP_SLACK_MARGIN = 0
+# A speed grade keeps 10 ps in hand at the top, since flat timing of the routed top read its input ports 3 ps
+# worse than the flow's own estimate.
+export SETUP_SLACK_MARGIN = $(if $(GRADE),10,0)
 export HOLD_SLACK_MARGIN  = 10
