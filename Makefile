@@ -275,7 +275,7 @@ TOP_ROUTE_COMMON  := $(TOP_ROUTE_CONFIG) flow/cae_top/route/rc.tcl flow/cae_top/
                      flow/cae_top/config.mk tools/tools.mk $(ROUTED_VIEWS)
 TOP_CTS_FLOW      := flow/cae_top/route/cts.mk flow/cae_top/route/pre_cts.tcl flow/cae_top/route/post_cts.tcl \
                      flow/cae_top/route/clock.tcl flow/cae_top/route/htree.tcl
-TOP_GRT_FLOW      := flow/cae_top/route/grt.mk flow/cae_top/route/pre_grt.tcl flow/cae_top/route/post_grt.tcl \
+TOP_GRT_FLOW      := flow/cae_top/route/grt.mk flow/cae_top/route/pre_grt.tcl flow/cae_top/route/post_grt.tcl flow/common/vt_recover.tcl \
                      flow/cae_top/route/htree.tcl flow/cae_top/route/wires.tcl
 TOP_DETAIL_FLOW   := flow/cae_top/route/detail.mk flow/cae_top/route/post_drt.tcl flow/cae_top/route/wires.tcl
 TOP_FINAL_FLOW    := flow/cae_top/route/final.mk flow/cae_top/route/pre_final.tcl flow/cae_top/route/final.tcl \

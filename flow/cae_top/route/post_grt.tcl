@@ -1,3 +1,10 @@
+# THRESHOLD RECOVERY
+if {[info exists ::env(VT_RECOVER_MARGIN)]} {
+    source flow/common/vt_recover.tcl
+    vt_recover $::env(VT_RECOVER_MARGIN)
+    estimate_parasitics -global_routing
+}
+
 # CONGESTION AND TIMING AT GLOBAL ROUTE
 set reports $::env(REPORTS_DIR)
 with_output_to_variable slack {
