@@ -277,3 +277,92 @@ dropped, and release 1.0.1 changes the documents and the testbench only.
      - None needed: the ECO was dropped, and the layout is that of release
        1.0.
      - Release 1.0.1 run: GDS and netlists equal to release 1.0
+
+1.1 GHz speed grade
+-------------------
+
+The plan for the 1.1 GHz speed grade was reviewed against the requirements,
+the budgets and the limits of release 1.0, together with the draft limits of
+the grade. The plan and the limits were corrected as below before the limits
+were locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - ``post_ready`` runs from one slice's ``post_valid`` through the merge
+       into another slice. Keeping the measured outside delays of 480 and
+       492 ps at 909 ps cuts the slice's internal budgets from 490 to 399 ps
+       and from 478 to 387 ps. Both ends are in a slice, so the slice loses
+       182 ps on a path that loses 91 ps flat and is already 55 ps short.
+     - The 91 ps of each boundary path is split between the slice and the
+       spine by their measured slack. The spine makes up its share with its
+       own cells and buffering, and flat timing checks the split before the
+       slice configuration is fixed.
+     - Slice port budgets, section for the grade; flat timing of the grade
+       (runs/grade-place.rst)
+   * - G2
+     - serious
+     - The outline and the 52% utilization stay, while upsizing, buffers on
+       the head-pointer fanout and slow hold buffers add area. Each 1% of
+       cell area adds about 0.26 points, and hold buffers growing from 2.5%
+       to 10% of cell area alone bring the placed slice to about 55.8%.
+     - Threshold swaps, which keep the footprint, come before upsizing, and
+       cells off the critical paths are downsized. Placed utilization and
+       hold-buffer area are reported beside those of release 1.0.
+     - Floorplan check and cell mix of the grade (runs/grade-place.rst,
+       runs/release-1.1.rst)
+   * - G3
+     - serious
+     - At 909 ps the host link takes at most 10 writes in 11 cycles. Under
+       the worst load of the deadline bound ``post_ready`` is low about one
+       cycle in eleven, and the bound in clock cycles grows to about 16,600
+       (15.1 us).
+     - Figures in cycles are stated with both ready inputs high, as the
+       testbench counts them. The specification and the integration notes
+       add the bound in clock cycles with the link at its rate.
+     - Bench deadline assertion (counts cycles with both ready inputs high);
+       specification, section for the grade
+   * - G4
+     - minor
+     - A split of 0.4% in the slice and 2.6% at the top left the slice 25%
+       above its scaled 0.320% but the top only 8.8% above its scaled
+       2.387%. A rise of 10% fails the top's share.
+     - The drop is split as 0.36% in the slice and 2.64% at the top, about
+       11% above the scaled figure at each level.
+     - IR drop in the sign-off of each level of the grade
+       (runs/release-1.1.rst)
+   * - G5
+     - minor
+     - The sign-off command holds port registers within the larger of 5% of
+       the period and 30 ps of the mean clock arrival, which is 45 ps at
+       909 ps. A capture register moved 48 ps by useful skew passes at
+       1.0 ns and fails in the grade.
+     - The plan states the 45 ps bar for port registers, and useful skew
+       keeps them within it.
+     - Port-register clock check in the sign-off of each level of the grade
+       (runs/release-1.1.rst)
+   * - G6
+     - minor
+     - The plan asked every path class for 60 to 70 ps net. The 91 ps less
+       each class's slack at 1.0 GHz gives 47 ps for the input ports up to
+       66 ps for the output ports, and the output ports are top-level paths.
+     - The figures are corrected, and the output ports are named as work of
+       the top.
+     - Flat timing of the grade (runs/grade-place.rst)
+   * - G7
+     - minor
+     - With the workload run at 1.0 ns, the power, idle and IR figures rest
+       on 1.0 GHz activity, and the power check fails for a workload clock
+       slower than 1.01 x 0.909 ns.
+     - The workload run takes the grade's period through the bench's period
+       plusarg.
+     - Power check in the top's sign-off of the grade, workload at 909 ps
+       (runs/release-1.1.rst)

@@ -59,8 +59,9 @@ With coalescing off, every write is followed by an interrupt. With coalescing
 on, a queue posts full lines as they fill and sends an interrupt when
 ``THRESHOLD + 1`` completions have arrived since its last interrupt, or when
 ``TIME`` timestamp ticks have passed since the first of them. The timestamp
-advances once every ``TICK + 1`` cycles (100 ns after reset). Entries that
-arrive behind a gap in the identifiers wait until the gap is filled.
+advances once every ``TICK + 1`` cycles (100 cycles after reset, 100 ns at
+1.0 GHz). Entries that arrive behind a gap in the identifiers wait until the
+gap is filled.
 
 A deadline's interrupt comes at most 15,091 cycles (15.1 us at 1 GHz) after
 the timestamp tick that passes the deadline, under any traffic that these
@@ -72,9 +73,12 @@ post forced runs and the other slices keep the write merge busy. Without an
 earlier force of the queue still posting, it is 7,407 cycles, and for a
 lightly loaded slice ``672 + 21 W`` cycles, where ``W`` counts the writes
 of that slice in the meantime. The derivation is in the Fallow-CAE
-specification, section Deadline bound. A driver that polls those four
-registers while queues of the slice are running adds the accesses' hold
-cycles to these figures.
+specification, section Deadline bound. These figures, like every figure in
+cycles in these notes and the latency of the interface document, count
+cycles in which ``post_ready`` and ``irq_ready`` are both high, as the
+testbench does. Cycles in which the host holds either input low add to
+them. A driver that polls those four registers while queues of the slice
+are running adds the accesses' hold cycles to these figures.
 
 Ports and timing
 ----------------
@@ -127,3 +131,19 @@ Hand-off views
 The views of both levels, the steps that write them and the checks that read
 them back are described in Fallow-CAE hand-off views, with the supply, clock
 and reset assumptions behind them.
+
+1.1 GHz speed grade
+-------------------
+
+The 1.1 GHz speed grade has the pins, pin order and outline of release 1.0.
+Its ``clk`` period is 909 ps, and the port delays in the table above stay as
+they are in picoseconds. The figures in cycles are those of release 1.0, and
+they hold with ``post_ready`` and ``irq_ready`` high, as the testbench counts
+them. The timestamp at its reset ``TICK`` advances every 90.9 ns.
+
+The host link (PCIe Gen5 x16, one 512-bit write per ns) takes at most 10
+writes in 11 cycles at 909 ps. Under the heaviest load that these notes allow
+it holds ``post_ready`` low about one cycle in eleven. In clock cycles with
+the link at its rate, a deadline's interrupt therefore comes at most about
+16,600 cycles (15,091 x 11 / 10, 15.1 us) after the tick that passes the
+deadline, which is no longer in time than at 1.0 GHz.

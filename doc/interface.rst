@@ -592,7 +592,7 @@ Latency
 
 A completion that closes a run of a coalescing-off queue is presented on
 ``post_`` at most 13 cycles after it is accepted on ``fl_`` or ``nw_``, with
-``post_ready`` high, in these cases:
+``post_ready`` and ``irq_ready`` high, in these cases:
 
 - an isolated completion, with its slice's clock stopped,
 - a burst of up to four such completions, to different queues, accepted over

@@ -8,8 +8,10 @@ window until its queue's completions are contiguous, and posts them to the
 host's completion queues as 64-byte writes on one 512-bit interface, with
 interrupts behind them. It is built in ASAP7 at 1.0 GHz as two levels: a
 hardened slice, ``cae_slice``, placed four times, and the top, ``cae_top``,
-which holds the spine. The ports, record formats and registers are in the
-interface document, and the software rules in the integration notes.
+which holds the spine. A second speed grade at 1.1 GHz uses the same RTL,
+floorplan and pins (section 1.1 GHz speed grade). The ports, record formats
+and registers are in the interface document, and the software rules in the
+integration notes.
 
 Levels
 ------
@@ -69,6 +71,9 @@ Clock, reset and modes
      - 1
      - 10 ns
      - Scan shift, 100 MHz
+
+The 1.1 GHz speed grade runs ``func`` at 0.909 ns and keeps the shift
+period.
 
 Timing corners are SS (0.63 V, 100 C) for setup and hold and FF (0.77 V,
 0 C) for hold, with a 5% derate early and late and an uncertainty of 30 ps
@@ -233,7 +238,7 @@ force is raised again inside ``window_bitmap``:
 
 The pick is kept out of the raise path, because the path from
 ``force_queue`` through the 32:1 window multiplexer and the run length to
-the force flops has only about 30 ps of slack at SS. While a pending flag
+the force flops has only about 30 ps of slack at SS and 1.0 GHz. While a pending flag
 is set or the re-raise register is loaded, ``window_bitmap`` does not report
 its windows empty, so the slice is not idle.
 
@@ -701,7 +706,8 @@ gap between pairs is 1.176 um.
 The static drop is at most 3% per rail in total, 0.5% inside the slice and
 2.5% at the top. For IR drop each 256x64 SRAM draws 6 mW and each 32x46
 SRAM 2 mW, 120 mW in all, about 1.8 W/mm2 over a 150 x 440 um die before the
-standard cells.
+standard cells. The 1.1 GHz grade scales the SRAM power and splits the drop
+differently (section 1.1 GHz speed grade).
 
 Targets
 -------
@@ -732,7 +738,8 @@ does not:
    * - Plain channel between the slices of a side
      - at most 12 um
    * - Static IR drop per rail
-     - at most 0.5% in the slice and 2.5% at the top
+     - at most 0.5% in the slice and 2.5% at the top (0.36% and 2.64% in
+       the 1.1 GHz grade)
 
 Scan
 ----
@@ -743,6 +750,161 @@ through the spine's chain ``k`` and then the chains ``k`` of ``u_slice_sw``,
 ``u_slice_nw``, ``u_slice_se`` and ``u_slice_ne`` to ``scan_out[k]``. The
 RTL declares the scan ports, and the slice's ``scan_out`` is tied low until
 the chains are stitched.
+
+1.1 GHz speed grade
+-------------------
+
+The 1.1 GHz speed grade runs ``clk`` at a period of 909 ps, with setup at SS
+(0.63 V, 100 C) and hold at FF. It has the RTL, floorplan, outline and pin
+order of release 1.0. Only the implementation differs: constraints, port
+budgets, threshold-voltage mix, sizing, placement and clock tree. The designs
+keep their names (``cae_slice`` and ``cae_top``), as do the clock and the
+``func`` and ``shift`` modes.
+
+The make variable ``GRADE=1100mhz`` selects the grade. Without it, make builds
+release 1.0 exactly as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - 1.1 GHz grade
+   * - ``func`` period
+     - 1.000 ns
+     - 0.909 ns
+   * - Build folders
+     - ``build/cae_slice``, ``build/cae_top``
+     - ``build/cae_slice_1100mhz``, ``build/cae_top_1100mhz``
+   * - Sign-off configurations
+     - ``signoff/cae_slice.toml``, ``signoff/cae_top.toml``
+     - ``signoff/cae_slice_1100mhz.toml``, ``signoff/cae_top_1100mhz.toml``
+
+Each configuration of the grade reads locked limits beside it
+(``signoff/cae_slice_1100mhz.limits.toml`` and
+``signoff/cae_top_1100mhz.limits.toml``). The top of the grade places the
+slice views built for the grade.
+
+Figures in cycles
+~~~~~~~~~~~~~~~~~
+
+Every figure counted in cycles is that of release 1.0. Each holds with both
+ready inputs (``post_ready`` and ``irq_ready``) high, which is how the
+testbench counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Completions accepted
+     - 2,000 per kcycle
+   * - Posted bytes
+     - 32,000 per kcycle
+   * - Latency of a coalescing-off completion that closes a run
+     - at most 13 cycles
+   * - Deadline bound (section Deadline bound)
+     - at most 15,091 cycles
+   * - Timer operation wait
+     - at most 18 cycles
+
+Absolute figures
+~~~~~~~~~~~~~~~~
+
+The port delays, uncertainties and clock targets stay in picoseconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Port delays, input and output
+     - ``fl_`` 550 ps, ``nw_`` 450 ps, ``ahb_`` 400 ps, ``post_`` and
+       ``irq_`` 500 ps
+   * - Clock uncertainty
+     - 30 ps for setup, 8 ps for hold
+   * - Derate (OCV), early and late
+     - 5%
+   * - Clock insertion delay, every register of both levels
+     - at most 595 ps
+   * - Clock skew, every register of both levels
+     - at most 100 ps
+   * - Spread of the four tap arrivals
+     - at most 20 ps
+   * - Scan shift
+     - 100 MHz
+   * - ``rst_n`` into its synchronizer
+     - one period, 909 ps
+
+The port delays do not shrink with the period, so every port path loses the
+whole 91 ps inside the block. A flash input keeps 329 ps inside the block
+instead of 420 ps, and a posting output 379 ps instead of 470 ps. The
+slice's port budgets for 909 ps are given in Slice port budgets, in its
+section on the 1.1 GHz grade.
+
+Host link
+~~~~~~~~~
+
+The host link is PCIe Gen5 x16. It moves 512 Gb/s, one 512-bit write per ns,
+which is 10 writes in 11 cycles at 909 ps. The sustained rate of one write
+every second cycle is well inside this. Under the worst load of the deadline
+bound, however, the merge can present a write in every cycle, and the link
+then holds ``post_ready`` low about one cycle in eleven.
+
+The deadline bound counts only cycles with both ready inputs high. In clock
+cycles, with the link at its rate, it is 15,091 x 11 / 10, about 16,600
+cycles or 15.1 us. This is no longer in time than the 15,091 ns of the
+1.0 GHz grade.
+
+Implementation rules
+~~~~~~~~~~~~~~~~~~~~
+
+The period is won with these rules at each level:
+
+- SLVT cells only on critical paths, at most 32% of the cells, with RVT and
+  LVT elsewhere.
+- Hold repair with slow cells. Hold buffers take at most 10% of the
+  standard-cell area.
+- A register on a port path has its clock arrival within the larger of 5%
+  of the period and 30 ps from the mean arrival at the block's registers.
+  At 909 ps this bar is 45 ps (50 ps at 1.0 ns). Useful skew is not allowed
+  to move a port register past it.
+
+The limits on idle power (15% of full load), utilization, the channel
+between the slices and the cell counts are those of release 1.0 (section
+Targets), and so is the outline, at most 14,100 um2 for the slice and
+76,800 um2 for the top.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The SRAM power that the IR drop analysis assumes scales with the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Release 1.0
+     - 1.1 GHz grade
+   * - 256x64 SRAM
+     - 6 mW
+     - 6.6 mW
+   * - 32x46 SRAM
+     - 2 mW
+     - 2.2 mW
+   * - 32x46 register file
+     - 2 mW
+     - 2.2 mW
+
+The static drop stays at most 3% per rail across both levels, now split as
+0.36% in the slice and 2.64% at the top. Release 1.0 measured 0.291% in the
+slice and 2.17% at the top. Scaled by 1.1 these are about 0.32% and 2.39%,
+and the split leaves each level about 11% above its scaled figure before the
+extra power of faster cells.
+
+The testbench's workload run, which gives the switching activity for power
+and IR drop, runs at the grade's period through the bench's ``period_ns``
+plusarg. Activity taken at 1.0 ns would understate the power.
 
 RTL freeze
 ----------
