@@ -54,7 +54,7 @@ set grammar [dict create \
         "^(\[a-z \]+), (setup|hold)(, u_slice_\[a-z\]+)?: $number ps, \\S+ -> \\S+$" {} \
     ] \
     COVERAGE [list \
-        "^endpoints, (setup|hold): (\[0-9\]+) timed, (\[0-9\]+) outside the classes, worst $value ps, TNS $number ps$" coverage \
+        "^endpoints, (setup|hold): (\[0-9\]+) timed, (\[0-9\]+) failing, (\[0-9\]+) outside the classes, worst $value ps, TNS $number ps$" coverage \
         "^  outside: (setup|hold) \\S+ -> \\S+$" {} \
         "^worst of the classes: setup $value ps, hold $value ps$" classes_worst \
     ]]
@@ -188,7 +188,7 @@ foreach file [lrange $argv 1 end] {
 
     lassign [dict get $found classes_worst] worst_setup worst_hold
     foreach check {setup hold} worst_class [list $worst_setup $worst_hold] {
-        lassign [dict get $found coverage $check] timed stray worst_all tns
+        lassign [dict get $found coverage $check] timed failing stray worst_all tns
         if {$stray > 0} {
             lappend failures "$run: $stray $check endpoints have their worst path outside the classes"
         }
@@ -196,7 +196,7 @@ foreach file [lrange $argv 1 end] {
             lappend failures "$run: worst $check slack $worst_all ps of all paths, $worst_class ps of the classes"
         }
         judge $run "worst $check of all paths" $worst_all
-        lappend out "$check: $timed endpoints, $stray outside the classes, worst $worst_all ps, TNS $tns ps"
+        lappend out "$check: $timed endpoints, $failing failing, $stray outside the classes, worst $worst_all ps, TNS $tns ps"
     }
 }
 

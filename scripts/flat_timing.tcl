@@ -238,11 +238,13 @@ set outside {}
 foreach side {max min} check {setup hold} {
     set paths [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack]
     set stray 0
+    set failing 0
     set total 0.0
     foreach path $paths {
         set slack [sta::time_sta_ui [$path slack]]
         if {$slack < 0} {
             set total [expr {$total + $slack}]
+            incr failing
         }
         if {[class_of $path] eq ""} {
             incr stray
@@ -250,8 +252,8 @@ foreach side {max min} check {setup hold} {
         }
     }
     set worst_all [expr {[llength $paths] ? [ps [[lindex $paths 0] slack]] : "-"}]
-    say [format "endpoints, %s: %d timed, %d outside the classes, worst %s ps, TNS %.1f ps" \
-        $check [llength $paths] $stray $worst_all $total]
+    say [format "endpoints, %s: %d timed, %d failing, %d outside the classes, worst %s ps, TNS %.1f ps" \
+        $check [llength $paths] $failing $stray $worst_all $total]
 }
 foreach entry [lrange $outside 0 9] {
     say "  outside: $entry"
