@@ -99,9 +99,9 @@ floorplan-check: $(SLICE_DIR)/place/3_place.def
 	  CHECK_LEFS='$(TECH_LEF) $(STD_LEFS) $(TOP_MACRO_LEFS)' \
 	  $(call layout_script,scripts/check_floorplan.tcl,$(TOP_DIR)/place/check.log); cat $(TOP_DIR)/place/check.rpt)
 
-picture-slice: runs/img/cae_slice_place.png
+picture-slice: runs/img/cae_slice$(GRADE_SUFFIX)_place.png
 
-runs/img/cae_slice_place.png: $(SLICE_DIR)/place/3_place.def scripts/picture.tcl
+runs/img/cae_slice$(GRADE_SUFFIX)_place.png: $(SLICE_DIR)/place/3_place.def scripts/picture.tcl
 	mkdir -p runs/img
 	$(call picture,$(SLICE_DIR)/place/3_place.def,$(TECH_LEF) $(STD_LEFS) $(SRAM_LEFS),$(SLICE_DIR)/place/picture.png)
 	cp $(SLICE_DIR)/place/picture.png $@
@@ -219,9 +219,9 @@ VIEW_LIBS_typical := $(STD_LIBS_TYPICAL)
 
 views-slice: $(ROUTED_VIEWS)
 
-picture-slice-route: runs/img/cae_slice_route.png
+picture-slice-route: runs/img/cae_slice$(GRADE_SUFFIX)_route.png
 
-runs/img/cae_slice_route.png: $(FINAL_DIR)/cae_slice.def flow/cae_slice/route/picture.tcl
+runs/img/cae_slice$(GRADE_SUFFIX)_route.png: $(FINAL_DIR)/cae_slice.def flow/cae_slice/route/picture.tcl
 	mkdir -p runs/img
 	$(call picture_script,flow/cae_slice/route/picture.tcl,$(FINAL_DIR)/cae_slice.def,$(TECH_LEF) $(STD_LEFS) $(SRAM_LEFS),$(FINAL_DIR)/picture.png)
 	cp $(FINAL_DIR)/picture.png $@
@@ -256,9 +256,9 @@ $(TOP_DIR)/place/3_place.def: $(TOP_DIR)/place.stamp
 
 place-top: $(TOP_DIR)/place/3_place.def
 
-picture-top: runs/img/cae_top_place.png
+picture-top: runs/img/cae_top$(GRADE_SUFFIX)_place.png
 
-runs/img/cae_top_place.png: $(TOP_DIR)/place/3_place.def scripts/picture.tcl
+runs/img/cae_top$(GRADE_SUFFIX)_place.png: $(TOP_DIR)/place/3_place.def scripts/picture.tcl
 	mkdir -p runs/img
 	$(call picture,$(TOP_DIR)/place/3_place.def,$(TECH_LEF) $(STD_LEFS) $(TOP_MACRO_LEFS),$(TOP_DIR)/place/picture.png)
 	cp $(TOP_DIR)/place/picture.png $@
@@ -355,21 +355,21 @@ $(TOP_FINAL_DIR)/cae_top.sdc: $(TOP_FINAL_DIR)/cae_top.gds
 
 sdc-final: $(FINAL_DIR)/cae_slice.sdc $(TOP_FINAL_DIR)/cae_top.sdc
 
-picture-top-route: runs/img/cae_top_route.png runs/img/cae_top_clock.png runs/img/cae_top_htree.png
+picture-top-route: runs/img/cae_top$(GRADE_SUFFIX)_route.png runs/img/cae_top$(GRADE_SUFFIX)_clock.png runs/img/cae_top$(GRADE_SUFFIX)_htree.png
 
 TOP_PICTURE_LEFS = $(TECH_LEF) $(STD_LEFS) $(TOP_MACRO_LEFS)
 
-runs/img/cae_top_route.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
+runs/img/cae_top$(GRADE_SUFFIX)_route.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
 	mkdir -p runs/img
 	$(call picture_script,flow/cae_top/route/picture.tcl,$(TOP_FINAL_DIR)/cae_top.def,$(TOP_PICTURE_LEFS),$(TOP_FINAL_DIR)/picture.png)
 	cp $(TOP_FINAL_DIR)/picture.png $@
 
-runs/img/cae_top_clock.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
+runs/img/cae_top$(GRADE_SUFFIX)_clock.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
 	mkdir -p runs/img
 	PICTURE_CLOCK=1 $(call picture_script,flow/cae_top/route/picture.tcl,$(TOP_FINAL_DIR)/cae_top.def,$(TOP_PICTURE_LEFS),$(TOP_FINAL_DIR)/clock.png)
 	cp $(TOP_FINAL_DIR)/clock.png $@
 
-runs/img/cae_top_htree.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
+runs/img/cae_top$(GRADE_SUFFIX)_htree.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
 	mkdir -p runs/img
 	PICTURE_CLOCK=1 PICTURE_HTREE=1 $(call picture_script,flow/cae_top/route/picture.tcl,$(TOP_FINAL_DIR)/cae_top.def,$(TOP_PICTURE_LEFS),$(TOP_FINAL_DIR)/htree.png)
 	cp $(TOP_FINAL_DIR)/htree.png $@

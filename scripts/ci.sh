@@ -31,6 +31,7 @@ slice_lane() {
 top_lane() {
     step top_function verdict signoff/cae_top.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_top_function"
     step top_coverage verdict signoff/cae_top.toml --only coverage -j 4 --out "$out/signoff_top_coverage"
+    step grade_function verdict signoff/cae_top_1100mhz.toml --only lock,design,bench -j 4 --out "$out/signoff_grade_function"
 }
 
 # FLOW OF THE SLICE THROUGH PLACEMENT, AND EARLY SIGN-OFF
@@ -49,7 +50,7 @@ flow_lane
 wait
 
 # RESULTS
-steps="slice_function slice_coverage bench_probes top_function top_coverage slice_place slice_equivalence floorplan_check
+steps="slice_function slice_coverage bench_probes top_function top_coverage grade_function slice_place slice_equivalence floorplan_check
        slice_early top_synthesis top_early"
 passed=0
 failed=0

@@ -1,0 +1,184 @@
+1.1 GHz grade: trial and closure
+================================
+
+The grade was first built with the settings of release 1.0 at 909 ps (commit ``d725cbd``: the grade's own
+build folders, release 1.0's outline and budgets, no SLVT), from synthesis to GDS at both levels, with
+``make flat-timing GRADE=1100mhz`` after placement and again after routing. Each of both levels' flows takes
+two to three minutes on eight threads, so every attempt below was judged at placement and then on the routed
+chip, where the clock tree and the extracted wires decide the port classes.
+
+Trial at placement
+------------------
+
+Synthesis met 909 ps by its own estimate (``25879 cells, 4864 of them registers, area 6632.7``). The placed
+slice had +21.3 ps of setup slack alone, the placed top +13.2 ps. Flat timing of the placed chip (ideal
+clocks, wires estimated from the placement, func, SS):
+
+.. code-block:: text
+
+   class                               setup       hold  result
+   register to register                 21.3       40.8  PASS
+   register to clock gate              107.5      115.7  PASS
+   input ports                          22.2       16.1  PASS
+   output ports                         13.2      180.3  PASS
+   reset into its synchronizer         574.4        cut  PASS
+   spine to slice, setup (worst)        58.5 (u_slice_ne)
+   slice to spine, setup (worst)        59.1 (u_slice_ne)
+   other slices to slice, setup         63.5 (u_slice_sw)
+   inside slice, setup                  21.3
+   setup: 49859 endpoints, 0 failing, 0 outside the classes, worst 13.2 ps, TNS 0.0 ps
+
+At FF, 68 hold endpoints failed by up to 4.6 ps (TNS -154.6 ps), ahead of hold repair. The annotation check
+failed, since the placed slice's estimate leaves 1,005 drivers without parasitics. Placed utilization of the
+slice was 54.57% by the floorplan check (release 1.0: 53.87%).
+
+The worst placed paths, stage by stage:
+
+- Register to register, inside every slice: ``u_window_bitmap.tail_low[11]`` to
+  ``u_ring_writer.grant_count_q[2]``, 20 LVT stages (AO332, AND3, AO331x2 with a fanout of 11, two OR5) in
+  833.4 ps against 854.7 ps required.
+- Input ports: ``fl_valid`` (550 ps outside) through two buffers and two AND2x4 to
+  ``u_fl_ingress.valid_0``, 265.5 ps inside.
+- Output ports: ``u_post_merge.read_pointer`` through the output select (AO22x2) and two buffers to
+  ``post_data[455]``, 365.8 ps against 379 ps.
+
+Trial after routing
+-------------------
+
+With the clock trees and extracted wires the top failed. The slice alone closed at +5.4 ps.
+
+.. code-block:: text
+
+   class                               setup       hold  result
+   register to register                -32.1       28.9  FAIL
+   register to clock gate                9.1      183.7  PASS
+   input ports                         -64.3       25.0  FAIL
+   output ports                        -48.0      169.6  FAIL
+   slice to spine, setup               -32.1 (u_slice_ne), -17.0, -13.9, +9.5
+   other slices to slice, setup         14.8 (u_slice_sw)
+   inside slice, setup                   5.4
+   setup: 49859 endpoints, 554 failing, 0 outside the classes, worst -64.3 ps, TNS -6043.0 ps
+
+- Slice to spine: ``u_slice_ne/u_ring_writer.main_urgent`` (clock at 413.9 ps) leaves the slice at 556 ps and
+  runs through 14 spine stages, four of them a chain of BUFx3 repair buffers of about 40 ps each, to
+  ``u_post_merge.merge_q[242]``, whose clock arrives at 382.0 ps, 32 ps before the slice's registers.
+- Input ports: ``irq_ready`` through three BUFx12f on its high fanout (83 ps) and four gates to the enable of
+  ``clockgate$_6``. The gate's clock (331.8 ps) is 118 ps ahead of the port reference, and its setup is
+  74.5 ps.
+- Output ports: ``u_post_merge.entry_0[348]``, clocked 34 ps after the spine mean, through two buffers, the
+  output select and three more buffers to ``post_data[332]``, 403 ps of data against 379 ps.
+
+Every failing class ran through LVT and RVT cells on long spine wires, and no threshold swap was open to the
+repair. The plan's first lever, SLVT on critical paths, was therefore tried first.
+
+Attempts
+--------
+
+Each attempt went from synthesis to GDS, then flat timing at both corners, the cell mix, and the sign-off
+command's slack, electrical and clock checks where the flat figures passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change and reason
+     - Flat worst setup (ps)
+     - SLVT slice / top
+     - Result
+   * - trial
+     - release 1.0 settings
+     - -64.3 (554 failing)
+     - 0 / 0
+     - top fails in four classes
+   * - 1
+     - SLVT open to the repair at both levels; synthesis keeps RVT and LVT
+     - -3.9 (1 failing)
+     - 12.5% / 27.4%
+     - one input path left, ``fl_valid`` to ``u_fl_ingress.ready_q`` through a hold buffer; the sign-off
+       command failed ``port_buffers`` on ``fl_valid`` (top) and ``post_ready`` (slice), whose buffers the
+       placement repair had removed
+   * - 2
+     - port nets held against buffer removal, budgets of the grade, 10 ps setup margin at the top
+     - -54.4
+     - 9.8% / 25.9%
+     - rejected: the repair could no longer rebuffer high-fanout port nets (``irq_ready`` behind five
+       buffers)
+   * - 3
+     - port buffer cells held instead of the nets
+     - -208.0
+     - not read
+     - rejected: the held cells could not be sized, and a functional-mode ``scan_in`` path grew a chain of
+       17 BUFx2
+   * - 4
+     - attempt 1 with the grade's budgets and the 10 ps margin at the top, no holds
+     - +4.8
+     - 8.0% / 31.4%
+     - every class passes; the sign-off command passed slack (+16.8 ps, hold +4.9 ps), electrical and
+       clocks at the top; SLVT at the top within 0.6 points of its limit
+   * - 5
+     - attempt 4 with threshold recovery at the top's global route (``flow/common/vt_recover.tcl``):
+       SLVT cells with more than 15 ps of slack go back to LVT
+     - +5.7
+     - 8.0% / 8.1%
+     - kept: 7,979 of 10,759 SLVT cells went back, and every class still passes
+
+Attempt 2 held the nets of the signal ports, which closed the port-buffer fault but left the repair no way
+to split the load of a port. In attempt 4 the placement repair kept the port buffers by itself, because the
+budgets and the margin changed what it had to win, so no hold was needed. Attempt 5's recovery runs after the
+global-route repair, where the estimate read the routed top about 30 ps slow, so 15 ps there left the swapped
+paths well clear at sign-off.
+
+Attempt 5 (commit ``3fb0f9c``), flat timing of the routed chip:
+
+.. code-block:: text
+
+   func SS
+   class                               setup       hold  result
+   register to register                 17.5       31.8  PASS
+   register to clock gate               24.4      177.9  PASS
+   input ports                          17.8       25.1  PASS
+   output ports                          5.7      173.8  PASS
+   reset into its synchronizer         116.8        cut  PASS
+   spine to slice, setup                84.0        55.4        95.9        65.3  PASS
+   slice to spine, setup                27.4        19.6        26.5        19.4  PASS
+   other slices to slice, setup         41.5        26.2        34.8        32.2  PASS
+   inside slice, setup                  17.5        17.5        17.6        17.6  PASS
+   setup: 49859 endpoints, 0 failing, 0 outside the classes, worst 5.7 ps, TNS 0.0 ps
+   func FF hold: 49898 endpoints, 0 failing, worst 5.3 ps
+
+   FLAT TIMING PASSED
+
+The budget split, checked on the same chip by ``make flat-budgets GRADE=1100mhz`` (slice slack is against
+the grade's budget):
+
+.. code-block:: text
+
+   group          slice       pin                         budget  outside     flat    spine    slice
+   lane_in        u_slice_nw  cpl_fl_data[66]                405    400.9     55.4      4.1     51.3
+   post_out       u_slice_ne  post_urgent                    525    592.4     19.4    -67.4     86.8
+   post_ready_in  u_slice_nw  post_ready                     495    518.7     26.2    -23.7     49.9
+
+Area and cells beside release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Grade, attempt 5
+   * - Placed utilization of the slice (floorplan check)
+     - 53.87%
+     - 54.00%
+   * - Hold buffers, routed slice
+     - 2.47% of cell area
+     - 2.20% (1,175 cells)
+   * - Hold buffers, routed top
+     - 2.27% of cell area
+     - 2.41% (1,261 cells)
+   * - SLVT, routed slice / top
+     - none
+     - 7.99% / 8.12% of cells
+
+Not tried, because no class needed them after attempt 5: useful skew, upsizing on the head-pointer fanout,
+macro or pin moves, a post-route ECO and an RTL patch. The output ports keep the least slack (+5.7 ps),
+from the output select of ``u_post_merge`` to ``post_data``.
