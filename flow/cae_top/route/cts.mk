@@ -13,3 +13,8 @@ export HTREE_BALANCE_LIMIT    = 40
 # The slice's view gives only its latest register clock path. Flat timing of the routed top put the slices'
 # mean register arrival 12 ps below it at SS, so the spine is balanced to that mean.
 export HTREE_SLICE_OFFSET     = -12
+
+# A speed grade keeps a placement blockage this wide (um) beside the branch buffers' open sides (htree.tcl).
+ifneq ($(GRADE),)
+export HTREE_GUARD            = 0.432
+endif

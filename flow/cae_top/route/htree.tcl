@@ -169,6 +169,26 @@ proc htree::branches {} {
     }
 }
 
+# Placement blockages of the given width (um) beside the root buffer's outer side and the tap buffer's inner
+# side, the sides where other cells could abut. The branch's via stacks stand at those buffers' pins, and a
+# flop placed against the root buffer broke the deck's M2 corner spacing with the stack (routed grade top).
+proc htree::guard {width} {
+    set block $::htree::block
+    set guard [expr {round($width * $::htree::dbu)}]
+    foreach slice {sw nw se ne} {
+        lassign [dict get $::htree::cells $slice] gate first last
+        set west [string match *w $slice]
+        foreach inst [list $first $last] outer [list $west [expr {!$west}]] {
+            set box [$inst getBBox]
+            if {$outer} {
+                odb::dbBlockage_create $block [expr {[$box xMin] - $guard}] [$box yMin] [$box xMin] [$box yMax]
+            } else {
+                odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $guard}] [$box yMax]
+            }
+        }
+    }
+}
+
 # West and east ends of a row, inside the end cells that stand at its edges.
 proc htree::row_span {y} {
     set box [[htree::row_at $y] getBBox]

@@ -8,6 +8,9 @@ unset_case_analysis [get_ports scan_en]
 htree::setup
 htree::trunk
 htree::branches
+if {[info exists ::env(HTREE_GUARD)]} {
+    htree::guard $::env(HTREE_GUARD)
+}
 detailed_placement
 check_placement -verbose
 htree::report $::env(REPORTS_DIR)/4_htree_cells.rpt
