@@ -179,6 +179,28 @@ Area and cells beside release 1.0:
      - none
      - 7.99% / 8.12% of cells
 
+Sign-off of attempt 5
+---------------------
+
+The slice's whole sign-off (``signoff run signoff/cae_slice_1100mhz.toml --record``) gave ``SIGNOFF PASS
+cae_slice_1100mhz: 28 passed`` with setup +31.6 ps and hold +10.6 ps. The top's failed one routing item and
+passed the other 28 checks:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 764 s
+           fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: clk_branch_sw and
+           inst:u_post_merge.entry_1[5]$_DFF_P_ at 86.174 215.829 um
+   PASS  drc          3 of 3 items passed, 1209 s
+   figures: ... setup_slack_ns=0.013813 hold_slack_ns=0.004408 ...
+
+The flop stood against the outer side of ``clk_branch_sw_root``, whose output pin carries the branch's via
+stack. The branch is special wiring while the router runs, so the router did not report the corner. Attempt 6
+puts a placement blockage 0.432 um wide beside the open side of each root and tap buffer of the branches
+(``htree::guard``, grade only). After it the flat timing of the routed chip still passes in every class and
+mode, with worst setup +6.7 ps (input ports, func, SS) and worst hold +8.0 ps (func, FF). The recovery gave
+7,166 of 9,837 SLVT cells back, and the routed top has 7.75% SLVT and 2.54% hold-buffer area.
+
 Not tried, because no class needed them after attempt 5: useful skew, upsizing on the head-pointer fanout,
 macro or pin moves, a post-route ECO and an RTL patch. The output ports keep the least slack (+5.7 ps),
 from the output select of ``u_post_merge`` to ``post_data``.

@@ -208,3 +208,25 @@ standard-cell area with the SRAMs.
      - 0
      - 4,481 (slice), 4,109 (spine cells)
      - release.rst
+   * - grade-trial
+     - both, 909 ps
+     - b66920f
+     - routed with release 1.0's settings (commit d725cbd), flat timing
+     - -64.3 (placed: +13.2)
+     - -6,043.0 (554 endpoints)
+     - +25.0 (FF)
+     - not read
+     - not read
+     - slice placed at 54.57% utilization
+     - grade-place.rst
+   * - grade-attempt-6
+     - both, 909 ps
+     - b66920f
+     - routed with SLVT, the grade's budgets, threshold recovery and branch guards (commit ccb9b7e), flat timing
+     - +6.7
+     - 0
+     - +8.0 (FF)
+     - not read
+     - top: the Corner_Spacing marker of attempt 5 cleared
+     - slice placed at 54.00% utilization
+     - grade-place.rst

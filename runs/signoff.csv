@@ -21,6 +21,28 @@ cae_slice,setup_slack_ns,0.026895
 cae_slice,synth_cells,25062
 cae_slice,timed_endpoints,22258
 cae_slice,wire_length_um,255718
+cae_slice_1100mhz,bench_cpl_in_per_kcycle,2000
+cae_slice_1100mhz,bench_cycles,8221
+cae_slice_1100mhz,bench_deadline_load_cycles,1207
+cae_slice_1100mhz,bench_full_end_ns,3850
+cae_slice_1100mhz,bench_full_start_ns,1987
+cae_slice_1100mhz,bench_idle_end_ns,7481
+cae_slice_1100mhz,bench_idle_start_ns,5479
+cae_slice_1100mhz,bench_latency_max_cycles,13
+cae_slice_1100mhz,bench_merge_wait_max_cycles,27
+cae_slice_1100mhz,bench_post_bytes_per_kcycle,32000
+cae_slice_1100mhz,cell_area_um2,4472.95
+cae_slice_1100mhz,core_area_um2,11721.4
+cae_slice_1100mhz,die_area_um2,14082.6
+cae_slice_1100mhz,excepted_endpoints,16
+cae_slice_1100mhz,exceptions,4
+cae_slice_1100mhz,hold_slack_ns,0.010551
+cae_slice_1100mhz,period_ns,0.909
+cae_slice_1100mhz,power_mw,50.2952
+cae_slice_1100mhz,setup_slack_ns,0.031578
+cae_slice_1100mhz,synth_cells,25982
+cae_slice_1100mhz,timed_endpoints,22258
+cae_slice_1100mhz,wire_length_um,256155
 cae_top,bench_cpl_in_per_kcycle,2000
 cae_top,bench_cycles,8221
 cae_top,bench_deadline_load_cycles,1207
@@ -44,3 +66,26 @@ cae_top,setup_slack_ns,0.038606
 cae_top,synth_cells,13095
 cae_top,timed_endpoints,17382
 cae_top,wire_length_um,573157
+cae_top_1100mhz,bench_cpl_in_per_kcycle,2000
+cae_top_1100mhz,bench_cycles,8221
+cae_top_1100mhz,bench_deadline_load_cycles,1207
+cae_top_1100mhz,bench_full_end_ns,3850
+cae_top_1100mhz,bench_full_start_ns,1987
+cae_top_1100mhz,bench_idle_end_ns,7481
+cae_top_1100mhz,bench_idle_start_ns,5479
+cae_top_1100mhz,bench_latency_max_cycles,13
+cae_top_1100mhz,bench_merge_wait_max_cycles,27
+cae_top_1100mhz,bench_post_bytes_per_kcycle,32000
+cae_top_1100mhz,cell_area_um2,4203.56
+cae_top_1100mhz,core_area_um2,15334.9
+cae_top_1100mhz,die_area_um2,76702.5
+cae_top_1100mhz,excepted_endpoints,44
+cae_top_1100mhz,exceptions,6
+cae_top_1100mhz,hold_slack_ns,0.006001
+cae_top_1100mhz,max_delays_ns,0.909
+cae_top_1100mhz,period_ns,0.909
+cae_top_1100mhz,power_mw,205.064
+cae_top_1100mhz,setup_slack_ns,0.002515
+cae_top_1100mhz,synth_cells,13031
+cae_top_1100mhz,timed_endpoints,17382
+cae_top_1100mhz,wire_length_um,610054
