@@ -231,7 +231,7 @@ TOP_MACRO_LIBS := $(SLICE_ABSTRACT)/cae_slice_slow.lib
 TOP_MACRO_LEFS := $(SLICE_ABSTRACT)/cae_slice.lef
 
 $(TOP_DIR)/synth.stamp: $(SPINE_RTL) rtl/slice/cae_slice.v $(TOP_SDC) tools/synth.tcl tools/tools.mk \
-                        $(SLICE_ABSTRACT)/cae_slice.lef FORCE
+                        $(SLICE_ABSTRACT)/cae_slice.lef $(TOP_MACRO_LIBS) FORCE
 	$(stamp)
 
 $(TOP_DIR)/synth/cae_top.v: $(TOP_DIR)/synth.stamp
