@@ -66,11 +66,13 @@ endef
 # $(call route_layout,CONFIG,WORK_DIR,TARGETS,LOG)
 # The stages after placement, each started from the database that the one before left (the flow's do- targets),
 # so the flow itself remakes nothing upstream. The tree builder spends skew on timing unless -max_skew bounds
-# it (30 ps here), and the final extraction keeps its result over a short with -allow_connection_faults.
+# it (30 ps here, 15 in a speed grade, where the skew it spent made the spine's port registers late against
+# the mean that the port budgets count from), and the final extraction keeps its result over a short with
+# -allow_connection_faults.
 define route_layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
 	  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
-	  CTS_TOOL_ARGS='-max_skew 30' FINAL_EXTRACT_ARGS='-allow_connection_faults' \
+	  CTS_TOOL_ARGS='-max_skew $(if $(GRADE),15,30)' FINAL_EXTRACT_ARGS='-allow_connection_faults' \
 	  $(3) > $(4) 2>&1 || { tail -40 $(4); exit 1; }
 endef
 
