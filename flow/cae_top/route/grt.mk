@@ -5,5 +5,5 @@ export POST_GLOBAL_ROUTE_TCL = flow/cae_top/route/post_grt.tcl
 # A speed grade gives SLVT cells back to LVT where global-route timing keeps this much slack (ps); the estimate
 # at global route read the routed top 30 ps too slow.
 ifneq ($(GRADE),)
-export VT_RECOVER_MARGIN     = 15
+export VT_RECOVER_MARGIN     = 25
 endif

@@ -47,3 +47,16 @@ htree::setup
 foreach slice {sw nw se ne} {
     htree::lay_wire $slice
 }
+
+# SETUP ECO
+# A speed grade mends the last setup misses on the routed database by threshold swaps alone, which keep each
+# cell's footprint and pins, so no wire changes. The timing is that of the extracted wires.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+    write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+    read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+    set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+    set after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    utl::info FLW 972 [format "setup ECO on the routed top: worst slack %.1f ps before, %.1f ps after" $before $after]
+}
