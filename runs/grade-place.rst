@@ -201,6 +201,56 @@ puts a placement blockage 0.432 um wide beside the open side of each root and ta
 mode, with worst setup +6.7 ps (input ports, func, SS) and worst hold +8.0 ps (func, FF). The recovery gave
 7,166 of 9,837 SLVT cells back, and the routed top has 7.75% SLVT and 2.54% hold-buffer area.
 
+Clean rebuild
+-------------
+
+A rebuild of attempt 6 from an empty build folder missed setup at the top (flat, func, SS):
+
+.. code-block:: text
+
+   register to register                 -1.5
+   input ports                         -14.8
+   output ports                        -66.0
+   setup: 49859 endpoints, 26 failing, 0 outside the classes, worst -66.0 ps, TNS -204.6 ps
+
+The working build had synthesized the top once, against the slice view of attempt 1, and never again: the
+top's synthesis stamp covered the slice's LEF but not its timing view, which the pin budgets of attempt 4 had
+changed. The sign-off results of attempts 5 and 6 above therefore came from a top netlist that the committed
+files do not rebuild. The stamp now covers the view (commit ``f76057d``), and placement and routing gave the
+same top at 7 and 12 threads, so thread count was not the cause.
+
+The worst path ran from ``u_irq_merge.vector_q[10]`` at the die centre to ``irq_vector[10]`` on the north
+edge, 240 um away. Its clock arrived at 422.8 ps, 32 ps after the reference register of the port budgets,
+and the ``post_data`` paths were late by up to 38 ps in the same way. The tree builder had spent its 30 ps of
+allowed skew on internal paths, which moved the port registers away from the mean that the port delays count
+from. Four runs, each from the same clean top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 7a
+     - 25 ps setup margin in the top's repair
+     - -49.5 ps in the flow's own final timing, rejected
+   * - 7b
+     - high synthesis effort for the grade's top
+     - -272.8 ps in the flow's own final timing, rejected
+   * - 7c
+     - tree skew bounded to 15 ps (8 ps gave the same tree timing)
+     - flat worst -1.0 ps, one input path (``post_ready`` to ``u_post_merge.may_go_q``) through LVT and RVT
+       cells that the recovery had given back; output ports +16.8 ps
+   * - 7d
+     - 7c with the recovery keeping 25 ps
+     - flat worst +14.2 ps, every class passes
+   * - 7e
+     - 7c with a setup ECO on the routed top: threshold swaps only, on extracted wires, to 10 ps
+     - ECO from +4.0 to +10.1 ps in the flow; flat worst +10.8 ps, every class passes
+
+The release flow takes 7c, 7d and 7e together (commit ``e3b9d75``): the skew bound in the tree builder, the
+recovery at 25 ps and the ECO as the last step of detailed routing (``flow/cae_top/route/post_drt.tcl``).
+
 Not tried, because no class needed them after attempt 5: useful skew, upsizing on the head-pointer fanout,
 macro or pin moves, a post-route ECO and an RTL patch. The output ports keep the least slack (+5.7 ps),
 from the output select of ``u_post_merge`` to ``post_data``.

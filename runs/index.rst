@@ -222,11 +222,22 @@ standard-cell area with the SRAMs.
    * - grade-attempt-6
      - both, 909 ps
      - b66920f
-     - routed with SLVT, the grade's budgets, threshold recovery and branch guards (commit ccb9b7e), flat timing
+     - routed with SLVT, the grade's budgets, threshold recovery and branch guards (commit ccb9b7e), flat timing; the top was synthesized against an older slice view, and a clean rebuild of this commit missed by 66 ps
      - +6.7
      - 0
      - +8.0 (FF)
      - not read
      - top: the Corner_Spacing marker of attempt 5 cleared
      - slice placed at 54.00% utilization
+     - grade-place.rst
+   * - grade-clean-7d-7e
+     - both, 909 ps
+     - b66920f
+     - clean rebuild with the tree's skew bounded to 15 ps, recovery at 25 ps, and (7e) the setup ECO after routing
+     - +14.2 (7d), +10.8 (7e)
+     - 0
+     - +8.7 (7d), +9.1 (7e) (FF)
+     - not read
+     - not read
+     - unchanged
      - grade-place.rst
