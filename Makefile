@@ -146,7 +146,7 @@ ROUTE_REPORTS := $(ROUTE_DIR)/orfs/reports/asap7/cae_slice/base
 FINAL_DIR     := $(SLICE_DIR)/final
 ROUTE_COMMON  := $(ROUTE_CONFIG) flow/cae_slice/route/rc.tcl flow/cae_slice/route/flow.sdc $(SLICE_SDC) \
                  flow/cae_slice/config.mk tools/tools.mk
-CTS_FLOW      := flow/cae_slice/route/cts.mk flow/cae_slice/route/pre_cts.tcl flow/cae_slice/route/post_cts.tcl \
+CTS_FLOW      := flow/cae_slice/route/cts.mk flow/cae_slice/route/pre_cts.tcl flow/cae_slice/route/post_cts.tcl flow/common/port_buffers.tcl \
                  flow/cae_slice/route/clock.tcl
 GRT_FLOW      := flow/cae_slice/route/grt.mk flow/cae_slice/route/post_grt.tcl
 DETAIL_FLOW   := flow/cae_slice/route/detail.mk flow/cae_slice/route/post_drt.tcl
@@ -273,7 +273,7 @@ TOP_ROUTE_REPORTS := $(TOP_ROUTE_DIR)/orfs/reports/asap7/cae_top/base
 TOP_FINAL_DIR     := $(TOP_DIR)/final
 TOP_ROUTE_COMMON  := $(TOP_ROUTE_CONFIG) flow/cae_top/route/rc.tcl flow/cae_top/route/flow.sdc $(TOP_SDC) \
                      flow/cae_top/config.mk tools/tools.mk $(ROUTED_VIEWS)
-TOP_CTS_FLOW      := flow/cae_top/route/cts.mk flow/cae_top/route/pre_cts.tcl flow/cae_top/route/post_cts.tcl \
+TOP_CTS_FLOW      := flow/cae_top/route/cts.mk flow/cae_top/route/pre_cts.tcl flow/cae_top/route/post_cts.tcl flow/common/port_buffers.tcl \
                      flow/cae_top/route/clock.tcl flow/cae_top/route/htree.tcl
 TOP_GRT_FLOW      := flow/cae_top/route/grt.mk flow/cae_top/route/pre_grt.tcl flow/cae_top/route/post_grt.tcl flow/common/vt_recover.tcl \
                      flow/cae_top/route/htree.tcl flow/cae_top/route/wires.tcl

@@ -14,3 +14,10 @@ set_case_analysis 0 [get_ports scan_en]
 # in this mode. Their setup is timed in shift mode, and their hold stays checked here.
 set_false_path -setup -to [get_pins {u_slice_*/scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# SPEED GRADE
+if {$grade ne ""} {
+    # The hop from scan_in across the spine to the first flop of each chain likewise carries no data here,
+    # and at 909 ps it no longer fits the 100 ps budget. Its setup is timed in shift mode, its hold here.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+}

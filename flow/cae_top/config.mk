@@ -52,4 +52,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/cae_top/scan.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/cae_top/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/common/checks.tcl
 export POST_RESIZE_TCL               = flow/common/repair.tcl
+# A speed grade puts back the input buffers that repair removed (flow/common/port_buffers.tcl).
+ifneq ($(GRADE),)
+export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
+endif
 export POST_DETAIL_PLACE_TCL         = flow/common/placed.tcl

@@ -55,6 +55,8 @@ clock::report $::env(REPORTS_DIR)/4_cts_tree.rpt
 # REPAIR
 repair_timing_helper -setup
 repair_timing_helper -hold
+source flow/common/port_buffers.tcl
+restore_port_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

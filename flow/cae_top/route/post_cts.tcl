@@ -29,6 +29,8 @@ clock::report_taps $::env(REPORTS_DIR)/4_cts_taps.rpt
 # REPAIR
 repair_timing_helper -setup
 repair_timing_helper -hold
+source flow/common/port_buffers.tcl
+restore_port_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -49,14 +49,57 @@ foreach slice {sw nw se ne} {
 }
 
 # SETUP ECO
-# A speed grade mends the last setup misses on the routed database by threshold swaps alone, which keep each
-# cell's footprint and pins, so no wire changes. The timing is that of the extracted wires.
-if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+# A speed grade mends the last setup misses on the routed database, with the timing of the extracted wires.
+# Threshold swaps come first: they keep each cell's footprint and pins, so no wire changes. Where a miss is
+# left, the repair may also size and buffer; the changed cells are then legalized, the wires of every net on a
+# cell that moved or changed are taken out, and those nets are routed again, globally and in detail.
+proc eco_extract {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
     write_spef $::env(RESULTS_DIR)/5_2_eco.spef
     read_spef $::env(RESULTS_DIR)/5_2_eco.spef
-    set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN)
-    set after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    utl::info FLW 972 [format "setup ECO on the routed top: worst slack %.1f ps before, %.1f ps after" $before $after]
+    return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
+proc eco_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    set margin $::env(ECO_SETUP_MARGIN)
+    set before [eco_extract]
+    repair_timing -setup -sequence vt_swap -setup_margin $margin
+    set swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    utl::info FLW 972 [format "setup ECO on the routed top: worst slack %.1f ps before, %.1f ps after threshold swaps" $before $swapped]
+
+    if {$swapped < 0} {
+        set block [ord::get_db_block]
+        set old [eco_cells]
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $margin
+        detailed_placement
+        set nets {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $old $name] && [dict get $old $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        foreach net [dict values $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route {*}$::all_args
+        set after [eco_extract]
+        utl::info FLW 975 [format "setup ECO with sizing: %d nets routed again, worst slack %.1f ps after" [dict size $nets] $after]
+    }
 }
