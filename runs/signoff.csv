@@ -31,18 +31,18 @@ cae_slice_1100mhz,bench_idle_start_ns,5479
 cae_slice_1100mhz,bench_latency_max_cycles,13
 cae_slice_1100mhz,bench_merge_wait_max_cycles,27
 cae_slice_1100mhz,bench_post_bytes_per_kcycle,32000
-cae_slice_1100mhz,cell_area_um2,4472.95
+cae_slice_1100mhz,cell_area_um2,4575.39
 cae_slice_1100mhz,core_area_um2,11721.4
 cae_slice_1100mhz,die_area_um2,14082.6
 cae_slice_1100mhz,excepted_endpoints,16
 cae_slice_1100mhz,exceptions,4
-cae_slice_1100mhz,hold_slack_ns,0.010551
+cae_slice_1100mhz,hold_slack_ns,0.009014
 cae_slice_1100mhz,period_ns,0.909
-cae_slice_1100mhz,power_mw,50.2952
-cae_slice_1100mhz,setup_slack_ns,0.031578
+cae_slice_1100mhz,power_mw,50.4432
+cae_slice_1100mhz,setup_slack_ns,0.030134
 cae_slice_1100mhz,synth_cells,25982
 cae_slice_1100mhz,timed_endpoints,22258
-cae_slice_1100mhz,wire_length_um,256155
+cae_slice_1100mhz,wire_length_um,258068
 cae_top,bench_cpl_in_per_kcycle,2000
 cae_top,bench_cycles,8221
 cae_top,bench_deadline_load_cycles,1207
