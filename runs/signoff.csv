@@ -76,16 +76,16 @@ cae_top_1100mhz,bench_idle_start_ns,5479
 cae_top_1100mhz,bench_latency_max_cycles,13
 cae_top_1100mhz,bench_merge_wait_max_cycles,27
 cae_top_1100mhz,bench_post_bytes_per_kcycle,32000
-cae_top_1100mhz,cell_area_um2,4203.56
+cae_top_1100mhz,cell_area_um2,4376.46
 cae_top_1100mhz,core_area_um2,15334.9
 cae_top_1100mhz,die_area_um2,76702.5
-cae_top_1100mhz,excepted_endpoints,44
-cae_top_1100mhz,exceptions,6
-cae_top_1100mhz,hold_slack_ns,0.006001
+cae_top_1100mhz,excepted_endpoints,52
+cae_top_1100mhz,exceptions,7
+cae_top_1100mhz,hold_slack_ns,0.005631
 cae_top_1100mhz,max_delays_ns,0.909
 cae_top_1100mhz,period_ns,0.909
-cae_top_1100mhz,power_mw,205.064
-cae_top_1100mhz,setup_slack_ns,0.002515
-cae_top_1100mhz,synth_cells,13031
-cae_top_1100mhz,timed_endpoints,17382
-cae_top_1100mhz,wire_length_um,610054
+cae_top_1100mhz,power_mw,206.179
+cae_top_1100mhz,setup_slack_ns,0.007298
+cae_top_1100mhz,synth_cells,13164
+cae_top_1100mhz,timed_endpoints,17374
+cae_top_1100mhz,wire_length_um,644820
