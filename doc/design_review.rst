@@ -318,7 +318,7 @@ were locked.
        cells off the critical paths are downsized. Placed utilization and
        hold-buffer area are reported beside those of release 1.0.
      - Floorplan check and cell mix of the grade (runs/grade-place.rst,
-       runs/release-1.1.rst)
+       runs/release.rst, Release 1.1)
    * - G3
      - serious
      - At 909 ps the host link takes at most 10 writes in 11 cycles. Under
@@ -338,7 +338,7 @@ were locked.
      - The drop is split as 0.36% in the slice and 2.64% at the top, about
        11% above the scaled figure at each level.
      - IR drop in the sign-off of each level of the grade
-       (runs/release-1.1.rst)
+       (runs/release.rst, Release 1.1)
    * - G5
      - minor
      - The sign-off command holds port registers within the larger of 5% of
@@ -348,7 +348,7 @@ were locked.
      - The plan states the 45 ps bar for port registers, and useful skew
        keeps them within it.
      - Port-register clock check in the sign-off of each level of the grade
-       (runs/release-1.1.rst)
+       (runs/release.rst, Release 1.1)
    * - G6
      - minor
      - The plan asked every path class for 60 to 70 ps net. The 91 ps less
@@ -365,4 +365,4 @@ were locked.
      - The workload run takes the grade's period through the bench's period
        plusarg.
      - Power check in the top's sign-off of the grade, workload at 909 ps
-       (runs/release-1.1.rst)
+       (runs/release.rst, Release 1.1)

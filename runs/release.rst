@@ -342,3 +342,169 @@ Not run
 -------
 
 ``make mutant-proofs`` and ``make model`` are not part of the release run.
+
+Release 1.1
+-----------
+
+Release 1.1 is the 1.1 GHz speed grade, commit ``c41a753``. ``make release`` ran on a clean clone with an
+empty home folder and twelve threads:
+
+.. code-block:: text
+
+   env -i PATH=$PATH HOME=/tmp/hf11 FLOW_HOME=/opt/orfs/flow THREADS=12 GRADE=1100mhz make release
+
+The clone was made at ``2d5b7f1`` and moved to ``c41a753`` before the top's sign-off began. The two commits
+differ only in ``runs/signoff.csv``, whose rows for the grade's top were recorded while the run built the
+layout. Every step of the sign-off and the own checks passed:
+
+.. code-block:: text
+
+   === slice_layout (23:09:51)
+   === slice_signoff (23:11:18)
+   === top_layout (23:11:18)
+   === floorplan-check (23:28:52)
+   === top_signoff (23:28:52)
+   === xcheck (23:28:53)
+   === scan-check (23:28:53)
+   === cell-mix (23:29:26)
+   === flat-timing (23:29:27)
+   === clock-report (23:30:02)
+   === idle-power (23:30:12)
+   === bench-probes (23:31:00)
+   signoff: every step passed
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Both configurations ran with the release bars and the grade's locked limits, and the lock compared equal:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 205 s
+   PASS  ir           2 of 2 items passed, 738 s
+   PASS  drc          3 of 3 items passed, 760 s
+   PASS  mutants      2 of 2 items passed, 1033 s
+   PASS  clocks       10 of 10 items passed, 1048 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS cae_slice_1100mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 214 s
+   PASS  clocks       10 of 10 items passed, 282 s
+   PASS  power        3 of 3 items passed, 313 s
+   PASS  ir           2 of 2 items passed, 442 s
+   PASS  mutants      2 of 2 items passed, 1482 s
+   PASS  drc          3 of 3 items passed, 1700 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS cae_top_1100mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Mutants: slice 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20, the survivors of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Clock
+     - 1.000 ns
+     - 0.909 ns
+   * - Slice setup and hold slack (SS, FF)
+     - +26.9 ps, +9.5 ps
+     - +30.1 ps, +9.0 ps
+   * - Top setup and hold slack, slices as views
+     - +38.6 ps, +9.2 ps
+     - +7.3 ps (SS), +5.6 ps (FF)
+   * - Flat timing, worst setup and hold
+     - +24.7 ps (output ports), +9.1 ps
+     - +12.8 ps (register to clock gate, func, SS), +6.4 ps (func, FF)
+   * - Clock insertion, skew and tap spread (SS)
+     - 438.1, 31.7 and 1.6 ps
+     - 458.5, 31.3 and 10.1 ps
+   * - H-tree branch wires
+     - 122.480 to 122.496 um
+     - spread 0.056 um (limit 0.1 um)
+   * - Idle against full-load standard-cell power (TT)
+     - 3.00%
+     - 3.46% (1.391 against 40.258 mW, workload at 909 ps)
+   * - Static IR drop, slice and top (estimates)
+     - 0.291% and 2.17% (limits 0.5% and 2.5%)
+     - 0.319% and 2.387% (limits 0.36% and 2.64%)
+   * - Power, workload at TT (an estimate)
+     - 186.4 mW
+     - 206.2 mW
+   * - Hold-buffer area, slice and top
+     - 2.47% and 2.27%
+     - 2.75% and 1.58%
+   * - SLVT cells, slice and top
+     - 0% and 0%
+     - 4.77% and 11.77%
+   * - Placed utilization of the slice
+     - 53.87%
+     - 54.00%
+   * - Synthesized cells, slice and spine
+     - 25,062 and 13,095
+     - 25,982 and 13,164
+
+Own checks at 909 ps: floorplan check (60 checks on the slice and 34 on the top, utilization 54.00% and
+channels of 4.30 um),
+four-state reset (control outputs known from cycle 7), scan shift through the eight chains of the routed top
+(5,891 cycles), cell mix, flat timing in both modes at both corners, the clock report with the tap report,
+idle power with the workload at 909 ps, and the twelve probe runs at 909 ps (longest timer wait 17 cycles
+against 18).
+
+Release 1.0 checksums
+~~~~~~~~~~~~~~~~~~~~~
+
+``make digests`` on a rebuild of the default configuration, each in a clean clone, gave the twelve
+checksums of release 1.0 (section Release 1.0.1) at ``d725cbd``, where the grade's build first landed, at
+``ccb9b7e`` and ``e3b9d75``, and at ``d78dc3d``, whose layout files are those of the release commit:
+
+.. code-block:: text
+
+   3dabbc34...  build/cae_slice/final/cae_slice.v
+   9269a41d...  build/cae_slice/final/cae_slice.def
+   4618c852...  build/cae_slice/final/cae_slice.spef
+   f50af202...  build/handoff/cae_slice/cae_slice.logical.v
+   abeec45a...  build/handoff/cae_slice/cae_slice.physical.v
+   208a8b82...  cae_slice GDS, time stamps zeroed
+   bf985fe8...  build/cae_top/final/cae_top.v
+   3a869b75...  build/cae_top/final/cae_top.def
+   7c242489...  build/cae_top/final/cae_top.spef
+   eac19f1c...  build/handoff/cae_top/cae_top.logical.v
+   68c4e407...  build/handoff/cae_top/cae_top.physical.v
+   901b99f2...  cae_top GDS, time stamps zeroed
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` then wrote the grade's views into ``build/handoff_1100mhz`` and read them back. The read-back
+failed on one port of the slice, so ``make release`` stopped with exit 2 before ``make digests``:
+
+.. code-block:: text
+
+   cae_slice_func_SS.txt:     port cpl_nw_valid min 192.0 98.6
+   cae_slice_view_slow.txt:   port cpl_nw_valid min 0.0 121.1
+   cae_slice_func_FF.txt:     port cpl_nw_valid min 112.3 77.4
+   cae_slice_view_fast.txt:   port cpl_nw_valid min 0.0 89.2
+   FAULT cae_slice_view_slow: cpl_nw_valid min differs by 22.5 ps
+   FAULT cae_slice_view_fast: cpl_nw_valid min differs by 11.8 ps
+   HANDOFF READ FAILED
+
+The slice's timing view and its netlist differ by more than the 10 ps tolerance on the hold side of
+``cpl_nw_valid``, where both give 77 ps or more of slack. Every other port and view agreed, and the GDS and
+netlists of both levels read back. The cause was not found in this run, and the grade's checksums were not
+written.
+
+Not checked
+~~~~~~~~~~~
+
+- The grade's mutants ran only inside the sign-off command (top 28 of 30 and 18 of 20, with the survivors of
+  release 1.0). No RTL patch was needed, so no mutant run of a patched copy exists.
+- ``make mutant-proofs`` and ``make model`` were not run for the grade, since neither depends on the period.
+- The working build's full sign-off of the top at ``d78dc3d`` ran beside the slice's and read the slice's
+  report while that run had emptied its folder, so its power, ir and levels checks ended in errors. Only the
+  figures of that run were recorded, and the top's power figure in a run of its own. This release run is
+  the grade's sign-off.

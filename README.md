@@ -8,7 +8,56 @@ interface, with coalesced interrupts behind them. It is built in ASAP7 at
 1.0 GHz as a hardened slice (`cae_slice`, seven SRAMs), placed four times
 around a spine (`cae_top`).
 
-![Routed top, H-tree only: trunk, root net, mirrored branches and taps](runs/img/cae_top_htree.png)
+![Routed top of the 1.1 GHz grade](runs/img/cae_top_1100mhz_route.png)
+
+**Release 1.1 is commit c41a753** (tag `v1.1`): the 1.1 GHz speed grade
+(`clk` at 909 ps at SS, hold at FF) of the same RTL, floorplan, outline and
+pin order. `make GRADE=1100mhz ...` builds it in `build/cae_slice_1100mhz`
+and `build/cae_top_1100mhz` against `signoff/cae_slice_1100mhz.toml` and
+`signoff/cae_top_1100mhz.toml`; without `GRADE` make builds release 1.0
+exactly. `GRADE=1100mhz make release` on a clean clone gave **SIGNOFF PASS
+for both grade configurations under the release bars** and passed every own
+check at 909 ps (runs/release.rst, Release 1.1). It then built the grade's
+hand-off views, whose read-back failed on one port: the slice view's hold
+slack at `cpl_nw_valid` differs from the netlist's by 22.5 ps at SS and
+11.8 ps at FF, against a tolerance of 10 ps, where both give 77 ps or more.
+That stopped `make release` before it wrote the grade's checksums. The grade closes with SLVT on critical paths only, the slice
+port budgets re-derived for 909 ps (doc/budgets.rst), the clock tree's skew
+bounded to 15 ps, and a setup ECO on the routed top (runs/grade-place.rst).
+A rebuild of the default configuration at the release commit gave
+netlists, DEF, SPEF and GDS equal to release 1.0's. Power and IR drop rest
+on the typical-only SRAM models and are estimates.
+
+### Release 1.1 targets and results
+
+All figures are from the release run of commit c41a753 (runs/release.rst,
+Release 1.1). Slack is at SS (setup) or FF (hold) with the 5% derate and
+30 ps (setup) or 8 ps (hold) of uncertainty. Figures in cycles hold with
+`post_ready` and `irq_ready` high, as the testbench counts them.
+
+| Target | Limit | Measured | Check |
+| --- | --- | --- | --- |
+| Clock | 0.909 ns | 0.909 ns | both sign-offs |
+| Slice setup and hold slack | >= 0 | +30.1 ps (SS), +9.0 ps (FF) | slice sign-off |
+| Top setup and hold slack (slices as views) | >= 0 | +7.3 ps (SS), +5.6 ps (FF) | top sign-off |
+| Flat timing, both levels, every path class and mode | >= 0 | +12.8 ps setup (register to clock gate, func, SS), +6.4 ps hold (func, FF) | `make flat-timing GRADE=1100mhz` |
+| Clock insertion, every register of both levels | at most 595 ps | 458.5 ps (SS) | `make clock-report GRADE=1100mhz` |
+| Clock skew, every register of both levels | at most 100 ps | 31.3 ps (SS), 31.9 ps (FF) | `make clock-report GRADE=1100mhz` |
+| Tap arrivals | within 20 ps | 10.1 ps (SS), 7.1 ps (FF) | `make clock-report GRADE=1100mhz` |
+| Idle against full-load standard-cell power, workload at 909 ps | at most 15% | 3.46% (1.391 against 40.258 mW, TT) | `make idle-power GRADE=1100mhz` |
+| Static IR drop, slice (an estimate) | at most 0.36% | 0.319% | slice sign-off |
+| Static IR drop, top (an estimate) | at most 2.64% | 2.387% | top sign-off |
+| Hold-buffer area | at most 10% of the cell area | slice 2.75%, top 1.58% | `make cell-mix GRADE=1100mhz` |
+| SLVT cells | at most 32% | slice 4.77%, top 11.77% | `make cell-mix GRADE=1100mhz` |
+| Slice utilization | 52% | 54.00% placed (release 1.0: 53.87%) | `make floorplan-check GRADE=1100mhz` |
+| Outline, slice and top | at most 14,100 and 76,800 um2 | 14,082.6 and 76,702.5 um2 | both sign-offs (goals) |
+| Completions accepted, entry bytes posted | 2000 and 32000 per kcycle | 2000 and 32000 | bench run `workload` at 909 ps |
+| Coalescing-off latency | at most 13 cycles | 13 | bench run `latency` |
+| Deadline to interrupt | 15,091 cycles; about 16,600 clock cycles (15.1 us) with the host link at 10 writes in 11 cycles | asserted in every bench run | bench, specification (1.1 GHz speed grade) |
+| Wait of a timer operation | 18 cycles | 17 longest in the probe runs at 909 ps | `make bench-probes GRADE=1100mhz` |
+| Release 1.0 checksums | equal | 12 of 12 equal | `make digests` on a rebuild of the default configuration |
+
+![Routed top of release 1.0, H-tree only: trunk, root net, mirrored branches and taps](runs/img/cae_top_htree.png)
 
 **Release 1.0.1 is commit 91eb185** (annotated tag `v1.0.1`). It changes
 only documents and the testbench of release 1.0 (commit f43b545, tag `v1.0`):
@@ -28,7 +77,7 @@ Release 1.0.1). It took 120 minutes on ten threads. Power and IR drop rest
 on the typical-only SRAM models and are estimates. Commits after 91eb185
 change only the README and run records.
 
-## Targets and results
+## Release 1.0.1 targets and results
 
 All figures are from the release run of commit 91eb185 (runs/release.rst,
 Release 1.0.1), which gave the same figures as that of release 1.0.
@@ -99,8 +148,41 @@ Closed:
   report, and idle power
 - the hand-off views of both levels (`make handoff`, `doc/handoff.rst`)
 - coverage of both levels in CI
+- the 1.1 GHz speed grade (release 1.1): `GRADE=1100mhz` builds, constraints
+  read the period from `constraints/grade.tcl`, slice budgets re-derived for
+  909 ps (doc/budgets.rst, section for the grade), specification and
+  integration sections for the grade, design review rows G1 to G7, the trial
+  and closure record (runs/grade-place.rst), SIGNOFF PASS of both grade
+  configurations under the release bars, every own check at 909 ps, and
+  release 1.0's checksums unchanged
 
-Open (none is a sign-off item, and the pending list is empty):
+Open in release 1.1 (none is a sign-off item, and the pending list is empty):
+
+- The hand-off read-back of the grade fails on `cpl_nw_valid`: the slice's
+  timing view gives its hold slack 22.5 ps (SS) and 11.8 ps (FF) away from
+  the netlist's, against a 10 ps tolerance, with 77 ps or more of slack in
+  both. The views were written and are in `build/handoff_1100mhz`, but the
+  release run stopped there, so `build/digests_1100mhz.txt` was not written.
+
+- The grade's margins are thin: flat setup +12.8 ps (register to clock gate)
+  and hold +6.4 ps (FF). A clean rebuild of an earlier commit missed by
+  66 ps where the working build had met, so small changes at the top can
+  move the worst path by tens of ps (runs/grade-place.rst, Clean rebuild).
+- The top closes with a setup ECO after routing that sizes and reroutes
+  where threshold swaps are not enough. Its reroute raised the tap spread
+  from about 2 ps to 10.1 ps (limit 20 ps) and the branch-wire spread to
+  0.056 um (limit 0.1 um).
+- The grade's functional SDC of the top cuts the setup of the hop from
+  `scan_in` to the first scan flop of each chain, as the slice does for its
+  `scan_in`; shift mode times it.
+- Useful skew, upsizing on the head-pointer fanout, macro or pin moves and
+  an RTL patch were not tried, since no path class needed them.
+- `make flat-budgets` reports the outside delays and slacks of the slice
+  port groups; it judges nothing.
+- CI runs the grade's lock, design and bench checks only, not its layout.
+- The open items of release 1.0.1 below hold for the grade too.
+
+Open in release 1.0.1 (none is a sign-off item, and the pending list is empty):
 
 - The deadline bounds hold while `post_ready` and `irq_ready` stay high and
   no register access reaches BASE, SIZE, VECTOR or COALESCE of the slice's
@@ -148,8 +230,9 @@ bench and coverage checks on both levels and its mutants on the top, the
 slice's flow through placement with the equivalence of the placed slice
 netlist with the RTL and the floorplan check, and the early sign-off of the
 placed slice and of the synthesized top, and the probe build of the bench
-(`make bench-probes`). It ends with one line of passed and failed steps, in
-about 9 minutes on 15 cores.
+(`make bench-probes`), and the lock, design and bench checks of the 1.1 GHz
+grade's top. It ends with one line of passed and failed steps, in about 10
+minutes on 15 cores.
 
     make signoff
 
@@ -171,11 +254,17 @@ LEF, Liberty at SS, FF and TT, netlists with and without physical cells,
 SPEF, SDC a mode, the tap and clock reports and the slice budgets) and reads
 them back in fresh sessions (`doc/handoff.rst`).
 
+A speed grade is selected with `GRADE`: `GRADE=1100mhz make release` (or
+any target below with `GRADE=1100mhz`) builds and signs off the 1.1 GHz
+grade in `build/cae_slice_1100mhz`, `build/cae_top_1100mhz`,
+`build/own_1100mhz` and `build/handoff_1100mhz`, and writes
+`build/digests_1100mhz.txt`.
+
 Other targets: `place-slice`, `route-slice`, `gds-slice`, `views-slice`,
 `place-top`, `route-top`, `gds-top`, `views-top`, `sdc-final`, `bench`,
 `model`, `xcheck`, `scan-check`, `cell-mix`, `floorplan-check`,
 `flat-timing`, `clock-report`, `idle-power`, `mutant-proofs`,
-`bench-probes`, `digests`, and the
+`bench-probes`, `digests`, `flat-budgets`, and the
 pictures `picture-slice`, `picture-slice-route`, `picture-top`,
 `picture-top-route`.
 
