@@ -241,3 +241,14 @@ standard-cell area with the SRAMs.
      - not read
      - unchanged
      - grade-place.rst
+   * - release-1.1
+     - both, 909 ps
+     - b66920f
+     - clean clone of c41a753, whole sign-off of the grade with the release bars, PASS at both levels, own checks passed, hand-off read-back failed on cpl_nw_valid
+     - slice +30.1, top +7.3 (views), flat +12.8
+     - 0
+     - slice +9.0, top +5.6, flat +6.4 (FF)
+     - not read
+     - 0
+     - slice 54.00% placed utilization
+     - release.rst

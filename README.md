@@ -26,7 +26,8 @@ port budgets re-derived for 909 ps (doc/budgets.rst), the clock tree's skew
 bounded to 15 ps, and a setup ECO on the routed top (runs/grade-place.rst).
 A rebuild of the default configuration at the release commit gave
 netlists, DEF, SPEF and GDS equal to release 1.0's. Power and IR drop rest
-on the typical-only SRAM models and are estimates.
+on the typical-only SRAM models and are estimates. Commits after c41a753
+change only the README and run records.
 
 ### Release 1.1 targets and results
 
