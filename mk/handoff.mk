@@ -10,7 +10,14 @@ HANDOFF_DIR     := $(BUILD)/handoff$(GRADE_SUFFIX)
 HANDOFF_READ    := $(HANDOFF_DIR)/readback
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow fast typical
-HANDOFF_TIMER   := openroad
+# The views are compared with the netlists in the timer that wrote them, since two timers' delay calculations
+# differ (tools/readback.mk). The open timer reads the netlists again in functional mode: their slack must not be
+# negative there either, and its slack at each compared port is listed beside the first timer's, not judged.
+include tools/readback.mk
+HANDOFF_TIMER      := $(READBACK_TIMER)
+HANDOFF_OPEN_TIMER := $(READBACK_OPEN_TIMER)
+# The layout tool's interpreter does not search the system's Tcl folders, where the JSON package lies.
+HANDOFF_TCLLIB     := $(shell echo 'puts [join $$auto_path]' | tclsh)
 
 HANDOFF_LIBS_cae_slice_SS := $(STD_LIBS) $(SRAM_LIBS)
 HANDOFF_LIBS_cae_slice_FF := $(STD_LIBS_FAST) $(SRAM_LIBS)
@@ -53,13 +60,13 @@ define handoff_level
 	    --written $(HANDOFF_DIR)/$(1)/written/$(1).$(mode).sdc --out $(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc || exit 1;)
 endef
 
-# $(call handoff_design,LEVEL,MODE,CORNER,PORTS)
+# $(call handoff_design,LEVEL,MODE,CORNER,PORTS[,TIMER,RUN SUFFIX])
 define handoff_design
 	HANDOFF_STEP=design HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) \
-	  HANDOFF_READ_DIR=$(HANDOFF_READ) HANDOFF_RUN=$(1)_$(2)_$(3) $(if $(4),HANDOFF_PORTS='$(HANDOFF_PORTS_$(1))') \
-	  HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_LIBS='$(HANDOFF_LIBS_$(1)_$(3))' \
-	  $(HANDOFF_TIMER) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_read.tcl \
-	  > $(HANDOFF_READ)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF_READ)/$(1)_$(2)_$(3).log; exit 1; }
+	  HANDOFF_READ_DIR=$(HANDOFF_READ) HANDOFF_RUN=$(1)_$(2)_$(3)$(6) $(if $(4),HANDOFF_PORTS='$(HANDOFF_PORTS_$(1))') \
+	  HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_LIBS='$(HANDOFF_LIBS_$(1)_$(3))' HANDOFF_TCLLIB='$(HANDOFF_TCLLIB)' \
+	  $(or $(5),$(HANDOFF_TIMER)) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_read.tcl \
+	  > $(HANDOFF_READ)/$(1)_$(2)_$(3)$(6).log 2>&1 || { tail -20 $(HANDOFF_READ)/$(1)_$(2)_$(3)$(6).log; exit 1; }
 endef
 
 # $(call handoff_model,LEVEL,CORNER,STANDARD_LIBS,PORTS)
@@ -67,12 +74,13 @@ define handoff_model
 	HANDOFF_STEP=model HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) HANDOFF_PERIOD=$(GRADE_PERIOD_PS) \
 	  HANDOFF_READ_DIR=$(HANDOFF_READ) HANDOFF_RUN=$(1)_view_$(2) $(if $(4),HANDOFF_PORTS='$(HANDOFF_PORTS_$(1))') \
 	  HANDOFF_LEFS='$(TECH_LEF) $(HANDOFF_DIR)/$(1)/$(1).lef' HANDOFF_LIBS='$(3) $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib' \
-	  $(HANDOFF_TIMER) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_read.tcl \
+	  HANDOFF_TCLLIB='$(HANDOFF_TCLLIB)' $(HANDOFF_TIMER) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_read.tcl \
 	  > $(HANDOFF_READ)/$(1)_view_$(2).log 2>&1 || { tail -20 $(HANDOFF_READ)/$(1)_view_$(2).log; exit 1; }
 endef
 
 HANDOFF_DESIGN_RUNS := $(foreach level,cae_slice cae_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
 HANDOFF_MODEL_RUNS  := $(foreach level,cae_slice cae_top,$(foreach corner,$(HANDOFF_CORNERS),$(level)_view_$(corner)))
+HANDOFF_OPEN_RUNS   := $(foreach level,cae_slice cae_top,$(foreach corner,SS FF,$(level)_func_$(corner)_open))
 
 # Stops before the views are remade when a stage of either layout would run again. HANDOFF_AS_BUILT=1 takes
 # the views as they stand instead, and lists the stages whose inputs changed in the folder.
@@ -101,9 +109,10 @@ handoff: $(HANDOFF_LAYOUT)
 	cd $(HANDOFF_DIR) && find cae_slice cae_top -maxdepth 1 -type f | sort | xargs sha256sum > manifest.sha256
 
 # Each view read once in a session of its own, with no script of the flow or of the sign-off command. Any
-# message of a read fails the step but two: the platform's libraries give STA-1212 (a timing group on an output
-# pin), and the view sessions read the standard cells' Liberty without their LEF (ORD-2056).
-HANDOFF_READ_ALLOW := STA-1212 ORD-2056
+# message of a read fails the step but these: the platform's libraries give STA-1212 in the open timer (a
+# timing group on an output pin), the view sessions read the standard cells' Liberty without their LEF
+# (ORD-2056), and the messages of the first timer that tools/readback.mk lists with their reasons.
+HANDOFF_READ_ALLOW := STA-1212 ORD-2056 $(READBACK_LAYOUT_ALLOW)
 
 handoff-read:
 	@$(foreach file,$(foreach level,cae_slice cae_top,$(HANDOFF_DIR)/$(level)/$(level).logical.v \
@@ -111,6 +120,8 @@ handoff-read:
 	rm -rf $(HANDOFF_READ) && mkdir -p $(HANDOFF_READ)
 	$(foreach level,cae_slice cae_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,\
 	  $(call handoff_design,$(level),$(mode),$(corner),$(filter func,$(mode)));)))
+	$(foreach level,cae_slice cae_top,$(foreach corner,SS FF,\
+	  $(call handoff_design,$(level),func,$(corner),ports,$(HANDOFF_OPEN_TIMER),_open);))
 	$(foreach level,cae_slice cae_top,$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_model,$(level),$(corner),$(STD_LIBS$(if $(filter fast,$(corner)),_FAST)$(if $(filter typical,$(corner)),_TYPICAL)),$(filter-out typical,$(corner)));))
 	$(PYTHON_EXE) scripts/handoff_gds.py --gds $(HANDOFF_DIR)/cae_slice/cae_slice.gds --top cae_slice \
@@ -120,6 +131,8 @@ handoff-read:
 	  --netlist $(HANDOFF_DIR)/cae_top/cae_top.physical.v --netlist $(HANDOFF_DIR)/cae_slice/cae_slice.physical.v \
 	  --empty 'fake*' --report $(HANDOFF_READ)/cae_top_gds.txt \
 	  > $(HANDOFF_READ)/cae_top_gds.log 2>&1 || { cat $(HANDOFF_READ)/cae_top_gds.log; exit 1; }
-	scripts/handoff_summary.py --dir $(HANDOFF_READ) --allow $(HANDOFF_READ_ALLOW) --design $(HANDOFF_DESIGN_RUNS) --model $(HANDOFF_MODEL_RUNS) \
+	scripts/handoff_summary.py --dir $(HANDOFF_READ) --allow $(HANDOFF_READ_ALLOW) --design $(HANDOFF_DESIGN_RUNS) $(HANDOFF_OPEN_RUNS) \
+	  --model $(HANDOFF_MODEL_RUNS) \
 	  --compare $(foreach level,cae_slice cae_top,$(level)_view_slow=$(level)_func_SS $(level)_view_fast=$(level)_func_FF) \
+	  --beside $(foreach level,cae_slice cae_top,$(foreach corner,SS FF,$(level)_func_$(corner)=$(level)_func_$(corner)_open)) \
 	  --gds $(HANDOFF_READ)/cae_slice_gds.txt $(HANDOFF_READ)/cae_top_gds.txt --out $(HANDOFF_DIR)/readback.txt

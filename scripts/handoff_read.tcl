@@ -1,3 +1,7 @@
+# The layout tool's interpreter is given the system's Tcl folders, where the JSON package lies.
+if {[info exists ::env(HANDOFF_TCLLIB)]} {
+    lappend ::auto_path {*}$::env(HANDOFF_TCLLIB)
+}
 package require json
 
 # Every input must be there and must read; a failed read ends the session with an error.
@@ -83,7 +87,7 @@ if {$step eq "design"} {
     foreach port $compared {
         foreach side {max min} {
             lassign [port_timing $port $side] arrival required slack
-            figure "port $port $side" [format "%.1f %.1f" $arrival $required]
+            figure "port $port $side [get_property [get_ports $port] direction]" [format "%.1f %.1f %.1f" $arrival $required $slack]
         }
     }
 } elseif {$step eq "model"} {
@@ -150,7 +154,7 @@ if {$step eq "design"} {
     foreach port $compared {
         foreach side {max min} {
             lassign [port_timing $port $side] arrival required slack
-            figure "port $port $side" [format "%.1f %.1f" $arrival $required]
+            figure "port $port $side [get_property [get_ports $port] direction]" [format "%.1f %.1f %.1f" $arrival $required $slack]
         }
     }
 } else {

@@ -15,8 +15,11 @@ def figures(path):
         sys.exit(f'handoff summary: {error}')
     for line in lines:
         if line.startswith('port '):
-            _, port, side, arrival, required = line.split()
-            found[('port', port, side)] = (float(arrival), float(required))
+            fields = line.split()
+            if len(fields) != 7 or fields[3] not in ('input', 'output'):
+                sys.exit(f'handoff summary: {path}: unparsed line {line!r}')
+            _, port, side, direction, arrival, required, slack = fields
+            found[('port', port, side)] = (direction, float(arrival), float(required), float(slack))
         else:
             name, _, value = line.partition(' ')
             if not value:
@@ -31,6 +34,8 @@ def main():
     parser.add_argument('--design', nargs='+', required=True, help='runs of the designs with their hand-off SDC')
     parser.add_argument('--model', nargs='+', required=True, help='runs of the Liberty views in a shell')
     parser.add_argument('--compare', nargs='+', default=[], help='MODEL=DESIGN pairs whose port timing must agree')
+    parser.add_argument('--beside', nargs='+', default=[],
+                        help='DESIGN=DESIGN pairs of one netlist in two timers, whose port slacks are listed, not judged')
     parser.add_argument('--gds', nargs='+', required=True, help='reports of the GDS reads')
     parser.add_argument('--tolerance', type=float, default=10.0, help='ps between view and netlist')
     parser.add_argument('--allow', nargs='*', default=[], help='message codes that a read may give')
@@ -73,13 +78,37 @@ def main():
             if key not in design:
                 faults.append(f'{design_run}: no figure for {port} {side}')
                 continue
-            output = model[key][0] > 0
-            view = model[key][0] if output else model[key][1]
-            netlist = design[key][0] if output else design[key][1]
+            direction, *view_figures = model[key]
+            if design[key][0] != direction:
+                faults.append(f'{design_run}: {port} is an {design[key][0]} there and an {direction} in the view')
+                continue
+            output = direction == 'output'
+            view = view_figures[0] if output else view_figures[1]
+            netlist = design[key][1] if output else design[key][2]
             difference = view - netlist
             lines.append(f'{port:<18}{side:>5}{view:>9.1f}{netlist:>9.1f}{difference:>8.1f}')
             if abs(difference) > args.tolerance:
                 faults.append(f'{model_run}: {port} {side} differs by {difference:.1f} ps')
+
+    for pair in args.beside:
+        run, _, other_run = pair.partition('=')
+        design = figures(f'{args.dir}/{run}.txt')
+        other = figures(f'{args.dir}/{other_run}.txt')
+        ports = [key for key in design if isinstance(key, tuple)]
+        if not ports:
+            faults.append(f'{run}: no port figures')
+        lines += ['', f'PORTS, SLACK OF THE NETLIST IN THE LAYOUT TOOL\'S TIMER ({run}) AND IN THE OPEN TIMER ({other_run}), ps',
+                  'listed, not judged: the timers differ in multiple-input switching and in the clock side that',
+                  'times a port delay\'s reference pin (tools/readback.mk)',
+                  f'{"port":<18}{"path":>5}{"layout":>9}{"open":>9}{"diff":>8}']
+        for key in ports:
+            _, port, side = key
+            if key not in other:
+                faults.append(f'{other_run}: no figure for {port} {side}')
+                continue
+            difference = design[key][3] - other[key][3]
+            lines.append(f'{port:<18}{side:>5}{design[key][3]:>9.1f}{other[key][3]:>9.1f}{difference:>8.1f}'
+                         + ('  over the tolerance' if abs(difference) > args.tolerance else ''))
 
     lines += ['', 'GDS']
     for report in args.gds:
