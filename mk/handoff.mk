@@ -56,7 +56,7 @@ define handoff_level
 	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/written/$(1).$(mode).sdc \
 	  $(if $(filter func,$(mode)),HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).logical.v HANDOFF_PHYSICAL=$(HANDOFF_DIR)/$(1)/$(1).physical.v) \
 	  $(call layout_script,scripts/handoff_write.tcl,$(HANDOFF_DIR)/$(1)/written/$(mode).log) && \
-	  scripts/handoff_reasons.py --constraints constraints/$(1).$(mode).sdc \
+	  scripts/handoff_reasons.py --constraints constraints/$(1).$(mode).sdc --grade '$(GRADE)' \
 	    --written $(HANDOFF_DIR)/$(1)/written/$(1).$(mode).sdc --out $(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc || exit 1;)
 endef
 

@@ -48,15 +48,29 @@ def pattern(glob):
                                     for char in glob) + '$')
 
 
-def read_constraints(path, found):
-    """Exceptions of an SDC and of the constraint files it sources, each with the comment block above it."""
+GRADE_BLOCK = re.compile(r'^if\s*\{\$grade ne ""\}\s*\{$')
+
+
+def read_constraints(path, found, grade):
+    """Exceptions of an SDC and of the constraint files it sources, each with the comment block above it.
+    A block 'if {$grade ne ""} {...}' counts only in a speed grade; an exception in any other block fails."""
     if not os.path.isfile(path):
         fail(f'{path} is missing')
     comment = []
     after_command = False
     owner = None
+    blocks = []
     for number, text in statements(open(path).read().splitlines()):
         stripped = text.strip()
+        depth = stripped.count('{') - stripped.count('}') if not stripped.startswith('#') else 0
+        if stripped.startswith('}') and depth == 0 and 'grade' in blocks:
+            fail(f'{path}:{number}: a branch of a speed grade\'s block that this step does not read')
+        if depth > 0:
+            blocks.append('grade' if GRADE_BLOCK.match(stripped) else 'other')
+        elif depth < 0:
+            if not blocks:
+                fail(f'{path}:{number}: a brace closes no block')
+            del blocks[depth:]
         if not stripped:
             comment = []
             owner = None
@@ -82,9 +96,16 @@ def read_constraints(path, found):
         source = re.match(r'source\s+(\S+)', stripped)
         if source:
             if source.group(1).startswith('constraints/'):
-                read_constraints(source.group(1), found)
+                if blocks:
+                    fail(f'{path}:{number}: a constraint file sourced inside a block')
+                read_constraints(source.group(1), found, grade)
             continue
         if command not in KINDS or (command == 'set_timing_derate' and not re.search(r'\$\w+|\[get_', stripped)):
+            continue
+        if any(block != 'grade' for block in blocks):
+            fail(f'{path}:{number}: {command} inside a block whose condition this step does not read')
+        if blocks and not grade:
+            comment = []
             continue
         if not comment:
             fail(f'{path}:{number}: {command} has no written reason above it')
@@ -112,11 +133,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--constraints', required=True, help="the mode's SDC in constraints/")
     parser.add_argument('--written', required=True, help='the SDC from write_sdc')
+    parser.add_argument('--grade', default='', help='the speed grade, empty for the base configuration')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
     entries = []
-    read_constraints(args.constraints, entries)
+    read_constraints(args.constraints, entries, args.grade)
     if not os.path.isfile(args.written):
         fail(f'{args.written} is missing')
     lines = open(args.written).read().splitlines()
