@@ -497,7 +497,7 @@ DIGESTS := $(BUILD)/digests$(GRADE_SUFFIX).txt
 digests:
 	@set -e; : > $(DIGESTS).tmp; \
 	for level in cae_slice cae_top; do \
-	  final=$(BUILD)/$$level$(GRADE_SUFFIX)/final; handoff=$(HANDOFF_DIR)/$$level; \
+	  final=$(BUILD)/$${level}$(GRADE_SUFFIX)/final; handoff=$(HANDOFF_DIR)/$$level; \
 	  for file in $$final/$$level.v $$final/$$level.def $$final/$$level.spef \
 	      $$handoff/$$level.logical.v $$handoff/$$level.physical.v; do \
 	    sha256sum $$file >> $(DIGESTS).tmp; done; \
