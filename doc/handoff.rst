@@ -105,24 +105,44 @@ Read-back
 
 ``make handoff-read`` runs last. Every session is fresh and reads only the
 hand-off files and the kit's libraries and LEFs. Its figures and logs are in
-``build/handoff/readback`` and the summary in ``build/handoff/readback.txt``.
+``build/handoff/readback`` and the summary in ``build/handoff/readback.txt``
+(``build/handoff_1100mhz`` for the grade).
+
+The sessions run in the timer of the layout tool, which wrote the views, so
+that view and netlist differ only by the abstraction. The open timer reads
+each level's netlist again in functional mode at SS and FF. The two timers'
+delay calculations differ: the layout tool's models multiple-input switching
+(a cell with two inputs on one net gets a shorter early delay), and it times
+the clock path of a port delay's reference pin on the side that the check
+captures with (early for setup, late for hold, with reconvergence credit),
+where the open timer takes the other side. The first difference put the
+grade's slice view 22.5 ps (SS) from the open timer's netlist in hold at
+``cpl_nw_valid``, whose first gate (OA331x1) has two inputs on one net; the
+second makes the open timer's slack at output ports 10 to 35 ps higher.
 
 - Timing: each level's logical netlist, SPEF and SDC, in each mode at SS and
   FF, with the slice's Liberty and LEF in the top. Setup and hold slack must
-  not be negative.
+  not be negative, in the open timer's functional reads too.
 - Views: each level's LEF and each Liberty view in a shell netlist that
   holds one instance. The pins of the LEF, the Liberty and the netlist must
   agree. At SS and FF, the arrival at a few outputs and the required time at
   a few inputs (six of each for the slice, eight for the top) are compared
-  with the level's netlist in functional mode. They must agree within 10 ps. The shell gives the SDC's driver, load, uncertainty and
-  derate, and a propagated clock, because the views' delay arcs are written
-  without the derate and their clock tree counts only with a propagated
-  clock.
+  with the level's netlist in functional mode. They must agree within 10 ps.
+  The shell gives the SDC's driver, load, uncertainty and derate, and a
+  propagated clock, because the views' delay arcs are written without the
+  derate and their clock tree counts only with a propagated clock.
+- Timers: the slack at each compared port in the open timer's read is
+  listed beside the layout tool's. The list is not judged.
 - GDS: the top GDS must have ``cae_top`` as its only top cell and contain
   ``cae_slice`` and every master of both physical netlists. The only empty
   cells allowed are the SRAM placeholders (``fake*``).
 - Every message of a read fails the step, except the platform libraries'
-  STA-1212 and the view sessions' ORD-2056 (Liberty cells without a LEF).
+  STA-1212 in the open timer, the view sessions' ORD-2056 (Liberty cells
+  without a LEF), and two of the layout tool's messages that the tool
+  include lists with their reasons: a warning that a view cannot show
+  multiple-input switching through the slices' tied ``cfg_slice`` pins, and
+  a note that the top's view has no timing on ``post_addr[5:0]``, which the
+  netlist ties low.
 
 The figures of each run are in the run record Hand-off read-back.
 

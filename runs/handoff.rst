@@ -172,3 +172,110 @@ Not read
   budgets were copied without a check, and power and IR drop were not run
   again. Those figures are the sign-off and own-check runs of the same
   layouts.
+
+Read-back in the views' own timer
+---------------------------------
+
+The release run of commit ``c41a753`` (run record Release 1.1) stopped in the
+read-back of the grade: at the slice's input ``cpl_nw_valid`` the slow view
+required the data 121.1 ps after the clock for hold, and the netlist 98.6 ps,
+22.5 ps apart (11.8 ps at FF) against the 10 ps tolerance. Every other
+compared port agreed within 2.1 ps.
+
+Cause
+~~~~~
+
+The views are written by the layout tool's timer and the read-back ran in
+the open timer. Both were given the grade's hand-off files of that run
+(``build/handoff_1100mhz``), in sessions of their own:
+
+- The hold path is the same in both: ``cpl_nw_valid``, its input buffer, an
+  AND2x6 with a fanout of 18, then OA331x1 ``_35693_`` into the D pin of
+  ``u_ingress.nw_head_valid``. The AND2x6 drives both A1 and B1 of the
+  OA331x1.
+- The falling edge through OA331x1 took 56.0 ps in the open timer and
+  41.5 ps in the layout tool's, whose delay calculation models
+  multiple-input switching: with A1 and B1 falling together, both pull-up
+  stacks of the gate's first stage turn on at once.
+- The layout tool's timer reading the same netlist required 122.0 ps at the
+  port, 0.9 ps from the view's 121.1 ps. The view was right for the timer
+  that wrote it, and the difference lay between the timers, not in the view.
+
+The open timer's path at SS, from the hand-off netlist (excerpt):
+
+.. code-block:: text
+
+   193.6 v cpl_nw_valid (in)
+   230.7 v input325/Y (BUFx4_ASAP7_75t_R)
+   278.8 v _32071_/Y (AND2x6_ASAP7_75t_R)
+   342.3 v _35693_/Y (OA331x1_ASAP7_75t_R)
+   342.4 v u_ingress.nw_head_valid$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
+   249.0   data required time
+    93.4   slack (MET)
+
+The two timers also differ on ports with a delay from a reference pin: the
+layout tool's times the reference pin's clock path on the capturing side
+(early for setup, late for hold) with reconvergence credit, and the open
+timer on the other side. At ``post_valid`` (slice, SS, setup) the reference
+pin's clock, with uncertainty and reconvergence credit, came at 1076.8 ps in
+the layout tool's timer and at 1111.2 ps in the open timer, so the required
+time was 551.8 ps and 586.2 ps, 34.2 ps apart, on the same arrival of
+501.7 ps.
+
+Change
+~~~~~~
+
+Commit ``eda6290`` (with the tool include of ``c576a40``) runs every
+read-back session in the layout tool's timer, so that view and netlist are
+compared in the timer that wrote the view. The open timer still reads each
+level's netlist in functional mode at SS and FF; its slack must not be
+negative, and its slack at the compared ports is listed beside the layout
+tool's without a judgement. The tolerance stays 10 ps. Port figures now
+carry their direction, since the layout tool's timer gives an input port's
+arrival after its driving cell, where the open timer gave the external
+delay alone.
+
+The changed read-back on the same hand-off files of ``c41a753`` (2 minutes on
+two threads) passed:
+
+.. code-block:: text
+
+   cae_slice_func_SS           21.2      28.0
+   cae_slice_func_FF          188.2       9.4
+   cae_top_func_SS             11.9      22.2
+   cae_top_func_FF            157.2       6.2
+   cae_slice_func_SS_open      22.7      28.1
+   cae_top_func_FF_open       160.8       6.2
+   cpl_nw_valid        min    122.6    122.0     0.6      (view, netlist, difference; slice, SS)
+   cpl_nw_valid        min     90.0     89.5     0.5      (slice, FF)
+   cpl_nw_valid        min     71.4     93.4   -22.0  over the tolerance   (slack, layout tool's and open timer's)
+   post_valid          max     50.1     84.3   -34.2  over the tolerance
+   HANDOFF READ PASSED
+
+The largest difference between view and netlist was then 1.2 ps in either
+level. Beside it, the open timer's slack at the compared ports was up to
+35.5 ps higher than the layout tool's (top outputs, SS) and at most 0.2 ps
+lower; 48 of the 112 listed figures differ by more than 10 ps.
+
+Failures seen
+~~~~~~~~~~~~~
+
+On copies of the figures of that read-back:
+
+- the slice's slow view with the hold requirement of ``cpl_nw_valid`` moved
+  by 15 ps: ``FAULT cae_slice_view_slow: cpl_nw_valid min differs by 15.6 ps``,
+- the open timer's FF figures of the slice without ``rst_n max``:
+  ``FAULT cae_slice_func_FF_open: no figure for rst_n max``,
+- a port line without its direction and slack: ``unparsed line 'port x max input 1.0'``,
+- and, before the directions were written, the first run of the changed
+  read-back took every input for an output and failed on 48 ports.
+
+Not read
+~~~~~~~~
+
+- The open timer no longer reads the shift mode, the views or the typical
+  corner. Its shift-mode slack had differed from the layout tool's by up to
+  2 ns at the slice (a lockup latch to ``scan_out`` in one, a reset path in
+  the other), with 2.6 ns or more to spare in both.
+- The list of the two timers' port slacks is not judged. Where the open
+  timer's slack is the higher, it is the more optimistic of the two.

@@ -252,3 +252,25 @@ standard-cell area with the SRAMs.
      - 0
      - slice 54.00% placed utilization
      - release.rst
+   * - handoff-timers
+     - both, 909 ps
+     - b66920f
+     - read-back of the views of c41a753 in the timer that wrote them, passed (view against netlist within 1.2 ps); cause of the first run's fault: the timers' delay calculations differ
+     - slice +21.2, top +11.9 (read-back)
+     - 0
+     - slice +9.4, top +6.2 (FF)
+     - not read
+     - not read
+     - unchanged
+     - handoff.rst
+   * - release-1.1-final
+     - both, 909 ps
+     - b66920f
+     - clean clone of 8343d38, make release of the grade passed: SIGNOFF PASS at both levels, own checks, hand-off read-back, checksums equal to the first run's; release 1.0 checksums and hand-off at 8343d38
+     - slice +30.1, top +7.3 (views), flat +12.8
+     - 0
+     - slice +9.0, top +5.6, flat +6.4 (FF)
+     - not read
+     - 0
+     - slice 54.00% placed utilization
+     - release.rst

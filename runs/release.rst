@@ -346,8 +346,10 @@ Not run
 Release 1.1
 -----------
 
-Release 1.1 is the 1.1 GHz speed grade, commit ``c41a753``. ``make release`` ran on a clean clone with an
-empty home folder and twelve threads:
+Release 1.1 is the 1.1 GHz speed grade, commit ``8343d38`` (section Release 1.1, final run). The first
+release run, of commit ``c41a753``, stopped in the hand-off read-back; it is recorded here, and its sign-off
+and own-check figures are those of the final run, whose layout is the same to the byte. ``make release`` ran
+on a clean clone with an empty home folder and twelve threads:
 
 .. code-block:: text
 
@@ -460,7 +462,9 @@ Release 1.0 checksums
 
 ``make digests`` on a rebuild of the default configuration, each in a clean clone, gave the twelve
 checksums of release 1.0 (section Release 1.0.1) at ``d725cbd``, where the grade's build first landed, at
-``ccb9b7e`` and ``e3b9d75``, and at ``d78dc3d``, whose layout files are those of the release commit:
+``ccb9b7e`` and ``e3b9d75``, and at ``d78dc3d``, whose layout files are those of the release commit. The
+rebuild of ``d78dc3d`` also ran ``make handoff``, which stopped in the hand-off SDC of the top; that failure
+was not read at the time (section Release 1.1, final run):
 
 .. code-block:: text
 
@@ -495,8 +499,9 @@ failed on one port of the slice, so ``make release`` stopped with exit 2 before 
 
 The slice's timing view and its netlist differ by more than the 10 ps tolerance on the hold side of
 ``cpl_nw_valid``, where both give 77 ps or more of slack. Every other port and view agreed, and the GDS and
-netlists of both levels read back. The cause was not found in this run, and the grade's checksums were not
-written.
+netlists of both levels read back. The grade's checksums were not written. The cause, found afterwards, lay
+between the two timers, not in the view (run record Hand-off read-back, section Read-back in the views' own
+timer).
 
 Not checked
 ~~~~~~~~~~~
@@ -508,3 +513,105 @@ Not checked
   report while that run had emptied its folder, so its power, ir and levels checks ended in errors. Only the
   figures of that run were recorded, and the top's power figure in a run of its own. This release run is
   the grade's sign-off.
+
+Release 1.1, final run
+----------------------
+
+Three changes followed the first run. None touches the RTL, the constraints' content or an input of a
+layout stage, so the layout stages hash the same inputs as at ``c41a753``:
+
+- ``c576a40`` and ``eda6290``: the hand-off read-back compares views and netlists in the layout tool's
+  timer, which wrote the views, and keeps the open timer's functional reads beside it (run record Hand-off
+  read-back, section Read-back in the views' own timer). The tolerance stays 10 ps.
+- ``064aa75``: the hand-off's SDC reasons step reads the top's grade-only block (``if {$grade ne ""}``)
+  only in a grade. Since ``d78dc3d`` it had expected that block's false path in release 1.0's written SDC
+  and stopped ``make handoff`` of the default configuration:
+  ``handoff_reasons: write_sdc wrote nothing for constraints/cae_top.func.sdc:22``. The rebuild of the
+  default configuration at ``d78dc3d`` had shown this, and it went unread, since that script went on to
+  ``make digests``. The step now fails on an exception inside any other block, and on an ``else`` of the
+  grade's block; both were seen to fail on copies of the constraints.
+- ``8343d38``: ``make digests`` of a grade looked for ``build//final``, since the shell read
+  ``$level_1100mhz`` as one name. A run of ``make release`` at ``eda6290`` from a clean clone passed the
+  sign-off, the own checks and the hand-off read-back, and stopped there.
+
+``make release`` of ``8343d38`` on a clean clone, empty home folder, twelve threads, 49 minutes:
+
+.. code-block:: text
+
+   env -i PATH=$PATH HOME=/tmp/hf11c FLOW_HOME=/opt/orfs/flow THREADS=12 GRADE=1100mhz make release
+   ...
+   SIGNOFF PASS cae_slice_1100mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cae_top_1100mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: every step passed
+   HANDOFF READ PASSED
+   exit 0
+
+Both sign-offs ran with the release bars and the locked limits of the grade; ``record`` passed (24 and 25
+items). The sign-off figures (slice +30.1 ps setup, +9.0 ps hold; top +7.3 ps and +5.6 ps with the slices
+as views; power 50.443 and 206.18 mW, estimates) and every own check's figures (flat timing +12.8 ps setup
+and +6.4 ps hold, insertion 458.5 ps, skew 31.3 ps, tap spread 10.1 ps, branch wires 0.056 um, idle 3.46%,
+SLVT 4.77% and 11.77%, hold buffers 2.75% and 1.58%, probe wait 17 cycles) equal those of the first run in
+the table above.
+
+Hand-off read-back of the grade, worst slack in ps and a few ports (view, netlist, difference):
+
+.. code-block:: text
+
+   cae_slice_func_SS           21.2      28.0
+   cae_slice_func_FF          188.2       9.4
+   cae_top_func_SS             11.9      22.2
+   cae_top_func_FF            157.2       6.2
+   cae_slice_func_SS_open      22.7      28.1
+   cae_top_func_FF_open       160.8       6.2
+   cpl_nw_valid        min    122.6    122.0     0.6    (slice, SS)
+   cpl_nw_valid        min     90.0     89.5     0.5    (slice, FF)
+   HANDOFF READ PASSED
+
+The largest difference between a view and its netlist was 1.2 ps. Beside it, the open timer's slack at the
+compared ports was up to 35.5 ps higher than the layout tool's and at most 0.2 ps lower (listed, not
+judged).
+
+The grade's checksums (``build/digests_1100mhz.txt``), equal to those of the same files from the first
+run's clean clone of ``c41a753`` and from the run of ``eda6290``:
+
+.. code-block:: text
+
+   5c80b920794d0a73668cf9633a7998febbc86dc3fff77f00d966565bc63157ea  cae_slice_1100mhz/final/cae_slice.v
+   ddbc0f6c77c0c3c2582aabc67a84102361708f926bfc01304013f1e08c251da8  cae_slice_1100mhz/final/cae_slice.def
+   e0b09e7a7069a9c0edcf9f8eb4245870c6d743128bdeebe38d80c3c5df4ea9dd  cae_slice_1100mhz/final/cae_slice.spef
+   7ef2d385c238c4692d891ccd6f82374db4b416cc704583239d78b31669da30fd  handoff_1100mhz/cae_slice/cae_slice.logical.v
+   8c2d301346a871d6232732c35759405a6cd5724ab9dea968eb53966b27ceeba4  handoff_1100mhz/cae_slice/cae_slice.physical.v
+   9a61861f383f54b3cc5083502d311946ab7aed26487a7fd351b0d8cd5de2302d  cae_slice_1100mhz/final/cae_slice.gds
+   ec0c28d78d4af87f3fec78e07880143022eca1df213838c7a87011cf81093235  cae_top_1100mhz/final/cae_top.v
+   ccb06cba0ec9d1e6a48ec6e228ea7f430f5497f2970006693f50b3d0283a4e1e  cae_top_1100mhz/final/cae_top.def
+   c9a52715d7ce14868140e3b31db8468f6df03f5327b80102911cd5006cec3366  cae_top_1100mhz/final/cae_top.spef
+   60598d3aff49ab70215f7fc105b02150872ae149e0bf8e598728de7e1bd83bd9  handoff_1100mhz/cae_top/cae_top.logical.v
+   9592e43512379038104814809fa3ab96a258229c1bf5c89182f2905d29702a60  handoff_1100mhz/cae_top/cae_top.physical.v
+   28e5bf716a94266796399dd60d474273114d3087fbe172f3fc1bf56e03489ee0  cae_top_1100mhz/final/cae_top.gds
+
+Release 1.0 at the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of ``8343d38`` rebuilt the default configuration (``views-slice gds-slice`` on ten threads,
+``gds-top views-top sdc-final`` on five, then ``clock-report``, ``handoff`` and ``digests``), as the release
+1.0 clone did. ``make digests`` gave the twelve checksums of release 1.0 (section Release 1.0.1), and the
+hand-off passed with the changed read-back, the largest difference between a view and its netlist 0.9 ps:
+
+.. code-block:: text
+
+   cae_slice_func_SS           23.1      30.7
+   cae_top_func_SS             24.8      32.9
+   cae_top_func_FF            230.6       9.1
+   cae_top_func_SS_open        35.9      32.9
+   HANDOFF READ PASSED
+
+A clean clone of ``eda6290``, moved to ``064aa75`` for its hand-off, gave the same.
+
+Not checked in the final run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The open timer's port slacks are listed, not judged; at the top's outputs they are up to 35.5 ps higher
+  than the layout tool's, which times the reference pin's clock on the capturing side.
+- The open timer reads neither the shift mode nor the views; the views are compared only in the layout
+  tool's timer.
+- The items under Not checked of the first run hold.
