@@ -534,6 +534,8 @@ layout stage, so the layout stages hash the same inputs as at ``c41a753``:
   ``$level_1100mhz`` as one name. A run of ``make release`` at ``eda6290`` from a clean clone passed the
   sign-off, the own checks and the hand-off read-back, and stopped there.
 
+The annotated tag ``v1.1``, first set on ``c41a753``, now names ``8343d38``.
+
 ``make release`` of ``8343d38`` on a clean clone, empty home folder, twelve threads, 49 minutes:
 
 .. code-block:: text
