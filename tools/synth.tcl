@@ -30,6 +30,9 @@ set_dont_use {
 foreach box $env(SYNTH_BLACKBOXES) {
     read_rtl -blackbox $box
 }
+foreach define $env(SYNTH_DEFINES) {
+    read_rtl -define $define
+}
 read_rtl -top $top {*}$env(SYNTH_RTL)
 
 # REGISTERS

@@ -11,10 +11,11 @@ SIMULATOR    := poppy
 PICTURES     := openroad
 
 # LIBRARIES (slow corner, RVT first: it gives the flops and clock buffers)
-# A speed grade's layout may also take SLVT, which the timing tools must then read. Synthesis keeps to RVT and
-# LVT in every grade, so that SLVT enters only where the layout's repair needs it.
+# The layout of a speed grade or of the window-64 derivative may also take SLVT, which the timing tools must then
+# read. Synthesis keeps to RVT and LVT in every configuration, so that SLVT enters only where the layout's repair
+# needs it.
 SYNTH_VT_TAGS := RVT LVT
-VT_TAGS      := $(SYNTH_VT_TAGS) $(if $(GRADE),SLVT)
+VT_TAGS      := $(SYNTH_VT_TAGS) $(if $(GRADE)$(WINDOW_DEPTH),SLVT)
 SYNTH_STD_LIBS = $(filter $(foreach vt,$(SYNTH_VT_TAGS),%_$(vt)_SS_nldm_211120.lib.gz %_$(vt)_SS_nldm_220122.lib.gz %_$(vt)_SS_nldm_220123.lib),$(STD_LIBS))
 STD_LIBS     := $(foreach vt,$(VT_TAGS),\
                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -25,7 +26,7 @@ STD_LIBS     := $(foreach vt,$(VT_TAGS),\
 STD_LIBS_FAST := $(subst _SS_,_FF_,$(STD_LIBS))
 STD_LIBS_TYPICAL := $(subst _SS_,_TT_,$(STD_LIBS))
 STD_LEFS     := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-                $(if $(GRADE),$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef)
+                $(if $(GRADE)$(WINDOW_DEPTH),$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef)
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 SRAM_VIEWS   := fakeram_256x64 fakeram_32x46 fakeregfile_32x46
 SRAM_LIBS    := $(foreach view,$(SRAM_VIEWS),$(LIB_DIR)/$(view).lib)
@@ -38,12 +39,13 @@ TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) --version; $(EQUIVALENCE) --ve
 
 # SYNTHESIS
 # $(call synthesize,TOP,OUT_DIR,SDC,RTL,BLACKBOXES,MACRO_LIBS,MACRO_LEFS)
-# A constraint that synthesis cannot apply (SDC-002) fails the step.
+# A constraint that synthesis cannot apply (SDC-002) fails the step. RTL_DEFINES (NAME=VALUE words, from the
+# Makefile) are defined for every RTL file.
 define synthesize
 	rm -rf $(2) && mkdir -p $(2)
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_RTL='$(4)' SYNTH_BLACKBOXES='$(5)' \
 	SYNTH_LIBS='$(SYNTH_STD_LIBS)' SYNTH_MACRO_LIBS='$(6)' SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_LEFS='$(STD_LEFS) $(7)' \
-	SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATING=1 SYNTH_EFFORT=medium \
+	SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATING=1 SYNTH_EFFORT=medium SYNTH_DEFINES='$(RTL_DEFINES)' \
 	$(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 	@if grep -n 'SDC-002\|ERROR' $(2)/synth.log; then echo 'synthesis: the constraints did not apply cleanly'; exit 1; fi
 	@grep 'FLOW-040' $(2)/synth.log
@@ -116,12 +118,13 @@ endef
 
 # EQUIVALENCE
 # $(call equivalence,DIR,TOP,RTL,NETLIST,STAGES)
-# The checker refuses links and inputs in its own folder, so it runs in the real folder with the inputs one
-# folder below. Scan is held off and the scan outputs are left out of both sides.
+# The reference is read with RTL_DEFINES, as synthesis reads the RTL. The checker refuses links and inputs in
+# its own folder, so it runs in the real folder with the inputs one folder below. Scan is held off and the scan
+# outputs are left out of both sides.
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/inputs
 	$(SYNTHESIS) ref --top $(2) $(foreach lib,$(STD_LIBS) $(SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --threads $(THREADS) -o $(1)/inputs/reference.v $(3) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	  $(addprefix -D ,$(RTL_DEFINES)) --threads $(THREADS) -o $(1)/inputs/reference.v $(3) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 	cp $(4) $(1)/inputs/netlist.v
 	cp -r $(5) $(1)/inputs/stages
 	printf '%s\n' \
@@ -147,7 +150,7 @@ comma := ,
 define equivalence_netlist
 	rm -rf $(1) && mkdir -p $(1)/inputs
 	$(SYNTHESIS) ref --top $(2) $(foreach lib,$(STD_LIBS) $(8),--lib $(lib)) --findings $(1)/findings.txt \
-	  --threads $(THREADS) -o $(1)/inputs/reference.v $(3) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	  $(addprefix -D ,$(RTL_DEFINES)) --threads $(THREADS) -o $(1)/inputs/reference.v $(3) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 	cp $(4) $(1)/inputs/netlist.v
 	cp -r $(5) $(1)/inputs/stages
 	printf '%s\n' \
