@@ -1,6 +1,8 @@
 include tools/tools.mk
 
 BUILD     := build
+# The flow's settings find the build folders under this name.
+export PROJECT_BUILD := $(BUILD)
 
 # SPEED GRADE
 # GRADE selects the speed grade. Empty builds release 1.0 at 1.0 GHz; GRADE=1100mhz builds the 1.1 GHz grade
@@ -12,14 +14,32 @@ GRADES := 1100mhz
 ifneq ($(filter-out $(GRADES),$(GRADE)),)
 $(error GRADE is '$(GRADE)': leave it empty for release 1.0, or give one of $(GRADES))
 endif
-GRADE_SUFFIX    := $(if $(GRADE),_$(GRADE))
 GRADE_PERIOD_PS := $(if $(GRADE),909,1000)
 GRADE_PERIOD_NS := $(if $(GRADE),0.909,1.0)
-SLICE_CONFIG    := signoff/cae_slice$(GRADE_SUFFIX).toml
-TOP_CONFIG      := signoff/cae_top$(GRADE_SUFFIX).toml
 
-SLICE_DIR := $(BUILD)/cae_slice$(GRADE_SUFFIX)
-TOP_DIR   := $(BUILD)/cae_top$(GRADE_SUFFIX)
+# WINDOW-64 DERIVATIVE
+# WINDOW_DEPTH=64 builds the derivative with a reorder window of 64, at 1.0 GHz, in folders and against
+# sign-off configurations of its own. The slices take their depth from the define CAE_WINDOW_DEPTH, and the top
+# instantiates them without overrides, so the define goes to every tool that reads the RTL: synthesis, the
+# simulator and the reference side of the equivalence check. Empty keeps the RTL's default of 32.
+WINDOW_DEPTH ?=
+export WINDOW_DEPTH
+WINDOW_DEPTHS := 64
+ifneq ($(filter-out $(WINDOW_DEPTHS),$(WINDOW_DEPTH)),)
+$(error WINDOW_DEPTH is '$(WINDOW_DEPTH)': leave it empty for release 1.0, or give one of $(WINDOW_DEPTHS))
+endif
+ifneq ($(and $(GRADE),$(WINDOW_DEPTH)),)
+$(error the window-64 derivative is built at 1.0 GHz only: give GRADE or WINDOW_DEPTH, not both)
+endif
+RTL_DEFINES := $(if $(WINDOW_DEPTH),CAE_WINDOW_DEPTH=$(WINDOW_DEPTH))
+
+# One suffix names the configuration's folders, pictures and sign-off files.
+CONFIG_SUFFIX   := $(if $(GRADE),_$(GRADE))$(if $(WINDOW_DEPTH),_window$(WINDOW_DEPTH))
+SLICE_CONFIG    := signoff/cae_slice$(CONFIG_SUFFIX).toml
+TOP_CONFIG      := signoff/cae_top$(CONFIG_SUFFIX).toml
+
+SLICE_DIR := $(BUILD)/cae_slice$(CONFIG_SUFFIX)
+TOP_DIR   := $(BUILD)/cae_top$(CONFIG_SUFFIX)
 
 LIB_RTL   := $(sort $(wildcard rtl/lib/*.v))
 SLICE_RTL := $(LIB_RTL) $(sort $(wildcard rtl/slice/*.v))
@@ -99,9 +119,9 @@ floorplan-check: $(SLICE_DIR)/place/3_place.def
 	  CHECK_LEFS='$(TECH_LEF) $(STD_LEFS) $(TOP_MACRO_LEFS)' \
 	  $(call layout_script,scripts/check_floorplan.tcl,$(TOP_DIR)/place/check.log); cat $(TOP_DIR)/place/check.rpt)
 
-picture-slice: runs/img/cae_slice$(GRADE_SUFFIX)_place.png
+picture-slice: runs/img/cae_slice$(CONFIG_SUFFIX)_place.png
 
-runs/img/cae_slice$(GRADE_SUFFIX)_place.png: $(SLICE_DIR)/place/3_place.def scripts/picture.tcl
+runs/img/cae_slice$(CONFIG_SUFFIX)_place.png: $(SLICE_DIR)/place/3_place.def scripts/picture.tcl
 	mkdir -p runs/img
 	$(call picture,$(SLICE_DIR)/place/3_place.def,$(TECH_LEF) $(STD_LEFS) $(SRAM_LEFS),$(SLICE_DIR)/place/picture.png)
 	cp $(SLICE_DIR)/place/picture.png $@
@@ -219,9 +239,9 @@ VIEW_LIBS_typical := $(STD_LIBS_TYPICAL)
 
 views-slice: $(ROUTED_VIEWS)
 
-picture-slice-route: runs/img/cae_slice$(GRADE_SUFFIX)_route.png
+picture-slice-route: runs/img/cae_slice$(CONFIG_SUFFIX)_route.png
 
-runs/img/cae_slice$(GRADE_SUFFIX)_route.png: $(FINAL_DIR)/cae_slice.def flow/cae_slice/route/picture.tcl
+runs/img/cae_slice$(CONFIG_SUFFIX)_route.png: $(FINAL_DIR)/cae_slice.def flow/cae_slice/route/picture.tcl
 	mkdir -p runs/img
 	$(call picture_script,flow/cae_slice/route/picture.tcl,$(FINAL_DIR)/cae_slice.def,$(TECH_LEF) $(STD_LEFS) $(SRAM_LEFS),$(FINAL_DIR)/picture.png)
 	cp $(FINAL_DIR)/picture.png $@
@@ -256,9 +276,9 @@ $(TOP_DIR)/place/3_place.def: $(TOP_DIR)/place.stamp
 
 place-top: $(TOP_DIR)/place/3_place.def
 
-picture-top: runs/img/cae_top$(GRADE_SUFFIX)_place.png
+picture-top: runs/img/cae_top$(CONFIG_SUFFIX)_place.png
 
-runs/img/cae_top$(GRADE_SUFFIX)_place.png: $(TOP_DIR)/place/3_place.def scripts/picture.tcl
+runs/img/cae_top$(CONFIG_SUFFIX)_place.png: $(TOP_DIR)/place/3_place.def scripts/picture.tcl
 	mkdir -p runs/img
 	$(call picture,$(TOP_DIR)/place/3_place.def,$(TECH_LEF) $(STD_LEFS) $(TOP_MACRO_LEFS),$(TOP_DIR)/place/picture.png)
 	cp $(TOP_DIR)/place/picture.png $@
@@ -355,21 +375,21 @@ $(TOP_FINAL_DIR)/cae_top.sdc: $(TOP_FINAL_DIR)/cae_top.gds
 
 sdc-final: $(FINAL_DIR)/cae_slice.sdc $(TOP_FINAL_DIR)/cae_top.sdc
 
-picture-top-route: runs/img/cae_top$(GRADE_SUFFIX)_route.png runs/img/cae_top$(GRADE_SUFFIX)_clock.png runs/img/cae_top$(GRADE_SUFFIX)_htree.png
+picture-top-route: runs/img/cae_top$(CONFIG_SUFFIX)_route.png runs/img/cae_top$(CONFIG_SUFFIX)_clock.png runs/img/cae_top$(CONFIG_SUFFIX)_htree.png
 
 TOP_PICTURE_LEFS = $(TECH_LEF) $(STD_LEFS) $(TOP_MACRO_LEFS)
 
-runs/img/cae_top$(GRADE_SUFFIX)_route.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
+runs/img/cae_top$(CONFIG_SUFFIX)_route.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
 	mkdir -p runs/img
 	$(call picture_script,flow/cae_top/route/picture.tcl,$(TOP_FINAL_DIR)/cae_top.def,$(TOP_PICTURE_LEFS),$(TOP_FINAL_DIR)/picture.png)
 	cp $(TOP_FINAL_DIR)/picture.png $@
 
-runs/img/cae_top$(GRADE_SUFFIX)_clock.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
+runs/img/cae_top$(CONFIG_SUFFIX)_clock.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
 	mkdir -p runs/img
 	PICTURE_CLOCK=1 $(call picture_script,flow/cae_top/route/picture.tcl,$(TOP_FINAL_DIR)/cae_top.def,$(TOP_PICTURE_LEFS),$(TOP_FINAL_DIR)/clock.png)
 	cp $(TOP_FINAL_DIR)/clock.png $@
 
-runs/img/cae_top$(GRADE_SUFFIX)_htree.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
+runs/img/cae_top$(CONFIG_SUFFIX)_htree.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae_top/route/picture.tcl
 	mkdir -p runs/img
 	PICTURE_CLOCK=1 PICTURE_HTREE=1 $(call picture_script,flow/cae_top/route/picture.tcl,$(TOP_FINAL_DIR)/cae_top.def,$(TOP_PICTURE_LEFS),$(TOP_FINAL_DIR)/htree.png)
 	cp $(TOP_FINAL_DIR)/htree.png $@
@@ -377,7 +397,7 @@ runs/img/cae_top$(GRADE_SUFFIX)_htree.png: $(TOP_FINAL_DIR)/cae_top.def flow/cae
 # OWN CHECKS
 # These read the flow's results as they stand and never remake them, so that a check cannot start a placement
 # or a route under a running flow. A result that is missing fails the check.
-OWN_DIR     := $(BUILD)/own$(GRADE_SUFFIX)
+OWN_DIR     := $(BUILD)/own$(CONFIG_SUFFIX)
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SLICE_ODB   := $(SLICE_RESULTS)/3_place.odb
 TOP_ODB     := $(TOP_RESULTS)/3_place.odb
@@ -398,7 +418,7 @@ XCHECK_MODELS  = $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v) $(wildcar
 xcheck:
 	@$(call need,$(XCHECK_RTL_DIR)/spine/cae_top.v,xcheck)
 	mkdir -p $(XCHECK_DIR)
-	$(call simulate,reset_xcheck_tb,$(XCHECK_DIR)/sim.log,$(XCHECK_MODELS),$(XCHECK_RTL) tests/cases/reset_xcheck_tb.sv)
+	$(call simulate,reset_xcheck_tb,$(XCHECK_DIR)/sim.log,$(XCHECK_MODELS),$(XCHECK_RTL) tests/cases/reset_xcheck_tb.sv,,$(RTL_DEFINES))
 
 # Scan shift through every chain of the placed slice, of the routed slice when it exists, and of the placed
 # top with the placed slice in it. SCAN_SLICE_NETLIST takes another slice netlist in place of the placed one.
@@ -476,7 +496,7 @@ tools-check:
 	@$(TOOL_VERSIONS)
 
 bench:
-	signoff run $(TOP_CONFIG) --only design,bench --out build/signoff_bench$(GRADE_SUFFIX)
+	signoff run $(TOP_CONFIG) --only design,bench --out build/signoff_bench$(CONFIG_SUFFIX)
 
 model:
 	model/run.sh
@@ -493,11 +513,11 @@ release:
 
 # Checksums of the final layouts and netlists of both levels and of the hand-off netlists, the GDS with its
 # time stamps zeroed, so that a rebuild can be compared with a release.
-DIGESTS := $(BUILD)/digests$(GRADE_SUFFIX).txt
+DIGESTS := $(BUILD)/digests$(CONFIG_SUFFIX).txt
 digests:
 	@set -e; : > $(DIGESTS).tmp; \
 	for level in cae_slice cae_top; do \
-	  final=$(BUILD)/$${level}$(GRADE_SUFFIX)/final; handoff=$(HANDOFF_DIR)/$$level; \
+	  final=$(BUILD)/$${level}$(CONFIG_SUFFIX)/final; handoff=$(HANDOFF_DIR)/$$level; \
 	  for file in $$final/$$level.v $$final/$$level.def $$final/$$level.spef \
 	      $$handoff/$$level.logical.v $$handoff/$$level.physical.v; do \
 	    sha256sum $$file >> $(DIGESTS).tmp; done; \

@@ -6,7 +6,7 @@
 .PHONY: handoff handoff-current handoff-read
 handoff handoff-current handoff-read: THREADS := 2
 
-HANDOFF_DIR     := $(BUILD)/handoff$(GRADE_SUFFIX)
+HANDOFF_DIR     := $(BUILD)/handoff$(CONFIG_SUFFIX)
 HANDOFF_READ    := $(HANDOFF_DIR)/readback
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow fast typical

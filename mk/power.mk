@@ -47,7 +47,7 @@ idle-power:
 	cp $(FINAL_DIR)/cae_slice.v $(FINAL_DIR)/cae_slice.spef $(IDLE_POWER_DIR)/
 	scripts/scan_cells.py --kit $(CELL_MODELS) --out $(IDLE_POWER_DIR)/cells.v
 	$(if $(IDLE_POWER_TOP_ODB),$(idle_power_top_estimated),$(idle_power_top_final))
-	$(call simulate_plusargs,idle_power_tb,$(IDLE_POWER_DIR)/sim.log,$(IDLE_POWER_MODELS),$(IDLE_POWER_SOURCES),tb,POWER_VCD='"$(IDLE_POWER_VCD)"',$(IDLE_POWER_PLUSARGS))
+	$(call simulate_plusargs,idle_power_tb,$(IDLE_POWER_DIR)/sim.log,$(IDLE_POWER_MODELS),$(IDLE_POWER_SOURCES),tb,POWER_VCD='"$(IDLE_POWER_VCD)"' $(RTL_DEFINES),$(IDLE_POWER_PLUSARGS))
 	POWER_TOP_FROM='$(or $(IDLE_POWER_TOP_ODB),$(IDLE_POWER_TOP_FINAL))' POWER_SLICE_FROM=$(FINAL_DIR) \
 	  POWER_SIM_LOG=$(IDLE_POWER_DIR)/sim.log POWER_VCD=$(IDLE_POWER_VCD) POWER_SCOPE=idle_power_tb/bench/dut \
 	  POWER_LIBS='$(IDLE_POWER_LIBS)' POWER_TOP_NETLIST=$(IDLE_POWER_DIR)/cae_top.v \

@@ -2,16 +2,18 @@ export DESIGN_NAME     = cae_slice
 export DESIGN_NICKNAME = cae_slice
 export PLATFORM        = asap7
 
-# SPEED GRADE
-# GRADE comes from the project's make (empty for release 1.0); the constraints read it from the environment.
-GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+# CONFIGURATION
+# GRADE and WINDOW_DEPTH come from the project's make (both empty for release 1.0); the constraints read the
+# grade from the environment.
+CONFIG_SUFFIX = $(if $(GRADE),_$(GRADE))$(if $(WINDOW_DEPTH),_window$(WINDOW_DEPTH))
+PROJECT_BUILD ?= build
 
 # NETLIST AND CONSTRAINTS
-export SYNTH_NETLIST_FILES ?= build/cae_slice$(GRADE_SUFFIX)/synth/cae_slice.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_BUILD)/cae_slice$(CONFIG_SUFFIX)/synth/cae_slice.v
 export SDC_FILE             = constraints/cae_slice.func.sdc
 
 # LIBRARIES
-export ASAP7_USE_VT = RVT LVT $(if $(GRADE),SLVT)
+export ASAP7_USE_VT = RVT LVT $(if $(GRADE)$(WINDOW_DEPTH),SLVT)
 export CORNER       = WC
 export CORNERS      = slow fast
 

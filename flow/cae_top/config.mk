@@ -2,18 +2,20 @@ export DESIGN_NAME     = cae_top
 export DESIGN_NICKNAME = cae_top
 export PLATFORM        = asap7
 
-# SPEED GRADE
-# GRADE comes from the project's make (empty for release 1.0): a grade's top places the grade's slice.
-GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+# CONFIGURATION
+# GRADE and WINDOW_DEPTH come from the project's make (both empty for release 1.0): each configuration's top
+# places that configuration's slice.
+CONFIG_SUFFIX = $(if $(GRADE),_$(GRADE))$(if $(WINDOW_DEPTH),_window$(WINDOW_DEPTH))
+PROJECT_BUILD ?= build
 
 # NETLIST AND CONSTRAINTS
-export SYNTH_NETLIST_FILES ?= build/cae_top$(GRADE_SUFFIX)/synth/cae_top.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_BUILD)/cae_top$(CONFIG_SUFFIX)/synth/cae_top.v
 export SDC_FILE             = constraints/cae_top.func.sdc
 
 # LIBRARIES
 # The slices enter as macros, from the abstract and the per-corner timing views of the placed slice.
-SLICE_ABSTRACT = build/cae_slice$(GRADE_SUFFIX)/views
-export ASAP7_USE_VT    = RVT LVT $(if $(GRADE),SLVT)
+SLICE_ABSTRACT = $(PROJECT_BUILD)/cae_slice$(CONFIG_SUFFIX)/views
+export ASAP7_USE_VT    = RVT LVT $(if $(GRADE)$(WINDOW_DEPTH),SLVT)
 export CORNER          = WC
 export CORNERS         = slow fast
 export ADDITIONAL_LEFS = $(SLICE_ABSTRACT)/cae_slice.lef
