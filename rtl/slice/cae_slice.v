@@ -1,6 +1,10 @@
 // Hardened slice of the completion aggregation engine, serving 32 local queues.
+`ifndef CAE_WINDOW_DEPTH
+`define CAE_WINDOW_DEPTH 32
+`endif
+
 module cae_slice #(
-    parameter WINDOW_DEPTH = 32
+    parameter WINDOW_DEPTH = `CAE_WINDOW_DEPTH
 ) (
     input          clk,
     input          rst_n,
