@@ -41,7 +41,7 @@ module cae_slice #(
     wire [31:0]     queue_enable;
     wire [31:0]     queue_coalesce;
     wire [32*16-1:0] queue_head;
-    wire [32*32-1:0] queue_window;
+    wire [32*WINDOW_DEPTH-1:0] queue_window;
     wire [31:0]     request_urgent;
     wire [31:0]     request_normal;
     wire [32*3-1:0] post_count;
@@ -170,7 +170,9 @@ module cae_slice #(
         .tag_read_data  (tag_read_data)
     );
 
-    window_bitmap u_window_bitmap (
+    window_bitmap #(
+        .WINDOW_DEPTH (WINDOW_DEPTH)
+    ) u_window_bitmap (
         .clk              (clk),
         .rst_n            (reset_n),
         .set_valid        (set_valid),

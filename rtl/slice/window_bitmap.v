@@ -1,12 +1,13 @@
 // Reorder window flops of the slice's queues with each queue's write and request.
 module window_bitmap #(
-    parameter WINDOW_DEPTH = 32
+    parameter WINDOW_DEPTH = 32,
+    parameter OFFSET_BITS = $clog2(WINDOW_DEPTH)
 ) (
     input                         clk,
     input                         rst_n,
     input                         set_valid,
     input  [4:0]                  set_queue,
-    input  [4:0]                  set_offset,
+    input  [OFFSET_BITS-1:0]      set_offset,
     input                         grant_valid,
     input  [4:0]                  grant_queue,
     input  [2:0]                  grant_count,
