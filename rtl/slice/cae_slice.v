@@ -37,6 +37,8 @@ module cae_slice #(
     output [7:0]   scan_out
 );
 
+    localparam OFFSET_BITS = $clog2(WINDOW_DEPTH);
+
     // WINDOW FLOPS
     wire [31:0]     queue_enable;
     wire [31:0]     queue_coalesce;
@@ -51,7 +53,7 @@ module cae_slice #(
     // INGRESS
     wire            set_valid;
     wire [4:0]      set_queue;
-    wire [4:0]      set_offset;
+    wire [OFFSET_BITS-1:0] set_offset;
     wire            tag_write;
     wire [1:0]      tag_write_bank;
     wire [7:0]      tag_write_row;
@@ -127,7 +129,9 @@ module cae_slice #(
     end
 
     // UNITS
-    slice_ingress u_ingress (
+    slice_ingress #(
+        .WINDOW_DEPTH (WINDOW_DEPTH)
+    ) u_ingress (
         .clk            (clk),
         .rst_n          (reset_n),
         .cpl_fl_valid   (cpl_fl_valid),

@@ -1,5 +1,8 @@
 // Completion lanes of the slice with the window check and the lane merge.
-module slice_ingress (
+module slice_ingress #(
+    parameter WINDOW_DEPTH = 32,
+    parameter OFFSET_BITS = $clog2(WINDOW_DEPTH)
+) (
     input              clk,
     input              rst_n,
     input              cpl_fl_valid,
@@ -11,12 +14,12 @@ module slice_ingress (
     input      [31:0]  queue_enable,
     input      [31:0]  queue_coalesce,
     input  [32*16-1:0] queue_head,
-    input  [32*32-1:0] queue_window,
+    input  [32*WINDOW_DEPTH-1:0] queue_window,
     input      [3:0]   tag_read_valid,
     input              arrival_ready,
     output             set_valid,
     output     [4:0]   set_queue,
-    output     [4:0]   set_offset,
+    output [OFFSET_BITS-1:0] set_offset,
     output             tag_write,
     output     [1:0]   tag_write_bank,
     output     [7:0]   tag_write_row,
@@ -31,11 +34,13 @@ module slice_ingress (
 
     // LANE ENTRY
     // An entry keeps the tag word without its top bit, the local queue, the queue
-    // one-hot for the lookups and identifier[15:5] - 1 for the window compare.
-    localparam ENTRY_BITS = 111;
+    // one-hot for the lookups and the identifier above the window offset, less 1,
+    // for the window compare.
+    localparam UPPER_BITS = 16 - OFFSET_BITS;
+    localparam ENTRY_BITS = 32 + UPPER_BITS + 68;
 
-    wire [10:0] fl_port_upper_less = cpl_fl_data[63:53] - 11'd1;
-    wire [10:0] nw_port_upper_less = cpl_nw_data[63:53] - 11'd1;
+    wire [UPPER_BITS-1:0] fl_port_upper_less = cpl_fl_data[63:48+OFFSET_BITS] - {{(UPPER_BITS-1){1'b0}}, 1'b1};
+    wire [UPPER_BITS-1:0] nw_port_upper_less = cpl_nw_data[63:48+OFFSET_BITS] - {{(UPPER_BITS-1){1'b0}}, 1'b1};
     wire [ENTRY_BITS-1:0] fl_entry_in = {32'd1 << cpl_fl_data[70:66], fl_port_upper_less, cpl_fl_data[70:66], cpl_fl_data[63:48], cpl_fl_data[15:1], cpl_fl_data[47:16]};
     wire [ENTRY_BITS-1:0] nw_entry_in = {32'd1 << cpl_nw_data[70:66], nw_port_upper_less, cpl_nw_data[70:66], cpl_nw_data[63:48], cpl_nw_data[15:1], cpl_nw_data[47:16]};
 
@@ -102,31 +107,31 @@ module slice_ingress (
     assign cpl_nw_ready = nw_ready;
 
     // HEAD FIELDS
-    wire [31:0] fl_select = fl_head[110:79];
-    wire [10:0] fl_identifier_upper_less = fl_head[78:68];
+    wire [31:0] fl_select = fl_head[ENTRY_BITS-1:ENTRY_BITS-32];
+    wire [UPPER_BITS-1:0] fl_identifier_upper_less = fl_head[67+UPPER_BITS:68];
     wire [15:0] fl_identifier = fl_head[62:47];
-    wire [31:0] nw_select = nw_head[110:79];
-    wire [10:0] nw_identifier_upper_less = nw_head[78:68];
+    wire [31:0] nw_select = nw_head[ENTRY_BITS-1:ENTRY_BITS-32];
+    wire [UPPER_BITS-1:0] nw_identifier_upper_less = nw_head[67+UPPER_BITS:68];
     wire [15:0] nw_identifier = nw_head[62:47];
 
     // QUEUE LOOKUP
     reg  [15:0] fl_queue_head;
-    reg  [31:0] fl_window;
+    reg  [WINDOW_DEPTH-1:0] fl_window;
     reg  [15:0] nw_queue_head;
-    reg  [31:0] nw_window;
+    reg  [WINDOW_DEPTH-1:0] nw_window;
 
     integer queue;
 
     always @(*) begin
         fl_queue_head = 16'd0;
-        fl_window = 32'd0;
+        fl_window = {WINDOW_DEPTH{1'b0}};
         nw_queue_head = 16'd0;
-        nw_window = 32'd0;
+        nw_window = {WINDOW_DEPTH{1'b0}};
         for (queue = 0; queue < 32; queue = queue + 1) begin
             fl_queue_head = fl_queue_head | (queue_head[queue*16 +: 16] & {16{fl_select[queue]}});
-            fl_window = fl_window | (queue_window[queue*32 +: 32] & {32{fl_select[queue]}});
+            fl_window = fl_window | (queue_window[queue*WINDOW_DEPTH +: WINDOW_DEPTH] & {WINDOW_DEPTH{fl_select[queue]}});
             nw_queue_head = nw_queue_head | (queue_head[queue*16 +: 16] & {16{nw_select[queue]}});
-            nw_window = nw_window | (queue_window[queue*32 +: 32] & {32{nw_select[queue]}});
+            nw_window = nw_window | (queue_window[queue*WINDOW_DEPTH +: WINDOW_DEPTH] & {WINDOW_DEPTH{nw_select[queue]}});
         end
     end
 
@@ -138,9 +143,9 @@ module slice_ingress (
     // WINDOW CHECK
     wire [15:0] fl_distance = fl_identifier - fl_queue_head;
     wire        fl_behind = fl_distance[15];
-    wire        fl_borrow = fl_identifier[4:0] < fl_queue_head[4:0];
-    wire        fl_inside = fl_borrow ? (fl_identifier_upper_less == fl_queue_head[15:5]) : (fl_identifier[15:5] == fl_queue_head[15:5]);
-    wire        fl_taken = fl_window[fl_distance[4:0]];
+    wire        fl_borrow = fl_identifier[OFFSET_BITS-1:0] < fl_queue_head[OFFSET_BITS-1:0];
+    wire        fl_inside = fl_borrow ? (fl_identifier_upper_less == fl_queue_head[15:OFFSET_BITS]) : (fl_identifier[15:OFFSET_BITS] == fl_queue_head[15:OFFSET_BITS]);
+    wire        fl_taken = fl_window[fl_distance[OFFSET_BITS-1:0]];
     wire        fl_drop_disabled = !fl_enable;
     wire        fl_drop_behind = fl_enable & fl_behind;
     wire        fl_drop_duplicate = fl_enable & fl_inside & fl_taken;
@@ -151,9 +156,9 @@ module slice_ingress (
 
     wire [15:0] nw_distance = nw_identifier - nw_queue_head;
     wire        nw_behind = nw_distance[15];
-    wire        nw_borrow = nw_identifier[4:0] < nw_queue_head[4:0];
-    wire        nw_inside = nw_borrow ? (nw_identifier_upper_less == nw_queue_head[15:5]) : (nw_identifier[15:5] == nw_queue_head[15:5]);
-    wire        nw_taken = nw_window[nw_distance[4:0]];
+    wire        nw_borrow = nw_identifier[OFFSET_BITS-1:0] < nw_queue_head[OFFSET_BITS-1:0];
+    wire        nw_inside = nw_borrow ? (nw_identifier_upper_less == nw_queue_head[15:OFFSET_BITS]) : (nw_identifier[15:OFFSET_BITS] == nw_queue_head[15:OFFSET_BITS]);
+    wire        nw_taken = nw_window[nw_distance[OFFSET_BITS-1:0]];
     wire        nw_drop_disabled = !nw_enable;
     wire        nw_drop_behind = nw_enable & nw_behind;
     wire        nw_drop_duplicate = nw_enable & nw_inside & nw_taken;
@@ -185,7 +190,7 @@ module slice_ingress (
 
     assign set_valid = chosen_accept;
     assign set_queue = chosen[67:63];
-    assign set_offset = choose_nw ? nw_distance[4:0] : fl_distance[4:0];
+    assign set_offset = choose_nw ? nw_distance[OFFSET_BITS-1:0] : fl_distance[OFFSET_BITS-1:0];
     assign tag_write = chosen_accept;
     assign tag_write_bank = chosen[48:47];
     assign tag_write_row = {chosen[67:63], chosen[51:49]};
