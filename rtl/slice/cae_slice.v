@@ -38,6 +38,8 @@ module cae_slice #(
 );
 
     localparam OFFSET_BITS = $clog2(WINDOW_DEPTH);
+    localparam BANKS = WINDOW_DEPTH / 8;
+    localparam BANK_BITS = $clog2(BANKS);
 
     // WINDOW FLOPS
     wire [31:0]     queue_enable;
@@ -55,7 +57,7 @@ module cae_slice #(
     wire [4:0]      set_queue;
     wire [OFFSET_BITS-1:0] set_offset;
     wire            tag_write;
-    wire [1:0]      tag_write_bank;
+    wire [BANK_BITS-1:0] tag_write_bank;
     wire [7:0]      tag_write_row;
     wire [63:0]     tag_write_data;
     wire            arrival_valid;
@@ -72,9 +74,9 @@ module cae_slice #(
     wire [2:0]      grant_count;
     wire            grant_interrupt;
     wire            post_allowed;
-    wire [3:0]      tag_read_valid;
-    wire [4*8-1:0]  tag_read_row;
-    wire [4*64-1:0] tag_read_data;
+    wire [BANKS-1:0] tag_read_valid;
+    wire [BANKS*8-1:0] tag_read_row;
+    wire [BANKS*64-1:0] tag_read_data;
     wire            writer_busy;
 
     // QUEUE-STATE LOOP
@@ -297,7 +299,9 @@ module cae_slice #(
         .busy              (config_busy)
     );
 
-    ring_writer u_ring_writer (
+    ring_writer #(
+        .WINDOW_DEPTH (WINDOW_DEPTH)
+    ) u_ring_writer (
         .clk             (clk),
         .rst_n           (reset_n),
         .cfg_slice       (cfg_slice),

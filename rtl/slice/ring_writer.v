@@ -1,5 +1,10 @@
 // Write arbiter, tag read, entry build and output buffer of the slice.
-module ring_writer (
+module ring_writer #(
+    parameter WINDOW_DEPTH = 32,
+    parameter OFFSET_BITS = $clog2(WINDOW_DEPTH),
+    parameter BANKS = WINDOW_DEPTH / 8,
+    parameter BANK_BITS = $clog2(BANKS)
+) (
     input              clk,
     input              rst_n,
     input  [1:0]       cfg_slice,
@@ -14,9 +19,9 @@ module ring_writer (
     output [4:0]       grant_queue,
     output [2:0]       grant_count,
     output             grant_interrupt,
-    output [3:0]       tag_read_valid,
-    output [4*8-1:0]   tag_read_row,
-    input  [4*64-1:0]  tag_read_data,
+    output [BANKS-1:0] tag_read_valid,
+    output [BANKS*8-1:0] tag_read_row,
+    input  [BANKS*64-1:0] tag_read_data,
     input  [11:0]      state_tail,
     input              state_phase,
     input  [63:12]     config_base,
@@ -55,20 +60,20 @@ module ring_writer (
     wire [31:0] pick = urgent_any ? urgent_pick : normal_pick;
 
     reg  [4:0]  pick_queue;
-    reg  [4:0]  pick_head;
+    reg  [OFFSET_BITS-1:0] pick_head;
     reg  [2:0]  pick_count;
     reg         pick_interrupt;
     reg         pick_urgent;
 
     always @(*) begin
         pick_queue = 5'd0;
-        pick_head = 5'd0;
+        pick_head = {OFFSET_BITS{1'b0}};
         pick_count = 3'd0;
         pick_interrupt = 1'b0;
         pick_urgent = 1'b0;
         for (i = 0; i < 32; i = i + 1) begin
             pick_queue = pick_queue | ({5{pick[i]}} & i[4:0]);
-            pick_head = pick_head | ({5{pick[i]}} & queue_head[i*16 +: 5]);
+            pick_head = pick_head | ({OFFSET_BITS{pick[i]}} & queue_head[i*16 +: OFFSET_BITS]);
             pick_count = pick_count | ({3{pick[i]}} & post_count[i*3 +: 3]);
             pick_interrupt = pick_interrupt | (pick[i] & post_interrupt[i]);
             pick_urgent = pick_urgent | (pick[i] & !queue_coalesce[i]);
@@ -91,7 +96,7 @@ module ring_writer (
 
     // GRANT REGISTER
     reg  [4:0]  grant_queue_q;
-    reg  [4:0]  grant_head;                   // slot of the first entry
+    reg  [OFFSET_BITS-1:0] grant_head;        // slot of the first entry
     reg  [2:0]  grant_count_q;
     reg         grant_interrupt_q;
     reg         grant_urgent;
@@ -126,16 +131,21 @@ module ring_writer (
     assign grant_interrupt = grant_interrupt_q;
 
     // TAG READ
-    // Entry i of the grant is in bank (head + i) mod 4, one row further on where
-    // the bank number is below the head's.
+    // Entry i of the grant is in bank (head + i) mod BANKS, one row further on
+    // where the bank number is below the head's.
     generate
-        for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
-            localparam [1:0] INDEX = bank;
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_bank
+            localparam [BANK_BITS-1:0] INDEX = bank;
 
-            wire [2:0] distance = {1'b0, INDEX} - {1'b0, grant_head[1:0]};
-            wire [2:0] row_slot = grant_head[4:2] + {2'd0, distance[2]};
+            wire [BANK_BITS:0] distance = {1'b0, INDEX} - {1'b0, grant_head[BANK_BITS-1:0]};
+            wire [2:0] row_slot = grant_head[OFFSET_BITS-1:BANK_BITS] + {2'd0, distance[BANK_BITS]};
 
-            assign tag_read_valid[bank] = grant_q & ({1'b0, distance[1:0]} < grant_count_q);
+            if (BANKS == 4) begin : g_four
+                assign tag_read_valid[bank] = grant_q & ({1'b0, distance[1:0]} < grant_count_q);
+            end else begin : g_eight
+                assign tag_read_valid[bank] = grant_q & (distance[2:0] < grant_count_q);
+            end
+
             assign tag_read_row[bank*8 +: 8] = {grant_queue_q, row_slot};
         end
     endgenerate

@@ -1,7 +1,9 @@
 // Completion lanes of the slice with the window check and the lane merge.
 module slice_ingress #(
     parameter WINDOW_DEPTH = 32,
-    parameter OFFSET_BITS = $clog2(WINDOW_DEPTH)
+    parameter OFFSET_BITS = $clog2(WINDOW_DEPTH),
+    parameter BANKS = WINDOW_DEPTH / 8,
+    parameter BANK_BITS = $clog2(BANKS)
 ) (
     input              clk,
     input              rst_n,
@@ -15,13 +17,13 @@ module slice_ingress #(
     input      [31:0]  queue_coalesce,
     input  [32*16-1:0] queue_head,
     input  [32*WINDOW_DEPTH-1:0] queue_window,
-    input      [3:0]   tag_read_valid,
+    input  [BANKS-1:0] tag_read_valid,
     input              arrival_ready,
     output             set_valid,
     output     [4:0]   set_queue,
     output [OFFSET_BITS-1:0] set_offset,
     output             tag_write,
-    output     [1:0]   tag_write_bank,
+    output [BANK_BITS-1:0] tag_write_bank,
     output     [7:0]   tag_write_row,
     output     [63:0]  tag_write_data,
     output             arrival_valid,
@@ -150,7 +152,7 @@ module slice_ingress #(
     wire        fl_drop_behind = fl_enable & fl_behind;
     wire        fl_drop_duplicate = fl_enable & fl_inside & fl_taken;
     wire        fl_accept = fl_enable & fl_inside & !fl_taken;
-    wire        fl_bank_free = !tag_read_valid[fl_identifier[1:0]];
+    wire        fl_bank_free = !tag_read_valid[fl_identifier[BANK_BITS-1:0]];
     wire        fl_loop_free = !fl_coalesce | arrival_ready;
     wire        fl_go = fl_head_valid & (!fl_enable | fl_behind | (fl_inside & (fl_taken | (fl_bank_free & fl_loop_free))));
 
@@ -163,7 +165,7 @@ module slice_ingress #(
     wire        nw_drop_behind = nw_enable & nw_behind;
     wire        nw_drop_duplicate = nw_enable & nw_inside & nw_taken;
     wire        nw_accept = nw_enable & nw_inside & !nw_taken;
-    wire        nw_bank_free = !tag_read_valid[nw_identifier[1:0]];
+    wire        nw_bank_free = !tag_read_valid[nw_identifier[BANK_BITS-1:0]];
     wire        nw_loop_free = !nw_coalesce | arrival_ready;
     wire        nw_go = nw_head_valid & (!nw_enable | nw_behind | (nw_inside & (nw_taken | (nw_bank_free & nw_loop_free))));
 
@@ -192,8 +194,8 @@ module slice_ingress #(
     assign set_queue = chosen[67:63];
     assign set_offset = choose_nw ? nw_distance[OFFSET_BITS-1:0] : fl_distance[OFFSET_BITS-1:0];
     assign tag_write = chosen_accept;
-    assign tag_write_bank = chosen[48:47];
-    assign tag_write_row = {chosen[67:63], chosen[51:49]};
+    assign tag_write_bank = chosen[46+BANK_BITS:47];
+    assign tag_write_row = {chosen[67:63], chosen[49+BANK_BITS:47+BANK_BITS]};
     assign tag_write_data = {1'b0, chosen[62:0]};
     assign arrival_valid = chosen_accept & chosen_coalesce;
     assign arrival_queue = chosen[67:63];
