@@ -42,6 +42,7 @@ module ring_writer #(
     integer lane;
     genvar bank;
     genvar slot;
+    genvar fold;
 
     // PICK
     reg  [4:0]  urgent_last;
@@ -152,18 +153,38 @@ module ring_writer #(
 
     // READ STAGE
     reg  [4:0]  read_queue;
-    reg  [1:0]  read_head;
+    reg  [BANK_BITS-1:0] read_head;
     reg  [2:0]  read_count;
     reg         read_interrupt;
     reg         read_urgent;
 
     always @(posedge clk) begin
         read_queue <= grant_queue_q;
-        read_head <= grant_head[1:0];
+        read_head <= grant_head[BANK_BITS-1:0];
         read_count <= grant_count_q;
         read_interrupt <= grant_interrupt_q;
         read_urgent <= grant_urgent;
     end
+
+    // LANE FOLD
+    // The entries of a write sit in consecutive banks, so lane l of the data stage
+    // takes the one bank of l, l + 4, ... that the write has read.
+    wire [4*64-1:0] lane_data;
+
+    generate
+        if (BANKS == 4) begin : g_lanes
+            assign lane_data = tag_read_data;
+        end else begin : g_fold
+            for (fold = 0; fold < 4; fold = fold + 1) begin : g_lane
+                localparam [1:0] INDEX = fold;
+
+                wire [2:0] distance = {1'b0, INDEX} - {1'b0, read_head[1:0]};
+                wire [BANK_BITS-3:0] group = read_head[BANK_BITS-1:2] + distance[2];
+
+                assign lane_data[fold*64 +: 64] = tag_read_data[{group, INDEX}*64 +: 64];
+            end
+        end
+    endgenerate
 
     // DATA STAGE
     reg  [4:0]  data_queue;
@@ -175,12 +196,12 @@ module ring_writer #(
 
     always @(posedge clk) begin
         data_queue <= read_queue;
-        data_head <= read_head;
+        data_head <= read_head[1:0];
         data_count <= read_count;
         data_interrupt <= read_interrupt;
         data_urgent <= read_urgent;
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            data_tags[lane*63 +: 63] <= tag_read_data[lane*64 +: 63];
+            data_tags[lane*63 +: 63] <= lane_data[lane*64 +: 63];
         end
     end
 
