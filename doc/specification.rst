@@ -9,9 +9,10 @@ host's completion queues as 64-byte writes on one 512-bit interface, with
 interrupts behind them. It is built in ASAP7 at 1.0 GHz as two levels: a
 hardened slice, ``cae_slice``, placed four times, and the top, ``cae_top``,
 which holds the spine. A second speed grade at 1.1 GHz uses the same RTL,
-floorplan and pins (section 1.1 GHz speed grade). The ports, record formats
-and registers are in the interface document, and the software rules in the
-integration notes.
+floorplan and pins (section 1.1 GHz speed grade). A derivative with a
+reorder window of 64 has the same pins and a taller slice (section Window-64
+derivative). The ports, record formats and registers are in the interface
+document, and the software rules in the integration notes.
 
 Levels
 ------
@@ -905,6 +906,384 @@ extra power of faster cells.
 The testbench's workload run, which gives the switching activity for power
 and IR drop, runs at the grade's period through the bench's ``period_ns``
 plusarg. Activity taken at 1.0 ns would understate the power.
+
+Window-64 derivative
+--------------------
+
+Release 1.2 is a derivative of release 1.0 with a reorder window of 64, for
+producers that keep up to 64 commands of one queue outstanding. It runs at
+1.0 GHz only. The ports and their delays, the pipeline and its 13-cycle
+latency, the rates, the corners and every target of section Targets are those
+of release 1.0. The designs keep their names (``cae_slice`` and
+``cae_top``), as do the clock, the ``func`` and ``shift`` modes, the instance
+names and the port prefixes. The spine has no depth in it, so only the slice
+changes.
+
+Selection
+~~~~~~~~~
+
+The make variable ``WINDOW_DEPTH=64`` selects the derivative. Without it,
+make builds release 1.0 as before. Make refuses ``WINDOW_DEPTH`` together
+with ``GRADE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Window-64 derivative
+   * - ``WINDOW_DEPTH`` of ``cae_slice``
+     - 32
+     - 64
+   * - Define ``CAE_WINDOW_DEPTH``
+     - not set
+     - 64
+   * - Build folders
+     - ``build/cae_slice``, ``build/cae_top``
+     - ``build/cae_slice_window64``, ``build/cae_top_window64``
+   * - Sign-off configurations
+     - ``signoff/cae_slice.toml``, ``signoff/cae_top.toml``
+     - ``signoff/cae_slice_window64.toml``, ``signoff/cae_top_window64.toml``
+
+``cae_slice`` takes the default of its ``WINDOW_DEPTH`` parameter from the
+Verilog define ``CAE_WINDOW_DEPTH``, and 32 where the define is not set. The
+top instantiates its slices without parameter overrides, so the depth reaches
+them only through the define, and a tool that does not see it elaborates
+32-deep slices without a warning. The make variable therefore passes
+``CAE_WINDOW_DEPTH=64`` to synthesis of the slice, to the simulator and to the
+RTL side of the equivalence check, and both sign-off configurations of the
+derivative carry it as a design define. The testbench and its reference model
+take their depth from the same define (32 where it is not set), and the bench
+stops at time zero when the depth of the slices differs from its own
+(verification note).
+
+Each configuration reads its locked limits beside it
+(``signoff/cae_slice_window64.limits.toml`` and
+``signoff/cae_top_window64.limits.toml``). The top of the derivative places
+the slice views built for the derivative.
+
+The RTL keeps its default of 32. A change made for the derivative must leave
+the synthesized depth-32 netlists bit-equal to release 1.0's, and rebuilds of
+release 1.0 and of the 1.1 GHz grade must give the checksums of their
+releases (``make digests``).
+
+Slice at 64
+~~~~~~~~~~~
+
+``tag_table`` has eight banks of 256x64 single-port SRAM. Bank = identifier
+mod 8, row = {local queue, slot / 8}, slot = identifier mod 64, so each SRAM
+keeps its 256 rows. A write covers at most four consecutive slots, and these
+lie in four different banks, across the identifier wrap too, since 2^16 is a
+multiple of 8. The grant therefore still reads every entry of a write in one
+cycle, and a lane waits only while its own bank is read at the coming edge.
+
+``window_bitmap`` holds 64 window bits per queue, 2,048 flops in the slice.
+These fields depend on the depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Release 1.0
+     - Window-64 derivative
+   * - Window bits per queue
+     - 32
+     - 64
+   * - Window flops per slice
+     - 1,024
+     - 2,048
+   * - Force's remaining length and the forced run (``RUN_BITS``)
+     - 6 bits
+     - 7 bits
+   * - Window offset (``set_offset``) and slot of the grant's first entry
+     - 5 bits
+     - 6 bits
+   * - Identifier above the offset, less one, in each lane entry
+     - 11 bits
+     - 10 bits
+   * - Tag bank select
+     - 2 bits
+     - 3 bits
+   * - Tag SRAMs
+     - 4
+     - 8
+
+The head (16 bits), tail mod 4, slots left (13 bits), the force and pending
+flags, the queue-state record and the configuration SRAMs keep their widths.
+
+The window-full stall moves to 64 past the head. A completion with
+``64 <= d < 2^15`` holds its lane until the head moves. The integration rule
+becomes at most 64 commands of one queue issued and not yet posted, and never
+more than the queue's size less one. A force covers a run of up to 64 entries
+from the head.
+
+The head-pointer fanout doubles and its shift gains a decode level, on paths
+that had less than 91 ps of slack at 1.0 GHz. The raise path from
+``force_queue`` through the window multiplexer and the run length to the
+force flops, which had about 30 ps at SS, now takes the run length over 64
+bits. We close these paths with the levers of the 1.1 GHz grade: SLVT cells
+on critical paths within 32% of the cells, and sizing and buffering on the
+head-pointer fanout.
+
+Planned size
+~~~~~~~~~~~~
+
+The window bits and their set and shift logic double. The figures below are
+the plan's estimate. The first synthesis of the slice at 64 gives the cell
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, synthesized
+     - Window-64 derivative, planned
+   * - Cells per slice
+     - 25,062
+     - about 32,000 (about 6,000 cells and 1,100 registers more)
+   * - Cells in the spine
+     - 13,095
+     - about 13,000, unchanged
+   * - SRAMs per slice
+     - 7
+     - 11 (eight tags, two configuration SRAMs, the register file)
+   * - SRAMs in all
+     - 28
+     - 44
+   * - SRAM power per slice, for IR drop
+     - 30 mW
+     - 54 mW
+   * - SRAM power in all
+     - 120 mW
+     - 216 mW
+
+Floorplan at 64
+~~~~~~~~~~~~~~~
+
+The eleven SRAMs of a slice are 375.2 um tall in all: 336 um of tags and
+39.2 um of the two configuration SRAMs and the register file, against the
+207.2 um of release 1.0's column. Three properties of the macros set the
+arrangement:
+
+- the obstruction covers M1 to M4 over the whole macro,
+- every pin is on M4 along the west edge, over the full height,
+- M5, the slice's only free layer over a macro, runs north-south.
+
+Every macro therefore needs open space to its west, and a macro that stands
+in front of another sends the nets of that one round its ends. We rejected
+two arrangements:
+
+- One column of eleven SRAMs gives a die of about 165 x 772 um. The trunk
+  grows from 216 to 386 um and each branch from 122 to about 213 um, which
+  puts the insertion near 630 ps, past the limit of 595 ps.
+- Two columns at release 1.0's height. Five tags (210 um) do not fit in the
+  209.52 um core, so column A on the outer edge can take only release 1.0's
+  seven SRAMs, and column B the other four tags (168 um), with passages of
+  about 20 um at its ends. Nearly every macro of column A then stands behind
+  column B, the queue-state register file of the one-cycle loop included,
+  with one-cycle tag paths that start 40 to 86 um from a passage.
+
+We make the slice one tag height taller. Column A, on the outer edge, holds
+five tags and the three small SRAMs. Column B stands in the cell area west of
+it and holds three tags, centred, with a passage at each end. The queue-state
+register file and a tag stand at one passage mouth, a configuration SRAM and
+a tag at the other, so at most three tags and one configuration SRAM stand
+behind column B. The gaps between the SRAMs of a column follow release 1.0
+(section Floorplan).
+
+A routing channel of at least 8 um runs between the columns and is counted in
+the core width. It carries M3, and M5 over the channel, since M4 is blocked
+over column B and M6 belongs to the top. The nets of the macros behind column
+B run along it to the passages. About 212 to 276 nets cross the end of column
+B, and at about 35 usable tracks per um they need 6 to 8 um, where the access
+gap beside a macro is 3 um. Overflow in the channel is fixed by widening it,
+and overflow in a passage by moving column B.
+
+The plan estimates the core at about 251 um tall and 75 to 84 um wide, and
+the top at about 215 x 515 um (about 110,000 um2). We derive the figures from
+the SRAM sizes and release 1.0's rules as follows. The floorplan run sets
+them, and the outline joins the locked limits after the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Column A
+     - 250.6 um
+     - 249.2 um of SRAM and seven gaps of four M4 tracks, 0.224 um above an
+       11.2 um SRAM
+   * - Core height
+     - 252.72 um
+     - Column A rounded up to the 2.16 um grid of the die. The plan's 251 um
+       leaves out the gaps and the grid
+   * - Slice die height
+     - 254.88 um
+     - Core and a margin of 1.08 um at each side
+   * - Passages
+     - about 63 um each
+     - Core less column B (three tags and two gaps, 126.4 um), halved
+   * - Cell area
+     - about 5,000 um2
+     - Release 1.0's 3,943 um2 with scan, scaled to 32,000 cells. The plan
+       gives 3,900 to 5,000 um2
+   * - Core area
+     - about 20,900 um2
+     - Cells and 5,856 um2 of SRAM at 52% (18,800 um2 at 3,900 um2 of cells)
+   * - Core width
+     - about 83 um
+     - Core area over the core height. The channel is part of this width
+   * - Top
+     - about 215 x 518 um
+     - Release 1.0's 44.5 um of spine and margins across, and 8.64 um of
+       channel and margins from north to south
+
+The one-cycle paths to the tags behind column B (window check to tag write,
+grant to tag address, tag data to the read register) are the derivative's
+main timing risk. They run up to about 90 um further than in release 1.0. The
+placement trial times them as a path class of their own. The levers, in this
+order:
+
+#. the registers that drive them placed at the passage mouths,
+#. SLVT cells and sizing on these paths,
+#. a write register in front of those banks, in the derivative only, which
+   costs no latency because a slot is read at least two edges after its
+   write (the bank-conflict check moves with it),
+#. column B turned to face east onto a logic strip between the columns.
+
+Clock tree at 64
+~~~~~~~~~~~~~~~~
+
+The taps stay at the middle of each slice's inner edge. The trunk grows by
+about 43 um and each branch by about 22 um, and the slice's own tree reaches
+further across a wider slice. The plan estimates the register insertion at
+about 500 ps (release 1.0: 438.1 ps at SS), against the limit of 595 ps. The
+clock pins of the SRAMs behind column B are reached through the passages and
+come late, and the tree balances them within the skew limit of 100 ps. The
+skew, tap and insertion limits are those of release 1.0.
+
+Power grid at 64
+~~~~~~~~~~~~~~~~
+
+Each 256x64 SRAM still draws 6 mW and each 32x46 SRAM or register file
+2 mW for IR drop, so the SRAM power rises from 30 to 54 mW per slice and from
+120 to 216 mW for the die. Most of it now stands in the outer 45 um of each
+slice, the two columns and the channel. Scaled from
+release 1.0's 0.291% and 2.17%, the slice's drop would reach 0.37 to 0.52% and
+the top's 2.8 to 3.6%, past the shares of 0.5% and 2.5%.
+
+The split stays 0.5% in the slice and 2.5% at the top, and the grid is
+derived again for 216 mW:
+
+- M6 and M7 straps, M8 and M9 straps and the bump sites stand over the SRAM
+  columns,
+- the M5 pitch is finer over column B, as over release 1.0's column,
+- a static IR run on the first placed top comes before the outline is fixed.
+
+Deadline bound at 64
+~~~~~~~~~~~~~~~~~~~~
+
+The four facts of section Deadline bound (writer credit, timer operation
+wait, merge wait, write spacing) do not depend on the depth. The scan round
+and the take-over of a pending force depend on the 32 queues of the slice,
+and the ring ends on the reload. The depth enters through the length of a
+run. A run of at most 64 entries takes at most 18 writes. A run of 64 that
+starts at tail mod 4 = 1 takes 17 (3, fifteen of 4, then 1), against 9 at 32,
+and a ring end that is not on a line end splits one line more. The holding
+run and the forced run are therefore 18 writes of the queue each, each after
+one write of each of the other 31 queues: 576 writes at 21 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Term
+     - Release 1.0
+     - Window 64
+     - Change
+   * - Timestamp register of the slice
+     - 1
+     - 1
+     -
+   * - Scan round
+     - 608
+     - 608
+     -
+   * - Loop and force
+     - 4
+     - 4
+     -
+   * - Writes in flight at the raise
+     - 42
+     - 42
+     -
+   * - Holding run
+     - 6,720
+     - 12,096
+     - 18 writes instead of 10
+   * - Take-over of the pending force
+     - 898
+     - 898
+     -
+   * - Writes in flight at the take-over
+     - 42
+     - 42
+     -
+   * - Forced run
+     - 6,720
+     - 12,096
+     - 18 writes instead of 10
+   * - Ring ends
+     - 48
+     - 48
+     -
+   * - Leaving to interrupt
+     - 8
+     - 8
+     -
+   * - Bound
+     - 15,091
+     - 25,843
+     -
+
+At 64 the interrupt of a deadline force comes at most 25,843 cycles after the
+tick that passes the deadline. Where no force of the queue holds at the
+raise, the holding run, the take-over, its writes in flight and one ring end
+drop out, and the bound is 12,783 cycles. No term of the bound in writes
+depends on the depth, so it stays ``672 + 21 W`` cycles, and it is the
+smaller of the two for ``W`` up to 1,198.
+
+The directed load of the testbench with a forced run of 64 entries from tail
+mod 4 = 1, no ring end in it and coalescing-off writes of the other 31 queues
+has the bound ``1 + 608 + 4 + 42 + 17 x 21 + 527 x 5 + 8 = 3,655`` cycles.
+The bench built at 64 asserts 25,843 cycles and the bound in writes on every
+interrupt of every run.
+
+The timer operation's wait of at most 18 cycles comes from the aged priority
+after 16 cycles and the writer's two-write credit, and not from the run
+length. It stays 18 cycles at 64. We check it again rather than scale it: the
+probe build asserts it in every run of the bench at 64
+(``make bench-probes WINDOW_DEPTH=64``), and the Murphi model of the slot and
+the credit holds no window.
+
+Models at 64
+~~~~~~~~~~~~
+
+The Murphi models never ran at the RTL's depth of 32 either. They take the
+window depth as a constant (2, 3 or 8 in their runs), keep identifiers
+relative to the head, and state every rule they check through that constant:
+the window check, the tag slot (identifier mod the depth), the integration
+rule of at most the depth outstanding, and a force end fixed at most the
+depth from the head. Nothing in them changes between 32 and 64, so their
+results apply to the derivative on the same grounds as to release 1.0, and
+the counterexamples are written for any depth. The timer wait model has no window
+at all. What the models do not cover at 64 is the eight-bank mapping (the
+cycle model keeps release 1.0's four banks, bank = identifier mod 4), the
+widths of the fields above, and the deadline bound, which no model bounds.
+The bench at 64, the equivalence check of the placed slice and the
+derivation above cover these (model checking note, Window-64 derivative).
 
 RTL freeze
 ----------
