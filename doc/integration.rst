@@ -147,3 +147,30 @@ it holds ``post_ready`` low about one cycle in eleven. In clock cycles with
 the link at its rate, a deadline's interrupt therefore comes at most about
 16,600 cycles (15,091 x 11 / 10, 15.1 us) after the tick that passes the
 deadline, which is no longer in time than at 1.0 GHz.
+
+Window-64 derivative
+--------------------
+
+The window-64 derivative (release 1.2) runs at 1.0 GHz and has the ports,
+port delays, register map, clock gating and scan of release 1.0.
+Everything in these notes holds for it, with these changes.
+
+The issuing side may keep up to 64 commands of one queue issued and not yet
+posted, and never more than the queue's size less one. A completion that
+arrives 64 or more identifiers past the head holds its producer's lane into
+that slice, with the same risk of a stall that does not clear as in section
+Outstanding commands. A driver written for release 1.0 keeps within the rule.
+
+A force can now cover a run of 64 entries. A deadline's interrupt therefore
+comes at most 25,843 cycles (25.8 us at 1 GHz) after the timestamp tick that
+passes the deadline, under the conditions of section Interrupt coalescing and
+with an earlier force of the queue still posting a run of 64 entries. Without
+such a force it is 12,783 cycles, and for a lightly loaded slice it stays
+``672 + 21 W`` cycles. The derivation is in the Fallow-CAE specification,
+section Window-64 derivative.
+
+The slice is taller and wider, since it holds eleven SRAMs in two columns.
+By the plan's estimate, refined in the specification (section Window-64
+derivative), the die is about 215 x 518 um against release 1.0's 177.552 x
+432.000 um. The outline is fixed by the first full pass of the derivative
+and then locked. The ports keep their edges (section Ports and timing).

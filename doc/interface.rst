@@ -602,3 +602,42 @@ The bound is not kept when more writes are ready than one per cycle.
 Outside these cases neither the latency nor the rate at which a slice takes
 completions is bounded. A completion may wait in its lane while the slice
 reads the tags of earlier writes.
+
+Window-64 derivative
+--------------------
+
+The window-64 derivative (release 1.2) has the ports, record formats,
+registers, wait states, reset behaviour and latency of release 1.0, at
+1.0 GHz. Its window depth is 64, and these figures differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Window-64 derivative
+   * - Window depth in Completion acceptance and errors
+     - 32
+     - 64
+   * - Completion held (its lane stalls until the head moves)
+     - ``32 <= d < 2^15``
+     - ``64 <= d < 2^15``
+   * - Commands of one queue issued and not yet posted (integration notes)
+     - at most 32, and at most the queue's size less one
+     - at most 64, and at most the queue's size less one
+   * - Longest run that a force covers
+     - 32 entries
+     - 64 entries
+   * - Deadline tick to the interrupt of its force
+     - at most 15,091 cycles
+     - at most 25,843 cycles
+   * - The same, where no force of the queue holds when the deadline's force
+       is raised
+     - at most 7,407 cycles
+     - at most 12,783 cycles
+   * - The same, for a lightly loaded slice
+     - ``672 + 21 W`` cycles
+     - ``672 + 21 W`` cycles
+
+The deadline figures hold under the conditions of section Coalescing. The
+outline is larger than release 1.0's, and the integration notes give it.
