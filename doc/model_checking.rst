@@ -402,3 +402,36 @@ specification.
   and not by the post.
 - A reload from the queue-state loop sets slots left to the ring length and
   tail mod 4 to 0.
+
+Window-64 derivative
+--------------------
+
+The derivative raises the RTL's window depth from 32 to 64 and its tag banks
+from four to eight. No model file changes and no model reads the RTL, so we
+did not run the models again for it.
+
+None of the models ran at the RTL's depth of 32 either. The message and cycle
+models take the depth as the constant ``WINDOW_DEPTH`` (2, 3 or 8 in the
+runs above), keep identifiers relative to the head, and state every rule
+they check through that constant: the window check, the tag slot
+(identifier mod ``WINDOW_DEPTH``), the depth rule and a force end fixed at
+most ``WINDOW_DEPTH`` from the head. At 64 the RTL follows the same rules with
+64 in place of 32, so the results carry over to the derivative on the same
+grounds as to release 1.0, and the counterexamples in ``tests/cases`` are
+written for any depth. ``timer_wait.m`` holds no window, queue or tag, and
+its bound of 18 cycles stands as it is.
+
+The models do not cover these parts of the derivative:
+
+- The eight banks. The cycle model keeps release 1.0's four banks, bank =
+  identifier mod 4. Its checks that no tag bank is read and written in one
+  cycle and that a grant reads only slots that hold its identifiers rest on
+  four consecutive identifiers lying in four different banks, which holds for
+  identifier mod 8 as well. The bank select, the rows and the read
+  multiplexing at 64 are left to the bench at 64 and the equivalence check of
+  the derivative's placed slice.
+- The widths of the fields that grow at 64 (window, force length, offsets).
+  The models use whole ranges and cannot overflow.
+- The deadline bound at 64. No model bounds the time to an interrupt
+  (section Timer wait bound). The specification derives it for a run of 64
+  entries, and the bench at 64 asserts it.
