@@ -366,3 +366,136 @@ were locked.
        plusarg.
      - Power check in the top's sign-off of the grade, workload at 909 ps
        (runs/release.rst, Release 1.1)
+
+Window-64 derivative
+--------------------
+
+The plan for the window-64 derivative (release 1.2) was reviewed against the
+requirements and the whole plan, in ordinary operation, at its limits and
+across mode changes, and against the budgets, with the ASAP7 LEF sizes and
+pin positions of the three SRAMs. The plan was corrected as below before the
+derivative's limits were locked. The checks and runs in the last column are
+planned and have not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - The first plan kept release 1.0's core height and put three tags and
+       the three small SRAMs in column B. These fill 165.2 um of column B,
+       which leaves five tags (210 um) for column A, more than the core holds.
+       The only split that fits has release 1.0's seven SRAMs in column A and
+       four tags in column B, and then the queue-state register file stands
+       behind column B.
+     - The slice grows by one tag height (core about 251 um). Column A holds
+       five tags and the three small SRAMs, column B three tags with a
+       passage of about 62 um at each end. The queue-state register file and
+       a configuration SRAM stand at passage mouths.
+     - ``make floorplan-check WINDOW_DEPTH=64`` (columns, order, passages,
+       orientation); placement record (runs/window64-slice.rst)
+   * - D2
+     - serious
+     - A tag of column A behind column B has its pins 40 to 86 um from a
+       passage. Its one-cycle paths (window check to tag write, grant to tag
+       address) gain 105 to 197 um of wire, 42 to 124 ps, where release 1.0
+       had 130 tag-pin endpoints with less than 91 ps of slack and a worst of
+       31.2 ps.
+     - A column B of three tags (D1) bounds the detour to about 90 um. The
+       placement trial times the paths to the banks behind column B as a
+       class of their own. Levers in order: driving registers at the passage
+       mouths, SLVT and sizing, a write register in front of those banks in
+       the derivative only (no latency cost), and last column B turned to
+       face a logic strip.
+     - ``make flat-timing WINDOW_DEPTH=64`` on the placement trial, class
+       of the tags behind column B (runs/window64-slice.rst,
+       runs/window64-top.rst)
+   * - D3
+     - serious
+     - The top instantiates its slices without overrides, so a bench or an
+       equivalence run that sets 64 only in synthesis elaborates 32-deep
+       slices. Queue 0 with head 0 that gets identifier 40 and then 0 to 39
+       has 41 commands outstanding, which the rule of 64 allows, and on
+       32-deep slices the flash lane stalls for good. The 64-deep netlist
+       (eight tag SRAMs, 2,048 window flops) cannot match 32-deep RTL in the
+       equivalence check.
+     - One make variable carries the depth to synthesis, the simulator, the
+       RTL side of the equivalence check and the derivative's sign-off
+       configurations. The bench stops at time zero when the slices' depth
+       differs from its own. The depth-32 netlists stay bit-equal.
+     - Bench at 64 in the sign-off of both derivative configurations
+       (runs/window64-signoff.rst); ``make equivalence-slice
+       WINDOW_DEPTH=64``; the depth check seen to fail once on a mismatched
+       build; ``make digests`` and
+       ``make digests GRADE=1100mhz`` on rebuilds of release 1.0 and of the
+       1.1 GHz grade
+   * - D4
+     - serious
+     - M4 is blocked over column B and M6 belongs to the top, so the nets of
+       column A behind column B can run north-south only on M3 and on M5 over
+       the channel, about 35 usable tracks per um. About 212 to 276 nets cross
+       the end of column B and need 6 to 8 um, against an access gap of
+       3 um. A taller slice does not widen that cut.
+     - A channel of at least 8 um, counted in the core width. Overflow in the
+       channel is fixed by widening it, overflow in a passage by moving
+       column B.
+     - Global-route overflow of the derivative's slice
+       (runs/window64-slice.rst); ``make floorplan-check WINDOW_DEPTH=64``
+       (channel width)
+   * - D5
+     - serious
+     - SRAM power rises from 30 to 54 mW a slice and from 120 to 216 mW in
+       all, most of it in the outer 45 um of each slice, where one bump area
+       of 50 x 50 um holds about 8.6 um of logic against 33 um in release
+       1.0. Scaled from release 1.0, the top reaches 2.8 to 3.6% and the
+       slice 0.37 to 0.52%, past the 2.5% share and the 3% in total.
+     - The grid is derived again for 216 mW: M6 and M7 straps, M8 and M9
+       straps and bump sites over the SRAM columns, a finer M5 pitch over
+       column B, and a static IR run on the first placed top before the
+       outline is fixed. The split stays 0.5% and 2.5%.
+     - IR drop in the sign-off of both derivative levels
+       (runs/window64-signoff.rst); static IR of the first placed top
+       (runs/window64-top.rst)
+   * - D6
+     - minor
+     - The cell area was taken as 5,000 um2. Release 1.0's 0.26 points of
+       utilization per 1% of cell area and the added scan flops give about
+       3,900 um2, and a core sized from 5,000 um2 would come out near 47%.
+     - The plan gives 3,900 to 5,000 um2, and the first synthesis sets the
+       core at 52%.
+     - ``make floorplan-check WINDOW_DEPTH=64`` (utilization)
+   * - D7
+     - minor
+     - The clock estimate left out the slice's tree. The SRAM clock pins of
+       column A behind column B are reached through the passages, and one
+       growth step of 42 um adds trunk and branch wire.
+     - Register insertion estimated at about 500 ps with the taps in place.
+       The SRAM clock pins behind column B are balanced within the skew
+       limit.
+     - ``make clock-report WINDOW_DEPTH=64``
+   * - D8
+     - minor
+     - The plan said that the timer wait rests on the run length. It comes
+       from the age rule and the two-write credit. The deadline bound does
+       rest on it, since a forced run of 64 at tail mod 4 = 1 takes 17 writes
+       instead of 9.
+     - The deadline bound is derived again for 64 (specification, Window-64
+       derivative). The timer wait is checked again, not scaled.
+     - Deadline assertion of the bench at 64; ``make bench-probes
+       WINDOW_DEPTH=64``
+   * - D9
+     - minor
+     - The head-pointer fanout doubles and its shift gains a decode level, on
+       paths that had less than 91 ps of slack at 1.0 GHz, and the plan named
+       no lever for them.
+     - The levers of the 1.1 GHz grade apply at 1.0 GHz: SLVT on critical
+       paths within 32% of the cells, and sizing and buffering on the
+       head-pointer fanout.
+     - ``make flat-timing WINDOW_DEPTH=64`` on the placement trial,
+       inside-slice class (runs/window64-slice.rst, runs/window64-top.rst)

@@ -1271,19 +1271,14 @@ the credit holds no window.
 Models at 64
 ~~~~~~~~~~~~
 
-The Murphi models never ran at the RTL's depth of 32 either. They take the
-window depth as a constant (2, 3 or 8 in their runs), keep identifiers
-relative to the head, and state every rule they check through that constant:
-the window check, the tag slot (identifier mod the depth), the integration
-rule of at most the depth outstanding, and a force end fixed at most the
-depth from the head. Nothing in them changes between 32 and 64, so their
-results apply to the derivative on the same grounds as to release 1.0, and
-the counterexamples are written for any depth. The timer wait model has no window
-at all. What the models do not cover at 64 is the eight-bank mapping (the
-cycle model keeps release 1.0's four banks, bank = identifier mod 4), the
-widths of the fields above, and the deadline bound, which no model bounds.
-The bench at 64, the equivalence check of the placed slice and the
-derivation above cover these (model checking note, Window-64 derivative).
+The Murphi models ran at windows of 2, 3 and 8, never at 32 or 64. They keep
+identifiers relative to the head and state every rule they check through the
+window depth, so their results apply to the derivative on the same grounds as
+to release 1.0. The timer wait model has no window at all. The models do not
+cover the eight-bank mapping (the cycle model keeps four banks), the field
+widths above or the deadline bound. The bench at 64, the equivalence check of
+the placed slice and the derivation above cover these (model checking note,
+Window-64 derivative).
 
 RTL freeze
 ----------
