@@ -1076,10 +1076,10 @@ two arrangements:
 - One column of eleven SRAMs gives a die of about 165 x 772 um. The trunk
   grows from 216 to 386 um and each branch from 122 to about 213 um, which
   puts the insertion near 630 ps, past the limit of 595 ps.
-- Two columns at release 1.0's height. Five tags (210 um) do not fit in the
-  209.52 um core, so column A on the outer edge can take only release 1.0's
-  seven SRAMs, and column B the other four tags (168 um), with passages of
-  about 20 um at its ends. Nearly every macro of column A then stands behind
+- Two columns at release 1.0's height do not work. Five tags (210 um) do
+  not fit in the 209.52 um core, so column A on the outer edge can take only
+  release 1.0's seven SRAMs, and column B the other four tags (168 um), with
+  passages of about 20 um at its ends. Nearly every macro of column A then stands behind
   column B, the queue-state register file of the one-cycle loop included,
   with one-cycle tag paths that start 40 to 86 um from a passage.
 
@@ -1170,9 +1170,10 @@ Power grid at 64
 Each 256x64 SRAM still draws 6 mW and each 32x46 SRAM or register file
 2 mW for IR drop, so the SRAM power rises from 30 to 54 mW per slice and from
 120 to 216 mW for the die. Most of it now stands in the outer 45 um of each
-slice, the two columns and the channel. Scaled from
-release 1.0's 0.291% and 2.17%, the slice's drop would reach 0.37 to 0.52% and
-the top's 2.8 to 3.6%, past the shares of 0.5% and 2.5%.
+slice, the two columns and the channel. Scaled from release 1.0's 0.291%
+and 2.17%, the slice's drop would reach 0.37 to 0.52% and the top's 2.8 to
+3.6%, so the top would pass its share of 2.5% and the slice could reach its
+0.5%.
 
 The split stays 0.5% in the slice and 2.5% at the top, and the grid is
 derived again for 216 mW:
@@ -1192,8 +1193,9 @@ and the ring ends on the reload. The depth enters through the length of a
 run. A run of at most 64 entries takes at most 18 writes. A run of 64 that
 starts at tail mod 4 = 1 takes 17 (3, fifteen of 4, then 1), against 9 at 32,
 and a ring end that is not on a line end splits one line more. The holding
-run and the forced run are therefore 18 writes of the queue each, each after
-one write of each of the other 31 queues: 576 writes at 21 cycles.
+run and the forced run therefore take 18 writes of the queue each, and each
+of these follows one write of each of the other 31 queues, which gives 576
+writes at 21 cycles per run.
 
 .. list-table::
    :header-rows: 1
@@ -1263,8 +1265,8 @@ interrupt of every run.
 
 The timer operation's wait of at most 18 cycles comes from the aged priority
 after 16 cycles and the writer's two-write credit, and not from the run
-length. It stays 18 cycles at 64. We check it again rather than scale it: the
-probe build asserts it in every run of the bench at 64
+length. It stays 18 cycles at 64. We check it again rather than scale it.
+The probe build asserts it in every run of the bench at 64
 (``make bench-probes WINDOW_DEPTH=64``), and the Murphi model of the slot and
 the credit holds no window.
 
