@@ -976,6 +976,10 @@ keeps its 256 rows. A write covers at most four consecutive slots, and these
 lie in four different banks, across the identifier wrap too, since 2^16 is a
 multiple of 8. The grant therefore still reads every entry of a write in one
 cycle, and a lane waits only while its own bank is read at the coming edge.
+The data stage keeps its four lanes. Lane ``l`` takes the one of banks ``l``
+and ``l + 4`` that the write has read, chosen by the head's slot, so a 2:1
+multiplexer stands between the tag read data and the data register, and all
+eight banks' read data (504 bits) run to it.
 
 ``window_bitmap`` holds 64 window bits per queue, 2,048 flops in the slice.
 These fields depend on the depth:
