@@ -43,7 +43,7 @@ The window depth ``WINDOW_DEPTH`` is 32, a parameter default of
 ``cae_slice``. Depths of 32 and 64 are built and verified. A depth of 16,
 which the requirements also accept, is not implemented: the ring writer reads
 the four entries of a write from four banks in one cycle, and 16 gives only
-two banks. It sets the tag SRAMs per slice at
+two banks. The depth sets the tag SRAMs per slice at
 ``WINDOW_DEPTH / 8`` and the bitmap at ``32 x WINDOW_DEPTH`` flops. At 32 the
 slice has four tag SRAMs, three state and configuration SRAMs and the
 seven-SRAM column of the floorplan.
