@@ -40,8 +40,21 @@ export POST_FLOORPLAN_TCL = flow/cae_slice/floorplan.tcl
 # SRAM column, north to south: tag 0 to 3, then configuration A, queue state and configuration B. The tag read
 # data all go north to the ring writer, so the four tag SRAMs stand together at the north end and the narrow
 # SRAMs at the south end, next to the configuration pins.
+ifeq ($(WINDOW_DEPTH),)
 export SRAM_COLUMN ?= u_tag_table.g_bank?0?.* u_tag_table.g_bank?1?.* u_tag_table.g_bank?2?.* u_tag_table.g_bank?3?.* \
                       u_config_store.u_sram_a.* u_queue_state.u_regfile.* u_config_store.u_sram_b.*
+else
+# The window-64 derivative has eight tag banks in two columns, each listed north to south. Column A on the east
+# edge holds five tags and the narrow SRAMs, with a tag and configuration A at the north passage and the queue
+# state and a tag at the south passage. Column B stands west of it, centred, SRAM_CHANNEL away. The writer
+# reads banks l and l + 4 into data lane l, so each pair stands at one end of the slice: 0 and 4 at the north
+# passage, 3 and 7 at the south passage, 1 behind column B with 5 at its north end, and 2 and 6 in column B.
+export SRAM_COLUMN ?= u_tag_table.g_bank?0?.* u_config_store.u_sram_a.* u_tag_table.g_bank?4?.* \
+                      u_tag_table.g_bank?1?.* u_config_store.u_sram_b.* u_tag_table.g_bank?3?.* \
+                      u_queue_state.u_regfile.* u_tag_table.g_bank?7?.*
+export SRAM_COLUMN_B ?= u_tag_table.g_bank?5?.* u_tag_table.g_bank?2?.* u_tag_table.g_bank?6?.*
+export SRAM_CHANNEL  = 8.0
+endif
 export SRAM_HALO            = 2.16
 export SRAM_GAP             = 0.192
 export MACRO_PLACEMENT_TCL  = flow/cae_slice/macros.tcl

@@ -1,8 +1,9 @@
 # OUTLINE
 # The core is sized so that standard cells and SRAMs fill SLICE_UTILIZATION of it. Each flop counts at the
-# area of its scan twin, which replaces it after the floorplan. The height is the SRAM column's, with each SRAM
-# and each gap rounded up to whole M4 tracks and one track for the start, then rounded up to whole rows. The die
-# is kept on a 2.16 um grid (rows and M4 tracks), so that mirrored copies at the top stay on track.
+# area of its scan twin, which replaces it after the floorplan. The height is that of the SRAM column on the east
+# edge (SRAM_COLUMN), with each SRAM and each gap rounded up to whole M4 tracks and one track for the start, then
+# rounded up to whole rows. The die is kept on a 2.16 um grid (rows and M4 tracks), so that mirrored copies at
+# the top stay on track.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,6 +17,9 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set track 0.048
 set gap [expr {ceil($::env(SRAM_GAP) / $track - 1e-6) * $track}]
 
+source flow/cae_slice/columns.tcl
+set column [::column_macros $::env(SRAM_COLUMN)]
+
 set cell_area 0.0
 set sram_area 0.0
 set column_height $track
@@ -24,6 +28,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set sram_area [expr {$sram_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {$inst ni $column} continue
         set height [expr {ceil([$master getHeight] / double($dbu) / $track - 1e-6) * $track}]
         set column_height [expr {$column_height + $height}]
         incr srams

@@ -17,30 +17,48 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -off
 # COLUMN STRAPS
 # Over the SRAM column a second set of pairs stands midway between those of the core, which halves the M5 pitch
 # there. The SRAMs take their supply through M4 rails between the straps, and at 2.976 um the register file
-# dropped 0.53% (VDD) and 0.56% (VSS) against the slice's 0.5%.
+# dropped 0.53% (VDD) and 0.56% (VSS) against the slice's 0.5%. Column B, where there is one, gets the same
+# pitch over its own width, and the channel between the columns keeps the core's pitch for its signal wires.
+source flow/cae_slice/columns.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set column_west [$core xMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set column_west [expr {min($column_west, [[$inst getBBox] xMin])}]
+
+proc ::column_straps {west east} {
+    set pitch 2.976
+    set pair 0.312
+    set offset [expr {1.5 + $pitch / 2}]
+    set offset [expr {$offset + ceil(($west - $offset) / $pitch) * $pitch}]
+    set pairs [expr {int(floor(($east - $pair - $offset) / $pitch)) + 1}]
+    if {$pairs < 1} {
+        utl::error FLW 940 "no room for column straps between [format %.3f $west] and [format %.3f $east] um"
     }
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $offset \
+        -number_of_straps [expr {2 * $pairs}] -extend_to_core_ring
+    return [list $pairs $offset]
 }
-set pitch 2.976
-set pair 0.312
-set offset [expr {1.5 + $pitch / 2}]
-set west [expr {($column_west - [$core xMin]) / double($dbu)}]
-set east [expr {[$core dx] / double($dbu) - $pair}]
-set offset [expr {$offset + ceil(($west - $offset) / $pitch) * $pitch}]
-set pairs [expr {int(floor(($east - $offset) / $pitch)) + 1}]
-if {$pairs < 1} {
-    utl::error FLW 940 "no room for column straps between [format %.3f $west] and [format %.3f $east] um"
+
+set column_west [$core xMax]
+foreach inst [::column_macros $::env(SRAM_COLUMN)] {
+    set column_west [expr {min($column_west, [[$inst getBBox] xMin])}]
 }
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $offset \
-    -number_of_straps [expr {2 * $pairs}] -extend_to_core_ring
+lassign [::column_straps [expr {($column_west - [$core xMin]) / double($dbu)}] [expr {[$core dx] / double($dbu)}]] \
+    pairs offset
 utl::info FLW 941 [format "Column straps: %d pairs from %.3f um, over the column from %.3f um" \
     $pairs [expr {$offset + [$core xMin] / double($dbu)}] [expr {$column_west / double($dbu)}]]
+
+if {[info exists ::env(SRAM_COLUMN_B)]} {
+    set west [$core xMax]
+    set east [$core xMin]
+    foreach inst [::column_macros $::env(SRAM_COLUMN_B)] {
+        set west [expr {min($west, [[$inst getBBox] xMin])}]
+        set east [expr {max($east, [[$inst getBBox] xMax])}]
+    }
+    lassign [::column_straps [expr {($west - [$core xMin]) / double($dbu)}] \
+        [expr {($east - [$core xMin]) / double($dbu)}]] pairs offset
+    utl::info FLW 942 [format "Column B straps: %d pairs from %.3f um, over the column from %.3f to %.3f um" \
+        $pairs [expr {$offset + [$core xMin] / double($dbu)}] [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
