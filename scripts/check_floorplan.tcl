@@ -18,15 +18,37 @@ proc check {condition text} {
 }
 
 # FLOW SETTINGS
-# Variables of the level's config.mk, with continuation lines joined.
+# Variables of the level's config.mk, with continuation lines joined. Conditionals on a variable being empty
+# (ifeq or ifneq against nothing, with else) follow the values that make exported, so that the check reads the
+# settings of the configuration it checks. Any other conditional stops the check.
 proc read_config {file} {
     set text [read [open $file]]
     regsub -all {\\\n} $text " " text
     set settings {}
+    set stack {}
+    set active 1
     foreach line [split $text \n] {
-        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+        if {[regexp {^\s*(ifeq|ifneq)\s} $line]} {
+            if {![regexp {^\s*(ifeq|ifneq)\s+\(\$\((\w+)\),\s*\)\s*$} $line -> kind name]} {
+                error "$file: conditional not understood: $line"
+            }
+            set value [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+            set holds [expr {($value eq "") == ($kind eq "ifeq")}]
+            lappend stack [list $active $holds]
+            set active [expr {$active && $holds}]
+        } elseif {[regexp {^\s*else\s*$} $line]} {
+            lassign [lindex $stack end] outer holds
+            set stack [lreplace $stack end end [list $outer [expr {!$holds}]]]
+            set active [expr {$outer && !$holds}]
+        } elseif {[regexp {^\s*endif\s*$} $line]} {
+            set active [lindex $stack end 0]
+            set stack [lrange $stack 0 end-1]
+        } elseif {$active && [regexp {^\s*export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
             dict set settings $name [string trim $value]
         }
+    }
+    if {[llength $stack] > 0} {
+        error "$file: conditional without endif"
     }
     return $settings
 }
@@ -165,18 +187,34 @@ if {$level eq "cae_slice"} {
 # MACROS
 if {$level eq "cae_slice"} {
     set halo [expr {round([dict get $config SRAM_HALO] * $dbu)}]
-    set column {}
-    foreach pattern [dict get $config SRAM_COLUMN] {
-        set found {}
-        foreach inst $macros {
-            if {[string match $pattern [plain [$inst getName]]]} {
-                lappend found $inst
+    proc column_of {patterns} {
+        global macros
+        set column {}
+        foreach pattern $patterns {
+            set found {}
+            foreach inst $macros {
+                if {[string match $pattern [plain [$inst getName]]]} {
+                    lappend found $inst
+                }
             }
+            check {[llength $found] == 1} "one SRAM matches $pattern"
+            lappend column [lindex $found 0]
         }
-        check {[llength $found] == 1} "one SRAM matches $pattern"
-        lappend column [lindex $found 0]
+        return $column
     }
-    check {[llength $macros] == 7} "seven SRAMs"
+    set column [column_of [dict get $config SRAM_COLUMN]]
+    set column_b {}
+    if {[dict exists $config SRAM_COLUMN_B]} {
+        set column_b [column_of [dict get $config SRAM_COLUMN_B]]
+    }
+    if {[info exists ::env(WINDOW_DEPTH)] && $::env(WINDOW_DEPTH) ne ""} {
+        set expected [expr {$::env(WINDOW_DEPTH) / 8 + 3}]
+        check {[llength $macros] == $expected && [llength $column] + [llength $column_b] == $expected} \
+            "$expected SRAMs, [llength $column] in column A and [llength $column_b] in column B"
+        check {[llength $column_b] > 0} "the derivative has a column B"
+    } else {
+        check {[llength $macros] == 7} "seven SRAMs"
+    }
     # Each SRAM stands at least SRAM_GAP below the one above it, with its pins on the M4 tracks.
     set gap [expr {round([dict get $config SRAM_GAP] * $dbu)}]
     set track [expr {round(0.048 * $dbu)}]
@@ -197,11 +235,114 @@ if {$level eq "cae_slice"} {
         set above $box
     }
 
+    # Column B: the same order, gaps and tracks, in R0 so that its pins face west, with one east edge.
+    if {[llength $column_b] > 0} {
+        set above ""
+        set back [[[lindex $column_b 0] getBBox] xMax]
+        set low [$core yMax]
+        set high [$core yMin]
+        set west [$core xMax]
+        set east_b [$core xMin]
+        foreach inst $column_b {
+            set name [plain [$inst getName]]
+            set box [$inst getBBox]
+            check {[$inst getOrient] eq "R0"} "$name in R0, pins facing west"
+            if {$above eq ""} {
+                check {[$box yMax] <= [$core yMax]} "$name within the core"
+            } else {
+                set space [expr {[$above yMin] - [$box yMax]}]
+                check {$space >= $gap} [format "%s %.3f um below the SRAM above it, at least %.3f" $name [um $space] [um $gap]]
+            }
+            check {[$box yMin] % $track == 0} "$name on an M4 track"
+            check {[$box xMax] == $back} [format "%s east edge at %.3f um, column B's at %.3f" $name [um [$box xMax]] [um $back]]
+            check {[$box xMin] - $halo >= [$core xMin]} "$name and its halo within the core"
+            set low [expr {min($low, [$box yMin])}]
+            set high [expr {max($high, [$box yMax])}]
+            set west [expr {min($west, [$box xMin])}]
+            set east_b [expr {max($east_b, [$box xMax])}]
+            set above $box
+        }
+
+        # Channel: from column B's east edge to the west edge of the SRAMs of column A beside it.
+        set front [$core xMax]
+        set behind {}
+        set mouths {south {} north {}}
+        foreach inst $column {
+            set box [$inst getBBox]
+            if {[$box yMax] > $low && [$box yMin] < $high} {
+                set front [expr {min($front, [$box xMin])}]
+                lappend behind $inst
+            } elseif {[$box yMax] <= $low} {
+                dict lappend mouths south $inst
+            } else {
+                dict lappend mouths north $inst
+            }
+        }
+        set channel [um [expr {$front - $east_b}]]
+        check {$channel >= 8.0 && $channel >= [dict get $config SRAM_CHANNEL]} \
+            [format "channel of %.3f um between the columns, at least 8 and SRAM_CHANNEL" $channel]
+
+        # Passages: column B centred, with equal passages of at least 60 um at both ends.
+        set south [um [expr {$low - [$core yMin]}]]
+        set north [um [expr {[$core yMax] - $high}]]
+        check {$south >= 60.0 && $north >= 60.0 && abs($north - $south) <= 0.5} \
+            [format "passages of %.3f um (south) and %.3f um (north), at least 60 and equal within 0.5" $south $north]
+
+        # Behind column B: at most three tags and one configuration SRAM, and never the queue-state register file.
+        # The register file and a tag stand at one passage, a configuration SRAM and a tag at the other.
+        set kinds {}
+        foreach inst $behind {
+            dict lappend kinds [[$inst getMaster] getName] [plain [$inst getName]]
+        }
+        set tags [expr {[dict exists $kinds fakeram_256x64] ? [llength [dict get $kinds fakeram_256x64]] : 0}]
+        set configs [expr {[dict exists $kinds fakeram_32x46] ? [llength [dict get $kinds fakeram_32x46]] : 0}]
+        set files [expr {[dict exists $kinds fakeregfile_32x46] ? [llength [dict get $kinds fakeregfile_32x46]] : 0}]
+        check {$tags <= 3 && $configs <= 1 && $files == 0} \
+            "behind column B: $tags tags, $configs configuration SRAMs, $files register files (at most 3, 1, 0)"
+        set ends {}
+        foreach side {south north} {
+            set masters [lmap inst [dict get $mouths $side] { [$inst getMaster] getName }]
+            set has_tag [expr {"fakeram_256x64" in $masters}]
+            set has_config [expr {"fakeram_32x46" in $masters}]
+            set has_file [expr {"fakeregfile_32x46" in $masters}]
+            dict set ends $side [expr {$has_tag ? ($has_file ? "file" : ($has_config ? "config" : "tag")) : "none"}]
+        }
+        check {[lsort [dict values $ends]] eq {config file}} \
+            "a tag with the register file at one passage and with a configuration SRAM at the other ($ends)"
+
+        # Routing obstructions close the gaps inside column B on M2 and M4, the layers that cross it.
+        set stack [lsort -integer -index 1 [lmap inst $column_b { list $inst [[$inst getBBox] yMin] }]]
+        foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+            set bottom [[[lindex $lower 0] getBBox] yMax]
+            set top [[[lindex $upper 0] getBBox] yMin]
+            set closed {}
+            foreach obstruction [$block getObstructions] {
+                set box [$obstruction getBBox]
+                if {[$box yMin] <= $bottom && [$box yMax] >= $top && [$box xMax] >= $east_b &&
+                    [$box xMin] <= $west + round(0.5 * $dbu)} {
+                    lappend closed [[$box getTechLayer] getName]
+                }
+            }
+            set name [plain [[lindex $upper 0] getName]]
+            check {"M2" in $closed && "M4" in $closed} "the gap below $name is closed on M2 and M4 ([lsort -unique $closed])"
+        }
+
+        # No standard cell in column B's span between its west edge and column A.
+        set crowd 0
+        foreach inst $cells {
+            set cell [$inst getBBox]
+            if {[$cell xMax] > $west && [$cell xMin] < $front && [$cell yMax] > $low - $halo && [$cell yMin] < $high + $halo} {
+                incr crowd
+            }
+        }
+        check {$crowd == 0} "no cell in column B or the channel ($crowd found)"
+    }
+
     # Keep-outs: no standard cell within the halo west, north and south of an SRAM.
     set intruders 0
     foreach inst $cells {
         set cell [$inst getBBox]
-        foreach sram $column {
+        foreach sram [concat $column $column_b] {
             set box [$sram getBBox]
             if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] &&
                 [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
