@@ -5,19 +5,43 @@ package cae_model_pkg;
   // SIZES
   localparam int QUEUES       = 128;
   localparam int SLICES       = 4;
+  localparam int LOCAL_QUEUES = QUEUES / SLICES;
+`ifdef CAE_WINDOW_DEPTH
+  localparam int WINDOW_DEPTH = `CAE_WINDOW_DEPTH;
+`else
   localparam int WINDOW_DEPTH = 32;
+`endif
+  localparam int TAG_BANKS    = WINDOW_DEPTH / 8;
   localparam int IRQ_DEPTH    = 4;
   localparam int SETTLE       = 64;     // cycles from a port transfer to the drop counter
   localparam int SCAN_CYCLES  = 64;     // deadline scan and force pipeline
-  localparam int POST_SLACK   = 4000;   // backlog allowance, in cycles with both readies high
+  localparam int POST_SLACK   = 125 * WINDOW_DEPTH;   // backlog allowance, in cycles with both readies high
   localparam int COVER_SLACK  = 600;
 
   // Deadline force bound (specification, Deadline bound), in cycles with both readies high
   localparam int DEADLINE_ARRIVAL   = 80;     // completion at the pins to the count's first update
   localparam int DEADLINE_TO_IRQ    = 672;    // tick that passes the deadline to the interrupt
   localparam int DEADLINE_PER_WRITE = 21;     // added for each write of the slice
-  localparam int DEADLINE_CYCLES    = 15091;  // the same in cycles alone, at the worst load
-  localparam int DEADLINE_LOAD      = 2247;   // the same for the directed load of the merge run
+
+  // Terms of the bound in cycles alone. A run of a full window from tail mod 4 = 1
+  // takes RUN_WRITES writes, and a ring end inside a line adds one.
+  localparam int RUN_WRITES       = WINDOW_DEPTH / 4 + 1;
+  localparam int RUN_WRITES_MAX   = RUN_WRITES + 1;
+  localparam int WRITE_URGENT     = 5;      // slice output cycles of a coalescing-off write
+  localparam int WRITE_COALESCING = 21;     // and of a write of a coalescing queue
+  localparam int SCAN_ROUND       = LOCAL_QUEUES * 19;
+  localparam int TAKE_OVER        = 2 + LOCAL_QUEUES * 28;
+  localparam int RAISE_CYCLES     = 1 + SCAN_ROUND + 4 + 2 * WRITE_COALESCING;
+  localparam int FORCED_RUN       = RUN_WRITES_MAX * LOCAL_QUEUES * WRITE_COALESCING;
+  localparam int RING_ENDS        = 2 * (3 + WRITE_COALESCING);
+  localparam int LEAVE_TO_IRQ     = 8;
+
+  // the bound at the worst load, a force holding at the raise
+  localparam int DEADLINE_CYCLES  = RAISE_CYCLES + FORCED_RUN + TAKE_OVER + 2 * WRITE_COALESCING + FORCED_RUN +
+                                    RING_ENDS + LEAVE_TO_IRQ;
+  // the same for the directed load of the merge run, whose neighbours post coalescing-off writes
+  localparam int DEADLINE_LOAD    = RAISE_CYCLES + RUN_WRITES * (WRITE_COALESCING + (LOCAL_QUEUES - 1) * WRITE_URGENT) +
+                                    LEAVE_TO_IRQ;
 
   typedef enum int {
     OUT_ACCEPT,      // enters the window at once

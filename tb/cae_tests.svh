@@ -199,7 +199,7 @@ task automatic test_latency();
   for (int k = 0; k < 4; k++)
     for (int j = 0; j < 4; j++) begin
       slice_queues[k][j] = 4 * (2 * j + 1) + k;
-      queue_open(slice_queues[k][j], 64, 1'b0, 0, 0, 16'(rnd()));
+      queue_open(slice_queues[k][j], 2 * WINDOW_DEPTH, 1'b0, 0, 0, 16'(rnd()));
     end
   m.track_latency = 1'b1;
 
@@ -386,8 +386,8 @@ endtask
 task automatic test_reorder();
   bit [31:0] value;
 
-  // R1 with head 100 and window 32
-  queue_open(5, 64, 1'b0, 0, 0, 16'd100);
+  // R1 with head 100 and a full window
+  queue_open(5, 2 * WINDOW_DEPTH, 1'b0, 0, 0, 16'd100);
   queue_open(4, 64, 1'b0, 0, 0, 16'(rnd()));
   queue_open(6, 64, 1'b0, 0, 0, 16'(rnd()));
   queue_open(7, 64, 1'b0, 0, 0, 16'(rnd()));
@@ -1029,7 +1029,7 @@ task automatic full_operation_buffer();
   queue_open(counted, 64, 1'b1, 15, 255, 16'(rnd()));
   // Single entries in tag bank 0, so that the lanes pass the posts' tag reads.
   for (int q = 45; q < QUEUES; q += 4) begin
-    queue_open(q, 64, 1'b0, 0, 0, 16'(rnd()) & 16'hfffc);
+    queue_open(q, 64, 1'b0, 0, 0, 16'(rnd()) & ~16'(TAG_BANKS - 1));
     backlog.push_back(q);
   end
 
@@ -1276,16 +1276,18 @@ task automatic test_merge();
 endtask
 
 // DIRECTED WORST LOAD
-// Queue 50 of slice 2 takes a full window of 32 completions from tail slot 1,
-// nine writes, while the other 31 queues of the slice keep urgent requests up
-// with coalescing-off writes and the other slices keep the merge busy. Its
-// full lines therefore wait until its deadline forces the whole run, and each
-// of the nine writes then waits its turn behind the other queues and at the
-// merge. Both producers fill the backlog of the other 31 first, then fl_
-// keeps it up and nw_ feeds the other slices. The tick to the interrupt must
-// stay within the bound of this load as well as the model's two bounds.
+// Queue 50 of slice 2 takes a full window of completions from tail slot 1,
+// RUN_WRITES writes (9 at a depth of 32, 17 at 64), while the other 31 queues
+// of the slice keep urgent requests up with coalescing-off writes and the
+// other slices keep the merge busy. Its full lines therefore wait until its
+// deadline forces the whole run, and each of its writes then waits its turn
+// behind the other queues and at the merge. Both producers fill the backlog
+// of the other 31 first, then fl_ keeps it up and nw_ feeds the other slices.
+// The tick to the interrupt must stay within the bound of this load as well as
+// the model's two bounds.
 localparam int LOAD_TICK = 3;
-localparam int LOAD_TIME = 30;
+localparam int LOAD_TIME = 30 * WINDOW_DEPTH / 32;   // ticks, so that the whole window is in before the deadline
+localparam int LOAD_BOTH = 32;
 
 // the next identifier of the first of `queues` from `next` on that may take one
 task automatic feed(int producer, int queues[$], ref int next);
@@ -1318,7 +1320,7 @@ task automatic deadline_worst_load();
   string  what = "directed worst load";
 
   set_tick(LOAD_TICK);
-  queue_open(target, 64, 1'b1, 255, LOAD_TIME, 16'(rnd()));
+  queue_open(target, 2 * WINDOW_DEPTH, 1'b1, 255, LOAD_TIME, 16'(rnd()));
   for (int j = 0; j < 32; j++) begin
     int q = 4 * j + slice;
     if (q == target) continue;
@@ -1339,7 +1341,9 @@ task automatic deadline_worst_load();
   writes_before = m.ring[target].writes;
   irqs_before = m.ring[target].irqs;
 
-  // backlog of the neighbours for 300 cycles, then the 32 completions of the target on both producers
+  // Backlog of the neighbours for 300 cycles, then a window of completions of the target. The slice takes one
+  // completion a cycle, so fl_ carries only the first LOAD_BOTH of them and then goes back to the neighbours,
+  // whose backlog would otherwise run dry and let the target's full lines leave before its deadline.
   start = cyc;
   log_accepts = 1'b1;
   accept_log.delete();
@@ -1347,7 +1351,7 @@ task automatic deadline_worst_load();
   while (m.ring[target].irqs == irqs_before && cyc < start + 300 + 6000) begin
     loading = cyc >= start + 300 && sent < WINDOW_DEPTH;
     if (fl_q.size() < 2) begin
-      if (loading) begin
+      if (loading && sent < LOAD_BOTH) begin
         send_next(FL, target);
         sent++;
       end else begin
@@ -1397,9 +1401,9 @@ task automatic deadline_worst_load();
                      what, last_accept, earliest_tick));
     if (target_at[earliest_tick] != writes_before)
       fail($sformatf("%s: q%0d wrote before its deadline, so the force did not take the whole window", what, target));
-    if (target_writes != 9 || m.ring[target].posted - posted_before != WINDOW_DEPTH)
-      fail($sformatf("%s: forced run of q%0d took %0d writes and %0d entries, expected 9 and %0d", what, target,
-                     target_writes, m.ring[target].posted - posted_before, WINDOW_DEPTH));
+    if (target_writes != RUN_WRITES || m.ring[target].posted - posted_before != WINDOW_DEPTH)
+      fail($sformatf("%s: forced run of q%0d took %0d writes and %0d entries, expected %0d and %0d", what, target,
+                     target_writes, m.ring[target].posted - posted_before, RUN_WRITES, WINDOW_DEPTH));
     $display("%s: q%0d forced run of %0d entries in %0d writes, %0d writes of slice %0d from the latest tick (%0d from the earliest)",
              what, target, m.ring[target].posted - posted_before, target_writes, late_writes, slice, early_writes);
     $display("%s: %0d cycles from the earliest tick to the interrupt, %0d from the latest (bounds %0d, %0d + %0d W = %0d, %0d)",
