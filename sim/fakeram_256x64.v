@@ -10,6 +10,9 @@ module fakeram_256x64 (
 
     reg [63:0] memory [0:255];
 
+    // Every instance adds itself to the bench's count of tag SRAMs, from which the bench checks the window depth.
+    initial cae_bench_pkg::tag_srams = cae_bench_pkg::tag_srams + 1;
+
     // A write cycle also reads, and rd_out then gives the word from before the write.
     always @(posedge clk) begin
         if (ce_in === 1'b1) begin

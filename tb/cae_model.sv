@@ -1,5 +1,14 @@
 `timescale 1ns/1ps
 // Reference model of Fallow-CAE at its pins and registers, used by the top-level bench.
+
+// TAG SRAM COUNT
+// The tag SRAM model adds each of its instances here at time zero. The bench
+// compares the sum with its own window depth, since it may not look inside
+// the design.
+package cae_bench_pkg;
+  int tag_srams = 0;
+endpackage
+
 package cae_model_pkg;
 
   // SIZES

@@ -137,6 +137,21 @@ module cae_tb;
     return bench_errors + m.errors;
   endfunction
 
+  // DEPTH CHECK
+  // The top passes no depth to its slices, so a build without the define simulates 32-deep slices. The tag
+  // SRAM models count themselves at time zero, and the check waits one delta for them, before the first edge.
+  localparam int TAG_SRAMS = SLICES * TAG_BANKS;
+
+  initial begin
+    #0;
+    if (cae_bench_pkg::tag_srams != TAG_SRAMS) begin
+      fail($sformatf("the design has %0d tag SRAMs, a window of %0d needs %0d, so its slices are not %0d deep",
+                     cae_bench_pkg::tag_srams, WINDOW_DEPTH, TAG_SRAMS, WINDOW_DEPTH));
+      $display("BENCH FAIL");
+      $fatal(1, "window depth of the design differs from the bench's");
+    end
+  end
+
   // PRODUCERS
   item_t  fl_q[$];
   item_t  nw_q[$];
