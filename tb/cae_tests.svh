@@ -372,6 +372,61 @@ task automatic stall_pass(int held_producer, int q, int others[$], string what);
                    head + 16'(WINDOW_DEPTH + 1)));
 endtask
 
+// The last slot of the window takes a completion while the head is missing,
+// and the first slot past it holds its lane until the head moves. A
+// completion of witness, a coalescing-off queue of the same slice, follows
+// each of them on the same producer and shows whether the lane is held.
+task automatic window_edge(int held_producer, int q, int witness, string what);
+  int        passer = 1 - held_producer;
+  bit [15:0] head = m.ring[q].next_id;
+  int        posted = m.ring[witness].posted;
+
+  send(held_producer, q, head + 16'(WINDOW_DEPTH - 1), OUT_ACCEPT);
+  send_next(held_producer, witness);
+  cycles(40);
+  expect_posted(witness, posted + 1, {what, ", last slot of the window"});
+
+  send(held_producer, q, head + 16'(WINDOW_DEPTH), OUT_HOLD);
+  send_next(held_producer, witness);
+  cycles(40);
+  expect_posted(witness, posted + 1, {what, ", lane held one past the window"});
+
+  send(passer, q, head, OUT_ACCEPT);
+  cycles(40);
+  expect_posted(witness, posted + 2, {what, ", lane after the head moved"});
+  if (m.ring[q].next_id != head + 16'd1)
+    fail($sformatf("%s: head %0d, expected %0d", what, m.ring[q].next_id, head + 16'd1));
+
+  for (int i = 1; i < WINDOW_DEPTH - 1; i++) pool[q].push_back(head + 16'(i));
+  issue_next[q] = head + 16'(WINDOW_DEPTH + 1);
+  while (pool[q].size() != 0) begin
+    int index = urange(0, pool[q].size() - 1);
+    send(urange(0, 1), q, pool[q][index], OUT_ACCEPT);
+    pool[q].delete(index);
+  end
+  settle(400, 1'b0, what);
+  if (m.ring[q].next_id != head + 16'(WINDOW_DEPTH + 1))
+    fail($sformatf("%s: head %0d, expected %0d", what, m.ring[q].next_id, head + 16'(WINDOW_DEPTH + 1)));
+endtask
+
+// Design review D3: queue 0 with head 0 takes identifier 40 on fl_ and then 0
+// to 39 behind it on the same producer, 41 outstanding. A window of 64 takes
+// them all, where a 32-deep slice would hold fl_ for ever.
+task automatic deep_outstanding();
+  int    q = 0;
+  int    gap = 40;
+  string what = "D3, 41 outstanding on one producer";
+
+  queue_open(q, 2 * WINDOW_DEPTH, 1'b0, 0, 0, 16'd0);
+  send(FL, q, 16'(gap), OUT_ACCEPT);
+  for (int i = 0; i < gap; i++) send(FL, q, 16'(i), OUT_ACCEPT);
+  issue_next[q] = 16'(gap + 1);
+  settle(600, 1'b0, what);
+  if (m.ring[q].next_id != 16'(gap + 1))
+    fail($sformatf("%s: head %0d, expected %0d", what, m.ring[q].next_id, gap + 1));
+  queue_close(q);
+endtask
+
 task automatic forward_pair(int q, int spacing, int count, string what);
   longint start = cyc + 3;
   int     posted = m.ring[q].posted;
@@ -452,6 +507,13 @@ task automatic test_reorder();
     settle(3000, 1'b0, "R6 bursts");
   end
   for (int k = 0; k < 4; k++) reg_read(sreg(k, 0), value);
+
+  // Deeper windows only, so that the runs at 32 keep their cycles and figures.
+  if (WINDOW_DEPTH > 32) begin
+    window_edge(FL, 5, 13, "window edge, fl held");
+    window_edge(NW, 5, 13, "window edge, nw held");
+    deep_outstanding();
+  end
 endtask
 
 // RING
