@@ -418,14 +418,16 @@ XCHECK_MODELS  = $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v) $(wildcar
 xcheck:
 	@$(call need,$(XCHECK_RTL_DIR)/spine/cae_top.v,xcheck)
 	mkdir -p $(XCHECK_DIR)
-	$(call simulate,reset_xcheck_tb,$(XCHECK_DIR)/sim.log,$(XCHECK_MODELS),$(XCHECK_RTL) tests/cases/reset_xcheck_tb.sv,,$(RTL_DEFINES))
+	$(call simulate,reset_xcheck_tb,$(XCHECK_DIR)/sim.log,$(XCHECK_MODELS),tb/cae_model.sv $(XCHECK_RTL) tests/cases/reset_xcheck_tb.sv,,$(RTL_DEFINES))
 
 # Scan shift through every chain of the placed slice, of the routed slice when it exists, and of the placed
 # top with the placed slice in it. SCAN_SLICE_NETLIST takes another slice netlist in place of the placed one.
 SCAN_DIR           := $(OWN_DIR)/scan
 SCAN_MODELS         = $(SCAN_DIR)/cells.v $(wildcard sim/*.v)
 SCAN_SLICE_NETLIST ?= $(SCAN_DIR)/cae_slice/cae_slice.v
-SCAN_BENCH         := tests/cases/scan_shift_tb.sv
+# The tag SRAM model counts its instances into the bench's package, so every run that reads it compiles the
+# package too.
+SCAN_BENCH         := tb/cae_model.sv tests/cases/scan_shift_tb.sv
 
 # $(call scan_shift,DIR,DUT,NETLIST,LIBRARIES,CHAIN_OPTIONS)
 define scan_shift
