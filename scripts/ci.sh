@@ -26,12 +26,16 @@ slice_lane() {
     step slice_function verdict signoff/cae_slice.toml --only lock,design,bench -j 4 --out "$out/signoff_slice_function"
     step slice_coverage verdict signoff/cae_slice.toml --only coverage -j 4 --out "$out/signoff_slice_coverage"
     step bench_probes make --no-print-directory bench-probes THREADS=4 BENCH_PROBE_DIR="$out/bench_probes"
+    step window64_slice_function verdict signoff/cae_slice_window64.toml --only lock,design,bench -j 4 \
+        --out "$out/signoff_window64_slice_function"
 }
 
 top_lane() {
     step top_function verdict signoff/cae_top.toml --only lock,design,bench,mutants -j 4 --out "$out/signoff_top_function"
     step top_coverage verdict signoff/cae_top.toml --only coverage -j 4 --out "$out/signoff_top_coverage"
     step grade_function verdict signoff/cae_top_1100mhz.toml --only lock,design,bench -j 4 --out "$out/signoff_grade_function"
+    step window64_top_function verdict signoff/cae_top_window64.toml --only lock,design,bench -j 4 \
+        --out "$out/signoff_window64_top_function"
 }
 
 # FLOW OF THE SLICE THROUGH PLACEMENT, AND EARLY SIGN-OFF
@@ -50,8 +54,8 @@ flow_lane
 wait
 
 # RESULTS
-steps="slice_function slice_coverage bench_probes top_function top_coverage grade_function slice_place slice_equivalence floorplan_check
-       slice_early top_synthesis top_early"
+steps="slice_function slice_coverage bench_probes window64_slice_function top_function top_coverage grade_function
+       window64_top_function slice_place slice_equivalence floorplan_check slice_early top_synthesis top_early"
 passed=0
 failed=0
 failures=""
