@@ -83,3 +83,7 @@ ifneq ($(GRADE),)
 export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
 endif
 export POST_DETAIL_PLACE_TCL         = flow/common/placed.tcl
+# The derivative's placement adds the report by class of path, with the tags behind column B as their own.
+ifneq ($(WINDOW_DEPTH),)
+export POST_DETAIL_PLACE_TCL         = flow/cae_slice/placed.tcl
+endif

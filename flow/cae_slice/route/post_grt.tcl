@@ -9,3 +9,9 @@ set out [open $reports/5_1_grt_slack.rpt w]
 puts $out $slack
 close $out
 puts $slack
+
+# The derivative's classes of path, as at placement.
+if {[info exists ::env(SRAM_COLUMN_B)]} {
+    source flow/cae_slice/classes.tcl
+    classes::report $reports/5_1_grt_classes.rpt
+}
