@@ -73,6 +73,12 @@ export IO_PLACER_V       = M5
 
 # PLACEMENT AND SCAN
 export PLACE_DENSITY                 = 0.62
+# The derivative places without timing weights. The timing-driven placer spread the window flops and drew the
+# lane registers 100 um from their pins, which left 44,722 tracks of overflow after placement against 6,022,
+# and a worse placed slack (-98.6 against -53.8 ps).
+ifneq ($(WINDOW_DEPTH),)
+export GPL_TIMING_DRIVEN             = 0
+endif
 export SCAN_CHAINS                   = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/cae_slice/scan.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/cae_slice/pins.tcl

@@ -11,9 +11,34 @@ if {[llength $leaves] == 0} {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Behind column B the place beside a clock pin lies in the channel, where nothing is placed, and legalization
+# had moved the buffer of the configuration SRAM there 48 um away, 250 ps later than the registers. Such a buffer
+# stands at the nearer passage instead, and takes its leaf from there.
+set blocked {}
+if {[info exists ::env(SRAM_COLUMN_B)]} {
+    source flow/cae_slice/columns.tcl
+    set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+    set boxes [lmap inst [::column_macros $::env(SRAM_COLUMN_B)] { $inst getBBox }]
+    set west [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set low [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+    set high [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    set blocked [list [expr {$west - $halo}] [expr {$low - $halo}] [expr {$high + $halo}]]
+}
+
 set count 0
 foreach iterm $::sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
+    set site_x [expr {$x - 4 * $dbu}]
+    set site_y $y
+    if {[llength $blocked] > 0} {
+        lassign $blocked west bottom top
+        if {$site_x >= $west && $site_y > $bottom && $site_y < $top} {
+            set site_y [expr {$y - $bottom < $top - $y ? $bottom - $dbu : $top + $dbu}]
+            set x $site_x
+            set y $site_y
+        }
+    }
     set best ""
     foreach leaf $leaves {
         lassign [$leaf getLocation] lx ly
@@ -32,7 +57,7 @@ foreach iterm $::sram_clock_pins {
     $iterm connect $feed
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set buffer [insert_buffer -buffer_cell [get_lib_cells [[$best getMaster] getName]] -load_pins $pin \
-        -location [list [expr {($x - 4 * $dbu) / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -location [list [expr {$site_x / double($dbu)}] [expr {$site_y / double($dbu)}]] \
         -buffer_name sram_clkbuf_$count -net_name sram_clknet_$count]
     set buffer [$block findInst [get_full_name $buffer]]
     utl::info FLW 933 [format "%s/%s: %s beside it, fed from %s, whose leaf %s stands %.1f um away" \
