@@ -73,9 +73,9 @@ export IO_PLACER_V       = M5
 
 # PLACEMENT AND SCAN
 export PLACE_DENSITY                 = 0.62
-# The derivative places without timing weights. The timing-driven placer spread the window flops and drew the
-# lane registers 100 um from their pins, which left 44,722 tracks of overflow after placement against 6,022,
-# and a worse placed slack (-98.6 against -53.8 ps).
+# The derivative places without timing weights. With them the global placement left 44,722 tracks of overflow
+# against 6,022, more nets across the middle of column B (1,963 against 1,579) and a worse placed slack (-98.6
+# against -53.8 ps).
 ifneq ($(WINDOW_DEPTH),)
 export GPL_TIMING_DRIVEN             = 0
 endif
