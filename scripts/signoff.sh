@@ -1,11 +1,13 @@
 #!/bin/bash
 # Full rebuild of both levels to GDS, then the sign-off command and the project's own checks on each.
 # RELEASE=1 applies the sign-off command's release bars at both levels (nothing may be open). GRADE selects the
-# speed grade as in the Makefile (empty for release 1.0); make passes it on to every step.
+# speed grade and WINDOW_DEPTH the window-64 derivative, as in the Makefile (both empty for release 1.0); make
+# passes them on to every step.
 set -u
 
 grade=${GRADE:-}
-suffix=${grade:+_$grade}
+depth=${WINDOW_DEPTH:-}
+suffix=${grade:+_$grade}${depth:+_window$depth}
 out=build/signoff_runs$suffix
 mkdir -p "$out"
 threads=${THREADS:-8}
