@@ -24,8 +24,9 @@ sequences that queue work for that process:
 - ``post_ready`` and ``irq_ready``, each high on a set percentage of cycles.
 
 Host traffic follows the integration rule. Identifiers are issued in order
-per queue, and a queue of ``N`` entries has at most ``min(32, N - 1)``
-commands outstanding until they are posted. The bench returns any of the
+per queue, and a queue of ``N`` entries has at most ``min(W, N - 1)``
+commands outstanding until they are posted, ``W`` being the window depth
+(section Window depth). The bench returns any of the
 oldest few, so completions arrive out of order but are never held. A
 directed sequence that would issue past the limit waits for a post, as a
 driver waits for a free submission slot. Only the R1 and held-lane cases
@@ -58,8 +59,9 @@ These checks are always on, from the first cycle after reset onwards:
   within the bound in the table below,
 - every entry of a coalescing queue is also covered within both deadline
   bounds of the specification (section Deadline bound), counted from the
-  latest tick that can pass its deadline: 15,091 cycles, the bound in
-  cycles alone, and 672 cycles plus 21 for each write of its slice since
+  latest tick that can pass its deadline: 15,091 cycles (25,843 at a
+  window of 64), the bound in cycles alone, and 672 cycles plus 21 for
+  each write of its slice since
   the completion that started the count. The latest tick is taken as
   ``(TIME + 1) (TICK + 1) + 80`` cycles after that completion. Interrupts
   of the slice's coalescing queues count as writes. Each interrupt must
@@ -71,7 +73,7 @@ These checks are always on, from the first cycle after reset onwards:
 - the AHB slave answers every transfer, drives ``ahb_hreadyout`` low only in
   a data phase, and gives ERROR as two cycles, on exactly the accesses that
   the register map refuses,
-- no completion that the bench sends as accepted arrives ``min(32, N - 1)``
+- no completion that the bench sends as accepted arrives ``min(W, N - 1)``
   or more identifiers past the next one to post (a bench fault, reported
   with the prefix ``bench:``),
 - every read matches the model. Drop counters and flags are read as a range
@@ -114,20 +116,20 @@ The bounds used by the checks are:
      - deadline plus 664 cycles
      - ``(TIME + 1) (TICK + 1)`` plus 64 cycles of scan and 600 of posting
    * - Deadline tick to the interrupt of its force, in cycles alone
-     - 15,091 cycles
+     - 15,091 cycles (25,843 at 64)
      - specification, Deadline bound
    * - Deadline tick to the interrupt of its force, in writes
      - 672 cycles plus 21 for each write of the slice
      - specification, Deadline bound
    * - Deadline tick to the interrupt, directed worst load of the merge run
-     - 2,247 cycles
+     - 2,247 cycles (3,655 at 64)
      - specification, Deadline bound
    * - Wait of a loaded timer operation (probe build only)
      - 18 cycles
      - specification, Deadline bound
    * - Contiguous completion to its write
-     - 4000 cycles
-     - backlog of 32 entries per queue over all queues
+     - 4000 cycles (8000 at 64)
+     - backlog of a full window per queue over all queues, 125 cycles an entry
    * - Drop to its counter
      - 64 cycles
      - lane and merge delay, generous
@@ -185,8 +187,10 @@ it stands.
        slices passing it, the other producer's head completion passing it,
        same-queue arrivals 0 to 3 cycles apart against the threshold,
        back-to-back posts of one queue and of two queues of one slice, and
-       coalescing-off bursts in any order under backpressure
-     - R1, R2, R6
+       coalescing-off bursts in any order under backpressure. At windows
+       deeper than 32, the window edge on either producer and 41
+       outstanding commands of one queue on ``fl_``
+     - R1, R2, R6, D3
      - pass
    * - ``test=ring``
      - rings of 2, 6, 24 and 4096 entries across the ring end and the
@@ -242,8 +246,9 @@ it stands.
        older coalescing writes of the other three slices at the merge within
        the 16 cycles of ageing and must leave first (slices 3, 1 and 0).
        Last, the directed worst load of the deadline (see below)
-     - E2
-     - pass (directed load 1,207 cycles from the latest tick, bound 2,247)
+     - E2, D8
+     - pass (directed load 1,207 cycles from the latest tick, bound 2,247;
+       at 64, 2,287 cycles, bound 3,655)
    * - ``test=random``, seeds 1 to 3
      - mixed random traffic over about 48 queues of random size and mode,
        random backpressure, drops, register reads under traffic, queues
@@ -255,13 +260,15 @@ Directed worst load
 -------------------
 
 The last phase of the merge run builds the load for which the
-specification (section Deadline bound) gives a deadline bound of 2,247
-cycles. All queues are closed first, and ``TICK`` is set to 3.
+specification (sections Deadline bound and Deadline bound at 64) gives a
+deadline bound of 2,247 cycles at a window of 32 and 3,655 at 64. All
+queues are closed first, and ``TICK`` is set to 3. The figures below are
+those of a window of 32, with those of 64 in parentheses.
 
 - Queue 50 of slice 2 (``u_slice_se``, the slice that the slice-level
   bench judges) coalesces with ``THRESHOLD`` 255, which is never reached,
-  and ``TIME`` 30, on a ring of 64 entries, so no ring end falls inside the
-  run.
+  and ``TIME`` 30 (60), on a ring of two windows, so no ring end falls
+  inside the run.
 - One completion of queue 50 is forced by its deadline first, which leaves
   the tail at slot 1.
 - The other 31 queues of slice 2 post coalescing-off writes. Both producers
@@ -269,53 +276,320 @@ cycles. All queues are closed first, and ``TICK`` is set to 3.
   so their urgent requests hold back the full-line writes of queue 50.
 - Queues 0 to 15 of the other three slices take every completion of
   ``nw_``, to keep the merge busy with coalescing-off writes.
-- The 32 completions of queue 50 (a full window, at the outstanding limit)
-  go on both producers after the 300 cycles, with ``post_ready`` and
-  ``irq_ready`` high.
+- The 32 (64) completions of queue 50 (a full window, at the outstanding
+  limit) go in after the 300 cycles, with ``post_ready`` and ``irq_ready``
+  high. The first 32 go on both producers. At 64 the other 32 go on
+  ``nw_`` alone while ``fl_`` feeds the other 31 queues again, because
+  the slice takes one completion a cycle. With all 64 on both producers
+  the backlog of the other queues ran dry, and queue 50's full lines left
+  before the deadline.
 
-The phase fails unless all 32 completions are accepted before the earliest
+The phase fails unless all completions are accepted before the earliest
 tick that can pass the deadline, queue 50 writes nothing before that tick,
-and its forced run is 32 entries in nine writes (3, seven of 4, then 1)
-followed by one interrupt. The tick is placed from the pins. The earliest
-is one cycle and ``TIME - 1`` ticks after the first completion, the latest
-``(TIME + 1) (TICK + 1) + 80`` cycles after it, as the model places it. The
-probe build also times it from the spine's timestamp register, and reads
-the run that the force took at the raise, which was 32 entries.
+and its forced run is a full window in ``WINDOW_DEPTH / 4 + 1`` writes (3,
+seven or fifteen of 4, then 1) followed by one interrupt. The tick is
+placed from the pins. The earliest is one cycle and ``TIME - 1`` ticks
+after the first completion, the latest ``(TIME + 1) (TICK + 1) + 80``
+cycles after it, as the model places it. The probe build also times it from
+the spine's timestamp register, and reads the run that the force took at
+the raise, which was 32 (64) entries.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 32 17 17 17 17
 
    * - Figure
-     - Value
+     - Window 32
+     - Bound
+     - Window 64
      - Bound
    * - Forced run of queue 50
      - 32 entries, 9 writes
      -
+     - 64 entries, 17 writes
+     -
    * - Writes of slice 2, latest (earliest) tick to the interrupt
      - 273 (295)
+     -
+     - 517 (539)
      -
    * - Latest tick to the interrupt (``FIGURE deadline_load_cycles``)
      - 1,207 cycles
      - 2,247
+     - 2,287 cycles
+     - 3,655
    * - Earliest tick to the interrupt
      - 1,294 cycles
+     -
+     - 2,374 cycles
      -
    * - Tick of the timestamp register to the interrupt (probe build)
      - 1,286 cycles
      -
+     - 2,363 cycles
+     -
    * - Latest tick to the interrupt, against the bound in writes
      - 1,207 cycles
      - 6,405 (672 + 21 x 273)
+     - 2,287 cycles
+     - 11,529 (672 + 21 x 517)
    * - Latest tick to the interrupt, against the bound in cycles alone
      - 1,207 cycles
      - 15,091
+     - 2,287 cycles
+     - 25,843
 
-The load reaches 54% of its bound. Most of the margin is the scan round,
-which the bound takes as 608 cycles for 32 queues with a count, where only
-queue 50 has one here. Slice 2 wrote once every 4.4 cycles from the latest
-tick, against the 5 cycles that the bound allows each write of the other
-queues.
+The load reaches 54% of its bound at 32 and 63% at 64. Most of the margin
+is the scan round, which the bound takes as 608 cycles for 32 queues with a
+count, where only queue 50 has one here. At both depths slice 2 wrote once
+every 4.4 cycles from the latest tick, against the 5 cycles that the bound
+allows each write of the other queues.
+
+Window depth
+------------
+
+The bench is built for one window depth, ``WINDOW_DEPTH`` of
+``cae_model_pkg``. It takes the define ``CAE_WINDOW_DEPTH``, and 32 where
+the define is missing, as ``cae_slice`` does. ``WINDOW_DEPTH=64`` on the
+make command line and the derivative's sign-off configurations define it as
+64 for the RTL and the bench alike. Every figure of the model and the tests
+that depends on the depth ``W`` follows from it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 14 34
+
+   * - Figure
+     - 32
+     - 64
+     - Rule
+   * - Distance past the head that holds a lane
+     - 32
+     - 64
+     - ``W``
+   * - Commands of a queue outstanding
+     - ``min(32, N - 1)``
+     - ``min(64, N - 1)``
+     - integration rule
+   * - Tag banks
+     - 4
+     - 8
+     - ``W / 8``, also for the bank-0 identifiers of the full operation
+       buffer case
+   * - Rings of the full-window cases
+     - 64
+     - 128
+     - two windows (latency queues, queue 5 of the reorder run, queue 50 of
+       the directed load)
+   * - Backlog bound
+     - 4,000
+     - 8,000
+     - 125 cycles for each entry of the window
+   * - Writes of the directed forced run
+     - 9
+     - 17
+     - ``W / 4 + 1``
+   * - ``TIME`` of the directed load
+     - 30
+     - 60
+     - scaled with the window, so that it is full before the earliest tick
+   * - Deadline bound in cycles alone
+     - 15,091
+     - 25,843
+     - specification, Deadline bound at 64
+   * - Deadline bound of the directed load
+     - 2,247
+     - 3,655
+     - specification, Deadline bound at 64
+   * - Bound in writes
+     - 672 + 21 W
+     - 672 + 21 W
+     - no term depends on the depth
+   * - Wait of a loaded timer operation (probe build)
+     - 18
+     - 18
+     - age rule and writer credit, not the run length
+
+The model builds both bounds in cycles from the terms of the specification,
+with the writes of a run taken from the depth, rather than holding the
+totals.
+
+Depth check
+~~~~~~~~~~~
+
+The top instantiates its slices without overrides, so a simulation without
+the define builds 32-deep slices whatever depth the bench has (design
+review, D3). The bench may not look inside ``dut``, so the check is
+structural. The tag SRAM model ``sim/fakeram_256x64.v``, which the sign-off
+command uses for every tag SRAM in RTL and gate-level runs, adds each of its
+instances to ``cae_bench_pkg::tag_srams`` in an initial block. One delta
+after time zero, before the first clock edge and before reset acts, the
+bench compares the count with ``4 x W / 8`` (16 at 32, 32 at 64). On a
+mismatch it counts an error, prints ``BENCH FAIL`` and stops with
+``$fatal``. A netlist from which synthesis has removed tag macros fails the
+check too. That happened at 64 while the writer still read only four banks,
+and the synthesized slice kept four tag SRAMs.
+
+The package stands at the head of ``tb/cae_model.sv``, which the sign-off
+command compiles ahead of the models. Every other simulation that reads
+``sim/*.v`` compiles that file as well (``make bench-probes``,
+``make idle-power``, ``make xcheck`` and ``make scan-check``). Without it a
+run stops at elaboration with ``no class or package is named
+cae_bench_pkg``. With it the reset check passes at 32 and 64, and the
+reset check at 32, the scan shift of release 1.1's four netlists and the
+idle-power simulation of release 1.1 print the same lines as before.
+
+We saw the check fail on two mismatched builds and pass on the matching
+ones. Each build is the spine's RTL, a slice netlist from synthesis and the
+bench, run with ``+test=workload``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Build
+     - Result
+   * - Bench at 64, slice synthesized at 32 (release 1.1)
+     - ``ERROR at 0: the design has 16 tag SRAMs, a window of 64 needs 32,
+       so its slices are not 64 deep``, then ``BENCH FAIL`` and the
+       ``$fatal``, in the simulator and in Verilator
+   * - Bench at 32, slice synthesized at 64
+     - ``ERROR at 0: the design has 32 tag SRAMs, a window of 32 needs 16,
+       so its slices are not 32 deep``
+   * - Bench at 32 with the 32-deep slice, at 64 with the 64-deep one
+     - pass
+
+Runs at 64
+~~~~~~~~~~
+
+The twelve runs keep their names, seeds and plusargs. At 32 they print
+exactly the lines they printed before the depth became a parameter. We
+compared every line of every run, before and after, in the sign-off's bench
+check of ``cae_top``, ``cae_slice`` and both configurations of the 1.1 GHz
+grade, and in the probe build. The cases that only a deeper window can
+hold run where ``W`` is above 32, at the end of the reorder run:
+
+- the window edge, once with each producer held: identifier ``W - 1`` past
+  a missing head goes in, and a completion of queue 13 of the same slice
+  behind it on the same producer posts. Identifier ``W`` past the head
+  then holds that lane, so the next completion of queue 13 stays until the
+  other producer's head completion has moved the head,
+- design review D3: queue 0 from head 0 takes identifier 40 on ``fl_`` and
+  then 0 to 39 behind it on the same producer, 41 outstanding, and all 41
+  must post.
+
+R1 and the latency run's held lane already place a completion ``W`` past
+the head and fill the window behind it. The directed load builds its
+64-entry forced run as described above, and every run asserts the deadline
+bounds of 64.
+
+On the RTL of commit ``c14c7f9`` every run passes at 64. The sign-off's
+bench check of ``cae_top_window64`` passed 15 of 15 items in 34 s, and the
+slice's configuration ``cae_slice_window64`` passes too. The probe build
+(``make bench-probes WINDOW_DEPTH=64``) gives the timer waits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 18 32
+
+   * - Run
+     - FIGURE lines
+     - Longest timer wait, slices 0 to 3
+     - Longest wait from the latest tick to an interrupt
+   * - ``test=workload``
+     - ``cpl_in_per_kcycle 2000``, ``post_bytes_per_kcycle 32000``,
+       ``full_start_ns 2183``, ``full_end_ns 4231``, ``idle_start_ns
+       6020``, ``idle_end_ns 8220``, ``cycles 8220``
+     - 6, 5, 6, 6
+     - -21,555
+   * - ``test=reset``
+     - ``cycles 5534``
+     - 4, 6, 4, 12
+     - -923
+   * - ``test=latency``
+     - ``latency_max_cycles 13``, ``cycles 6913``
+     - 4, 4, 4, 4
+     - -25,663
+   * - ``test=reorder``
+     - ``cycles 2755``
+     - 4, 4, 4, 4
+     - -218
+   * - ``test=ring``
+     - ``cycles 8098``
+     - 18, 4, 7, 5
+     - -423
+   * - ``test=lifecycle``
+     - ``cycles 15940``
+     - 4, 4, 4, 4
+     - -561
+   * - ``test=errors``
+     - ``cycles 132712``
+     - 4, 4, 4, 4
+     - -185
+   * - ``test=coalesce``
+     - ``cycles 24918``
+     - 7, 13, 16, 7
+     - -437
+   * - ``test=merge``
+     - ``merge_wait_max_cycles 27``, ``deadline_load_cycles 2287``,
+       ``cycles 14582``
+     - 4, 4, 16, 6
+     - -3,569
+   * - ``test=random``, seed 1
+     - ``cycles 19505``
+     - 4, 6, 8, 8
+     - 2
+   * - ``test=random``, seed 2
+     - ``cycles 20109``
+     - 6, 16, 16, 10
+     - 276
+   * - ``test=random``, seed 3
+     - ``cycles 20155``
+     - 11, 10, 4, 16
+     - 568
+
+The throughput is that of release 1.0, 2,000 completions and 32,000 bytes
+per kcycle. The timer wait reaches its bound of 18 cycles once, in slice 0
+of the ring run, where the depth of 32 reached 17, and never passes it.
+Random seeds 4 to 13 also pass at 64 in the probe build, with timer waits of
+at most 17 cycles and at most 405 cycles from the latest tick to an
+interrupt (seed 12).
+
+Each new check failed at 64 on one fault in a scratch copy of the RTL, and
+each lowered bound failed one run of the probe build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Fault or bound
+     - Run
+     - First message
+   * - ``fl_`` lane holds identifier ``W - 1`` past the head
+     - reorder
+     - ``window edge, fl held, last slot of the window: q13 posted 23
+       entries, expected 24``
+   * - window check limited to 32 where the identifier and the head share
+       their upper bits
+     - reorder
+     - ``D3, 41 outstanding on one producer: engine not drained after 600
+       cycles (6 owed)``
+   * - force takes at most 32 entries of a full window
+     - merge
+     - ``directed worst load: forced run of q50 took 9 writes and 35
+       entries, expected 17 and 64``
+   * - ``+timer_wait_max=17``
+     - ring
+     - ``PROBE ERROR at 2893: slice 0 (sw) timer operation waited 18 cycles,
+       more than 17``
+   * - ``+deadline_load_max=2286``
+     - merge
+     - ``directed worst load: q50 interrupt 2287 cycles after its latest
+       deadline tick (bound 2286)``
+   * - ``+deadline_cycles=567``
+     - random seed 3
+     - ``q95 entry id 29230: no interrupt 568 cycles after its latest
+       deadline tick (bound in cycles 567)``
 
 Probes
 ------
@@ -767,6 +1041,29 @@ are in it. The runs below had one thread each:
 ``mutant-proof-slice-5`` proves the whole slice with mutant 5 as well. We
 did not let it finish, since the module proof covers it.
 
+Mutants and coverage at 64
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit ``c14c7f9`` the mutant check of ``cae_top_window64``
+catches 28 of 30 mutants over all modules and 19 of 20 in control logic, and
+the coverage check reaches 100% of lines (704) and 99.2% of branches (381 of
+384; the missing three are ``else`` arms in ``post_merge``, lines 136, 218
+and 223). The same check of ``cae_top`` at 32, with the bench as it is now,
+still catches 28 of 30 and 18 of 20, and its survivors are the four of the
+table above, now numbered 12, 20, 93 and 95.
+
+The three survivors at 64 are the changes of mutants 12, 20 and 92 of the
+top above (numbered 12, 20 and 93 in this draw), and the same reasons hold.
+The clock inversions of the merge's output entry and of the queue-state
+register file's write port show no difference at a rising edge, and moving
+the slot from which the re-raise pick searches changes only the order in
+which pending forces of different queues take over, which the interface
+leaves free. No test at the pins can tell them from the RTL without
+asserting more than the interface promises, so we added none. Mutant 94 of
+the top, which widens the lane's wait to the tag read of any grant, lies
+in the four-bank comparison, which a build at 64 does not elaborate, and
+the draw at 64 has a caught mutant in its place.
+
 Open points
 -----------
 
@@ -778,7 +1075,7 @@ The hardware bounds the deadline in cycles alone, since the writer's credit
 never lets posts take the loop in three cycles in a row, so a timer
 operation waits at most 18 cycles. The bench asserts both bounds in every
 run, and the directed load in the merge run comes within 54% of its own
-bound. No run builds the worst load of the bound in cycles alone (a force
+bound (63% at a window of 64). No run builds the worst load of the bound in cycles alone (a force
 of the queue holding at the raise, with all 32 queues of the slice forced),
 so that figure is shown only as an upper bound. Both bounds count from
 the latest tick that the bench can place, which uses the largest ``TICK``
@@ -790,14 +1087,21 @@ queue's configuration SRAM fields of the slice while the deadline is
 running, and the bench does not try to build that case.
 
 The coverage bound holds because the integration rule caps the
-outstanding commands of a queue at ``min(32, N - 1)``, so a force never
-covers more than that many entries. With the earlier stimulus, which kept up
+outstanding commands of a queue at ``min(W, N - 1)``, so a force never
+covers more than that many entries. We kept its 600 cycles of posting at a
+window of 64, where a forced run can take 17 writes instead of 9. Every run
+at 64 and seeds 4 to 13 meet it, but it rests on no derivation. With the earlier stimulus, which kept up
 to 32 commands outstanding on rings of 2 to 24 entries, a pending force
 could take over a run of 30 entries posted two at a time, and seeds 3 and 13
 failed the bound. The window logic from before the pending force still
 fails it under the corrected stimulus (seed 3: queue 95, 4096 entries, no
 interrupt from cycle 7138 to 9196 while 75 completions arrive and 24 writes
 are accepted).
+
+At 64 the bench has run on the RTL in both simulators, and in the
+simulator around a slice netlist synthesized at 64, where all twelve runs
+pass with the RTL's FIGURE lines. The sign-off's gate-level runs, the scan
+shift and the idle-power run of the derivative wait for its layout.
 
 To repeat a failing case, run the bench with its plusargs and
 ``+trace_q=Q`` for the queue in the first error message.
