@@ -181,7 +181,12 @@ if {$level eq "cae_slice"} {
     set utilization [expr {100.0 * $area / $core_area}]
     set target [expr {100.0 * [dict get $config SLICE_UTILIZATION]}]
     check {$target == 52.0} "the flow sizes the core for 52% utilization"
-    check {$utilization >= 51.0 && $utilization <= 55.0} [format "utilization %.2f%% within 51%% to 55%%" $utilization]
+    # A core sized by its logic strip (SLICE_STRIP) is wider, so only the upper bound holds there.
+    if {[dict exists $config SLICE_STRIP]} {
+        check {$utilization <= 55.0} [format "utilization %.2f%% at most 55%%, the width set by SLICE_STRIP" $utilization]
+    } else {
+        check {$utilization >= 51.0 && $utilization <= 55.0} [format "utilization %.2f%% within 51%% to 55%%" $utilization]
+    }
 }
 
 # MACROS
@@ -261,6 +266,14 @@ if {$level eq "cae_slice"} {
             set west [expr {min($west, [$box xMin])}]
             set east_b [expr {max($east_b, [$box xMax])}]
             set above $box
+        }
+
+        # Logic strip: from the core's west edge to column B's halo, as wide as SLICE_STRIP and at most 1 um more.
+        if {[dict exists $config SLICE_STRIP]} {
+            set strip [um [expr {$west - $halo - [$core xMin]}]]
+            set wanted [dict get $config SLICE_STRIP]
+            check {$strip >= $wanted && $strip <= $wanted + 1.0} \
+                [format "logic strip of %.3f um west of column B, SLICE_STRIP %.1f to 1 um more" $strip $wanted]
         }
 
         # Channel: from column B's east edge to the west edge of the SRAMs of column A beside it.
