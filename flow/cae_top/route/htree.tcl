@@ -44,6 +44,7 @@ proc htree::place {inst x y mirror} {
     if {$mirror} {
         set orient [dict get {R0 MY MX R180} $orient]
     }
+    $inst setPlacementStatus PLACED
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
@@ -111,43 +112,29 @@ proc htree::trunk {} {
 proc htree::branches {} {
     set block $::htree::block
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set buffer_width [$::htree::buffer getWidth]
-    set gap [expr {12 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-    set core [$block getCoreArea]
     set ::htree::gate_clock_pins {}
     set ::htree::branch_nets {}
+    set ::htree::spots [dict create]
 
     foreach slice {sw nw se ne} {
         set gate [dict get $::htree::gates $slice]
-        set west [string match *w $slice]
         set north [string match n* $slice]
-        set gate_width [[$gate getMaster] getWidth]
         set slice_inst [$block findInst u_slice_$slice]
         set tap [$slice_inst findITerm clk]
         lassign [$tap getAvgXY] found tap_x tap_y
-
-        # Root gate and first buffer
-        set row_y [expr {$north ? $::htree::centre_y : $::htree::centre_y - $row_height}]
-        if {$west} {
-            set gate_x [expr {$::htree::centre_x - $gap - $gate_width}]
-            set first_x [expr {$gate_x - $buffer_width}]
-        } else {
-            set gate_x [expr {$::htree::centre_x + $gap}]
-            set first_x [expr {$gate_x + $gate_width}]
-        }
-        htree::place $gate $gate_x $row_y $west
         set first [htree::new_buffer clk_branch_${slice}_root]
-        htree::place $first $first_x $row_y $west
+        set last [htree::new_buffer clk_branch_${slice}_tap]
+        dict set ::htree::cells $slice [list $gate $first $last]
 
-        # Tap buffer, in the row whose edge meets the tap: below it in the south, above it in the north
+        # Root row, and the tap buffer's row, whose edge meets the tap: below it in the south, above it in the north
+        set row_y [expr {$north ? $::htree::centre_y : $::htree::centre_y - $row_height}]
         set mirror_y [expr {$north ? 2 * $::htree::centre_y - $tap_y : $tap_y}]
         set first_row_y [lindex [[lindex [$block getRows] 0] getOrigin] 1]
         set south_row [expr {$first_row_y + (($mirror_y - $first_row_y) / $row_height) * $row_height - $row_height}]
         set tap_row_y [expr {$north ? 2 * $::htree::centre_y - $south_row - $row_height : $south_row}]
-        lassign [htree::row_span $tap_row_y] row_west row_east
-        set tap_x_place [expr {$west ? $row_west : $row_east - $buffer_width}]
-        set last [htree::new_buffer clk_branch_${slice}_tap]
-        htree::place $last $tap_x_place $tap_row_y $west
+        dict set ::htree::spots $slice [list $row_y $tap_row_y {*}[htree::row_span $tap_row_y]]
+        htree::place_root $slice 0
+        htree::place_tap $slice 0
 
         # Nets: the gate's own output net feeds the first buffer, and the slice's pin moves to a net of its own.
         set gate_net [[$gate findITerm GCLK] getNet]
@@ -165,8 +152,60 @@ proc htree::branches {} {
         $clock_pin disconnect
         lappend ::htree::gate_clock_pins $clock_pin
         lappend ::htree::branch_nets $branch
-        dict set ::htree::cells $slice [list $gate $first $last]
     }
+
+    # The root cells stand 12 sites from the axis and the tap buffers at the row ends, unless a via stack would
+    # then meet a supply strap in one of the branches, since the straps fall differently against the die centre
+    # on another outline. The cells of all four branches then move away from the axis, or in from the row end,
+    # by whole sites until every stack is clear.
+    htree::settle root
+    htree::settle tap
+}
+
+proc htree::place_root {slice step} {
+    lassign [dict get $::htree::cells $slice] gate first
+    set west [string match *w $slice]
+    set site [[[lindex [$::htree::block getRows] 0] getSite] getWidth]
+    set gap [expr {(12 + $step) * $site}]
+    set gate_width [[$gate getMaster] getWidth]
+    set buffer_width [$::htree::buffer getWidth]
+    set row_y [lindex [dict get $::htree::spots $slice] 0]
+    if {$west} {
+        set gate_x [expr {$::htree::centre_x - $gap - $gate_width}]
+        set first_x [expr {$gate_x - $buffer_width}]
+    } else {
+        set gate_x [expr {$::htree::centre_x + $gap}]
+        set first_x [expr {$gate_x + $gate_width}]
+    }
+    htree::place $gate $gate_x $row_y $west
+    htree::place $first $first_x $row_y $west
+}
+
+proc htree::place_tap {slice step} {
+    set last [lindex [dict get $::htree::cells $slice] 2]
+    set west [string match *w $slice]
+    set inset [expr {$step * [[[lindex [$::htree::block getRows] 0] getSite] getWidth]}]
+    lassign [dict get $::htree::spots $slice] row_y tap_row_y row_west row_east
+    set x [expr {$west ? $row_west + $inset : $row_east - [$::htree::buffer getWidth] - $inset}]
+    htree::place $last $x $tap_row_y $west
+}
+
+proc htree::settle {end} {
+    for {set step 0} {$step <= 40} {incr step} {
+        set count 0
+        foreach slice {sw nw se ne} {
+            htree::place_$end $slice $step
+            incr count [htree::clashes $slice [htree::${end}_elements $slice]]
+        }
+        if {$count == 0} {
+            if {$step > 0} {
+                set moved [expr {$step == 1 ? "one site" : "$step sites"}]
+                utl::info FLW 957 "the $end cells of the branches moved by $moved, clear of the supply"
+            }
+            return
+        }
+    }
+    utl::error FLW 958 "no place within 40 sites keeps the $end stacks of the branches clear of the supply"
 }
 
 # Placement blockages of the given width (um) beside the root buffer's outer side and the tap buffer's inner
@@ -206,6 +245,248 @@ proc htree::row_span {y} {
         }
     }
     return [list $west $east]
+}
+
+# VIA STACKS
+# Coordinates in um for the south-west branch, relative to the pin points, and every other branch takes them
+# mirrored. The track grids are not symmetric about the die centre, and the router wants every wire on a track,
+# so each mirrored via then moves to the nearest tracks of its layers, which changes a branch's length by a few
+# nm.
+set ::htree::root_stack {
+    {VIA12 0 0}
+    {VIA23 -0.018 0}
+    {VIA34 -0.018 0.009}
+    {VIA45 -0.039 0.009}
+    {VIA56 -0.039 0.013}
+}
+set ::htree::tap_stack {
+    {VIA12 0 0}
+    {VIA23 0 0}
+    {VIA34 0 -0.003}
+    {VIA45 0.015 -0.003}
+    {VIA56 0.015 0.001}
+}
+
+# Pin point: the middle of the pin's upright M1 strip, at the height the router took there on the south-west
+# branch, mirrored with the cell.
+proc htree::pin_point {iterm offset_y} {
+    set inst [$iterm getInst]
+    set strip ""
+    foreach shape [$iterm getGeometries] {
+        lassign $shape layer box
+        if {[$layer getName] ne "M1"} continue
+        if {[$box dy] > [$box dx] && ($strip eq "" || [$box dy] > [$strip dy])} {
+            set strip $box
+        }
+    }
+    if {$strip eq ""} {
+        utl::error FLW 942 "[$inst getName]/[[$iterm getMTerm] getName] has no upright M1 strip"
+    }
+    set x [expr {([$strip xMin] + [$strip xMax]) / 2}]
+    set y [expr {([$strip yMin] + [$strip yMax]) / 2}]
+    set north [expr {[[$inst getBBox] yMin] >= $::htree::centre_y}]
+    set sign [expr {$north ? -1 : 1}]
+    return [list $x [expr {$y + $sign * round($offset_y * $::htree::dbu)}]]
+}
+
+# Nearest track of a layer to a coordinate across its direction.
+proc htree::tracks {layer_name} {
+    if {![info exists ::htree::track_cache($layer_name)]} {
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        set grid [$::htree::block findTrackGrid $layer]
+        if {[$layer getDirection] eq "VERTICAL"} {
+            set ::htree::track_cache($layer_name) [lsort -integer -unique [$grid getGridX]]
+        } else {
+            set ::htree::track_cache($layer_name) [lsort -integer -unique [$grid getGridY]]
+        }
+    }
+    return $::htree::track_cache($layer_name)
+}
+
+proc htree::snap {layer_name value} {
+    set tracks [htree::tracks $layer_name]
+    set index [lsearch -sorted -integer -bisect $tracks $value]
+    set best [lindex $tracks [expr {max($index, 0)}]]
+    foreach candidate [lrange $tracks [expr {max($index, 0)}] [expr {$index + 1}]] {
+        if {abs($candidate - $value) < abs($best - $value)} {
+            set best $candidate
+        }
+    }
+    return $best
+}
+
+# A stack's vias in dbu, mirrored by sx and sy about the pin point, each then moved to the nearest tracks of
+# its layers, except on M1, where it stays on the pin.
+proc htree::place_stack {stack origin sx sy} {
+    set tech [[ord::get_db] getTech]
+    set dbu $::htree::dbu
+    lassign $origin ox oy
+    set vias {}
+    foreach entry $stack {
+        lassign $entry name x y
+        set x [expr {$ox + $sx * round($x * $dbu)}]
+        set y [expr {$oy + $sy * round($y * $dbu)}]
+        set via [$tech findVia $name]
+        set new_x $x
+        set new_y $y
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+            set layer_name [$layer getName]
+            if {$layer_name eq "M1"} continue
+            if {[$layer getDirection] eq "VERTICAL"} {
+                set new_x [htree::snap $layer_name $x]
+            } else {
+                set new_y [htree::snap $layer_name $y]
+            }
+        }
+        lappend vias [list via $name $new_x $new_y]
+    }
+    return $vias
+}
+
+# The shapes of a stack from the pin up: each via, and on each layer between two vias a wire along the
+# layer's track that joins them, made long enough for the layer's minimum area.
+proc htree::stack_shapes {vias} {
+    set tech [[ord::get_db] getTech]
+    set dbu $::htree::dbu
+    set shapes {}
+    foreach lower [lrange $vias 0 end-1] upper [lrange $vias 1 end] {
+        lassign $lower kind name x1 y1
+        lassign $upper kind upper_name x2 y2
+        lappend shapes $lower
+        set layer [[$tech findVia $name] getTopLayer]
+        set width [$layer getWidth]
+        set least [expr {int(ceil([$layer getArea] / double($width)))}]
+        if {[$layer getDirection] eq "VERTICAL"} {
+            if {$x1 != $x2} {
+                utl::error FLW 947 "[$layer getName] joins $x1 $y1 and $x2 $y2 off one track"
+            }
+            set a $y1
+            set b $y2
+        } else {
+            if {$y1 != $y2} {
+                utl::error FLW 947 "[$layer getName] joins $x1 $y1 and $x2 $y2 off one track"
+            }
+            set a $x1
+            set b $x2
+        }
+        set low [expr {min($a, $b)}]
+        set high [expr {max($a, $b)}]
+        set extra [expr {$least - ($high - $low + $width)}]
+        if {$extra > 0} {
+            set low [expr {$low - ($extra + 1) / 2}]
+            set high [expr {$high + ($extra + 1) / 2}]
+        }
+        if {[$layer getDirection] eq "VERTICAL"} {
+            lappend shapes [list path [$layer getName] $width $x1 $low $x1 $high]
+        } else {
+            lappend shapes [list path [$layer getName] $width $low $y1 $high $y1]
+        }
+    }
+    lappend shapes [lindex $vias end]
+    return $shapes
+}
+
+# The via stacks of a branch in dbu, from the root buffer's output up to M6 and from M6 down to the tap
+# buffer's input.
+proc htree::root_elements {slice} {
+    set sx [expr {[string match *w $slice] ? 1 : -1}]
+    set sy [expr {[string match s* $slice] ? 1 : -1}]
+    set root [[$::htree::block findInst clk_branch_${slice}_root] findITerm Y]
+    return [htree::stack_shapes [htree::place_stack $::htree::root_stack [htree::pin_point $root -0.054] $sx $sy]]
+}
+
+proc htree::tap_elements {slice} {
+    set sx [expr {[string match *w $slice] ? 1 : -1}]
+    set sy [expr {[string match s* $slice] ? 1 : -1}]
+    set tap [[$::htree::block findInst clk_branch_${slice}_tap] findITerm A]
+    return [lreverse [htree::stack_shapes [htree::place_stack $::htree::tap_stack [htree::pin_point $tap 0.054] $sx $sy]]]
+}
+
+# Clearance from the supply: no shape of a branch may come closer to a supply shape on its layer than the
+# outer edge of its blockages on M6 and M7, or the layer's own spacing below.
+set ::htree::clearance {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.080 M7 0.080}
+
+proc htree::element_boxes {element} {
+    set tech [[ord::get_db] getTech]
+    switch [lindex $element 0] {
+        via {
+            lassign $element kind name x y
+            set boxes {}
+            foreach box [[$tech findVia $name] getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] ne "ROUTING"} continue
+                lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+            return $boxes
+        }
+        path {
+            lassign $element kind layer width x1 y1 x2 y2
+            set half [expr {$width / 2}]
+            return [list [list $layer [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+                [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]]
+        }
+        patch {
+            return [list [lrange $element 1 end]]
+        }
+    }
+}
+
+# Supply shapes within 30 um of the axis, by layer, read once a session.
+proc htree::supply_shapes {} {
+    if {[info exists ::htree::supply]} {
+        return $::htree::supply
+    }
+    set dbu $::htree::dbu
+    set supply [dict create]
+    set west [expr {$::htree::centre_x - 30 * $dbu}]
+    set east [expr {$::htree::centre_x + 30 * $dbu}]
+    foreach net [$::htree::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box xMax] < $west || [$box xMin] > $east} continue
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                        dict lappend supply [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                } else {
+                    dict lappend supply [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    set ::htree::supply $supply
+    return $supply
+}
+
+# Number of shapes of the given elements of a branch that come too close to the supply, with a warning for
+# each if asked.
+proc htree::clashes {slice elements {warn 0}} {
+    set dbu $::htree::dbu
+    set supply [htree::supply_shapes]
+    set count 0
+    foreach element $elements {
+        foreach shape [htree::element_boxes $element] {
+            lassign $shape layer x1 y1 x2 y2
+            if {![dict exists $::htree::clearance $layer] || ![dict exists $supply $layer]} continue
+            set space [expr {round([dict get $::htree::clearance $layer] * $dbu)}]
+            foreach other [dict get $supply $layer] {
+                lassign $other a1 b1 a2 b2
+                if {$a1 < $x2 + $space && $a2 > $x1 - $space && $b1 < $y2 + $space && $b2 > $y1 - $space} {
+                    if {$warn} {
+                        utl::warn FLW 945 "branch $slice: $layer shape $x1 $y1 $x2 $y2 within [expr {$space / double($dbu)}] um of supply $a1 $b1 $a2 $b2"
+                    }
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
 }
 
 proc htree::keep {} {

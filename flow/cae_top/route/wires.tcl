@@ -7,170 +7,70 @@
 # over the tracks on either side while the router runs. The via stacks repeat
 # the router's own access to these pins, which met the deck, with each short wire in them grown to the layer's
 # minimum area. Once the router is done,
-# the shapes become the nets' ordinary wiring again, since extraction reads only that. Coordinates below are
-# in um for the south-west branch, relative to the pin points, and every other branch takes them mirrored.
-# The track grids are not symmetric about the die centre, and the router wants every wire on a track, so each
-# mirrored via then moves to the nearest tracks of its layers, which changes a branch's length by a few nm.
+# the shapes become the nets' ordinary wiring again, since extraction reads only that. The via stacks are
+# those of htree.tcl.
 set ::htree::m7_offset 8.172
 set ::htree::rule_width {M6 0.032 M7 0.032}
-set ::htree::root_stack {
-    {VIA12 0 0}
-    {VIA23 -0.018 0}
-    {VIA34 -0.018 0.009}
-    {VIA45 -0.039 0.009}
-    {VIA56 -0.039 0.013}
-}
-set ::htree::tap_stack {
-    {VIA12 0 0}
-    {VIA23 0 0}
-    {VIA34 0 -0.003}
-    {VIA45 0.015 -0.003}
-    {VIA56 0.015 0.001}
-}
-
-# Pin point: the middle of the pin's upright M1 strip, at the height the router took there on the south-west
-# branch, mirrored with the cell.
-proc htree::pin_point {iterm offset_y} {
-    set inst [$iterm getInst]
-    set strip ""
-    foreach shape [$iterm getGeometries] {
-        lassign $shape layer box
-        if {[$layer getName] ne "M1"} continue
-        if {[$box dy] > [$box dx] && ($strip eq "" || [$box dy] > [$strip dy])} {
-            set strip $box
-        }
-    }
-    if {$strip eq ""} {
-        utl::error FLW 942 "[$inst getName]/[[$iterm getMTerm] getName] has no upright M1 strip"
-    }
-    set x [expr {([$strip xMin] + [$strip xMax]) / 2}]
-    set y [expr {([$strip yMin] + [$strip yMax]) / 2}]
-    set north [expr {[[$inst getBBox] yMin] >= $::htree::centre_y}]
-    set sign [expr {$north ? -1 : 1}]
-    return [list $x [expr {$y + $sign * round($offset_y * $::htree::dbu)}]]
-}
-
-# Nearest track of a layer to a coordinate across its direction.
-proc htree::tracks {layer_name} {
-    if {![info exists ::htree::track_cache($layer_name)]} {
-        set layer [[[ord::get_db] getTech] findLayer $layer_name]
-        set grid [$::htree::block findTrackGrid $layer]
-        if {[$layer getDirection] eq "VERTICAL"} {
-            set ::htree::track_cache($layer_name) [lsort -integer -unique [$grid getGridX]]
-        } else {
-            set ::htree::track_cache($layer_name) [lsort -integer -unique [$grid getGridY]]
-        }
-    }
-    return $::htree::track_cache($layer_name)
-}
-
-proc htree::snap {layer_name value} {
-    set tracks [htree::tracks $layer_name]
-    set index [lsearch -sorted -integer -bisect $tracks $value]
-    set best [lindex $tracks [expr {max($index, 0)}]]
-    foreach candidate [lrange $tracks [expr {max($index, 0)}] [expr {$index + 1}]] {
-        if {abs($candidate - $value) < abs($best - $value)} {
-            set best $candidate
-        }
-    }
-    return $best
-}
-
-# A stack's vias in dbu, mirrored by sx and sy about the pin point, each then moved to the nearest tracks of
-# its layers, except on M1, where it stays on the pin.
-proc htree::place_stack {stack origin sx sy} {
-    set tech [[ord::get_db] getTech]
-    set dbu $::htree::dbu
-    lassign $origin ox oy
-    set vias {}
-    foreach entry $stack {
-        lassign $entry name x y
-        set x [expr {$ox + $sx * round($x * $dbu)}]
-        set y [expr {$oy + $sy * round($y * $dbu)}]
-        set via [$tech findVia $name]
-        set new_x $x
-        set new_y $y
-        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-            set layer_name [$layer getName]
-            if {$layer_name eq "M1"} continue
-            if {[$layer getDirection] eq "VERTICAL"} {
-                set new_x [htree::snap $layer_name $x]
-            } else {
-                set new_y [htree::snap $layer_name $y]
-            }
-        }
-        lappend vias [list via $name $new_x $new_y]
-    }
-    return $vias
-}
-
-# The shapes of a stack from the pin up: each via, and on each layer between two vias a wire along the
-# layer's track that joins them, made long enough for the layer's minimum area.
-proc htree::stack_shapes {vias} {
-    set tech [[ord::get_db] getTech]
-    set dbu $::htree::dbu
-    set shapes {}
-    foreach lower [lrange $vias 0 end-1] upper [lrange $vias 1 end] {
-        lassign $lower kind name x1 y1
-        lassign $upper kind upper_name x2 y2
-        lappend shapes $lower
-        set layer [[$tech findVia $name] getTopLayer]
-        set width [$layer getWidth]
-        set least [expr {int(ceil([$layer getArea] / double($width)))}]
-        if {[$layer getDirection] eq "VERTICAL"} {
-            if {$x1 != $x2} {
-                utl::error FLW 947 "[$layer getName] joins $x1 $y1 and $x2 $y2 off one track"
-            }
-            set a $y1
-            set b $y2
-        } else {
-            if {$y1 != $y2} {
-                utl::error FLW 947 "[$layer getName] joins $x1 $y1 and $x2 $y2 off one track"
-            }
-            set a $x1
-            set b $x2
-        }
-        set low [expr {min($a, $b)}]
-        set high [expr {max($a, $b)}]
-        set extra [expr {$least - ($high - $low + $width)}]
-        if {$extra > 0} {
-            set low [expr {$low - ($extra + 1) / 2}]
-            set high [expr {$high + ($extra + 1) / 2}]
-        }
-        if {[$layer getDirection] eq "VERTICAL"} {
-            lappend shapes [list path [$layer getName] $width $x1 $low $x1 $high]
-        } else {
-            lappend shapes [list path [$layer getName] $width $low $y1 $high $y1]
-        }
-    }
-    lappend shapes [lindex $vias end]
-    return $shapes
-}
 
 # The whole path of one branch, in dbu, from the root buffer's output to the tap buffer's input.
-proc htree::branch_elements {slice} {
-    set block $::htree::block
+proc htree::branch_elements {slice {offset ""}} {
+    if {$offset eq ""} {
+        set offset [htree::column_offset]
+    }
+    set root_stack [htree::root_elements $slice]
+    set tap_stack [htree::tap_elements $slice]
+    return [concat $root_stack [htree::middle_elements $slice $root_stack $tap_stack $offset] $tap_stack]
+}
+
+# From the top of the root's stack on M6 to one M7 column, along it to the tap's row, and on M6 to the top of
+# the tap's stack.
+proc htree::middle_elements {slice root_stack tap_stack offset} {
     set dbu $::htree::dbu
     set sx [expr {[string match *w $slice] ? 1 : -1}]
-    set sy [expr {[string match s* $slice] ? 1 : -1}]
-    set root [[$block findInst clk_branch_${slice}_root] findITerm Y]
-    set tap [[$block findInst clk_branch_${slice}_tap] findITerm A]
-    set root_point [htree::pin_point $root -0.054]
-    set tap_point [htree::pin_point $tap 0.054]
-    set root_stack [htree::stack_shapes [htree::place_stack $::htree::root_stack $root_point $sx $sy]]
-    set tap_stack [lreverse [htree::stack_shapes [htree::place_stack $::htree::tap_stack $tap_point $sx $sy]]]
     lassign [lrange [lindex $root_stack end] 2 3] root_x root_y
     lassign [lrange [lindex $tap_stack 0] 2 3] tap_x tap_y
-    set column_x [htree::snap M7 [expr {$root_x - $sx * round($::htree::m7_offset * $dbu)}]]
+    set column_x [htree::snap M7 [expr {$root_x - $sx * round($offset * $dbu)}]]
     set m6 [expr {round([dict get $::htree::rule_width M6] * $dbu)}]
     set m7 [expr {round([dict get $::htree::rule_width M7] * $dbu)}]
-    set middle [list \
+    return [list \
         [list path M6 $m6 $root_x $root_y $column_x $root_y] \
         [list via VIA67 $column_x $root_y] \
         [list path M7 $m7 $column_x $root_y $column_x $tap_y] \
         [list via VIA67 $column_x $tap_y] \
         [list path M6 $m6 $column_x $tap_y $tap_x $tap_y]]
-    return [concat $root_stack $middle $tap_stack]
+}
+
+# M7 COLUMN
+# The column stands m7_offset from the root's stack, where that track is clear of the supply in all four
+# branches. Otherwise it takes the nearest offset, in whole M7 pitches, at which it is, since the grid's straps
+# fall differently against the die centre on another outline.
+proc htree::column_offset {} {
+    if {[info exists ::htree::column_offset]} {
+        return $::htree::column_offset
+    }
+    set pitch [expr {[[[[ord::get_db] getTech] findLayer M7] getPitch] / double($::htree::dbu)}]
+    set stacks {}
+    foreach slice {sw nw se ne} {
+        lappend stacks $slice [htree::root_elements $slice] [htree::tap_elements $slice]
+    }
+    for {set step 0} {$step <= 100} {incr step} {
+        foreach sign {1 -1} {
+            set offset [expr {$::htree::m7_offset + $sign * $step * $pitch}]
+            set count 0
+            foreach {slice root_stack tap_stack} $stacks {
+                incr count [htree::clashes $slice [htree::middle_elements $slice $root_stack $tap_stack $offset]]
+            }
+            if {$count == 0} {
+                set ::htree::column_offset $offset
+                if {$step > 0} {
+                    utl::info FLW 955 [format "M7 column %.3f um from the root, %d pitches from %.3f um, clear of the supply" \
+                        $offset [expr {$sign * $step}] $::htree::m7_offset]
+                }
+                return $offset
+            }
+        }
+    }
+    utl::error FLW 956 "no M7 column within 100 pitches of $::htree::m7_offset um from the root is clear of the supply"
 }
 
 # Mirror check: every branch must be the exact image of the south-west one.
@@ -357,77 +257,10 @@ proc htree::lay_wire {slice} {
     $encoder end
 }
 
-# Clearance from the supply: no shape of a branch may come closer to a supply shape on its layer than the
-# outer edge of its blockages on M6 and M7, or the layer's own spacing below.
-set ::htree::clearance {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.080 M7 0.080}
-
-proc htree::element_boxes {element} {
-    set tech [[ord::get_db] getTech]
-    switch [lindex $element 0] {
-        via {
-            lassign $element kind name x y
-            set boxes {}
-            foreach box [[$tech findVia $name] getBoxes] {
-                set layer [$box getTechLayer]
-                if {[$layer getType] ne "ROUTING"} continue
-                lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-            }
-            return $boxes
-        }
-        path {
-            lassign $element kind layer width x1 y1 x2 y2
-            set half [expr {$width / 2}]
-            return [list [list $layer [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
-                [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]]
-        }
-        patch {
-            return [list [lrange $element 1 end]]
-        }
-    }
-}
-
 proc htree::check_clear {} {
-    set dbu $::htree::dbu
-    set supply {}
-    set west [expr {$::htree::centre_x - 30 * $dbu}]
-    set east [expr {$::htree::centre_x + 30 * $dbu}]
-    foreach net [$::htree::block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} continue
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box xMax] < $west || [$box xMin] > $east} continue
-                if {[$box isVia]} {
-                    set via [$box getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$box getBlockVia]
-                    }
-                    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-                        lappend supply [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                    }
-                } else {
-                    lappend supply [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-    }
     set count 0
     foreach slice {sw nw se ne} {
-        foreach element [htree::branch_elements $slice] {
-            foreach shape [htree::element_boxes $element] {
-                lassign $shape layer x1 y1 x2 y2
-                if {![dict exists $::htree::clearance $layer]} continue
-                set space [expr {round([dict get $::htree::clearance $layer] * $dbu)}]
-                foreach other $supply {
-                    lassign $other other_layer a1 b1 a2 b2
-                    if {$other_layer ne $layer} continue
-                    if {$a1 < $x2 + $space && $a2 > $x1 - $space && $b1 < $y2 + $space && $b2 > $y1 - $space} {
-                        utl::warn FLW 945 "branch $slice: $layer shape $x1 $y1 $x2 $y2 within [expr {$space / double($dbu)}] um of supply $a1 $b1 $a2 $b2"
-                        incr count
-                    }
-                }
-            }
-        }
+        incr count [htree::clashes $slice [htree::branch_elements $slice] 1]
     }
     if {$count > 0} {
         utl::error FLW 946 "$count branch shapes too close to the supply"
