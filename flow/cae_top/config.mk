@@ -39,6 +39,11 @@ export MACRO_ROWS_HALO_Y  = 2.16
 
 export PDN_TCL      = flow/cae_top/pdn.tcl
 export POST_PDN_TCL = flow/common/supply.tcl
+# The window-64 derivative's grid adds straps over the slices' SRAM columns, which it reads from the placed
+# slice (columns.tcl).
+ifneq ($(WINDOW_DEPTH),)
+export TOP_SRAM_DEF = $(PROJECT_BUILD)/cae_slice$(CONFIG_SUFFIX)/place/3_place.def
+endif
 
 # ROUTING
 # M8 and M9 carry power only.

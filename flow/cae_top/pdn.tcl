@@ -14,8 +14,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.5 -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0 -extend_to_boundary
+set m6_pitch 2.7
+set m6_offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset -extend_to_boundary
+set m7_pitch 5.4
+set m7_offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
@@ -26,6 +30,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE GRID
-# Each slice has its supply pins on M5, which the M6 straps cross.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells cae_slice -halo {0 0 0 0}
-add_pdn_connect -grid slices -layers {M5 M6}
+# Each slice has its supply pins on M5, which the M6 straps cross. The window-64 derivative adds straps over
+# its slices (columns.tcl).
+if {[info exists ::env(TOP_SRAM_DEF)]} {
+    source flow/cae_top/columns.tcl
+} else {
+    define_pdn_grid -name slices -voltage_domains CORE -macro -cells cae_slice -halo {0 0 0 0}
+    add_pdn_connect -grid slices -layers {M5 M6}
+}
