@@ -4,6 +4,10 @@
 Each rail has bumps at a 50 um pitch in x and y, VDD on a grid through the die centre and VSS half a pitch
 away in both, inside the die. A bump is a 16 um square pad, fed on every M9 strap of its rail under it at
 four points along the strap.
+
+With the slice's DEF and the SRAMs' LEF, a column of pads stands over each column of SRAMs in the slices,
+centred on it, with a pad on every row of both rails (25 um apart, alternating) along the column's length. A
+grid pad stays only where it keeps 25 um from each of them in x or in y.
 """
 import argparse
 import re
@@ -12,6 +16,9 @@ import sys
 PITCH = 50.0
 PAD = 16.0
 POINTS = (-6.0, -2.0, 2.0, 6.0)
+# Least distance between the centres of two pads over the SRAM columns, in x or in y: half the grid's pitch,
+# which leaves 9 um between pads. The tolerance takes SRAM columns that stand a few tenths closer.
+SPACING = PITCH / 2 - 0.5
 
 
 def straps(def_path):
@@ -61,9 +68,101 @@ def bump_sites(width, height, offset):
     return [(x, y) for x in axis(width) for y in axis(height)]
 
 
+def sizes(lef_paths):
+    """Width and height of each macro in the LEF files, in um."""
+    found = {}
+    for path in lef_paths:
+        name = None
+        for line in open(path):
+            match = re.match(r'\s*MACRO (\S+)', line)
+            if match:
+                name = match.group(1)
+            match = re.match(r'\s*SIZE ([\d.]+) BY ([\d.]+)', line)
+            if match and name:
+                found[name] = (float(match.group(1)), float(match.group(2)))
+    return found
+
+
+def slice_srams(slice_def, lef_paths):
+    """The slice's size and its SRAMs as boxes in its own coordinates, in um."""
+    macros = sizes(lef_paths)
+    units = None
+    die = None
+    boxes = []
+    for line in open(slice_def):
+        match = re.match(r'UNITS DISTANCE MICRONS (\d+)', line)
+        if match:
+            units = int(match.group(1))
+        match = re.match(r'DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)', line)
+        if match:
+            die = [int(value) for value in match.groups()]
+        match = re.match(r'\s*- (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)', line)
+        if match and match.group(2) in macros:
+            if match.group(5) not in ('N', 'S', 'FN', 'FS'):
+                sys.exit(f'bumps: SRAM {match.group(1)} stands turned ({match.group(5)})')
+            width, height = macros[match.group(2)]
+            x, y = int(match.group(3)), int(match.group(4))
+            boxes.append((x, y, width, height))
+    if units is None or die is None or not boxes:
+        sys.exit(f'bumps: no UNITS, DIEAREA or SRAM in {slice_def}')
+    slice_size = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
+    return slice_size, [(x / units, y / units, x / units + width, y / units + height) for x, y, width, height in boxes]
+
+
+def sram_columns(top_def, slice_def, lef_paths):
+    """Each column of SRAMs in the top as (x of its centre, lowest y, highest y), outermost first."""
+    (slice_width, slice_height), boxes = slice_srams(slice_def, lef_paths)
+    placed = []
+    for line in open(top_def):
+        match = re.match(r'\s*- (\S+) cae_slice \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)', line)
+        if match:
+            placed.append((match.group(1), int(match.group(2)), int(match.group(3)), match.group(4)))
+    units = next(int(match.group(1)) for line in open(top_def) if (match := re.match(r'UNITS DISTANCE MICRONS (\d+)', line)))
+    if not placed:
+        sys.exit('bumps: no slice in the top\'s DEF')
+    spans = []
+    for name, x0, y0, orient in placed:
+        x0, y0 = x0 / units, y0 / units
+        flip_x = orient in ('S', 'FN')
+        flip_y = orient in ('S', 'FS')
+        for x1, y1, x2, y2 in boxes:
+            if flip_x:
+                x1, x2 = slice_width - x2, slice_width - x1
+            if flip_y:
+                y1, y2 = slice_height - y2, slice_height - y1
+            spans.append((x0 + x1, x0 + x2, y0 + y1, y0 + y2))
+    # SRAMs whose x ranges overlap stand in one column.
+    columns = []
+    for x1, x2, y1, y2 in sorted(spans):
+        if columns and x1 < columns[-1][1]:
+            last = columns[-1]
+            columns[-1] = [last[0], max(last[1], x2), min(last[2], y1), max(last[3], y2)]
+        else:
+            columns.append([x1, x2, y1, y2])
+    return [((x1 + x2) / 2, y1, y2) for x1, x2, y1, y2 in columns]
+
+
+def column_sites(width, height, columns):
+    """Pads over the SRAM columns, by rail: on each column's centre line, on every row of both rails within the
+    column's length."""
+    centres = sorted(x for x, _, _ in columns)
+    for left, right in zip(centres, centres[1:]):
+        if right - left < SPACING:
+            sys.exit(f'bumps: SRAM columns at {left:.3f} and {right:.3f} are too close for a pad column each')
+    sites = {'VDD': [], 'VSS': []}
+    for x, low, high in columns:
+        for rail, offset in (('VDD', 0.0), ('VSS', PITCH / 2)):
+            for row in sorted({y for _, y in bump_sites(width, height, offset)}):
+                if low - PAD / 2 <= row <= high + PAD / 2:
+                    sites[rail].append((x, row))
+    return sites
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('def_path')
+    parser.add_argument('--slice-def', help='the slice\'s DEF, whose SRAMs get pads over them')
+    parser.add_argument('--lef', nargs='+', default=[], help='LEF files that give the SRAMs\' sizes')
     args = parser.parse_args()
     units, die, rails = straps(args.def_path)
     width = (die[2] - die[0]) / units
@@ -73,10 +172,23 @@ def main():
             sys.exit(f'bumps: no M9 strap on {rail}')
     lines = ['# Written by scripts/bumps.py from the top\'s DEF: one 16 um pad every 50 um per rail, fed at four',
              '# points on each M9 strap of its rail under it.']
+    columns = {'VDD': [], 'VSS': []}
+    if args.slice_def:
+        if not args.lef:
+            sys.exit('bumps: --slice-def needs --lef with the SRAMs\' sizes')
+        found = sram_columns(args.def_path, args.slice_def, args.lef)
+        columns = column_sites(width, height, found)
+        lines.append('# Over the SRAM columns (x ' + ', '.join(f'{x:.3f}' for x, _, _ in found) +
+                     ') a pad stands on every row of both rails, 25 um apart.')
+        print('bumps: SRAM columns at ' + ', '.join(f'{x:.3f} ({low:.1f} to {high:.1f})' for x, low, high in found),
+              file=sys.stderr)
+    placed = [site for sites in columns.values() for site in sites]
     for rail, offset in (('VDD', 0.0), ('VSS', PITCH / 2)):
         points = []
         pads = 0
-        for x, y in bump_sites(width, height, offset):
+        grid = [(x, y) for x, y in bump_sites(width, height, offset)
+                if all(abs(x - other_x) >= SPACING or abs(y - other_y) >= SPACING for other_x, other_y in placed)]
+        for x, y in columns[rail] + grid:
             under = [strap for strap in rails[rail] if abs(strap - x) <= PAD / 2]
             if under:
                 pads += 1
