@@ -55,9 +55,9 @@ export SRAM_COLUMN ?= u_tag_table.g_bank?0?.* u_config_store.u_sram_a.* u_tag_ta
 export SRAM_COLUMN_B ?= u_tag_table.g_bank?5?.* u_tag_table.g_bank?2?.* u_tag_table.g_bank?6?.*
 export SRAM_CHANNEL  = 8.0
 # Every north-south net runs in the logic strip west of column B. At the plan's 52% the strip was 39.5 um wide and
-# overflowed with 1,525 nets across its widest cut. Release 1.0 routed at 0.72 nets a track (1,286 over about
+# overflowed with 1,525 nets across its widest cut. Release 1.0 routed at 0.7245 nets a track (1,286 over about
 # 1,775), and the strip has about 35 vertical tracks per um on M3 and M5 at the platform's 25% reserve, so the
-# strip is 1,525 / (0.72 x 35) = 60.2 um wide and the core follows it (outline.tcl).
+# strip takes 1,525 / (0.7245 x 35) = 60.1 um, rounded up to 60.2, and the core follows it (outline.tcl).
 export SLICE_STRIP   = 60.2
 endif
 export SRAM_HALO            = 2.16
