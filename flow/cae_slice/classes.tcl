@@ -1,5 +1,5 @@
 # TIMING CLASSES
-# Setup at the slow corner by class of path, for the window-64 derivative's two columns. The tags of column A
+# Setup at the slow corner and hold at the fast one by class of path, for the window-64 derivative's two columns. The tags of column A
 # that stand behind column B (their height overlaps column B's) form their own class, split by the pins that
 # end the path: write (wd_in, we_in, ce_in), address (addr_in) and read (paths through rd_out). Column B's
 # tags and the tags at the passage mouths are reported the same way, beside them. The head-pointer paths of
@@ -41,13 +41,17 @@ proc classes::summary {paths} {
     return [list $worst $failing $total]
 }
 
-# Only the slow corner where the session holds several.
+# Setup (max) at the slow corner and hold (min) at the fast one, where the session holds both.
+set ::classes::side max
+
 proc classes::paths {args} {
+    variable side
+    set name [expr {$side eq "max" ? "slow" : "fast"}]
     set corner {}
-    if {[llength [info commands sta::scenes]] > 0 && "slow" in [lmap scene [sta::scenes] { $scene name }]} {
-        set corner {-scenes slow}
+    if {[llength [info commands sta::scenes]] > 0 && $name in [lmap scene [sta::scenes] { $scene name }]} {
+        set corner [list -scenes $name]
     }
-    find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack {*}$corner {*}$args
+    find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack {*}$corner {*}$args
 }
 
 # Stage by stage: each cell and each wire with its delay, and each wire with its length from driver to load.
@@ -141,8 +145,8 @@ proc classes::tag_paths {insts kind} {
     return [classes::paths -to $pins]
 }
 
-proc classes::report {file} {
-    set out [open $file w]
+# Rows of label and summary for the present side, and the worst path of the main classes.
+proc classes::rows {} {
     set rows {}
     set worst_paths {}
 
@@ -193,15 +197,28 @@ proc classes::report {file} {
         }
     }
 
-    puts $out [format "%-58s %9s %7s %9s" class "worst ps" "below 0" endpoints]
-    foreach row $rows {
+    return [list $rows $worst_paths]
+}
+
+proc classes::report {file} {
+    variable side
+    set side min
+    lassign [classes::rows] hold_rows
+    set side max
+    lassign [classes::rows] rows worst_paths
+
+    set out [open $file w]
+    puts $out [format "%-58s %9s %7s %9s %9s %7s" class "setup ps" "below 0" endpoints "hold ps" "below 0"]
+    foreach row $rows hold_row $hold_rows {
         lassign $row label summary
         lassign $summary worst failing total
+        lassign [lindex $hold_row 1] hold_worst hold_failing
         set shown [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
-        puts $out [format "%-58s %9s %7d %9d" $label $shown $failing $total]
+        set hold_shown [expr {$hold_worst eq "" ? "-" : [format %.1f $hold_worst]}]
+        puts $out [format "%-58s %9s %7d %9d %9s %7d" $label $shown $failing $total $hold_shown $hold_failing]
     }
     foreach {label path} $worst_paths {
-        puts $out "\nWorst path, $label"
+        puts $out "\nWorst path (setup), $label"
         classes::detail $path $out
     }
     close $out
