@@ -275,58 +275,70 @@ edges, one of them short of tracks, which detailed routing resolved. A
 re-derivation from the new widest cut would give 69.1 um. We kept 60.2 um,
 since the slice routes without markers.
 
-Timing by class at SS, with scan flops, clock gates, 5% OCV and 30 ps of
-uncertainty, from ``placed_classes.rpt`` (ideal clocks) and
-``5_1_grt_classes.rpt``. The design review's D2 class is the tags behind
-column B and D9 the head-pointer paths.
+Timing by class, setup at SS and hold at FF, with scan flops, clock gates,
+5% OCV and 30 ps of uncertainty, from ``placed_classes.rpt`` (ideal clocks)
+and ``5_1_grt_classes.rpt``. The class report of the plan's outline gave
+setup only. The design review's D2 class is the tags behind column B and D9
+the head-pointer paths. No class misses hold at either stage.
 
 .. list-table::
    :header-rows: 1
 
-   * - Class (worst ps, endpoints below 0)
+   * - Class (worst setup ps, endpoints below 0)
      - Plan, placed
      - First pass, placed
      - First pass, global route
+     - Hold, placed and global route
    * - Register to register
      - -53.8, 9 of 12,112
      - -17.9, 3
      - -167.9, 2
+     - +12.8, +10.4
    * - Input ports, output ports
      - +89.8, +73.1
      - +136.5, +103.5
      - +44.9, +62.0
+     - +3.4, +55.7 and +11.9, +41.4
    * - Tags behind column B (D2), write
      - +14.7
      - +34.3
      - -60.1, 1 of 195
+     - +43.0, +36.6
    * - Tags behind column B (D2), address
      - -53.8, 9 of 24
      - -17.9, 3 of 24
      - -167.9, 1 of 24
+     - +77.0, +49.2
    * - Tags behind column B (D2), read
      - +388.0
      - +398.0
      - +253.3
+     - +213.2, +206.9
    * - Tags in column B, write, address, read
      - +65.3, +61.3, +550.3
      - +84.1, +103.7, +560.5
      - +17.7, +37.3, +506.0
+     - +32.7, +32.5, +198.9 and +29.0, +34.0, +153.4
    * - Tags at the passages, write, address, read
      - +57.7, +40.9, +379.1
      - +88.6, +69.6, +384.5
      - +24.0, +47.2, +262.7
+     - +51.7, +74.2, +214.8 and +49.7, +54.8, +201.5
    * - Queue-state register file, in
      - +74.8
      - +109.4
      - +26.0
+     - +14.9, +24.1
    * - Head pointer to its loads (D9)
      - -41.6, 7 of 4,225
      - +5.5
      - -164.8, 2 of 4,225
+     - +17.7, +10.8
    * - Head advance, window flops, clock gates on the head
      - +98.4, +43.6, +116.5
      - +106.4, +91.3, +147.8
      - +86.1, +47.5, +34.3
+     - +17.7, +20.9, +179.6 and +10.8, +11.7, +198.8
 
 The worst placed path still runs from a network lane's head register to an
 address pin of tag 1, and spends 728.0 ps in cells and 153.6 ps in wires
