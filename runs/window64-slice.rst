@@ -240,8 +240,9 @@ The first pass places at 43% utilization. The placer gathers the logic
 beside column B and leaves the far ends of both passages nearly empty, so
 the nets across the middle stay at 1,472 and the widest cut grows to 1,751
 nets (y = 91 um). The window bitmap still leads at the middle with 446 nets,
-nearly all between its flops and their readers. The strip then runs at about 0.82 nets a track, above
-release 1.0's ratio, and global routing used part of the reserve:
+nearly all between its flops and their readers. The strip then runs at about
+0.82 nets a track, above release 1.0's ratio, and global routing used part
+of the reserve:
 
 .. list-table:: Global route, tracks over the adjusted capacity (horizontal, vertical)
    :header-rows: 1
@@ -357,15 +358,14 @@ extracted slice no longer shows them.
 Detailed route and final timing
 -------------------------------
 
-Detailed routing left three cut-spacing markers on V4 at the top address
-and write-enable pins of configuration B, in the gap under tag 1. The nets
-there join both configuration SRAMs, whose pins share one x, and come down
-from M5 over column A. The
-reroute of the named nets moved the marker between neighbouring address
-nets. The detailed route stage now takes out every net named in earlier
-rounds from its third round on, and that cleared it. The router's check of
-the final database finds no markers and no wiring faults. The routed slice has
-469,557 um of wire.
+Detailed routing left three cut-spacing markers on V4 at the top address and
+write-enable pins of configuration B, in the gap under tag 1. The nets there
+join both configuration SRAMs, whose pins share one x, and come down from M5
+over column A. The reroute of the named nets moved the marker between
+neighbouring address nets. The detailed route stage now takes out every net
+named in earlier rounds from its third round on, and that cleared it. The
+router's check of the final database finds no markers and no wiring faults.
+The routed slice has 469,557 um of wire.
 
 From ``6_final_slack.rpt``:
 
