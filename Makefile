@@ -168,7 +168,7 @@ ROUTE_COMMON  := $(ROUTE_CONFIG) flow/cae_slice/route/rc.tcl flow/cae_slice/rout
                  flow/cae_slice/config.mk tools/tools.mk
 CTS_FLOW      := flow/cae_slice/route/cts.mk flow/cae_slice/route/pre_cts.tcl flow/cae_slice/route/post_cts.tcl flow/common/port_buffers.tcl \
                  flow/cae_slice/route/clock.tcl
-GRT_FLOW      := flow/cae_slice/route/grt.mk flow/cae_slice/route/post_grt.tcl
+GRT_FLOW      := flow/cae_slice/route/grt.mk flow/cae_slice/route/post_grt.tcl flow/cae_slice/classes.tcl
 DETAIL_FLOW   := flow/cae_slice/route/detail.mk flow/cae_slice/route/post_drt.tcl
 FINAL_FLOW    := flow/cae_slice/route/final.mk flow/cae_slice/route/pre_final.tcl flow/cae_slice/route/final.tcl
 
