@@ -1044,25 +1044,123 @@ did not let it finish, since the module proof covers it.
 Mutants and coverage at 64
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the RTL of commit ``c14c7f9`` the mutant check of ``cae_top_window64``
-catches 28 of 30 mutants over all modules and 19 of 20 in control logic, and
-the coverage check reaches 100% of lines (704) and 99.2% of branches (381 of
-384; the missing three are ``else`` arms in ``post_merge``, lines 136, 218
-and 223). The same check of ``cae_top`` at 32, with the bench as it is now,
-still catches 28 of 30 and 18 of 20, and its survivors are the four of the
-table above, now numbered 12, 20, 93 and 95.
+We ran the coverage and mutant checks of both derivative configurations on
+the RTL of commit ``c14c7f9``, which is unchanged since, with the bench as
+it is now:
 
-The three survivors at 64 are the changes of mutants 12, 20 and 92 of the
-top above (numbered 12, 20 and 93 in this draw), and the same reasons hold.
-The clock inversions of the merge's output entry and of the queue-state
-register file's write port show no difference at a rising edge, and moving
-the slot from which the re-raise pick searches changes only the order in
-which pending forces of different queues take over, which the interface
-leaves free. No test at the pins can tell them from the RTL without
-asserting more than the interface promises, so we added none. Mutant 94 of
-the top, which widens the lane's wait to the tag read of any grant, lies
-in the four-bank comparison, which a build at 64 does not elaborate, and
-the draw at 64 has a caught mutant in its place.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 16 20
+
+   * - Configuration
+     - Mutants, all (bar 26)
+     - Control logic (bar 14)
+     - Lines
+     - Branches
+   * - ``cae_top_window64``
+     - 28 of 30
+     - 19 of 20
+     - 100% (704)
+     - 99.2% (381 of 384)
+   * - ``cae_slice_window64``
+     - 26 of 30
+     - 19 of 20
+     - 100% (460)
+     - 100% (248)
+
+The three branches of the top that are not reached are ``else`` arms in
+``post_merge`` (lines 136, 218 and 223). The same check of ``cae_top`` at
+32, with the bench as it is now, still catches 28 of 30 and 18 of 20, and
+its survivors are the four of the table above, now numbered 12, 20, 93
+and 95.
+
+The three survivors of the top at 64 are the changes of mutants 12, 20 and
+92 of the top above (numbered 12, 20 and 93 in this draw), and the same
+reasons hold. The clock inversions of the merge's output entry and of the
+queue-state register file's write port show no difference at a rising
+edge, and moving the slot from which the re-raise pick searches changes
+only the order in which pending forces of different queues take over,
+which the interface leaves free. Mutant 94 of the top, which widens the
+lane's wait to the tag read of any grant, lies in the four-bank
+comparison, which a build at 64 does not elaborate, and the draw at 64 has
+a caught mutant in its place.
+
+The slice's check at 64 leaves five survivors. Mutants 6 and 14 make the
+changes of slice mutants 5 and 14 at 32, and mutant 107 makes the change
+of mutant 105 on every queue. Mutants 9 and 26 sit on tag bank 7, which
+only a window of 64 has. None of them changes anything at the pins that
+the interface fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 6
+     - bit 2 of the next value of the timer's wait counter inverted
+     - Proved equivalent. The change is exactly the patch of slice
+       mutant 5, and ``make mutant-proof-timer-5`` proves it against
+       ``moderation_timer`` again (exit 0, in 6 s). The timer has no depth
+       parameter, so the proof holds at 64. The mutant check's own proof
+       on the whole slice was left undecided
+   * - 9
+     - write pin of the SRAM of tag bank 7 stuck at 1
+     - No port can show it. Bank 7 is enabled for a write of the ingress,
+       which is unchanged, or for a tag read of a grant. In a read cycle
+       the macro now also writes the ingress's lane word into the row it
+       reads. The read still returns the word from before the write, so the
+       posted entry is right. The row holds the tag of one window slot of
+       one queue, and the grant that reads it moves the head past that slot
+       at the same edge. The ingress writes the row again for the next
+       completion accepted into the slot before any grant can read it, and
+       reset and enable empty the window. The word that the change leaves
+       in the row is therefore never read. The mutant check sets aside
+       idle pins and unused reads, but not a write in a read cycle
+   * - 14
+     - bit 3 of the slot picked on the wrap past slot 31 stuck at 0
+     - Left free, as for mutant 14 at 32 (interface document, Coalescing:
+       "The cycle of the take-over is not fixed at the pins"). In a scratch
+       copy of the RTL that prints each take-over, the first ones of the
+       coalesce run that differ are slot 25 of slice 0, one cycle late, and
+       slot 14, two cycles late. The flood of slice 2 then takes another
+       course (123 take-overs instead of 76, and 1,987 interrupts instead
+       of 2,009), and every check of the run passes
+   * - 26
+     - bit 0 of bank 7's distance from the head stuck at 0 in the tag read
+     - Left free. Bank 7 is also read for a grant of one entry from bank 6
+       or of three from bank 4. The word read is not used, but the ingress
+       holds a completion for bank 7 in that cycle as if the bank were
+       busy. Only the rate at which the slice takes completions changes,
+       which the interface does not bound outside the latency cases
+       (interface document, Latency). It is the counterpart at 64 of
+       mutant 94 of the top at 32. A scratch copy that prints each such
+       hold counts 74 in the merge run and none in the latency run. We
+       then added bursts to that copy's latency run whose first or second
+       completion posts alone from bank 6, or closes a run of three from
+       bank 4, and whose third or fourth goes to bank 7. The change held a
+       lane 40 times, and every burst posted at the same cycles with and
+       without it (9, 10, 12 and 13 cycles for four into one slice),
+       because the writer's credit sets the latency of the third and fourth
+       completion with two cycles to spare
+   * - 107
+     - ``control_enable`` inverted for the low tail bits of every queue
+     - Not decided, and never read. An enable keeps the tail bits and a
+       disable clears them. They are read only by the queue's own write
+       selection, which requests nothing while the queue is disabled or
+       its slots left are 0. An enable clears slots left, and only a
+       reload sets them again (the enable's init, or the ring wrap of a
+       write granted before a disable), which also sets the tail bits to 0.
+       A write granted in the cycle of a disable still moves the tail bits
+       of the disabled queue, and a later enable is again followed by a
+       reload. We did not run a slice proof at 64, since the one at 32
+       ended without an answer
+
+No test at the pins can tell these survivors from the RTL without
+asserting more than the interface promises, so the bench is unchanged. The
+bursts aligned on banks 6 and 7 catch none of them and check nothing that
+the latency run does not already check, so they stay out of it.
 
 Open points
 -----------
