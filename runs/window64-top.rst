@@ -374,9 +374,15 @@ configuration. Three causes stand behind them:
   ports' reference of 478.3 ps), and helps the slice-to-spine paths.
 
 Neither the grid nor the H-tree is among them. The repeater quality is the
-largest lever: at the best figure every failing class would meet. The
-balance offset alone would move failures from one side of the slice
-boundary to the other.
+largest gap: at the best figure every failing class would meet. The repair
+at global route, however, is not held back by room. The spine had 334% of
+its cell area free, and a trial of that stage alone with the repair
+pricing period ten times higher against area reached -137.8 ps instead of
+-166.3 ps, with 678 failing ends instead of 556. Closing the top therefore
+needs shorter paths across the spine (a stage on the completion and
+posting paths, or the merge and output buffer nearer the north pins), not a
+setting. The balance offset alone would move failures from one side of the
+slice boundary to the other.
 
 Before and after
 ----------------
