@@ -377,7 +377,7 @@ Neither the grid nor the H-tree is among them. The repeater quality is the
 largest gap: at the best figure every failing class would meet. The repair
 at global route, however, is not held back by room. The spine had 334% of
 its cell area free, and a trial of that stage alone with the repair
-pricing period ten times higher against area reached -137.8 ps instead of
+pricing period about eight times higher against area reached -137.8 ps instead of
 -166.3 ps, with 678 failing ends instead of 556. Closing the top therefore
 needs shorter paths across the spine (a stage on the completion and
 posting paths, or the merge and output buffer nearer the north pins), not a
