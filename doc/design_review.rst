@@ -499,3 +499,57 @@ planned and have not run yet.
        head-pointer fanout.
      - ``make flat-timing WINDOW_DEPTH=64`` on the placement trial,
        inside-slice class (runs/window64-slice.rst, runs/window64-top.rst)
+
+The first full pass of the derivative (Window-64 derivative run record,
+first full pass) gave these results for rows D1 to D9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Row
+     - Result
+   * - D1
+     - The floorplan check passes 92 items on the derivative's slice: both
+       columns in order and orientation, passages of 63.1 and 63.2 um, a
+       channel of 8.3 um. It failed 4 items on a DEF with one tag of column B
+       moved. The plan's outline at 52% did not route (D4), so the first pass
+       uses a wider core at 41.5%.
+   * - D2
+     - The class of the tags behind column B read -53.8 ps at placement on
+       the plan's outline and -17.9 ps with the wider logic strip. The routed
+       slice reads +14.9 ps in its sign-off. Registers at the passage mouths
+       do not apply, since the paths start at lane, head and grant registers
+       that every bank shares. SLVT and sizing are in the flow's repair. The
+       write register was not made.
+   * - D3
+     - The bench passes every run at 64 in both derivative sign-offs, the
+       placed slice is proven equal to the 64-deep RTL, and the depth check
+       stopped the bench at time zero on a 32-deep netlist under a 64-deep
+       bench and the reverse. Rebuilds of releases 1.0 and 1.1 gave their
+       checksums.
+   * - D4
+     - The channel and the passages carried their nets, but the logic strip
+       west of column B overflowed by 17,042 tracks at the plan's outline,
+       where about 1,460 nets cross the slice's middle. The plan had not
+       counted that cut. A strip of 60.2 um, sized from those nets, routes
+       with no overflow and no router marker.
+   * - D5
+     - Static IR of the first placed top: 1.54%. Sign-off: 0.37% in the
+       slice (limit 0.5%) and 1.53% at the top (limit 2.5%), estimates on the
+       typical-only SRAM models.
+   * - D6
+     - 5,160 um2 of cells and 5,856 um2 of SRAM give 52.01% on the plan's
+       outline. The first pass places at 43% on its wider core.
+   * - D7
+     - Insertion 530.8 ps at SS (limit 595 ps), skew 77.8 ps, taps within
+       1.3 ps. The latest SRAM clock pin arrives at 518.8 ps.
+   * - D8
+     - The bench at 64 asserts 25,843 cycles on every interrupt. The directed
+       load took 2,287 cycles against its bound of 3,655. The timer wait
+       reached its bound of 18 cycles once in the probe runs and never
+       exceeded it.
+   * - D9
+     - The head-pointer class read -41.6 ps at placement on the plan's
+       outline and +5.5 ps with the wider strip. SLVT cells are 16.3% of the
+       routed slice.

@@ -1047,7 +1047,8 @@ count.
      - Window-64 derivative, planned
    * - Cells per slice
      - 25,062
-     - about 32,000 (about 6,000 cells and 1,100 registers more)
+     - about 32,000 (about 6,000 cells and 1,100 registers more); 32,746 with
+       5,918 registers at the first synthesis
    * - Cells in the spine
      - 13,095
      - about 13,000, unchanged
@@ -1147,6 +1148,40 @@ them, and the outline joins the locked limits after the first full pass.
      - Release 1.0's 44.5 um of spine and margins across, and 8.64 um of
        channel and margins from north to south
 
+The first synthesis at 64 (RTL commit ``c14c7f9``) gave 32,746 cells a slice
+with 5,918 registers, 2% above the planned 32,000, and 5,160.0 um2 of cells
+with each flop at its scan twin's area. With 5,856.3 um2 of SRAM at 52% this
+sets the outline below. The plan's method gives it, and we state it as the
+derivative's outline at 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Slice die (um)
+     - Slice core (um)
+     - Top die (um)
+     - Top area (um2)
+   * - At 52% (plan)
+     - 85.968 x 254.880
+     - 83.808 x 252.720
+     - 216.432 x 518.400
+     - 112,198
+   * - First full pass, 41.5%
+     - 107.136 x 254.880
+     - 104.976 x 252.720
+     - 258.768 x 518.400
+     - 134,145
+
+At 52% global routing of the slice does not close. The logic strip west of
+column B is 39.5 um wide, and about 1,460 nets cross the slice's middle
+there, most of them between the window flops and the head, slot and ingress
+registers, against about 1,380 vertical tracks. The channel and the passages
+carry their nets without overflow. The first full pass therefore sizes the
+strip from the nets that cross it, at release 1.0's ratio of nets to tracks,
+which gives 60.2 um and a core 21.2 um wider (Window-64 slice run record).
+Closure decides which outline joins the limits.
+
 The one-cycle paths to the tags behind column B (window check to tag write,
 grant to tag address, tag data to the read register) are the derivative's
 main timing risk. They run up to about 90 um further than in release 1.0. The
@@ -1166,7 +1201,10 @@ Clock tree at 64
 The taps stay at the middle of each slice's inner edge. The trunk grows by
 about 43 um and each branch by about 22 um, and the slice's own tree reaches
 further across a wider slice. The plan estimates the register insertion at
-about 500 ps (release 1.0: 438.1 ps at SS), against the limit of 595 ps. The
+about 500 ps (release 1.0: 438.1 ps at SS), against the limit of 595 ps.
+The first full pass measured 530.8 ps at SS, a skew of 77.8 ps and taps
+within 1.3 ps, with branches of 144.1 um and a trunk of 259 um on the wider
+outline. The
 clock pins of the SRAMs behind column B are reached through the passages and
 come late, and the tree balances them within the skew limit of 100 ps. The
 skew, tap and insertion limits are those of release 1.0.
@@ -1189,6 +1227,11 @@ derived again for 216 mW:
   columns,
 - the M5 pitch is finer over column B, as over release 1.0's column,
 - a static IR run on the first placed top comes before the outline is fixed.
+
+On the first placed top the static drop with these changes came to 1.54%
+(Window-64 top run record), and the sign-offs of the first full pass read
+0.37% in the slice and 1.53% at the top. Both rest on the typical-only SRAM
+models and are estimates.
 
 Deadline bound at 64
 ~~~~~~~~~~~~~~~~~~~~
