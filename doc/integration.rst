@@ -170,7 +170,8 @@ such a force it is 12,783 cycles, and for a lightly loaded slice it stays
 section Window-64 derivative.
 
 The slice is taller and wider, since it holds eleven SRAMs in two columns.
-By the plan's estimate, refined in the specification (section Window-64
-derivative), the die is about 215 x 518 um against release 1.0's 177.552 x
-432.000 um. The outline is fixed by the first full pass of the derivative
-and then locked. The ports keep their edges (section Ports and timing).
+At the slices' 52% the die is 216.432 x 518.400 um, against release 1.0's
+177.552 x 432.000 um. The first full pass needed a wider slice to route, and
+its die is 258.768 x 518.400 um (specification, section Window-64
+derivative). The outline joins the locked limits before closure. The ports
+keep their edges (section Ports and timing).
