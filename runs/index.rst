@@ -274,3 +274,47 @@ standard-cell area with the SRAMs.
      - 0
      - slice 54.00% placed utilization
      - release.rst
+   * - window64-slice-trial
+     - cae_slice, window 64
+     - c14c7f9
+     - global route at the plan's outline (52%, strip of 39.5 um west of column B): did not close, 17,042 tracks of overflow in the strip; placed timing from the classes of path
+     - -53.8 (placed)
+     - -266
+     - not read
+     - 17,042 tracks
+     - not routed
+     - 52.01% at the floorplan, 54.35% placed
+     - window64-slice.rst
+   * - window64-slice-route
+     - cae_slice, window 64
+     - c14c7f9
+     - strip of 60.2 um sized from the nets that cross it (41.5%), routed to GDS and views
+     - -1.1 (flow, SS)
+     - -1.5
+     - +0.4 (flow, FF)
+     - 0
+     - 0
+     - 41.52% at the floorplan, 45% routed
+     - window64-slice.rst
+   * - window64-top
+     - cae_top, window 64
+     - c14c7f9
+     - outline from the slices, H-tree for the taller die, grid and bump sites over the SRAM columns, placement trial with static IR (1.54%), routed to GDS and views
+     - -88.2 (flow, SS)
+     - not read
+     - +10.7 (flow, FF)
+     - 0 after detailed route
+     - 0
+     - die 258.768 x 518.400 um
+     - window64-top.rst
+   * - window64-first-pass
+     - both, window 64
+     - c14c7f9
+     - empty build of 121bf6c, make signoff of both derivative configurations at bc8cf75: slice FAIL (electrical, record), top FAIL (slack, electrical, levels, record), own checks passed but flat timing
+     - slice +14.9, top -65.3 (views), flat -88.2
+     - flat -12,878.7
+     - slice +1.2, top +6.7, flat +8.6 (FF)
+     - 0
+     - 0
+     - slice 48.5% (sign-off's count)
+     - window64-signoff.rst
