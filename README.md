@@ -33,8 +33,9 @@ with SLVT on critical paths only, the slice port budgets re-derived for
 setup ECO on the routed top (runs/grade-place.rst). A rebuild of the
 default configuration at 8343d38 gave netlists, DEF, SPEF and GDS equal to
 release 1.0's and passed its hand-off. Power and IR drop rest on the
-typical-only SRAM models and are estimates. Commits after 8343d38 change
-only documents and run records.
+typical-only SRAM models and are estimates. Commits after e713ef8 add the
+window-64 derivative (below); rebuilds of release 1.0 and of the grade at
+7288986 gave every checksum of their releases.
 
 ### Release 1.1 targets and results
 
@@ -66,6 +67,66 @@ Release 1.1, final run), equal to those of the first run of c41a753. Slack is at
 | Release 1.0 checksums | equal | 12 of 12 equal | `make digests` on a rebuild of the default configuration |
 | Hand-off read-back, view against netlist | within 10 ps | 1.2 ps at most (grade), 0.9 ps (release 1.0) | `make handoff GRADE=1100mhz`, `make handoff` |
 
+## Window-64 derivative (release 1.2), in progress
+
+![Routed slice of the window-64 derivative: column A on the east edge, column B west of it](runs/img/cae_slice_window64_route.png)
+
+`WINDOW_DEPTH=64` builds a derivative of release 1.0 with a reorder window
+of 64 (eight tag SRAMs a slice, 44 in all) at 1.0 GHz, in
+`build/cae_slice_window64` and `build/cae_top_window64`, against
+`signoff/cae_slice_window64.toml` and `signoff/cae_top_window64.toml`. The
+define `CAE_WINDOW_DEPTH` carries the depth to synthesis, the simulator, the
+equivalence reference and both sign-off configurations, and the bench stops
+at time zero when the slices' depth differs from its own (specification,
+Window-64 derivative). Without `WINDOW_DEPTH` make builds releases 1.0 and
+1.1 exactly: rebuilds of commit 7288986 gave all twelve checksums of each.
+
+The figures below come from the first full pass: an empty build of commit
+121bf6c (RTL of c14c7f9) and `make signoff` at bc8cf75, which changed only
+the top sign-off's power sources (runs/window64-signoff.rst). It is a
+first pass, and neither level is signed off.
+
+| Target | Limit | First pass | Check |
+| --- | --- | --- | --- |
+| Slice setup and hold slack | >= 0 | +14.9 ps (SS), +1.2 ps (FF) | slice sign-off |
+| Top setup and hold slack (slices as views) | >= 0 | -65.3 ps (SS), +6.7 ps (FF) | top sign-off |
+| Flat timing, every class and mode | >= 0 | -88.2 ps setup (func, SS), +8.6 ps hold (FF) | `make flat-timing WINDOW_DEPTH=64` |
+| Clock insertion, skew, taps | 595, 100, 20 ps | 530.8, 77.8, 1.3 ps (SS) | `make clock-report WINDOW_DEPTH=64` |
+| Static IR drop, slice and top (estimates) | 0.5% and 2.5% | 0.37% and 1.53% | both sign-offs |
+| Idle against full-load power | at most 15% | 3.59% | `make idle-power WINDOW_DEPTH=64` |
+| Hold buffers, SLVT | 10% of area, 32% of cells | slice 2.11% and 16.29%, top 5.09% and 23.38% | `make cell-mix WINDOW_DEPTH=64` |
+| Cells a slice | plan about 32,000 | 32,746 synthesized, 5,918 registers | synthesis |
+| Outline at 52% (plan) | joins the limits at closure | slice 85.968 x 254.880 um, top 216.432 x 518.400 um | specification |
+| Outline of the first pass | | slice 107.136 x 254.880 um (41.5%), top 258.768 x 518.400 um | both sign-offs |
+| Bench at 64, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 15 of 15; slice 100%, 100%, 26 and 19; top 100%, 99.2%, 28 and 19 | both sign-offs |
+| Deadline bound at 64 | 25,843 cycles | asserted in every run; directed load 2,287 against 3,655 | bench |
+| Timer wait | 18 cycles | 18 at most in the probe runs at 64 | `make bench-probes WINDOW_DEPTH=64` |
+
+Closed for the derivative: the depth through every tool, the RTL at 64 with
+the depth-32 netlists bit-equal, the bench at 32 and 64 with the depth check,
+the two-column slice floorplan and its check, the top's outline, H-tree,
+grid and bump sites, routing and GDS of both levels with no router marker,
+every own check but flat timing, the specification, interface, integration
+and design review rows D1 to D9, and CI's lock, design and bench checks of
+both configurations.
+
+Open for the derivative (each sign-off miss is in `signoff/pending`):
+
+- The plan's outline at 52% does not route: the logic strip west of column
+  B overflowed by 17,042 tracks. The first pass sizes that strip from the
+  nets that cross it, at 41.5% (runs/window64-slice.rst).
+- Setup at the top misses on the spine's long paths across the taller die
+  (-88.2 ps flat, -65.3 ps in sign-off), and the slew limit at 3 slice pins
+  and 2 top pins; fl_valid meets logic with no buffer.
+- Hold inside the slice keeps 0.4 ps in the flow's timing and 1.2 ps in
+  sign-off, against the 10 ps the block is meant to keep for the top.
+- The write register in front of the tags behind column B (the plan's third
+  lever for D2) was not made.
+- The record check of both levels, until a pass is recorded.
+- Hand-off views and checksums of the derivative were not built.
+- Depth 16, which the requirements accept, is not implemented.
+- Power and IR figures rest on the typical-only SRAM models.
+
 ![Routed top of release 1.0, H-tree only: trunk, root net, mirrored branches and taps](runs/img/cae_top_htree.png)
 
 **Release 1.0.1 is commit 91eb185** (annotated tag `v1.0.1`). It changes
@@ -83,8 +144,8 @@ passed every own check, built the hand-off views, and wrote checksums of the
 final netlists, DEF, SPEF and GDS and of the hand-off netlists of both
 levels that equal those of a rebuild of release 1.0 (runs/release.rst,
 Release 1.0.1). It took 120 minutes on ten threads. Power and IR drop rest
-on the typical-only SRAM models and are estimates. Commits after 91eb185
-change only the README and run records.
+on the typical-only SRAM models and are estimates. Rebuilds of the default
+configuration of later commits, the last at 7288986, gave its checksums.
 
 ## Release 1.0.1 targets and results
 
@@ -231,7 +292,10 @@ Open in release 1.0.1 (none is a sign-off item, and the pending list is empty):
 
 The RTL is frozen at commit b66920f (specification, RTL freeze). A later RTL change needs a reason from
 a report, a review finding or a failing test, named in its commit message
-(`doc/specification.rst`, RTL freeze).
+(`doc/specification.rst`, RTL freeze). The window-64 derivative changed the slice RTL
+in commits 824c1ac to c14c7f9, each for a lint, synthesis or bench report at
+64 named in its message, and each left the synthesized depth-32 netlists
+bit-equal to release 1.0's.
 
 ## Use
 
@@ -245,7 +309,7 @@ slice's flow through placement with the equivalence of the placed slice
 netlist with the RTL and the floorplan check, and the early sign-off of the
 placed slice and of the synthesized top, and the probe build of the bench
 (`make bench-probes`), and the lock, design and bench checks of the 1.1 GHz
-grade's top. It ends with one line of passed and failed steps, in about 10
+grade's top and of both window-64 configurations. It ends with one line of passed and failed steps, in about 10
 minutes on 15 cores.
 
     make signoff
@@ -273,6 +337,11 @@ any target below with `GRADE=1100mhz`) builds and signs off the 1.1 GHz
 grade in `build/cae_slice_1100mhz`, `build/cae_top_1100mhz`,
 `build/own_1100mhz` and `build/handoff_1100mhz`, and writes
 `build/digests_1100mhz.txt`.
+
+The window-64 derivative is selected with `WINDOW_DEPTH=64` in the same way
+(`WINDOW_DEPTH=64 make signoff`, or any target below), in
+`build/cae_slice_window64`, `build/cae_top_window64` and
+`build/own_window64`. Make refuses it together with `GRADE`.
 
 Other targets: `place-slice`, `route-slice`, `gds-slice`, `views-slice`,
 `place-top`, `route-top`, `gds-top`, `views-top`, `sdc-final`, `bench`,
