@@ -1,4 +1,4 @@
-# Fallow-CAE slice partition, window-64 derivative: the slice limits with the cell ceiling of the deeper window; the outline joins at the first full pass
+# Fallow-CAE slice partition, window-64 derivative: the slice limits with the cell ceiling of the deeper window and its outline at 52%
 kind = "block"
 kit = "asap7"
 cells = 64000                  # ceiling: twice the planned 32,000 cells of a slice with a 64-deep window
@@ -26,3 +26,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline after the first full pass: 5,160.0 um2 of cells and 5,856.3 um2 of SRAM at 52% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 21950                    # 103.3 x 211.7 um, or 86.0 x 254.9 um with the taller column

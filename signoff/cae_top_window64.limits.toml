@@ -1,4 +1,4 @@
-# Fallow-CAE top, window-64 derivative: the top limits of release 1.0; the spine has no depth in it, and the outline joins at the first full pass
+# Fallow-CAE top, window-64 derivative: the top limits of release 1.0 and the outline of four slices at 52%; the spine has no depth in it
 kind = "block"
 kit = "asap7"
 cells = 26000                  # ceiling: twice the planned 13,000 cells of the spine
@@ -69,3 +69,8 @@ min = 32000                    # one 64-byte write every second cycle
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 13
+
+# Outline after the first full pass: four slice outlines at 52%, the spine and the channel between them
+[[goal]]
+figure = "die_area_um2"
+max = 112350                   # 216.4 x 518.4 um with the taller slices; 251.0 x 432.0 um with the wide ones
