@@ -1,8 +1,8 @@
 # TIMING CLASSES
-# Setup at the slow corner and hold at the fast one by class of path, for the window-64 derivative's two columns. The tags of column A
-# that stand behind column B (their height overlaps column B's) form their own class, split by the pins that
-# end the path: write (wd_in, we_in, ce_in), address (addr_in) and read (paths through rd_out). Column B's
-# tags and the tags at the passage mouths are reported the same way, beside them. The head-pointer paths of
+# Setup at the slow corner and hold at the fast one by class of path, for the window-64 derivative's wide slice.
+# The four tags whose pins face an end channel form one class, split by the pins that end the path: write
+# (wd_in, we_in, ce_in), address (addr_in) and read (paths through rd_out). The four tags that face the logic
+# are reported the same way, beside them. The head-pointer paths of
 # the window flops are split by where they start and end.
 namespace eval classes {}
 
@@ -93,35 +93,17 @@ proc classes::detail {path out} {
     puts $out [format "  cells %.1f ps, wires %.1f ps over %.1f um" $cells $wires $length]
 }
 
-# The tags by place: behind column B, in column B, and at the passage mouths.
+# The tags by place: those whose pins face an end channel (the eastern tag of each end pair and column A's end
+# tags), and those that face the logic (the western tag of each pair and column A's middle tags).
 proc classes::tags {} {
-    set block [ord::get_db_block]
-    set column_b {}
-    foreach pattern $::env(SRAM_COLUMN_B) {
-        foreach inst [$block getInsts] {
-            if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
-                lappend column_b $inst
-            }
-        }
-    }
-    set low ""
-    set high ""
-    foreach inst $column_b {
-        set box [$inst getBBox]
-        set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
-        set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
-    }
-    set places {behind {} column_b {} mouth {}}
-    foreach inst [$block getInsts] {
+    source flow/cae_slice/columns.tcl
+    set column [::column_macros $::env(SRAM_COLUMN)]
+    set pairs [::column_macros $::env(SRAM_PAIRS)]
+    set channel [list [lindex $column 0] [lindex $pairs 1] [lindex $pairs 3] [lindex $column end]]
+    set places {channel {} logic {}}
+    foreach inst [concat $column $pairs] {
         if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-        set box [$inst getBBox]
-        if {$inst in $column_b} {
-            dict lappend places column_b $inst
-        } elseif {[$box yMax] > $low && [$box yMin] < $high} {
-            dict lappend places behind $inst
-        } else {
-            dict lappend places mouth $inst
-        }
+        dict lappend places [expr {$inst in $channel ? "channel" : "logic"}] $inst
     }
     return $places
 }
@@ -155,16 +137,16 @@ proc classes::rows {} {
     lappend rows [list "output ports" [classes::summary [classes::paths -to [all_outputs]]]]
 
     set places [classes::tags]
-    foreach place {behind column_b mouth} label {"tags behind column B" "tags in column B" "tags at the mouths"} {
+    foreach place {channel logic} label {"tags in the end channels" "tags facing the logic"} {
         foreach kind {write address read} {
             set paths [classes::tag_paths [dict get $places $place] $kind]
             lappend rows [list "$label, $kind" [classes::summary $paths]]
-            if {$place eq "behind" && [llength $paths] > 0} {
+            if {$place eq "channel" && [llength $paths] > 0} {
                 lappend worst_paths "$label, $kind" [lindex $paths 0]
             }
         }
     }
-    foreach inst [concat [dict get $places behind] [dict get $places column_b] [dict get $places mouth]] {
+    foreach inst [concat [dict get $places channel] [dict get $places logic]] {
         foreach kind {write address read} {
             set paths [classes::tag_paths [list $inst] $kind]
             lappend rows [list "  [string map {\\ ""} [$inst getName]] $kind" [classes::summary $paths]]

@@ -44,21 +44,24 @@ ifeq ($(WINDOW_DEPTH),)
 export SRAM_COLUMN ?= u_tag_table.g_bank?0?.* u_tag_table.g_bank?1?.* u_tag_table.g_bank?2?.* u_tag_table.g_bank?3?.* \
                       u_config_store.u_sram_a.* u_queue_state.u_regfile.* u_config_store.u_sram_b.*
 else
-# The window-64 derivative has eight tag banks in two columns, each listed north to south. Column A on the east
-# edge holds five tags and the narrow SRAMs, with a tag and configuration A at the north passage and the queue
-# state and a tag at the south passage. Column B stands west of it, centred, SRAM_CHANNEL away. The writer
-# reads banks l and l + 4 into data lane l, so each pair stands at one end of the slice: 0 and 4 at the north
-# passage, 3 and 7 at the south passage, 1 behind column B with 5 at its north end, and 2 and 6 in column B.
-export SRAM_COLUMN ?= u_tag_table.g_bank?0?.* u_config_store.u_sram_a.* u_tag_table.g_bank?4?.* \
-                      u_tag_table.g_bank?1?.* u_config_store.u_sram_b.* u_tag_table.g_bank?3?.* \
-                      u_queue_state.u_regfile.* u_tag_table.g_bank?7?.*
-export SRAM_COLUMN_B ?= u_tag_table.g_bank?5?.* u_tag_table.g_bank?2?.* u_tag_table.g_bank?6?.*
-export SRAM_CHANNEL  = 8.0
-# Every north-south net runs in the logic strip west of column B. At the plan's 52% the strip was 39.5 um wide and
-# overflowed with 1,525 nets across its widest cut. Release 1.0 routed at 0.7245 nets a track (1,286 over about
-# 1,775), and the strip has about 35 vertical tracks per um on M3 and M5 at the platform's 25% reserve, so the
-# strip takes 1,525 / (0.7245 x 35) = 60.1 um, rounded up to 60.2, and the core follows it (outline.tcl).
-export SLICE_STRIP   = 60.2
+# The window-64 derivative keeps release 1.0's height (the wide slice). Column A on the east edge holds four tags
+# and the three narrow SRAMs, with the queue-state register file and both configuration SRAMs in the open middle,
+# facing the logic. The other four tags stand as back-to-back pairs at the two ends of the slice, west of column
+# A (SRAM_PAIRS, each pair west to east and north pair first): the western tag in R0 faces the logic, the eastern
+# one in MY faces the end channel that it shares with column A's end tag. The writer reads banks l and l + 4
+# into data lane l, so each end channel holds two fold partners (0 and 4 north, 3 and 7 south), and banks 1 and 5,
+# 2 and 6 stand next to each other across the band's corner.
+export SRAM_COLUMN ?= u_tag_table.g_bank?0?.* u_tag_table.g_bank?1?.* u_config_store.u_sram_a.* \
+                      u_queue_state.u_regfile.* u_config_store.u_sram_b.* u_tag_table.g_bank?2?.* \
+                      u_tag_table.g_bank?3?.*
+export SRAM_PAIRS ?= u_tag_table.g_bank?5?.* u_tag_table.g_bank?4?.* \
+                     u_tag_table.g_bank?6?.* u_tag_table.g_bank?7?.*
+# Each end channel is sized from the signal nets on the pins of its two tags (macros.tcl counts them): at release
+# 1.0's 0.7245 nets a track (1,286 nets over about 1,775 tracks across the slice's middle) and 35 usable vertical
+# tracks a micron on M3 and M5 at the global router's 25% reserve, with 20% margin, rounded up to 0.432 um.
+export SRAM_CHANNEL_RATIO  = 0.7245
+export SRAM_CHANNEL_TRACKS = 35
+export SRAM_CHANNEL_MARGIN = 1.2
 endif
 export SRAM_HALO            = 2.16
 export SRAM_GAP             = 0.192

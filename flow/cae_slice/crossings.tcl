@@ -1,7 +1,10 @@
-# NETS ACROSS THE STRIP
-# Every north-south net of the window-64 slice runs in the logic strip west of column B. The report counts the nets
-# whose pins lie on both sides of a latitude, with a pin west of column B's halo, every 10 um, and at the middle
-# of the core it names each net by the registers, SRAM pins or ports that start and end its cone.
+# NETS ACROSS THE SLICE
+# Every north-south net of the window-64 wide slice runs west of column A, and in the end bands west of the end
+# pairs or in an end channel. The report counts, every 5 um, the nets whose pins lie on both sides of a latitude,
+# against the width open to them there (from the core's west edge to the halo of column A or of the end pair)
+# and the nets that width carries at release 1.0's ratio (SRAM_CHANNEL_RATIO nets a track, SRAM_CHANNEL_TRACKS
+# tracks a micron). It counts the signal nets of each end channel's two tags, and at the middle of the core it
+# names each net by the registers, SRAM pins or ports that start and end its cone.
 namespace eval crossings {}
 
 proc crossings::label {iterm} {
@@ -68,9 +71,26 @@ proc crossings::report {file} {
     set core [$block getCoreArea]
     set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
     source flow/cae_slice/columns.tcl
-    set east [tcl::mathfunc::min {*}[lmap inst [::column_macros $::env(SRAM_COLUMN_B)] { [$inst getBBox] xMin }]]
-    set east [expr {$east - $halo}]
+    set column [::column_macros $::env(SRAM_COLUMN)]
+    set pairs [::column_macros $::env(SRAM_PAIRS)]
+    set east [expr {[tcl::mathfunc::min {*}[lmap inst $column { [$inst getBBox] xMin }]] - $halo}]
     set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set per_um [expr {$::env(SRAM_CHANNEL_RATIO) * $::env(SRAM_CHANNEL_TRACKS)}]
+    # The open width at a latitude: to the pair's halo inside an end band, else to column A's halo.
+    set bands {}
+    foreach inst $pairs {
+        set box [$inst getBBox]
+        lappend bands [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}] [expr {[$box xMin] - $halo}]]
+    }
+    proc ::crossings::open_east {y bands east} {
+        foreach band $bands {
+            lassign $band low high west
+            if {$y > $low && $y < $high} {
+                set east [expr {min($east, $west)}]
+            }
+        }
+        return $east
+    }
 
     # Pin boxes of the signal nets with a pin in the strip
     set boxes {}
@@ -99,13 +119,30 @@ proc crossings::report {file} {
                 set driver $y
             }
         }
-        if {[llength $ys] < 2 || [tcl::mathfunc::min {*}$xs] >= $east} continue
+        if {[llength $ys] < 2} continue
         lappend boxes [list $net [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $driver]
     }
 
     set out [open $file w]
-    puts $out [format "Strip from %.3f to %.3f um, middle at %.3f um" [expr {[$core xMin] / double($dbu)}] \
-        [expr {$east / double($dbu)}] [expr {$middle / double($dbu)}]]
+    puts $out [format "Open from %.3f um to column A's halo at %.3f um, middle at %.3f um; capacity %.2f nets a micron" \
+        [expr {[$core xMin] / double($dbu)}] [expr {$east / double($dbu)}] [expr {$middle / double($dbu)}] $per_um]
+
+    # End channels: the signal nets on the pins of each channel's two tags (column A's end tags and the pairs'
+    # eastern tags), against the channel's width.
+    foreach end {north south} partner [list [lindex $column 0] [lindex $column end]] tag [list [lindex $pairs 1] [lindex $pairs 3]] {
+        set nets {}
+        foreach inst [list $partner $tag] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+                dict set nets [$net getName] 1
+            }
+        }
+        set width [expr {([[$partner getBBox] xMin] - [[$tag getBBox] xMax]) / double($dbu)}]
+        puts $out [format "End channel %s: %d nets of %s and %s, %.3f um wide, carries %.0f at the ratio" $end \
+            [dict size $nets] [string map {\\ ""} [$partner getName]] [string map {\\ ""} [$tag getName]] $width [expr {$width * $per_um}]]
+    }
 
     # Cut profile
     set widest 0
@@ -121,7 +158,9 @@ proc crossings::report {file} {
             set widest $count
             set widest_y $y
         }
-        puts $out [format "  y %7.1f um %5d nets" [expr {$y / double($dbu)}] $count]
+        set open [expr {([::crossings::open_east $y $bands $east] - [$core xMin]) / double($dbu)}]
+        puts $out [format "  y %7.1f um %5d nets, open %6.2f um, carries %5.0f" [expr {$y / double($dbu)}] $count $open \
+            [expr {$open * $per_um}]]
     }
     puts $out [format "Widest cut: %d nets at %.1f um" $widest [expr {$widest_y / double($dbu)}]]
 
@@ -140,5 +179,5 @@ proc crossings::report {file} {
         puts $out [format "%5d  %s" $count $key]
     }
     close $out
-    utl::info FLW 907 "Nets across the strip: $total at the middle, widest cut $widest"
+    utl::info FLW 907 "Nets across the slice: $total at the middle, widest cut $widest"
 }

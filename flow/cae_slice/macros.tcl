@@ -19,11 +19,11 @@ foreach inst [$block getInsts] {
     }
 }
 set column [::column_macros $::env(SRAM_COLUMN)]
-set column_b {}
-if {[info exists ::env(SRAM_COLUMN_B)]} {
-    set column_b [::column_macros $::env(SRAM_COLUMN_B)]
+set pairs {}
+if {[info exists ::env(SRAM_PAIRS)]} {
+    set pairs [::column_macros $::env(SRAM_PAIRS)]
 }
-set named [lsort -unique [concat $column $column_b]]
+set named [lsort -unique [concat $column $pairs]]
 if {[llength $named] != [llength $macros]} {
     utl::error FLW 902 "the SRAM columns name [llength $named] of [llength $macros] macros"
 }
@@ -59,68 +59,89 @@ foreach inst $column {
         [$core xMax] [expr {[$box yMax] + $halo}]
 }
 
-# SECOND COLUMN
-# Column B stands SRAM_CHANNEL west of column A, centred in the height of the core, so that the passages at
-# its ends are equal. Its pins face west like column A's. The channel between the columns carries the nets of
-# the SRAMs behind column B to the passages, so one hard blockage takes column B, its halo, the channel and
-# the notches behind it out of placement.
-if {[llength $column_b] > 0} {
-    set column_west [$core xMax]
-    foreach inst $column {
-        set column_west [expr {min($column_west, [[$inst getBBox] xMin])}]
-    }
-    set height [expr {([llength $column_b] - 1) * $gap}]
-    foreach inst $column_b {
-        set height [expr {$height + [[$inst getMaster] getHeight]}]
-    }
-    set y [expr {([$core yMin] + [$core yMax] - $height) / 2}]
-    set y [expr {($y / $track) * $track}]
-    set east [expr {$column_west - round($::env(SRAM_CHANNEL) * $dbu)}]
-    set top [::stack_column $column_b $east $y $gap $track $dbu]
-
-    set west [$core xMax]
-    set back 0
-    foreach inst $column_b {
-        set west [expr {min($west, [[$inst getBBox] xMin])}]
-        set back [expr {max($back, [[$inst getBBox] xMax])}]
-    }
-    odb::dbBlockage_create $block [expr {$west - $halo}] [expr {$y - $halo}] [$core xMax] [expr {$top + $halo}]
-
-    # The global router took the 0.192 um gaps inside column B for a way across it, and crowded the nets of the
-    # SRAMs behind it through them. Routing obstructions close each gap on M1 to M4, as over the SRAMs, but for
-    # its first 0.5 um at the pins, so that the lowest pin above it keeps its access.
-    set stack [lsort -integer -index 1 [lmap inst $column_b { list $inst [[$inst getBBox] yMin] }]]
-    set tech [[ord::get_db] getTech]
-    foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
-        set below [[lindex $lower 0] getBBox]
-        set above [[lindex $upper 0] getBBox]
-        foreach layer {M1 M2 M3 M4} {
-            odb::dbObstruction_create $block [$tech findLayer $layer] \
-                [expr {max([$below xMin], [$above xMin]) + round(0.5 * $dbu)}] [$below yMax] \
-                [expr {min([$below xMax], [$above xMax])}] [$above yMin]
+# END PAIRS
+# The window-64 derivative stands two more pairs of tags at the ends of the slice, west of column A, in the
+# band of column A's end tag (SRAM_PAIRS: north pair, then south pair, each west to east). The western tag (R0)
+# has its pins facing the logic; the eastern one (MY) stands back to back with it, its pins facing east onto
+# the end channel that it shares with column A's end tag. The channel is sized from the signal nets on the
+# pins of its two tags. One hard blockage takes each end band, from the pair's halo to the core's east edge,
+# out of placement, channel included, and the rows in the band end at it.
+proc ::signal_nets {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+            dict set nets [$net getName] 1
         }
     }
+    return [dict size $nets]
+}
 
-    # The tap step cuts rows only around macros, which left row pieces in the channel, each with end caps under
-    # the blockage that legalization then refused. Rows beside column B therefore end at the blockage.
-    set rows {}
+proc ::cut_rows {block west south north} {
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box yMax] > $y - $halo && [$box yMin] < $top + $halo} {
-            lappend rows $row
-        }
-    }
-    foreach row $rows {
+        if {[$box yMax] <= $south || [$box yMin] >= $north} continue
         set site [$row getSite]
         lassign [$row getOrigin] row_x row_y
         set name [$row getName]
         set orient [$row getOrient]
         set spacing [$row getSpacing]
-        set sites [expr {($west - $halo - $row_x) / $spacing}]
+        set sites [expr {($west - $row_x) / $spacing}]
         odb::dbRow_destroy $row
         odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites $spacing
     }
-    utl::info FLW 904 [format "Column B from %.3f to %.3f um, channel %.3f um, passages %.3f and %.3f um" \
-        [expr {$y / double($dbu)}] [expr {$top / double($dbu)}] [expr {($column_west - $back) / double($dbu)}] \
-        [expr {($y - [$core yMin]) / double($dbu)}] [expr {([$core yMax] - $top) / double($dbu)}]]
+}
+
+if {[llength $pairs] > 0} {
+    if {[llength $pairs] != 4} {
+        utl::error FLW 905 "SRAM_PAIRS names [llength $pairs] macros, not two pairs"
+    }
+    set grid [expr {round(0.432 * $dbu)}]
+    set ratio [expr {$::env(SRAM_CHANNEL_RATIO) * $::env(SRAM_CHANNEL_TRACKS)}]
+    set ends [list north [lindex $column 0] [lrange $pairs 0 1] south [lindex $column end] [lrange $pairs 2 3]]
+    foreach {end partner pair} $ends {
+        lassign $pair west_tag east_tag
+        set nets [::signal_nets [list $partner $east_tag]]
+        set channel [expr {$nets / $ratio * $::env(SRAM_CHANNEL_MARGIN)}]
+        set channel [expr {ceil($channel / 0.432 - 1e-6) * 0.432}]
+        set box [$partner getBBox]
+        set y [$box yMin]
+
+        # The channel's tag in MY: its east edge, where its pins are, stands the channel west of the partner.
+        set width [[$east_tag getMaster] getWidth]
+        set x [expr {[$box xMin] - round($channel * $dbu) - $width}]
+        set x [expr {$x - $x % $grid}]
+        $east_tag setOrient MY
+        $east_tag setLocation $x $y
+        $east_tag setPlacementStatus FIRM
+        # The logic's tag in R0, back to back with it.
+        set x [expr {$x - [[$west_tag getMaster] getWidth]}]
+        set x [expr {$x - $x % $grid}]
+        $west_tag setOrient R0
+        $west_tag setLocation $x $y
+        $west_tag setPlacementStatus FIRM
+
+        foreach inst [list $west_tag $east_tag] {
+            set b [$inst getBBox]
+            puts [format "Placed %s (%s, %s) at %.3f %.3f to %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+                [$inst getOrient] [expr {[$b xMin] / double($dbu)}] [expr {[$b yMin] / double($dbu)}] \
+                [expr {[$b xMax] / double($dbu)}] [expr {[$b yMax] / double($dbu)}]]
+        }
+        set west [expr {[[$west_tag getBBox] xMin] - $halo}]
+        set channel_width [expr {([$box xMin] - [[$east_tag getBBox] xMax]) / double($dbu)}]
+        if {$end eq "north"} {
+            set south [expr {$y - $halo}]
+            set north [$core yMax]
+        } else {
+            set south [$core yMin]
+            set north [expr {[$box yMax] + $halo}]
+        }
+        odb::dbBlockage_create $block $west $south [$core xMax] $north
+        ::cut_rows $block $west $south $north
+        utl::info FLW 906 [format "End pair %s: %s and %s, channel %.3f um for %d nets (%.3f um at the ratio), band %.3f to %.3f um from x %.3f um" \
+            $end [$west_tag getName] [$east_tag getName] $channel_width $nets [expr {$nets / $ratio}] \
+            [expr {$south / double($dbu)}] [expr {$north / double($dbu)}] [expr {$west / double($dbu)}]]
+    }
 }

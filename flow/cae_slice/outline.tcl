@@ -53,19 +53,6 @@ set core_width [expr {round($core_area / $core_height / $site_width) * $site_wid
 set die_width [expr {round(($core_width + 2 * $margin) / 0.432) * 0.432}]
 set core_width [expr {$die_width - 2 * $margin}]
 
-# LOGIC STRIP
-# With SLICE_STRIP the width follows the logic strip west of column B instead: the strip, column B's halo and
-# width, the channel and column A, with one 0.432 um step for each column's rounding.
-if {[info exists ::env(SLICE_STRIP)]} {
-    set column_b [::column_macros $::env(SRAM_COLUMN_B)]
-    set width_a [tcl::mathfunc::max {*}[lmap inst $column { [$inst getMaster] getWidth }]]
-    set width_b [tcl::mathfunc::max {*}[lmap inst $column_b { [$inst getMaster] getWidth }]]
-    set core_width [expr {$::env(SLICE_STRIP) + $::env(SRAM_HALO) + $::env(SRAM_CHANNEL) \
-        + ($width_a + $width_b) / double($dbu) + 2 * 0.432}]
-    set die_width [expr {ceil(($core_width + 2 * $margin) / 0.432 - 1e-6) * 0.432}]
-    set core_width [expr {$die_width - 2 * $margin}]
-}
-
 # A speed grade keeps the outline of release 1.0 (SLICE_DIE, width and height).
 if {[info exists ::env(SLICE_DIE)]} {
     lassign $::env(SLICE_DIE) die_width die_height

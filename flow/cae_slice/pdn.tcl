@@ -17,8 +17,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -off
 # COLUMN STRAPS
 # Over the SRAM column a second set of pairs stands midway between those of the core, which halves the M5 pitch
 # there. The SRAMs take their supply through M4 rails between the straps, and at 2.976 um the register file
-# dropped 0.53% (VDD) and 0.56% (VSS) against the slice's 0.5%. Column B, where there is one, gets the same
-# pitch over its own width, and the channel between the columns keeps the core's pitch for its signal wires.
+# dropped 0.53% (VDD) and 0.56% (VSS) against the slice's 0.5%. The end channels keep the core's pitch for their
+# signal wires.
 source flow/cae_slice/columns.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,16 +47,17 @@ lassign [::column_straps [expr {($column_west - [$core xMin]) / double($dbu)}] [
 utl::info FLW 941 [format "Column straps: %d pairs from %.3f um, over the column from %.3f um" \
     $pairs [expr {$offset + [$core xMin] / double($dbu)}] [expr {$column_west / double($dbu)}]]
 
-if {[info exists ::env(SRAM_COLUMN_B)]} {
+# The end pairs of the window-64 derivative get the same pitch over their width (both pairs share it).
+if {[info exists ::env(SRAM_PAIRS)]} {
     set west [$core xMax]
     set east [$core xMin]
-    foreach inst [::column_macros $::env(SRAM_COLUMN_B)] {
+    foreach inst [::column_macros $::env(SRAM_PAIRS)] {
         set west [expr {min($west, [[$inst getBBox] xMin])}]
         set east [expr {max($east, [[$inst getBBox] xMax])}]
     }
     lassign [::column_straps [expr {($west - [$core xMin]) / double($dbu)}] \
         [expr {($east - [$core xMin]) / double($dbu)}]] pairs offset
-    utl::info FLW 942 [format "Column B straps: %d pairs from %.3f um, over the column from %.3f to %.3f um" \
+    utl::info FLW 942 [format "End pair straps: %d pairs from %.3f um, over the pairs from %.3f to %.3f um" \
         $pairs [expr {$offset + [$core xMin] / double($dbu)}] [expr {$west / double($dbu)}] [expr {$east / double($dbu)}]]
 }
 
