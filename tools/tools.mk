@@ -53,14 +53,13 @@ endef
 
 # LAYOUT
 # $(call layout,CONFIG,WORK_DIR,NETLIST,NICKNAME,TARGETS)
-# The netlist comes from our own synthesis, so the flow's synthesis outputs are marked as up to date.
+# The netlist comes from our own synthesis. The flow's synthesis step is left to run, because with
+# SYNTH_NETLIST_FILES set it only copies the netlist and the SDC into the flow's results.
 # A constraint that the timer cannot match, when the flow reads the SDC, fails the step.
 define layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
 	  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(3) \
-	  DONT_USE_CELLS='$(DONT_USE)' \
-	  -o $(abspath $(2))/results/asap7/$(4)/base/1_2_yosys.v \
-	  -o $(abspath $(2))/results/asap7/$(4)/base/1_2_yosys.sdc $(5)
+	  DONT_USE_CELLS='$(DONT_USE)' $(5)
 	@if grep -n 'WARNING STA.*\(not found\|matches nothing\|no match\)' $(2)/logs/asap7/$(4)/base/1_synth.log; then \
 	  echo 'layout: the constraints did not apply cleanly'; exit 1; fi
 endef
