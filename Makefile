@@ -1,6 +1,8 @@
 include tools/tools.mk
 
 BUILD     := build
+# A trailing slash is dropped, so that both spellings of a folder give the same paths and stamps.
+override BUILD := $(patsubst %/,%,$(BUILD))
 # The flow's settings find the build folders under this name.
 export PROJECT_BUILD := $(BUILD)
 
