@@ -217,6 +217,101 @@ earlier run (``CELL MIX FAILED: hold buffers 1.48% > 1%``), and
 No figure misses its limit, so these checks add no row to
 ``signoff/pending``.
 
+Floorplan
+---------
+
+``make floorplan-check`` runs ``scripts/check_floorplan.tcl`` in the layout
+tool on the slice's placed DEF, and on the top's placed DEF when it and the
+slice's LEF exist. It reads the level's flow settings from its ``config.mk``
+and follows the conditionals on ``GRADE`` and ``WINDOW_DEPTH``, so it checks
+the configuration that make builds. A conditional it cannot read, a missing
+setting or a missing DEF stops it with an error. Every item is a PASS or FAIL
+line in ``check.rpt`` beside the DEF, and one FAIL fails the target.
+
+On every slice it checks:
+
+- routing layers up to M5, the pin groups in their halves of the west edge
+  and ``clk`` within 2 um of its middle
+- the core sized for 52%, and cells and SRAMs over the core within 51% to 55%
+  once placed
+- column A (``SRAM_COLUMN``), each SRAM named by its instance path: north to
+  south in the order of the list, in R0 with its pins west, at least
+  ``SRAM_GAP`` below the one above, on an M4 track, flush with the core's
+  east edge
+- no standard cell within the halo of an SRAM
+- eight scan chains, each ending in a lockup latch, balanced to one flop,
+  with every scan flop on a chain
+
+On the top it checks the slices' orientations, the spine strip and the
+channel between the slices of a side.
+
+The window-64 slice
+~~~~~~~~~~~~~~~~~~~
+
+The wide slice keeps release 1.0's height. Column A holds four tags and the
+three narrow SRAMs, and two pairs of tags (``SRAM_PAIRS``) stand at the ends
+of the slice, west of column A. The check expects ``WINDOW_DEPTH / 8 + 3`` =
+11 SRAMs, 7 in column A and 4 in the pairs, and adds for each end:
+
+- the pair's western tag in R0, facing the logic, and its eastern tag in MY,
+  facing the end channel
+- both tags level with column A's end tag, back to back (at most one
+  0.432 um step apart), and the western tag's halo within the core
+- the width of the end channel between the MY tag and column A's end tag
+- the channel's two tags as fold partners, banks b and b + 4 (0 and 4 at the
+  north end, 3 and 7 at the south end), and the pair's R0 tag as the partner
+  of column A's second tag from that end (5 beside 1, 6 beside 2)
+- the end band, from the R0 tag's halo to the core's east edge and from the
+  pair's halo to the core's north or south edge, under a hard placement
+  blockage, with no row and no standard cell reaching into it
+
+Between the two bands only column A stands. The queue-state register file
+and both configuration SRAMs lie there, in R0 and with no SRAM west of them,
+so their pins face the logic.
+
+An end channel carries the signal nets on the pins of its two tags, the
+clock left out. For n such nets it must be at least
+n / (``SRAM_CHANNEL_RATIO`` x ``SRAM_CHANNEL_TRACKS``) x
+``SRAM_CHANNEL_MARGIN`` wide, and at least 8 um. The floorplan rounds that
+width up to the 0.432 um grid and then snaps the MY tag to the grid, so the
+check allows one step more than the rounded width. It counts the nets in
+the DEF it reads. Placement repair adds a few on the tags' pins, so the
+placed slice counts 216 and 215 nets where the macro placement counted 212
+and 214.
+
+The two-column slice of the derivative's first pass (column B and its logic
+strip) is no longer built, and its items were taken out of the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed slice of commit ``289d7fc``
+     - Items
+     - Result
+   * - release 1.0
+     - 60
+     - PASS, utilization 53.87%
+   * - window-64
+     - 90
+     - PASS, utilization 53.66%, end channels of 10.496 um for 216 nets
+       (north) and 215 nets (south), allowed 10.222 to 10.800 um and
+       10.175 to 10.800 um
+
+We saw it fail on copies of the window-64 slice's placed DEF. With tag 4
+moved 2 um east, 2 of 90 items failed::
+
+    FAIL u_tag_table.g_bank[5].u_sram.u_macro and u_tag_table.g_bank[4].u_sram.u_macro back to back, 2.128 um apart, at most 0.432
+    FAIL north end channel of 8.496 um between u_tag_table.g_bank[4].u_sram.u_macro and u_tag_table.g_bank[0].u_sram.u_macro for 216 nets, 10.222 to 10.800 um
+    FLOORPLAN CHECK FAILED: 2 of 90
+
+With tag 7 in R0 instead of MY, 1 of 90 failed
+(``FAIL u_tag_table.g_bank[7].u_sram.u_macro in MY, pins facing the south
+end channel``). Without the north band's blockage and with one row run
+across the band, 2 of 90 failed (``north end band ... under a placement
+blockage`` and ``no row reaches into the north end band (1 found)``). A
+``config.mk`` without ``SRAM_CHANNEL_RATIO`` stopped the check with an
+error.
+
 Flat timing
 -----------
 

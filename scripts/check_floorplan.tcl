@@ -181,12 +181,7 @@ if {$level eq "cae_slice"} {
     set utilization [expr {100.0 * $area / $core_area}]
     set target [expr {100.0 * [dict get $config SLICE_UTILIZATION]}]
     check {$target == 52.0} "the flow sizes the core for 52% utilization"
-    # A core sized by its logic strip (SLICE_STRIP) is wider, so only the upper bound holds there.
-    if {[dict exists $config SLICE_STRIP]} {
-        check {$utilization <= 55.0} [format "utilization %.2f%% at most 55%%, the width set by SLICE_STRIP" $utilization]
-    } else {
-        check {$utilization >= 51.0 && $utilization <= 55.0} [format "utilization %.2f%% within 51%% to 55%%" $utilization]
-    }
+    check {$utilization >= 51.0 && $utilization <= 55.0} [format "utilization %.2f%% within 51%% to 55%%" $utilization]
 }
 
 # MACROS
@@ -208,15 +203,15 @@ if {$level eq "cae_slice"} {
         return $column
     }
     set column [column_of [dict get $config SRAM_COLUMN]]
-    set column_b {}
-    if {[dict exists $config SRAM_COLUMN_B]} {
-        set column_b [column_of [dict get $config SRAM_COLUMN_B]]
+    set pairs {}
+    if {[dict exists $config SRAM_PAIRS]} {
+        set pairs [column_of [dict get $config SRAM_PAIRS]]
     }
     if {[info exists ::env(WINDOW_DEPTH)] && $::env(WINDOW_DEPTH) ne ""} {
         set expected [expr {$::env(WINDOW_DEPTH) / 8 + 3}]
-        check {[llength $macros] == $expected && [llength $column] + [llength $column_b] == $expected} \
-            "$expected SRAMs, [llength $column] in column A and [llength $column_b] in column B"
-        check {[llength $column_b] > 0} "the derivative has a column B"
+        set named [llength [lsort -unique [concat $column $pairs]]]
+        check {[llength $macros] == $expected && $named == $expected && [llength $column] == 7 && [llength $pairs] == 4} \
+            "$expected SRAMs, [llength $column] in column A and [llength $pairs] in the end pairs (7 and 4)"
     } else {
         check {[llength $macros] == 7} "seven SRAMs"
     }
@@ -240,122 +235,147 @@ if {$level eq "cae_slice"} {
         set above $box
     }
 
-    # Column B: the same order, gaps and tracks, in R0 so that its pins face west, with one east edge.
-    if {[llength $column_b] > 0} {
-        set above ""
-        set back [[[lindex $column_b 0] getBBox] xMax]
-        set low [$core yMax]
-        set high [$core yMin]
-        set west [$core xMax]
-        set east_b [$core xMin]
-        foreach inst $column_b {
-            set name [plain [$inst getName]]
-            set box [$inst getBBox]
-            check {[$inst getOrient] eq "R0"} "$name in R0, pins facing west"
-            if {$above eq ""} {
-                check {[$box yMax] <= [$core yMax]} "$name within the core"
-            } else {
-                set space [expr {[$above yMin] - [$box yMax]}]
-                check {$space >= $gap} [format "%s %.3f um below the SRAM above it, at least %.3f" $name [um $space] [um $gap]]
+    # END PAIRS
+    # Two tags stand back to back at each end of column A, level with its end tag. The western one (R0) faces the
+    # logic, the eastern one (MY) the end channel that it shares with the end tag. The floorplan rounds the channel's
+    # width up to the 0.432 um grid and then snaps the tag to the grid, so one step more than the rounded width is
+    # allowed. Nets are counted in the DEF at hand, where placement repair may have added a few on the tags' pins.
+    if {[llength $pairs] == 4} {
+        proc bank {inst} {
+            if {[regexp {g_bank\[(\d+)\]} [plain [$inst getName]] -> number]} {
+                return $number
             }
-            check {[$box yMin] % $track == 0} "$name on an M4 track"
-            check {[$box xMax] == $back} [format "%s east edge at %.3f um, column B's at %.3f" $name [um [$box xMax]] [um $back]]
-            check {[$box xMin] - $halo >= [$core xMin]} "$name and its halo within the core"
-            set low [expr {min($low, [$box yMin])}]
-            set high [expr {max($high, [$box yMax])}]
-            set west [expr {min($west, [$box xMin])}]
-            set east_b [expr {max($east_b, [$box xMax])}]
-            set above $box
+            return -1
         }
-
-        # Logic strip: from the core's west edge to column B's halo, as wide as SLICE_STRIP and at most 1 um more.
-        if {[dict exists $config SLICE_STRIP]} {
-            set strip [um [expr {$west - $halo - [$core xMin]}]]
-            set wanted [dict get $config SLICE_STRIP]
-            check {$strip >= $wanted && $strip <= $wanted + 1.0} \
-                [format "logic strip of %.3f um west of column B, SLICE_STRIP %.1f to 1 um more" $strip $wanted]
-        }
-
-        # Channel: from column B's east edge to the west edge of the SRAMs of column A beside it.
-        set front [$core xMax]
-        set behind {}
-        set mouths {south {} north {}}
-        foreach inst $column {
-            set box [$inst getBBox]
-            if {[$box yMax] > $low && [$box yMin] < $high} {
-                set front [expr {min($front, [$box xMin])}]
-                lappend behind $inst
-            } elseif {[$box yMax] <= $low} {
-                dict lappend mouths south $inst
-            } else {
-                dict lappend mouths north $inst
-            }
-        }
-        set channel [um [expr {$front - $east_b}]]
-        check {$channel >= 8.0 && $channel >= [dict get $config SRAM_CHANNEL]} \
-            [format "channel of %.3f um between the columns, at least 8 and SRAM_CHANNEL" $channel]
-
-        # Passages: column B centred, with equal passages of at least 60 um at both ends.
-        set south [um [expr {$low - [$core yMin]}]]
-        set north [um [expr {[$core yMax] - $high}]]
-        check {$south >= 60.0 && $north >= 60.0 && abs($north - $south) <= 0.5} \
-            [format "passages of %.3f um (south) and %.3f um (north), at least 60 and equal within 0.5" $south $north]
-
-        # Behind column B: at most three tags and one configuration SRAM, and never the queue-state register file.
-        # The register file and a tag stand at one passage, a configuration SRAM and a tag at the other.
-        set kinds {}
-        foreach inst $behind {
-            dict lappend kinds [[$inst getMaster] getName] [plain [$inst getName]]
-        }
-        set tags [expr {[dict exists $kinds fakeram_256x64] ? [llength [dict get $kinds fakeram_256x64]] : 0}]
-        set configs [expr {[dict exists $kinds fakeram_32x46] ? [llength [dict get $kinds fakeram_32x46]] : 0}]
-        set files [expr {[dict exists $kinds fakeregfile_32x46] ? [llength [dict get $kinds fakeregfile_32x46]] : 0}]
-        check {$tags <= 3 && $configs <= 1 && $files == 0} \
-            "behind column B: $tags tags, $configs configuration SRAMs, $files register files (at most 3, 1, 0)"
-        set ends {}
-        foreach side {south north} {
-            set masters [lmap inst [dict get $mouths $side] { [$inst getMaster] getName }]
-            set has_tag [expr {"fakeram_256x64" in $masters}]
-            set has_config [expr {"fakeram_32x46" in $masters}]
-            set has_file [expr {"fakeregfile_32x46" in $masters}]
-            dict set ends $side [expr {$has_tag ? ($has_file ? "file" : ($has_config ? "config" : "tag")) : "none"}]
-        }
-        check {[lsort [dict values $ends]] eq {config file}} \
-            "a tag with the register file at one passage and with a configuration SRAM at the other ($ends)"
-
-        # Routing obstructions close the gaps inside column B on M2 and M4, the layers that cross it.
-        set stack [lsort -integer -index 1 [lmap inst $column_b { list $inst [[$inst getBBox] yMin] }]]
-        foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
-            set bottom [[[lindex $lower 0] getBBox] yMax]
-            set top [[[lindex $upper 0] getBBox] yMin]
-            set closed {}
-            foreach obstruction [$block getObstructions] {
-                set box [$obstruction getBBox]
-                if {[$box yMin] <= $bottom && [$box yMax] >= $top && [$box xMax] >= $east_b &&
-                    [$box xMin] <= $west + round(0.5 * $dbu)} {
-                    lappend closed [[$box getTechLayer] getName]
+        proc signal_nets {insts} {
+            set nets {}
+            foreach inst $insts {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+                    dict set nets [$net getName] 1
                 }
             }
-            set name [plain [[lindex $upper 0] getName]]
-            check {"M2" in $closed && "M4" in $closed} "the gap below $name is closed on M2 and M4 ([lsort -unique $closed])"
+            return [dict size $nets]
+        }
+        proc inside {box west south east north} {
+            expr {[$box xMax] > $west && [$box xMin] < $east && [$box yMax] > $south && [$box yMin] < $north}
         }
 
-        # No standard cell in column B's span between its west edge and column A.
-        set crowd 0
-        foreach inst $cells {
-            set cell [$inst getBBox]
-            if {[$cell xMax] > $west && [$cell xMin] < $front && [$cell yMax] > $low - $halo && [$cell yMin] < $high + $halo} {
-                incr crowd
+        set grid [expr {round(0.432 * $dbu)}]
+        set density [expr {[dict get $config SRAM_CHANNEL_RATIO] * [dict get $config SRAM_CHANNEL_TRACKS]}]
+        set channel_margin [dict get $config SRAM_CHANNEL_MARGIN]
+        set tags {}
+        foreach inst $column {
+            if {[bank $inst] >= 0} {
+                lappend tags $inst
             }
         }
-        check {$crowd == 0} "no cell in column B or the channel ($crowd found)"
+        set ends [list north [lindex $column 0] [lindex $tags 1] [lrange $pairs 0 1] \
+            south [lindex $column end] [lindex $tags end-1] [lrange $pairs 2 3]]
+        set middle_low [$core yMin]
+        set middle_high [$core yMax]
+        foreach {end partner neighbour pair} $ends {
+            lassign $pair west_tag east_tag
+            set west_name [plain [$west_tag getName]]
+            set east_name [plain [$east_tag getName]]
+            set partner_name [plain [$partner getName]]
+            set west_box [$west_tag getBBox]
+            set east_box [$east_tag getBBox]
+            set partner_box [$partner getBBox]
+
+            check {[$west_tag getOrient] eq "R0"} "$west_name in R0, pins facing the logic"
+            check {[$east_tag getOrient] eq "MY"} "$east_name in MY, pins facing the $end end channel"
+            check {[$west_box yMin] == [$partner_box yMin] && [$east_box yMin] == [$partner_box yMin] &&
+                [$west_box yMax] == [$partner_box yMax] && [$east_box yMax] == [$partner_box yMax]} \
+                [format "%s and %s level with %s at y %.3f um" $west_name $east_name $partner_name [um [$partner_box yMin]]]
+            set joint [expr {[$east_box xMin] - [$west_box xMax]}]
+            check {$joint >= 0 && $joint <= $grid} \
+                [format "%s and %s back to back, %.3f um apart, at most 0.432" $west_name $east_name [um $joint]]
+            check {[$west_box xMin] - $halo >= [$core xMin]} "$west_name and its halo within the core"
+
+            # End channel
+            set nets [signal_nets [list $east_tag $partner]]
+            set least [expr {max($nets / $density * $channel_margin, 8.0)}]
+            set most [expr {ceil($least / 0.432 - 1e-6) * 0.432 + 0.432}]
+            set channel [um [expr {[$partner_box xMin] - [$east_box xMax]}]]
+            check {$channel >= $least - 1e-6 && $channel <= $most + 1e-6} \
+                [format "%s end channel of %.3f um between %s and %s for %d nets, %.3f to %.3f um" \
+                    $end $channel $east_name $partner_name $nets $least $most]
+            check {[bank $partner] >= 0 && [bank $east_tag] == [bank $partner] + 4} \
+                "fold partners across the $end end channel (banks [bank $partner] and [bank $east_tag])"
+            check {[bank $neighbour] >= 0 && [bank $west_tag] == [bank $neighbour] + 4} \
+                "banks [bank $neighbour] and [bank $west_tag] side by side at the $end end\
+                ([plain [$neighbour getName]] in column A, $west_name in the pair)"
+
+            # End band
+            set low [expr {min([$west_box yMin], [$east_box yMin])}]
+            set high [expr {max([$west_box yMax], [$east_box yMax])}]
+            set west [expr {[$west_box xMin] - $halo}]
+            set east [$core xMax]
+            if {$end eq "north"} {
+                set south [expr {$low - $halo}]
+                set north [$core yMax]
+                set middle_high $south
+            } else {
+                set south [$core yMin]
+                set north [expr {$high + $halo}]
+                set middle_low $north
+            }
+            set covered 0
+            foreach blockage [$block getBlockages] {
+                set box [$blockage getBBox]
+                if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 && [$box xMin] <= $west &&
+                    [$box yMin] <= $south && [$box xMax] >= $east && [$box yMax] >= $north} {
+                    set covered 1
+                }
+            }
+            check {$covered} [format "%s end band, x %.3f to %.3f um and y %.3f to %.3f um, under a placement blockage" \
+                $end [um $west] [um $east] [um $south] [um $north]]
+            set rows 0
+            foreach row [$block getRows] {
+                incr rows [inside [$row getBBox] $west $south $east $north]
+            }
+            check {$rows == 0} "no row reaches into the $end end band ($rows found)"
+            set crowd 0
+            foreach inst $cells {
+                incr crowd [inside [$inst getBBox] $west $south $east $north]
+            }
+            check {$crowd == 0} "no cell in the $end end band, channel included ($crowd found)"
+        }
+
+        # Open middle: column A alone between the end bands, with its narrow SRAMs facing the logic.
+        set strays {}
+        foreach inst $macros {
+            if {$inst ni $column && [inside [$inst getBBox] [$core xMin] $middle_low [$core xMax] $middle_high]} {
+                lappend strays [plain [$inst getName]]
+            }
+        }
+        check {[llength $strays] == 0} [format "only column A between the end bands, y %.3f to %.3f um (%s)" \
+            [um $middle_low] [um $middle_high] [expr {[llength $strays] ? [join $strays {, }] : "no other SRAM"}]]
+        foreach inst $column {
+            if {[bank $inst] >= 0} continue
+            set box [$inst getBBox]
+            set blocked 0
+            foreach other $macros {
+                set other_box [$other getBBox]
+                if {$other ne $inst && [$other_box xMax] <= [$box xMin] &&
+                    [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+                    incr blocked
+                }
+            }
+            check {[$box yMin] >= $middle_low && [$box yMax] <= $middle_high && [$inst getOrient] eq "R0" && $blocked == 0} \
+                [format "%s in the open middle at y %.3f to %.3f um, in R0 with no SRAM west of it" \
+                    [plain [$inst getName]] [um [$box yMin]] [um [$box yMax]]]
+        }
     }
 
     # Keep-outs: no standard cell within the halo west, north and south of an SRAM.
     set intruders 0
     foreach inst $cells {
         set cell [$inst getBBox]
-        foreach sram [concat $column $column_b] {
+        foreach sram [concat $column $pairs] {
             set box [$sram getBBox]
             if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] &&
                 [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
