@@ -10,7 +10,7 @@ interrupts behind them. It is built in ASAP7 at 1.0 GHz as two levels: a
 hardened slice, ``cae_slice``, placed four times, and the top, ``cae_top``,
 which holds the spine. A second speed grade at 1.1 GHz uses the same RTL,
 floorplan and pins (section 1.1 GHz speed grade). A derivative with a
-reorder window of 64 has the same pins and a taller slice (section Window-64
+reorder window of 64 has the same pins and a wider slice (section Window-64
 derivative). The ports, record formats and registers are in the interface
 document, and the software rules in the integration notes.
 
@@ -52,7 +52,7 @@ We keep 32. The first synthesis at that depth gave 24,964 cells per slice
 (4,821 registers) and 13,082 in the spine (run records, slice and top
 placement). A depth of 16 would take out roughly 1,500 cells of window
 logic (an estimate, not synthesized) but leave 20 SRAMs, and 64 would add at
-least as many and need 44 SRAMs in two columns, so 32 comes nearest both the 22,000 cells and the 28 SRAMs of the
+least as many and need 44 SRAMs, so 32 comes nearest both the 22,000 cells and the 28 SRAMs of the
 plan.
 
 Clock, reset and modes
@@ -919,8 +919,9 @@ producers that keep up to 64 commands of one queue outstanding. It runs at
 latency, the rates, the corners and every target of section Targets are those
 of release 1.0. The designs keep their names (``cae_slice`` and
 ``cae_top``), as do the clock, the ``func`` and ``shift`` modes, the instance
-names and the port prefixes. The spine has no depth in it, so only the slice
-changes.
+names and the port prefixes. The spine has no depth in it, so only the
+slice's RTL changes, and the top follows the slice's outline (section
+Floorplan at 64).
 
 Selection
 ~~~~~~~~~
@@ -1077,9 +1078,9 @@ arrangement:
 - every pin is on M4 along the west edge, over the full height,
 - M5, the slice's only free layer over a macro, runs north-south.
 
-Every macro therefore needs open space to its west, and a macro that stands
-in front of another sends the nets of that one round its ends. We rejected
-two arrangements:
+Every macro therefore needs open space on its pin edge, and a macro that
+stands in front of another sends the nets of that one round its ends. We
+rejected two arrangements:
 
 - One column of eleven SRAMs gives a die of about 165 x 772 um. The trunk
   grows from 216 to 386 um and each branch from 122 to about 213 um, which
@@ -1087,72 +1088,120 @@ two arrangements:
 - Two columns at release 1.0's height do not work. Five tags (210 um) do
   not fit in the 209.52 um core, so column A on the outer edge can take only
   release 1.0's seven SRAMs, and column B the other four tags (168 um), with
-  passages of about 20 um at its ends. Nearly every macro of column A then stands behind
-  column B, the queue-state register file of the one-cycle loop included,
-  with one-cycle tag paths that start 40 to 86 um from a passage.
+  passages of about 20 um at its ends. Nearly every macro of column A then
+  stands behind column B, the queue-state register file of the one-cycle
+  loop included, with one-cycle tag paths that start 40 to 86 um from a
+  passage.
 
-We make the slice one tag height taller. Column A, on the outer edge, holds
-five tags and the three small SRAMs. Column B stands in the cell area west of
-it and holds three tags, centred, with a passage at each end. The queue-state
-register file and a tag stand at one passage mouth, a configuration SRAM and
-a tag at the other, so at most three tags and one configuration SRAM stand
-behind column B. The gaps between the SRAMs of a column follow release 1.0
-(section Floorplan).
+Taller outline
+^^^^^^^^^^^^^^
 
-A routing channel of at least 8 um runs between the columns and is counted in
-the core width. It carries M3, and M5 over the channel, since M4 is blocked
-over column B and M6 belongs to the top. The nets of the macros behind column
-B run along it to the passages. About 212 to 276 nets cross the end of column
-B, and at about 35 usable tracks per um they need 6 to 8 um, where the access
-gap beside a macro is 3 um. Overflow in the channel is fixed by widening it,
-and overflow in a passage by moving column B.
+The first full pass made the slice one tag height taller. Column A, on the
+outer edge, held five tags and the three narrow SRAMs (a core 252.72 um
+tall), and column B stood west of it with three tags, a passage of about
+63 um at each end and a channel of 8.3 um between the columns. At 52% this
+outline does not route. The logic strip west of column B is 39.5 um wide,
+about 1,460 nets cross the slice's middle there, most of them between the
+window flops and the head, slot and ingress registers, and global route
+ended with 17,042 tracks over the adjusted capacity. A strip of 60.2 um,
+sized from those nets at release 1.0's ratio of nets to tracks, routed at
+41.5% (Window-64 slice run record). The top on that slice is 518.4 um tall,
+and its first route missed setup by 88 ps at SS on the longer paths across
+the spine (Window-64 top run record). We therefore left the taller outline.
 
-The plan estimates the core at about 251 um tall and 75 to 84 um wide, and
-the top at about 215 x 515 um (about 110,000 um2). We derive the figures from
-the SRAM sizes and release 1.0's rules as follows. The floorplan run sets
-them, and the outline joins the locked limits after the first full pass.
+Wide slice
+^^^^^^^^^^
+
+The derivative uses the wide slice. It keeps release 1.0's height (core
+209.52 um, die 211.68 um) and release 1.0's column on the outer edge as
+column A, with four tags, the queue-state register file and both
+configuration SRAMs (207.2 um of SRAM). The other four tags stand as two
+pairs, back to back, at the ends of the slice west of column A, each level
+with column A's end tag. In each pair the western tag faces the logic, and
+the eastern one faces an end channel that it shares with column A's end tag.
+Four of the eight tags thus reach the logic through an end channel.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 54
+
+   * - Group
+     - SRAMs
+     - Orientation
+     - Pins face
+   * - Column A, north to south
+     - tag 0, tag 1, configuration A, queue state, configuration B, tag 2,
+       tag 3
+     - R0
+     - the north end channel (tag 0), the south end channel (tag 3), the
+       logic (the others)
+   * - North pair, west to east
+     - tag 5, tag 4
+     - R0, MY
+     - the logic (tag 5), the north end channel (tag 4)
+   * - South pair, west to east
+     - tag 6, tag 7
+     - R0, MY
+     - the logic (tag 6), the south end channel (tag 7)
+
+The writer folds banks l and l + 4 into data lane l, so the two tags of an
+end channel are fold partners (banks 0 and 4 at the north end, 3 and 7 at
+the south end), and banks 1 and 5 and banks 2 and 6 stand next to each
+other. The RTL already drives one write-data bus and one write row to every
+bank, and each bank's address comes from its own read and write
+multiplexer, so the write data and row address of the two tags can be
+shared nets in the channel. The two tags then have about 212 signal nets
+between them instead of 276.
+
+The queue-state register file and the configuration SRAMs stand in the
+middle of column A with nothing in front of them, and their pins face the
+logic. Over the middle of the height the slice is open from its pins to
+column A, about 82 um. Each end band, from the pair's halo to the core's
+east edge and the channel included, is a placement blockage, and the rows
+end at it. The end channel carries its nets north-south on M3 and M5. It is
+sized from the nets counted on its two tags, at release 1.0's ratio of
+1,286 nets over about 1,775 tracks (0.7245 nets a track) and about 35
+usable tracks per um at the router's 25% reserve, with a margin of 20%,
+and reserved in the band's width. The slice's pin edge, pin order and clock
+tap are release 1.0's, spread over the same height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
 
    * - Figure
      - Value
      - Derivation
    * - Column A
-     - 250.6 um
-     - 249.2 um of SRAM and seven gaps of four M4 tracks, 0.224 um above an
-       11.2 um SRAM
+     - 208.464 um
+     - 207.2 um of SRAM, six gaps of four M4 tracks (0.224 um above an
+       11.2 um SRAM) and one track at the start
    * - Core height
-     - 252.72 um
-     - Column A rounded up to the 2.16 um grid of the die. The plan's 251 um
-       leaves out the gaps and the grid
-   * - Slice die height
-     - 254.88 um
-     - Core and a margin of 1.08 um at each side
-   * - Passages
-     - about 63 um each
-     - Core less column B (three tags and two gaps, 126.4 um), halved
-   * - Cell area
-     - about 5,000 um2
-     - Release 1.0's 3,943 um2 with scan, scaled to 32,000 cells. The plan
-       gives 3,900 to 5,000 um2
-   * - Core area
-     - about 20,900 um2
-     - Cells and 5,856 um2 of SRAM at 52% (18,800 um2 at 3,900 um2 of cells)
+     - 209.52 um
+     - Column A in whole rows, with the die on the 2.16 um grid. This is
+       release 1.0's height
+   * - End channel
+     - 10.496 um
+     - 212 nets (north) and 214 (south) need 8.360 and 8.439 um at the
+       ratio. With the margin both round up to 10.368 um on the 0.432 um
+       grid, and the eastern tag, itself on that grid, leaves 10.496 um
+   * - Open middle
+     - 81.864 um
+     - Core's west edge to column A's halo, 2,076 nets at the ratio. In the
+       end bands the open width is 37.80 um, 959 nets at the ratio
    * - Core width
-     - about 83 um
-     - Core area over the core height. The channel is part of this width
-   * - Top
-     - about 215 x 518 um
-     - Release 1.0's 44.5 um of spine and margins across, and 8.64 um of
-       channel and margins from north to south
-
-The first synthesis at 64 (RTL commit ``c14c7f9``) gave 32,746 cells a slice
-with 5,918 registers, 2% above the planned 32,000, and 5,160.0 um2 of cells
-with each flop at its scan twin's area. With 5,856.3 um2 of SRAM at 52% this
-sets the outline below. The plan's method gives it, and we state it as the
-derivative's outline at 52%.
+     - 101.088 um
+     - 5,160.0 um2 of cells (first synthesis at 64, RTL commit
+       ``c14c7f9``, each flop at its scan twin's area) and 5,856.3 um2 of
+       SRAM at 52% give 21,185 um2 of core and 101.113 um over the core
+       height, rounded to whole sites. The utilization is 52.01%
+   * - Slice die
+     - 103.248 x 211.680 um
+     - Core and a margin of 1.08 um at each side
+   * - Top die
+     - 250.992 x 432.000 um
+     - 2 x 2.16 um of margin, two slices and 40.176 um of spine across, and
+       2 x 2.16 um of margin, two slices and 4.32 um of channel from north
+       to south
 
 .. list-table::
    :header-rows: 1
@@ -1160,78 +1209,132 @@ derivative's outline at 52%.
    * - Outline
      - Slice die (um)
      - Slice core (um)
+     - Slice die area (um2)
      - Top die (um)
      - Top area (um2)
-   * - At 52% (plan)
+   * - Wide slice, 52%
+     - 103.248 x 211.680
+     - 101.088 x 209.520
+     - 21,856
+     - 250.992 x 432.000
+     - 108,429
+   * - Taller outline at 52% (plan, did not route)
      - 85.968 x 254.880
      - 83.808 x 252.720
+     - 21,912
      - 216.432 x 518.400
      - 112,198
-   * - First full pass, 41.5%
+   * - Taller outline, first full pass, 41.5%
      - 107.136 x 254.880
      - 104.976 x 252.720
+     - 27,307
      - 258.768 x 518.400
      - 134,145
 
-At 52% global routing of the slice does not close. The logic strip west of
-column B is 39.5 um wide, and about 1,460 nets cross the slice's middle
-there, most of them between the window flops and the head, slot and ingress
-registers, against about 1,380 vertical tracks. The channel and the passages
-carry their nets without overflow. The first full pass therefore sizes the
-strip from the nets that cross it, at release 1.0's ratio of nets to tracks,
-which gives 60.2 um and a core 21.2 um wider (Window-64 slice run record).
-Closure decides which outline joins the limits.
+The locked limits hold the slice die to at most 21,950 um2 and the top die
+to at most 112,350 um2. These goals are ceilings set at the synthesized
+area, so 52% is the lowest utilization that the outline allows for this
+netlist, and cells added later raise it (design review W7). The cells take
+24.4% of the core, so 1% more cell area adds 0.24 points of utilization,
+against 0.29 in release 1.0 (design review W9).
 
-The one-cycle paths to the tags behind column B (window check to tag write,
-grant to tag address, tag data to the read register) are the derivative's
-main timing risk. They run up to about 90 um further than in release 1.0. The
-placement trial times them as a path class of their own. The levers, in this
-order:
+The requirements place the SRAMs outboard. Column A and the eastern tags of
+the pairs stand outboard, but the western tag of each pair (tags 5 and 6,
+x = 41.04 to 57.76 um) stands across the slice's centre line in x. Column B
+of the taller outline stood near that line too. We accept this as a
+departure (design review W6).
 
-#. the registers that drive them placed at the passage mouths,
-#. SLVT cells and sizing on these paths,
-#. a write register in front of those banks, in the derivative only, which
-   costs no latency because a slot is read at least two edges after its
-   write (the bank-conflict check moves with it),
-#. column B turned to face east onto a logic strip between the columns.
+Choice of arrangement
+^^^^^^^^^^^^^^^^^^^^^
+
+After the first full pass three arrangements were to be tried in this
+order, stopping at the first one taken:
+
+#. the wide slice,
+#. the taller outline with column B's three tags moved to the ends,
+#. the per-queue state split by queue half, an RTL change at 64.
+
+An arrangement is taken when global route closes within the reserve with no
+edge short of tracks, and placed setup at SS, with scan flops, clock gates,
+OCV and uncertainty in, is within about 5% of the period. An outline taller
+than 432 um must also meet the top's flat setup at global route within about
+5%, with the spine's repeater plan applied. The wide slice was taken at the
+first try, so the other two were not run. Its figures are in the design
+review (Window-64 derivative, Wide slice).
+
+Top
+^^^
+
+The top follows the slices with release 1.0's spine (40.176 um) and channel
+(4.32 um). Its height, trunk, branches and tap positions are those of
+release 1.0. The spine's long buses get a repeater plan in place of the
+default buffering of the repair: the completion lanes to the north slices'
+routers and on to their pins, the posting bus to the north pins, and the
+writers' buses to the merge. The plan is derived from the best repeated wire
+on M4 to M7 and applied by script. No stage is added on the completion or
+posting path, so a coalescing-off post keeps its 13 cycles.
+
+End-channel tags
+^^^^^^^^^^^^^^^^
+
+The one-cycle paths to the four end-channel tags (window check to tag write,
+grant to tag address, tag data to the read register) form one timing class
+at placement and in closure. Their levers, in this order:
+
+#. the registers that drive and capture them, placed at the channel mouth,
+#. SLVT cells and sizing on these paths.
+
+The write register in front of the banks, a lever of the taller outline, is
+not one here. It would move a tag write to one edge before the read of its
+slot, so a read that holds the bank at that edge would delay a
+coalescing-off post to 14 cycles, unless the entry were forwarded into that
+read. It was not made.
 
 Clock tree at 64
 ~~~~~~~~~~~~~~~~
 
-The taps stay at the middle of each slice's inner edge. The trunk grows by
-about 43 um and each branch by about 22 um, and the slice's own tree reaches
-further across a wider slice. The plan estimates the register insertion at
-about 500 ps (release 1.0: 438.1 ps at SS), against the limit of 595 ps.
-The first full pass measured 530.8 ps at SS, a skew of 77.8 ps and taps
-within 1.3 ps, with branches of 144.1 um and a trunk of 259 um on the wider
-outline. The
-clock pins of the SRAMs behind column B are reached through the passages and
-come late, and the tree balances them within the skew limit of 100 ps. The
-skew, tap and insertion limits are those of release 1.0.
+The taps stay at the middle of each slice's inner edge. With the wide slice
+the top is release 1.0's height and its spine release 1.0's width, so the
+trunk (216 um) and the four branches (122.48 um) return to release 1.0's
+lengths, and their cells to release 1.0's positions from the die centre.
+The slice's own tree reaches across a core 101 um wide instead of 64 um. The
+clock pins of the four end-channel tags face the channels, where no cell is
+placed, so these tags are clocked from buffers outside the end bands, and
+the tree must balance them within the skew limit of 100 ps. The skew, tap and
+insertion limits are those of release 1.0.
+
+The spine's tree is balanced against the register arrivals measured in the
+slice's view. On the first full pass the balance took its offset from
+release 1.0, and the spine's registers arrived 48 ps after the slices' at
+SS. That pass measured 530.8 ps of insertion at SS, a skew of 77.8 ps and
+taps within 1.3 ps, with a trunk of 259 um and branches of 144.1 um on the
+taller die. The top has not been built on the wide slice, so it has no
+clock figures yet.
 
 Power grid at 64
 ~~~~~~~~~~~~~~~~
 
 Each 256x64 SRAM still draws 6 mW and each 32x46 SRAM or register file
 2 mW for IR drop, so the SRAM power rises from 30 to 54 mW per slice and from
-120 to 216 mW for the die. Most of it now stands in the outer 45 um of each
-slice, the two columns and the channel. Scaled from release 1.0's 0.291%
-and 2.17%, the slice's drop would reach 0.37 to 0.52% and the top's 2.8 to
-3.6%, so the top would pass its share of 2.5% and the slice could reach its
-0.5%.
+120 to 216 mW for the die. In the slice it stands in column A and the two
+end pairs. Over the wide top that is about 2.0 W/mm2 (216 mW on
+108,429 um2), against 1.56 W/mm2 on release 1.0's die and 1.61 W/mm2 on the
+taller die of the first full pass (design review W8).
 
 The split stays 0.5% in the slice and 2.5% at the top, and the grid is
 derived again for 216 mW:
 
-- M6 and M7 straps, M8 and M9 straps and the bump sites stand over the SRAM
-  columns,
-- the M5 pitch is finer over column B, as over release 1.0's column,
-- a static IR run on the first placed top comes before the outline is fixed.
+- M6 and M7 straps, M8 and M9 straps and the bump sites follow every SRAM
+  group of the slices, column A and both end pairs,
+- in the slice the M5 pitch is halved over column A and over the pairs, as
+  over release 1.0's column, and the end channels keep the core's pitch for
+  their signal wires.
 
-On the first placed top the static drop with these changes came to 1.54%
+On the taller outline the static drop of the first placed top came to 1.54%
 (Window-64 top run record), and the sign-offs of the first full pass read
-0.37% in the slice and 1.53% at the top. Both rest on the typical-only SRAM
-models and are estimates.
+0.37% in the slice and 1.53% at the top. No IR run has been made on the
+wide slice or its top. These figures rest on the typical-only SRAM models
+and are estimates.
 
 Deadline bound at 64
 ~~~~~~~~~~~~~~~~~~~~
