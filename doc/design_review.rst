@@ -374,8 +374,9 @@ The plan for the window-64 derivative (release 1.2) was reviewed against the
 requirements and the whole plan, in ordinary operation, at its limits and
 across mode changes, and against the budgets, with the ASAP7 LEF sizes and
 pin positions of the three SRAMs. The plan was corrected as below before the
-derivative's limits were locked. The checks and runs in the last column are
-planned and have not run yet.
+derivative's limits were locked. The last column names the checks and runs
+planned at the review, and the results of the first full pass follow the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -553,3 +554,178 @@ first full pass) gave these results for rows D1 to D9.
      - The head-pointer class read -41.6 ps at placement on the plan's
        outline and +5.5 ps with the wider strip. SLVT cells are 16.3% of the
        routed slice.
+
+Wide slice
+~~~~~~~~~~
+
+After the first full pass the plan for the derivative replaced the taller
+outline with the wide slice (specification, Window-64 derivative, Floorplan
+at 64). That plan was reviewed in the same way, with the first pass's
+reports beside it, and corrected as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - serious
+     - The plan put only column A's end tag behind each end pair, but the
+       pair's eastern tag (MY) has its pins in the same channel. Two tags
+       then send 276 nets, 212 with shared write data, out of a channel
+       closed at its outer end, where an 8 um channel carries about 203 at
+       release 1.0's ratio. Four of the eight tags stand behind, not two.
+     - Fold partners share each channel, with shared write data and row
+       address. Each channel is sized from its counted nets with margin
+       (about 10 um) and reserved in the end band. The four channel tags
+       are one timing class.
+     - Global-route overflow of the end channels; ``make floorplan-check
+       WINDOW_DEPTH=64`` (channel widths); placed timing of the end-channel
+       class
+   * - W2
+     - serious
+     - The write register in front of the banks (D2's third lever) was
+       taken to cost no latency. It moves a tag write to one edge before
+       the read of its slot, and a read that holds the bank at that edge
+       delays a coalescing-off post to 14 cycles, unless the entry is
+       forwarded into that read.
+     - The write register is not a lever of the wide slice.
+     - Bench latency run at 64 (13 cycles) after closure
+   * - W3
+     - serious
+     - Arrangements 2 and 3 keep the taller outline and with it the 518.4 um
+       top, which missed setup by 88 ps, while the rule for taking an
+       arrangement looked at the slice alone. To close that top, the
+       spine's repeater plan must beat the repair by 0.48 ps/um on the
+       posting bus and 0.35 ps/um on the completion leg.
+     - An outline taller than 432 um is taken only when the top's flat
+       setup at global route, with the repeaters applied, is within about
+       5% of the period. One repeated bus is built and timed on the first
+       pass's top before arrangement 2 is placed.
+     - Top placement and global-route records of each arrangement
+   * - W4
+     - minor
+     - The crossing classes counted the 416 nets of window state between
+       the halves twice, once on their own and once inside the window
+       bitmap's 599. Splitting the per-queue state by queue half
+       (arrangement 3) removes 599 to 787 of the 1,462 nets at the middle,
+       which leaves 675 to 863 and the gathered results against about
+       1,000 that the 39.5 um strip carries.
+     - The counts are corrected.
+     - Crossing report of arrangement 3, if it is run
+   * - W5
+     - minor
+     - A ratio of 0.700 nets a track was used for release 1.0, where the
+       first pass derived 1,286 nets over 1,775 tracks, 0.7245.
+     - No change. The open middle carries about 2,000 nets at either ratio
+       (2,006 and 2,076).
+     - Crossing report of the wide slice
+   * - W6
+     - minor
+     - The western tag of each end pair stands across the slice's centre
+       line in x, where the requirements place the SRAMs outboard, as
+       column B of the taller outline did.
+     - Recorded as a departure. Column A and the pairs' eastern tags stand
+       outboard.
+     - Specification, Window-64 derivative, Floorplan at 64
+   * - W7
+     - minor
+     - The outline goals are ceilings set at the synthesized area. Cells
+       added in closure cannot widen the outline, so 52% is a floor on
+       utilization and not a target.
+     - Goals stated as ceilings and 52% as a floor.
+     - Outline goals of both derivative levels
+   * - W8
+     - minor
+     - The SRAM power density of the wide top was misstated. 216 mW on
+       108,429 um2 is about 2.0 W/mm2, against 1.56 W/mm2 on release 1.0's
+       die (120 mW on 76,702 um2).
+     - Figure corrected. Straps and bump sites follow every SRAM group,
+       column A and both pairs.
+     - IR drop in the sign-off of both derivative levels
+   * - W9
+     - minor
+     - Row D6 gives release 1.0 0.26 points of utilization per 1% of cell
+       area. Its cells take 29.2% of its core (3,943 of 13,486 um2), which
+       gives 0.29, and the derivative's 24.4% (5,160 of 21,180 um2) gives
+       0.24.
+     - Figures corrected to 0.29 and 0.24.
+     - ``make floorplan-check WINDOW_DEPTH=64`` (utilization)
+
+The wide slice was built from RTL commit ``c14c7f9``, unchanged, with the
+flow of commit ``ee627fa``, in a working build. It met the rule for taking
+an arrangement at the first try, so arrangements 2 and 3 were not run.
+Placed setup at SS reads +42.4 ps. Global route after the clock tree left
+537 tracks over the adjusted capacity on 299 edges, and after the repair at
+global route 961 tracks on 837 edges, all within free tracks and no edge
+short of tracks. Detailed routing left no markers, and the flow's timing
+after extraction reads +41.9 ps of setup at SS and +10.3 ps of hold at FF.
+Neither level has been signed off on the wide slice, and the top has not
+been built on it. Rows D1, D2 and D4 read as follows on this outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Row
+     - Result on the wide slice
+   * - D1
+     - The slice keeps release 1.0's height (core 209.52 um), with release
+       1.0's column as column A and the other four tags in the end pairs.
+       The floorplan check is being revised for the wide slice and has no
+       result on it yet.
+   * - D2
+     - The class of the four end-channel tags replaces that of the tags
+       behind column B. It reads +42.4 ps placed and +32.6 ps at global
+       route (write), with the address at +102.2 and +55.7 ps and the read
+       at +367.9 and +254.7 ps. The tags that face the logic read +87.1,
+       +97.9 and +498.0 ps placed, +32.8, +58.1 and +459.6 ps at global
+       route. No write register was made.
+   * - D4
+     - The end channels carry their nets with no track over the adjusted
+       capacity. In the congestion report by region the open middle has 545
+       tracks over it, within the reserve. The south pair and its halo have 326, along a gcell row at
+       the die's south edge below the pair, the south band's logic 9, and
+       the north band and pair none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Row
+     - Result on the wide slice
+   * - W1
+     - The end channels are 10.496 um wide for 212 (north) and 214 (south)
+       counted nets, which need 8.360 and 8.439 um at 0.7245 nets a track.
+       Global route leaves no track over the adjusted capacity in either.
+       The end-channel class reads as in D2 above. The floorplan check of
+       the channel widths has not run on the wide slice.
+   * - W2
+     - Not yet run. The bench latency run at 64 follows closure.
+   * - W3
+     - Not yet run. The top has not been placed on the wide slice.
+       Arrangement 2 was not placed, so its repeated bus was not built.
+   * - W4
+     - Not run, since arrangement 3 was not needed.
+   * - W5
+     - On the placed slice 1,641 nets cross the middle, and the widest cut
+       has 1,990 nets (y = 96.1 um), within the 2,006 and 2,076 that the
+       open 81.86 um carries at 0.700 and 0.7245. In the end bands the
+       profile reaches 791 nets against 959 (37.80 um at 0.7245).
+   * - W6
+     - Recorded in the specification (Window-64 derivative, Floorplan at
+       64).
+   * - W7
+     - Slice die 103.248 x 211.680 um, 21,855.5 um2 against at most
+       21,950, at 52.01% at the floorplan and 54.1% placed. The top's die
+       from the outline rule is 250.992 x 432.000 um, 108,428.5 um2 against
+       at most 112,350. The top has not been built.
+   * - W8
+     - Not yet run. No IR run has been made on the wide slice or its top.
+   * - W9
+     - The cells take 24.4% of the wide slice's core (5,160.0 of
+       21,180 um2). The floorplan check has not run on the wide slice.
