@@ -169,9 +169,72 @@ such a force it is 12,783 cycles, and for a lightly loaded slice it stays
 ``672 + 21 W`` cycles. The derivation is in the Fallow-CAE specification,
 section Window-64 derivative.
 
-The slice is taller and wider, since it holds eleven SRAMs in two columns.
-At the slices' 52% the die is 216.432 x 518.400 um, against release 1.0's
-177.552 x 432.000 um. The first full pass needed a wider slice to route, and
-its die is 258.768 x 518.400 um (specification, section Window-64
-derivative). The outline joins the locked limits before closure. The ports
-keep their edges (section Ports and timing).
+The slice holds eleven SRAMs and keeps release 1.0's height. It is
+103.248 x 211.680 um, against release 1.0's 66.528 x 211.680 um, and the
+top is 250.992 x 432.000 um, against 177.552 x 432.000 um (specification,
+section Window-64 derivative). The locked limits hold the slice die to at
+most 21,950 um2 and the top die to at most 112,350 um2. The pins, their
+order and the clock tap are those of release 1.0, on the same edge and
+spread over the same height, and the ports keep their edges (section Ports
+and timing).
+
+The SRAMs stand as below in the slice as drawn (``u_slice_se``, R0), with
+the lower-left corners in um. Column A stands on the east edge, and the
+other four tags stand in pairs at its ends. The pins of an SRAM face west
+in R0 and east in MY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Orientation
+     - x
+     - y
+   * - ``u_tag_table.g_bank[0]``
+     - R0
+     - 85.104
+     - 167.520
+   * - ``u_tag_table.g_bank[1]``
+     - R0
+     - 85.104
+     - 125.328
+   * - ``u_config_store.u_sram_a``
+     - R0
+     - 95.904
+     - 113.904
+   * - ``u_queue_state.u_regfile``
+     - R0
+     - 95.904
+     - 96.912
+   * - ``u_config_store.u_sram_b``
+     - R0
+     - 95.904
+     - 85.488
+   * - ``u_tag_table.g_bank[2]``
+     - R0
+     - 85.104
+     - 43.296
+   * - ``u_tag_table.g_bank[3]``
+     - R0
+     - 85.104
+     - 1.104
+   * - ``u_tag_table.g_bank[5]``
+     - R0
+     - 41.040
+     - 167.520
+   * - ``u_tag_table.g_bank[4]``
+     - MY
+     - 57.888
+     - 167.520
+   * - ``u_tag_table.g_bank[6]``
+     - R0
+     - 41.040
+     - 1.104
+   * - ``u_tag_table.g_bank[7]``
+     - MY
+     - 57.888
+     - 1.104
+
+For IR drop the SRAMs of a slice draw 54 mW (6.0 mW for each of the eight
+tags, 2.0 mW for each of the three narrow SRAMs), against 30 mW in release
+1.0, and 216 mW over the die.
