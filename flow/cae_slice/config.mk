@@ -81,9 +81,9 @@ export IO_PLACER_V       = M5
 
 # PLACEMENT AND SCAN
 export PLACE_DENSITY                 = 0.62
-# The derivative places without timing weights. With them the global placement left 44,722 tracks of overflow
-# against 6,022, more nets across the middle of column B (1,963 against 1,579) and a worse placed slack (-98.6
-# against -53.8 ps).
+# The derivative places without timing weights. On the first pass's taller outline they left 44,722 tracks of
+# global-placement overflow against 6,022, more nets across the slice's middle (1,963 against 1,579) and a worse
+# placed slack (-98.6 against -53.8 ps).
 ifneq ($(WINDOW_DEPTH),)
 export GPL_TIMING_DRIVEN             = 0
 endif
@@ -97,7 +97,7 @@ ifneq ($(GRADE),)
 export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
 endif
 export POST_DETAIL_PLACE_TCL         = flow/common/placed.tcl
-# The derivative's placement adds the report by class of path, with the tags behind column B as their own.
+# The derivative's placement adds the report by class of path, with the tags of the end channels as their own.
 ifneq ($(WINDOW_DEPTH),)
 export POST_DETAIL_PLACE_TCL         = flow/cae_slice/placed.tcl
 endif

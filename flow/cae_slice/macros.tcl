@@ -104,12 +104,13 @@ if {[llength $pairs] > 0} {
     foreach {end partner pair} $ends {
         lassign $pair west_tag east_tag
         set nets [::signal_nets [list $partner $east_tag]]
-        set channel [expr {$nets / $ratio * $::env(SRAM_CHANNEL_MARGIN)}]
+        set channel [expr {max(8.0, $nets / $ratio * $::env(SRAM_CHANNEL_MARGIN))}]
         set channel [expr {ceil($channel / 0.432 - 1e-6) * 0.432}]
         set box [$partner getBBox]
         set y [$box yMin]
 
         # The channel's tag in MY: its east edge, where its pins are, stands the channel west of the partner.
+        # Its origin then goes down to the 0.432 um grid, which widens the channel by up to one step.
         set width [[$east_tag getMaster] getWidth]
         set x [expr {[$box xMin] - round($channel * $dbu) - $width}]
         set x [expr {$x - $x % $grid}]

@@ -11,7 +11,7 @@ close $out
 puts $slack
 
 # The derivative's classes of path, as at placement.
-if {[info exists ::env(SRAM_COLUMN_B)]} {
+if {[info exists ::env(SRAM_PAIRS)]} {
     source flow/cae_slice/classes.tcl
     classes::report $reports/5_1_grt_classes.rpt
 }
