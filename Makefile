@@ -491,6 +491,7 @@ include mk/power.mk
 include mk/handoff.mk
 include mk/mutants.mk
 include mk/probes.mk
+include mk/equivalence.mk
 
 # VERIFICATION AND SIGN-OFF
 ci:

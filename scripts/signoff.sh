@@ -32,7 +32,12 @@ run() {
 }
 
 own_checks() {
-    for check in floorplan-check xcheck scan-check cell-mix flat-timing clock-report idle-power bench-probes; do
+    checks=(floorplan-check xcheck scan-check cell-mix flat-timing clock-report idle-power bench-probes)
+    # The derivative's placed and routed slices are proved equal to the 64-deep RTL.
+    if [ -n "$depth" ]; then
+        checks+=(equivalence-slice equivalence-slice-routed)
+    fi
+    for check in "${checks[@]}"; do
         run "$check" make --no-print-directory "$check"
     done
 }
