@@ -133,8 +133,8 @@ proc htree::branches {} {
         set south_row [expr {$first_row_y + (($mirror_y - $first_row_y) / $row_height) * $row_height - $row_height}]
         set tap_row_y [expr {$north ? 2 * $::htree::centre_y - $south_row - $row_height : $south_row}]
         dict set ::htree::spots $slice [list $row_y $tap_row_y {*}[htree::row_span $tap_row_y]]
-        htree::place_root $slice 0
-        htree::place_tap $slice 0
+        htree::place_root $slice
+        htree::place_tap $slice
 
         # Nets: the gate's own output net feeds the first buffer, and the slice's pin moves to a net of its own.
         set gate_net [[$gate findITerm GCLK] getNet]
@@ -153,20 +153,16 @@ proc htree::branches {} {
         lappend ::htree::gate_clock_pins $clock_pin
         lappend ::htree::branch_nets $branch
     }
-
-    # The root cells stand 12 sites from the axis and the tap buffers at the row ends, unless a via stack would
-    # then meet a supply strap in one of the branches, since the straps fall differently against the die centre
-    # on another outline. The cells of all four branches then move away from the axis, or in from the row end,
-    # by whole sites until every stack is clear.
-    htree::settle root
-    htree::settle tap
 }
 
-proc htree::place_root {slice step} {
+# The root cells stand 12 sites from the axis and the tap buffers at the row ends beside the slices, as in
+# release 1.0. The grid keeps its straps at release 1.0's places against the die centre (pdn.tcl), so these
+# places stay clear of the supply on any outline with release 1.0's spine.
+proc htree::place_root {slice} {
     lassign [dict get $::htree::cells $slice] gate first
     set west [string match *w $slice]
     set site [[[lindex [$::htree::block getRows] 0] getSite] getWidth]
-    set gap [expr {(12 + $step) * $site}]
+    set gap [expr {12 * $site}]
     set gate_width [[$gate getMaster] getWidth]
     set buffer_width [$::htree::buffer getWidth]
     set row_y [lindex [dict get $::htree::spots $slice] 0]
@@ -181,31 +177,12 @@ proc htree::place_root {slice step} {
     htree::place $first $first_x $row_y $west
 }
 
-proc htree::place_tap {slice step} {
+proc htree::place_tap {slice} {
     set last [lindex [dict get $::htree::cells $slice] 2]
     set west [string match *w $slice]
-    set inset [expr {$step * [[[lindex [$::htree::block getRows] 0] getSite] getWidth]}]
     lassign [dict get $::htree::spots $slice] row_y tap_row_y row_west row_east
-    set x [expr {$west ? $row_west + $inset : $row_east - [$::htree::buffer getWidth] - $inset}]
+    set x [expr {$west ? $row_west : $row_east - [$::htree::buffer getWidth]}]
     htree::place $last $x $tap_row_y $west
-}
-
-proc htree::settle {end} {
-    for {set step 0} {$step <= 40} {incr step} {
-        set count 0
-        foreach slice {sw nw se ne} {
-            htree::place_$end $slice $step
-            incr count [htree::clashes $slice [htree::${end}_elements $slice]]
-        }
-        if {$count == 0} {
-            if {$step > 0} {
-                set moved [expr {$step == 1 ? "one site" : "$step sites"}]
-                utl::info FLW 957 "the $end cells of the branches moved by $moved, clear of the supply"
-            }
-            return
-        }
-    }
-    utl::error FLW 958 "no place within 40 sites keeps the $end stacks of the branches clear of the supply"
 }
 
 # Placement blockages of the given width (um) beside the root buffer's outer side and the tap buffer's inner

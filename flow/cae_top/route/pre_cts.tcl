@@ -1,4 +1,5 @@
 source flow/cae_top/route/htree.tcl
+source flow/cae_top/route/wires.tcl
 
 # SCAN ENABLE
 # The placement SDC holds scan_en low. From here on it is free, as in the flow's own SDC.
@@ -8,6 +9,7 @@ unset_case_analysis [get_ports scan_en]
 htree::setup
 htree::trunk
 htree::branches
+htree::check_clear
 if {[info exists ::env(HTREE_GUARD)]} {
     htree::guard $::env(HTREE_GUARD)
 }

@@ -13,23 +13,20 @@ set ::htree::m7_offset 8.172
 set ::htree::rule_width {M6 0.032 M7 0.032}
 
 # The whole path of one branch, in dbu, from the root buffer's output to the tap buffer's input.
-proc htree::branch_elements {slice {offset ""}} {
-    if {$offset eq ""} {
-        set offset [htree::column_offset]
-    }
+proc htree::branch_elements {slice} {
     set root_stack [htree::root_elements $slice]
     set tap_stack [htree::tap_elements $slice]
-    return [concat $root_stack [htree::middle_elements $slice $root_stack $tap_stack $offset] $tap_stack]
+    return [concat $root_stack [htree::middle_elements $slice $root_stack $tap_stack] $tap_stack]
 }
 
-# From the top of the root's stack on M6 to one M7 column, along it to the tap's row, and on M6 to the top of
-# the tap's stack.
-proc htree::middle_elements {slice root_stack tap_stack offset} {
+# From the top of the root's stack on M6 to one M7 column, m7_offset from the stack, along it to the tap's row,
+# and on M6 to the top of the tap's stack.
+proc htree::middle_elements {slice root_stack tap_stack} {
     set dbu $::htree::dbu
     set sx [expr {[string match *w $slice] ? 1 : -1}]
     lassign [lrange [lindex $root_stack end] 2 3] root_x root_y
     lassign [lrange [lindex $tap_stack 0] 2 3] tap_x tap_y
-    set column_x [htree::snap M7 [expr {$root_x - $sx * round($offset * $dbu)}]]
+    set column_x [htree::snap M7 [expr {$root_x - $sx * round($::htree::m7_offset * $dbu)}]]
     set m6 [expr {round([dict get $::htree::rule_width M6] * $dbu)}]
     set m7 [expr {round([dict get $::htree::rule_width M7] * $dbu)}]
     return [list \
@@ -38,39 +35,6 @@ proc htree::middle_elements {slice root_stack tap_stack offset} {
         [list path M7 $m7 $column_x $root_y $column_x $tap_y] \
         [list via VIA67 $column_x $tap_y] \
         [list path M6 $m6 $column_x $tap_y $tap_x $tap_y]]
-}
-
-# M7 COLUMN
-# The column stands m7_offset from the root's stack, where that track is clear of the supply in all four
-# branches. Otherwise it takes the nearest offset, in whole M7 pitches, at which it is, since the grid's straps
-# fall differently against the die centre on another outline.
-proc htree::column_offset {} {
-    if {[info exists ::htree::column_offset]} {
-        return $::htree::column_offset
-    }
-    set pitch [expr {[[[[ord::get_db] getTech] findLayer M7] getPitch] / double($::htree::dbu)}]
-    set stacks {}
-    foreach slice {sw nw se ne} {
-        lappend stacks $slice [htree::root_elements $slice] [htree::tap_elements $slice]
-    }
-    for {set step 0} {$step <= 100} {incr step} {
-        foreach sign {1 -1} {
-            set offset [expr {$::htree::m7_offset + $sign * $step * $pitch}]
-            set count 0
-            foreach {slice root_stack tap_stack} $stacks {
-                incr count [htree::clashes $slice [htree::middle_elements $slice $root_stack $tap_stack $offset]]
-            }
-            if {$count == 0} {
-                set ::htree::column_offset $offset
-                if {$step > 0} {
-                    utl::info FLW 955 [format "M7 column %.3f um from the root, %d pitches from %.3f um, clear of the supply" \
-                        $offset [expr {$sign * $step}] $::htree::m7_offset]
-                }
-                return $offset
-            }
-        }
-    }
-    utl::error FLW 956 "no M7 column within 100 pitches of $::htree::m7_offset um from the root is clear of the supply"
 }
 
 # Mirror check: every branch must be the exact image of the south-west one.
