@@ -59,8 +59,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/cae_top/scan.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/cae_top/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/common/checks.tcl
 export POST_RESIZE_TCL               = flow/common/repair.tcl
-# A speed grade puts back the input buffers that repair removed (flow/common/port_buffers.tcl).
+# A speed grade and the window-64 derivative put back the input buffers that repair removed
+# (flow/common/port_buffers.tcl). On the derivative's top, setup repair at placement took out fl_valid's buffer
+# and the repair at global route took out the one put back, so the derivative also holds them.
 ifneq ($(GRADE),)
 export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
+endif
+ifneq ($(WINDOW_DEPTH),)
+export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
+export PORT_BUFFER_HOLD              = 1
 endif
 export POST_DETAIL_PLACE_TCL         = flow/common/placed.tcl
