@@ -5,9 +5,10 @@ Each rail has bumps at a 50 um pitch in x and y, VDD on a grid through the die c
 away in both, inside the die. A bump is a 16 um square pad, fed on every M9 strap of its rail under it at
 four points along the strap.
 
-With the slice's DEF and the SRAMs' LEF, a column of pads stands over each column of SRAMs in the slices,
-centred on it, with a pad on every row of both rails (25 um apart, alternating) along the column's length. A
-grid pad stays only where it keeps 25 um from each of them in x or in y.
+With the slice's DEF and the SRAMs' LEF, a column of pads stands over each group of SRAMs in the slices,
+centred on it, with a pad on every row of both rails (25 um apart, alternating) along the group's length. SRAMs
+closer than the slice's SRAM halo in x and in y form one group, so a column of SRAMs is one group, and so is a
+pair of tags side by side. A grid pad stays only where it keeps 25 um from each of them in x or in y.
 """
 import argparse
 import re
@@ -16,9 +17,11 @@ import sys
 PITCH = 50.0
 PAD = 16.0
 POINTS = (-6.0, -2.0, 2.0, 6.0)
-# Least distance between the centres of two pads over the SRAM columns, in x or in y: half the grid's pitch,
-# which leaves 9 um between pads. The tolerance takes SRAM columns that stand a few tenths closer.
+# Least distance between the centres of two pads over the SRAM groups, in x or in y: half the grid's pitch,
+# which leaves 9 um between pads. The tolerance takes SRAM groups that stand a few tenths closer.
 SPACING = PITCH / 2 - 0.5
+# SRAMs closer than this in x and in y stand in one group: no cell row runs between them (the slice's SRAM halo).
+GROUP_GAP = 2.16
 
 
 def straps(def_path):
@@ -109,8 +112,29 @@ def slice_srams(slice_def, lef_paths):
     return slice_size, [(x / units, y / units, x / units + width, y / units + height) for x, y, width, height in boxes]
 
 
-def sram_columns(top_def, slice_def, lef_paths):
-    """Each column of SRAMs in the top as (x of its centre, lowest y, highest y), outermost first."""
+def near(a, b):
+    return (max(b[0] - a[2], a[0] - b[2]) < GROUP_GAP and
+            max(b[1] - a[3], a[1] - b[3]) < GROUP_GAP)
+
+
+def groups(boxes):
+    """The SRAMs' boxes gathered into groups, each as the box that bounds its SRAMs."""
+    found = []
+    for box in boxes:
+        joined = [box]
+        rest = []
+        for group in found:
+            if any(near(box, other) for other in group):
+                joined.extend(group)
+            else:
+                rest.append(group)
+        found = rest + [joined]
+    return [(min(b[0] for b in group), min(b[1] for b in group), max(b[2] for b in group), max(b[3] for b in group))
+            for group in found]
+
+
+def sram_groups(top_def, slice_def, lef_paths):
+    """Each SRAM group of each slice in the top as (x of its centre, lowest y, highest y), west to east."""
     (slice_width, slice_height), boxes = slice_srams(slice_def, lef_paths)
     placed = []
     for line in open(top_def):
@@ -120,40 +144,34 @@ def sram_columns(top_def, slice_def, lef_paths):
     units = next(int(match.group(1)) for line in open(top_def) if (match := re.match(r'UNITS DISTANCE MICRONS (\d+)', line)))
     if not placed:
         sys.exit('bumps: no slice in the top\'s DEF')
-    spans = []
+    found = []
     for name, x0, y0, orient in placed:
         x0, y0 = x0 / units, y0 / units
         flip_x = orient in ('S', 'FN')
         flip_y = orient in ('S', 'FS')
-        for x1, y1, x2, y2 in boxes:
+        for x1, y1, x2, y2 in groups(boxes):
             if flip_x:
                 x1, x2 = slice_width - x2, slice_width - x1
             if flip_y:
                 y1, y2 = slice_height - y2, slice_height - y1
-            spans.append((x0 + x1, x0 + x2, y0 + y1, y0 + y2))
-    # SRAMs whose x ranges overlap stand in one column.
-    columns = []
-    for x1, x2, y1, y2 in sorted(spans):
-        if columns and x1 < columns[-1][1]:
-            last = columns[-1]
-            columns[-1] = [last[0], max(last[1], x2), min(last[2], y1), max(last[3], y2)]
-        else:
-            columns.append([x1, x2, y1, y2])
-    return [((x1 + x2) / 2, y1, y2) for x1, x2, y1, y2 in columns]
+            found.append(((x1 + x2) / 2 + x0, y0 + y1, y0 + y2))
+    return sorted(found)
 
 
-def column_sites(width, height, columns):
-    """Pads over the SRAM columns, by rail: on each column's centre line, on every row of both rails within the
-    column's length."""
-    centres = sorted(x for x, _, _ in columns)
-    for left, right in zip(centres, centres[1:]):
-        if right - left < SPACING:
-            sys.exit(f'bumps: SRAM columns at {left:.3f} and {right:.3f} are too close for a pad column each')
+def group_sites(width, height, found):
+    """Pads over the SRAM groups, by rail: on each group's centre line, on every row of both rails within the
+    group's length. Groups on one centre line share their pads; two groups side by side must stand a pad column
+    apart."""
+    for index, (x, low, high) in enumerate(found):
+        for other_x, other_low, other_high in found[index + 1:]:
+            beside = low - PAD / 2 <= other_high + PAD / 2 and other_low - PAD / 2 <= high + PAD / 2
+            if beside and 0 < abs(other_x - x) < SPACING:
+                sys.exit(f'bumps: SRAM groups at {x:.3f} and {other_x:.3f} are too close for a pad column each')
     sites = {'VDD': [], 'VSS': []}
-    for x, low, high in columns:
+    for x, low, high in found:
         for rail, offset in (('VDD', 0.0), ('VSS', PITCH / 2)):
             for row in sorted({y for _, y in bump_sites(width, height, offset)}):
-                if low - PAD / 2 <= row <= high + PAD / 2:
+                if low - PAD / 2 <= row <= high + PAD / 2 and (x, row) not in sites[rail]:
                     sites[rail].append((x, row))
     return sites
 
@@ -172,23 +190,23 @@ def main():
             sys.exit(f'bumps: no M9 strap on {rail}')
     lines = ['# Written by scripts/bumps.py from the top\'s DEF: one 16 um pad every 50 um per rail, fed at four',
              '# points on each M9 strap of its rail under it.']
-    columns = {'VDD': [], 'VSS': []}
+    over = {'VDD': [], 'VSS': []}
     if args.slice_def:
         if not args.lef:
             sys.exit('bumps: --slice-def needs --lef with the SRAMs\' sizes')
-        found = sram_columns(args.def_path, args.slice_def, args.lef)
-        columns = column_sites(width, height, found)
-        lines.append('# Over the SRAM columns (x ' + ', '.join(f'{x:.3f}' for x, _, _ in found) +
-                     ') a pad stands on every row of both rails, 25 um apart.')
-        print('bumps: SRAM columns at ' + ', '.join(f'{x:.3f} ({low:.1f} to {high:.1f})' for x, low, high in found),
+        found = sram_groups(args.def_path, args.slice_def, args.lef)
+        over = group_sites(width, height, found)
+        lines.append('# Over the SRAM groups (x ' + ', '.join(sorted({f'{x:.3f}' for x, _, _ in found}, key=float)) +
+                     ') a pad stands on every row of both rails along each group, 25 um apart.')
+        print('bumps: SRAM groups at ' + ', '.join(f'{x:.3f} ({low:.1f} to {high:.1f})' for x, low, high in found),
               file=sys.stderr)
-    placed = [site for sites in columns.values() for site in sites]
+    placed = [site for sites in over.values() for site in sites]
     for rail, offset in (('VDD', 0.0), ('VSS', PITCH / 2)):
         points = []
         pads = 0
         grid = [(x, y) for x, y in bump_sites(width, height, offset)
                 if all(abs(x - other_x) >= SPACING or abs(y - other_y) >= SPACING for other_x, other_y in placed)]
-        for x, y in columns[rail] + grid:
+        for x, y in over[rail] + grid:
             under = [strap for strap in rails[rail] if abs(strap - x) <= PAD / 2]
             if under:
                 pads += 1
