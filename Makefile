@@ -308,6 +308,20 @@ TOP_FINAL_FLOW    := flow/cae_top/route/final.mk flow/cae_top/route/pre_final.tc
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place/3_place.def $(TOP_ROUTE_COMMON) $(TOP_CTS_FLOW) FORCE
 	$(stamp)
 
+# The derivative balances the spine's tree to the slices' mean register arrival, measured on the routed slice at
+# SS for each clock slew (flow/cae_top/route/slice_arrival.tcl).
+TOP_SLICE_ARRIVAL := $(TOP_ROUTE_DIR)/slice_arrival.txt
+
+$(TOP_SLICE_ARRIVAL): $(ROUTED_VIEWS) flow/cae_top/route/slice_arrival.tcl $(SLICE_SDC)
+	mkdir -p $(TOP_ROUTE_DIR)
+	ARRIVAL_ODB=$(ROUTE_RESULTS)/6_final.odb ARRIVAL_SPEF=$(FINAL_DIR)/cae_slice.spef ARRIVAL_FILE=$@ \
+	  ARRIVAL_LIBS='$(STD_LIBS) $(SRAM_LIBS)' SDC_NO_DRIVER=1 \
+	  $(call layout_script,flow/cae_top/route/slice_arrival.tcl,$(TOP_ROUTE_DIR)/slice_arrival.log)
+
+ifneq ($(WINDOW_DEPTH),)
+$(TOP_DIR)/cts.stamp: $(TOP_SLICE_ARRIVAL)
+endif
+
 $(TOP_ROUTE_RESULTS)/4_cts.odb: $(TOP_DIR)/cts.stamp
 	mkdir -p $(TOP_ROUTE_RESULTS) && rm -f $(TOP_ROUTE_RESULTS)/3_* $(TOP_ROUTE_RESULTS)/4_*
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_ROUTE_RESULTS)/

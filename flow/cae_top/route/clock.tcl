@@ -51,15 +51,64 @@ proc clock::slice_insertion {} {
     utl::error FLW 951 "no max_clock_tree_path in the slice's slow view"
 }
 
+# The slice's mean register arrival behind its clk pin at a given slew (ps), from the table that
+# slice_arrival.tcl measured on the routed slice, straight between its rows.
+proc clock::slice_arrival {slew} {
+    set file [open $::env(HTREE_SLICE_ARRIVAL)]
+    set rows {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^([0-9.]+) ([0-9.]+) } $line -> row_slew mean]} {
+            lappend rows [list $row_slew $mean]
+        }
+    }
+    close $file
+    if {[llength $rows] < 2} {
+        utl::error FLW 964 "no table of register arrivals in $::env(HTREE_SLICE_ARRIVAL)"
+    }
+    foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
+        lassign $low s0 a0
+        lassign $high s1 a1
+        if {$slew <= $s1 || $high eq [lindex $rows end]} {
+            return [expr {$a0 + ($a1 - $a0) * ($slew - $s0) / ($s1 - $s0)}]
+        }
+    }
+}
+
+# Delay from the taps to the slice's registers behind them: with a measured table, one for each tap, its mean at
+# the tap's slew; otherwise one for all, the view's latest path plus HTREE_SLICE_OFFSET.
+proc clock::inside_delays {out} {
+    if {![info exists ::env(HTREE_SLICE_ARRIVAL)]} {
+        set inside [expr {[clock::slice_insertion] + $::env(HTREE_SLICE_OFFSET)}]
+        puts $out [format "slice registers behind the tap (slow view, latest %.1f ps, offset %.1f ps): %.1f ps" \
+            [clock::slice_insertion] $::env(HTREE_SLICE_OFFSET) $inside]
+        return [list $inside]
+    }
+    set delays {}
+    foreach pin [clock::tap_pins] {
+        set slew [get_property $pin slew_max_rise]
+        set inside [clock::slice_arrival $slew]
+        puts $out [format "slice registers behind %s (routed slice, mean at SS, tap slew %.1f ps): %.1f ps" \
+            [get_full_name $pin] $slew $inside]
+        lappend delays $inside
+    }
+    return $delays
+}
+
+# Mean arrival at the slices' registers: the taps' mean arrival plus the mean delay behind them.
+proc clock::slice_mean {scene delays} {
+    set sum 0.0
+    foreach inside $delays {
+        set sum [expr {$sum + $inside}]
+    }
+    return [expr {[clock::mean_arrival [clock::tap_pins] $scene] + $sum / [llength $delays]}]
+}
+
 proc clock::balance {file} {
     set block [ord::get_db_block]
     set root [$block findNet clk_root]
-    set inside [expr {[clock::slice_insertion] + $::env(HTREE_SLICE_OFFSET)}]
     set spine [clock::spine_pins]
-    set taps [clock::tap_pins]
     set out [open $file w]
-    puts $out [format "slice registers behind the tap (slow view, latest %.1f ps, offset %.1f ps): %.1f ps" \
-        [clock::slice_insertion] $::env(HTREE_SLICE_OFFSET) $inside]
+    set delays [clock::inside_delays $out]
 
     set count 0
     set step ""
@@ -67,7 +116,7 @@ proc clock::balance {file} {
     set before ""
     while {1} {
         set spine_mean [clock::mean_arrival $spine slow]
-        set slice_mean [expr {[clock::mean_arrival $taps slow] + $inside}]
+        set slice_mean [clock::slice_mean slow $delays]
         set gap [expr {$slice_mean - $spine_mean}]
         if {$before ne ""} {
             set step [expr {$spine_mean - $before}]
@@ -108,6 +157,18 @@ proc clock::balance {file} {
     }
     puts $out [format "last buffer added %.1f ps" $step]
     close $out
+}
+
+# Spine against slice registers at the slow corner, as the balance counts them.
+proc clock::report_balance {file} {
+    set out [open $file w]
+    set delays [clock::inside_delays $out]
+    set spine_mean [clock::mean_arrival [clock::spine_pins] slow]
+    set slice_mean [clock::slice_mean slow $delays]
+    puts $out [format "slow   spine registers %.1f ps, slice registers %.1f ps, spine later by %.1f ps" \
+        $spine_mean $slice_mean [expr {$spine_mean - $slice_mean}]]
+    close $out
+    puts [exec cat $file]
 }
 
 # TAP REPORT

@@ -35,3 +35,8 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 clock::report $::env(REPORTS_DIR)/4_cts_repaired.rpt
+
+# SPINE AGAINST SLICES
+if {[info exists ::env(HTREE_SLICE_ARRIVAL)]} {
+    clock::report_balance $::env(REPORTS_DIR)/4_cts_arrivals.rpt
+}
