@@ -298,7 +298,7 @@ TOP_ROUTE_COMMON  := $(TOP_ROUTE_CONFIG) flow/cae_top/route/rc.tcl flow/cae_top/
 TOP_CTS_FLOW      := flow/cae_top/route/cts.mk flow/cae_top/route/pre_cts.tcl flow/cae_top/route/post_cts.tcl flow/common/port_buffers.tcl \
                      flow/cae_top/route/clock.tcl flow/cae_top/route/htree.tcl
 TOP_GRT_FLOW      := flow/cae_top/route/grt.mk flow/cae_top/route/pre_grt.tcl flow/cae_top/route/post_grt.tcl flow/common/vt_recover.tcl \
-                     flow/cae_top/route/htree.tcl flow/cae_top/route/wires.tcl
+                     flow/cae_top/route/htree.tcl flow/cae_top/route/wires.tcl flow/cae_top/route/classes.tcl
 TOP_DETAIL_FLOW   := flow/cae_top/route/detail.mk flow/cae_top/route/post_drt.tcl flow/cae_top/route/wires.tcl
 TOP_FINAL_FLOW    := flow/cae_top/route/final.mk flow/cae_top/route/pre_final.tcl flow/cae_top/route/final.tcl \
                      flow/cae_top/route/clock.tcl

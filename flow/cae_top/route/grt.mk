@@ -7,3 +7,8 @@ export POST_GLOBAL_ROUTE_TCL = flow/cae_top/route/post_grt.tcl
 ifneq ($(GRADE),)
 export VT_RECOVER_MARGIN     = 25
 endif
+
+# The derivative reports setup and hold at global route by class of path (classes.tcl).
+ifneq ($(WINDOW_DEPTH),)
+export TOP_CLASSES           = 1
+endif

@@ -24,6 +24,16 @@ puts $out $ends
 puts $out $paths
 close $out
 
+# CLASSES AND CLOCK BALANCE
+if {[info exists ::env(TOP_CLASSES)]} {
+    source flow/cae_top/route/classes.tcl
+    classes::report $reports/5_1_grt_classes.rpt
+}
+if {[info exists ::env(HTREE_SLICE_ARRIVAL)]} {
+    source flow/cae_top/route/clock.tcl
+    clock::report_balance $reports/5_1_grt_arrivals.rpt
+}
+
 # BRANCH WIRES
 # The four branches are laid as mirror images once repair at global route is done, and held as special wiring
 # through detailed routing. Global routing and its repair see the branches as the router's own global routes,
