@@ -70,3 +70,12 @@ export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
 export PORT_BUFFER_HOLD              = 1
 endif
 export POST_DETAIL_PLACE_TCL         = flow/common/placed.tcl
+# The window-64 derivative repeats the spine's long buses ahead of repair (repeaters.tcl): BUFx12f in LVT every
+# 120 um gave 0.42 to 0.57 ps a micron on M4 to M7 at SS, against 1.1 to 2.4 ps with the repair's buffering.
+ifneq ($(WINDOW_DEPTH),)
+export PRE_RESIZE_TCL      = flow/cae_top/repeaters.tcl
+export REPEATER_CELL       = BUFx12f_ASAP7_75t_L
+export REPEATER_SPACING    = 120
+export REPEATER_MIN_LENGTH = 100
+export REPEATER_UNITS      = u_fl_ingress u_nw_ingress u_router u_post_merge
+endif
