@@ -242,26 +242,46 @@ proc ::load_macro {name width height pins} {
 set width [$slice_master getWidth]
 set height [$slice_master getHeight]
 set loads {}
-set sram_columns {}
+set sram_boxes {}
 foreach sram $srams {
     lassign $sram name master x y
     set sram_master [[ord::get_db] findMaster $master]
     set box [list $x $y [expr {$x + [$sram_master getWidth]}] [expr {$y + [$sram_master getHeight]}]]
-    lappend loads [list sram[llength $loads] $box [expr {[dict get $sram_mw $master] + $own_mw}]]
-    lappend sram_columns [lindex $box 0] [lindex $box 2]
+    lappend loads [list sram[llength $loads] [list $box] [expr {[dict get $sram_mw $master] + $own_mw}]]
+    lappend sram_boxes $box
 }
-# The cell area runs from the slice's inner edge to the westmost SRAM.
-set cells_box [list 0 0 [tcl::mathfunc::min {*}$sram_columns] $height]
-lappend loads [list cells $cells_box $cells_mw]
+
+# The cell area is the slice outside its SRAMs: the slice cut into strips at every SRAM's west and east edge,
+# each strip less the SRAMs that span it.
+set edges [lsort -integer -unique [concat 0 $width {*}[lmap box $sram_boxes { list [lindex $box 0] [lindex $box 2] }]]]
+set cells_boxes {}
+foreach x1 [lrange $edges 0 end-1] x2 [lrange $edges 1 end] {
+    set y 0
+    foreach box [lsort -integer -index 1 $sram_boxes] {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx1 >= $x2 || $bx2 <= $x1} continue
+        if {$by1 > $y} {
+            lappend cells_boxes [list $x1 $y $x2 $by1]
+        }
+        set y [expr {max($y, $by2)}]
+    }
+    if {$y < $height} {
+        lappend cells_boxes [list $x1 $y $x2 $height]
+    }
+}
+lappend loads [list cells $cells_boxes $cells_mw]
 
 set lef_text "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
 foreach load $loads {
-    lassign $load kind box
+    lassign $load kind boxes
     set pins [dict create]
     foreach supply {VDD VSS} {
-        dict set pins $supply [::clipped_pins $slice_master $supply $box]
+        dict set pins $supply {}
+        foreach box $boxes {
+            dict lappend pins $supply {*}[::clipped_pins $slice_master $supply $box]
+        }
         if {![llength [dict get $pins $supply]]} {
-            error "IR: no $supply pin of the slice over the $kind area $box"
+            error "IR: no $supply pin of the slice over the $kind area $boxes"
         }
     }
     append lef_text [::load_macro ir_load_$kind $width $height $pins]
@@ -290,5 +310,10 @@ foreach slice $slices {
         set_pdnsim_inst_power -inst [$inst getName] -power [expr {$mw / 1000.0}]
     }
 }
-puts [format "IR: %d loads a slice, cell area %.3f um wide" [llength $loads] [expr {[lindex $cells_box 2] / double($dbu)}]]
+set cell_area 0.0
+foreach box $cells_boxes {
+    lassign $box x1 y1 x2 y2
+    set cell_area [expr {$cell_area + ($x2 - $x1) * ($y2 - $y1) / double($dbu) / $dbu}]
+}
+puts [format "IR: %d loads a slice, cell area %.1f um2 in %d boxes" [llength $loads] $cell_area [llength $cells_boxes]]
 ::analyze located
