@@ -318,3 +318,14 @@ standard-cell area with the SRAMs.
      - 0
      - slice 48.5% (sign-off's count)
      - window64-signoff.rst
+   * - window64-top-wide
+     - cae_top, window 64
+     - c14c7f9
+     - the wide slice of ee627fa held as built; H-tree at release 1.0's places, grid and bump sites over every SRAM group, static IR of the placed top (1.50%), spine balanced to the slices' measured mean register arrival, routed to GDS; flat timing and clock report passed
+     - +15.4 (global route), +35.9 (flow), flat +36.3
+     - 0
+     - +10.3 (global route), +9.9 (flow, FF), flat +9.9
+     - 5,261 tracks, no edge short; 0 after detailed route
+     - 0
+     - die 250.992 x 432.000 um
+     - window64-top-wide.rst
