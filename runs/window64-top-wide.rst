@@ -10,7 +10,9 @@ The slice was placed and routed once at commit ``ee627fa`` (flow timing
 was synthesized from the RTL of ``c14c7f9`` (13,023 spine cells, 3,586
 registers) and taken through placement, the clock tree, global and detailed
 routing, the final report and the GDS on four threads, with the top's
-scripts as committed up to ``3df9652``:
+scripts of this record's commits. The runs came before the derivative's
+port-buffer setting (``46dcd14``) and the repeater plan for the spine's
+buses (``ef63abe``), so neither is in these figures:
 
 .. code-block:: text
 
@@ -398,12 +400,13 @@ What failed or was not checked
 - The spine's registers stand 19 ps late by the global-route estimate and
   7 ps late when routed, against 2 ps at the clock tree stage. The balance
   still rests on placement estimates of the spine's tree. At FF the spine is
-  7 ps early.
+  7 ps early. The figures of every stage will move with the repeater plan,
+  which was not run here.
 - The overflow over the adjusted capacity is ten times release 1.0's and
   lies in the spine north of the centre. Detailed routing cleared it, but
   the repeater plan for the spine buses will change it.
-- The input buffer on ``fl_valid`` was not looked at. ``PORT_BUFFER_CELL``
-  is left unset for the derivative.
+- The input buffer on ``fl_valid`` was not looked at, and the runs had no
+  ``PORT_BUFFER_CELL`` for the derivative.
 - The IR figures are estimates on the typical-only SRAM models. The pads
   over the groups stand 25 um apart, as in the first pass.
 - The slice was not built again. It was held with ``-o``, so a change to
