@@ -101,6 +101,8 @@ endif
 ifneq ($(WINDOW_DEPTH),)
 export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
 export PORT_BUFFER_HOLD              = 1
+export PRE_RESIZE_TCL                = flow/common/port_places.tcl
+export PORT_BUFFER_REACH             = 10
 endif
 export POST_DETAIL_PLACE_TCL         = flow/common/placed.tcl
 # The derivative's placement adds the report by class of path, with the tags of the end channels as their own.
