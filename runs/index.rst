@@ -329,3 +329,25 @@ standard-cell area with the SRAMs.
      - 0
      - die 250.992 x 432.000 um
      - window64-top-wide.rst
+   * - window64-outline
+     - cae_slice, window 64
+     - c14c7f9
+     - the wide slice at 52% (arrangement 1 of 3, taken): release 1.0's height, column A of seven SRAMs, back-to-back end pairs across end channels of 10.496 um; placed, global route, routed to GDS and views
+     - +42.4 (placed), +32.6 (global route), +41.9 (flow)
+     - 0
+     - +10.7 (global route), +10.3 (flow, FF)
+     - 537 tracks, no edge short; 0 after detailed route
+     - 0
+     - die 103.248 x 211.680 um, 52.01% (54.1% placed)
+     - window64-outline.rst
+   * - window64-repeaters
+     - cae_top, window 64
+     - c14c7f9
+     - repeater plan for the spine's long buses (BUFx12f LVT every 120 um) tried on the first-pass top from its global placement to detailed route
+     - +10.6 (global route), -16.7 (flow)
+     - 0
+     - +11.6 (global route), +2.1 (flow, FF)
+     - 1,978 edges over, none short; 0 after detailed route
+     - 0
+     - die 258.768 x 518.400 um
+     - window64-repeaters.rst
