@@ -316,3 +316,112 @@ and flat slacks (worst pin of each group, func, SS):
 The budget is therefore what the slice closes against, and flat timing is what the spine closes against. The
 slice's slack in this listing is the flat slack plus the outside delay less the budget, which is the slack of
 the slice's own timing against that budget.
+
+Window-64 derivative
+--------------------
+
+The window-64 derivative (release 1.2) runs at 1.0 GHz with the ports, port delays and slice budgets of release
+1.0. It has no budgets of its own. Its slice and top read release 1.0's SDC, and ``constraints/grade.tcl`` holds
+budgets only for release 1.0 and the 1.1 GHz grade. The derivative is built with no grade, so it takes release
+1.0's. Its sign-off configurations give the same port budgets as release 1.0's and differ only in the cell
+ceiling and the area goals.
+
+The deeper window only makes the slice wider. The routed derivative has these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 250.992 x 432.000 um
+   * - Slice
+     - 103.248 x 211.680 um
+   * - Spine strip
+     - 40.176 um, x = 105.408 to 145.584 um
+   * - Channel between the slices of a side
+     - 4.296 um, as on the routed release 1.0 top
+   * - Die centre (merge and clock root)
+     - x = 125.496 um, y = 216.000 um
+
+The slice has release 1.0's height, and its pins stand on the same edge in the same groups, order and regions,
+with ``clk`` 105.852 um up the edge. The added width holds the SRAMs on the outer side of the slice (Fallow-CAE
+integration notes, section Window-64 derivative). The spine keeps its width and the slices keep their heights
+in the die, so every distance in the derivation above holds. The completion and configuration lanes of the
+north slices still run about 400 um, and the posting pins still face the die centre 20 um across the spine.
+
+We measured the budgets on the derivative's routed chip with ``make flat-budgets`` (``WINDOW_DEPTH=64``, flow at
+commit ``e439556``, func, SS). The outside delay and the slacks at the worst pin of each group, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Worst pin
+     - Budget
+     - Outside delay
+     - Flat slack
+     - Slice's slack
+   * - cpl lanes in
+     - ``u_slice_ne/cpl_nw_data[54]``
+     - 450
+     - 428.5
+     - 130.5
+     - 109.0
+   * - cpl_fl_ready, cpl_nw_ready
+     - ``u_slice_nw/cpl_nw_ready``
+     - 350
+     - 536.2
+     - 70.3
+     - 256.5
+   * - cfg inputs
+     - ``u_slice_se/cfg_wdata[15]``
+     - 350
+     - 371.7
+     - 127.4
+     - 149.1
+   * - cfg_done, cfg_error, cfg_rdata
+     - ``u_slice_sw/cfg_done``
+     - 400
+     - 359.6
+     - 173.3
+     - 132.8
+   * - ts_value
+     - ``u_slice_ne/ts_value[8]``
+     - 300
+     - 374.8
+     - 126.2
+     - 201.0
+   * - rst_n
+     - ``u_slice_ne/rst_n``
+     - 400
+     - 218.1
+     - 495.4
+     - 313.5
+   * - post outputs
+     - ``u_slice_sw/post_urgent``
+     - 550
+     - 652.9
+     - 49.6
+     - 152.5
+   * - post_ready
+     - ``u_slice_se/post_ready``
+     - 500
+     - 577.5
+     - 61.6
+     - 139.2
+   * - idle
+     - ``u_slice_nw/idle``
+     - 300
+     - 292.0
+     - 320.2
+     - 312.2
+
+Every group meets in flat timing. The posting loop stands closest, as on release 1.0, with the posting outputs
+at +49.6 ps and ``post_ready`` at +61.6 ps. Against its budgets the slice keeps at least 109.0 ps, at the lane
+inputs. As on release 1.0, the top spends more than the budget outside the slice on five groups (by up to
+186.2 ps, at the lane outputs), and the slice's slack covers it. The outside delay is lower than on the routed
+release 1.0 chip in seven of the nine groups. It is higher at ``post_ready`` by 20.8 ps and at ``rst_n`` by 1.5 ps.
+
+We therefore keep release 1.0's budgets for the derivative, and none of them is tight. The scan budgets are
+release 1.0's too. The report times functional mode only, so they were not measured here.

@@ -283,3 +283,87 @@ and timing). The slice's are derived in Slice port budgets. Both count from
 the mean register arrival, which the hand-off SDC gives as the reference pin
 above. The scan ports take 100, 200 and 100 ps (``scan_in``, ``scan_en``,
 ``scan_out``) at the top in functional mode and 2000 ps each in shift mode.
+
+Window-64 derivative
+--------------------
+
+The window-64 derivative (release 1.2) is handed off in the same way.
+``WINDOW_DEPTH=64 make handoff`` gathers both levels' views from
+``build/cae_slice_window64`` and ``build/cae_top_window64`` into
+``build/handoff_window64/cae_slice`` and ``build/handoff_window64/cae_top``.
+Each folder holds the GDS, the LEF, the slow, fast and typical Liberty views,
+the logical and physical netlists, the SPEF and the SDC of each mode. The
+top's folder also takes the derivative's final tap report and the clock
+report of ``WINDOW_DEPTH=64 make clock-report``, and the slice's folder a copy
+of Slice port budgets, whose section Window-64 derivative gives the budgets
+as measured on the derivative. The stamp check and ``HANDOFF_AS_BUILT`` work
+as for release 1.0.
+
+The read-back runs as described above, with its summary in
+``build/handoff_window64/readback.txt``, and the views must again agree with
+their netlists within 10 ps in the timer that wrote them. The reference pins
+of the SDC are chosen in the same way on the derivative's own netlists.
+``WINDOW_DEPTH=64 make digests`` writes the derivative's checksums to
+``build/digests_window64.txt``. The derivative's hand-off has not been run
+yet, so this section gives no read-back figures and no checksums.
+
+For an integrator the derivative differs from release 1.0 in these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Window-64
+   * - Slice outline (um)
+     - 66.528 x 211.680
+     - 103.248 x 211.680
+   * - Top outline (um)
+     - 177.552 x 432.000
+     - 250.992 x 432.000
+   * - SRAMs in a slice
+     - 7
+     - 11
+   * - SRAM power of a slice, for IR drop (mW)
+     - 30
+     - 54
+   * - SRAM power of the die, for IR drop (mW)
+     - 120
+     - 216
+   * - Pads, VDD and VSS
+     - on the 50 um grid
+     - 55 and 48
+   * - Feed points, VDD and VSS
+     - 288 and 352
+     - 624 and 480
+
+The slice's pins stand on the same edge, in the same groups and order and
+over the same height as in release 1.0, and ``clk`` keeps its place. The
+position of a pin inside its group is chosen by pin placement, so it must be
+taken from the derivative's LEF. The added width holds the SRAMs. Column A
+(release 1.0's seven) stands on the outer edge, and the other four tags stand
+in back-to-back pairs at the two ends of the slice, each pair across an end
+channel. Their positions are given in the Fallow-CAE integration notes,
+section Window-64 derivative.
+
+The H-tree keeps release 1.0's rows and its offsets from the die centre, so
+``clk`` enters at x = 125.484 um and every cell in the table of section Clock
+stands 36.720 um further east. The spine's tree is balanced to the slices'
+mean register arrival as measured on the routed slice at each tap's clock
+slew, not to the clock path of the slice's view. The tap report and the clock
+report in the hand-off give the derivative's arrivals.
+
+The SRAM power follows from the per-macro figures of section Estimates, and
+like them it is an estimate. To carry it, the bumps keep release 1.0's 50 um
+grid and add a column of pads over every SRAM group of each slice, that is
+over column A and both end pairs. ``scripts/bumps.py`` finds the groups in
+the slice's final DEF (SRAMs closer than the 2.16 um halo form one group) and
+stands each column on its group's centre line, with a pad on every row of
+both rails along the group's length. The rows are 25 um apart and alternate
+between VDD and VSS. Groups on one centre line share their pads, and a grid
+pad stays only where it keeps 25 um from the column pads in x or in y. The
+script writes the result into the ``[power]`` sources of the derivative top's
+sign-off configuration. Over each group the top's grid also has a second pair
+of M7 straps midway between the core grid's. The drop limits are those of
+release 1.0, and an integrator whose bumps or package differ must run the
+drop again.
