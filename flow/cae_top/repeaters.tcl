@@ -197,6 +197,8 @@ foreach net [$::repeat::block getNets] {
     set driver [repeat::driver $net]
     if {$driver eq "" || [string match *dbBTerm* $driver] || [repeat::is_scan $driver]} continue
     if {[repeat::is_buffer [$driver getInst]]} continue
+    # A tie cell's net is a constant and carries no timing.
+    if {[string match TIE* [[[$driver getInst] getMaster] getName]]} continue
     lassign [repeat::tree $net] loads buffers
     if {[llength $loads] > $::repeat::max_loads} continue
     set origin [repeat::location $driver]
