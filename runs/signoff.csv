@@ -43,6 +43,28 @@ cae_slice_1100mhz,setup_slack_ns,0.030134
 cae_slice_1100mhz,synth_cells,25982
 cae_slice_1100mhz,timed_endpoints,22258
 cae_slice_1100mhz,wire_length_um,258068
+cae_slice_window64,bench_cpl_in_per_kcycle,2000
+cae_slice_window64,bench_cycles,8220
+cae_slice_window64,bench_deadline_load_cycles,2287
+cae_slice_window64,bench_full_end_ns,4231
+cae_slice_window64,bench_full_start_ns,2183
+cae_slice_window64,bench_idle_end_ns,8220
+cae_slice_window64,bench_idle_start_ns,6020
+cae_slice_window64,bench_latency_max_cycles,13
+cae_slice_window64,bench_merge_wait_max_cycles,27
+cae_slice_window64,bench_post_bytes_per_kcycle,32000
+cae_slice_window64,cell_area_um2,5829.81
+cae_slice_window64,core_area_um2,19415
+cae_slice_window64,die_area_um2,21855.5
+cae_slice_window64,excepted_endpoints,16
+cae_slice_window64,exceptions,4
+cae_slice_window64,hold_slack_ns,0.010702
+cae_slice_window64,period_ns,1
+cae_slice_window64,power_mw,76.9761
+cae_slice_window64,setup_slack_ns,0.032131
+cae_slice_window64,synth_cells,32735
+cae_slice_window64,timed_endpoints,27314
+cae_slice_window64,wire_length_um,391208
 cae_top,bench_cpl_in_per_kcycle,2000
 cae_top,bench_cycles,8221
 cae_top,bench_deadline_load_cycles,1207
@@ -89,3 +111,26 @@ cae_top_1100mhz,setup_slack_ns,0.007298
 cae_top_1100mhz,synth_cells,13164
 cae_top_1100mhz,timed_endpoints,17374
 cae_top_1100mhz,wire_length_um,644820
+cae_top_window64,bench_cpl_in_per_kcycle,2000
+cae_top_window64,bench_cycles,8220
+cae_top_window64,bench_deadline_load_cycles,2287
+cae_top_window64,bench_full_end_ns,4231
+cae_top_window64,bench_full_start_ns,2183
+cae_top_window64,bench_idle_end_ns,8220
+cae_top_window64,bench_idle_start_ns,6020
+cae_top_window64,bench_latency_max_cycles,13
+cae_top_window64,bench_merge_wait_max_cycles,27
+cae_top_window64,bench_post_bytes_per_kcycle,32000
+cae_top_window64,cell_area_um2,3537.79
+cae_top_window64,core_area_um2,15334.9
+cae_top_window64,die_area_um2,108429
+cae_top_window64,excepted_endpoints,44
+cae_top_window64,exceptions,6
+cae_top_window64,hold_slack_ns,0.010232
+cae_top_window64,max_delays_ns,1
+cae_top_window64,period_ns,1
+cae_top_window64,power_mw,311.327
+cae_top_window64,setup_slack_ns,0.037425
+cae_top_window64,synth_cells,13100
+cae_top_window64,timed_endpoints,17382
+cae_top_window64,wire_length_um,637301
