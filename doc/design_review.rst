@@ -664,8 +664,11 @@ Placed setup at SS reads +42.4 ps. Global route after the clock tree left
 global route 961 tracks on 837 edges, all within free tracks and no edge
 short of tracks. Detailed routing left no markers, and the flow's timing
 after extraction reads +41.9 ps of setup at SS and +10.3 ps of hold at FF.
-Neither level has been signed off on the wide slice, and the top has not
-been built on it. Rows D1, D2 and D4 read as follows on this outline.
+Closure then changed the placement, not the arrangement: input buffers put
+back and held, and port buffers moved beside their pins (Window-64
+derivative, closure on the wide slice). Both levels were signed off on the
+layout of commit ``b12c4ef`` (Release 1.2 in the release record). Rows D1,
+D2 and D4 read as follows on this outline.
 
 .. list-table::
    :header-rows: 1
@@ -676,15 +679,17 @@ been built on it. Rows D1, D2 and D4 read as follows on this outline.
    * - D1
      - The slice keeps release 1.0's height (core 209.52 um), with release
        1.0's column as column A and the other four tags in the end pairs.
-       The floorplan check is being revised for the wide slice and has no
-       result on it yet.
+       ``make floorplan-check WINDOW_DEPTH=64`` passes 90 items on it, and
+       failed 2 of 90 on a copy with tag 4 moved 2 um east.
    * - D2
      - The class of the four end-channel tags replaces that of the tags
        behind column B. It reads +42.4 ps placed and +32.6 ps at global
        route (write), with the address at +102.2 and +55.7 ps and the read
        at +367.9 and +254.7 ps. The tags that face the logic read +87.1,
        +97.9 and +498.0 ps placed, +32.8, +58.1 and +459.6 ps at global
-       route. No write register was made.
+       route. On the closed slice the class reads +15.0, +34.8 and +342.9 ps
+       at global route, and the routed slice signs off at +32.1 ps. No
+       write register was made.
    * - D4
      - The end channels carry their nets with no track over the adjusted
        capacity. In the congestion report by region the open middle has 545
@@ -702,13 +707,19 @@ been built on it. Rows D1, D2 and D4 read as follows on this outline.
      - The end channels are 10.496 um wide for 212 (north) and 214 (south)
        counted nets, which need 8.360 and 8.439 um at 0.7245 nets a track.
        Global route leaves no track over the adjusted capacity in either.
-       The end-channel class reads as in D2 above. The floorplan check of
-       the channel widths has not run on the wide slice.
+       The end-channel class reads as in D2 above. The floorplan check
+       holds each channel between its derived width and one 0.432 um step
+       more, and passes.
    * - W2
-     - Not yet run. The bench latency run at 64 follows closure.
+     - No write register was made. The bench at 64 measures a coalescing-off
+       latency of 13 cycles in both derivative sign-offs.
    * - W3
-     - Not yet run. The top has not been placed on the wide slice.
-       Arrangement 2 was not placed, so its repeated bus was not built.
+     - The outline taken is 432 um tall, so the rule for taller outlines did
+       not apply. The repeater plan was still built and tried on the first
+       pass's 518.4 um top, where setup at global route went from -166.3 to
+       +10.6 ps, the posting bus from 1.11 to 0.61 ps/um and the completion
+       leg from 2.37 to 0.73 ps/um (Window-64 top, repeaters for the
+       spine's buses). The wide top carries it and signs off at +37.4 ps.
    * - W4
      - Not run, since arrangement 3 was not needed.
    * - W5
@@ -723,9 +734,13 @@ been built on it. Rows D1, D2 and D4 read as follows on this outline.
      - Slice die 103.248 x 211.680 um, 21,855.5 um2 against at most
        21,950, at 52.01% at the floorplan and 54.1% placed. The top's die
        from the outline rule is 250.992 x 432.000 um, 108,428.5 um2 against
-       at most 112,350. The top has not been built.
+       at most 112,350. Both sign-offs pass their outline goals, with
+       54.1% placed in the slice before closure's cells.
    * - W8
-     - Not yet run. No IR run has been made on the wide slice or its top.
+     - Static IR of the placed wide top 0.71% (VDD) and 0.73% (VSS) with the
+       SRAMs where they stand. Sign-off: 0.369% in the slice and 1.474% at
+       the top, estimates on the typical-only SRAM models.
    * - W9
      - The cells take 24.4% of the wide slice's core (5,160.0 of
-       21,180 um2). The floorplan check has not run on the wide slice.
+       21,180 um2). The floorplan check reads 53.68% placed, within 51%
+       to 55%.
