@@ -1308,8 +1308,10 @@ slice's view. On the first full pass the balance took its offset from
 release 1.0, and the spine's registers arrived 48 ps after the slices' at
 SS. That pass measured 530.8 ps of insertion at SS, a skew of 77.8 ps and
 taps within 1.3 ps, with a trunk of 259 um and branches of 144.1 um on the
-taller die. The top has not been built on the wide slice, so it has no
-clock figures yet.
+taller die. On the wide slice the top's clock report reads 469.8 ps of
+insertion and 41.8 ps of skew at SS, taps within 1.4 ps, and the spine's
+registers at a mean of 450.1 ps against 445.3 to 446.8 ps for the slices'
+(clock report of the layout of commit ``b12c4ef``).
 
 Power grid at 64
 ~~~~~~~~~~~~~~~~
@@ -1332,9 +1334,11 @@ derived again for 216 mW:
 
 On the taller outline the static drop of the first placed top came to 1.54%
 (Window-64 top run record), and the sign-offs of the first full pass read
-0.37% in the slice and 1.53% at the top. No IR run has been made on the
-wide slice or its top. These figures rest on the typical-only SRAM models
-and are estimates.
+0.37% in the slice and 1.53% at the top. On the wide slice the placed top
+drops 0.71% (VDD) and 0.73% (VSS) with the SRAMs where they stand, and the
+sign-offs of the layout of commit ``b12c4ef`` read 0.369% in the slice and
+1.474% at the top. These figures rest on the typical-only SRAM models and
+are estimates.
 
 Deadline bound at 64
 ~~~~~~~~~~~~~~~~~~~~
