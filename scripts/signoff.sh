@@ -31,12 +31,13 @@ run() {
     fi
 }
 
+# The derivative's placed and routed slices are also proved equal to the 64-deep RTL.
+checks=(floorplan-check xcheck scan-check cell-mix flat-timing clock-report idle-power bench-probes)
+if [ -n "$depth" ]; then
+    checks+=(equivalence-slice equivalence-slice-routed)
+fi
+
 own_checks() {
-    checks=(floorplan-check xcheck scan-check cell-mix flat-timing clock-report idle-power bench-probes)
-    # The derivative's placed and routed slices are proved equal to the 64-deep RTL.
-    if [ -n "$depth" ]; then
-        checks+=(equivalence-slice equivalence-slice-routed)
-    fi
     for check in "${checks[@]}"; do
         run "$check" make --no-print-directory "$check"
     done
@@ -64,8 +65,9 @@ wait "$top_job"
 echo
 failed=$(grep -l fail "$out"/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//' | tr '\n' ' ')
 steps=$(ls "$out"/*.status 2>/dev/null | wc -l)
-if [ "$steps" -ne 12 ]; then
-    echo "signoff: $steps of 12 steps left a status"
+expected=$(( 4 + ${#checks[@]} ))
+if [ "$steps" -ne "$expected" ]; then
+    echo "signoff: $steps of $expected steps left a status"
     exit 1
 fi
 if [ -n "$failed" ]; then
