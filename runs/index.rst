@@ -351,3 +351,25 @@ standard-cell area with the SRAMs.
      - 0
      - die 258.768 x 518.400 um
      - window64-repeaters.rst
+   * - window64-closure
+     - both, window 64
+     - c14c7f9
+     - closure by class on the wide slice: port buffers put back and held, port buffers beside their pins, repeaters off tie nets; layout of b12c4ef routed to GDS and views, both signed off, every own check passed; no ECO
+     - slice +32.1, top +37.4 (views), flat +26.1
+     - 0
+     - slice +10.7, top +10.2, flat +10.8 (FF)
+     - 0 after detailed route
+     - 0
+     - slice 21,855.5 um2, top 108,428.5 um2
+     - window64-closure.rst
+   * - release-1.2
+     - both, window 64
+     - c14c7f9
+     - WINDOW_DEPTH=64 make release on clean clones of a036ab3 (stopped on the script's step count only) and of aa860fa: SIGNOFF PASS of both derivative configurations under the release bars, every own check, hand-off read back, checksums; releases 1.0 and 1.1 rebuilt to their checksums
+     - slice +32.1, top +37.4 (views), flat +26.1
+     - 0
+     - slice +10.7, top +10.2, flat +10.8 (FF)
+     - 0
+     - 0
+     - slice 21,855.5 um2, top 108,428.5 um2
+     - release.rst
