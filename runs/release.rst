@@ -617,3 +617,170 @@ Not checked in the final run
 - The open timer reads neither the shift mode nor the views; the views are compared only in the layout
   tool's timer.
 - The items under Not checked of the first run hold.
+
+Release 1.2
+===========
+
+Release 1.2 is the window-64 derivative, commit ``aa860fa``. It builds with
+``WINDOW_DEPTH=64`` on the wide slice (Window-64 slice, the outline at 52%)
+and its top, closed class by class with no ECO (Window-64 derivative,
+closure on the wide slice).
+
+First run
+---------
+
+``make release`` of ``a036ab3`` on a clean clone, empty home folder, eight
+threads, 80 minutes, passed every step: both sign-offs under the release
+bars, every own check, the hand-off with its read-back and the checksums.
+The sign-off script then stopped on its own count of steps, which still
+expected release 1.0's twelve where the derivative runs fourteen:
+
+.. code-block:: text
+
+   SIGNOFF PASS cae_slice_window64: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cae_top_window64: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   signoff: 14 of 12 steps left a status
+   HANDOFF READ PASSED
+   make: *** [Makefile:530: release] Error 1
+
+``aa860fa`` counts the steps from the configuration's own checks. It
+changes nothing that the layout, the sign-off or the own checks read.
+
+Final run
+---------
+
+``make release`` of ``aa860fa`` on a clean clone, empty home folder, eight
+threads, 78 minutes:
+
+.. code-block:: text
+
+   env -i PATH=$PATH HOME=/tmp/hf12 FLOW_HOME=/opt/orfs/flow THREADS=8 WINDOW_DEPTH=64 make release
+   ...
+   SIGNOFF PASS cae_slice_window64: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cae_top_window64: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   signoff: every step passed
+   HANDOFF READ PASSED
+   exit 0
+
+Both sign-offs ran with the release bars and the derivative's locked
+limits, outline goals included, and ``record`` matched the rows of
+``runs/signoff.csv`` (24 and 25 items). The lock check does not apply in a
+clone outside the project's folder; it passes in the project's checkout and
+in CI. The final DEF and netlist of both levels equal those of the working
+build that the run records describe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Setup, hold (sign-off's timer; the top with the slices as views)
+     - +32.1 ps (SS), +10.7 ps (FF)
+     - +37.4 ps (SS), +10.2 ps (FF)
+   * - Die, against the goal
+     - 21,855.5 um2 (at most 21,950)
+     - 108,428.5 um2 (at most 112,350)
+   * - Static IR drop (an estimate)
+     - 0.369% (at most 0.5%)
+     - 1.474% (at most 2.5%)
+   * - Power, workload at TT (an estimate)
+     - 76.98 mW
+     - 311.3 mW
+   * - DRC, LVS, router markers
+     - 0, clean, 0
+     - 0, clean, 0
+   * - Coverage, lines and branches
+     - 100%, 100%
+     - 100%, 99.2%
+   * - Mutants caught, all and control
+     - 26 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - Coalescing-off latency at 64
+     - 13 cycles
+     - 13 cycles
+
+The mutant survivors are those of the first full pass (slice 6, 9, 14, 26
+and 107, top 12, 20 and 93), analysed in the verification notes. No RTL
+changed, so no new survivor needed analysis.
+
+Own checks (the sign-off script's steps, all passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``floorplan-check``
+     - slice 90 items, top 34 items; 53.68% placed, channels 4.30 um
+   * - ``flat-timing``
+     - every class, mode and corner; setup +26.1 ps (register to register,
+       func, SS), hold +10.8 ps (FF)
+   * - ``clock-report``
+     - insertion 469.8 ps, skew 41.8 ps (SS) and 32.4 ps (FF), taps within
+       1.4 ps, branch wires 122.480 to 122.496 um; spine registers at a
+       mean of 450.1 ps against 445.3 to 446.8 ps in the slices
+   * - ``idle-power``
+     - 3.82% (1.540 against 40.347 mW of standard cells, TT)
+   * - ``cell-mix``
+     - hold buffers 1.53% (slice) and 2.68% (top) of the cell area; SLVT
+       18.54% and 4.61% of the cells
+   * - ``scan-check``
+     - every chain of the placed and routed slice and of the top shifted
+   * - ``xcheck``
+     - reset from an unknown state, control outputs known from cycle 7
+   * - ``bench-probes``
+     - 12 runs; longest timer wait 18 cycles, once, against 18
+   * - ``equivalence-slice``, ``equivalence-slice-routed``
+     - placed and routed slice equivalent to the RTL at 64
+
+Hand-off read-back, worst slack in ps with the hand-off SDC:
+
+.. code-block:: text
+
+   cae_slice_func_SS           26.1      28.3
+   cae_slice_func_FF          252.4      10.9
+   cae_top_func_SS             33.7      23.3
+   cae_top_func_FF            217.9      10.8
+   fl_valid            max   1042.4   1047.5    -5.1    (top view against netlist, SS)
+   HANDOFF READ PASSED
+
+The largest difference between a view and its netlist was 5.1 ps, at the
+top's ``fl_valid``, against the tolerance of 10 ps.
+
+The derivative's checksums (``build/digests_window64.txt``):
+
+.. code-block:: text
+
+   b2fe00b0bf46bab73916304027a268e2650a7eb53560d470e86a15b1ee8fe231  cae_slice_window64/final/cae_slice.v
+   3e3aa5c3242143c4b92d5633c98d0b4cedcd0720fbfd0875db79964731f3a9f4  cae_slice_window64/final/cae_slice.def
+   6c4bcbfc196c1f0fd9e13df80a1d3921bcc5fd93ad958168d95f8fdee9ed1a96  cae_slice_window64/final/cae_slice.spef
+   fb000df7f6e3252445257e0ad0bc73e6a6160d6fe9fe83adbe252f05f1f329a6  handoff_window64/cae_slice/cae_slice.logical.v
+   91382d052552db3287118e82d2d6ed102b6b91eb99d4e2cc19a6a9c4829b9ea2  handoff_window64/cae_slice/cae_slice.physical.v
+   a3eb951ddbf39ed8992d6e0547fd7abbd3f6118f26416ae234100c6609c80c10  cae_slice_window64/final/cae_slice.gds
+   91ddab123b4b7a7ff010d67799b474c831ef629b1fa28cc5e1ab0ee2ecfdbfba  cae_top_window64/final/cae_top.v
+   08eebdd2f16117b9cb99694d95c72bf01809927f48cd293e7beeddc9102b30e6  cae_top_window64/final/cae_top.def
+   903ae813e269fad0b46c39daed3324d3ad6892bb3e00e9dd0fc7f244523fe033  cae_top_window64/final/cae_top.spef
+   e3878c7212d57f65006cf8de797a8d7203c9af90d77e2d04db1ab6546222fdd7  handoff_window64/cae_top/cae_top.logical.v
+   f6d8c9124ed0ef92de755f8532a1ba83a44bb83209cc7bd55e60bb6cafabd3c1  handoff_window64/cae_top/cae_top.physical.v
+   723485b5076b73c5ed6c53963f8f4b81ef9bffdd78d7bcff6b52e6a345cb337f  cae_top_window64/final/cae_top.gds
+
+Releases 1.0 and 1.1 at the release commit
+-------------------------------------------
+
+Clean clones of ``a036ab3``, whose flow, constraints, RTL and make files
+equal those of ``aa860fa``, rebuilt the default configuration and
+``GRADE=1100mhz`` (``views-slice gds-slice``, ``gds-top views-top
+sdc-final``, ``clock-report``, ``handoff``, ``digests``, three threads).
+Both gave all twelve checksums of their releases (sections Release 1.0.1
+and Release 1.1, final run). Rebuilds of ``ef63abe`` and ``b12c4ef`` gave
+the same.
+
+Not checked
+-----------
+
+- Arrangements 2 and 3 of the outline search were not run.
+- The slice's constraints load its outputs with 10 fF, less than the top
+  gives them.
+- Power and IR drop rest on the typical-only SRAM models and are estimates.
+- The open items of releases 1.1 and 1.0.1 hold.

@@ -6,7 +6,109 @@ network pipeline, reorders them per queue in a 32-deep window, and posts them
 to the host's 128 completion queues as 64-byte writes on one 512-bit
 interface, with coalesced interrupts behind them. It is built in ASAP7 at
 1.0 GHz as a hardened slice (`cae_slice`, seven SRAMs), placed four times
-around a spine (`cae_top`).
+around a spine (`cae_top`). Release 1.2 is a derivative with a 64-deep
+window, eleven SRAMs a slice.
+
+## Release 1.2: the window-64 derivative
+
+![Routed top of the window-64 derivative: four wide slices around the spine](runs/img/cae_top_window64_route.png)
+
+**Release 1.2 is commit aa860fa** (tag `v1.2`): a derivative of release 1.0
+with a reorder window of 64 (`WINDOW_DEPTH=64`), eight tag SRAMs and eleven
+SRAMs a slice, 44 in all, at 1.0 GHz. `make WINDOW_DEPTH=64 ...` builds it in
+`build/cae_slice_window64` and `build/cae_top_window64` against
+`signoff/cae_slice_window64.toml` and `signoff/cae_top_window64.toml`; the
+define `CAE_WINDOW_DEPTH` carries the depth to synthesis, the simulator, the
+equivalence reference and both sign-off configurations. The slice is the
+wide slice: release 1.0's height, release 1.0's column of seven SRAMs on the
+outer edge, and the other four tags in two back-to-back pairs at the ends,
+across end channels sized from their nets (runs/window64-outline.rst). It is
+103.248 x 211.680 um, and the top 250.992 x 432.000 um with release 1.0's
+spine, H-tree positions, pins and pin order. The spine's long buses carry a
+repeater plan (runs/window64-repeaters.rst), and closure went class by class
+with no ECO (runs/window64-closure.rst).
+
+`WINDOW_DEPTH=64 make release` on a clean clone of aa860fa with an empty
+home folder gave **SIGNOFF PASS for both derivative configurations under the
+release bars**, passed every own check, built the derivative's hand-off
+views, passed their read-back and wrote the derivative's checksums
+(runs/release.rst, Release 1.2), in 78 minutes on eight threads. Rebuilds
+of the default configuration and of `GRADE=1100mhz` at a036ab3 gave all twelve
+checksums of release 1.0 and of release 1.1. Power and IR drop rest on the
+typical-only SRAM models and are estimates.
+
+### Release 1.2 targets and results
+
+All figures are from the release run of commit aa860fa (runs/release.rst,
+Release 1.2). Slack is at SS (setup) or FF (hold) with the 5% derate and
+30 ps (setup) or 8 ps (hold) of uncertainty. Figures in cycles hold with
+`post_ready` and `irq_ready` high.
+
+| Target | Limit | Measured | Check |
+| --- | --- | --- | --- |
+| Clock | 1.000 ns | 1.000 ns | both sign-offs |
+| Slice setup and hold slack | >= 0 | +32.1 ps (SS), +10.7 ps (FF) | slice sign-off |
+| Top setup and hold slack (slices as views) | >= 0 | +37.4 ps (SS), +10.2 ps (FF) | top sign-off |
+| Flat timing, both levels, every path class and mode | >= 0 | +26.1 ps setup (register to register, func, SS), +10.8 ps hold (FF) | `make flat-timing WINDOW_DEPTH=64` |
+| Clock insertion, every register of both levels | at most 595 ps | 469.8 ps (SS) | `make clock-report WINDOW_DEPTH=64` |
+| Clock skew, every register of both levels | at most 100 ps | 41.8 ps (SS), 32.4 ps (FF) | `make clock-report WINDOW_DEPTH=64` |
+| Tap arrivals | within 20 ps | 1.4 ps (SS), 1.1 ps (FF) | `make clock-report WINDOW_DEPTH=64` |
+| H-tree branch wires | equal | 122.480 to 122.496 um | `make clock-report WINDOW_DEPTH=64` (tap report) |
+| Idle against full-load standard-cell power | at most 15% | 3.82% (1.540 against 40.347 mW, TT) | `make idle-power WINDOW_DEPTH=64` |
+| Static IR drop, slice and top (estimates) | at most 0.5% and 2.5% | 0.369% and 1.474% | both sign-offs |
+| Power, workload at TT (an estimate) | | 311.3 mW, 76.98 mW a slice | both sign-offs |
+| Hold-buffer area | at most 10% of the cell area | slice 1.53%, top 2.68% | `make cell-mix WINDOW_DEPTH=64` |
+| SLVT cells | at most 32% | slice 18.54%, top 4.61% | `make cell-mix WINDOW_DEPTH=64` |
+| Slice utilization | 52% | 52.01% at the floorplan, 53.68% placed | `make floorplan-check WINDOW_DEPTH=64` |
+| Channel between the slices of a side | at most 12 um | 4.30 um | `make floorplan-check WINDOW_DEPTH=64` |
+| Outline, slice and top | at most 21,950 and 112,350 um2 | 21,855.5 and 108,428.5 um2 | both sign-offs (goals) |
+| Router markers, DRC, LVS | none | 0, 0, clean on both levels | both sign-offs |
+| Cells | plan about 32,000 a slice and 13,000 in the spine | 32,735 and 13,100 synthesized | both sign-offs |
+| SRAMs | 44 | 44, 11 a slice | |
+| Completions accepted, entry bytes posted | 2000 and 32000 per kcycle | 2000 and 32000 | bench run `workload` at 64 |
+| Coalescing-off latency | at most 13 cycles | 13 | bench run `latency` at 64 |
+| Coverage, lines and branches | 90% | slice 100% and 100%, top 100% and 99.2% | both sign-offs |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | slice 26 and 19, top 28 and 19 | both sign-offs |
+| Deadline to interrupt at 64 | 25,843 cycles | asserted in every bench run; directed load 2,287 against its bound of 3,655 | bench |
+| Wait of a timer operation | 18 cycles | 18 (once) longest in the probe runs at 64 | `make bench-probes WINDOW_DEPTH=64` |
+| Placed and routed slice against the RTL at 64 | equivalent | equivalent, both | `make equivalence-slice equivalence-slice-routed WINDOW_DEPTH=64` |
+| Hand-off read-back, view against netlist | within 10 ps | 5.1 ps at most (top, `fl_valid`, SS) | `make handoff WINDOW_DEPTH=64` |
+| Release 1.0 and 1.1 checksums | equal | 12 of 12 each | `make digests` on rebuilds |
+
+Closed in release 1.2: the depth through every tool, the RTL at 64 with the
+depth-32 netlists bit-equal, the bench at 32 and 64 with its depth check,
+the wide slice (arrangement 1 of 3, taken at the first try) and its
+floorplan check, the top's outline, H-tree, grid, bump sites, clock balance
+and repeater plan, the closure classes of the first pass (slew at the fold
+and on the posting bus, the input buffer of `fl_valid`, the slice's 10 ps of
+hold, the top's setup), the outline goals at 52%, the specification,
+integration, budget and hand-off notes and design review rows D1 to D9 and
+W1 to W9, the derivative's hand-off views and checksums, and make with an
+absolute `BUILD` without a trailing slash.
+
+Open in release 1.2 (none is a sign-off item, and the pending list is empty):
+
+- Depth 16, which the requirements accept, is not implemented: the ring
+  writer reads the four entries of a write from four banks in one cycle,
+  and 16 gives only two (specification, section on the window depth).
+- The slice's own constraints load each output with 10 fF, less than the
+  top's repeaters and repair buffers; the port buffers now stand beside their
+  pins, which removed the slew misses this caused, not the mismatch.
+- The repeater plan cannot hold its nets to M4 to M7, since the router has
+  no layer range for single nets and chooses their layers itself.
+- The end channels' tags are clocked from buffers outside the end bands,
+  and no lever of their class (registers at the channel mouth, SLVT, sizing)
+  was applied beyond the flow's repair; no write register was made.
+- Mutant survivors at 64 are those of the first pass (slice 6, 9, 14, 26 and
+  107; top 12, 20 and 93), analysed in `doc/verification.rst`; no new one.
+- Arrangements 2 and 3 of the outline search were not run, since the first
+  was taken.
+- CI runs the derivative's lock, design and bench checks only, not its
+  layout.
+- The open items of releases 1.1 and 1.0.1 below hold for the derivative
+  too.
+
+## Release 1.1: the 1.1 GHz speed grade
 
 ![Routed top of the 1.1 GHz grade](runs/img/cae_top_1100mhz_route.png)
 
@@ -34,8 +136,8 @@ setup ECO on the routed top (runs/grade-place.rst). A rebuild of the
 default configuration at 8343d38 gave netlists, DEF, SPEF and GDS equal to
 release 1.0's and passed its hand-off. Power and IR drop rest on the
 typical-only SRAM models and are estimates. Commits after e713ef8 add the
-window-64 derivative (below); rebuilds of release 1.0 and of the grade at
-7288986 gave every checksum of their releases.
+window-64 derivative (release 1.2, above); rebuilds of release 1.0 and of
+the grade at a036ab3 gave every checksum of their releases.
 
 ### Release 1.1 targets and results
 
@@ -66,66 +168,6 @@ Release 1.1, final run), equal to those of the first run of c41a753. Slack is at
 | Wait of a timer operation | 18 cycles | 17 longest in the probe runs at 909 ps | `make bench-probes GRADE=1100mhz` |
 | Release 1.0 checksums | equal | 12 of 12 equal | `make digests` on a rebuild of the default configuration |
 | Hand-off read-back, view against netlist | within 10 ps | 1.2 ps at most (grade), 0.9 ps (release 1.0) | `make handoff GRADE=1100mhz`, `make handoff` |
-
-## Window-64 derivative (release 1.2), in progress
-
-![Routed slice of the window-64 derivative: column A on the east edge, column B west of it](runs/img/cae_slice_window64_route.png)
-
-`WINDOW_DEPTH=64` builds a derivative of release 1.0 with a reorder window
-of 64 (eight tag SRAMs a slice, 44 in all) at 1.0 GHz, in
-`build/cae_slice_window64` and `build/cae_top_window64`, against
-`signoff/cae_slice_window64.toml` and `signoff/cae_top_window64.toml`. The
-define `CAE_WINDOW_DEPTH` carries the depth to synthesis, the simulator, the
-equivalence reference and both sign-off configurations, and the bench stops
-at time zero when the slices' depth differs from its own (specification,
-Window-64 derivative). Without `WINDOW_DEPTH` make builds releases 1.0 and
-1.1 exactly: rebuilds of commit 7288986 gave all twelve checksums of each.
-
-The figures below come from the first full pass: an empty build of commit
-121bf6c (RTL of c14c7f9) and `make signoff` at bc8cf75, which changed only
-the top sign-off's power sources (runs/window64-signoff.rst). It is a
-first pass, and neither level is signed off.
-
-| Target | Limit | First pass | Check |
-| --- | --- | --- | --- |
-| Slice setup and hold slack | >= 0 | +14.9 ps (SS), +1.2 ps (FF) | slice sign-off |
-| Top setup and hold slack (slices as views) | >= 0 | -65.3 ps (SS), +6.7 ps (FF) | top sign-off |
-| Flat timing, every class and mode | >= 0 | -88.2 ps setup (func, SS), +8.6 ps hold (FF) | `make flat-timing WINDOW_DEPTH=64` |
-| Clock insertion, skew, taps | 595, 100, 20 ps | 530.8, 77.8, 1.3 ps (SS) | `make clock-report WINDOW_DEPTH=64` |
-| Static IR drop, slice and top (estimates) | 0.5% and 2.5% | 0.37% and 1.53% | both sign-offs |
-| Idle against full-load power | at most 15% | 3.59% | `make idle-power WINDOW_DEPTH=64` |
-| Hold buffers, SLVT | 10% of area, 32% of cells | slice 2.11% and 16.29%, top 5.09% and 23.38% | `make cell-mix WINDOW_DEPTH=64` |
-| Cells a slice | plan about 32,000 | 32,746 synthesized, 5,918 registers | synthesis |
-| Outline at 52% (plan) | joins the limits at closure | slice 85.968 x 254.880 um, top 216.432 x 518.400 um | specification |
-| Outline of the first pass | | slice 107.136 x 254.880 um (41.5%), top 258.768 x 518.400 um | both sign-offs |
-| Bench at 64, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 15 of 15; slice 100%, 100%, 26 and 19; top 100%, 99.2%, 28 and 19 | both sign-offs |
-| Deadline bound at 64 | 25,843 cycles | asserted in every run; directed load 2,287 against 3,655 | bench |
-| Timer wait | 18 cycles | 18 at most in the probe runs at 64 | `make bench-probes WINDOW_DEPTH=64` |
-
-Closed for the derivative: the depth through every tool, the RTL at 64 with
-the depth-32 netlists bit-equal, the bench at 32 and 64 with the depth check,
-the two-column slice floorplan and its check, the top's outline, H-tree,
-grid and bump sites, routing and GDS of both levels with no router marker,
-every own check but flat timing, the specification, interface, integration
-and design review rows D1 to D9, and CI's lock, design and bench checks of
-both configurations.
-
-Open for the derivative (each sign-off miss is in `signoff/pending`):
-
-- The plan's outline at 52% does not route: the logic strip west of column
-  B overflowed by 17,042 tracks. The first pass sizes that strip from the
-  nets that cross it, at 41.5% (runs/window64-slice.rst).
-- Setup at the top misses on the spine's long paths across the taller die
-  (-88.2 ps flat, -65.3 ps in sign-off), and the slew limit at 3 slice pins
-  and 2 top pins; fl_valid meets logic with no buffer.
-- Hold inside the slice keeps 0.4 ps in the flow's timing and 1.2 ps in
-  sign-off, against the 10 ps the block is meant to keep for the top.
-- The write register in front of the tags behind column B (the plan's third
-  lever for D2) was not made.
-- The record check of both levels, until a pass is recorded.
-- Hand-off views and checksums of the derivative were not built.
-- Depth 16, which the requirements accept, is not implemented.
-- Power and IR figures rest on the typical-only SRAM models.
 
 ![Routed top of release 1.0, H-tree only: trunk, root net, mirrored branches and taps](runs/img/cae_top_htree.png)
 
@@ -226,6 +268,11 @@ Closed:
   configurations under the release bars, every own check at 909 ps, the
   grade's hand-off views with their read-back and checksums, and release
   1.0's checksums unchanged
+- the window-64 derivative (release 1.2, section above): the wide slice and
+  its top, SIGNOFF PASS of both derivative configurations under the release
+  bars with the outline goals, every own check at 64, the derivative's
+  hand-off views with their read-back and checksums, and the checksums of
+  releases 1.0 and 1.1 unchanged
 
 Open in release 1.1 (none is a sign-off item, and the pending list is empty):
 
@@ -339,15 +386,21 @@ grade in `build/cae_slice_1100mhz`, `build/cae_top_1100mhz`,
 `build/digests_1100mhz.txt`.
 
 The window-64 derivative is selected with `WINDOW_DEPTH=64` in the same way
-(`WINDOW_DEPTH=64 make signoff`, or any target below), in
-`build/cae_slice_window64`, `build/cae_top_window64` and
-`build/own_window64`. Make refuses it together with `GRADE`.
+(`WINDOW_DEPTH=64 make release`, or any target below), in
+`build/cae_slice_window64`, `build/cae_top_window64`,
+`build/own_window64` and `build/handoff_window64`, and writes
+`build/digests_window64.txt`. Its own checks add the equivalence of the
+placed and of the routed slice with the 64-deep RTL
+(`equivalence-slice`, `equivalence-slice-routed`). Make refuses it
+together with `GRADE`. `BUILD` may name another build folder, absolute or
+relative, with or without a trailing slash.
 
 Other targets: `place-slice`, `route-slice`, `gds-slice`, `views-slice`,
 `place-top`, `route-top`, `gds-top`, `views-top`, `sdc-final`, `bench`,
 `model`, `xcheck`, `scan-check`, `cell-mix`, `floorplan-check`,
 `flat-timing`, `clock-report`, `idle-power`, `mutant-proofs`,
-`bench-probes`, `digests`, `flat-budgets`, and the
+`bench-probes`, `equivalence-slice`, `equivalence-slice-routed`, `digests`,
+`flat-budgets`, and the
 pictures `picture-slice`, `picture-slice-route`, `picture-top`,
 `picture-top-route`.
 
