@@ -19,19 +19,19 @@ endif
 GRADE_PERIOD_PS := $(if $(GRADE),909,1000)
 GRADE_PERIOD_NS := $(if $(GRADE),0.909,1.0)
 
-# WINDOW-64 DERIVATIVE
-# WINDOW_DEPTH=64 builds the derivative with a reorder window of 64, at 1.0 GHz, in folders and against
+# WINDOW DERIVATIVES
+# WINDOW_DEPTH=64 or 16 builds the derivative with that reorder window, at 1.0 GHz, in folders and against
 # sign-off configurations of its own. The slices take their depth from the define CAE_WINDOW_DEPTH, and the top
 # instantiates them without overrides, so the define goes to every tool that reads the RTL: synthesis, the
 # simulator and the reference side of the equivalence check. Empty keeps the RTL's default of 32.
 WINDOW_DEPTH ?=
 export WINDOW_DEPTH
-WINDOW_DEPTHS := 64
+WINDOW_DEPTHS := 16 64
 ifneq ($(filter-out $(WINDOW_DEPTHS),$(WINDOW_DEPTH)),)
 $(error WINDOW_DEPTH is '$(WINDOW_DEPTH)': leave it empty for release 1.0, or give one of $(WINDOW_DEPTHS))
 endif
 ifneq ($(and $(GRADE),$(WINDOW_DEPTH)),)
-$(error the window-64 derivative is built at 1.0 GHz only: give GRADE or WINDOW_DEPTH, not both)
+$(error the window derivatives are built at 1.0 GHz only: give GRADE or WINDOW_DEPTH, not both)
 endif
 RTL_DEFINES := $(if $(WINDOW_DEPTH),CAE_WINDOW_DEPTH=$(WINDOW_DEPTH))
 
