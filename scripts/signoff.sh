@@ -1,7 +1,7 @@
 #!/bin/bash
 # Full rebuild of both levels to GDS, then the sign-off command and the project's own checks on each.
 # RELEASE=1 applies the sign-off command's release bars at both levels (nothing may be open). GRADE selects the
-# speed grade and WINDOW_DEPTH the window-64 derivative, as in the Makefile (both empty for release 1.0); make
+# speed grade and WINDOW_DEPTH a window derivative (16 or 64), as in the Makefile (both empty for release 1.0); make
 # passes them on to every step.
 set -u
 
@@ -31,7 +31,7 @@ run() {
     fi
 }
 
-# The derivative's placed and routed slices are also proved equal to the 64-deep RTL.
+# A derivative's placed and routed slices are also proved equal to the RTL at its depth.
 checks=(floorplan-check xcheck scan-check cell-mix flat-timing clock-report idle-power bench-probes)
 if [ -n "$depth" ]; then
     checks+=(equivalence-slice equivalence-slice-routed)
