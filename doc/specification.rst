@@ -11,8 +11,10 @@ hardened slice, ``cae_slice``, placed four times, and the top, ``cae_top``,
 which holds the spine. A second speed grade at 1.1 GHz uses the same RTL,
 floorplan and pins (section 1.1 GHz speed grade). A derivative with a
 reorder window of 64 has the same pins and a wider slice (section Window-64
-derivative). The ports, record formats and registers are in the interface
-document, and the software rules in the integration notes.
+derivative), and one with a window of 16 reads a write's tags over two
+cycles where it needs to (section Window-16 derivative). The ports, record
+formats and registers are in the interface document, and the software rules
+in the integration notes.
 
 Levels
 ------
@@ -40,10 +42,10 @@ Slice ``k`` owns the queues with ``q mod 4 = k``, 32 of them, as local queues
 ``q / 4``. The top ties each slice's ``cfg_slice`` input to its ``k``.
 
 The window depth ``WINDOW_DEPTH`` is 32, a parameter default of
-``cae_slice``. Depths of 32 and 64 are built and verified. A depth of 16,
-which the requirements also accept, is not implemented: the ring writer reads
-the four entries of a write from four banks in one cycle, and 16 gives only
-two banks. The depth sets the tag SRAMs per slice at
+``cae_slice``. Depths of 32 and 64 are built and verified, and 16 is the
+derivative of release 1.3. At 16 the slice has only two banks, so a write of
+three or four entries of a coalescing queue reads its tags over two cycles
+(section Window-16 derivative). The depth sets the tag SRAMs per slice at
 ``WINDOW_DEPTH / 8`` and the bitmap at ``32 x WINDOW_DEPTH`` flops. At 32 the
 slice has four tag SRAMs, three state and configuration SRAMs and the
 seven-SRAM column of the floorplan.
@@ -139,6 +141,11 @@ Nine edges leave four cycles of the 13-cycle bound for waits at the slice's
 lane merge, the grant and the merge. The wake enable (edge 0 to the
 enable register at the clock root) and the 512-bit merge (slice output to
 the merge register) take one cycle each.
+
+At a depth of 16 only a write of three or four entries of a coalescing queue
+reads its tags over two cycles. A coalescing-off write reads them in one, so
+a completion that closes a run of a coalescing-off queue keeps the stages
+above (section Window-16 derivative).
 
 Slice
 -----
@@ -1438,6 +1445,573 @@ cover the eight-bank mapping (the cycle model keeps four banks), the field
 widths above or the deadline bound. The bench at 64, the equivalence check of
 the placed slice and the derivation above cover these (model checking note,
 Window-64 derivative).
+
+Window-16 derivative
+--------------------
+
+Release 1.3 is a derivative of release 1.0 with a reorder window of 16, for
+hosts that keep at most 16 commands of one queue outstanding. It runs at
+1.0 GHz. The ports and their delays, the pipeline of section Pipeline, the
+corners and every target of section Targets are those of release 1.0. The
+designs, the clock, the ``func`` and ``shift`` modes, the instance names and
+the port prefixes keep their names. The spine has no depth in it, so only the
+slice's RTL changes.
+
+A slice at 16 has two tag SRAMs, so one read cycle gives at most two entries.
+A write of three or four entries of a coalescing queue therefore reads the
+tags over two cycles, and a coalescing-off write still reads them in one
+cycle and takes its newer entries from a bypass of recent tag writes. The
+rest of this section gives these rules and what they do to the latency, the
+rates and the deadline bound. Rows S1 to S9 cited here are those of the
+design review's section Window-16 derivative.
+
+Selection
+~~~~~~~~~
+
+The make variable ``WINDOW_DEPTH=16`` selects the derivative, as
+``WINDOW_DEPTH=64`` selects release 1.2 (section Window-64 derivative,
+Selection). It carries ``CAE_WINDOW_DEPTH=16`` to synthesis of the slice, the
+simulator, the RTL side of the equivalence check and both sign-off
+configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Window-16 derivative
+   * - ``WINDOW_DEPTH`` of ``cae_slice``
+     - 32
+     - 16
+   * - Define ``CAE_WINDOW_DEPTH``
+     - not set
+     - 16
+   * - Build folders
+     - ``build/cae_slice``, ``build/cae_top``
+     - ``build/cae_slice_window16``, ``build/cae_top_window16``
+   * - Sign-off configurations
+     - ``signoff/cae_slice.toml``, ``signoff/cae_top.toml``
+     - ``signoff/cae_slice_window16.toml``, ``signoff/cae_top_window16.toml``
+
+Every change for the derivative sits in logic that elaborates only where the
+slice has two tag banks. The synthesized netlists at 32 and 64 must stay
+bit-equal to those of releases 1.0 and 1.2, and rebuilds of releases 1.0, 1.1
+and 1.2 must give their checksums (``make digests``).
+
+Slice at 16
+~~~~~~~~~~~
+
+``tag_table`` has two banks of 256x64 single-port SRAM. Bank = identifier
+mod 2, row = {local queue, slot / 2}, slot = identifier mod 16, so each SRAM
+keeps its 256 rows. Two consecutive identifiers lie in different banks,
+across the identifier wrap too, since 2^16 is a multiple of 16. A lane
+waits while its bank is read at the coming edge, as at 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Release 1.0
+     - Window-16 derivative
+   * - Window bits per queue
+     - 32
+     - 16
+   * - Window flops per slice
+     - 1,024
+     - 512
+   * - Force's remaining length and the forced run (``RUN_BITS``)
+     - 6 bits
+     - 5 bits
+   * - Window offset and slot of the grant's first entry
+     - 5 bits
+     - 4 bits
+   * - Tag bank select
+     - 2 bits
+     - 1 bit
+   * - Tag SRAMs
+     - 4
+     - 2
+
+The window-full stall moves to 16 past the head. A completion with
+``16 <= d < 2^15`` holds its lane until the head moves. The integration rule
+becomes at most 16 commands of one queue issued and not yet posted, and
+never more than the queue's size less one. A force covers a run of at most
+16 entries from the head.
+
+Writes at 16
+~~~~~~~~~~~~
+
+The writer sorts each grant into one of two kinds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Kind
+     - Writes
+     - Tag reads
+   * - short
+     - one or two entries of any queue, an empty marker, and every write of
+       a coalescing-off queue
+     - one, in the grant cycle
+   * - long
+     - three or four entries of a coalescing queue (a line-complete write or
+       a forced write)
+     - two: head and head + 1 in the grant cycle, head + 2 and head + 3 in the
+       next cycle, or one cycle later after a slip
+
+The grant output to ``window_bitmap`` and ``queue_state`` (``grant_valid``
+with the queue, count and interrupt) is asserted in the cycle of the write's
+last read. For a short write that is the grant cycle, as at 32. For a long
+write it is the cycle of its second read. The head therefore advances, the
+window shifts, the force's remaining length counts down, and the post
+operation and the configuration read issue in the last-read cycle. The
+queue-state update and the configuration data then reach the data stage in
+the same cycle as the write's last read data, as at 32, with no register
+added for tail, phase, base, size or vector. ``window_bitmap`` needs no
+change for this.
+
+Because the head advances only after the last read, a completion at
+head + 18 fails the window check until head + 2 has been read, and cannot
+write the row of head + 2 before it is read (design review S7). From its
+grant to its last read, a long write's queue is left out of the pick, since
+its head has not moved and a new pick would repeat its entries.
+
+A long write holds its first two entries in the hold register (2 x 63 bits)
+while it waits for its second read. A control operation that lands between
+the two reads can only be a disable, because enabling an enabled queue is
+refused and a re-enable needs a second register access, which takes longer
+than two cycles. The write still makes both reads and is posted, so it never
+carries unknown entries (design review S8). The disabled queue's head, window
+and counts are written again by its next enable and init.
+
+Second read and slips
+^^^^^^^^^^^^^^^^^^^^^
+
+The writer keeps two flags for a long write, ``second_pending`` (set at the
+end of its grant cycle) and ``slipped``. In a cycle with ``second_pending``
+the second read slips by one cycle, if it has not slipped already, when
+either of these holds:
+
+- the grant register holds a coalescing-off write granted in the previous
+  cycle, which reads now,
+- a lane head holds a valid completion of an enabled coalescing-off queue
+  whose bank is one that the second read needs (the bank of head + 2 for
+  three entries, both banks for four).
+
+The second condition is taken from the lane head registers and the
+per-queue enable and coalescing flops only, without the window check. A
+completion that is then dropped, held or not taken by the lane merge can
+still cause the slip. Otherwise the second read goes ahead, and that cycle
+is the write's last-read cycle. After one slip the second read always goes
+in the next cycle. The pick of the slipping cycle is blocked, so no grant
+competes with it, and a coalescing-off completion that wants one of its
+banks waits that cycle through the ordinary bank check (design review S4).
+A tag write of a coalescing queue never makes a second read slip. It waits
+for it, as it waits behind any read at 32.
+
+Kept credit
+^^^^^^^^^^^
+
+The writer keeps the two-write credit of release 1.0. A write counts in
+exactly one of the grant register, ``second_pending``, the read stage, the
+data stage and the two places of the output buffer, and a write that leaves
+the output buffer in a cycle frees its place for a grant in that cycle.
+
+A long write is held from its grant cycle until it leaves the output buffer,
+not counting the cycle in which it leaves. While a long write is held, the
+pick takes only the urgent requests of coalescing-off queues (a masked pick),
+and the normal and forced requests of coalescing queues wait. Two long
+writes are therefore never in flight together, and the second credit is
+left to coalescing-off writes (design review S3).
+
+A masked pick searches the coalescing-off requests from the urgent class's
+round-robin pointer but does not move that pointer. Only picks made with no
+long write held move it. Without this rule a forced queue can wait without
+bound. With queue 5 forced, coalescing-off queues 3 and 7 and a coalescing
+queue 10 that is forced again and again, each long write of queue 10 lets
+masked picks of queues 3 and 7 carry the pointer past queue 5, and at each
+unmasked pick the round robin from 7 reaches queue 10 before queue 5.
+
+Bypass
+^^^^^^
+
+A coalescing-off write keeps release 1.0's count, ``min(run, 4 - tail mod 4,
+slots left)`` from ``window_bitmap``, and reads head and head + 1 from the
+banks. Its entries head + 2 and head + 3 come from the bypass, a shift
+register of the six latest tag writes of coalescing-off queues (local queue
+and the 63-bit tag word, whose identifier gives the slot), loaded on each
+such tag write.
+
+In the grant cycle of a coalescing-off write of three or four entries the
+writer looks up slots (head + 2) mod 16 and (head + 3) mod 16 of the granted
+queue in the bypass, newest entry first. The newest tag write of a queue and
+slot is always the one in the current window, since a later identifier for
+that slot lies 16 or more past the head and is held at the window check. The
+write stops at the first entry that is in neither the banks' pair nor the
+bypass. Its count becomes 2 + hit2 for three entries and
+2 + hit2 + (hit2 and hit3) for four, and this count goes to the grant output
+(so the head and the tail advance by it), to the writer's own count and to
+the entry mask. The matched tag words are registered at the read edge and
+join the data stage as entries 2 and 3.
+
+Six entries cover the completion that closes a run. It is the newest of its
+run, so it is either at the head (read from the banks) or extends an in-order
+run behind a waiting grant (design review S1). Between its tag write and the
+read of its write there are two edges and at most the four cycles of waits
+of the 13-cycle bound, one tag write a cycle.
+
+An entry head + 2 that arrived out of order more than six coalescing-off tag
+writes before the lookup is not in the bypass. The write then stops after
+head + 1, and head + 2 and head + 3 go in a second write of the queue. That
+second write takes a credit and a turn of the round robin, so it can also
+delay other completions of a burst (section Latency at 16).
+
+Data path at 16
+^^^^^^^^^^^^^^^
+
+In the cycle after a read edge the writer folds the two bank outputs into
+entry order. The first entry of the read is ``bank[head[0]]`` and the second
+``bank[~head[0]]``, since head + 2 has the parity of the head. After a long
+write's first read the fold goes into the hold register at the next edge. At
+the data edge of a write's last read, data lane ``i`` holds entry
+head + ``i``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Lanes 0 and 1
+     - Lanes 2 and 3
+   * - short
+     - the fold
+     - the registered bypass words
+   * - long
+     - the hold register
+     - the fold
+
+The entry build takes lane ``(slot - tail mod 4) mod 4`` for line slot
+``slot``. This is release 1.0's build with the rotation taken from the tail
+alone, since the lanes are already in entry order. The output buffer,
+address, submission-queue head, phase and mask are those of release 1.0.
+
+Order at 16
+^^^^^^^^^^^
+
+A long write reaches the output buffer one cycle after a short write granted
+at the same edge, or two after a slip, so a coalescing-off write granted while
+a long write waits for its second read can leave the slice ahead of it. The
+writer keeps order per queue: a long write's queue is left out of the pick
+until its last read, and its head moves only then. Each interrupt and empty
+marker travels on its own queue's last write, so it stays behind every write
+of its queue. Writes of different queues may pass each other in the slice,
+which the interface allows (design review S2).
+
+Latency at 16
+~~~~~~~~~~~~~
+
+A coalescing-off write is always short, so a completion that closes a run
+of a coalescing-off queue passes release 1.0's nine edges (section Pipeline)
+and has the same four cycles for waits. An isolated completion into a
+stopped slice takes 9 cycles. A burst of the interface document (section
+Latency) stays within 13 cycles unless one of its queues holds entries that
+fell out of the bypass (the second case below). The worst burst is four completions
+into one slice, two at edge 0 and two at edge 1, and it is set by the
+credit, as at 32. The first two writes are granted at edges 4 and 5 and
+leave the output buffer at edges 8 and 9, so the third and fourth are
+granted at 8 and 9. The banks cost nothing here. They are read at edges 5
+and 6 only, so the lane merge and the bank waits together end by edge 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Step of the fourth completion
+     - Edge
+     - Wait
+   * - Accepted at ``fl_`` or ``nw_``
+     - 1
+     -
+   * - Slice lane register
+     - 3
+     -
+   * - Tag write
+     - 6 or 7
+     - Two cycles of lane merge behind the three others, or three where a
+       bank read at edge 5 or 6 holds it
+   * - Grant
+     - 9
+     - The credit, until the second write leaves
+   * - Tag read, data, output buffer
+     - 10 to 12
+     -
+   * - Merge register, ``post_valid``
+     - 13, 14
+     -
+   * - Latency
+     - 13 cycles
+     - Nine edges and four cycles of waits
+
+The review's cases with long writes in flight give the same figures as at 32
+with the rules above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 54 18 18
+
+   * - Review
+     - Case
+     - At 32
+     - At 16
+   * - S1
+     - Identifiers h, h + 1 and h + 2 of a coalescing-off queue accepted at
+       edges 0 to 2 while two writes hold the credit until edges 6 and 7.
+       The grant at 6 takes three entries, h + 2 from the bypass
+     - leaves at 11
+     - leaves at 11
+   * - S2
+     - Full line P granted at 3, coalescing-off X granted at 4. X reads at
+       5, P's second read slips to 6, and X leaves ahead of P
+     - leaves at 9
+     - leaves at 9
+   * - S3
+     - Long writes of two queues ready at 2 and 3, coalescing-off X accepted
+       at 0. The second long write waits for the first to leave, and X takes
+       the second credit at 5
+     - posts at 11
+     - posts at 10
+
+We found two cases in which a completion leaves later than at 32. The first
+lies outside the cases of the interface document. The second lies inside
+them, and the interface states it as a limit of the derivative.
+
+- A third write behind a slipped long write. Long write P is granted at
+  ``g``, coalescing-off write Y at ``g + 1`` (P slips), and coalescing-off
+  X is ready at ``g + 2``. P now leaves the output buffer at ``g + 6``
+  instead of ``g + 4``, and Y at ``g + 5``, so X is granted at ``g + 5``
+  where at 32 it is granted at ``g + 4``. X posts one cycle later than at
+  32. Its lane head can also wait three cycles for its bank (P's first
+  read, Y's read and P's second read after the slip) where at 32 it waits
+  two.
+- An entry that fell out of the bypass. Queue A holds a + 1, a + 2 and
+  a + 3, which arrived out of order, a + 2 more than six coalescing-off tag
+  writes before the burst. A burst of a, b, c and d (queues A to D, one
+  slice, edges 0 and 1) posts at 9, 10, 12 and 13 cycles at 32, where A's
+  write takes four entries. At 16 A's write stops after a + 1, and A's
+  second write (a + 2 and a + 3) requests at edge 5. Where the round robin
+  takes it before queue D, D is granted at edge 12 and posts 16 cycles after
+  it was accepted.
+
+Rates at 16
+~~~~~~~~~~~
+
+A slice takes a new completion in every cycle whose coming edge does not
+read both banks, since a lane waits only for its own bank. A line of four
+entries is read over two cycles that take both banks, so a slice that gets
+all the load alone takes at most 4 completions in 6 cycles, 2/3 of a
+completion a cycle. At 32 a four-entry read takes all four banks in one
+cycle, and the same slice takes 4 in 5, 4/5 a cycle. A long write takes five
+cycles from its pick to the output buffer, and the kept credit bars a second
+long write meanwhile, so a slice posts at most one full line every five
+cycles, 0.8 entries a cycle.
+
+The block's sustained rate of two completions a cycle rests on the load being
+spread over the four slices, 0.5 of a completion a cycle each (the workload
+run's 32 coalescing queues over all slices), which is below both 2/3 and
+0.8. Its 32 bytes a cycle are one line every eighth cycle per slice, against
+one every fifth. A producer that sends all its load to one slice gets at most
+2/3 of a completion a cycle from it at 16.
+
+Deadline bound at 16
+~~~~~~~~~~~~~~~~~~~~
+
+We derive the bound again from the four facts of section Deadline bound,
+since the long writes, the slip and the kept credit change two of them, and
+count each term as in that section. The conditions are those of section
+Deadline bound, with runs of 16 entries (the outstanding limit at 16).
+
+Writer credit. At most two writes are held, each in exactly one stage. A post
+issues in a write's last-read cycle, and three posts in a row would need three
+writes held at the third (one at its last read, one in the read stage, one in
+the data stage). The loop therefore still never sees a post in three cycles
+in a row.
+
+Timer operation wait. It rests only on that fact and the aged priority after
+16 cycles, so a timer operation still waits at most 18 cycles and issues in
+the 19th. The kept credit leaves it as it is: two short writes of
+coalescing-off queues can still be granted back to back, so 18 cycles is
+still reached. The scan round stays 32 x 19 = 608 cycles.
+
+Merge wait. Unchanged, ``m <= 4`` for a coalescing-off write and
+``m <= 20`` for a write of a coalescing queue.
+
+Write spacing. Take the slice's writes in the order in which they enter the
+output buffer. A short write enters it 4 cycles after its pick, a long write
+5, and 6 after a slip. In the cycle in which a write leaves, the next write
+in that order either is held already or is picked then: the leaving write
+frees a place, a long write still held was picked earlier, and the pick is
+blocked only in a slipping cycle, whose long write then enters first. So the
+next write enters within 6 cycles of the last one leaving and leaves after
+its own merge wait, ``L_(k+1) - L_k <= m_(k+1) + 5``. Each write takes at most
+25 cycles of the slice's output for a write of a coalescing queue and 9 for
+a coalescing-off write. A ring end adds 3 cycles of reload, during which one
+more write of another queue can pass, as at 32.
+
+Round robin. A forced queue requests as urgent until the grant that carries
+its interrupt. Between two of its grants each of the other 31 queues is taken
+at most once by an unmasked pick, since masked picks do not move the pointer.
+Masked picks add coalescing-off writes, at most two for each long write: one
+picked in the long write's grant cycle, which slips the second read and
+passes it, and one picked after the first has left, which then waits behind
+the long write until it leaves. A run of at most 16 entries takes at most six
+writes, ``N/4 + 2``: a run of 16 that starts at tail mod 4 = 1 takes five
+(3, three of 4, then 1), and a ring end that is not on a line end splits one
+more line (ring size 21, tail 19: 1, 1, 4, 4, 4 and 2).
+
+The worst turn of the round robin, for each write of the forced queue, has
+the other 30 queues forced with long writes and one queue with coalescing
+off, which supplies every masked pick: 31 long writes at 25 cycles, 62 masked
+writes and the coalescing-off queue's own write at 9, 1,342 cycles in all.
+With every other queue coalescing the turn is 32 x 25 = 800 cycles, and with
+more queues coalescing off it is shorter than 1,342.
+
+Take-over of a pending force. As at 32, a go needs a cycle in which the loop
+raises no force. A raise makes its queue request. If a held write has not had
+its last read, a post follows within 2 cycles. Otherwise the oldest held
+write reaches the output buffer within 2 cycles and leaves within 21, and
+where the other held write is long and the pick is masked, that one leaves
+within 20 more. A pick therefore comes within 41 cycles and its last read
+within 44, and the cycle three after a last read carries a post and no raise.
+A cycle without a raise comes within 48 cycles of any cycle, each go takes at
+most 49, and the take-over at most 2 + 32 x 49 = 1,570 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Term
+     - Release 1.0
+     - Window 16
+     - Reason at 16
+   * - Timestamp register of the slice
+     - 1
+     - 1
+     -
+   * - Scan round
+     - 608
+     - 608
+     - 32 x 19, the timer wait is unchanged
+   * - Loop and force
+     - 4
+     - 4
+     -
+   * - Writes in flight at the raise
+     - 42
+     - 68
+     - Two writes at 25, and the two masked writes of the long one at 9
+   * - Holding run
+     - 6,720
+     - 8,052
+     - Six writes of the queue, each with a turn of 1,342
+   * - Take-over of the pending force
+     - 898
+     - 1,570
+     - Counted above
+   * - Writes in flight at the take-over
+     - 42
+     - 68
+     - As at the raise
+   * - Forced run
+     - 6,720
+     - 8,052
+     - Six writes of the queue, each with a turn of 1,342
+   * - Ring ends
+     - 48
+     - 92
+     - One in each run: 3 cycles of reload and one more long write (25) with
+       its two masked writes (18)
+   * - Leaving to interrupt
+     - 8
+     - 8
+     -
+   * - Bound
+     - 15,091
+     - 18,523
+     -
+
+Where no force of the queue holds at the raise, the holding run, the
+take-over, its writes in flight and one ring end drop out.
+
+For a lightly loaded slice the bound in writes keeps the terms of section
+Bound in writes, with these changes at 16: the take-over's wait for a cycle
+without a raise is 48 cycles (82 in all), the writes in flight at the
+take-over take 25 cycles each (50), and grant to interrupt takes 14 cycles
+(grant register, slip, second read, read data and output buffer, then the 8
+from leaving to interrupt). Each write of the slice in that time takes at most
+25 cycles, masked writes included. The fixed part is
+1 + 544 + 4 + 2 + 82 + 50 + 6 + 14 = 703 cycles.
+
+The testbench's directed load at 16 has no force holding at the raise, a
+forced run of 16 entries from tail mod 4 = 1 with no ring end (five writes,
+four of them long) and coalescing-off writes of the other 31 queues. Its bound
+is ``1 + 608 + 4 + 68 + 5 x 25 + 4 x 18 + 155 x 9 + 8 = 2,281`` cycles.
+
+These are the figures of the derivative. The bench built at 16 asserts them,
+as it asserts release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure at 16
+     - Value
+   * - Deadline tick to the interrupt of its force, in cycles alone
+     - at most 18,523 cycles
+   * - The same, where no force of the queue holds at the raise
+     - at most 8,787 cycles
+   * - The same, in writes of the slice (``W``)
+     - at most ``703 + 25 W`` cycles, the smaller bound for ``W`` up to 712
+   * - The same, directed load of the testbench
+     - at most 2,281 cycles
+   * - Wait of a loaded timer operation
+     - at most 18 cycles
+
+The bound rests on the masked pick leaving the round-robin pointer, the
+single slip and the kept credit. If any of them is left out of the RTL, the
+cycles-alone figure does not hold.
+
+Planned size
+~~~~~~~~~~~~
+
+The window logic halves and the writer gains the read sequencing, the hold
+register and the bypass. The cell figure is the plan's estimate, and the
+first synthesis at 16 will give the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0, synthesized
+     - Window-16 derivative, planned
+   * - Cells per slice
+     - 25,062
+     - about 22,500 (about 3,800 fewer in the window, about 1,000 more in
+       the writer)
+   * - Cells in the spine
+     - 13,095
+     - about 13,000, unchanged
+   * - SRAMs per slice
+     - 7
+     - 5 (two tags, two configuration SRAMs, the register file)
+   * - SRAMs in all
+     - 28
+     - 20
+   * - SRAM power per slice, for IR drop
+     - 30 mW
+     - 18 mW
+   * - SRAM power in all
+     - 120 mW
+     - 72 mW
 
 RTL freeze
 ----------
