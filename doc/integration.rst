@@ -238,3 +238,50 @@ in R0 and east in MY.
 For IR drop the SRAMs of a slice draw 54 mW (6.0 mW for each of the eight
 tags, 2.0 mW for each of the three narrow SRAMs), against 30 mW in release
 1.0, and 216 mW over the die.
+
+Window-16 derivative
+--------------------
+
+The window-16 derivative (release 1.3) runs at 1.0 GHz and has the ports,
+port delays, register map, clock gating and scan of release 1.0. Everything
+in these notes holds for it, with these changes.
+
+The issuing side may keep at most 16 commands of one queue issued and not yet
+posted, and never more than the queue's size less one. A completion that
+arrives 16 or more identifiers past the head holds its producer's lane into
+that slice, with the same risk of a stall that does not clear as in section
+Outstanding commands. A driver written for release 1.0 must lower its limit
+from 32 to 16.
+
+A force covers a run of at most 16 entries, but a write of three or four
+entries reads its tags over two cycles and the writer keeps one of its two
+places for coalescing-off writes while such a write is in flight. A
+deadline's interrupt therefore comes at most 18,523 cycles (18.5 us at
+1 GHz) after the timestamp tick that passes the deadline, under the
+conditions of section Interrupt coalescing and with an earlier force of the
+queue still posting. Without such a force it is 8,787 cycles, and for a
+lightly loaded slice ``703 + 25 W`` cycles. The derivation is in the
+Fallow-CAE specification, section Window-16 derivative.
+
+One slice takes at most 2/3 of a completion a cycle when it gets all the
+load, against 4/5 in release 1.0. The block's rate of two completions a cycle
+needs the load spread over the four slices (``q mod 4``), as the workload
+that sets it does. A producer that sends a long stream to the queues of one
+slice is held to 2/3 a cycle by that slice.
+
+Entries post in identifier order within each queue, and each interrupt comes
+after the writes of its own queue. Writes of different queues of one slice
+can leave in another order than at 32, which the posting rules of the
+interface document already allow. A driver that reads a queue's entries by
+their phase, as NVMe drivers do, sees no change.
+
+The latency of a coalescing-off completion is that of release 1.0, with the
+one exception given in the interface document, section Window-16
+derivative. It arises only where a queue's completions return far out of
+order while other coalescing-off queues of its slice are busy.
+
+The slice holds five SRAMs (two tags, two configuration SRAMs and the
+queue-state register file), and the die holds 20. For IR drop they draw
+18 mW a slice and 72 mW in all, against 30 and 120 mW in release 1.0. The
+outline follows from the first synthesis at 16, and these notes will give it
+once it is fixed.

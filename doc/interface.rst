@@ -641,3 +641,56 @@ registers, wait states, reset behaviour and latency of release 1.0, at
 
 The deadline figures hold under the conditions of section Coalescing. The
 outline is larger than release 1.0's, and the integration notes give it.
+
+Window-16 derivative
+--------------------
+
+The window-16 derivative (release 1.3) has the ports, record formats,
+registers, wait states, reset behaviour and posting rules of release 1.0, at
+1.0 GHz. Its window depth is 16, and these figures differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Window-16 derivative
+   * - Window depth in Completion acceptance and errors
+     - 32
+     - 16
+   * - Completion held (its lane stalls until the head moves)
+     - ``32 <= d < 2^15``
+     - ``16 <= d < 2^15``
+   * - Commands of one queue issued and not yet posted (integration notes)
+     - at most 32, and at most the queue's size less one
+     - at most 16, and at most the queue's size less one
+   * - Longest run that a force covers
+     - 32 entries
+     - 16 entries
+   * - Deadline tick to the interrupt of its force
+     - at most 15,091 cycles
+     - at most 18,523 cycles
+   * - The same, where no force of the queue holds when the deadline's force
+       is raised
+     - at most 7,407 cycles
+     - at most 8,787 cycles
+   * - The same, for a lightly loaded slice
+     - ``672 + 21 W`` cycles
+     - ``703 + 25 W`` cycles
+   * - Completions one slice takes when it gets all the load
+     - at most 4/5 a cycle
+     - at most 2/3 a cycle
+
+The deadline figures hold under the conditions of section Coalescing.
+
+Entries still post in identifier order within each queue, and each interrupt
+follows every write of its own queue that it covers. A slice may post the
+writes of two of its queues in another order than it granted them, which the
+posting rules already allow.
+
+The latency bound of section Latency holds at 16 in the same cases, with one
+exception. Where a queue of a burst already holds, two or three past its
+head, an entry that arrived before the last six completions of coalescing-off
+queues that its slice accepted, that queue's run is posted in two writes. The
+completion that closes the run still leaves within 13 cycles, but the second
+write can delay the other completions of the burst past 13 cycles.
