@@ -35,6 +35,14 @@ $(error the window derivatives are built at 1.0 GHz only: give GRADE or WINDOW_D
 endif
 RTL_DEFINES := $(if $(WINDOW_DEPTH),CAE_WINDOW_DEPTH=$(WINDOW_DEPTH))
 
+# The window-16 slice has two outlines, A (release 1.0's width) and B (release 1.0's height). WINDOW16_OUTLINE
+# picks one for the slice's flow; give each its own BUILD.
+WINDOW16_OUTLINE ?= A
+export WINDOW16_OUTLINE
+ifneq ($(filter-out A B,$(WINDOW16_OUTLINE)),)
+$(error WINDOW16_OUTLINE is '$(WINDOW16_OUTLINE)': give A or B)
+endif
+
 # One suffix names the configuration's folders, pictures and sign-off files.
 CONFIG_SUFFIX   := $(if $(GRADE),_$(GRADE))$(if $(WINDOW_DEPTH),_window$(WINDOW_DEPTH))
 SLICE_CONFIG    := signoff/cae_slice$(CONFIG_SUFFIX).toml
@@ -91,7 +99,15 @@ $(SLICE_DIR)/synth/cae_slice.v: $(SLICE_DIR)/synth.stamp
 
 synth-slice: $(SLICE_DIR)/synth/cae_slice.v
 
-$(SLICE_DIR)/place.stamp: $(SLICE_DIR)/synth/cae_slice.v $(SLICE_FLOW) $(SLICE_SDC) tools/tools.mk FORCE
+# The outline is no file, so the window-16 slice's stamp takes it through one that changes only with it.
+ifeq ($(WINDOW_DEPTH),16)
+SLICE_OUTLINE := $(SLICE_DIR)/outline.txt
+$(SLICE_OUTLINE): FORCE
+	@mkdir -p $(dir $@)
+	@echo $(WINDOW16_OUTLINE) | cmp -s - $@ || echo $(WINDOW16_OUTLINE) > $@
+endif
+
+$(SLICE_DIR)/place.stamp: $(SLICE_DIR)/synth/cae_slice.v $(SLICE_FLOW) $(SLICE_SDC) tools/tools.mk $(SLICE_OUTLINE) FORCE
 	$(stamp)
 
 $(SLICE_DIR)/place/3_place.def: $(SLICE_DIR)/place.stamp
@@ -174,7 +190,7 @@ GRT_FLOW      := flow/cae_slice/route/grt.mk flow/cae_slice/route/post_grt.tcl f
 DETAIL_FLOW   := flow/cae_slice/route/detail.mk flow/cae_slice/route/post_drt.tcl
 FINAL_FLOW    := flow/cae_slice/route/final.mk flow/cae_slice/route/pre_final.tcl flow/cae_slice/route/final.tcl
 
-.PHONY: route-slice gds-slice views-slice picture-slice-route
+.PHONY: grt-slice route-slice gds-slice views-slice picture-slice-route
 
 $(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/place/3_place.def $(ROUTE_COMMON) $(CTS_FLOW) FORCE
 	$(stamp)
@@ -192,6 +208,8 @@ $(ROUTE_RESULTS)/5_1_grt.odb: $(SLICE_DIR)/grt.stamp
 	rm -f $(ROUTE_RESULTS)/5_1_*
 	$(call route_layout,$(ROUTE_CONFIG),$(ROUTE_DIR)/orfs,do-5_1_grt,$(ROUTE_DIR)/grt.log)
 	cat $(ROUTE_REPORTS)/5_1_grt_slack.rpt
+
+grt-slice: $(ROUTE_RESULTS)/5_1_grt.odb
 
 $(SLICE_DIR)/detail.stamp: $(ROUTE_RESULTS)/5_1_grt.odb $(DETAIL_FLOW) FORCE
 	$(stamp)

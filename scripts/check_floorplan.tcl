@@ -18,9 +18,9 @@ proc check {condition text} {
 }
 
 # FLOW SETTINGS
-# Variables of the level's config.mk, with continuation lines joined. Conditionals on a variable being empty
-# (ifeq or ifneq against nothing, with else) follow the values that make exported, so that the check reads the
-# settings of the configuration it checks. Any other conditional stops the check.
+# Variables of the level's config.mk, with continuation lines joined. Conditionals that compare a variable with
+# a word or with nothing (ifeq or ifneq, with else) follow the values that make exported, so that the check
+# reads the settings of the configuration it checks. Any other conditional stops the check.
 proc read_config {file} {
     set text [read [open $file]]
     regsub -all {\\\n} $text " " text
@@ -29,11 +29,11 @@ proc read_config {file} {
     set active 1
     foreach line [split $text \n] {
         if {[regexp {^\s*(ifeq|ifneq)\s} $line]} {
-            if {![regexp {^\s*(ifeq|ifneq)\s+\(\$\((\w+)\),\s*\)\s*$} $line -> kind name]} {
+            if {![regexp {^\s*(ifeq|ifneq)\s+\(\$\((\w+)\),\s*(\w*)\)\s*$} $line -> kind name word]} {
                 error "$file: conditional not understood: $line"
             }
             set value [expr {[info exists ::env($name)] ? $::env($name) : ""}]
-            set holds [expr {($value eq "") == ($kind eq "ifeq")}]
+            set holds [expr {($value eq $word) == ($kind eq "ifeq")}]
             lappend stack [list $active $holds]
             set active [expr {$active && $holds}]
         } elseif {[regexp {^\s*else\s*$} $line]} {
@@ -207,8 +207,13 @@ if {$level eq "cae_slice"} {
     if {[dict exists $config SRAM_PAIRS]} {
         set pairs [column_of [dict get $config SRAM_PAIRS]]
     }
-    if {[info exists ::env(WINDOW_DEPTH)] && $::env(WINDOW_DEPTH) ne ""} {
-        set expected [expr {$::env(WINDOW_DEPTH) / 8 + 3}]
+    set depth [expr {[info exists ::env(WINDOW_DEPTH)] ? $::env(WINDOW_DEPTH) : ""}]
+    if {$depth eq "16"} {
+        set named [llength [lsort -unique $column]]
+        check {[llength $macros] == 5 && $named == 5 && [llength $pairs] == 0} \
+            "five SRAMs, all in the column ($named named, [llength $macros] placed)"
+    } elseif {$depth ne ""} {
+        set expected [expr {$depth / 8 + 3}]
         set named [llength [lsort -unique [concat $column $pairs]]]
         check {[llength $macros] == $expected && $named == $expected && [llength $column] == 7 && [llength $pairs] == 4} \
             "$expected SRAMs, [llength $column] in column A and [llength $pairs] in the end pairs (7 and 4)"
@@ -233,6 +238,48 @@ if {$level eq "cae_slice"} {
         check {[$box yMin] % $track == 0} "$name on an M4 track"
         check {abs([$box xMax] - $east) <= round(0.5 * $dbu)} "$name flush with the east edge of the core"
         set above $box
+    }
+
+    # SPLIT COLUMN
+    # At 16 the first SRAM_COLUMN_NORTH SRAMs, the tags, hang from the north edge of the core and the others stand
+    # on its south edge, each group closed to the SRAM_GAP on M4 tracks, so that the east edge is open to the
+    # logic between them. Outline A keeps release 1.0's core width and outline B its core height.
+    if {[dict exists $config SRAM_COLUMN_NORTH]} {
+        set count [dict get $config SRAM_COLUMN_NORTH]
+        set north [lrange $column 0 [expr {$count - 1}]]
+        set south [lrange $column $count end]
+        set masters [lmap inst $north { [$inst getMaster] getName }]
+        check {[llength $north] == 2 && [lsort -unique $masters] eq "fakeram_256x64"} \
+            "the north group holds the two tags ([join [lmap inst $north { plain [$inst getName] }] {, }])"
+        set masters [lmap inst $south { [$inst getMaster] getName }]
+        check {[llength $south] == 3 && "fakeram_256x64" ni $masters} \
+            "the south group holds the three narrow SRAMs ([join [lmap inst $south { plain [$inst getName] }] {, }])"
+        set top [$core yMax]
+        set first [[lindex $north 0] getBBox]
+        check {[$first yMax] <= $top && $top - [$first yMax] < $track} \
+            [format "%s hangs from the north edge of the core, %.3f um below it" [plain [[lindex $north 0] getName]] \
+                [um [expr {$top - [$first yMax]}]]]
+        set last [[lindex $column end] getBBox]
+        check {[$last yMin] >= [$core yMin] && [$last yMin] - [$core yMin] < $track} \
+            [format "%s stands on the south edge of the core, %.3f um above it" [plain [[lindex $column end] getName]] \
+                [um [expr {[$last yMin] - [$core yMin]}]]]
+        foreach group [list $north $south] {
+            for {set k 1} {$k < [llength $group]} {incr k} {
+                set space [expr {[[[lindex $group [expr {$k - 1}]] getBBox] yMin] - [[[lindex $group $k] getBBox] yMax]}]
+                check {$space < $gap + $track} [format "%s closed up to the SRAM above it, %.3f um apart" \
+                    [plain [[lindex $group $k] getName]] [um $space]]
+            }
+        }
+        set open [expr {[[[lindex $north end] getBBox] yMin] - [[[lindex $south 0] getBBox] yMax] - 2 * $halo}]
+        check {$open > 0} [format "east edge open to the logic over %.3f um between the groups, halos excluded" [um $open]]
+        set outline [expr {[info exists ::env(WINDOW16_OUTLINE)] ? $::env(WINDOW16_OUTLINE) : ""}]
+        if {$outline eq "A"} {
+            check {abs([um [$core dx]] - [dict get $config SLICE_CORE_WIDTH]) < 0.001 && [dict get $config SLICE_CORE_WIDTH] == 64.368} \
+                [format "outline A: core width %.3f um, release 1.0's 64.368" [um [$core dx]]]
+        } else {
+            check {abs([um [$core dy]] - [dict get $config SLICE_CORE_HEIGHT]) < 0.001 && [dict get $config SLICE_CORE_HEIGHT] == 209.52} \
+                [format "outline B: core height %.3f um, release 1.0's 209.520" [um [$core dy]]]
+        }
     }
 
     # END PAIRS

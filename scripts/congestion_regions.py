@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Global-route overflow of the window-64 wide slice by region of the floorplan.
+"""Global-route overflow of a window derivative's slice by region of the floorplan.
 
 Reads the placed DEF for the SRAMs and a congestion report of the global router, and sums each marker's
-overflow (usage above capacity) into the region that holds its centre: the two end channels, the logic west of
-each end pair, the open middle west of column A, and the rest.
+overflow (usage above capacity) into the region that holds its centre. The window-64 wide slice (11 SRAMs) has
+the two end channels, the logic west of each end pair, the open middle west of column A and the rest. The
+window-16 slice (5 SRAMs, tags at the north end of the east edge and the narrow SRAMs at the south end) has the
+logic beside each group, each group with its halo, and the middle, split at the column's halo into the logic
+and the open east edge.
 """
 import re
 import sys
@@ -32,9 +35,32 @@ def read_srams(def_path):
                 x = int(x) / units
                 y = int(y) / units
                 srams[name.replace("\\", "")] = (master, orient, x, y, x + width, y + height)
-    if units is None or die is None or len(srams) != 11:
-        sys.exit(f"{def_path}: expected units, a die and 11 SRAMs, found {len(srams)}")
+    if units is None or die is None or len(srams) not in (5, 11):
+        sys.exit(f"{def_path}: expected units, a die and 5 or 11 SRAMs, found {len(srams)}")
     return srams, [value / units for value in die]
+
+
+def split_column(srams, die):
+    """Regions of the window-16 slice, whose column leaves the east edge open between its two groups."""
+    boxes = list(srams.values())
+    if any(box[1] != "N" for box in boxes):
+        sys.exit("expected every SRAM in R0 (N in the DEF)")
+    middle = die[3] / 2
+    north = [box for box in boxes if box[3] > middle]
+    south = [box for box in boxes if box[3] <= middle]
+    if not north or not south:
+        sys.exit("expected SRAMs at both ends of the column")
+    west = min(box[2] for box in boxes) - HALO
+    north_low = min(box[3] for box in north) - HALO
+    south_high = max(box[5] for box in south) + HALO
+    return [
+        ("north band, logic west of the tags", 0.0, west, north_low, die[3]),
+        ("north tags and halo", west, die[2], north_low, die[3]),
+        ("middle, logic west of the column", 0.0, west, south_high, north_low),
+        ("middle, open east edge", west, die[2], south_high, north_low),
+        ("south band, logic west of the SRAMs", 0.0, west, 0.0, south_high),
+        ("south SRAMs and halo", west, die[2], 0.0, south_high),
+    ]
 
 
 def regions(srams, die):
@@ -62,7 +88,7 @@ def main():
     if len(sys.argv) < 3:
         sys.exit("usage: congestion_regions.py PLACED_DEF CONGESTION_REPORT...")
     srams, die = read_srams(sys.argv[1])
-    areas = regions(srams, die)
+    areas = split_column(srams, die) if len(srams) == 5 else regions(srams, die)
     for report in sys.argv[2:]:
         totals = {area[0]: [0, 0] for area in areas}
         totals["elsewhere"] = [0, 0]

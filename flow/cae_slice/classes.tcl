@@ -1,9 +1,9 @@
 # TIMING CLASSES
-# Setup at the slow corner and hold at the fast one by class of path, for the window-64 derivative's wide slice.
-# The four tags whose pins face an end channel form one class, split by the pins that end the path: write
-# (wd_in, we_in, ce_in), address (addr_in) and read (paths through rd_out). The four tags that face the logic
-# are reported the same way, beside them. The head-pointer paths of
-# the window flops are split by where they start and end.
+# Setup at the slow corner and hold at the fast one by class of path, for the window derivatives. The tags are
+# split by the pins that end the path: write (wd_in, we_in, ce_in), address (addr_in) and read (paths through
+# rd_out). In the window-64 wide slice the four tags whose pins face an end channel form a class of their own,
+# beside the four that face the logic; the window-16 slice's two tags all face the logic. The head-pointer
+# paths of the window flops are split by where they start and end.
 namespace eval classes {}
 
 proc classes::location {pin} {
@@ -98,8 +98,12 @@ proc classes::detail {path out} {
 proc classes::tags {} {
     source flow/cae_slice/columns.tcl
     set column [::column_macros $::env(SRAM_COLUMN)]
-    set pairs [::column_macros $::env(SRAM_PAIRS)]
-    set channel [list [lindex $column 0] [lindex $pairs 1] [lindex $pairs 3] [lindex $column end]]
+    set pairs {}
+    set channel {}
+    if {[info exists ::env(SRAM_PAIRS)]} {
+        set pairs [::column_macros $::env(SRAM_PAIRS)]
+        set channel [list [lindex $column 0] [lindex $pairs 1] [lindex $pairs 3] [lindex $column end]]
+    }
     set places {channel {} logic {}}
     foreach inst [concat $column $pairs] {
         if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
@@ -138,10 +142,11 @@ proc classes::rows {} {
 
     set places [classes::tags]
     foreach place {channel logic} label {"tags in the end channels" "tags facing the logic"} {
+        if {[llength [dict get $places $place]] == 0} continue
         foreach kind {write address read} {
             set paths [classes::tag_paths [dict get $places $place] $kind]
             lappend rows [list "$label, $kind" [classes::summary $paths]]
-            if {$place eq "channel" && [llength $paths] > 0} {
+            if {($place eq "channel" || [llength [dict get $places channel]] == 0) && [llength $paths] > 0} {
                 lappend worst_paths "$label, $kind" [lindex $paths 0]
             }
         }

@@ -35,6 +35,17 @@ export PRE_FLOORPLAN_TCL = flow/cae_slice/outline.tcl
 ifneq ($(GRADE),)
 export SLICE_DIE = 66.528 211.680
 endif
+# The window-16 derivative has two outlines at 52%: A keeps release 1.0's core width and takes its height from
+# the area, B keeps release 1.0's core height and takes its width from the area. The project's make passes
+# WINDOW16_OUTLINE.
+ifeq ($(WINDOW_DEPTH),16)
+ifeq ($(WINDOW16_OUTLINE),A)
+export SLICE_CORE_WIDTH = 64.368
+endif
+ifeq ($(WINDOW16_OUTLINE),B)
+export SLICE_CORE_HEIGHT = 209.520
+endif
+endif
 export POST_FLOORPLAN_TCL = flow/cae_slice/floorplan.tcl
 
 # SRAM column, north to south: tag 0 to 3, then configuration A, queue state and configuration B. The tag read
@@ -43,7 +54,8 @@ export POST_FLOORPLAN_TCL = flow/cae_slice/floorplan.tcl
 ifeq ($(WINDOW_DEPTH),)
 export SRAM_COLUMN ?= u_tag_table.g_bank?0?.* u_tag_table.g_bank?1?.* u_tag_table.g_bank?2?.* u_tag_table.g_bank?3?.* \
                       u_config_store.u_sram_a.* u_queue_state.u_regfile.* u_config_store.u_sram_b.*
-else
+endif
+ifeq ($(WINDOW_DEPTH),64)
 # The window-64 derivative keeps release 1.0's height (the wide slice). Column A on the east edge holds four tags
 # and the three narrow SRAMs, with the queue-state register file and both configuration SRAMs in the open middle,
 # facing the logic. The other four tags stand as back-to-back pairs at the two ends of the slice, west of column
@@ -63,6 +75,19 @@ export SRAM_CHANNEL_RATIO  = 0.7245
 export SRAM_CHANNEL_TRACKS = 35
 export SRAM_CHANNEL_MARGIN = 1.2
 endif
+ifeq ($(WINDOW_DEPTH),16)
+# The window-16 derivative has two tags and the three narrow SRAMs, one column on the east edge in R0. The
+# first SRAM_COLUMN_NORTH of them hang from the north edge of the core and the rest stand on its south edge, so
+# the east edge is open to the logic between the two groups. The tags go north, next to the ring writer's data
+# stage and the posting pins. The queue-state register file heads the south group, nearest the read-modify-write
+# loop, and the two configuration SRAMs, which are read together, stand below it next to the configuration pins.
+export SRAM_COLUMN ?= u_tag_table.g_bank?0?.* u_tag_table.g_bank?1?.* \
+                      u_queue_state.u_regfile.* u_config_store.u_sram_a.* u_config_store.u_sram_b.*
+export SRAM_COLUMN_NORTH = 2
+# The crossing and class reports count capacity at release 1.0's ratio, as for the window-64 slice.
+export SRAM_CHANNEL_RATIO  = 0.7245
+export SRAM_CHANNEL_TRACKS = 35
+endif
 export SRAM_HALO            = 2.16
 export SRAM_GAP             = 0.192
 export MACRO_PLACEMENT_TCL  = flow/cae_slice/macros.tcl
@@ -81,10 +106,10 @@ export IO_PLACER_V       = M5
 
 # PLACEMENT AND SCAN
 export PLACE_DENSITY                 = 0.62
-# The derivative places without timing weights. On the first pass's taller outline they left 44,722 tracks of
-# global-placement overflow against 6,022, more nets across the slice's middle (1,963 against 1,579) and a worse
-# placed slack (-98.6 against -53.8 ps).
-ifneq ($(WINDOW_DEPTH),)
+# The window-64 derivative places without timing weights. On the first pass's taller outline they left 44,722
+# tracks of global-placement overflow against 6,022, more nets across the slice's middle (1,963 against 1,579)
+# and a worse placed slack (-98.6 against -53.8 ps).
+ifeq ($(WINDOW_DEPTH),64)
 export GPL_TIMING_DRIVEN             = 0
 endif
 export SCAN_CHAINS                   = 8
@@ -92,8 +117,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/cae_slice/scan.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/cae_slice/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/common/checks.tcl
 export POST_RESIZE_TCL               = flow/common/repair.tcl
-# A speed grade and the window-64 derivative put back the input buffers that repair removed
-# (flow/common/port_buffers.tcl), and the derivative holds them, since the repair at global route can take a
+# A speed grade and the window derivatives put back the input buffers that repair removed
+# (flow/common/port_buffers.tcl), and the derivatives hold them, since the repair at global route can take a
 # restored buffer out again.
 ifneq ($(GRADE),)
 export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
@@ -105,7 +130,7 @@ export PRE_RESIZE_TCL                = flow/common/port_places.tcl
 export PORT_BUFFER_REACH             = 10
 endif
 export POST_DETAIL_PLACE_TCL         = flow/common/placed.tcl
-# The derivative's placement adds the report by class of path, with the tags of the end channels as their own.
+# The derivatives' placement adds the reports by class of path and of the nets across the slice.
 ifneq ($(WINDOW_DEPTH),)
 export POST_DETAIL_PLACE_TCL         = flow/cae_slice/placed.tcl
 endif

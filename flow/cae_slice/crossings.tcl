@@ -1,10 +1,12 @@
 # NETS ACROSS THE SLICE
-# Every north-south net of the window-64 wide slice runs west of column A, and in the end bands west of the end
-# pairs or in an end channel. The report counts, every 5 um, the nets whose pins lie on both sides of a latitude,
-# against the width open to them there (from the core's west edge to the halo of column A or of the end pair)
-# and the nets that width carries at release 1.0's ratio (SRAM_CHANNEL_RATIO nets a track, SRAM_CHANNEL_TRACKS
-# tracks a micron). It counts the signal nets of each end channel's two tags, and at the middle of the core it
-# names each net by the registers, SRAM pins or ports that start and end its cone.
+# Every north-south net runs west of the SRAMs, or past them where the east edge is open (the window-16
+# derivative), and in the window-64 slice's end bands west of the end pairs or in an end channel. The report
+# counts, every 5 um, the nets whose pins lie on both sides of a latitude, against the width open to them there
+# (from the core's west edge to the halo of the SRAMs at that latitude, or to the core's east edge) and the nets
+# that width carries at release 1.0's ratio (SRAM_CHANNEL_RATIO nets a track, SRAM_CHANNEL_TRACKS tracks a
+# micron). It counts the signal nets of each end channel's two tags, the signal pins a micron of the west edge
+# against its M4 tracks, and at the middle of the core it names each net by the registers, SRAM pins or ports that
+# start and end its cone.
 namespace eval crossings {}
 
 proc crossings::label {iterm} {
@@ -72,13 +74,22 @@ proc crossings::report {file} {
     set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
     source flow/cae_slice/columns.tcl
     set column [::column_macros $::env(SRAM_COLUMN)]
-    set pairs [::column_macros $::env(SRAM_PAIRS)]
+    set pairs {}
+    if {[info exists ::env(SRAM_PAIRS)]} {
+        set pairs [::column_macros $::env(SRAM_PAIRS)]
+    }
     set east [expr {[tcl::mathfunc::min {*}[lmap inst $column { [$inst getBBox] xMin }]] - $halo}]
     set middle [expr {([$core yMin] + [$core yMax]) / 2}]
     set per_um [expr {$::env(SRAM_CHANNEL_RATIO) * $::env(SRAM_CHANNEL_TRACKS)}]
-    # The open width at a latitude: to the pair's halo inside an end band, else to column A's halo.
+    # The open width at a latitude: to the pair's halo inside an end band, else to column A's halo. A split column
+    # (SRAM_COLUMN_NORTH) leaves the east edge open between its groups.
     set bands {}
-    foreach inst $pairs {
+    set sides $pairs
+    if {[info exists ::env(SRAM_COLUMN_NORTH)]} {
+        set sides $column
+        set east [$core xMax]
+    }
+    foreach inst $sides {
         set box [$inst getBBox]
         lappend bands [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}] [expr {[$box xMin] - $halo}]]
     }
@@ -124,12 +135,45 @@ proc crossings::report {file} {
     }
 
     set out [open $file w]
-    puts $out [format "Open from %.3f um to column A's halo at %.3f um, middle at %.3f um; capacity %.2f nets a micron" \
-        [expr {[$core xMin] / double($dbu)}] [expr {$east / double($dbu)}] [expr {$middle / double($dbu)}] $per_um]
+    if {[info exists ::env(SRAM_COLUMN_NORTH)]} {
+        puts $out [format "Open from %.3f um to the core's east edge at %.3f um, or to the SRAMs' halo beside them; middle at %.3f um; capacity %.2f nets a micron" \
+            [expr {[$core xMin] / double($dbu)}] [expr {$east / double($dbu)}] [expr {$middle / double($dbu)}] $per_um]
+    } else {
+        puts $out [format "Open from %.3f um to column A's halo at %.3f um, middle at %.3f um; capacity %.2f nets a micron" \
+            [expr {[$core xMin] / double($dbu)}] [expr {$east / double($dbu)}] [expr {$middle / double($dbu)}] $per_um]
+    }
+
+    # Pins on the west edge: the whole edge and the densest 5 um of it, against the M4 tracks (0.048 um pitch).
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend pins $y
+        }
+    }
+    set pins [lsort -integer $pins]
+    set window [expr {5 * $dbu}]
+    set densest 0
+    set first 0
+    for {set last 0} {$last < [llength $pins]} {incr last} {
+        while {[lindex $pins $last] - [lindex $pins $first] >= $window} {
+            incr first
+        }
+        set densest [expr {max($densest, $last - $first + 1)}]
+    }
+    set edge [expr {[[$block getDieArea] dy] / double($dbu)}]
+    puts $out [format "Pins on the west edge: %d over %.3f um, %.2f a micron, densest %d in 5 um (%.2f a micron), against %.2f M4 tracks a micron" \
+        [llength $pins] $edge [expr {[llength $pins] / $edge}] $densest [expr {$densest / 5.0}] [expr {1 / 0.048}]]
 
     # End channels: the signal nets on the pins of each channel's two tags (column A's end tags and the pairs'
     # eastern tags), against the channel's width.
-    foreach end {north south} partner [list [lindex $column 0] [lindex $column end]] tag [list [lindex $pairs 1] [lindex $pairs 3]] {
+    if {[llength $pairs] == 0} {
+        set ends {}
+    } else {
+        set ends [list north [lindex $column 0] [lindex $pairs 1] south [lindex $column end] [lindex $pairs 3]]
+    }
+    foreach {end partner tag} $ends {
         set nets {}
         foreach inst [list $partner $tag] {
             foreach iterm [$inst getITerms] {
@@ -162,7 +206,10 @@ proc crossings::report {file} {
         puts $out [format "  y %7.1f um %5d nets, open %6.2f um, carries %5.0f" [expr {$y / double($dbu)}] $count $open \
             [expr {$open * $per_um}]]
     }
-    puts $out [format "Widest cut: %d nets at %.1f um" $widest [expr {$widest_y / double($dbu)}]]
+    set open [expr {([::crossings::open_east $widest_y $bands $east] - [$core xMin]) / double($dbu)}]
+    puts $out [format "Widest cut: %d nets at %.1f um, open %.2f um, %.0f vertical tracks, %.3f nets a track" \
+        $widest [expr {$widest_y / double($dbu)}] $open [expr {$open * $::env(SRAM_CHANNEL_TRACKS)}] \
+        [expr {$widest / ($open * $::env(SRAM_CHANNEL_TRACKS))}]]
 
     # Classes at the middle
     set groups {}

@@ -45,10 +45,44 @@ proc ::stack_column {column east y gap track dbu} {
     return [expr {$y - $gap}]
 }
 
+# Each macro's top at y or below, stacked south from there on the M4 tracks. Returns the bottom of the stack.
+proc ::hang_column {column east y gap track dbu} {
+    foreach inst $column {
+        set master [$inst getMaster]
+        set x [expr {$east - [$master getWidth]}]
+        set x [expr {$x - $x % round(0.432 * $dbu)}]
+        set y [expr {$y - [$master getHeight]}]
+        set y [expr {$y - $y % $track}]
+        $inst setOrient R0
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        puts [format "Placed %s (%s) at %.3f %.3f" [$inst getName] [$master getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set bottom $y
+        set y [expr {$y - $gap}]
+    }
+    return $bottom
+}
+
+# With SRAM_COLUMN_NORTH set, that many SRAMs of the column hang from the north edge of the core and the rest
+# stand on its south edge, and the east edge between them is open to the logic.
+set north {}
+if {[info exists ::env(SRAM_COLUMN_NORTH)]} {
+    set north [lrange $column 0 [expr {$::env(SRAM_COLUMN_NORTH) - 1}]]
+    set column [lrange $column $::env(SRAM_COLUMN_NORTH) end]
+}
 set y [expr {(([$core yMin] + $track - 1) / $track) * $track}]
 set y [::stack_column $column [$core xMax] $y $gap $track $dbu]
-if {$y > [$core yMax]} {
-    utl::error FLW 903 "the SRAM column ends at [expr {$y / double($dbu)}] um, above the core"
+set top [$core yMax]
+if {[llength $north] > 0} {
+    set top [::hang_column $north [$core xMax] [$core yMax] $gap $track $dbu]
+    utl::info FLW 908 [format "East edge open between the SRAM groups from %.3f to %.3f um, halos included" \
+        [expr {($y + $halo) / double($dbu)}] [expr {($top - $halo) / double($dbu)}]]
+    set top [expr {$top - 2 * $halo}]
+    set column [concat $north $column]
+}
+if {$y > $top} {
+    utl::error FLW 903 "the SRAM column ends at [expr {$y / double($dbu)}] um, above the core or the north group"
 }
 
 # KEEP-OUT

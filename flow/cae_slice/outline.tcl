@@ -53,6 +53,25 @@ set core_width [expr {round($core_area / $core_height / $site_width) * $site_wid
 set die_width [expr {round(($core_width + 2 * $margin) / 0.432) * 0.432}]
 set core_width [expr {$die_width - 2 * $margin}]
 
+# The window-16 derivative fixes one side at release 1.0's and takes the other from the area: the height on the
+# die grid with SLICE_CORE_WIDTH (outline A), the width as above with SLICE_CORE_HEIGHT (outline B). Each must
+# still hold the SRAM column.
+if {[info exists ::env(SLICE_CORE_WIDTH)]} {
+    set core_width $::env(SLICE_CORE_WIDTH)
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {round(($core_area / $core_width + 2 * $margin) / $grid) * $grid}]
+    set core_height [expr {$die_height - 2 * $margin}]
+} elseif {[info exists ::env(SLICE_CORE_HEIGHT)]} {
+    set core_height $::env(SLICE_CORE_HEIGHT)
+    set die_height [expr {$core_height + 2 * $margin}]
+    set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+    set die_width [expr {round(($core_width + 2 * $margin) / 0.432) * 0.432}]
+    set core_width [expr {$die_width - 2 * $margin}]
+}
+if {$core_height < $column_height} {
+    utl::error FLW 904 [format "core of %.3f um is lower than the SRAM column, %.3f um" $core_height $column_height]
+}
+
 # A speed grade keeps the outline of release 1.0 (SLICE_DIE, width and height).
 if {[info exists ::env(SLICE_DIE)]} {
     lassign $::env(SLICE_DIE) die_width die_height

@@ -10,8 +10,8 @@ puts $out $slack
 close $out
 puts $slack
 
-# The derivative's classes of path, as at placement.
-if {[info exists ::env(SRAM_PAIRS)]} {
+# The derivatives' classes of path, as at placement.
+if {[info exists ::env(WINDOW_DEPTH)] && $::env(WINDOW_DEPTH) ne ""} {
     source flow/cae_slice/classes.tcl
     classes::report $reports/5_1_grt_classes.rpt
 }
