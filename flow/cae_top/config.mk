@@ -39,9 +39,12 @@ export MACRO_ROWS_HALO_Y  = 2.16
 
 export PDN_TCL      = flow/cae_top/pdn.tcl
 export POST_PDN_TCL = flow/common/supply.tcl
-# The window-64 derivative's grid adds straps over the slices' SRAM columns, which it reads from the placed
-# slice (columns.tcl).
-ifneq ($(WINDOW_DEPTH),)
+# The window derivatives' grid adds straps over the slices' SRAM groups, which it reads from the placed slice
+# (columns.tcl).
+ifeq ($(WINDOW_DEPTH),64)
+export TOP_SRAM_DEF = $(PROJECT_BUILD)/cae_slice$(CONFIG_SUFFIX)/place/3_place.def
+endif
+ifeq ($(WINDOW_DEPTH),16)
 export TOP_SRAM_DEF = $(PROJECT_BUILD)/cae_slice$(CONFIG_SUFFIX)/place/3_place.def
 endif
 
@@ -59,20 +62,32 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/cae_top/scan.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/cae_top/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/common/checks.tcl
 export POST_RESIZE_TCL               = flow/common/repair.tcl
-# A speed grade and the window-64 derivative put back the input buffers that repair removed
-# (flow/common/port_buffers.tcl). On the derivative's top, setup repair at placement took out fl_valid's buffer
-# and the repair at global route took out the one put back, so the derivative also holds them.
+# A speed grade and the window derivatives put back the input buffers that repair removed
+# (flow/common/port_buffers.tcl). On the window-64 top, setup repair at placement took out fl_valid's buffer
+# and the repair at global route took out the one put back, so the derivatives also hold them.
 ifneq ($(GRADE),)
 export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
 endif
-ifneq ($(WINDOW_DEPTH),)
+ifeq ($(WINDOW_DEPTH),64)
+export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
+export PORT_BUFFER_HOLD              = 1
+endif
+ifeq ($(WINDOW_DEPTH),16)
 export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
 export PORT_BUFFER_HOLD              = 1
 endif
 export POST_DETAIL_PLACE_TCL         = flow/common/placed.tcl
 # The window-64 derivative repeats the spine's long buses ahead of repair (repeaters.tcl): BUFx12f in LVT every
 # 120 um gave 0.42 to 0.57 ps a micron on M4 to M7 at SS, against 1.1 to 2.4 ps with the repair's buffering.
-ifneq ($(WINDOW_DEPTH),)
+ifeq ($(WINDOW_DEPTH),64)
+export PRE_RESIZE_TCL      = flow/cae_top/repeaters.tcl
+export REPEATER_CELL       = BUFx12f_ASAP7_75t_L
+export REPEATER_SPACING    = 120
+export REPEATER_MIN_LENGTH = 100
+export REPEATER_UNITS      = u_fl_ingress u_nw_ingress u_router u_post_merge
+endif
+# The window-16 derivative takes the same plan on whichever of its buses reach 100 um.
+ifeq ($(WINDOW_DEPTH),16)
 export PRE_RESIZE_TCL      = flow/cae_top/repeaters.tcl
 export REPEATER_CELL       = BUFx12f_ASAP7_75t_L
 export REPEATER_SPACING    = 120

@@ -14,10 +14,13 @@ export HTREE_BALANCE_LIMIT    = 40
 # mean register arrival 12 ps below it at SS, so the spine is balanced to that mean.
 export HTREE_SLICE_OFFSET     = -12
 
-# The window-64 derivative balances to the slices' mean register arrival as measured on the routed slice
-# (slice_arrival.tcl), since its slice's mean lies 34 to 44 ps below the view's latest path, not 12 ps, and the
-# first pass, balanced by the offset, left the spine's registers 48 ps late.
-ifneq ($(WINDOW_DEPTH),)
+# The window derivatives balance to the slices' mean register arrival as measured on the routed slice
+# (slice_arrival.tcl). The window-64 slice's mean lies 34 to 44 ps below the view's latest path, not 12 ps, and
+# its first pass, balanced by the offset, left the spine's registers 48 ps late.
+ifeq ($(WINDOW_DEPTH),64)
+export HTREE_SLICE_ARRIVAL    = $(PROJECT_BUILD)/cae_top$(CONFIG_SUFFIX)/route/slice_arrival.txt
+endif
+ifeq ($(WINDOW_DEPTH),16)
 export HTREE_SLICE_ARRIVAL    = $(PROJECT_BUILD)/cae_top$(CONFIG_SUFFIX)/route/slice_arrival.txt
 endif
 

@@ -8,7 +8,10 @@ ifneq ($(GRADE),)
 export VT_RECOVER_MARGIN     = 25
 endif
 
-# The derivative reports setup and hold at global route by class of path (classes.tcl).
-ifneq ($(WINDOW_DEPTH),)
+# The window derivatives report setup and hold at global route by class of path (classes.tcl).
+ifeq ($(WINDOW_DEPTH),64)
+export TOP_CLASSES           = 1
+endif
+ifeq ($(WINDOW_DEPTH),16)
 export TOP_CLASSES           = 1
 endif
