@@ -60,6 +60,7 @@ module cae_slice #(
     wire [BANK_BITS-1:0] tag_write_bank;
     wire [7:0]      tag_write_row;
     wire [63:0]     tag_write_data;
+    wire [BANKS-1:0] bank_want;
     wire            arrival_valid;
     wire [4:0]      arrival_queue;
     wire            arrival_ready;
@@ -157,6 +158,7 @@ module cae_slice #(
         .tag_write_data (tag_write_data),
         .arrival_valid  (arrival_valid),
         .arrival_queue  (arrival_queue),
+        .bank_want      (bank_want),
         .drop_disabled  (drop_disabled),
         .drop_behind    (drop_behind),
         .drop_duplicate (drop_duplicate),
@@ -312,6 +314,7 @@ module cae_slice #(
         .post_interrupt  (post_interrupt),
         .queue_head      (queue_head),
         .post_allowed    (post_allowed),
+        .bank_want       (bank_want),
         .grant_valid     (grant_valid),
         .grant_queue     (grant_queue),
         .grant_count     (grant_count),

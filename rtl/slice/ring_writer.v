@@ -15,6 +15,7 @@ module ring_writer #(
     input  [31:0]      post_interrupt,
     input  [32*16-1:0] queue_head,
     input              post_allowed,
+    input  [BANKS-1:0] bank_want,
     output             grant_valid,
     output [4:0]       grant_queue,
     output [2:0]       grant_count,
@@ -47,15 +48,17 @@ module ring_writer #(
     // PICK
     reg  [4:0]  urgent_last;
     reg  [4:0]  normal_last;
+    wire [31:0] urgent_eligible;
+    wire [31:0] normal_eligible;
 
-    wire [31:0] urgent_above = request_urgent & (32'hffff_fffe << urgent_last);
-    wire [31:0] normal_above = request_normal & (32'hffff_fffe << normal_last);
+    wire [31:0] urgent_above = urgent_eligible & (32'hffff_fffe << urgent_last);
+    wire [31:0] normal_above = normal_eligible & (32'hffff_fffe << normal_last);
     wire [31:0] urgent_first_above = urgent_above & (~urgent_above + 32'd1);
-    wire [31:0] urgent_first = request_urgent & (~request_urgent + 32'd1);
+    wire [31:0] urgent_first = urgent_eligible & (~urgent_eligible + 32'd1);
     wire [31:0] normal_first_above = normal_above & (~normal_above + 32'd1);
-    wire [31:0] normal_first = request_normal & (~request_normal + 32'd1);
-    wire        urgent_any = |request_urgent;
-    wire        normal_any = |request_normal;
+    wire [31:0] normal_first = normal_eligible & (~normal_eligible + 32'd1);
+    wire        urgent_any = |urgent_eligible;
+    wire        normal_any = |normal_eligible;
     wire [31:0] urgent_pick = (|urgent_above) ? urgent_first_above : urgent_first;
     wire [31:0] normal_pick = (|normal_above) ? normal_first_above : normal_first;
     wire [31:0] pick = urgent_any ? urgent_pick : normal_pick;
@@ -89,11 +92,13 @@ module ring_writer #(
     reg         data_valid;
     reg         main_valid;
     reg         skid_valid;
+    wire        second_pending;               // a long write waits for its second read
+    wire        slip;                         // that read gives way this cycle
 
     wire        leaving = main_valid & post_ready;
-    wire [2:0]  held = {2'd0, grant_q} + {2'd0, read_valid} + {2'd0, data_valid} + {2'd0, main_valid} + {2'd0, skid_valid};
+    wire [2:0]  held = {2'd0, grant_q} + {2'd0, second_pending} + {2'd0, read_valid} + {2'd0, data_valid} + {2'd0, main_valid} + {2'd0, skid_valid};
     wire        room = (held < 3'd2) | leaving;
-    wire        grant_load = (urgent_any | normal_any) & post_allowed & room;
+    wire        grant_load = (urgent_any | normal_any) & post_allowed & room & !slip;
 
     // GRANT REGISTER
     reg  [4:0]  grant_queue_q;
@@ -126,44 +131,50 @@ module ring_writer #(
         grant_urgent <= pick_urgent;
     end
 
-    assign grant_valid = grant_q;
-    assign grant_queue = grant_queue_q;
-    assign grant_count = grant_count_q;
-    assign grant_interrupt = grant_interrupt_q;
-
     // TAG READ
-    // Entry i of the grant is in bank (head + i) mod BANKS, one row further on
+    // Entry i of the read is in bank (head + i) mod BANKS, one row further on
     // where the bank number is below the head's.
+    wire        tag_go;
+    wire [4:0]  tag_queue;
+    wire [OFFSET_BITS-1:0] tag_head;
+    wire [2:0]  tag_count;
+
     generate
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_bank
             localparam [BANK_BITS-1:0] INDEX = bank;
 
-            wire [BANK_BITS:0] distance = {1'b0, INDEX} - {1'b0, grant_head[BANK_BITS-1:0]};
-            wire [2:0] row_slot = grant_head[OFFSET_BITS-1:BANK_BITS] + {2'd0, distance[BANK_BITS]};
+            wire [BANK_BITS:0] distance = {1'b0, INDEX} - {1'b0, tag_head[BANK_BITS-1:0]};
+            wire [2:0] row_slot = tag_head[OFFSET_BITS-1:BANK_BITS] + {2'd0, distance[BANK_BITS]};
 
-            if (BANKS == 4) begin : g_four
-                assign tag_read_valid[bank] = grant_q & ({1'b0, distance[1:0]} < grant_count_q);
+            if (BANKS == 2) begin : g_two
+                assign tag_read_valid[bank] = tag_go & ({2'd0, distance[0]} < tag_count);
+            end else if (BANKS == 4) begin : g_four
+                assign tag_read_valid[bank] = tag_go & ({1'b0, distance[1:0]} < tag_count);
             end else begin : g_eight
-                assign tag_read_valid[bank] = grant_q & (distance[2:0] < grant_count_q);
+                assign tag_read_valid[bank] = tag_go & (distance[2:0] < tag_count);
             end
 
-            assign tag_read_row[bank*8 +: 8] = {grant_queue_q, row_slot};
+            assign tag_read_row[bank*8 +: 8] = {tag_queue, row_slot};
         end
     endgenerate
 
     // READ STAGE
+    // The stage takes the write of the last read, whose grant goes out this cycle.
+    localparam READ_HEAD_BITS = (BANK_BITS > 2) ? BANK_BITS : 2;
+
     reg  [4:0]  read_queue;
-    reg  [BANK_BITS-1:0] read_head;
+    reg  [READ_HEAD_BITS-1:0] read_head;
     reg  [2:0]  read_count;
     reg         read_interrupt;
     reg         read_urgent;
+    wire        last_urgent;
 
     always @(posedge clk) begin
-        read_queue <= grant_queue_q;
-        read_head <= grant_head[BANK_BITS-1:0];
-        read_count <= grant_count_q;
-        read_interrupt <= grant_interrupt_q;
-        read_urgent <= grant_urgent;
+        read_queue <= grant_queue;
+        read_head <= tag_head[READ_HEAD_BITS-1:0];
+        read_count <= grant_count;
+        read_interrupt <= grant_interrupt;
+        read_urgent <= last_urgent;
     end
 
     // LANE FOLD
@@ -174,7 +185,7 @@ module ring_writer #(
     generate
         if (BANKS == 4) begin : g_lanes
             assign lane_data = tag_read_data;
-        end else begin : g_fold
+        end else if (BANKS > 4) begin : g_fold
             for (fold = 0; fold < 4; fold = fold + 1) begin : g_lane
                 localparam [1:0] INDEX = fold;
 
@@ -210,7 +221,7 @@ module ring_writer #(
             read_valid <= 1'b0;
             data_valid <= 1'b0;
         end else begin
-            read_valid <= grant_q;
+            read_valid <= grant_valid;
             data_valid <= read_valid;
         end
     end
@@ -309,6 +320,123 @@ module ring_writer #(
     assign post_irq = main_irq;
     assign post_vector = main_vector;
 
-    assign busy = grant_q | read_valid | data_valid | main_valid | skid_valid;
+    assign busy = grant_q | second_pending | read_valid | data_valid | main_valid | skid_valid;
+
+    // READ SEQUENCE
+    generate
+        if (BANKS == 2) begin : g_pair
+            genvar pair_lane;
+
+            // LONG WRITES
+            // A write of three or four entries of a coalescing queue reads head and
+            // head + 1 in its grant cycle and the rest on a second read, and only
+            // that read gives out its grant, so the head advances after both.
+            reg         second_q;
+            reg         slipped;
+            reg  [4:0]  second_queue;
+            reg  [OFFSET_BITS-1:0] second_head;   // slot of the third entry
+            reg         second_four;
+            reg         second_interrupt;
+
+            wire        grant_long = !grant_urgent & (grant_count_q > 3'd2);
+            wire        second_load = grant_q & grant_long;
+
+            always @(posedge clk) begin
+                if (second_load) begin
+                    second_queue <= grant_queue_q;
+                    second_head <= grant_head + 4'd2;
+                    second_four <= grant_count_q[2];
+                    second_interrupt <= grant_interrupt_q;
+                end
+            end
+
+            // SLIP
+            // The second read gives way once, to a coalescing-off read granted in the
+            // cycle before or to a coalescing-off completion at a lane head that
+            // needs one of its banks, and then goes ahead of both.
+            wire [1:0]  second_banks = {second_four | second_head[0], second_four | !second_head[0]};
+            wire        bank_conflict = |(bank_want & second_banks);
+            wire        second_read = second_q & !slip;
+
+            assign slip = second_q & !slipped & (grant_q | bank_conflict);
+            assign second_pending = second_q;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    second_q <= 1'b0;
+                    slipped <= 1'b0;
+                end else begin
+                    second_q <= second_load | slip;
+                    slipped <= slip;
+                end
+            end
+
+            // KEPT CREDIT
+            // While a long write holds a credit, coalescing queues are left out of the
+            // pick, so the other credit is kept for a coalescing-off write.
+            wire        read_long = !read_urgent & (read_count > 3'd2);
+            wire        data_long = !data_urgent & (data_count > 3'd2);
+            wire        main_long = !main_urgent & ((main_mask[0] & main_mask[1] & (main_mask[2] | main_mask[3])) | (main_mask[2] & main_mask[3] & (main_mask[0] | main_mask[1])));
+            wire        skid_long = !skid_urgent & ((skid_mask[0] & skid_mask[1] & (skid_mask[2] | skid_mask[3])) | (skid_mask[2] & skid_mask[3] & (skid_mask[0] | skid_mask[1])));
+            wire        long_held = second_load | second_q | (read_valid & read_long) | (data_valid & data_long) | (main_valid & main_long & !post_ready) | (skid_valid & skid_long);
+
+            assign urgent_eligible = request_urgent & ~(queue_coalesce & {32{long_held}});
+            assign normal_eligible = request_normal & {32{!long_held}};
+
+            // COALESCING-OFF WRITES
+            // Both banks give head and head + 1 in the grant cycle.
+            wire        short_cut = grant_urgent & (grant_count_q > 3'd2);
+            wire [2:0]  write_count = short_cut ? 3'd2 : grant_count_q;
+
+            // READ SOURCE AND GRANT
+            assign tag_go = grant_q | second_read;
+            assign tag_queue = grant_q ? grant_queue_q : second_queue;
+            assign tag_head = grant_q ? grant_head : second_head;
+            assign tag_count = grant_q ? grant_count_q : {1'b0, second_four, !second_four};
+
+            assign grant_valid = (grant_q & !grant_long) | second_read;
+            assign grant_queue = tag_queue;
+            assign grant_count = grant_q ? write_count : {second_four, !second_four, !second_four};
+            assign grant_interrupt = grant_q ? grant_interrupt_q : second_interrupt;
+            assign last_urgent = grant_q & grant_urgent;
+
+            // HOLD AND LANES
+            // Lane l takes bank l mod 2, as with four banks. A long write's first pair
+            // waits in the hold register for its second read.
+            reg  [2*63-1:0] hold;
+
+            always @(posedge clk) begin
+                if (second_q & !slipped) begin
+                    hold <= {tag_read_data[64 +: 63], tag_read_data[0 +: 63]};
+                end
+            end
+
+            for (pair_lane = 0; pair_lane < 4; pair_lane = pair_lane + 1) begin : g_lane
+                localparam [1:0] INDEX = pair_lane;
+
+                wire [1:0]  entry_index = INDEX - read_head;
+                wire [62:0] bank_word = tag_read_data[(pair_lane % 2)*64 +: 63];
+                wire [62:0] held_word = hold[(pair_lane % 2)*63 +: 63];
+                wire [62:0] first_word = read_long ? held_word : bank_word;
+
+                assign lane_data[pair_lane*64 +: 64] = {1'b0, entry_index[1] ? bank_word : first_word};
+            end
+        end else begin : g_single
+            // Every write reads all its entries in the grant cycle.
+            assign urgent_eligible = request_urgent;
+            assign normal_eligible = request_normal;
+            assign second_pending = 1'b0;
+            assign slip = 1'b0;
+            assign tag_go = grant_q;
+            assign tag_queue = grant_queue_q;
+            assign tag_head = grant_head;
+            assign tag_count = grant_count_q;
+            assign grant_valid = grant_q;
+            assign grant_queue = grant_queue_q;
+            assign grant_count = grant_count_q;
+            assign grant_interrupt = grant_interrupt_q;
+            assign last_urgent = grant_urgent;
+        end
+    endgenerate
 
 endmodule

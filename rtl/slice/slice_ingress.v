@@ -28,6 +28,7 @@ module slice_ingress #(
     output     [63:0]  tag_write_data,
     output             arrival_valid,
     output     [4:0]   arrival_queue,
+    output [BANKS-1:0] bank_want,
     output             drop_disabled,
     output             drop_behind,
     output             drop_duplicate,
@@ -199,6 +200,23 @@ module slice_ingress #(
     assign tag_write_data = {1'b0, chosen[62:0]};
     assign arrival_valid = chosen_accept & chosen_coalesce;
     assign arrival_queue = chosen[67:63];
+
+    // COALESCING-OFF WANT
+    // With two banks, a long write's second read gives way once to a coalescing-off
+    // completion at a lane head that needs one of its banks. The want leaves out the
+    // window check to stay on flop outputs, so a completion that is then dropped or
+    // held can cause that slip too.
+    generate
+        if (BANKS == 2) begin : g_want
+            wire fl_want = fl_head_valid & fl_enable & !fl_coalesce;
+            wire nw_want = nw_head_valid & nw_enable & !nw_coalesce;
+
+            assign bank_want[0] = (fl_want & !fl_identifier[0]) | (nw_want & !nw_identifier[0]);
+            assign bank_want[1] = (fl_want & fl_identifier[0]) | (nw_want & nw_identifier[0]);
+        end else begin : g_no_want
+            assign bank_want = {BANKS{1'b0}};
+        end
+    endgenerate
 
     // DROP PULSES
     reg drop_disabled_q;
