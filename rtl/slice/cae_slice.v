@@ -60,6 +60,7 @@ module cae_slice #(
     wire [BANK_BITS-1:0] tag_write_bank;
     wire [7:0]      tag_write_row;
     wire [63:0]     tag_write_data;
+    wire            tag_write_urgent;
     wire [BANKS-1:0] bank_want;
     wire            arrival_valid;
     wire [4:0]      arrival_queue;
@@ -159,6 +160,7 @@ module cae_slice #(
         .arrival_valid  (arrival_valid),
         .arrival_queue  (arrival_queue),
         .bank_want      (bank_want),
+        .tag_write_urgent (tag_write_urgent),
         .drop_disabled  (drop_disabled),
         .drop_behind    (drop_behind),
         .drop_duplicate (drop_duplicate),
@@ -315,6 +317,9 @@ module cae_slice #(
         .queue_head      (queue_head),
         .post_allowed    (post_allowed),
         .bank_want       (bank_want),
+        .tag_write_urgent (tag_write_urgent),
+        .tag_write_row   (tag_write_row),
+        .tag_write_data  (tag_write_data),
         .grant_valid     (grant_valid),
         .grant_queue     (grant_queue),
         .grant_count     (grant_count),

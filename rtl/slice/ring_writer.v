@@ -16,6 +16,9 @@ module ring_writer #(
     input  [32*16-1:0] queue_head,
     input              post_allowed,
     input  [BANKS-1:0] bank_want,
+    input              tag_write_urgent,
+    input  [7:0]       tag_write_row,
+    input  [63:0]      tag_write_data,
     output             grant_valid,
     output [4:0]       grant_queue,
     output [2:0]       grant_count,
@@ -325,6 +328,8 @@ module ring_writer #(
     // READ SEQUENCE
     generate
         if (BANKS == 2) begin : g_pair
+            genvar parity;
+            genvar entry;
             genvar pair_lane;
 
             // LONG WRITES
@@ -383,10 +388,72 @@ module ring_writer #(
             assign urgent_eligible = request_urgent & ~(queue_coalesce & {32{long_held}});
             assign normal_eligible = request_normal & {32{!long_held}};
 
-            // COALESCING-OFF WRITES
-            // Both banks give head and head + 1 in the grant cycle.
-            wire        short_cut = grant_urgent & (grant_count_q > 3'd2);
-            wire [2:0]  write_count = short_cut ? 3'd2 : grant_count_q;
+            // BYPASS
+            // The latest tag writes of coalescing-off queues, newest first. A
+            // coalescing-off write reads head and head + 1 from the banks and takes
+            // the next entries from here, stopping at the first one missing. Six
+            // entries cover the two edges from a tag write to its read and the four
+            // cycles a grant can wait, at one tag write a cycle.
+            reg  [6*5-1:0]  bypass_queue;
+            reg  [6*63-1:0] bypass_tag;
+
+            always @(posedge clk) begin
+                if (tag_write_urgent) begin
+                    bypass_queue <= {bypass_queue[5*5-1:0], tag_write_row[7:3]};
+                    bypass_tag <= {bypass_tag[5*63-1:0], tag_write_data[62:0]};
+                end
+            end
+
+            wire [OFFSET_BITS-1:0] third = grant_head + 4'd2;
+            wire [1:0]  bypass_hit;
+            wire [2*63-1:0] bypass_found;
+
+            for (parity = 0; parity < 2; parity = parity + 1) begin : g_parity
+                localparam [0:0] BANK = parity;
+
+                wire [2:0]  row = third[3:1] + {2'd0, !BANK & third[0]};
+                wire [5:0]  match;
+                wire [5:0]  newer;
+                reg  [62:0] found;
+
+                // A slot of a queue can be here twice, for an identifier and the one 16
+                // later, and only the newer can be inside the window, so the newest match wins.
+                for (entry = 0; entry < 6; entry = entry + 1) begin : g_entry
+                    assign match[entry] = (bypass_queue[entry*5 +: 5] == grant_queue_q) & (bypass_tag[entry*63 + 47 +: 4] == {row, BANK});
+
+                    if (entry == 0) begin : g_newest
+                        assign newer[entry] = 1'b0;
+                    end else begin : g_older
+                        assign newer[entry] = |match[entry-1:0];
+                    end
+                end
+
+                integer index;
+
+                always @(*) begin
+                    found = 63'd0;
+                    for (index = 0; index < 6; index = index + 1) begin
+                        found = found | ({63{match[index] & !newer[index]}} & bypass_tag[index*63 +: 63]);
+                    end
+                end
+
+                assign bypass_hit[parity] = |match;
+                assign bypass_found[parity*63 +: 63] = found;
+            end
+
+            wire        bypass_third = third[0] ? bypass_hit[1] : bypass_hit[0];
+            wire        bypass_fourth = third[0] ? bypass_hit[0] : bypass_hit[1];
+            wire        bypass_used = grant_urgent & (grant_count_q > 3'd2);
+            wire [2:0]  bypass_count = !bypass_third ? 3'd2 : (grant_count_q[2] & bypass_fourth) ? 3'd4 : 3'd3;
+            wire [2:0]  write_count = bypass_used ? bypass_count : grant_count_q;
+
+            reg  [2*63-1:0] bypass_word;
+
+            always @(posedge clk) begin
+                if (grant_q & bypass_used) begin
+                    bypass_word <= bypass_found;
+                end
+            end
 
             // READ SOURCE AND GRANT
             assign tag_go = grant_q | second_read;
@@ -402,7 +469,8 @@ module ring_writer #(
 
             // HOLD AND LANES
             // Lane l takes bank l mod 2, as with four banks. A long write's first pair
-            // waits in the hold register for its second read.
+            // waits in the hold register for its second read, and a short write's
+            // third and fourth entries come from the bypass words.
             reg  [2*63-1:0] hold;
 
             always @(posedge clk) begin
@@ -417,9 +485,11 @@ module ring_writer #(
                 wire [1:0]  entry_index = INDEX - read_head;
                 wire [62:0] bank_word = tag_read_data[(pair_lane % 2)*64 +: 63];
                 wire [62:0] held_word = hold[(pair_lane % 2)*63 +: 63];
+                wire [62:0] bypass_entry = bypass_word[(pair_lane % 2)*63 +: 63];
                 wire [62:0] first_word = read_long ? held_word : bank_word;
+                wire [62:0] second_word = read_long ? bank_word : bypass_entry;
 
-                assign lane_data[pair_lane*64 +: 64] = {1'b0, entry_index[1] ? bank_word : first_word};
+                assign lane_data[pair_lane*64 +: 64] = {1'b0, entry_index[1] ? second_word : first_word};
             end
         end else begin : g_single
             // Every write reads all its entries in the grant cycle.

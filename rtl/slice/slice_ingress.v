@@ -29,6 +29,7 @@ module slice_ingress #(
     output             arrival_valid,
     output     [4:0]   arrival_queue,
     output [BANKS-1:0] bank_want,
+    output             tag_write_urgent,
     output             drop_disabled,
     output             drop_behind,
     output             drop_duplicate,
@@ -213,8 +214,10 @@ module slice_ingress #(
 
             assign bank_want[0] = (fl_want & !fl_identifier[0]) | (nw_want & !nw_identifier[0]);
             assign bank_want[1] = (fl_want & fl_identifier[0]) | (nw_want & nw_identifier[0]);
+            assign tag_write_urgent = chosen_accept & !chosen_coalesce;
         end else begin : g_no_want
             assign bank_want = {BANKS{1'b0}};
+            assign tag_write_urgent = 1'b0;
         end
     endgenerate
 
