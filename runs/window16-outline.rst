@@ -157,8 +157,8 @@ adjusted capacity):
      - 0
      - 0
    * - Middle, logic west of the column
-     - 0
-     - 0
+     - 26
+     - 31
      - 11
      - 25
    * - Middle, open east edge
@@ -167,8 +167,8 @@ adjusted capacity):
      - 20
      - 29
    * - South band, logic beside the narrow SRAMs
-     - 26
-     - 31
+     - 0
+     - 0
      - 0
      - 0
    * - SRAMs and their halos
@@ -176,6 +176,10 @@ adjusted capacity):
      - 0
      - 0
      - 0
+
+In A the overflow lies at x = 27 to 39 um and y = 58 to 65 um, at the
+widest cut, where the open east edge meets the south end of tag 1's halo.
+In B it spreads over the middle of the narrow strip.
 
 ::
 

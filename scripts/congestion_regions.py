@@ -45,11 +45,11 @@ def split_column(srams, die):
     boxes = list(srams.values())
     if any(box[1] != "N" for box in boxes):
         sys.exit("expected every SRAM in R0 (N in the DEF)")
-    middle = die[3] / 2
-    north = [box for box in boxes if box[3] > middle]
-    south = [box for box in boxes if box[3] <= middle]
-    if not north or not south:
-        sys.exit("expected SRAMs at both ends of the column")
+    # The groups part at the widest space between neighbours in the column.
+    boxes.sort(key=lambda box: box[3])
+    spaces = [boxes[k + 1][3] - boxes[k][5] for k in range(len(boxes) - 1)]
+    split = spaces.index(max(spaces)) + 1
+    south, north = boxes[:split], boxes[split:]
     west = min(box[2] for box in boxes) - HALO
     north_low = min(box[3] for box in north) - HALO
     south_high = max(box[5] for box in south) + HALO
