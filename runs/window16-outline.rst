@@ -177,8 +177,8 @@ adjusted capacity):
      - 0
      - 0
 
-In A the overflow lies at x = 27 to 39 um and y = 58 to 65 um, at the
-widest cut, where the open east edge meets the south end of tag 1's halo.
+In A the overflow lies at x = 27 to 39 um and y = 58 to 65 um, in the logic
+west of the column at the height of the widest cut.
 In B it spreads over the middle of the narrow strip.
 
 ::
