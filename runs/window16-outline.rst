@@ -275,23 +275,79 @@ slice (10,490 um2) and the shorter top. B meets the route condition and
 sits at the timing limit, and it misses setup by 73.4 ps at global route.
 The top's placement on both outlines is recorded with the top.
 
+Both outlines again with the bypass
+-----------------------------------
+
+RTL commit ``dd0a7d4`` adds the bypass of the latest coalescing-off tag
+writes: 24,652 cells with 4,996 registers, 3,882.6 um2 at the scan twins'
+area, a core of 10,625.8 um2 at 52%. The outline script derives both outlines
+again from that area, and both were placed and globally routed as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - B
+   * - Die (um), area (um2)
+     - 66.528 x 166.320, 11,064.9
+     - 52.704 x 211.680, 11,156.4
+   * - Utilization at the floorplan, placed
+     - 52.29%, 54.16%
+     - 52.18%, 54.07%
+   * - Open east edge, halos excluded (um)
+     - 35.952
+     - 81.312
+   * - Pins a micron, whole edge and densest 5 um
+     - 5.12, 10.60 (20.83 M4 tracks)
+     - 4.02, 10.60
+   * - Widest cut, tracks, nets a track
+     - 1,185 at y = 56.1 um, 2,253, 0.526
+     - 1,147 at y = 71.1 um, 1,769, 0.648
+   * - Tightest cut against its tracks
+     - 1,024 at y = 81.1 um beside tag 1, 0.648
+     - the widest cut, 0.648
+   * - Global route, tracks over (edges short)
+     - 28 (0)
+     - 29 (0)
+   * - Overflow by region, routed and after repair
+     - middle west of the column 20, 30; north band 5, 7; south band 1, 0
+     - middle west of the column 23, 35; open east edge 1, 3
+   * - Placed setup, worst class
+     - -35.7 (input ports, ``post_ready``)
+     - -60.2 (input ports, ``post_ready``)
+   * - Placed register to register
+     - +25.1
+     - +1.7
+   * - Global route setup: input ports, register to register
+     - -46.4, -13.2
+     - -55.4, -40.5 (33 endpoints)
+   * - Global route hold
+     - +10.9
+     - +10.7
+   * - Tags at global route: write, address, read
+     - +15.8, +31.6, +534.7
+     - +6.9, +14.0, +566.6
+
+With the bypass the writer's pick is deeper, and the ``post_ready`` paths
+lose 18 ps in A and 11 ps in B at placement. A still meets the rule. B now misses it at
+placement by 10 ps and loses 27 ps more on register to register at global
+route, where 32 window flops miss. The choice of A stands.
+
 .. figure:: img/cae_slice_window16_A_place.png
    :width: 30%
 
-   Outline A, placed (pins on the west edge at the left).
+   Outline A of ``d0998ce``, placed (pins on the west edge at the left).
 
 .. figure:: img/cae_slice_window16_B_place.png
    :width: 23%
 
-   Outline B, placed.
+   Outline B of ``d0998ce``, placed.
 
 Not run or not checked
 ----------------------
 
 - Neither outline was routed in detail for the trial.
-- The bypass of coalescing-off tag writes is not in ``d0998ce``. It adds
-  cells, so the height of A is derived again from the synthesis that
-  carries it.
-- The ``post_ready`` class is left to the full pass, where the cause is
-  looked at in the paths.
+- The ``post_ready`` class is taken up in the full pass (Window-16 slice
+  run record).
 - Each outline was placed once, with the placer's default seed.
