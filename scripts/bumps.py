@@ -169,6 +169,9 @@ def group_sites(width, height, found):
                 sys.exit(f'bumps: SRAM groups at {x:.3f} and {other_x:.3f} are too close for a pad column each')
     sites = {'VDD': [], 'VSS': []}
     for x, low, high in found:
+        # A group at the die's edge, such as a column of the narrow SRAMs, gets its pads moved inward until they
+        # lie inside the die.
+        x = min(max(x, PAD / 2), width - PAD / 2)
         for rail, offset in (('VDD', 0.0), ('VSS', PITCH / 2)):
             for row in sorted({y for _, y in bump_sites(width, height, offset)}):
                 if low - PAD / 2 <= row <= high + PAD / 2 and (x, row) not in sites[rail]:
