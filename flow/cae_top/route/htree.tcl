@@ -121,16 +121,19 @@ proc htree::branches {} {
         set north [string match n* $slice]
         set slice_inst [$block findInst u_slice_$slice]
         set tap [$slice_inst findITerm clk]
-        lassign [$tap getAvgXY] found tap_x tap_y
         set first [htree::new_buffer clk_branch_${slice}_root]
         set last [htree::new_buffer clk_branch_${slice}_tap]
         dict set ::htree::cells $slice [list $gate $first $last]
 
-        # Root row, and the tap buffer's row, whose edge meets the tap: below it in the south, above it in the north
+        # Root row, and the tap buffer's row, whose edge meets the tap: below it in the south, above it in the
+        # north. The north slices stand up to half an M4 track below the image of the south ones (macros.tcl), so
+        # a north tap can fall one row off the image of its south neighbour's. Each branch therefore takes its
+        # row from the south tap of its side, mirrored in the north.
         set row_y [expr {$north ? $::htree::centre_y : $::htree::centre_y - $row_height}]
-        set mirror_y [expr {$north ? 2 * $::htree::centre_y - $tap_y : $tap_y}]
+        set south_tap [[$block findInst u_slice_s[string index $slice 1]] findITerm clk]
+        lassign [$south_tap getAvgXY] found south_x south_y
         set first_row_y [lindex [[lindex [$block getRows] 0] getOrigin] 1]
-        set south_row [expr {$first_row_y + (($mirror_y - $first_row_y) / $row_height) * $row_height - $row_height}]
+        set south_row [expr {$first_row_y + (($south_y - $first_row_y) / $row_height) * $row_height - $row_height}]
         set tap_row_y [expr {$north ? 2 * $::htree::centre_y - $south_row - $row_height : $south_row}]
         dict set ::htree::spots $slice [list $row_y $tap_row_y {*}[htree::row_span $tap_row_y]]
         htree::place_root $slice
