@@ -53,6 +53,7 @@ module ring_writer #(
     reg  [4:0]  normal_last;
     wire [31:0] urgent_eligible;
     wire [31:0] normal_eligible;
+    wire        urgent_moves;                 // the pick may move the urgent pointer
 
     wire [31:0] urgent_above = urgent_eligible & (32'hffff_fffe << urgent_last);
     wire [31:0] normal_above = normal_eligible & (32'hffff_fffe << normal_last);
@@ -117,7 +118,7 @@ module ring_writer #(
             normal_last <= 5'd0;
         end else begin
             grant_q <= grant_load;
-            if (grant_load & urgent_any) begin
+            if (grant_load & urgent_any & urgent_moves) begin
                 urgent_last <= pick_queue;
             end
             if (grant_load & !urgent_any) begin
@@ -383,10 +384,14 @@ module ring_writer #(
             wire        data_long = !data_urgent & (data_count > 3'd2);
             wire        main_long = !main_urgent & ((main_mask[0] & main_mask[1] & (main_mask[2] | main_mask[3])) | (main_mask[2] & main_mask[3] & (main_mask[0] | main_mask[1])));
             wire        skid_long = !skid_urgent & ((skid_mask[0] & skid_mask[1] & (skid_mask[2] | skid_mask[3])) | (skid_mask[2] & skid_mask[3] & (skid_mask[0] | skid_mask[1])));
-            wire        long_held = second_load | second_q | (read_valid & read_long) | (data_valid & data_long) | (main_valid & main_long & !post_ready) | (skid_valid & skid_long);
+            // A long write still counts in the cycle it leaves, so that post_ready, a late
+            // input, reaches only the grant's load and not the pick. A masked pick leaves the
+            // urgent pointer where it is, or a forced queue could be passed again and again.
+            wire        long_held = second_load | second_q | (read_valid & read_long) | (data_valid & data_long) | (main_valid & main_long) | (skid_valid & skid_long);
 
             assign urgent_eligible = request_urgent & ~(queue_coalesce & {32{long_held}});
             assign normal_eligible = request_normal & {32{!long_held}};
+            assign urgent_moves = !long_held;
 
             // BYPASS
             // The latest tag writes of coalescing-off queues, newest first. A
@@ -495,6 +500,7 @@ module ring_writer #(
             // Every write reads all its entries in the grant cycle.
             assign urgent_eligible = request_urgent;
             assign normal_eligible = request_normal;
+            assign urgent_moves = 1'b1;
             assign second_pending = 1'b0;
             assign slip = 1'b0;
             assign tag_go = grant_q;
