@@ -109,6 +109,9 @@ for {set y [expr {[$die yMin] + $step}]} {$y < [$die yMax]} {incr y $step} {
 set widest [lindex [lsort -integer -decreasing -index 1 $rows] 0]
 lassign $widest widest_y widest_count
 
+# The straps are read half a row above the cut, since a cut on a row edge meets the rails' via stacks there.
+set strap_y [expr {$widest_y + [[[lindex [$block getRows] 0] getSite] getHeight] / 2}]
+
 set out [open $::env(CROSSINGS_REPORT) w]
 puts $out [format "spine strip x %.3f to %.3f um (%.3f um), %d signal nets" [expr {$west / double($dbu)}] \
     [expr {$east / double($dbu)}] [expr {($east - $west) / double($dbu)}] [llength $spans]]
@@ -116,7 +119,7 @@ set total 0
 set line {}
 dict for {name entry} $layers {
     lassign $entry layer xs
-    set free [::free_tracks $layer $xs $widest_y]
+    set free [::free_tracks $layer $xs $strap_y]
     incr total $free
     lappend line "$name $free of [llength $xs]"
 }
