@@ -63,7 +63,8 @@
       "+test=merge",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=window16"
     ]
   },
   "spec": "doc/specification.rst",

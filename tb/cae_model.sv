@@ -27,30 +27,42 @@ package cae_model_pkg;
   localparam int POST_SLACK   = 125 * WINDOW_DEPTH;   // backlog allowance, in cycles with both readies high
   localparam int COVER_SLACK  = 600;
 
-  // Deadline force bound (specification, Deadline bound), in cycles with both readies high
+  // Deadline force bound (specification, Deadline bound, and Deadline bound at 16), in cycles with both readies
+  // high. With two tag banks a long write enters the output buffer a cycle later, or two after a slip, and
+  // each long write can let two masked coalescing-off writes through, so the write terms grow.
+  localparam bit TWO_BANKS          = TAG_BANKS == 2;
   localparam int DEADLINE_ARRIVAL   = 80;     // completion at the pins to the count's first update
-  localparam int DEADLINE_TO_IRQ    = 672;    // tick that passes the deadline to the interrupt
-  localparam int DEADLINE_PER_WRITE = 21;     // added for each write of the slice
+  localparam int DEADLINE_TO_IRQ    = TWO_BANKS ? 703 : 672;    // tick that passes the deadline to the interrupt
+  localparam int DEADLINE_PER_WRITE = TWO_BANKS ? 25 : 21;      // added for each write of the slice
 
   // Terms of the bound in cycles alone. A run of a full window from tail mod 4 = 1
   // takes RUN_WRITES writes, and a ring end inside a line adds one.
   localparam int RUN_WRITES       = WINDOW_DEPTH / 4 + 1;
   localparam int RUN_WRITES_MAX   = RUN_WRITES + 1;
-  localparam int WRITE_URGENT     = 5;      // slice output cycles of a coalescing-off write
-  localparam int WRITE_COALESCING = 21;     // and of a write of a coalescing queue
+  localparam int WRITE_URGENT     = TWO_BANKS ? 9 : 5;      // slice output cycles of a coalescing-off write
+  localparam int WRITE_COALESCING = TWO_BANKS ? 25 : 21;    // and of a write of a coalescing queue
+  localparam int MASKED_WRITES    = TWO_BANKS ? 2 : 0;      // coalescing-off writes that a long write lets pass
+  localparam int MASKED_CYCLES    = MASKED_WRITES * WRITE_URGENT;
+  localparam int IN_FLIGHT        = 2 * WRITE_COALESCING + MASKED_CYCLES;
   localparam int SCAN_ROUND       = LOCAL_QUEUES * 19;
-  localparam int TAKE_OVER        = 2 + LOCAL_QUEUES * 28;
-  localparam int RAISE_CYCLES     = 1 + SCAN_ROUND + 4 + 2 * WRITE_COALESCING;
-  localparam int FORCED_RUN       = RUN_WRITES_MAX * LOCAL_QUEUES * WRITE_COALESCING;
-  localparam int RING_ENDS        = 2 * (3 + WRITE_COALESCING);
+  localparam int TAKE_OVER        = 2 + LOCAL_QUEUES * (TWO_BANKS ? 49 : 28);
+  localparam int RAISE_CYCLES     = 1 + SCAN_ROUND + 4 + IN_FLIGHT;
+  // one turn of the round robin for each write of the forced queue
+  localparam int TURN             = TWO_BANKS ? (LOCAL_QUEUES - 1) * WRITE_COALESCING +
+                                                (MASKED_WRITES * (LOCAL_QUEUES - 1) + 1) * WRITE_URGENT
+                                              : LOCAL_QUEUES * WRITE_COALESCING;
+  localparam int FORCED_RUN       = RUN_WRITES_MAX * TURN;
+  localparam int RING_ENDS        = 2 * (3 + WRITE_COALESCING + MASKED_CYCLES);
   localparam int LEAVE_TO_IRQ     = 8;
+  localparam int LONG_WRITE_LATE  = TWO_BANKS ? 2 : 0;      // a long write posts up to two cycles later
 
   // the bound at the worst load, a force holding at the raise
-  localparam int DEADLINE_CYCLES  = RAISE_CYCLES + FORCED_RUN + TAKE_OVER + 2 * WRITE_COALESCING + FORCED_RUN +
+  localparam int DEADLINE_CYCLES  = RAISE_CYCLES + FORCED_RUN + TAKE_OVER + IN_FLIGHT + FORCED_RUN +
                                     RING_ENDS + LEAVE_TO_IRQ;
-  // the same for the directed load of the merge run, whose neighbours post coalescing-off writes
+  // The same for the directed load of the merge run, whose neighbours post coalescing-off writes. Every
+  // write of its run but the last single entry is long.
   localparam int DEADLINE_LOAD    = RAISE_CYCLES + RUN_WRITES * (WRITE_COALESCING + (LOCAL_QUEUES - 1) * WRITE_URGENT) +
-                                    LEAVE_TO_IRQ;
+                                    (RUN_WRITES - 1) * MASKED_CYCLES + LEAVE_TO_IRQ;
 
   typedef enum int {
     OUT_ACCEPT,      // enters the window at once

@@ -508,12 +508,12 @@ task automatic test_reorder();
   end
   for (int k = 0; k < 4; k++) reg_read(sreg(k, 0), value);
 
-  // Deeper windows only, so that the runs at 32 keep their cycles and figures.
-  if (WINDOW_DEPTH > 32) begin
+  // Other windows only, so that the runs at 32 keep their cycles and figures. D3 needs more than 16 outstanding.
+  if (WINDOW_DEPTH != 32) begin
     window_edge(FL, 5, 13, "window edge, fl held");
     window_edge(NW, 5, 13, "window edge, nw held");
-    deep_outstanding();
   end
+  if (WINDOW_DEPTH > 32) deep_outstanding();
 endtask
 
 // RING
@@ -537,8 +537,9 @@ task automatic test_ring();
   traffic_producers = 2'b01;
   post_pct = 85;
   traffic_on = 1'b1;
-  // nw_ feeds q4 alone, so that it passes its ring end
-  for (int i = 0; i < 7000 && m.ring[4].posted < 4160; i++) begin
+  // nw_ feeds q4 alone, so that it passes its ring end. With 16 outstanding q4 takes about 0.57 completions a
+  // cycle, so a window of 16 needs longer for it.
+  for (int i = 0; i < (TWO_BANKS ? 10000 : 7000) && m.ring[4].posted < 4160; i++) begin
     if (nw_q.size() < 2) begin
       bit [15:0] id;
       if (pick_id(4, 6, id)) send(NW, 4, id, OUT_ACCEPT);
@@ -1280,7 +1281,7 @@ task automatic test_merge();
       foreach (best[key]) begin
         writes_seen++;
         if (best[key] > worst) worst = best[key];
-        if (best[key] > 13 + 16 + 12)
+        if (best[key] > 13 + LONG_WRITE_LATE + 16 + 12)
           fail($sformatf("coalescing write of q%0d waited %0d cycles behind coalescing-off load",
                          owner[key], best[key]));
       end
@@ -1364,8 +1365,40 @@ task automatic feed(int producer, int queues[$], ref int next);
   end
 endtask
 
+// Posts `tail` entries of the coalescing queue q, full lines as they fill and the rest at the deadline, then
+// lets a deadline pass so that no count is left.
+task automatic move_tail(int q, int tail, string what);
+  int waited = 0;
+  for (int i = 0; i < tail; i++) begin
+    bit        ok;
+    bit [15:0] id;
+    issue_wait(q, ok, id);
+    if (ok) send(i % 2, q, id, OUT_ACCEPT);
+  end
+  while (!(m.ring[q].posted >= tail && m.ring[q].uncovered_id.size() == 0) && waited < 2000) begin
+    @(negedge clk);
+    waited++;
+  end
+  expect_posted(q, tail, what);
+  cycles((LOAD_TIME + 2) * (LOAD_TICK + 1) + 300);
+endtask
+
 task automatic deadline_worst_load();
-  int     target = 50;
+  int no_sizes[$];
+  // With two tag banks the neighbours' writes drain their backlog about as fast as fl_ fills it, and the target's
+  // lines left in the gaps, so the backlog builds with post_ready high on 30% of the cycles.
+  forced_run_load(50, 2 * WINDOW_DEPTH, 1, RUN_WRITES, no_sizes, deadline_load_max, "directed worst load",
+                  "deadline_load_cycles", TWO_BANKS ? 30 : 100);
+endtask
+
+// The directed load on `target` with a ring of `entries`, its tail at slot `tail` when the run comes in. The run
+// must take `writes` writes, of `sizes` entries where given, and its interrupt must come within `bound` cycles of
+// the latest tick. A non-empty `figure` names the FIGURE line of that time. With `backlog_post_pct` below 100,
+// post_ready is high on that share of the cycles while the backlog builds, so that it outlasts the deadline.
+// With `both_on_slice`, nw_ also goes back to the neighbours after the run, so that both lane heads hold a
+// coalescing-off completion of the slice in nearly every cycle.
+task automatic forced_run_load(int target, int entries, int tail, int writes, int sizes[$], int bound, string what,
+                               string figure, int backlog_post_pct = 100, bit both_on_slice = 1'b0);
   int     slice = target % SLICES;
   int     neighbours[$];
   int     others[$];
@@ -1379,10 +1412,11 @@ task automatic deadline_worst_load();
   int     target_at[longint];
   longint start, first_accept, last_accept, earliest_tick, latest_tick, fired;
   int     late_cycles, early_cycles, late_writes, early_writes, target_writes;
-  string  what = "directed worst load";
+  int     sizes_seen[$];
+  int     posted_last;
 
   set_tick(LOAD_TICK);
-  queue_open(target, 2 * WINDOW_DEPTH, 1'b1, 255, LOAD_TIME, 16'(rnd()));
+  queue_open(target, entries, 1'b1, 255, LOAD_TIME, 16'(rnd()));
   for (int j = 0; j < 32; j++) begin
     int q = 4 * j + slice;
     if (q == target) continue;
@@ -1396,9 +1430,14 @@ task automatic deadline_worst_load();
     end
 
   // one entry forced by its deadline leaves the tail at slot 1
-  send_next(FL, target);
-  wait_for(target, 1, 1, (LOAD_TIME + 2) * (LOAD_TICK + 1) + 300, what);
-  if (m.ring[target].tail != 1) fail($sformatf("%s: q%0d tail at slot %0d, expected 1", what, target, m.ring[target].tail));
+  if (tail == 1) begin
+    send_next(FL, target);
+    wait_for(target, 1, 1, (LOAD_TIME + 2) * (LOAD_TICK + 1) + 300, what);
+  end else if (tail != 0) begin
+    move_tail(target, tail, what);
+  end
+  if (m.ring[target].tail != tail)
+    fail($sformatf("%s: q%0d tail at slot %0d, expected %0d", what, target, m.ring[target].tail, tail));
   posted_before = m.ring[target].posted;
   writes_before = m.ring[target].writes;
   irqs_before = m.ring[target].irqs;
@@ -1407,11 +1446,14 @@ task automatic deadline_worst_load();
   // completion a cycle, so fl_ carries only the first LOAD_BOTH of them and then goes back to the neighbours,
   // whose backlog would otherwise run dry and let the target's full lines leave before its deadline.
   start = cyc;
+  target_at[cyc] = writes_before;
+  posted_last = posted_before;
   log_accepts = 1'b1;
   accept_log.delete();
   load_queue = target;
   while (m.ring[target].irqs == irqs_before && cyc < start + 300 + 6000) begin
     loading = cyc >= start + 300 && sent < WINDOW_DEPTH;
+    if (backlog_post_pct < 100) post_pct = (cyc < start + 300) ? backlog_post_pct : 100;
     if (fl_q.size() < 2) begin
       if (loading && sent < LOAD_BOTH) begin
         send_next(FL, target);
@@ -1424,7 +1466,7 @@ task automatic deadline_worst_load();
       if (loading && sent < WINDOW_DEPTH) begin
         send_next(NW, target);
         sent++;
-      end else if (cyc < start + 300) begin
+      end else if (cyc < start + 300 || both_on_slice) begin
         feed(NW, neighbours, next_neighbour);
       end else begin
         feed(NW, others, next_other);
@@ -1432,6 +1474,8 @@ task automatic deadline_worst_load();
     end
     @(negedge clk);
     slice_at[cyc] = m.slice_writes[slice];
+    if (sizes.size() != 0 && m.ring[target].writes != target_at[cyc - 1]) sizes_seen.push_back(m.ring[target].posted - posted_last);
+    posted_last = m.ring[target].posted;
     target_at[cyc] = m.ring[target].writes;
   end
   log_accepts = 1'b0;
@@ -1463,18 +1507,20 @@ task automatic deadline_worst_load();
                      what, last_accept, earliest_tick));
     if (target_at[earliest_tick] != writes_before)
       fail($sformatf("%s: q%0d wrote before its deadline, so the force did not take the whole window", what, target));
-    if (target_writes != RUN_WRITES || m.ring[target].posted - posted_before != WINDOW_DEPTH)
+    if (target_writes != writes || m.ring[target].posted - posted_before != WINDOW_DEPTH)
       fail($sformatf("%s: forced run of q%0d took %0d writes and %0d entries, expected %0d and %0d", what, target,
-                     target_writes, m.ring[target].posted - posted_before, RUN_WRITES, WINDOW_DEPTH));
+                     target_writes, m.ring[target].posted - posted_before, writes, WINDOW_DEPTH));
+    if (sizes.size() != 0 && sizes_seen != sizes)
+      fail($sformatf("%s: forced run of q%0d took writes of %p entries, expected %p", what, target, sizes_seen, sizes));
     $display("%s: q%0d forced run of %0d entries in %0d writes, %0d writes of slice %0d from the latest tick (%0d from the earliest)",
              what, target, m.ring[target].posted - posted_before, target_writes, late_writes, slice, early_writes);
     $display("%s: %0d cycles from the earliest tick to the interrupt, %0d from the latest (bounds %0d, %0d + %0d W = %0d, %0d)",
-             what, early_cycles, late_cycles, deadline_load_max, m.deadline_to_irq, m.deadline_per_write,
+             what, early_cycles, late_cycles, bound, m.deadline_to_irq, m.deadline_per_write,
              m.deadline_to_irq + m.deadline_per_write * late_writes, m.deadline_limit);
-    $display("FIGURE deadline_load_cycles %0d", late_cycles);
-    if (late_cycles > deadline_load_max)
+    if (figure != "") $display("FIGURE %s %0d", figure, late_cycles);
+    if (late_cycles > bound)
       fail($sformatf("%s: q%0d interrupt %0d cycles after its latest deadline tick (bound %0d)", what, target,
-                     late_cycles, deadline_load_max));
+                     late_cycles, bound));
   end
 
   while (!producers_empty()) @(negedge clk);
@@ -1588,6 +1634,255 @@ task automatic test_random();
   read_all_status();
 endtask
 
+// WINDOW 16
+// Directed cases of the two-bank writer, one phase for each finding of the design review's window-16 plan that a
+// run at the pins can reach (S1 to S5, S7 and S8). Every phase runs in slice 2 and checks latency, order and data
+// through the model, and the latency figures of the specification (Latency at 16) where it gives them.
+
+// bound of the directed load for a forced run of `writes` writes, `long_writes` of them long, and `ring_ends`
+function automatic int load_bound(int writes, int long_writes, int ring_ends);
+  return RAISE_CYCLES + writes * (WRITE_COALESCING + (LOCAL_QUEUES - 1) * WRITE_URGENT) + long_writes * MASKED_CYCLES +
+         ring_ends * (3 + WRITE_COALESCING + MASKED_CYCLES) + LEAVE_TO_IRQ;
+endfunction
+
+function automatic int latency_of(int q, int id, output int write_no);
+  foreach (m.latencies[i])
+    if (m.latencies[i].q == q && m.latencies[i].id == id) begin
+      write_no = m.latencies[i].write_no;
+      return int'(m.latencies[i].latency);
+    end
+  write_no = -1;
+  return -1;
+endfunction
+
+// waits until q has posted `entries` and every interrupt owed to coalescing-off writes has come
+task automatic wait_posted(int q, int entries, int timeout, string what);
+  int waited = 0;
+  while (!(m.ring[q].posted >= entries && m.irq_expect.size() == 0) && waited < timeout) begin
+    @(negedge clk);
+    waited++;
+  end
+  expect_posted(q, entries, what);
+  if (m.irq_expect.size() != 0) fail($sformatf("%s: %0d interrupts still owed", what, m.irq_expect.size()));
+endtask
+
+// S1. Queues 2 and 6 take the credit with one completion each, and identifiers 0 to 2 (or 3) of coalescing-off
+// queue 10 follow one a cycle. The first round is the review's case: the grant waits for the credit and takes all
+// three, the third from the bypass, and the write leaves 11 cycles after identifier 0. In the other rounds one to
+// three completions of slices 0, 1 and 3 hold the merge, so the grant waits longer and the fourth completion,
+// which closes the run, goes in the same write. The banks of 2 and 6 differ from those that 10 writes meanwhile.
+task automatic behind_waiting_grant();
+  int    a = 2, b = 6, x = 10;
+  int    merge_queues[3] = '{0, 1, 3};
+  int    fourth_in = 0;
+  int    worst = 0;
+  string what;
+
+  for (int round = 0; round < 10; round++) begin
+    int     extra = (round == 0) ? 0 : 1;
+    int     colliders = (round == 0) ? 0 : 1 + (round - 1) / 3;
+    int     offset = (round == 0) ? 0 : (round - 1) % 3 - 2;
+    int     first_write, closing_write, latency;
+    longint start;
+    what = $sformatf("S1 round %0d, %0d behind the grant, %0d at the merge", round, 3 + extra, colliders);
+    queue_open(a, 32, 1'b0, 0, 0, 16'd1);
+    queue_open(b, 32, 1'b0, 0, 0, 16'd0);
+    queue_open(x, 32, 1'b0, 0, 0, 16'd0);
+    foreach (merge_queues[i]) queue_open(merge_queues[i], 32, 1'b0, 0, 0, 16'd0);
+    cycles(40);
+    m.track_latency = 1'b1;
+    m.latencies.delete();
+    start = cyc + 3;
+    send_next(FL, a, start);
+    send_next(FL, b, start + 1);
+    for (int i = 0; i < 3 + extra; i++) send_next(FL, x, start + 2 + i);
+    for (int i = 0; i < colliders; i++) send_next(NW, merge_queues[i], start + offset + i);
+    wait_posted(x, 3 + extra, 60, what);
+    void'(latency_of(x, 0, first_write));
+    latency = latency_of(x, 2 + extra, closing_write);
+    if (round == 0) begin
+      if (closing_write != first_write || latency > 9)
+        fail($sformatf("%s: identifier 2 posted %0d cycles after it was accepted, %s the write of identifier 0, expected 9 in it",
+                       what, latency, closing_write == first_write ? "in" : "not in"));
+    end else if (closing_write == first_write) begin
+      fourth_in++;
+    end
+    check_latencies(13, what, worst);
+    m.track_latency = 1'b0;
+    queue_close(a);
+    queue_close(b);
+    queue_close(x);
+    foreach (merge_queues[i]) queue_close(merge_queues[i]);
+  end
+  if (fourth_in == 0) fail("S1: the closing fourth completion never went in the write of the first");
+  $display("S1: closing fourth completion in the first write in %0d of 9 rounds, worst latency %0d", fourth_in, worst);
+endtask
+
+// S2. Queue 14 completes a line (identifiers 0 to 2 in the window, 3 at the start), so its long write is granted
+// four cycles later. Coalescing-off queue 18 sends one completion one cycle after it, which is granted in the long
+// write's grant cycle and makes the second read slip, or two cycles after it, whose lane head wants a bank of the
+// second read. Each in bank 0 and bank 1.
+task automatic second_read_slip();
+  int p = 14, x = 18;
+  int worst = 0;
+
+  for (int round = 0; round < 4; round++) begin
+    int     offset = 1 + round / 2;
+    int     xid = round % 2;
+    int     write_no;
+    int     x_latency, p_latency;
+    string  what = $sformatf("S2 %s, bank %0d", offset == 1 ? "grant in the long write's grant cycle" :
+                             "tag write at its second read", xid);
+    longint start;
+    queue_open(p, 32, 1'b1, 255, 255, 16'd0);
+    queue_open(x, 32, 1'b0, 0, 0, 16'(xid));
+    for (int i = 0; i < 3; i++) send_next(FL, p);
+    cycles(40);
+    m.track_latency = 1'b1;
+    m.latencies.delete();
+    start = cyc + 3;
+    send_next(FL, p, start);
+    send_next(NW, x, start + offset);
+    wait_for(x, 1, 1, 60, what);
+    wait_for(p, 4, 0, 60, what);
+    x_latency = latency_of(x, xid, write_no);
+    p_latency = latency_of(p, 3, write_no);
+    if (offset == 1 && x_latency > 9)
+      fail($sformatf("%s: q%0d posted %0d cycles after it was accepted, expected 9", what, x, x_latency));
+    if (p_latency > 13 + LONG_WRITE_LATE)
+      fail($sformatf("%s: line of q%0d posted %0d cycles after its last completion, bound %0d", what, p, p_latency,
+                     13 + LONG_WRITE_LATE));
+    foreach (m.latencies[i]) if (m.latencies[i].q == p) m.latencies.delete(i);
+    check_latencies(13, what, worst);
+    m.track_latency = 1'b0;
+    queue_close(p);
+    queue_close(x);
+  end
+endtask
+
+// S3. Queues 22 and 26 complete a line each on consecutive cycles, and coalescing-off queue 30 sends one
+// completion one to three cycles after the first. The second long write waits for the first to leave, and 30 takes
+// the other credit. Two cycles after the first line is the review's case, which posts at 10.
+task automatic long_writes_kept_credit();
+  int p1 = 22, p2 = 26, x = 30;
+  int worst = 0;
+
+  for (int round = 0; round < 6; round++) begin
+    int     offset = 1 + round / 2;
+    int     xid = round % 2;
+    int     write_no, latency;
+    string  what = $sformatf("S3 coalescing-off completion %0d after the first line, bank %0d", offset, xid);
+    longint start;
+    queue_open(p1, 32, 1'b1, 255, 255, 16'd0);
+    queue_open(p2, 32, 1'b1, 255, 255, 16'd0);
+    queue_open(x, 32, 1'b0, 0, 0, 16'(xid));
+    for (int i = 0; i < 3; i++) begin
+      send_next(FL, p1);
+      send_next(NW, p2);
+    end
+    cycles(40);
+    m.track_latency = 1'b1;
+    m.latencies.delete();
+    start = cyc + 3;
+    send_next(FL, p1, start);
+    send_next(FL, p2, start + 1);
+    send_next(NW, x, start + offset);
+    wait_for(x, 1, 1, 60, what);
+    wait_for(p1, 4, 0, 60, what);
+    wait_for(p2, 4, 0, 60, what);
+    latency = latency_of(x, xid, write_no);
+    if (offset == 2 && latency > 10)
+      fail($sformatf("%s: q%0d posted %0d cycles after it was accepted, expected 10", what, x, latency));
+    foreach (m.latencies[i]) if (m.latencies[i].q != x) m.latencies.delete(i);
+    check_latencies(13, what, worst);
+    m.track_latency = 1'b0;
+    queue_close(p1);
+    queue_close(p2);
+    queue_close(x);
+  end
+endtask
+
+// S7. Coalescing queue 34 with head 65532 completes its line, and a completion 16 to 19 past the head arrives on
+// the other producer so that its lane head is checked in the grant cycle or in either read cycle of the long write.
+// It must wait until the head has moved past the line, since the slots of 18 and 19 are those of the second read.
+// The rest of the window then fills, and every entry must post with its own tag.
+task automatic far_edge_during_long_write();
+  int        q = 34;
+  bit [15:0] head = 16'd65532;
+
+  for (int round = 0; round < 12; round++) begin
+    int     far = 16 + round / 3;
+    int     offset = 2 + round % 3;
+    string  what = $sformatf("S7 arrival %0d past the head, %0d cycles after the line", far, offset);
+    longint start;
+    queue_open(q, 32, 1'b1, 255, 255, head);
+    for (int i = 0; i < 3; i++) send_next(FL, q);
+    cycles(40);
+    start = cyc + 3;
+    send_next(FL, q, start);
+    send(NW, q, head + 16'(far), OUT_HOLD, start + offset);
+    cycles(30);
+    for (int i = 4; i < 20; i++) if (i != far) send(FL, q, head + 16'(i), OUT_ACCEPT);
+    issue_next[q] = head + 16'd20;
+    wait_for(q, 20, 0, 200, what);
+    queue_close(q);
+  end
+endtask
+
+// S8. Coalescing queue 38 completes its line, and ENABLE is written to 0 from three cycles before the completion
+// to one after, so that the disable lands before the grant, between the long write's grant and its second read,
+// or after it. A granted write must still post all four entries with their tags, and the queue must work again
+// after it is enabled with a new first identifier.
+task automatic disable_between_reads();
+  int q = 38;
+
+  for (int round = 0; round < 5; round++) begin
+    int     offset = round - 3;
+    int     tag;
+    string  what = $sformatf("S8 disable %0d cycles from the line's last completion", offset);
+    cae_ring old;
+    longint start;
+    queue_open(q, 32, 1'b1, 255, 255, 16'd0);
+    for (int i = 0; i < 3; i++) send_next(FL, q);
+    cycles(40);
+    old = m.ring[q];
+    start = cyc + 3;
+    send_next(FL, q, start);
+    while (cyc < start + offset) @(negedge clk);
+    tag = ahb_push(1'b1, qreg(q, ENABLE), 32'h0);
+    ahb_wait(tag);
+    cycles(40);
+    if (old.posted != 0 && old.posted != 4)
+      fail($sformatf("%s: q%0d posted %0d entries of its line", what, q, old.posted));
+    queue_open(q, 32, 1'b1, 255, 255, 16'd100 + 16'(round));
+    for (int i = 0; i < 4; i++) send_next(i % 2, q);
+    wait_for(q, 4, 0, 60, {what, ", line after the enable"});
+    queue_close(q);
+  end
+endtask
+
+task automatic test_window16();
+  int fill_sizes[$] = '{4, 4, 4, 4};
+  int ring_end_sizes[$] = '{1, 1, 4, 4, 4, 2};
+
+  if (!TWO_BANKS) begin
+    fail($sformatf("window16 needs a window of 16, the bench has %0d", WINDOW_DEPTH));
+    return;
+  end
+  behind_waiting_grant();
+  second_read_slip();
+  long_writes_kept_credit();
+  far_edge_during_long_write();
+  disable_between_reads();
+  // S4 and S5, each under the directed load of the merge run
+  forced_run_load(54, 2 * WINDOW_DEPTH, 0, 4, fill_sizes, load_bound(4, 4, 0),
+                  "S4 forced run of 16 under coalescing-off load", "", 30, 1'b1);
+  forced_run_load(58, 21, 19, RUN_WRITES_MAX, ring_end_sizes, load_bound(RUN_WRITES_MAX, 3, 1),
+                  "S5 forced run of 16 across the ring end", "", 30);
+  set_tick(0);
+  settle(4000, 1'b1, "window16");
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload":  begin cycle_limit = 40000;  test_workload();  end
@@ -1600,6 +1895,7 @@ task automatic run_test(string name);
     "coalesce":  begin cycle_limit = 40000;  test_coalesce();  end
     "merge":     begin cycle_limit = 40000;  test_merge();     end
     "random":    begin cycle_limit = 60000;  test_random();    end
+    "window16":  begin cycle_limit = 60000;  test_window16();  end
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

@@ -35,6 +35,35 @@ module timer_wait_monitor #(
   end
 endmodule
 
+// A long write of the two-bank writer waits for its second read at most one cycle, the single slip.
+module second_read_monitor #(
+    parameter string NAME = "slice",
+    parameter int    LIMIT = 2
+) (
+    input logic clk,
+    input logic rst_n,
+    input logic second_pending
+);
+  int held = 0;
+  int longest = 0;
+  int errors = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 || second_pending !== 1'b1) begin
+      held = 0;
+    end else begin
+      held++;
+      if (held > longest) longest = held;
+      if (held == LIMIT + 1) begin
+        errors++;
+        if (errors <= 10)
+          $display("PROBE ERROR at %0d: %s second read pending %0d cycles, more than %0d", timer_probe.bench.cyc, NAME,
+                   held, LIMIT);
+      end
+    end
+  end
+endmodule
+
 module timer_probe;
   localparam int TIMER_WAIT_MAX = 18;
 
@@ -67,6 +96,32 @@ module timer_probe;
     .rst_n       (bench.dut.u_slice_ne.u_moderation_timer.rst_n),
     .timer_valid (bench.dut.u_slice_ne.u_moderation_timer.timer_valid),
     .timer_ready (bench.dut.u_slice_ne.u_moderation_timer.timer_ready)
+  );
+
+  // SECOND READS OF EACH SLICE
+  // second_pending stays low where the slice has more than two tag banks.
+  second_read_monitor #(.NAME("slice 0 (sw)")) u_second_sw (
+    .clk            (bench.dut.u_slice_sw.u_ring_writer.clk),
+    .rst_n          (bench.dut.u_slice_sw.u_ring_writer.rst_n),
+    .second_pending (bench.dut.u_slice_sw.u_ring_writer.second_pending)
+  );
+
+  second_read_monitor #(.NAME("slice 1 (nw)")) u_second_nw (
+    .clk            (bench.dut.u_slice_nw.u_ring_writer.clk),
+    .rst_n          (bench.dut.u_slice_nw.u_ring_writer.rst_n),
+    .second_pending (bench.dut.u_slice_nw.u_ring_writer.second_pending)
+  );
+
+  second_read_monitor #(.NAME("slice 2 (se)")) u_second_se (
+    .clk            (bench.dut.u_slice_se.u_ring_writer.clk),
+    .rst_n          (bench.dut.u_slice_se.u_ring_writer.rst_n),
+    .second_pending (bench.dut.u_slice_se.u_ring_writer.second_pending)
+  );
+
+  second_read_monitor #(.NAME("slice 3 (ne)")) u_second_ne (
+    .clk            (bench.dut.u_slice_ne.u_ring_writer.clk),
+    .rst_n          (bench.dut.u_slice_ne.u_ring_writer.rst_n),
+    .second_pending (bench.dut.u_slice_ne.u_ring_writer.second_pending)
   );
 
   // DIRECTED LOAD FROM THE TIMESTAMP
@@ -110,9 +165,13 @@ module timer_probe;
 
   // VERDICT
   final begin
-    automatic int errors = u_wait_sw.errors + u_wait_nw.errors + u_wait_se.errors + u_wait_ne.errors;
+    automatic int errors = u_wait_sw.errors + u_wait_nw.errors + u_wait_se.errors + u_wait_ne.errors +
+                           u_second_sw.errors + u_second_nw.errors + u_second_se.errors + u_second_ne.errors;
     $display("probe: longest timer wait %0d %0d %0d %0d cycles in slices 0 to 3 (limit %0d)", u_wait_sw.longest,
              u_wait_nw.longest, u_wait_se.longest, u_wait_ne.longest, u_wait_sw.limit);
+    if (cae_model_pkg::TWO_BANKS)
+      $display("probe: longest wait for a second read %0d %0d %0d %0d cycles in slices 0 to 3 (limit %0d)",
+               u_second_sw.longest, u_second_nw.longest, u_second_se.longest, u_second_ne.longest, u_second_sw.LIMIT);
     if (bench.passed && errors == 0) $display("timer_probe: PASS");
     else $display("timer_probe: FAIL (bench %s, %0d probe errors)", bench.passed ? "passed" : "failed", errors);
   end
