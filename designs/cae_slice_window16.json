@@ -64,8 +64,7 @@
       "+test=merge",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=window16"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1336,6 +1336,11 @@ task automatic test_merge();
 
   for (int q = 0; q < QUEUES; q++) if (m.enabled[q]) queue_close(q);
   deadline_worst_load();
+  if (TWO_BANKS) begin
+    window16_cases();
+    set_tick(0);
+    settle(4000, 1'b1, "window16");
+  end
 endtask
 
 // DIRECTED WORST LOAD
@@ -1637,7 +1642,8 @@ endtask
 // WINDOW 16
 // Directed cases of the two-bank writer, one phase for each finding of the design review's window-16 plan that a
 // run at the pins can reach (S1 to S5, S7 and S8). Every phase runs in slice 2 and checks latency, order and data
-// through the model, and the latency figures of the specification (Latency at 16) where it gives them.
+// through the model, and the latency figures of the specification (Latency at 16) where it gives them. At 16 the
+// merge run ends with them.
 
 // bound of the directed load for a forced run of `writes` writes, `long_writes` of them long, and `ring_ends`
 function automatic int load_bound(int writes, int long_writes, int ring_ends);
@@ -1861,14 +1867,11 @@ task automatic disable_between_reads();
   end
 endtask
 
-task automatic test_window16();
+task automatic window16_cases();
   int fill_sizes[$] = '{4, 4, 4, 4};
   int ring_end_sizes[$] = '{1, 1, 4, 4, 4, 2};
 
-  if (!TWO_BANKS) begin
-    fail($sformatf("window16 needs a window of 16, the bench has %0d", WINDOW_DEPTH));
-    return;
-  end
+  set_tick(99);
   behind_waiting_grant();
   second_read_slip();
   long_writes_kept_credit();
@@ -1879,6 +1882,16 @@ task automatic test_window16();
                   "S4 forced run of 16 under coalescing-off load", "", 30, 1'b1);
   forced_run_load(58, 21, 19, RUN_WRITES_MAX, ring_end_sizes, load_bound(RUN_WRITES_MAX, 3, 1),
                   "S5 forced run of 16 across the ring end", "", 30);
+endtask
+
+// The phases on their own, to repeat them. The sign-off bench allows twelve runs, so at 16 the merge run ends
+// with them.
+task automatic test_window16();
+  if (!TWO_BANKS) begin
+    fail($sformatf("window16 needs a window of 16, the bench has %0d", WINDOW_DEPTH));
+    return;
+  end
+  window16_cases();
   set_tick(0);
   settle(4000, 1'b1, "window16");
 endtask
@@ -1893,7 +1906,7 @@ task automatic run_test(string name);
     "lifecycle": begin cycle_limit = 40000;  test_lifecycle(); end
     "errors":    begin cycle_limit = 200000; test_errors();    end
     "coalesce":  begin cycle_limit = 40000;  test_coalesce();  end
-    "merge":     begin cycle_limit = 40000;  test_merge();     end
+    "merge":     begin cycle_limit = TWO_BANKS ? 60000 : 40000;  test_merge();  end
     "random":    begin cycle_limit = 60000;  test_random();    end
     "window16":  begin cycle_limit = 60000;  test_window16();  end
     default: fail($sformatf("unknown test %s", name));
