@@ -8,6 +8,9 @@ include flow/cae_top/route/final.mk
 # SDC_FILE is unset from the clock tree on, so the hooks read the flow's constraints under a name of their own.
 # These leave scan_en free, so that the shift paths get hold repair as well.
 export ROUTE_SDC = flow/cae_top/route/flow.sdc
+ifeq ($(WINDOW_DEPTH),16)
+export TOP_SCAN_IN_SETUP = 1
+endif
 
 # WIRE ESTIMATES
 export LAYER_PARASITICS_FILE = flow/cae_top/route/rc.tcl
