@@ -199,7 +199,8 @@ def main():
             sys.exit('bumps: --slice-def needs --lef with the SRAMs\' sizes')
         found = sram_groups(args.def_path, args.slice_def, args.lef)
         over = group_sites(width, height, found)
-        lines.append('# Over the SRAM groups (x ' + ', '.join(sorted({f'{x:.3f}' for x, _, _ in found}, key=float)) +
+        columns = {f'{x:.3f}' for sites in over.values() for x, _ in sites}
+        lines.append('# Over the SRAM groups (x ' + ', '.join(sorted(columns, key=float)) +
                      ') a pad stands on every row of both rails along each group, 25 um apart.')
         print('bumps: SRAM groups at ' + ', '.join(f'{x:.3f} ({low:.1f} to {high:.1f})' for x, low, high in found),
               file=sys.stderr)
