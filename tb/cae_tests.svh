@@ -1661,6 +1661,13 @@ function automatic int latency_of(int q, int id, output int write_no);
   return -1;
 endfunction
 
+// keeps the latencies of queue q only
+function automatic void keep_latencies(int q);
+  latency_t kept[$];
+  foreach (m.latencies[i]) if (m.latencies[i].q == q) kept.push_back(m.latencies[i]);
+  m.latencies = kept;
+endfunction
+
 // waits until q has posted `entries` and every interrupt owed to coalescing-off writes has come
 task automatic wait_posted(int q, int entries, int timeout, string what);
   int waited = 0;
@@ -1758,7 +1765,7 @@ task automatic second_read_slip();
     if (p_latency > 13 + LONG_WRITE_LATE)
       fail($sformatf("%s: line of q%0d posted %0d cycles after its last completion, bound %0d", what, p, p_latency,
                      13 + LONG_WRITE_LATE));
-    foreach (m.latencies[i]) if (m.latencies[i].q == p) m.latencies.delete(i);
+    keep_latencies(x);
     check_latencies(13, what, worst);
     m.track_latency = 1'b0;
     queue_close(p);
@@ -1799,7 +1806,7 @@ task automatic long_writes_kept_credit();
     latency = latency_of(x, xid, write_no);
     if (offset == 2 && latency > 10)
       fail($sformatf("%s: q%0d posted %0d cycles after it was accepted, expected 10", what, x, latency));
-    foreach (m.latencies[i]) if (m.latencies[i].q != x) m.latencies.delete(i);
+    keep_latencies(x);
     check_latencies(13, what, worst);
     m.track_latency = 1'b0;
     queue_close(p1);
