@@ -28,6 +28,8 @@ slice_lane() {
     step bench_probes make --no-print-directory bench-probes THREADS=4 BENCH_PROBE_DIR="$out/bench_probes"
     step window64_slice_function verdict signoff/cae_slice_window64.toml --only lock,design,bench -j 4 \
         --out "$out/signoff_window64_slice_function"
+    step window16_slice_function verdict signoff/cae_slice_window16.toml --only lock,design,bench -j 4 \
+        --out "$out/signoff_window16_slice_function"
 }
 
 top_lane() {
@@ -36,6 +38,8 @@ top_lane() {
     step grade_function verdict signoff/cae_top_1100mhz.toml --only lock,design,bench -j 4 --out "$out/signoff_grade_function"
     step window64_top_function verdict signoff/cae_top_window64.toml --only lock,design,bench -j 4 \
         --out "$out/signoff_window64_top_function"
+    step window16_top_function verdict signoff/cae_top_window16.toml --only lock,design,bench -j 4 \
+        --out "$out/signoff_window16_top_function"
 }
 
 # FLOW OF THE SLICE THROUGH PLACEMENT, AND EARLY SIGN-OFF
@@ -54,8 +58,9 @@ flow_lane
 wait
 
 # RESULTS
-steps="slice_function slice_coverage bench_probes window64_slice_function top_function top_coverage grade_function
-       window64_top_function slice_place slice_equivalence floorplan_check slice_early top_synthesis top_early"
+steps="slice_function slice_coverage bench_probes window64_slice_function window16_slice_function top_function
+       top_coverage grade_function window64_top_function window16_top_function slice_place slice_equivalence
+       floorplan_check slice_early top_synthesis top_early"
 passed=0
 failed=0
 failures=""
