@@ -744,3 +744,166 @@ D2 and D4 read as follows on this outline.
      - The cells take 24.4% of the wide slice's core (5,160.0 of
        21,180 um2). The floorplan check reads 53.68% placed, within 51%
        to 55%.
+
+Window-16 derivative
+--------------------
+
+The plan for the window-16 derivative (release 1.3) was reviewed against the
+requirements and the whole plan, in ordinary operation, at its limits and
+across mode changes, and against the budgets. The review confirmed the SRAM
+column, the core at 52%, both outlines and their tops, the pins on the
+shorter edge, the tag bandwidth of a slice loaded alone, the banks across the
+identifier wrap and the SRAM power. The plan was corrected as below before
+the derivative's limits were locked. The ids of this section are its own. The
+runs named in the last column are planned unless the results below say
+otherwise, and the results will be added as they come in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - The first plan capped coalescing-off writes at two entries, taking the
+       closing completion to be at the head. In an in-order run that grows
+       behind a waiting grant it is the newest. Identifiers h, h + 1 and
+       h + 2 accepted at edges 0 to 2 with both credits held until 6 and 7
+       get a grant at 6 of two entries, and h + 2 leaves at 13 where depth 32
+       gives 11 (14 against 12 with a router and a merge wait).
+     - Coalescing-off writes keep release 1.0's count and read head and
+       head + 1 from the banks. Later entries come from a bypass of the six
+       latest coalescing-off tag writes, and the write stops at the first
+       entry in neither.
+     - Bench run ``window16``, phase S1; model runs
+       ``pipeline16_no_bypass`` and ``pipeline16_latency``; latency run at 16
+   * - S2
+     - serious
+     - The plan let a coalescing-off read go ahead of a long write's second
+       read but kept the slice's order of writes. P (a full line) granted at
+       3 and X (coalescing off) at 4: X reads at 5, P's second read slips to
+       6, and X leaves at 11 behind P where depth 32 gives 9.
+     - Order is kept per queue, with each interrupt or empty marker behind
+       its own queue's writes. Writes of different queues may pass each
+       other in the slice.
+     - Bench run ``window16``, phase S2; the order checks of model run
+       ``pipeline16_spec``
+   * - S3
+     - serious
+     - Two long writes granted at 2 and 3 hold both credits and the banks one
+       cycle longer each. X accepted at 0 is granted at 8 and posts at 13
+       (depth 32: 11), all four cycles of waits spent in the slice.
+     - While a long write holds a credit the other is kept for coalescing-off
+       writes, so two long writes are never in flight together. The timer
+       wait and the deadline bound are derived again under this rule.
+     - Bench run ``window16``, phase S3; ``make bench-probes
+       WINDOW_DEPTH=16`` (timer wait); deadline assertion at 16; model runs
+       ``timer_wait16`` and ``pipeline16_timer``
+   * - S4
+     - serious
+     - Nothing limited the slips. A forced four-entry write in a slice that
+       gets a coalescing-off completion every cycle never finds both banks
+       free for its second read, while the 31 other queues' 496 slots fill at
+       a quarter of an entry a cycle, so the deadline bound gained a term of
+       about 2,000 cycles that depends on traffic.
+     - A second read slips at most once and then goes first. The
+       coalescing-off tag write waits that one cycle, as at 32 behind a
+       four-bank read.
+     - Bench run ``window16``, phase S4; deadline assertion at 16; model run
+       ``pipeline16_slips``
+   * - S5
+     - serious
+     - The plan gave five writes for a forced run of 16. With a ring end that
+       is not on a line end inside the run (ring size 21, tail 19) it takes
+       six, 1, 1, 4, 4, 4 and 2, that is ``N/4 + 2``. The part of the finding
+       that took release 1.0.1's bound to count nine writes at 32 does not
+       stand, since it counts ten.
+     - Six writes a run in the bound at 16. The directed worst case crosses a
+       ring end.
+     - Specification, Window-16 derivative, Deadline bound at 16; bench run
+       ``window16``, phase S5
+   * - S6
+     - minor
+     - The cell estimate took out 1,500 cells. Half of what the 64-deep
+       window added is about 3,800, so about 22,300 cells and a core near
+       50% at the plan's outline.
+     - Planned size about 22,500 cells with the read sequencing, the hold
+       register and the bypass, and a cell ceiling of 45,000. The outline
+       comes from the first synthesis.
+     - Synthesis count at 16; ``make floorplan-check WINDOW_DEPTH=16``
+       (utilization)
+   * - S7
+     - minor
+     - If the head advanced at a long write's first read, a completion at
+       head + 18 would pass the window check and write the row of head + 2
+       before it is read.
+     - The head advances only after the write's last read.
+     - Bench run ``window16``, phase S7; model runs ``pipeline16_far_edge``
+       and ``pipeline16_head_at_first_read``
+   * - S8
+     - minor
+     - A queue disabled between a long write's two reads would have its second
+       read suppressed, and the write would carry two unknown entries.
+     - A granted write makes both reads.
+     - Bench run ``window16``, phase S8
+   * - S9
+     - minor
+     - Release 1.0's text said that every write at 16 reads over two cycles
+       and costs a stage.
+     - Only writes of three or four entries of a coalescing queue read over
+       two cycles, and the coalescing-off path keeps its stages.
+     - Specification, Pipeline and Window-16 derivative
+
+We found three more cases while deriving the specification at 16. They are
+not review findings, and we list them here so that they are tracked with the
+rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S10
+     - serious
+     - The masked pick (coalescing-off only, while a long write is held) moved
+       the urgent round-robin pointer. With queue 5 forced, coalescing-off
+       queues 3 and 7 and a coalescing queue 10 forced again and again, each
+       long write of queue 10 lets masked picks of 3 and 7 carry the pointer
+       past 5, and every unmasked pick reaches 10 before 5. The forced queue
+       waits without bound, and no deadline bound in cycles exists.
+     - A masked pick leaves the urgent pointer where it is. The bound at 16
+       counts at most two masked writes for each long write.
+     - Specification, Deadline bound at 16; deadline assertion at 16. The
+       models hold two queues and cannot show it
+   * - S11
+     - serious
+     - An entry at head + 2 that fell out of the bypass costs a second write of
+       its queue, which takes a credit and a turn of the round robin. Queue A
+       holds a + 1 to a + 3 from far out of order, and a burst of a, b, c and
+       d (four queues, one slice, edges 0 and 1) posts d 16 cycles after it
+       was accepted where depth 32 posts it at 13.
+     - Not fixed. The interface at 16 excludes such a burst from the latency
+       bound, and the specification gives the case.
+     - Specification, Latency at 16; model run ``pipeline16_bypass_limit``
+       (the split write); the case of a burst is not in the models
+   * - S12
+     - minor
+     - A third write behind a slipped long write. P long at g, Y coalescing
+       off at g + 1 (P slips), X ready at g + 2: X is granted at g + 5 where
+       at 32 it is granted at g + 4, and its lane head can wait three cycles
+       for its bank where at 32 it waits two. The pipeline model found a
+       second form, in which the lane head loses the lane merge in the slip
+       cycle and then meets the second read.
+     - None. The case lies outside the interface's latency cases, and the
+       specification gives it.
+     - Model runs ``pipeline16_latency`` (12 cycles from the lane register to
+       the output buffer) and ``pipeline16_latency_banks4`` (11 with four
+       banks)
