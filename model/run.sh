@@ -100,6 +100,42 @@ check pipeline_case3 pipeline.m pass "$cycle" $case3
 check pipeline_case3_one_shot pipeline.m 'liveness property "every completion posted and interrupted" violated' "$cycle" \
     $case3 FORCE_HOLDS=false
 
+# CYCLE MODEL AT A DEPTH OF 16
+# The two-bank writer with one coalescing-off queue (0) and one coalescing queue
+# (1), window 4 and bypass 5 by default. The latency runs hold post_ready high
+# and compare the worst wait with that of release 1.0's four-bank writer.
+latency="READY_ALWAYS=true LATENCY=1 SPAN_0=4 PROGRESS=false"
+late_failed="coalescing-off completion later than the latency bound"
+left_out="closing completion left out of its write"
+check pipeline16_spec pipeline16.m pass "$cycle"
+check pipeline16_ring pipeline16.m pass "$cycle" \
+    RING_SIZE=6 PROGRESS=false
+check pipeline16_latency pipeline16.m pass "$cycle" \
+    $latency LATENCY_BOUND=12
+check pipeline16_latency_low pipeline16.m "$late_failed" "$cycle" \
+    $latency LATENCY_BOUND=11
+check pipeline16_latency_banks4 pipeline16.m pass "$cycle" \
+    $latency LATENCY_BOUND=11 TWO_BANKS=false
+check pipeline16_latency_banks4_low pipeline16.m "$late_failed" "$cycle" \
+    $latency LATENCY_BOUND=10 TWO_BANKS=false
+check pipeline16_bypass_limit pipeline16.m "$left_out" "$cycle" \
+    $latency BYPASS_DEPTH=4
+check pipeline16_no_bypass pipeline16.m "$left_out" "$cycle" \
+    $latency BYPASS=false
+check pipeline16_slips pipeline16.m 'invariant "second read slips at most once" failed' "$cycle" \
+    SLIP_ONCE=false
+check pipeline16_no_queue_mask pipeline16.m 'invariant "two long writes never in flight together" failed' "$cycle" \
+    KEPT_CREDIT=false QUEUE_MASK=false PROGRESS=false
+# Queue 1 may return identifiers up to 6 past its head, beyond the integration rule.
+check pipeline16_far_edge pipeline16.m pass "$cycle" \
+    SPAN_0=2 SPAN_1=7 PROGRESS=false
+check pipeline16_head_at_first_read pipeline16.m "window slot already holds a completion" "$cycle" \
+    SPAN_0=2 SPAN_1=7 PROGRESS=false HEAD_AT_LAST_READ=false
+check pipeline16_timer pipeline16.m pass "$cycle" \
+    TIMER=1 LANES=1 SPAN_0=2 PROGRESS=false
+check pipeline16_timer_bound_low pipeline16.m "$wait_failed" "$cycle" \
+    TIMER=1 LANES=1 SPAN_0=2 PROGRESS=false "WAIT_BOUND=AGED_AFTER + 1"
+
 # TIMER WAIT
 # The writer's credit and the slot arbiter with free inputs, at the RTL's threshold.
 check timer_wait timer_wait.m pass "$cycle"
@@ -109,6 +145,10 @@ check timer_wait_credit_three timer_wait.m "$wait_failed" "$cycle" \
     CREDIT_LIMIT=3
 check timer_wait_bound_low timer_wait.m "$wait_failed" "$cycle" \
     "WAIT_BOUND=AGED_AFTER + 1"
+check timer_wait16 timer_wait.m pass "$cycle" \
+    LONG_WRITES=true
+check timer_wait16_bound_low timer_wait.m "$wait_failed" "$cycle" \
+    LONG_WRITES=true "WAIT_BOUND=AGED_AFTER + 1"
 
 # A run named on the command line that the script does not know fails.
 for name in $selected; do

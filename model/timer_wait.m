@@ -6,6 +6,8 @@ const
   CREDIT_LIMIT : 2;               -- writes held from the grant to the output buffer
   BUFFER_DEPTH : 4;
   READY_ALWAYS : false;
+  LONG_WRITES  : false;           -- the window-16 writer: long writes, the slip and the kept credit
+  SLIP_ONCE    : true;
 
 type
   Waited : 0..AGED_AFTER + 3;
@@ -18,6 +20,16 @@ var
   main_valid  : boolean;
   skid_valid  : boolean;
 
+  -- LONG WRITES
+  grant_long     : boolean;
+  grant_off      : boolean;       -- the grant is of a coalescing-off queue
+  second_pending : boolean;
+  slipped        : boolean;
+  read_long      : boolean;
+  data_long      : boolean;
+  main_long      : boolean;
+  skid_long      : boolean;
+
   -- QUEUE STATE
   buffer_count : 0..BUFFER_DEPTH;
   timer_valid  : boolean;
@@ -29,6 +41,14 @@ startstate "reset"
   data_valid := false;
   main_valid := false;
   skid_valid := false;
+  grant_long := false;
+  grant_off := false;
+  second_pending := false;
+  slipped := false;
+  read_long := false;
+  data_long := false;
+  main_long := false;
+  skid_long := false;
   buffer_count := 0;
   timer_valid := false;
   waited := 0;
@@ -36,16 +56,23 @@ endstartstate;
 
 -- Every input is free in every cycle: a queue requests a write, post_ready,
 -- config_hold, an arrival into the operation buffer and the armed bit that the
--- scan register loads.
-ruleset request : boolean; ready : boolean; hold : boolean; arrival : boolean; armed : boolean do
+-- scan register loads. With long writes the request also has a kind (0 short of
+-- a coalescing-off queue, 1 short of a coalescing queue, 2 long), and a
+-- coalescing-off lane head may want the banks of a second read.
+ruleset request : boolean; ready : boolean; hold : boolean; arrival : boolean; armed : boolean;
+        kind : 0..2; want : boolean do
   rule "clock edge"
-    READY_ALWAYS -> ready
+    (READY_ALWAYS -> ready)
+    & (!LONG_WRITES -> (kind = 0 & !want))
   ==>
   var
     held         : 0..5;
     room         : boolean;
     grant_load   : boolean;
     main_free    : boolean;
+    long_held    : boolean;
+    slip         : boolean;
+    post         : boolean;
     timer_first  : boolean;
     buffer_issue : boolean;
     timer_issue  : boolean;
@@ -54,31 +81,58 @@ ruleset request : boolean; ready : boolean; hold : boolean; arrival : boolean; a
     -- CREDIT
     held := 0;
     if grant_valid then held := held + 1; endif;
+    if second_pending then held := held + 1; endif;
     if read_valid then held := held + 1; endif;
     if data_valid then held := held + 1; endif;
     if main_valid then held := held + 1; endif;
     if skid_valid then held := held + 1; endif;
     room := held < CREDIT_LIMIT | (main_valid & ready);
-    grant_load := request & !hold & room;
+
+    -- SECOND READ
+    -- A long write's second read slips once for a coalescing-off read or lane
+    -- head, and the pick of the slipping cycle is blocked.
+    slip := second_pending & (!slipped | !SLIP_ONCE) & ((grant_valid & grant_off) | want);
+    long_held := (grant_valid & grant_long) | second_pending | (read_valid & read_long)
+                 | (data_valid & data_long) | (main_valid & main_long & !ready)
+                 | (skid_valid & skid_long);
+    grant_load := request & !hold & room & !slip & !(long_held & kind != 0);
+
+    -- The post goes to the loop's slot in the cycle of a write's last read.
+    post := (grant_valid & !grant_long) | (second_pending & !slip);
 
     -- SLOT ARBITER
     timer_first := timer_valid & waited >= AGED_AFTER;
-    buffer_issue := !grant_valid & !timer_first & !hold & buffer_count > 0;
-    timer_issue := !grant_valid & timer_valid & !buffer_issue;
+    buffer_issue := !post & !timer_first & !hold & buffer_count > 0;
+    timer_issue := !post & timer_valid & !buffer_issue;
 
     -- OUTPUT BUFFER
     main_free := !main_valid | ready;
     if main_free then
       main_valid := skid_valid | data_valid;
+      main_long := (skid_valid & skid_long) | (!skid_valid & data_valid & data_long);
       skid_valid := skid_valid & data_valid;
+      skid_long := skid_valid & data_long;
     else
+      skid_long := (skid_valid & skid_long) | (!skid_valid & data_valid & data_long);
       skid_valid := skid_valid | data_valid;
     endif;
 
     -- WRITER STAGES
     data_valid := read_valid;
-    read_valid := grant_valid;
+    data_long := read_long;
+    read_valid := post;
+    read_long := second_pending & !slip;
+    if second_pending then
+      second_pending := slip;
+      slipped := slip;
+    endif;
+    if grant_valid & grant_long then
+      second_pending := true;
+      slipped := false;
+    endif;
     grant_valid := grant_load;
+    grant_long := grant_load & kind = 2;
+    grant_off := grant_load & kind = 0;
 
     -- OPERATION BUFFER
     accepted := arrival & buffer_count < BUFFER_DEPTH;
