@@ -435,3 +435,230 @@ The models do not cover these parts of the derivative:
 - The deadline bound at 64. No model bounds the time to an interrupt
   (section Timer wait bound). The specification derives it for a run of 64
   entries, and the bench at 64 asserts it.
+
+Window-16 derivative
+--------------------
+
+At 16 the writer changes, so we wrote a cycle model of it,
+``model/pipeline16.m``, and gave ``model/timer_wait.m`` the depth-16 writer
+as a constant (``LONG_WRITES``). The message model and ``model/pipeline.m``
+do not change, and their results carry over to the derivative on the grounds
+given in section Window-64 derivative.
+
+Cycle model at 16
+~~~~~~~~~~~~~~~~~
+
+The model holds the two lane registers with the window check on each, the
+bank check and the lane merge, the two tag banks (bank = identifier mod 2),
+the window bits, head, tail mod 4 and slots left of each queue, the grant
+register with both classes and the round-robin pointer, the second read with
+``second_pending``, the single slip and its two causes, the hold register, the
+bypass, the read and data stages and the two-entry output buffer with
+``post_ready`` from the outside. The writer grants while it holds fewer than
+two writes or a write leaves, keeps the second credit for coalescing-off
+writes while a long write is held, and makes masked picks without moving the
+round-robin pointer. The grant output comes at a write's last read, and the
+head moves then. Queue 0 has coalescing off, and queue 1 coalesces with a
+threshold of 3, so its fourth arrival raises a force. The host gives out
+commands and checks every write and interrupt as in the cycle model at 32.
+
+With ``TWO_BANKS`` false the same model has release 1.0's writer (four banks,
+every entry read in the grant cycle, no slip, no bypass, no kept credit),
+which the latency runs use for comparison. Other constants switch the rules
+of the design review off one at a time, and ``TIMER`` adds the loop's slot
+with the aged priority, with free arrivals and armed queues as in
+``timer_wait.m`` and posts from the grant output.
+
+The latency runs follow one coalescing-off completion, chosen freely as it
+enters its lane, from the lane register to the output buffer, with
+``post_ready`` high. The watch is dropped when the completion does not close a
+run. They check the bound ``LATENCY_BOUND`` and that a closing completion that
+the window's count covers is in its write.
+
+Words of the bypass for identifiers that have posted are dropped from the
+state. They can never match, because the newer tag write of their slot stands
+nearer the front of the shift register, and keeping them took the runs past
+five minutes.
+
+The model leaves these parts out at 16:
+
+- More than two queues. The masked pick's pointer (design review, Window-16
+  derivative, S10) needs three queues and a forced one, and two long writes
+  of different queues (S3) need two coalescing queues, so the kept credit is
+  checked only against queue 1's own short writes and empty markers. The
+  derivation in the specification covers both.
+- The depth. The window is 4 and the bypass 5 (the window and one, so no entry
+  of the window can fall out of it), against 16 and 6. The bypass limit shows
+  at a bypass of 4.
+- The queue-state loop. A write takes tail and phase at its grant output, as a
+  serial machine would, and the loop's forwarding, its operation buffer and
+  its alignment with the data stage are not modelled. The loop is release
+  1.0's, checked by ``pipeline.m``, and its post now issues at the last read.
+- The path of a force. A force is raised one edge after the arrival that
+  reaches the threshold, not through the loop, and a pending force takes over
+  on the first edge after the holding one clears. Deadlines that pass by free
+  choice (``FREE_DEADLINE``) took the runs past five minutes and are off.
+- Lane buffers of one entry, where the RTL has two. Queue 1 returns its
+  identifiers in order, and queue 0 in any order within 3 of its head (4 in
+  the latency runs).
+- Enables and disables (S8), AHB holds, the spine, the rings other than 4
+  and 6, and the deadline bound.
+
+The progress property is checked only in ``pipeline16_spec``. On the larger
+runs Rumur's proof of it took more than five minutes after the states were
+explored.
+
+Timer wait at 16
+~~~~~~~~~~~~~~~~
+
+With ``LONG_WRITES`` the free-input model gives each request a kind (short of
+a coalescing-off queue, short of a coalescing queue, long) and adds
+``second_pending``, the slip with a free lane-head want, the blocked pick of a
+slipping cycle, the kept credit and the post at the last read. Its bound stays
+``K + 2``, since a post comes only at a write's last read and three in a row
+would need three writes held.
+
+Runs at 16
+~~~~~~~~~~
+
+``make model`` of commit ``5aa7c7b`` on this machine, two threads, Rumur
+2025.02.02, gave every result as expected. The runs of releases 1.0 and 1.2
+gave the state counts of section Runs, those that stop at an error within a
+few percent, as noted there. The whole command took 24 min 36 s, and no
+run took more than 178 s. The depth-16 runs use a window of 4, a ring of 4,
+a bypass of 5, two lanes and ``K = 2`` unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Expected
+     - States
+     - Time
+   * - ``pipeline16_spec``
+     - free ``post_ready``, queue 0 within 3 of its head, with progress
+     - pass
+     - 1,014,034
+     - 133 s
+   * - ``pipeline16_ring``
+     - as ``pipeline16_spec``, ring of 6, no progress
+     - pass
+     - 3,339,272
+     - 153 s
+   * - ``pipeline16_latency``
+     - ``post_ready`` high, queue 0 within 4, bound 12
+     - pass
+     - 1,198,470
+     - 58 s
+   * - ``pipeline16_latency_low``
+     - as ``pipeline16_latency``, bound 11
+     - latency bound violated
+     - 993,774
+     - 45 s
+   * - ``pipeline16_latency_banks4``
+     - as ``pipeline16_latency``, four banks, bound 11
+     - pass
+     - 903,354
+     - 42 s
+   * - ``pipeline16_latency_banks4_low``
+     - as ``pipeline16_latency_banks4``, bound 10
+     - latency bound violated
+     - 777,817
+     - 34 s
+   * - ``pipeline16_bypass_limit``
+     - as ``pipeline16_latency``, bypass of 4
+     - closing completion left out
+     - 978,853
+     - 41 s
+   * - ``pipeline16_no_bypass``
+     - as ``pipeline16_latency``, coalescing-off writes capped at 2
+     - closing completion left out
+     - 21,739
+     - 1 s
+   * - ``pipeline16_slips``
+     - as ``pipeline16_spec``, slips without limit
+     - more than one slip
+     - 3,131
+     - 1 s
+   * - ``pipeline16_no_queue_mask``
+     - no kept credit and no queue mask, no progress
+     - two long writes in flight
+     - 958
+     - 0 s
+   * - ``pipeline16_far_edge``
+     - queue 1 up to 6 past its head (beyond the integration rule), queue 0
+       within 2, no progress
+     - pass
+     - 1,706,918
+     - 103 s
+   * - ``pipeline16_head_at_first_read``
+     - as ``pipeline16_far_edge``, head moves at the first read
+     - slot already holds a completion
+     - 2,479
+     - 0 s
+   * - ``pipeline16_timer``
+     - timer slot, one lane, queue 0 within 2, no progress
+     - pass
+     - 798,020
+     - 79 s
+   * - ``pipeline16_timer_bound_low``
+     - as ``pipeline16_timer``, bound ``K + 1``
+     - wait bound violated
+     - 10,400
+     - 1 s
+   * - ``timer_wait16``
+     - ``K = 16``, free inputs, depth-16 writer
+     - pass
+     - 3,322
+     - 0 s
+   * - ``timer_wait16_bound_low``
+     - as ``timer_wait16``, bound 17
+     - wait bound violated
+     - 3,298
+     - 0 s
+
+The latency runs give a worst wait of 12 cycles from the lane register to the
+output buffer at 16 and 11 with four banks, at the same inputs and sizes. The
+timer wait reaches its bound (``K + 2``) at 16 in both models. A run of
+``pipeline16_latency`` without the kept credit, outside ``run.sh``, also
+passed at 12 cycles (760,878 states, 34 s), since with one coalescing queue
+two long writes cannot meet.
+
+Counterexamples at 16
+~~~~~~~~~~~~~~~~~~~~~
+
+Each is kept as a testbench case in ``tests/cases``, written for a slice at
+16.
+
+Closing completion beyond a write of two (``w16_no_bypass_run_behind_grant.txt``,
+design review S1). Queue 0 returns identifiers 2, 0, 1 and 3, one a cycle.
+Identifier 0 goes alone, and the next write is picked with 1, 2 and 3 in the
+window. With writes capped at two entries, 3, which closed the run, waits for
+a third write. With the bypass it is in the second write.
+
+Bypass limit (``w16_bypass_limit.txt``). With a bypass of 4 against the
+model's window of 4, identifier 2 of queue 0 is written before four later
+tag writes, the last of them the closing completion 3, and has left the
+bypass when the write of 0 to 3 is granted. The write stops after 1, and 2 and
+3 go in the next one. This is the known limit of the specification, and the
+case gives its RTL form with six tag writes of another queue.
+
+Second read after a slip (``w16_slip_lane_merge.txt``, design review S12). A
+coalescing-off completion meets a long write's first read, loses the lane
+merge in the slip cycle to a completion of its own queue, then meets the
+second read and the read of that completion, and reaches the output buffer
+12 cycles after its lane register. The four-bank writer takes it in 11.
+
+Long write's queue picked again (``w16_long_write_queue_masked.txt``). With
+neither the kept credit nor the queue mask, the coalescing queue is picked
+again in its long write's second-read cycle, before its head has moved, and a
+second long write of the same entries is granted. The kept credit alone
+prevents it, since a long write's queue always coalesces, so the mask is
+needed only where a change lets a coalescing queue be picked beside a long
+write.
+
+Head moved at the first read (``w16_far_edge_during_long_write.txt``, design
+review S7). Queue 1 returns identifier head + 6 (the model's head + 18)
+after a long write's first read. With the head already moved it passes the
+window check and writes the slot of head + 2 before the second read.

@@ -1792,7 +1792,10 @@ them, and the interface states it as a limit of the derivative.
   where at 32 it is granted at ``g + 4``. X posts one cycle later than at
   32. Its lane head can also wait three cycles for its bank (P's first
   read, Y's read and P's second read after the slip) where at 32 it waits
-  two.
+  two. The cycle model at 16 found a second form, in which the lane head
+  loses the lane merge in the slip cycle and then meets the second read.
+  In that model the worst wait at 16 is one cycle above the worst with four
+  banks (section Models at 16).
 - An entry that fell out of the bypass. Queue A holds a + 1, a + 2 and
   a + 3, which arrived out of order, a + 2 more than six coalescing-off tag
   writes before the burst. A burst of a, b, c and d (queues A to D, one
@@ -1979,6 +1982,23 @@ as it asserts release 1.0's.
 The bound rests on the masked pick leaving the round-robin pointer, the
 single slip and the kept credit. If any of them is left out of the RTL, the
 cycles-alone figure does not hold.
+
+Models at 16
+~~~~~~~~~~~~
+
+A cycle model of the two-bank writer (``model/pipeline16.m``) checks the
+rules of this section at a window of 4 with two queues, one coalescing off
+and one coalescing: order per queue with each interrupt behind its own
+queue's writes, the tag ownership with the hold register and the bypass, the
+single slip, the kept credit, the head moving at the last read, progress, and
+the timer wait at a threshold scaled to 2. Its latency runs compare the
+worst wait of a coalescing-off completion with that of release 1.0's writer
+in the same model, 12 cycles from the lane register to the output buffer at
+16 against 11 with four banks. The free-input model of the loop's slot
+checks the 18-cycle timer wait at the RTL's threshold with the depth-16
+writer. What the models leave out at 16, the deadline bound and the masked
+pick's pointer among them, is in the model checking note (section Window-16
+derivative).
 
 Planned size
 ~~~~~~~~~~~~
