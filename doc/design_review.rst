@@ -907,3 +907,37 @@ rows above.
      - Model runs ``pipeline16_latency`` (12 cycles from the lane register to
        the output buffer) and ``pipeline16_latency_banks4`` (11 with four
        banks)
+
+The model runs of these rows have run (``make model`` of commit ``5aa7c7b``,
+model checking note, Runs at 16). The bench, deadline, probe and synthesis
+runs have not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Row
+     - Result of the model runs
+   * - S1
+     - ``pipeline16_latency`` passes, with every closing completion that the
+       window's count covers in its write. With writes capped at two,
+       ``pipeline16_no_bypass`` leaves one out.
+   * - S2
+     - ``pipeline16_spec`` passes the order checks per queue, with each
+       interrupt behind its own queue's entries, and progress.
+   * - S3
+     - ``timer_wait16`` holds 18 cycles at the RTL's threshold and fails at
+       17. ``pipeline16_timer`` holds ``K + 2`` at ``K = 2`` and fails at
+       ``K + 1``. Two long writes of different queues are not in the models.
+   * - S4
+     - ``pipeline16_slips`` fails the single-slip check with slips left
+       free. The deadline bound is not modelled.
+   * - S7
+     - ``pipeline16_far_edge`` passes, and ``pipeline16_head_at_first_read``
+       overwrites the slot of head + 2.
+   * - S11
+     - ``pipeline16_bypass_limit`` splits the write where head + 2 has left
+       a bypass of 4.
+   * - S12
+     - 12 cycles from the lane register to the output buffer at 16, 11 with
+       four banks (``pipeline16_latency`` and ``pipeline16_latency_banks4``).
