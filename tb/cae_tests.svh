@@ -1874,6 +1874,153 @@ task automatic disable_between_reads();
   end
 endtask
 
+// sizes of the writes of q in the latencies recorded, in post order
+function automatic void write_sizes(int q, ref int sizes[$]);
+  int last = -1;
+  sizes.delete();
+  foreach (m.latencies[i])
+    if (m.latencies[i].q == q) begin
+      if (m.latencies[i].write_no != last) sizes.push_back(0);
+      sizes[sizes.size() - 1]++;
+      last = m.latencies[i].write_no;
+    end
+endfunction
+
+// CASES OF THE PIPELINE MODEL
+// The model's counterexamples at 16 (tests/cases/w16_*.txt of the model), with each lane's cycle at the slice
+// taken as the producer's cycle at the pins. Queues 2 and 6 are locals 0 and 1 of slice 2.
+
+// w16_no_bypass_run_behind_grant: identifier 0 leaves alone, and 1 to 3 follow in one write, 3 from the bypass.
+task automatic model_run_behind_grant();
+  int     q = 2;
+  int     sizes[$];
+  int     want[$] = '{1, 3};
+  string  what = "model case, run behind a grant";
+  longint start;
+  queue_open(q, 16, 1'b0, 0, 0, 16'd0);
+  cycles(20);
+  m.track_latency = 1'b1;
+  m.latencies.delete();
+  start = cyc + 3;
+  send(NW, q, 16'd2, OUT_ACCEPT, start);
+  send(FL, q, 16'd0, OUT_ACCEPT, start + 1);
+  send(NW, q, 16'd1, OUT_ACCEPT, start + 2);
+  send(FL, q, 16'd3, OUT_ACCEPT, start + 3);
+  issue_next[q] = 16'd4;
+  wait_posted(q, 4, 60, what);
+  write_sizes(q, sizes);
+  if (sizes != want) fail($sformatf("%s: q%0d wrote %p entries, expected %p", what, q, sizes, want));
+  m.track_latency = 1'b0;
+  queue_close(q);
+endtask
+
+// w16_bypass_limit: identifier 2 of queue 2 arrived more than six coalescing-off tag writes before the write
+// that needs it, so the write stops after identifier 1 and a second write takes 2 and 3. The spine holds three
+// writes more than the slice, so queue 6 fills both with five single writes while post_ready is low.
+task automatic model_bypass_limit();
+  int     a = 2, b = 6;
+  int     sizes[$];
+  int     want[$] = '{2, 2};
+  string  what = "model case, bypass limit";
+  queue_open(a, 16, 1'b0, 0, 0, 16'd0);
+  queue_open(b, 16, 1'b0, 0, 0, 16'd0);
+  cycles(20);
+  send(FL, a, 16'd2, OUT_ACCEPT);
+  for (int i = 0; i < 6; i++) send_next(NW, b);
+  wait_posted(b, 6, 80, what);
+  post_pct = 0;
+  for (int i = 0; i < 5; i++) begin
+    send_next(NW, b);
+    cycles(8);
+  end
+  m.track_latency = 1'b1;
+  m.latencies.delete();
+  send(FL, a, 16'd0, OUT_ACCEPT);
+  send(FL, a, 16'd1, OUT_ACCEPT);
+  send(FL, a, 16'd3, OUT_ACCEPT);
+  issue_next[a] = 16'd4;
+  cycles(20);
+  post_pct = 100;
+  wait_posted(a, 4, 100, what);
+  write_sizes(a, sizes);
+  if (sizes != want) fail($sformatf("%s: q%0d wrote %p entries, expected %p", what, a, sizes, want));
+  m.track_latency = 1'b0;
+  wait_posted(b, 11, 100, what);
+  queue_close(a);
+  queue_close(b);
+endtask
+
+// w16_long_write_queue_masked: a forced line under post_ready low is written once.
+task automatic model_queue_masked();
+  int    q = 6;
+  string what = "model case, long write's queue out of the pick";
+  queue_open(q, 16, 1'b1, 3, 255, 16'd0);
+  cycles(20);
+  post_pct = 0;
+  for (int i = 0; i < 4; i++) send_next(FL, q, cyc + 3 + i);
+  cycles(40);
+  post_pct = 100;
+  wait_for(q, 4, 1, 80, what);
+  cycles(60);
+  if (m.ring[q].writes != 1 || m.ring[q].irqs != 1)
+    fail($sformatf("%s: q%0d took %0d writes and %0d interrupts, expected one of each", what, q, m.ring[q].writes,
+                   m.ring[q].irqs));
+  queue_close(q);
+endtask
+
+// w16_slip_lane_merge: both lane heads want bank 0 as a forced line of queue 6 reads, and identifier 4 of queue 2
+// leaves later than with four banks, outside the interface's latency cases. Rings of 8, since 4 would break the
+// integration rule.
+task automatic model_slip_lane_merge();
+  int     a = 2, p = 6;
+  int     write_no;
+  string  what = "model case, slip in the lane merge";
+  longint start;
+  queue_open(a, 8, 1'b0, 0, 0, 16'd0);
+  queue_open(p, 8, 1'b1, 3, 255, 16'd0);
+  cycles(20);
+  m.track_latency = 1'b1;
+  m.latencies.delete();
+  start = cyc + 3;
+  send(NW, a, 16'd0, OUT_ACCEPT, start);
+  send(FL, p, 16'd0, OUT_ACCEPT, start + 1);
+  send(NW, a, 16'd1, OUT_ACCEPT, start + 2);
+  send(FL, p, 16'd1, OUT_ACCEPT, start + 3);
+  send(NW, p, 16'd2, OUT_ACCEPT, start + 4);
+  send(FL, p, 16'd3, OUT_ACCEPT, start + 5);
+  send(NW, a, 16'd4, OUT_ACCEPT, start + 7);
+  send(FL, a, 16'd2, OUT_ACCEPT, start + 8);
+  send(FL, a, 16'd3, OUT_ACCEPT, start + 10);
+  issue_next[a] = 16'd5;
+  issue_next[p] = 16'd4;
+  wait_posted(a, 5, 80, what);
+  wait_for(p, 4, 1, 80, what);
+  if (m.ring[p].writes != 1) fail($sformatf("%s: q%0d took %0d writes, expected 1", what, p, m.ring[p].writes));
+  $display("%s: q%0d identifier 4 posted %0d cycles after it was accepted", what, a, latency_of(a, 4, write_no));
+  m.track_latency = 1'b0;
+  queue_close(a);
+  queue_close(p);
+endtask
+
+// w16_far_edge_during_long_write: the model's form of S7, with a forced line and identifier 18 on fl_ three
+// cycles after the line's last completion, then identifier 4 on nw_.
+task automatic model_far_edge();
+  int     q = 6;
+  string  what = "model case, far edge during a forced line";
+  longint start;
+  queue_open(q, 32, 1'b1, 3, 255, 16'd0);
+  cycles(20);
+  start = cyc + 3;
+  for (int i = 0; i < 4; i++) send(i % 2, q, 16'(i), OUT_ACCEPT, start + i);
+  send(FL, q, 16'd18, OUT_HOLD, start + 6);
+  send(NW, q, 16'd4, OUT_ACCEPT, start + 7);
+  cycles(30);
+  for (int i = 5; i < 20; i++) if (i != 18) send(FL, q, 16'(i), OUT_ACCEPT);
+  issue_next[q] = 16'd20;
+  wait_posted(q, 20, 300, what);
+  queue_close(q);
+endtask
+
 task automatic window16_cases();
   int fill_sizes[$] = '{4, 4, 4, 4};
   int ring_end_sizes[$] = '{1, 1, 4, 4, 4, 2};
@@ -1884,6 +2031,11 @@ task automatic window16_cases();
   long_writes_kept_credit();
   far_edge_during_long_write();
   disable_between_reads();
+  model_run_behind_grant();
+  model_bypass_limit();
+  model_queue_masked();
+  model_slip_lane_merge();
+  model_far_edge();
   // S4 and S5, each under the directed load of the merge run
   forced_run_load(54, 2 * WINDOW_DEPTH, 0, 4, fill_sizes, load_bound(4, 4, 0),
                   "S4 forced run of 16 under coalescing-off load", "", 30, 1'b1);
