@@ -880,7 +880,8 @@ rows above.
        past 5, and every unmasked pick reaches 10 before 5. The forced queue
        waits without bound, and no deadline bound in cycles exists.
      - A masked pick leaves the urgent pointer where it is. The bound at 16
-       counts at most two masked writes for each long write.
+       counts at most three masked writes for each long write, one of them
+       picked in the cycle in which the long write leaves.
      - Specification, Deadline bound at 16; deadline assertion at 16. The
        models hold two queues and cannot show it
    * - S11

@@ -256,11 +256,11 @@ from 32 to 16.
 A force covers a run of at most 16 entries, but a write of three or four
 entries reads its tags over two cycles and the writer keeps one of its two
 places for coalescing-off writes while such a write is in flight. A
-deadline's interrupt therefore comes at most 18,523 cycles (18.5 us at
+deadline's interrupt therefore comes at most 22,317 cycles (22.3 us at
 1 GHz) after the timestamp tick that passes the deadline, under the
 conditions of section Interrupt coalescing and with an earlier force of the
-queue still posting. Without such a force it is 8,787 cycles, and for a
-lightly loaded slice ``703 + 25 W`` cycles. The derivation is in the
+queue still posting. Without such a force it is 10,668 cycles, and for a
+lightly loaded slice ``706 + 26 W`` cycles. The derivation is in the
 Fallow-CAE specification, section Window-16 derivative.
 
 One slice takes at most 2/3 of a completion a cycle when it gets all the

@@ -669,14 +669,14 @@ registers, wait states, reset behaviour and posting rules of release 1.0, at
      - 16 entries
    * - Deadline tick to the interrupt of its force
      - at most 15,091 cycles
-     - at most 18,523 cycles
+     - at most 22,317 cycles
    * - The same, where no force of the queue holds when the deadline's force
        is raised
      - at most 7,407 cycles
-     - at most 8,787 cycles
+     - at most 10,668 cycles
    * - The same, for a lightly loaded slice
      - ``672 + 21 W`` cycles
-     - ``703 + 25 W`` cycles
+     - ``706 + 26 W`` cycles
    * - Completions one slice takes when it gets all the load
      - at most 4/5 a cycle
      - at most 2/3 a cycle

@@ -1619,11 +1619,18 @@ data stage and the two places of the output buffer, and a write that leaves
 the output buffer in a cycle frees its place for a grant in that cycle.
 
 A long write is held from its grant cycle until it leaves the output buffer,
-not counting the cycle in which it leaves. While a long write is held, the
-pick takes only the urgent requests of coalescing-off queues (a masked pick),
-and the normal and forced requests of coalescing queues wait. Two long
-writes are therefore never in flight together, and the second credit is
-left to coalescing-off writes (design review S3).
+and it still counts as held in the cycle in which it leaves. While a long
+write is held, the pick takes only the urgent requests of coalescing-off
+queues (a masked pick), and the normal and forced requests of coalescing
+queues wait. Two long writes are therefore never in flight together, and the
+second credit is left to coalescing-off writes (design review S3).
+
+The hold does not look at ``post_ready``, because it is a late input and must
+reach only the grant's load, not the pick. On the routed slice of ``dd0a7d4``,
+where a leaving long write was already released, ``post_ready`` missed setup
+into the grant registers by 33.3 ps through the mask. A write of a coalescing
+queue that follows a long write is therefore picked at the earliest in the
+cycle after the long write leaves.
 
 A masked pick searches the coalescing-off requests from the urgent class's
 round-robin pointer but does not move that pointer. Only picks made with no
@@ -1814,16 +1821,17 @@ entries is read over two cycles that take both banks, so a slice that gets
 all the load alone takes at most 4 completions in 6 cycles, 2/3 of a
 completion a cycle. At 32 a four-entry read takes all four banks in one
 cycle, and the same slice takes 4 in 5, 4/5 a cycle. A long write takes five
-cycles from its pick to the output buffer, and the kept credit bars a second
-long write meanwhile, so a slice posts at most one full line every five
-cycles, 0.8 entries a cycle.
+cycles from its pick to the output buffer, and the kept credit bars the next
+long write until the cycle after the first one leaves. A slice therefore
+posts at most one full line every six cycles, 2/3 of an entry a cycle, which
+is the banks' own limit.
 
 The block's sustained rate of two completions a cycle rests on the load being
 spread over the four slices, 0.5 of a completion a cycle each (the workload
-run's 32 coalescing queues over all slices), which is below both 2/3 and
-0.8. Its 32 bytes a cycle are one line every eighth cycle per slice, against
-one every fifth. A producer that sends all its load to one slice gets at most
-2/3 of a completion a cycle from it at 16.
+run's 32 coalescing queues over all slices), which is below 2/3. Its 32 bytes
+a cycle are one line every eighth cycle per slice, against one every sixth. A
+producer that sends all its load to one slice gets at most 2/3 of a
+completion a cycle from it at 16.
 
 Deadline bound at 16
 ~~~~~~~~~~~~~~~~~~~~
@@ -1841,9 +1849,11 @@ in a row.
 
 Timer operation wait. It rests only on that fact and the aged priority after
 16 cycles, so a timer operation still waits at most 18 cycles and issues in
-the 19th. The kept credit leaves it as it is: two short writes of
-coalescing-off queues can still be granted back to back, so 18 cycles is
-still reached. The scan round stays 32 x 19 = 608 cycles.
+the 19th. The kept credit leaves it as it is. It only takes requests out of
+the pick, in the cycle in which a long write leaves as well, and never adds a
+post or a place to the credit. Two short writes of coalescing-off queues can
+still be granted back to back, so 18 cycles is still reached. The scan round
+stays 32 x 19 = 608 cycles.
 
 Merge wait. Unchanged, ``m <= 4`` for a coalescing-off write and
 ``m <= 20`` for a write of a coalescing queue.
@@ -1851,42 +1861,53 @@ Merge wait. Unchanged, ``m <= 4`` for a coalescing-off write and
 Write spacing. Take the slice's writes in the order in which they enter the
 output buffer. A short write enters it 4 cycles after its pick, a long write
 5, and 6 after a slip. In the cycle in which a write leaves, the next write
-in that order either is held already or is picked then: the leaving write
-frees a place, a long write still held was picked earlier, and the pick is
-blocked only in a slipping cycle, whose long write then enters first. So the
-next write enters within 6 cycles of the last one leaving and leaves after
-its own merge wait, ``L_(k+1) - L_k <= m_(k+1) + 5``. Each write takes at most
-25 cycles of the slice's output for a write of a coalescing queue and 9 for
+in that order is held already or is picked then. The leaving write frees a
+place, a long write still held was picked earlier, and the pick is blocked
+only in a slipping cycle, whose long write then enters first. The one
+exception is a write of a coalescing queue behind a long write, which the
+kept credit holds back until the cycle after the long write leaves. So the
+next write enters within 6 cycles of the last one leaving, or 7 in that case,
+and leaves after its own merge wait. This gives
+``L_(k+1) - L_k <= m_(k+1) + 5``, and ``m_(k+1) + 6`` where write ``k`` is
+long and write ``k + 1`` is of a coalescing queue. Each write takes at most
+26 cycles of the slice's output for a write of a coalescing queue and 9 for
 a coalescing-off write. A ring end adds 3 cycles of reload, during which one
 more write of another queue can pass, as at 32.
 
 Round robin. A forced queue requests as urgent until the grant that carries
 its interrupt. Between two of its grants each of the other 31 queues is taken
 at most once by an unmasked pick, since masked picks do not move the pointer.
-Masked picks add coalescing-off writes, at most two for each long write: one
-picked in the long write's grant cycle, which slips the second read and
-passes it, and one picked after the first has left, which then waits behind
-the long write until it leaves. A run of at most 16 entries takes at most six
-writes, ``N/4 + 2``: a run of 16 that starts at tail mod 4 = 1 takes five
-(3, three of 4, then 1), and a ring end that is not on a line end splits one
-more line (ring size 21, tail 19: 1, 1, 4, 4, 4 and 2).
+Masked picks add coalescing-off writes, at most three for each long write:
+
+- one picked in the long write's grant cycle, which slips the second read and
+  passes it,
+- one picked after the first has left, which then waits behind the long
+  write until it leaves,
+- one picked in the cycle in which the long write leaves, since the long
+  write still counts as held then.
+
+A run of at most 16 entries takes at most six writes, ``N/4 + 2``. A run of
+16 that starts at tail mod 4 = 1 takes five (3, three of 4, then 1), and a
+ring end that is not on a line end splits one more line (ring size 21,
+tail 19: 1, 1, 4, 4, 4 and 2).
 
 The worst turn of the round robin, for each write of the forced queue, has
 the other 30 queues forced with long writes and one queue with coalescing
-off, which supplies every masked pick: 31 long writes at 25 cycles, 62 masked
-writes and the coalescing-off queue's own write at 9, 1,342 cycles in all.
-With every other queue coalescing the turn is 32 x 25 = 800 cycles, and with
-more queues coalescing off it is shorter than 1,342.
+off, which supplies every masked pick. It takes 31 long writes at 26 cycles,
+93 masked writes and the coalescing-off queue's own write at 9, 1,652 cycles
+in all. With every other queue coalescing the turn is 32 x 26 = 832 cycles,
+and with more queues coalescing off it is shorter than 1,652.
 
 Take-over of a pending force. As at 32, a go needs a cycle in which the loop
 raises no force. A raise makes its queue request. If a held write has not had
 its last read, a post follows within 2 cycles. Otherwise the oldest held
-write reaches the output buffer within 2 cycles and leaves within 21, and
-where the other held write is long and the pick is masked, that one leaves
-within 20 more. A pick therefore comes within 41 cycles and its last read
-within 44, and the cycle three after a last read carries a post and no raise.
-A cycle without a raise comes within 48 cycles of any cycle, each go takes at
-most 49, and the take-over at most 2 + 32 x 49 = 1,570 cycles.
+write reaches the output buffer within 2 cycles and leaves within 21. Where
+the other held write is long and the pick is masked, that one leaves within
+20 more, and the pick comes in the cycle after it leaves. A pick therefore
+comes within 42 cycles and its last read within 45, and the cycle three after
+a last read carries a post and no raise. A cycle without a raise comes within
+49 cycles of any cycle, each go takes at most 50, and the take-over at most
+2 + 32 x 50 = 1,602 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1910,36 +1931,36 @@ most 49, and the take-over at most 2 + 32 x 49 = 1,570 cycles.
      -
    * - Writes in flight at the raise
      - 42
-     - 68
-     - Two writes at 25, and the two masked writes of the long one at 9
+     - 79
+     - Two writes at 26, and the three masked writes of the long one at 9
    * - Holding run
      - 6,720
-     - 8,052
-     - Six writes of the queue, each with a turn of 1,342
+     - 9,912
+     - Six writes of the queue, each with a turn of 1,652
    * - Take-over of the pending force
      - 898
-     - 1,570
+     - 1,602
      - Counted above
    * - Writes in flight at the take-over
      - 42
-     - 68
+     - 79
      - As at the raise
    * - Forced run
      - 6,720
-     - 8,052
-     - Six writes of the queue, each with a turn of 1,342
+     - 9,912
+     - Six writes of the queue, each with a turn of 1,652
    * - Ring ends
      - 48
-     - 92
-     - One in each run: 3 cycles of reload and one more long write (25) with
-       its two masked writes (18)
+     - 112
+     - One in each run: 3 cycles of reload and one more long write (26) with
+       its three masked writes (27)
    * - Leaving to interrupt
      - 8
      - 8
      -
    * - Bound
      - 15,091
-     - 18,523
+     - 22,317
      -
 
 Where no force of the queue holds at the raise, the holding run, the
@@ -1947,20 +1968,21 @@ take-over, its writes in flight and one ring end drop out.
 
 For a lightly loaded slice the bound in writes keeps the terms of section
 Bound in writes, with these changes at 16: the take-over's wait for a cycle
-without a raise is 48 cycles (82 in all), the writes in flight at the
-take-over take 25 cycles each (50), and grant to interrupt takes 14 cycles
+without a raise is 49 cycles (83 in all), the writes in flight at the
+take-over take 26 cycles each (52), and grant to interrupt takes 14 cycles
 (grant register, slip, second read, read data and output buffer, then the 8
 from leaving to interrupt). Each write of the slice in that time takes at most
-25 cycles, masked writes included. The fixed part is
-1 + 544 + 4 + 2 + 82 + 50 + 6 + 14 = 703 cycles.
+26 cycles, masked writes included. The fixed part is
+1 + 544 + 4 + 2 + 83 + 52 + 6 + 14 = 706 cycles.
 
 The testbench's directed load at 16 has no force holding at the raise, a
 forced run of 16 entries from tail mod 4 = 1 with no ring end (five writes,
 four of them long) and coalescing-off writes of the other 31 queues. Its bound
-is ``1 + 608 + 4 + 68 + 5 x 25 + 4 x 18 + 155 x 9 + 8 = 2,281`` cycles.
+is ``1 + 608 + 4 + 79 + 5 x 26 + 4 x 27 + 155 x 9 + 8 = 2,333`` cycles.
 
-These are the figures of the derivative. The bench built at 16 asserts them,
-as it asserts release 1.0's.
+These are the figures of the derivative, and the bench built at 16 must
+assert them as it asserts release 1.0's. At this commit its deadline terms
+still follow the kept credit as it stood before ``c05d446``.
 
 .. list-table::
    :header-rows: 1
@@ -1969,13 +1991,13 @@ as it asserts release 1.0's.
    * - Figure at 16
      - Value
    * - Deadline tick to the interrupt of its force, in cycles alone
-     - at most 18,523 cycles
+     - at most 22,317 cycles
    * - The same, where no force of the queue holds at the raise
-     - at most 8,787 cycles
+     - at most 10,668 cycles
    * - The same, in writes of the slice (``W``)
-     - at most ``703 + 25 W`` cycles, the smaller bound for ``W`` up to 712
+     - at most ``706 + 26 W`` cycles, the smaller bound for ``W`` up to 831
    * - The same, directed load of the testbench
-     - at most 2,281 cycles
+     - at most 2,333 cycles
    * - Wait of a loaded timer operation
      - at most 18 cycles
 
@@ -2000,12 +2022,41 @@ writer. What the models leave out at 16, the deadline bound and the masked
 pick's pointer among them, is in the model checking note (section Window-16
 derivative).
 
+Both models release the kept credit in the cycle in which a long write
+leaves, as the RTL did before ``c05d446``. The timer-wait model's requests are
+free in every cycle, so its runs include every run of the rule as built and
+its 18 cycles still hold. The cycle model has not been run with the rule as
+built.
+
 Planned size
 ~~~~~~~~~~~~
 
 The window logic halves and the writer gains the read sequencing, the hold
-register and the bypass. The cell figure is the plan's estimate, and the
-first synthesis at 16 will give the count.
+register and the bypass. The plan estimated about 22,500 cells a slice (about
+3,800 fewer in the window, about 1,000 more in the writer), and the
+sign-off's cell ceiling of 45,000 was set at twice that figure and stays.
+Synthesis counted more than planned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells per slice
+     - Registers
+   * - ``d0998ce``, first synthesis at 16, before the bypass
+     - 22,750
+     - 4,462
+   * - ``dd0a7d4``, with the bypass
+     - 24,652
+     - 4,996
+   * - ``c05d446``, synthesis log
+     - 25,332
+     - 4,996
+   * - ``c05d446``, the sign-off's synthesis
+     - 25,327
+     -
+
+The other figures of the derivative are still the plan's.
 
 .. list-table::
    :header-rows: 1
@@ -2013,10 +2064,6 @@ first synthesis at 16 will give the count.
    * - Figure
      - Release 1.0, synthesized
      - Window-16 derivative, planned
-   * - Cells per slice
-     - 25,062
-     - about 22,500 (about 3,800 fewer in the window, about 1,000 more in
-       the writer)
    * - Cells in the spine
      - 13,095
      - about 13,000, unchanged
