@@ -544,10 +544,12 @@ ruleset x : Input; into : Lane; ready : boolean; deadline : 0..FREE_DEADLINE;
     if data_reg.valid then held := held + 1; endif;
     assert held <= 2 "more than two writes held";
     leaving := ready & outbuf.count > 0;
+    -- A long write still counts in the cycle it leaves, because post_ready
+    -- reaches only the grant's load and not the pick.
     long_held := (grant_reg.valid & grant_reg.long) | second.valid
                  | (read_reg.valid & read_reg.long) | (data_reg.valid & data_reg.long)
-                 | (outbuf.count = 2 & outbuf.item[1].long)
-                 | (outbuf.count > 0 & outbuf.item[0].long & !leaving);
+                 | (outbuf.count > 0 & outbuf.item[0].long)
+                 | (outbuf.count = 2 & outbuf.item[1].long);
 
     -- SECOND READ OR SLIP
     slip := false;

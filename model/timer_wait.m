@@ -90,10 +90,11 @@ ruleset request : boolean; ready : boolean; hold : boolean; arrival : boolean; a
 
     -- SECOND READ
     -- A long write's second read slips once for a coalescing-off read or lane
-    -- head, and the pick of the slipping cycle is blocked.
+    -- head, and the pick of the slipping cycle is blocked. A long write still
+    -- counts toward the kept credit in the cycle it leaves the output buffer.
     slip := second_pending & (!slipped | !SLIP_ONCE) & ((grant_valid & grant_off) | want);
     long_held := (grant_valid & grant_long) | second_pending | (read_valid & read_long)
-                 | (data_valid & data_long) | (main_valid & main_long & !ready)
+                 | (data_valid & data_long) | (main_valid & main_long)
                  | (skid_valid & skid_long);
     grant_load := request & !hold & room & !slip & !(long_held & kind != 0);
 
