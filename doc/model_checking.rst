@@ -457,9 +457,11 @@ bypass, the read and data stages and the two-entry output buffer with
 ``post_ready`` from the outside. The writer grants while it holds fewer than
 two writes or a write leaves, keeps the second credit for coalescing-off
 writes while a long write is held, and makes masked picks without moving the
-round-robin pointer. The grant output comes at a write's last read, and the
-head moves then. Queue 0 has coalescing off, and queue 1 coalesces with a
-threshold of 3, so its fourth arrival raises a force. The host gives out
+round-robin pointer. A long write counts as held up to and including the
+cycle in which it leaves the output buffer, as in the RTL since ``c05d446``.
+The grant output comes at a write's last read, and the head moves then.
+Queue 0 has coalescing off, and queue 1 coalesces with a threshold of 3, so
+its fourth arrival raises a force. The host gives out
 commands and checks every write and interrupt as in the cycle model at 32.
 
 With ``TWO_BANKS`` false the same model has release 1.0's writer (four banks,
@@ -514,19 +516,24 @@ Timer wait at 16
 With ``LONG_WRITES`` the free-input model gives each request a kind (short of
 a coalescing-off queue, short of a coalescing queue, long) and adds
 ``second_pending``, the slip with a free lane-head want, the blocked pick of a
-slipping cycle, the kept credit and the post at the last read. Its bound stays
+slipping cycle, the kept credit (held also in the cycle in which a long write
+leaves) and the post at the last read. Its bound stays
 ``K + 2``, since a post comes only at a write's last read and three in a row
 would need three writes held.
 
 Runs at 16
 ~~~~~~~~~~
 
-``make model`` of commit ``5aa7c7b`` on this machine, two threads, Rumur
-2025.02.02, gave every result as expected. The runs of releases 1.0 and 1.2
-gave the state counts of section Runs, those that stop at an error within a
-few percent, as noted there. The whole command took 24 min 36 s, and no
-run took more than 178 s. The depth-16 runs use a window of 4, a ring of 4,
-a bypass of 5, two lanes and ``K = 2`` unless the table says otherwise.
+We ran the depth-16 runs of ``make model`` again on the models of commit
+``5333fbd``, which hold the kept credit as built in ``c05d446``, on this
+machine with two threads and Rumur 2025.02.02. They took 19 min 7 s in all.
+Every result but one was as expected. ``pipeline16_latency`` gave no answer
+within the limit of 300 s, having seen more than 5.6 million states, against
+1,198,470 states in 58 s with the earlier rule. It is kept in ``run.sh`` and
+is a listed miss. The runs of releases 1.0 and 1.2 were not run again, and
+their figures are those of section Runs. The depth-16 runs use a window of 4,
+a ring of 4, a bypass of 5, two lanes and ``K = 2`` unless the table says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -539,91 +546,98 @@ a bypass of 5, two lanes and ``K = 2`` unless the table says otherwise.
    * - ``pipeline16_spec``
      - free ``post_ready``, queue 0 within 3 of its head, with progress
      - pass
-     - 1,014,034
-     - 133 s
+     - 1,094,614
+     - 146 s
    * - ``pipeline16_ring``
      - as ``pipeline16_spec``, ring of 6, no progress
      - pass
-     - 3,339,272
-     - 153 s
+     - 3,464,148
+     - 167 s
    * - ``pipeline16_latency``
      - ``post_ready`` high, queue 0 within 4, bound 12
-     - pass
-     - 1,198,470
-     - 58 s
+     - pass, no answer (miss)
+     - more than 5.6 million
+     - no answer in 300 s
    * - ``pipeline16_latency_low``
      - as ``pipeline16_latency``, bound 11
      - latency bound violated
-     - 993,774
-     - 45 s
+     - 1,326,805
+     - 59 s
    * - ``pipeline16_latency_banks4``
      - as ``pipeline16_latency``, four banks, bound 11
      - pass
      - 903,354
-     - 42 s
+     - 43 s
    * - ``pipeline16_latency_banks4_low``
      - as ``pipeline16_latency_banks4``, bound 10
      - latency bound violated
-     - 777,817
-     - 34 s
+     - 747,673
+     - 35 s
    * - ``pipeline16_bypass_limit``
      - as ``pipeline16_latency``, bypass of 4
      - closing completion left out
-     - 978,853
-     - 41 s
+     - 1,460,276
+     - 67 s
    * - ``pipeline16_no_bypass``
      - as ``pipeline16_latency``, coalescing-off writes capped at 2
      - closing completion left out
-     - 21,739
+     - 21,486
      - 1 s
    * - ``pipeline16_slips``
      - as ``pipeline16_spec``, slips without limit
      - more than one slip
-     - 3,131
-     - 1 s
+     - 7,182
+     - 0 s
    * - ``pipeline16_no_queue_mask``
      - no kept credit and no queue mask, no progress
      - two long writes in flight
-     - 958
+     - 1,676
      - 0 s
    * - ``pipeline16_far_edge``
      - queue 1 up to 6 past its head (beyond the integration rule), queue 0
        within 2, no progress
      - pass
-     - 1,706,918
-     - 103 s
+     - 1,786,112
+     - 112 s
    * - ``pipeline16_head_at_first_read``
      - as ``pipeline16_far_edge``, head moves at the first read
      - slot already holds a completion
-     - 2,479
+     - 2,403
      - 0 s
    * - ``pipeline16_timer``
      - timer slot, one lane, queue 0 within 2, no progress
      - pass
-     - 798,020
-     - 79 s
+     - 837,515
+     - 88 s
    * - ``pipeline16_timer_bound_low``
      - as ``pipeline16_timer``, bound ``K + 1``
      - wait bound violated
-     - 10,400
+     - 7,191
      - 1 s
    * - ``timer_wait16``
      - ``K = 16``, free inputs, depth-16 writer
      - pass
      - 3,322
-     - 0 s
+     - 1 s
    * - ``timer_wait16_bound_low``
      - as ``timer_wait16``, bound 17
      - wait bound violated
-     - 3,298
-     - 0 s
+     - 3,107
+     - 1 s
 
-The latency runs give a worst wait of 12 cycles from the lane register to the
-output buffer at 16 and 11 with four banks, at the same inputs and sizes. The
-timer wait reaches its bound (``K + 2``) at 16 in both models. A run of
-``pipeline16_latency`` without the kept credit, outside ``run.sh``, also
-passed at 12 cycles (760,878 states, 34 s), since with one coalescing queue
-two long writes cannot meet.
+With the earlier rule the latency runs gave a worst wait of 12 cycles from
+the lane register to the output buffer at 16 and 11 with four banks, at the
+same inputs and sizes. With the rule as built ``pipeline16_latency_low``
+still fails, so the worst wait is at least 12 cycles, but the bound of 12 is
+unchecked at queue 0's span of 4. The same run with queue 0 within 3 of its
+head, outside ``run.sh``, passed at 12 cycles (1,144,230 states, 53 s). The
+four-bank runs do not model the kept credit and are unchanged. The timer wait
+reaches its bound (``K + 2``) at 16 in both models, and ``timer_wait16`` has
+the same 3,322 states under both rules. Every variant of a rule still fails
+with its own message. Before ``5333fbd`` a run of ``pipeline16_latency``
+without the kept credit, outside ``run.sh``, also passed at 12 cycles
+(760,878 states, 34 s), since with one coalescing queue two long writes
+cannot meet. The change does not touch that run.
 
 Counterexamples at 16
 ~~~~~~~~~~~~~~~~~~~~~

@@ -2022,11 +2022,12 @@ writer. What the models leave out at 16, the deadline bound and the masked
 pick's pointer among them, is in the model checking note (section Window-16
 derivative).
 
-Both models release the kept credit in the cycle in which a long write
-leaves, as the RTL did before ``c05d446``. The timer-wait model's requests are
-free in every cycle, so its runs include every run of the rule as built and
-its 18 cycles still hold. The cycle model has not been run with the rule as
-built.
+Both models hold the kept credit as built, through the cycle in which a long
+write leaves (models of ``5333fbd``). On them the timer wait, order, the
+single slip, the bypass and progress hold, and each rule's variant still
+fails. The latency run at a span of 4 gave no answer within its five
+minutes. The run at bound 11 still fails, and with queue 0 within 3 of its
+head the bound of 12 passes, so 12 cycles is checked only at that span.
 
 Planned size
 ~~~~~~~~~~~~
