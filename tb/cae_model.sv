@@ -29,23 +29,23 @@ package cae_model_pkg;
 
   // Deadline force bound (specification, Deadline bound, and Deadline bound at 16), in cycles with both readies
   // high. With two tag banks a long write enters the output buffer a cycle later, or two after a slip, and
-  // each long write can let two masked coalescing-off writes through, so the write terms grow.
+  // each long write can let three masked coalescing-off writes through, so the write terms grow.
   localparam bit TWO_BANKS          = TAG_BANKS == 2;
   localparam int DEADLINE_ARRIVAL   = 80;     // completion at the pins to the count's first update
-  localparam int DEADLINE_TO_IRQ    = TWO_BANKS ? 703 : 672;    // tick that passes the deadline to the interrupt
-  localparam int DEADLINE_PER_WRITE = TWO_BANKS ? 25 : 21;      // added for each write of the slice
+  localparam int DEADLINE_TO_IRQ    = TWO_BANKS ? 706 : 672;    // tick that passes the deadline to the interrupt
+  localparam int DEADLINE_PER_WRITE = TWO_BANKS ? 26 : 21;      // added for each write of the slice
 
   // Terms of the bound in cycles alone. A run of a full window from tail mod 4 = 1
   // takes RUN_WRITES writes, and a ring end inside a line adds one.
   localparam int RUN_WRITES       = WINDOW_DEPTH / 4 + 1;
   localparam int RUN_WRITES_MAX   = RUN_WRITES + 1;
   localparam int WRITE_URGENT     = TWO_BANKS ? 9 : 5;      // slice output cycles of a coalescing-off write
-  localparam int WRITE_COALESCING = TWO_BANKS ? 25 : 21;    // and of a write of a coalescing queue
-  localparam int MASKED_WRITES    = TWO_BANKS ? 2 : 0;      // coalescing-off writes that a long write lets pass
+  localparam int WRITE_COALESCING = TWO_BANKS ? 26 : 21;    // and of a write of a coalescing queue
+  localparam int MASKED_WRITES    = TWO_BANKS ? 3 : 0;      // coalescing-off writes that a long write lets pass
   localparam int MASKED_CYCLES    = MASKED_WRITES * WRITE_URGENT;
   localparam int IN_FLIGHT        = 2 * WRITE_COALESCING + MASKED_CYCLES;
   localparam int SCAN_ROUND       = LOCAL_QUEUES * 19;
-  localparam int TAKE_OVER        = 2 + LOCAL_QUEUES * (TWO_BANKS ? 49 : 28);
+  localparam int TAKE_OVER        = 2 + LOCAL_QUEUES * (TWO_BANKS ? 50 : 28);
   localparam int RAISE_CYCLES     = 1 + SCAN_ROUND + 4 + IN_FLIGHT;
   // one turn of the round robin for each write of the forced queue
   localparam int TURN             = TWO_BANKS ? (LOCAL_QUEUES - 1) * WRITE_COALESCING +
