@@ -373,3 +373,47 @@ standard-cell area with the SRAMs.
      - 0
      - slice 21,855.5 um2, top 108,428.5 um2
      - release.rst
+   * - window16-outline-A
+     - cae_slice, window 16
+     - c05d446
+     - global route of outline A (66.528 x 168.480 um, release 1.0's width), taken at both levels
+     - +53.0 (placed)
+     - 0
+     - not read
+     - 36 tracks over the adjusted capacity, none short
+     - not routed
+     - 52.08% at the floorplan
+     - window16-outline.rst
+   * - window16-outline-B
+     - cae_slice, window 16
+     - c05d446
+     - global route of outline B (53.568 x 211.680 um, release 1.0's height)
+     - +60.7 (placed)
+     - 0
+     - not read
+     - 9 tracks over the adjusted capacity, none short
+     - not routed
+     - 52% at the floorplan
+     - window16-outline.rst
+   * - window16-top-A
+     - cae_top, window 16
+     - c05d446
+     - global route of the top of outline A (177.552 x 345.600 um), H-tree, repeaters, IR
+     - +36.6 (global route)
+     - 0
+     - +11.3 (FF)
+     - 4,053 tracks over the adjusted capacity, none short
+     - not routed
+     - 61,362 um2 die
+     - window16-top.rst
+   * - window16-first-pass
+     - both levels, window 16
+     - c05d446
+     - first full pass, ``WINDOW_DEPTH=16 make signoff`` on a clean clone of 3b2cfa9: both sign-offs fail only on record rows (top also levels), every own check passes
+     - slice +31.2, top +41.4, flat +23.7
+     - 0
+     - slice +9.0, top +9.0, flat +9.2 (FF)
+     - 0
+     - 0
+     - slice 53.54% placed utilization
+     - window16-first-pass.rst

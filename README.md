@@ -7,7 +7,80 @@ to the host's 128 completion queues as 64-byte writes on one 512-bit
 interface, with coalesced interrupts behind them. It is built in ASAP7 at
 1.0 GHz as a hardened slice (`cae_slice`, seven SRAMs), placed four times
 around a spine (`cae_top`). Release 1.2 is a derivative with a 64-deep
-window, eleven SRAMs a slice.
+window, eleven SRAMs a slice; a window-16 derivative (release 1.3, two tag
+SRAMs and five SRAMs a slice) has had its first full pass.
+
+## Release 1.3 in progress: the window-16 derivative
+
+![Routed top of the window-16 derivative, outline A](runs/img/cae_top_window16_route.png)
+
+`make WINDOW_DEPTH=16 ...` builds a derivative with a reorder window of 16:
+two tag banks (bank = identifier mod 2), five SRAMs a slice and 20 in all,
+at 1.0 GHz, in `build/cae_slice_window16` and `build/cae_top_window16`
+against `signoff/cae_slice_window16.toml` and `signoff/cae_top_window16.toml`.
+The ring writer reads a write of three or four entries of a coalescing queue
+over two cycles, with a hold register, the head advancing only at the last
+read, a single slip of the second read for coalescing-off traffic and a kept
+credit for coalescing-off writes, and gives coalescing-off writes their
+entries beyond the second from a bypass of the six latest coalescing-off tag
+writes (specification, Window-16 derivative). The synthesized depth-32 and
+depth-64 netlists are bit-equal to releases 1.0 and 1.2. Outline A (release
+1.0's slice width, a shorter slice) was taken over outline B at both levels
+(runs/window16-outline.rst, runs/window16-top.rst).
+
+The first full pass, `WINDOW_DEPTH=16 make signoff` on a clean clone of
+3b2cfa9 (RTL of c05d446), routed both levels with no marker and passed every
+check of both sign-offs except the record rows that a first pass cannot have
+(and the top's levels check through the slice's record row), all listed in
+`signoff/pending`; every own check passed (runs/window16-first-pass.rst).
+This is not signed off.
+
+| Target | Limit | Measured (first pass) |
+| --- | --- | --- |
+| Slice setup and hold | >= 0 | +31.2 ps (SS), +9.0 ps (FF) |
+| Top setup and hold | >= 0 | +41.4 ps (SS), +9.0 ps (FF) |
+| Flat timing, every class and mode | >= 0 | +23.7 ps setup (output ports), +9.2 ps hold |
+| Clock insertion, skew, taps | 595, 100, 20 ps | 415.2, 37.3, 0.5 ps |
+| Idle against full-load power | at most 15% | 3.20% |
+| Static IR, slice and top (estimates) | 0.5% and 2.5% | 0.291% and 1.092% |
+| Hold buffers, SLVT | 10% of area, 32% of cells | 2.11% and 3.03%, 3.75% and 6.53% |
+| Slice utilization | 52% | 53.54% placed |
+| Die, slice and top | (goals join after this pass) | 66.528 x 168.480 um, 177.552 x 345.600 um |
+| Cells | plan about 22,500 a slice | 25,327 synthesized |
+| Rate and latency | 2000, 32000 per kcycle, 13 cycles | 2000, 32000, 13 |
+| Coverage, mutants (slice, top) | 90%; 26 of 30, 14 of 20 | 100%/100%, 100%/99.3%; 28 and 19, 26 and 17 |
+| Deadline to interrupt at 16 | 22,317 cycles (specification, Deadline bound at 16) | directed load 675 cycles against 2,333 |
+| Timer wait | 18 cycles | 12 longest in the probe runs |
+| Checksums of releases 1.0, 1.1 and 1.2 | equal | 12 of 12 each (rebuilds of 92a0d69, c05d446, c05d446) |
+
+Closed at 16: the depth through every tool, the specification's window-16
+section with its latency, rate and deadline derivations, the interface and
+integration notes at 16, review rows S1 to S12, the cycle model at 16 and
+the timer-wait model at 16, the RTL at 16, the bench at 16 with the directed
+phases S1 to S8 and the model's cases, both outlines tried and A taken, the
+top's H-tree, balance, repeaters, straps, bump sites and IR, the first full
+pass with every own check, and CI's lock, design and bench checks of both
+window-16 configurations.
+
+Open at 16:
+
+- The sign-off record rows (and through them the top's levels check) wait
+  for closure; the slice's hold of +9.0 ps and the flat hold of +9.2 ps are
+  under the 10 ps that the slice keeps for the top.
+- The outline goals, the hand-off views and the release run are not done.
+- The bench asserted the deadline figures before c05d446 in the first pass
+  (18,523 cycles); the bench of 782b76a asserts 22,317.
+- The model's latency run at 16 (`pipeline16_latency`) gives no answer
+  within five minutes since the kept credit as built; its 12-cycle result
+  stands only at the span of 3 around the head (doc/model_checking.rst).
+- The bypass misses an entry that arrived out of order more than six
+  coalescing-off tag writes earlier; such a write stops short and the rest
+  of the run goes in the next write, which the interface at 16 excludes
+  from the 13-cycle bound.
+- Top mutant survivors 21 and 95 lie in the kept credit and have no better
+  test yet; the other survivors are those of release 1.0.
+- The ring writer's pick path from the lane heads through the slip had
+  about 9 ps of margin in synthesis's estimate.
 
 ## Release 1.2: the window-64 derivative
 
@@ -88,9 +161,8 @@ absolute `BUILD` without a trailing slash.
 
 Open in release 1.2 (none is a sign-off item, and the pending list is empty):
 
-- Depth 16, which the requirements accept, is not implemented: the ring
-  writer reads the four entries of a write from four banks in one cycle,
-  and 16 gives only two (specification, section on the window depth).
+- Depth 16 was not implemented in release 1.2; it is the window-16
+  derivative of release 1.3 (above).
 - The slice's own constraints load each output with 10 fF, less than the
   top's repeaters and repair buffers; the port buffers now stand beside their
   pins, which removed the slew misses this caused, not the mismatch.
@@ -356,7 +428,7 @@ slice's flow through placement with the equivalence of the placed slice
 netlist with the RTL and the floorplan check, and the early sign-off of the
 placed slice and of the synthesized top, and the probe build of the bench
 (`make bench-probes`), and the lock, design and bench checks of the 1.1 GHz
-grade's top and of both window-64 configurations. It ends with one line of passed and failed steps, in about 10
+grade's top and of both window-64 and both window-16 configurations. It ends with one line of passed and failed steps, in about 10
 minutes on 15 cores.
 
     make signoff
