@@ -55,6 +55,7 @@ package cae_model_pkg;
   localparam int RING_ENDS        = 2 * (3 + WRITE_COALESCING + MASKED_CYCLES);
   localparam int LEAVE_TO_IRQ     = 8;
   localparam int LONG_WRITE_LATE  = TWO_BANKS ? 2 : 0;      // a long write posts up to two cycles later
+  localparam int LONG_WRITE_GAP   = 5;      // cycles between two long writes of a slice with two tag banks
 
   // the bound at the worst load, a force holding at the raise
   localparam int DEADLINE_CYCLES  = RAISE_CYCLES + FORCED_RUN + TAKE_OVER + IN_FLIGHT + FORCED_RUN +
@@ -230,6 +231,9 @@ package cae_model_pkg;
 
     // writes of each slice, and interrupts of its coalescing queues for the empty markers
     int        slice_writes[SLICES];
+    longint    long_cycle[SLICES];     // last write of three or four entries of a coalescing queue
+    longint    last_stall;             // last cycle with post_ready or irq_ready low
+    longint    last_eff;
     int        deadline_to_irq;
     int        deadline_per_write;
     int        deadline_limit;
@@ -326,7 +330,12 @@ package cae_model_pkg;
         vector_known[q] = 0;
         coalesce_known[q] = 0;
       end
-      for (int k = 0; k < SLICES; k++) slice_writes[k] = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        slice_writes[k] = 0;
+        long_cycle[k] = -1;
+      end
+      last_stall = 0;
+      last_eff = 0;
       retired.delete();
       vector_owner.delete();
       irq_expect.delete();
@@ -341,6 +350,8 @@ package cae_model_pkg;
     endfunction
 
     function void clock_cycle();
+      if (eff == last_eff) last_stall = now;
+      last_eff = eff;
       if (!ts_running) return;
       if (ts_prescale >= tick) begin
         ts_prescale = 0;
@@ -530,6 +541,16 @@ package cae_model_pkg;
       slice_writes[r.q % SLICES]++;
       r.last_post_eff = eff;
       r.last_post_cycle = now;
+      // With two tag banks a slice holds one long write at a time, so its long writes reach post_ at least
+      // LONG_WRITE_GAP cycles apart (specification, Rates at 16). Writes that waited in the spine for a ready can
+      // leave closer, so the check needs both readies high from 10 cycles before the first.
+      if (TWO_BANKS && r.coalesce && count >= 3) begin
+        int k = r.q % SLICES;
+        if (long_cycle[k] >= 0 && now - long_cycle[k] < LONG_WRITE_GAP && last_stall < long_cycle[k] - 10)
+          fail($sformatf("q%0d write of %0d entries %0d cycles after the last long write of slice %0d, at least %0d apart",
+                         r.q, count, now - long_cycle[k], k, LONG_WRITE_GAP));
+        long_cycle[k] = now;
+      end
       r.stuck_reported = 0;
       posted_entries += count;
       posted_writes++;

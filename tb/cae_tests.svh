@@ -2021,6 +2021,57 @@ task automatic model_far_edge();
   queue_close(q);
 endtask
 
+// Every queue of every slice forced with a run of five from tail slot 0, which posts in a long write of 4 and a
+// write of 1, so that the force's remaining length must count down by the first write for the second to carry the
+// interrupt. post_ready stays low until every force is raised, with coalescing-off writes of two blocker queues a
+// slice holding the writer, so no line leaves as a full line first. Three rounds, so that the blockers of one are
+// forced in another.
+task automatic forced_runs_every_queue();
+  for (int round = 0; round < 3; round++) begin
+    int    targets[$];
+    int    blockers[$];
+    int    waited = 0;
+    bit    done = 1'b0;
+    string what = $sformatf("forced run over two writes, round %0d", round);
+    for (int q = 0; q < QUEUES; q++) begin
+      int local_queue = q / SLICES;
+      bit target = (round == 0) ? local_queue < 15 : (round == 1) ? local_queue >= 15 && local_queue < 30 :
+                   local_queue >= 30;
+      bit blocker = (round == 2) ? local_queue < 2 : local_queue >= 30;
+      if (target) begin
+        queue_open(q, 16, 1'b1, 4, 255, 16'(rnd()));
+        targets.push_back(q);
+      end else if (blocker) begin
+        queue_open(q, 16, 1'b0, 0, 0, 16'(rnd()));
+        blockers.push_back(q);
+      end
+    end
+    post_pct = 0;
+    foreach (blockers[i]) for (int n = 0; n < 2; n++) send_next(n, blockers[i]);
+    while (!producers_empty()) @(negedge clk);
+    cycles(20);
+    foreach (targets[i]) for (int n = 0; n < 5; n++) send_next((i + n) % 2, targets[i]);
+    while (!producers_empty()) @(negedge clk);
+    cycles(100);
+    post_pct = 100;
+    while (!done && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+      done = 1'b1;
+      foreach (targets[i]) if (m.ring[targets[i]].posted < 5 || m.ring[targets[i]].irqs < 1) done = 1'b0;
+    end
+    foreach (targets[i]) begin
+      expect_posted(targets[i], 5, what);
+      expect_irqs(targets[i], 1, what);
+      if (m.ring[targets[i]].writes != 2)
+        fail($sformatf("%s: q%0d took %0d writes, expected 2", what, targets[i], m.ring[targets[i]].writes));
+    end
+    settle(400, 1'b0, what);
+    foreach (targets[i]) queue_close(targets[i]);
+    foreach (blockers[i]) queue_close(blockers[i]);
+  end
+endtask
+
 task automatic window16_cases();
   int fill_sizes[$] = '{4, 4, 4, 4};
   int ring_end_sizes[$] = '{1, 1, 4, 4, 4, 2};
@@ -2036,6 +2087,7 @@ task automatic window16_cases();
   model_queue_masked();
   model_slip_lane_merge();
   model_far_edge();
+  forced_runs_every_queue();
   // S4 and S5, each under the directed load of the merge run
   forced_run_load(54, 2 * WINDOW_DEPTH, 0, 4, fill_sizes, load_bound(4, 4, 0),
                   "S4 forced run of 16 under coalescing-off load", "", 30, 1'b1);
