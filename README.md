@@ -77,8 +77,10 @@ Open at 16:
   coalescing-off tag writes earlier; such a write stops short and the rest
   of the run goes in the next write, which the interface at 16 excludes
   from the 13-cycle bound.
-- Top mutant survivors 21 and 95 lie in the kept credit and have no better
-  test yet; the other survivors are those of release 1.0.
+- The first pass left top mutant survivors 3, 13, 20, 21, 94, 95 and 104.
+  The bench of eecc282 kills 3, 21 and 104 (each seen to fail it); the
+  sign-off's mutant check has not run again on it. 95 only holds the kept
+  credit longer and changes no posted entry; the others are release 1.0's.
 - The ring writer's pick path from the lane heads through the slip had
   about 9 ps of margin in synthesis's estimate.
 
