@@ -60,8 +60,8 @@ These checks are always on, from the first cycle after reset onwards:
 - every entry of a coalescing queue is also covered within both deadline
   bounds of the specification (section Deadline bound), counted from the
   latest tick that can pass its deadline: 15,091 cycles (25,843 at a
-  window of 64), the bound in cycles alone, and 672 cycles plus 21 for
-  each write of its slice since
+  window of 64, 22,317 at 16), the bound in cycles alone, and 672 cycles
+  plus 21 for each write of its slice (706 plus 26 at 16) since
   the completion that started the count. The latest tick is taken as
   ``(TIME + 1) (TICK + 1) + 80`` cycles after that completion. Interrupts
   of the slice's coalescing queues count as writes. Each interrupt must
@@ -107,8 +107,10 @@ The bounds used by the checks are:
      - 13 cycles
      - interface document, Latency
    * - Coalescing write behind coalescing-off load
-     - 41 cycles
-     - 13 plus the 16-cycle ageing of the merge, plus 12 for the queue ahead
+     - 41 cycles (43 at 16)
+     - 13 plus the 16-cycle ageing of the merge, plus 12 for the queue ahead.
+       At 16 a long write enters the output buffer one cycle later, two
+       after a slip (specification, Write spacing at 16)
    * - Deadline force after the first completion
      - ``TIME - 1`` to ``TIME + 1`` ticks plus 84 cycles
      - ``TIME`` ticks, the scan and the posting pipeline
@@ -116,19 +118,19 @@ The bounds used by the checks are:
      - deadline plus 664 cycles
      - ``(TIME + 1) (TICK + 1)`` plus 64 cycles of scan and 600 of posting
    * - Deadline tick to the interrupt of its force, in cycles alone
-     - 15,091 cycles (25,843 at 64)
+     - 15,091 cycles (25,843 at 64, 22,317 at 16)
      - specification, Deadline bound
    * - Deadline tick to the interrupt of its force, in writes
-     - 672 cycles plus 21 for each write of the slice
+     - 672 cycles plus 21 for each write of the slice (706 plus 26 at 16)
      - specification, Deadline bound
    * - Deadline tick to the interrupt, directed worst load of the merge run
-     - 2,247 cycles (3,655 at 64)
+     - 2,247 cycles (3,655 at 64, 2,333 at 16)
      - specification, Deadline bound
    * - Wait of a loaded timer operation (probe build only)
      - 18 cycles
      - specification, Deadline bound
    * - Contiguous completion to its write
-     - 4000 cycles (8000 at 64)
+     - 4000 cycles (8000 at 64, 2000 at 16)
      - backlog of a full window per queue over all queues, 125 cycles an entry
    * - Drop to its counter
      - 64 cycles
@@ -255,6 +257,12 @@ it stands.
        deleted and re-created
      -
      - pass, as do seeds 4 to 13
+   * - ``test=window16``
+     - directed cases of the two-bank writer, at a window of 16 only (see
+       Runs at 16). The merge run ends with them at 16, and this name runs
+       them alone
+     - S1 to S5, S7, S8
+     - pass at 16
 
 Directed worst load
 -------------------
@@ -352,67 +360,80 @@ The bench is built for one window depth, ``WINDOW_DEPTH`` of
 ``cae_model_pkg``. It takes the define ``CAE_WINDOW_DEPTH``, and 32 where
 the define is missing, as ``cae_slice`` does. ``WINDOW_DEPTH=64`` on the
 make command line and the derivative's sign-off configurations define it as
-64 for the RTL and the bench alike. Every figure of the model and the tests
+64 for the RTL and the bench alike, and ``WINDOW_DEPTH=16`` as 16. Every figure of the model and the tests
 that depends on the depth ``W`` follows from it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 14 14 34
+   :widths: 34 12 12 12 30
 
    * - Figure
      - 32
      - 64
+     - 16
      - Rule
    * - Distance past the head that holds a lane
      - 32
      - 64
+     - 16
      - ``W``
    * - Commands of a queue outstanding
      - ``min(32, N - 1)``
      - ``min(64, N - 1)``
+     - ``min(16, N - 1)``
      - integration rule
    * - Tag banks
      - 4
      - 8
+     - 2
      - ``W / 8``, also for the bank-0 identifiers of the full operation
        buffer case
    * - Rings of the full-window cases
      - 64
      - 128
+     - 32
      - two windows (latency queues, queue 5 of the reorder run, queue 50 of
        the directed load)
    * - Backlog bound
      - 4,000
      - 8,000
+     - 2,000
      - 125 cycles for each entry of the window
    * - Writes of the directed forced run
      - 9
      - 17
+     - 5
      - ``W / 4 + 1``
    * - ``TIME`` of the directed load
      - 30
      - 60
+     - 15
      - scaled with the window, so that it is full before the earliest tick
    * - Deadline bound in cycles alone
      - 15,091
      - 25,843
-     - specification, Deadline bound at 64
+     - 22,317
+     - specification, Deadline bound at 64 and at 16
    * - Deadline bound of the directed load
      - 2,247
      - 3,655
-     - specification, Deadline bound at 64
+     - 2,333
+     - specification, Deadline bound at 64 and at 16
    * - Bound in writes
      - 672 + 21 W
      - 672 + 21 W
-     - no term depends on the depth
+     - 706 + 26 W
+     - no term depends on the depth, but the two-bank writer changes two
    * - Wait of a loaded timer operation (probe build)
+     - 18
      - 18
      - 18
      - age rule and writer credit, not the run length
 
 The model builds both bounds in cycles from the terms of the specification,
 with the writes of a run taken from the depth, rather than holding the
-totals.
+totals. With two tag banks the terms of a write change as well (section
+Model at 16).
 
 Depth check
 ~~~~~~~~~~~
@@ -458,6 +479,19 @@ bench, run with ``+test=workload``:
        so its slices are not 32 deep``
    * - Bench at 32 with the 32-deep slice, at 64 with the 64-deep one
      - pass
+   * - Bench at 16, slice synthesized at 32 (release 1.0)
+     - ``ERROR at 0: the design has 16 tag SRAMs, a window of 16 needs 8,
+       so its slices are not 16 deep``, then ``BENCH FAIL`` and ``FATAL:
+       tb/cae_tb.sv:151: window depth of the design differs from the
+       bench's``
+   * - Bench at 32, slice synthesized at 16 (RTL ``c05d446``)
+     - ``ERROR at 0: the design has 8 tag SRAMs, a window of 32 needs 16,
+       so its slices are not 32 deep``, then ``BENCH FAIL`` and the
+       ``$fatal``
+   * - Bench at 16 with the 16-deep slice
+     - pass, the twelve runs and ``test=window16`` (bench of ``4cd035f``)
+
+The builds at 16 ran in the simulator only.
 
 Runs at 64
 ~~~~~~~~~~
@@ -590,6 +624,423 @@ each lowered bound failed one run of the probe build:
      - random seed 3
      - ``q95 entry id 29230: no interrupt 568 cycles after its latest
        deadline tick (bound in cycles 567)``
+
+Runs at 16
+~~~~~~~~~~
+
+At a window of 16 the slice has two tag banks, and the writer reads a write
+of three or four entries of a coalescing queue over two cycles
+(specification, Window-16 derivative). The twelve runs keep their names,
+seeds and plusargs. At 16 the merge run ends with the directed cases of the
+two-bank writer, since the sign-off bench allows no more than twelve runs
+(its design check failed with ``test=window16`` as a thirteenth:
+``bench/runs: 13 runs (at most 12)``). ``+test=window16`` runs them
+alone. At 32 and 64 every run prints the same lines as before (see
+Comparison at 32 and 64 below).
+
+Model at 16
+^^^^^^^^^^^
+
+The model takes the terms of the deadline bound from the specification's
+Deadline bound at 16 and builds the totals from them, as at 32:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 12 24
+
+   * - Term
+     - 32 and 64
+     - 16
+     - Reason at 16
+   * - Slice output cycles of a write of a coalescing queue
+     - 21
+     - 26
+     - a long write enters the output buffer 5 cycles after its pick, 6
+       after a slip, and holds its credit in the cycle it leaves
+   * - The same, coalescing-off write
+     - 5
+     - 9
+     - as above
+   * - Masked coalescing-off writes that a long write lets pass
+     - 0
+     - 3
+     - kept credit
+   * - Writes in flight at the raise and at the take-over
+     - 42
+     - 79
+     - two writes at 26 and three masked writes at 9
+   * - One go of the take-over
+     - 28
+     - 50
+     - a cycle without a raise within 49 cycles
+   * - One turn of the round robin
+     - 672
+     - 1,652
+     - 31 long writes at 26, 94 writes at 9
+   * - One ring end
+     - 24
+     - 56
+     - reload, one long write and its three masked writes
+   * - Fixed part of the bound in writes, and each write
+     - 672, 21
+     - 706, 26
+     -
+   * - Bound in cycles alone
+     - 15,091 (25,843 at 64)
+     - 22,317
+     -
+   * - Directed load (run of 16 from tail slot 1, five writes, four long)
+     - 2,247 (3,655 at 64)
+     - 2,333
+     -
+
+The totals come out at the specification's figures at all three depths.
+The timer wait stays 18 cycles.
+
+The model matches each write against the next write of its own ring and
+never against the writes of other queues, so writes of different queues may
+pass each other in the slice at any depth. Interrupts of coalescing-off
+writes are still expected in the order of their writes at ``post_``, because
+the spine pushes an interrupt when its write leaves the merge. Each
+interrupt of a coalescing queue must still come after the writes whose
+entries it covers, or those entries fail the coverage check. The empty
+marker of the coalesce run is granted after the write of queue 7 has
+entered the output buffer, which no write passes, so its check of order
+stays as it is. A coalescing-off write may carry fewer entries than the run
+(an entry that is neither in the banks' pair nor in the bypass). The model
+accepts any write that starts at the tail and stays in its line, and the
+latency checks still bound the completion that closes the run. A long write
+may post up to two cycles later than a short one, so the merge run's bound
+for a coalescing write behind coalescing-off load becomes 43 cycles, and the
+lines of phase S2 are bounded at 15.
+
+One check is new at 16. A slice holds one long write at a time, so it posts
+at most one full line every five cycles (specification, Rates at 16). The
+model fails a write of three or four entries of a coalescing queue that
+reaches ``post_`` less than five cycles after the slice's last such write,
+where both readies were high from ten cycles before that write on. Writes
+that waited in the spine for a ready can leave closer together, and the
+check skips them. Every run at 16 and random seeds 4 to 13 meet it.
+
+Runs held to 16 outstanding
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench's host issues identifiers under one rule, ``min(W, N - 1)``
+outstanding, so at 16 a producer whose queue has 16 outstanding waits for a
+post, and the run keeps its queues, producers, rates and checks. We counted
+the runs whose traffic went past 16 outstanding at 32, with a count added
+to the host's issue function in a scratch copy of the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Run
+     - Queues past 16 outstanding at 32
+     - Most outstanding at 32
+   * - reset
+     - all eight (0 to 4, 9, 14, 19)
+     - 23
+   * - reorder
+     - R6 bursts, queues 21 to 27
+     - 31
+   * - ring
+     - queues 2, 3, 4 and 6
+     - 32 (queue 4)
+   * - lifecycle
+     - fields written under traffic, queues 15 to 31
+     - 32
+   * - coalesce
+     - random parameters, queues 16, 17 and 21 to 23
+     - 32
+   * - merge
+     - backpressure phase, all ten queues
+     - 32
+   * - random, seeds 1 to 3
+     - 17 to 20 queues each
+     - 32
+
+The workload, latency and errors runs stay at 16 or fewer. With the limit
+set to 16 in a scratch copy at 32, every directed sequence kept to it except
+the cases that take a full window of 32 on purpose (R1 and the directed
+load), which take ``W`` from the depth. These changes apply at 16 only:
+
+- ring: ``nw_`` feeds queue 4 for up to 10,000 cycles instead of 7,000. At
+  16 outstanding queue 4 takes about 0.57 completions a cycle, and after
+  7,000 cycles it had posted 3,964 of the 4,160 entries that the run waits
+  for (``q4 posted 3964, did not wrap``),
+- merge, directed load: while the neighbours' backlog builds, ``post_ready``
+  is high on 30% of the cycles. Without it the neighbours drained their
+  backlog about as fast as ``fl_`` filled it, and queue 50's lines left in
+  the gaps (``directed worst load: q50 wrote before its deadline, so the
+  force did not take the whole window``),
+- merge: the bound of a coalescing write behind coalescing-off load is 43
+  cycles (above),
+- reorder: the window edge runs at 16 as at 64, with identifiers 15 and 16
+  past the head. D3 stays at 64, since it needs 41 outstanding.
+
+Directed cases
+^^^^^^^^^^^^^^
+
+The directed cases run one phase for each finding of the design review
+(section Review of the window-16 plan) that the pins can reach, all in slice
+2 (``u_slice_se``). The stimulus of each is in ``tests/cases/w16_s*.txt``.
+We placed each phase with a scratch probe that printed the writer's picks,
+reads, slips and tag writes, and the table gives what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Phase
+     - Case
+     - Result on ``c05d446``, merge run
+   * - S1
+     - Identifiers 0 to 2 (or 3) of coalescing-off queue 10 behind two
+       writes that hold the credit, ten rounds, from the second round with
+       one to three writes of other slices at the merge
+     - First round: one write of three entries, the third from the bypass,
+       posting 11 cycles after identifier 0 and 9 after identifier 2, as at
+       32 (specification, Latency at 16). The closing fourth completion went
+       in the first write in 7 of 9 rounds. Worst latency 12
+   * - S2
+     - Line of queue 14 and a coalescing-off completion one cycle later
+       (granted in the long write's grant cycle) or two (lane head at the
+       second read), in either bank
+     - The second read slips once in all four rounds, and the coalescing-off
+       write leaves first, at 9 cycles (10 in the lane-head case). The
+       line posts 11 cycles after its last completion (9 at 32)
+   * - S3
+     - Lines of queues 22 and 26 on consecutive cycles, coalescing-off
+       queue 30 one to three cycles after the first
+     - The second long write is picked only after the first has left.
+       Queue 30 posts at 9, 10 and 9 cycles (the review's case at 10, where
+       32 gives 11). The second line posts 15 cycles after its last
+       completion (9 to 12 at 32)
+   * - S4
+     - Forced run of 16 from tail slot 0 of queue 54 under the directed
+       load, both producers sending coalescing-off completions of slice 2
+       after the run
+     - Four long writes of 4, each slipping once. Interrupt 214 cycles
+       after the latest tick (bound 2,028), 105 writes of slice 2
+   * - S5
+     - The same with queue 58 on a ring of 21 entries from tail slot 19
+     - Six writes of 1, 1, 4, 4, 4 and 2 entries, the long ones slipping
+       once. Interrupt 768 cycles after the latest tick (bound 2,667), 173
+       writes of slice 2
+   * - S7
+     - Line of queue 34 from head 65532, and a completion 16 to 19 past
+       the head checked in the long write's grant or read cycles, twelve
+       rounds
+     - In every round the far completion is written in the cycle after the
+       long write's last read, and all 20 entries post with their own tags
+   * - S8
+     - Line of queue 38 with ENABLE written to 0 from three cycles before
+       its last completion to one after, five rounds
+     - At -3 nothing of the line posts. At -2 the disable falls in the grant
+       cycle and at -1 between the two reads, and the line posts all four
+       entries with their tags, as at 0 and 1. The queue works again after
+       its new enable
+
+The pipeline model at 16 left five counterexamples as case files
+(``w16_no_bypass_run_behind_grant``, ``w16_bypass_limit``,
+``w16_long_write_queue_masked``, ``w16_slip_lane_merge`` and
+``w16_far_edge_during_long_write``). Each runs as a phase after S8, with
+the lane cycles of the slice taken as the producers' cycles at the pins and
+queues 2 and 6 (locals 0 and 1 of slice 2) in place of queues 0 and 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Result on ``c05d446``
+   * - Run behind a grant
+     - Identifier 0 posts alone, and 1 to 3 in one write, 3 from the bypass
+       (writes of 1 and 3 entries, as the case expects)
+   * - Bypass limit
+     - Five single writes of queue 6 hold the spine and the slice under
+       ``post_ready`` low while identifiers 0, 1 and 3 of queue 2 arrive.
+       The write picked with four entries posts 0 and 1, and 2 and 3 follow
+       in a second write, as the specification gives the limit
+   * - Long write's queue out of the pick
+     - The forced line posts once, in one write, with one interrupt
+   * - Slip in the lane merge
+     - The second read slips on both lane heads wanting bank 0, every entry
+       posts once in order, the line of queue 6 in one write. Identifier 4
+       of queue 2 posts 18 cycles after it was accepted. The case lies
+       outside the latency cases of the interface document, so only the
+       figure is printed
+   * - Far edge during a forced line
+     - Identifier 18 is written after the line's last read, and all 20
+       entries post with their own tags
+
+A last phase forces every queue of every slice with a run of five from tail
+slot 0, in three rounds, while blocker writes and ``post_ready`` low hold the
+writer until every force is raised. Each run must post in two writes (4 and
+1) with one interrupt, so the force's remaining length has to count down by
+the long write. It came from the mutant check (see Mutants and coverage at
+16).
+
+The bounds of S4 and S5 follow the directed load's form from the
+specification's terms: ``692 + n x (26 + 31 x 9) + l x 27 + r x 56 + 8``
+for ``n`` writes, ``l`` of them long, and ``r`` ring ends. S4 has no ring
+end, since the run ends on a line end. Both runs also meet the model's two
+bounds.
+
+The probe build adds a check of the single slip. At 16 a long write may
+wait for its second read at most two cycles, the slip and the read, and the
+probe prints the longest wait of each slice. The check prints nothing at 32
+and 64.
+
+Faults
+^^^^^^
+
+Each check was seen to fail on one fault, in a scratch copy of the RTL or
+with a lowered bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Fault
+     - Run
+     - First message
+   * - Writer of commit ``d0998ce``, before the bypass
+     - window16
+     - ``S1 round 0, 3 behind the grant, 0 at the merge: identifier 2 posted
+       11 cycles after it was accepted, not in the write of identifier 0,
+       expected 9 in it``
+   * - Coalescing queues not masked while a long write is held (no kept
+       credit)
+     - window16
+     - ``S3 coalescing-off completion 2 after the first line, bank 0: q30
+       posted 13 cycles after it was accepted, expected 10``, after a write
+       of queue 26 with the wrong entries
+   * - No limit on slips
+     - window16, probe build
+     - ``PROBE ERROR at 12790: slice 2 (se) second read pending 3 cycles,
+       more than 2``. The bench alone passes: the interrupt of S4 comes 732
+       cycles after the latest tick instead of 184, within its bound
+   * - Grant output at a long write's first read
+     - window16
+     - ``post_ data unknown while post_valid`` in S2
+   * - ``+deadline_load_max=674``
+     - merge
+     - ``directed worst load: q50 interrupt 675 cycles after its latest
+       deadline tick (bound 674)``
+
+We did not see the S8 check (no line posted in part) fail, since no scratch
+fault drops the second read of a disabled queue without breaking the rest.
+The writer of commit ``dd0a7d4``, whose masked picks still moved the urgent
+pointer, passes every phase. We tried a phase after the specification's
+example (queue 5 forced, queues 3 and 7 coalescing-off, queue 10 forced
+again and again), but at the pins the pattern of two masked picks for each
+long write did not hold for long on either writer, and queue 5's interrupt
+came within 90 cycles on both, so the phase is not in the run.
+
+Results at 16
+^^^^^^^^^^^^^
+
+All twelve runs pass at 16 in the simulator on the RTL of commit
+``c05d446`` with the bench of ``eecc282``, and the sign-off's bench check of
+both window-16 configurations passes 15 of 15. With the bench of ``4cd035f``
+they also passed with the same RTL synthesized at 16 in place of the slice.
+The probe build (``make bench-probes WINDOW_DEPTH=16``, three threads)
+passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 16 16 20
+
+   * - Run
+     - FIGURE lines
+     - Longest timer wait, slices 0 to 3
+     - Longest second-read wait
+     - Longest wait from the latest tick to an interrupt
+   * - ``test=workload``
+     - ``cpl_in_per_kcycle 2000``, ``post_bytes_per_kcycle 32000``,
+       ``cycles 8233``
+     - 4, 4, 4, 4
+     - 1, 1, 1, 1
+     - -21,544
+   * - ``test=reset``
+     - ``cycles 5561``
+     - 4, 5, 4, 6
+     - 0, 1, 0, 1
+     - -893
+   * - ``test=latency``
+     - ``latency_max_cycles 13``, ``cycles 6773``
+     - 4, 4, 4, 4
+     - 0, 0, 0, 0
+     - -25,663
+   * - ``test=reorder``
+     - ``cycles 2423``
+     - 4, 5, 4, 4
+     - 1, 1, 0, 0
+     - -192
+   * - ``test=ring``
+     - ``cycles 9748``
+     - 16, 4, 4, 4
+     - 2, 2, 2, 1
+     - -415
+   * - ``test=lifecycle``
+     - ``cycles 15942``
+     - 4, 4, 4, 4
+     - 0, 0, 1, 0
+     - -556
+   * - ``test=errors``
+     - ``cycles 132712``
+     - 4, 4, 4, 4
+     - 0, 0, 0, 0
+     - -185
+   * - ``test=coalesce``
+     - ``cycles 24921``
+     - 11, 9, 17, 8
+     - 2, 2, 2, 1
+     - -431
+   * - ``test=merge``
+     - ``merge_wait_max_cycles 28``, ``deadline_load_cycles 675``,
+       ``cycles 43046``
+     - 4, 4, 16, 4
+     - 1, 1, 2, 1
+     - -768
+   * - ``test=random``, seed 1
+     - ``cycles 19522``
+     - 6, 5, 4, 7
+     - 2, 2, 2, 2
+     - -50
+   * - ``test=random``, seed 2
+     - ``cycles 20068``
+     - 6, 8, 8, 6
+     - 2, 2, 2, 2
+     - 164
+   * - ``test=random``, seed 3
+     - ``cycles 20167``
+     - 10, 6, 4, 12
+     - 2, 2, 2, 2
+     - 170
+
+The workload run keeps 2,000 completions and 32,000 bytes per kcycle, and
+the latency run's worst is 13 cycles. The directed load's interrupt comes
+675 cycles after the latest tick (bound 2,333), with 152 writes of slice 2,
+and the probe times it at 735 cycles from the tick of the timestamp
+register. The longest timer wait is 17 cycles, in slice 2 of the coalesce
+run. An earlier form of the merge run at 16 reached the bound of 18 once,
+and no run passes it.
+
+Comparison at 32 and 64
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Before any change we ran every bench run at 32 and 64 on commit
+``bc4fa8c``: the sign-off's bench check of ``cae_top``, ``cae_slice``,
+both configurations of the 1.1 GHz grade and both of the window-64
+derivative (72 run logs), and the probe build at 32, at 1.1 GHz and at 64
+(36 logs). After the changes we ran the same on ``4cd035f``, ``37227c6``,
+``92a0d69`` and ``eecc282``, and compared
+the logs line by line with a script that sets aside only the simulator's own
+run time and memory lines, the sign-off command's durations and its output
+folder: 114 logs and 2,268 lines, all equal.
 
 Probes
 ------
@@ -1162,6 +1613,131 @@ asserting more than the interface promises, so the bench is unchanged. The
 bursts aligned on banks 6 and 7 catch none of them and check nothing that
 the latency run does not already check, so they stay out of it.
 
+Mutants and coverage at 16
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the coverage and mutant checks of both window-16 configurations on
+the RTL of commit ``c05d446`` with the sign-off command, first with the
+bench of ``3b2cfa9`` and then with that of ``eecc282``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 14 20
+
+   * - Configuration
+     - Mutants, all (bar 26)
+     - Control logic (bar 14)
+     - Lines
+     - Branches
+   * - ``cae_top_window16``, bench ``3b2cfa9``
+     - 26 of 30
+     - 17 of 20
+     - 100% (742)
+     - 99.3% (415 of 418)
+   * - ``cae_top_window16``, bench ``eecc282``
+     - 28 of 30
+     - 18 of 20
+     - 100% (742)
+     - 99.3% (415 of 418)
+   * - ``cae_slice_window16``, bench ``eecc282``
+     - 28 of 30
+     - 19 of 20
+     - 100% (498)
+     - 100% (282)
+
+The branches of the top that are not reached are the three ``else`` arms
+of ``post_merge`` that the runs at 32 and 64 do not reach either (lines
+136, 218 and 223). The slice's check with the bench of ``92a0d69`` gave the
+same figures and survivors.
+
+Three survivors of the top's first check had a test at the pins that could
+kill them, and the bench now has it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 3
+     - bit 1 of the grant count inverted where a force's remaining length
+       counts down (queue 119)
+     - merge at 16, forced runs over two writes. A run of five posts 4
+       and 1, and the remaining length after the first write is wrong, so
+       the second write carries no interrupt (``forced run over two writes,
+       round 1: q119 had 0 interrupts, expected 1``)
+   * - 21
+     - queue 109 left out of the mask of coalescing queues while a long
+       write is held
+     - merge at 16, the model's spacing of long writes. Queue 109's forced
+       line is picked while another long write waits at the merge, and the
+       two reach ``post_`` 2 to 3 cycles apart (``q109 write of 4 entries 2
+       cycles after the last long write of slice 1, at least 5 apart``)
+   * - 104
+     - the count-down of queue 119's remaining length never taken
+     - merge at 16, forced runs over two writes, as mutant 3
+
+Before that phase, no run forced a queue with a run that a long write
+splits. The all-queues phase of the coalesce run forces three entries in one
+write and a deadline run of two split at a line end, whose first entry
+leaves as a full line before the force. Each new check was first seen to
+fail in the simulator on a copy of the RTL with the mutant's change in that
+queue and slice only, and the mutant check then caught all three.
+
+The survivors that are left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - top 13
+     - clock of the gate of ``post_merge``'s output entry 1 inverted
+     - As mutant 12 of the top at 32: the entry loads half a cycle early
+       from a merge register that holds its word over the whole cycle, and
+       the change shows only on ``post_`` data while ``post_valid`` is low
+   * - top 20
+     - write clock of slice 3's queue-state register file inverted
+     - As mutant 20 of the top at 32: only a read of the same queue at that
+       edge sees another word, and the loop then takes the record from its
+       forwarding
+   * - top 94
+     - ``reraise_load`` stuck at 1 as the load of ``reraise_start``
+       (slice 2)
+     - As mutant 92 of the top at 32: only the order in which pending forces
+       of different queues take over changes, which the interface leaves
+       free
+   * - top 95
+     - ``data_long`` stuck at 1 in the kept credit (slice 3)
+     - Left free. A short write in the data stage then also holds the
+       coalescing queues out of the pick, for one cycle at a time. That only
+       delays writes of coalescing queues, whose latency the interface does
+       not bound, and widens the spacing of long writes, which the bench
+       bounds from below. The deadline bounds of the directed loads hold
+       with wide margins
+   * - slice 5
+     - bit 2 of the next value of the timer's wait counter inverted
+     - Proved equivalent: it is the patch of slice mutant 5 at 32, and
+       ``make mutant-proof-timer-5`` proves it against ``moderation_timer``
+       again (exit 0, in 6 s). The timer has no depth parameter
+   * - slice 14
+     - bit 3 of the slot picked on the wrap past slot 31 stuck at 0
+     - Left free, as mutant 14 at 32 and 64 (interface document, Coalescing:
+       "The cycle of the take-over is not fixed at the pins")
+   * - slice 106
+     - ``control_enable`` inverted for the low tail bits of the window
+     - Never read, as mutants 105 at 32 and 107 at 64: the tail bits are
+       set again by the reload of the enable's init before the queue can
+       request
+
+The slice's draw placed seven mutants in ``ring_writer`` at 16, four of them
+in the two-bank logic (the bypass, the second read and the slip flag), and
+the reorder and ring runs caught all seven. The window-16 phases of the merge run caught mutants
+3, 21 and 104 of the top.
+
 Open points
 -----------
 
@@ -1200,6 +1776,16 @@ At 64 the bench has run on the RTL in both simulators, and in the
 simulator around a slice netlist synthesized at 64, where all twelve runs
 pass with the RTL's FIGURE lines. The sign-off's gate-level runs, the scan
 shift and the idle-power run of the derivative wait for its layout.
+
+At 16 the bounds of S4 and S5 are our own sums of the specification's
+terms, and so is the 15-cycle bound of the S2 lines and the 43 cycles of
+the merge run. No phase shows that masked picks leave the urgent pointer,
+and the single slip is checked only in the probe build, since at the pins a
+writer without it still meets the deadline bounds of these loads. The S8
+check was never seen to fail. The five counterexamples of the pipeline model
+at 16 run as phases. The runs at 16 have not been run at gate level, and the
+probe build, the S-phases and the depth check ran only on the RTL of
+``c05d446`` and a slice synthesized from it.
 
 To repeat a failing case, run the bench with its plusargs and
 ``+trace_q=Q`` for the queue in the first error message.
