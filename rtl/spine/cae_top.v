@@ -39,12 +39,14 @@ module cae_top (
     // RESET
     wire       spine_rst_n;
     wire [3:0] slice_rst_n;
+    wire       sync_rst_n;
 
     reset_sync u_reset (
         .clk         (clk),
         .rst_n       (rst_n),
         .spine_rst_n (spine_rst_n),
-        .slice_rst_n (slice_rst_n)
+        .slice_rst_n (slice_rst_n),
+        .sync_rst_n  (sync_rst_n)
     );
 
     // INPUT BUFFERS
@@ -123,6 +125,7 @@ module cae_top (
     wake_control u_wake (
         .clk          (clk),
         .rst_n        (spine_rst_n),
+        .sync_rst_n   (sync_rst_n),
         .scan_en      (scan_en),
         .slice_idle   (slice_idle),
         .fl_hold      (fl_hold),

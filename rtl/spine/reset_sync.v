@@ -3,7 +3,8 @@ module reset_sync (
     input        clk,
     input        rst_n,             // asynchronous at the pin
     output       spine_rst_n,
-    output [3:0] slice_rst_n
+    output [3:0] slice_rst_n,
+    output       sync_rst_n         // the synchronizer's output, which loads slice_rst_n
 );
 
     wire synced_rst_n;
@@ -30,5 +31,6 @@ module reset_sync (
 
     assign spine_rst_n = spine_stage_q;
     assign slice_rst_n = slice_q;
+    assign sync_rst_n  = synced_rst_n;
 
 endmodule

@@ -2,6 +2,7 @@
 module wake_control (
     input        clk,
     input        rst_n,
+    input        sync_rst_n,        // reset_sync's synchronizer output, a cycle ahead of slice_rst_n
     input        scan_en,
     input  [3:0] slice_idle,
     input  [3:0] fl_hold,           // input buffer holds a completion for slice k
@@ -13,6 +14,8 @@ module wake_control (
 );
 
     // ENABLE REGISTERS
+    // The synchronizer's output holds every enable on as well, so that a stopped slice's clock runs at each
+    // edge at which its reset register (loaded from that output) is low, however short the reset pulse.
     // The linger count keeps the clock on for three edges after the last cycle
     // with a routing buffer entry or a configuration access, which covers the
     // slice's idle register going low after its lanes take a completion.
@@ -29,7 +32,7 @@ module wake_control (
                     enable_q <= 1'b1;
                     linger_q <= 2'd0;
                 end else begin
-                    enable_q <= !slice_idle[k] || fl_hold[k] || nw_hold[k] || active
+                    enable_q <= !sync_rst_n || !slice_idle[k] || fl_hold[k] || nw_hold[k] || active
                                 || linger_q != 2'd0;
                     if (active)
                         linger_q <= 2'd2;
