@@ -172,6 +172,10 @@ module window_bitmap #(
                         head[q*16 +: 16] <= control_first;
                         tail_low[q*2 +: 2] <= 2'd0;
                         slots_left[q*13 +: 13] <= 13'd0;
+                    end else if (grant_here) begin
+                        // A write granted on the edge of a disable still leaves, so the head
+                        // that the disabled queue shows is past its entries.
+                        head[q*16 +: 16] <= head_advanced;
                     end
                 end else begin
                     if (grant_here) begin
