@@ -1,6 +1,7 @@
 #!/bin/bash
 # Full rebuild of both levels to GDS, then the sign-off command and the project's own checks on each.
-# RELEASE=1 applies the sign-off command's release bars at both levels (nothing may be open). GRADE selects the
+# RELEASE=1 applies the sign-off command's release bars at both levels (nothing may be open). RECORD=1 has both
+# sign-off runs renew their rows of runs/signoff.csv, after a change that moves the figures. GRADE selects the
 # speed grade and WINDOW_DEPTH a window derivative (16 or 64), as in the Makefile (both empty for release 1.0); make
 # passes them on to every step.
 set -u
@@ -11,9 +12,12 @@ suffix=${grade:+_$grade}${depth:+_window$depth}
 out=build/signoff_runs$suffix
 mkdir -p "$out"
 threads=${THREADS:-8}
-release=()
+flags=()
 if [ "${RELEASE:-0}" = 1 ]; then
-    release=(--release)
+    flags=(--release)
+fi
+if [ "${RECORD:-0}" = 1 ]; then
+    flags+=(--record)
 fi
 # Two jobs run side by side from the slice's sign-off on: each takes half of the threads.
 half=$(( threads > 1 ? threads / 2 : 1 ))
@@ -50,14 +54,14 @@ rm -f "$out"/*.status
 # and the routed abstract when it reads the Makefile, so the top is built by a second make call. The top's
 # sign-off reads the slice's whole run (check levels), so it starts once that has ended.
 run slice_layout make --no-print-directory views-slice gds-slice THREADS="$threads"
-run slice_signoff signoff run "signoff/cae_slice$suffix.toml" "${release[@]}" -j "$half" --out "build/signoff/cae_slice$suffix" &
+run slice_signoff signoff run "signoff/cae_slice$suffix.toml" "${flags[@]}" -j "$half" --out "build/signoff/cae_slice$suffix" &
 slice_job=$!
 run top_layout make --no-print-directory gds-top views-top sdc-final THREADS="$half"
 wait "$slice_job"
 
 # THE TOP'S SIGN-OFF BESIDE THE OWN CHECKS
 # The own checks read the flow's results and never remake them.
-run top_signoff signoff run "signoff/cae_top$suffix.toml" "${release[@]}" -j "$half" --out "build/signoff/cae_top$suffix" &
+run top_signoff signoff run "signoff/cae_top$suffix.toml" "${flags[@]}" -j "$half" --out "build/signoff/cae_top$suffix" &
 top_job=$!
 own_checks
 wait "$top_job"
