@@ -44,7 +44,9 @@ be cleared to phase 0 before the queue is enabled. ``BASE``, ``SIZE`` and the
 coalescing mode cannot change while the queue is enabled.
 
 To remove a queue, stop issuing commands on it, wait until its outstanding
-commands have posted, and write ``ENABLE`` with bit 0 clear. Completions that
+commands have posted, and write ``ENABLE`` with bit 0 clear. A driver of a
+coalescing queue sees its last entries by their phase bits, since the
+disable discards a count that has no interrupt yet. Completions that
 arrive for a disabled queue are dropped and counted in the slice's
 ``DROP_DISABLED``. A queue that is re-enabled starts again at slot 0 with
 phase 1 and the new first identifier.
@@ -108,7 +110,7 @@ and hold for inputs and outputs alike.
 
 Each port is driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
 ``rst_n`` is asynchronous and may change at any time. It is synchronized in
-the block and takes three cycles to reach every register. ``scan_en`` must be
+the block and acts from the fifth rising edge of ``clk`` after it falls. ``scan_en`` must be
 low in functional operation.
 
 Clock gating and idle power
@@ -263,11 +265,12 @@ queue still posting. Without such a force it is 10,668 cycles, and for a
 lightly loaded slice ``706 + 26 W`` cycles. The derivation is in the
 Fallow-CAE specification, section Window-16 derivative.
 
-One slice takes at most 2/3 of a completion a cycle when it gets all the
-load, against 4/5 in release 1.0. The block's rate of two completions a cycle
-needs the load spread over the four slices (``q mod 4``), as the workload
-that sets it does. A producer that sends a long stream to the queues of one
-slice is held to 2/3 a cycle by that slice.
+One slice takes 2/3 of a completion a cycle when it gets all the load in
+full lines of coalescing queues, against 4/5 in release 1.0. The block's rate
+of two completions a cycle needs the load spread over the four slices
+(``q mod 4``), as the workload that sets it does. A producer that sends a
+long stream to the queues of one slice can be held to 2/3 a cycle by that
+slice.
 
 Entries post in identifier order within each queue, and each interrupt comes
 after the writes of its own queue. Writes of different queues of one slice

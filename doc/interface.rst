@@ -382,10 +382,11 @@ For a completion of queue ``q`` with identifier ``id``, let the distance
    * - ``W <= d < 2^15``
      - held; the producer's lane into that slice stalls until the head moves
 
-Errors never stall a producer. The stall holds only the lane of the producer
-that sent the completion, into that one slice. Other slices keep accepting
-that producer's completions until its routing buffer for the stalled slice
-fills. The integration notes give the rule on outstanding commands (at most
+An error never holds a lane. Dropped completions pass the slice's lane merge
+like accepted ones, one a cycle in each slice. The stall holds only the lane
+of the producer that sent the completion, into that one slice. Other slices
+keep accepting that producer's completions until its routing buffer for the
+stalled slice fills. The integration notes give the rule on outstanding commands (at most
 32 per queue, and at most the queue's size less one) under which no stall
 can last.
 
@@ -414,8 +415,11 @@ its SRAMs free of traffic, the data phase has these wait states:
      - Wait states
    * - Global register
      - 1
-   * - Slice register, or a read of ``ENABLE``
+   * - Slice register, a read of ``ENABLE``, or an access that the slice
+       refuses
      - 5
+   * - Write of ``ENABLE``
+     - 6
    * - Read of ``BASE_LO`` to ``COALESCE``
      - 7
    * - Write of ``BASE_LO`` to ``COALESCE``
@@ -535,8 +539,9 @@ coalescing mode and first identifier: the window is emptied, the tail is set
 to slot 0, the phase to 1 and the count to 0. A write with bit 0 clear
 disables the queue: completions still in its window are dropped without
 being posted and without counting as errors, and writes already granted
-still leave. The coalescing mode can therefore change only while the queue
-is disabled. Reset disables every queue. A disabled queue's ``ENABLE`` reads
+still leave. The count and deadline are discarded, so entries that have
+posted without their interrupt get none. The coalescing mode can therefore
+change only while the queue is disabled. Reset disables every queue. A disabled queue's ``ENABLE`` reads
 bit 0 clear, with bit 1 and bits 31:16 still showing the mode and head it
 had when it was disabled.
 
@@ -557,8 +562,10 @@ Where requests meet
    * - A completion and a post of its queue in the same cycle
      - The completion is checked against the head before the post moves it
    * - An AHB access and completion traffic on one slice
-     - Traffic goes first. An AHB access waits at most about 10 cycles, then
-       holds the slice's posting for the cycles it needs
+     - Traffic goes first. An access of ``BASE_LO`` to ``COALESCE`` waits at
+       most 9 cycles more than the table gives (10 at window 16), and an
+       ``ENABLE`` write at most 3 more. The access then holds the slice's
+       posting for the cycles it needs
    * - ``ENABLE`` write and a completion of the same queue in one cycle
      - The completion is checked against the state before the write
    * - ``COALESCE`` or ``VECTOR`` write to an enabled queue
@@ -575,12 +582,13 @@ Where requests meet
 Reset
 -----
 
-There is one clock domain and one reset. While ``rst_n`` is low, and until
-the reset has passed its synchronizer and distribution registers,
+There is one clock domain and one reset. From the fifth rising edge of
+``clk`` after ``rst_n`` falls until ``fl_ready`` and ``nw_ready`` rise again,
 ``fl_ready`` and ``nw_ready`` are low, ``post_valid`` and ``irq_valid`` are
 low, ``ahb_hreadyout`` is high with an OKAY response and no AHB transfer is
 taken. Every register goes to its reset value, every queue is disabled and
-all buffered completions, writes and interrupts are discarded.
+all buffered completions, writes and interrupts are discarded. Transfers
+taken before that edge are discarded with the rest.
 
 ``fl_ready`` and ``nw_ready`` rise after the fifth rising edge of ``clk``
 that follows the rise of ``rst_n``. From that cycle on, every port accepts a
@@ -596,7 +604,8 @@ A completion that closes a run of a coalescing-off queue is presented on
 
 - an isolated completion, with its slice's clock stopped,
 - a burst of up to four such completions, to different queues, accepted over
-  two consecutive cycles, with no other write waiting.
+  two consecutive cycles, that together make at most four writes (no run
+  crosses a line end or the ring end), with no other write waiting.
 
 The bound is not kept when more writes are ready than one per cycle.
 Outside these cases neither the latency nor the rate at which a slice takes
@@ -677,9 +686,10 @@ registers, wait states, reset behaviour and posting rules of release 1.0, at
    * - The same, for a lightly loaded slice
      - ``672 + 21 W`` cycles
      - ``706 + 26 W`` cycles
-   * - Completions one slice takes when it gets all the load
-     - at most 4/5 a cycle
-     - at most 2/3 a cycle
+   * - Completions one slice takes when it gets all the load in full lines
+       of coalescing queues
+     - 4/5 a cycle
+     - 2/3 a cycle
 
 The deadline figures hold under the conditions of section Coalescing.
 
@@ -691,6 +701,7 @@ posting rules already allow.
 The latency bound of section Latency holds at 16 in the same cases, with one
 exception. Where a queue of a burst already holds, two or three past its
 head, an entry that arrived before the last six completions of coalescing-off
-queues that its slice accepted, that queue's run is posted in two writes. The
-completion that closes the run still leaves within 13 cycles, but the second
-write can delay the other completions of the burst past 13 cycles.
+queues that its slice accepted, that queue's run is posted in two writes, so
+the burst makes five. The completion that closes the run still leaves within
+13 cycles, but the second write can delay the other completions of the burst
+past 13 cycles.

@@ -138,7 +138,11 @@ waiting:
      - ``post_merge``
 
 Nine edges leave four cycles of the 13-cycle bound for waits at the slice's
-lane merge, the grant and the merge. The wake enable (edge 0 to the
+lane merge, the grant and the merge. A burst of the interface document
+(section Latency) makes at most four writes, which the credit grants two at
+a time. A run that crosses a line end or the ring end takes two writes, and
+a burst with such a run lies outside the bound, since the slice grants at
+most two writes in any four cycles. The wake enable (edge 0 to the
 enable register at the clock root) and the 512-bit merge (slice output to
 the merge register) take one cycle each.
 
@@ -809,7 +813,8 @@ testbench counts them.
    * - Figure
      - Value
    * - Completions accepted
-     - 2,000 per kcycle
+     - 2,000 per kcycle with the load spread evenly over the four slices
+       (queue mod 4), as in the workload
    * - Posted bytes
      - 32,000 per kcycle
    * - Latency of a coalescing-off completion that closes a run
@@ -1723,7 +1728,7 @@ and has the same four cycles for waits. An isolated completion into a
 stopped slice takes 9 cycles. A burst of the interface document (section
 Latency) stays within 13 cycles unless one of its queues holds entries that
 fell out of the bypass (the second case below). The worst burst is four completions
-into one slice, two at edge 0 and two at edge 1, and it is set by the
+into one slice that make four writes, two at edge 0 and two at edge 1, and it is set by the
 credit, as at 32. The first two writes are granted at edges 4 and 5 and
 leave the output buffer at edges 8 and 9, so the third and fourth are
 granted at 8 and 9. The banks cost nothing here. They are read at edges 5
@@ -1808,7 +1813,7 @@ them, and the interface states it as a limit of the derivative.
   writes before the burst. A burst of a, b, c and d (queues A to D, one
   slice, edges 0 and 1) posts at 9, 10, 12 and 13 cycles at 32, where A's
   write takes four entries. At 16 A's write stops after a + 1, and A's
-  second write (a + 2 and a + 3) requests at edge 5. Where the round robin
+  second write (a + 2 and a + 3), the burst's fifth, requests at edge 5. Where the round robin
   takes it before queue D, D is granted at edge 12 and posts 16 cycles after
   it was accepted.
 
@@ -1818,9 +1823,9 @@ Rates at 16
 A slice takes a new completion in every cycle whose coming edge does not
 read both banks, since a lane waits only for its own bank. A line of four
 entries is read over two cycles that take both banks, so a slice that gets
-all the load alone takes at most 4 completions in 6 cycles, 2/3 of a
-completion a cycle. At 32 a four-entry read takes all four banks in one
-cycle, and the same slice takes 4 in 5, 4/5 a cycle. A long write takes five
+all the load alone, in full lines of coalescing queues, takes 4 completions
+in 6 cycles, 2/3 of a completion a cycle. At 32 a four-entry read takes all
+four banks in one cycle, and the same slice takes 4 in 5, 4/5 a cycle. A long write takes five
 cycles from its pick to the output buffer, and the kept credit bars the next
 long write until the cycle after the first one leaves. A slice therefore
 posts at most one full line every six cycles, 2/3 of an entry a cycle, which
@@ -1830,8 +1835,8 @@ The block's sustained rate of two completions a cycle rests on the load being
 spread over the four slices, 0.5 of a completion a cycle each (the workload
 run's 32 coalescing queues over all slices), which is below 2/3. Its 32 bytes
 a cycle are one line every eighth cycle per slice, against one every sixth. A
-producer that sends all its load to one slice gets at most 2/3 of a
-completion a cycle from it at 16.
+producer that sends all its load to one slice in full lines of coalescing
+queues gets 2/3 of a completion a cycle from it at 16.
 
 Deadline bound at 16
 ~~~~~~~~~~~~~~~~~~~~

@@ -47,7 +47,7 @@ This is not signed off.
 | Slice utilization | 52% | 53.54% placed |
 | Die, slice and top | (goals join after this pass) | 66.528 x 168.480 um, 177.552 x 345.600 um |
 | Cells | plan about 22,500 a slice | 25,327 synthesized |
-| Rate and latency | 2000, 32000 per kcycle, 13 cycles | 2000, 32000, 13 |
+| Rate (load spread evenly over the four slices, queue mod 4, as in the workload) and latency | 2000, 32000 per kcycle, 13 cycles | 2000, 32000, 13 |
 | Coverage, mutants (slice, top) | 90%; 26 of 30, 14 of 20 | 100%/100%, 100%/99.3%; 28 and 19, 26 and 17 |
 | Deadline to interrupt at 16 | 22,317 cycles (specification, Deadline bound at 16) | directed load 675 cycles against 2,333 |
 | Timer wait | 18 cycles | 12 longest in the probe runs |
@@ -140,7 +140,7 @@ Release 1.2). Slack is at SS (setup) or FF (hold) with the 5% derate and
 | Router markers, DRC, LVS | none | 0, 0, clean on both levels | both sign-offs |
 | Cells | plan about 32,000 a slice and 13,000 in the spine | 32,735 and 13,100 synthesized | both sign-offs |
 | SRAMs | 44 | 44, 11 a slice | |
-| Completions accepted, entry bytes posted | 2000 and 32000 per kcycle | 2000 and 32000 | bench run `workload` at 64 |
+| Completions accepted, entry bytes posted, load spread evenly over the four slices (queue mod 4), as in the workload | 2000 and 32000 per kcycle | 2000 and 32000 | bench run `workload` at 64 |
 | Coalescing-off latency | at most 13 cycles | 13 | bench run `latency` at 64 |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 100% and 99.2% | both sign-offs |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | slice 26 and 19, top 28 and 19 | both sign-offs |
@@ -236,7 +236,7 @@ Release 1.1, final run), equal to those of the first run of c41a753. Slack is at
 | SLVT cells | at most 32% | slice 4.77%, top 11.77% | `make cell-mix GRADE=1100mhz` |
 | Slice utilization | 52% | 54.00% placed (release 1.0: 53.87%) | `make floorplan-check GRADE=1100mhz` |
 | Outline, slice and top | at most 14,100 and 76,800 um2 | 14,082.6 and 76,702.5 um2 | both sign-offs (goals) |
-| Completions accepted, entry bytes posted | 2000 and 32000 per kcycle | 2000 and 32000 | bench run `workload` at 909 ps |
+| Completions accepted, entry bytes posted, load spread evenly over the four slices (queue mod 4), as in the workload | 2000 and 32000 per kcycle | 2000 and 32000 | bench run `workload` at 909 ps |
 | Coalescing-off latency | at most 13 cycles | 13 | bench run `latency` |
 | Deadline to interrupt | 15,091 cycles; about 16,600 clock cycles (15.1 us) with the host link at 10 writes in 11 cycles | asserted in every bench run | bench, specification (1.1 GHz speed grade) |
 | Wait of a timer operation | 18 cycles | 17 longest in the probe runs at 909 ps | `make bench-probes GRADE=1100mhz` |
@@ -292,7 +292,7 @@ or 8 ps (hold) of uncertainty.
 | Router markers, DRC, LVS | none | 0, 0, clean on both levels | both sign-offs |
 | Cells | plan 22,000 a slice and 13,000 in the spine | 25,062 and 13,095 synthesized | both sign-offs |
 | SRAMs | 28 | 28, 7 a slice | |
-| Completions accepted, entry bytes posted | 2000 and 32000 per kcycle | 2000 and 32000 | bench run `workload` |
+| Completions accepted, entry bytes posted, load spread evenly over the four slices (queue mod 4), as in the workload | 2000 and 32000 per kcycle | 2000 and 32000 | bench run `workload` |
 | Coalescing-off latency | at most 13 cycles | 13 | bench run `latency` |
 | Coverage, lines and branches | 90% | slice 100% and 100%, top 100% and 99.2% | both sign-offs |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | slice 28 and 19, top 28 and 18 | both sign-offs |
