@@ -233,7 +233,10 @@ window shifts down by ``n``, tail mod 4 advances, and slots left and the
 force's remaining length fall by ``n``. A grant that carries the interrupt of
 a force clears the force, also where its write reaches past the force end
 onto entries that became contiguous after the raise. An arrival that sets a
-bit on the same edge is placed against the old head.
+bit on the same edge is placed against the old head. A disable on the edge
+of a grant of its queue empties the window and clears the force, and still
+advances the head by ``n``, since the granted write leaves; the head that a
+disabled queue shows is therefore past every entry that posted.
 
 When a force is raised for a queue that has none, its remaining length
 becomes the length of the contiguous run from the head (up to 32) on the
@@ -603,7 +606,11 @@ The routing buffer passes a completion to a slice lane only in a cycle in
 which that slice's clock enable is on.
 
 The clock enable of slice ``k`` is registered at the clock root. It is on in
-reset, while the slice reports busy (``idle`` low), while an input buffer
+reset, held on from the synchronizer's output in ``reset_sync`` (which loads
+the slices' distribution registers) and from the spine's reset, so that a
+stopped slice's clock runs at every edge at which its distribution register
+is low, however short the pulse on ``rst_n``. It is also on while the slice
+reports busy (``idle`` low), while an input buffer
 holds a completion for it, while either of its routing buffers is not empty,
 while a ``cfg_`` request to it is pending, and for three cycles after the
 last transfer to it. Each root clock gate is an ICG with its test enable on
@@ -1587,8 +1594,9 @@ while it waits for its second read. A control operation that lands between
 the two reads can only be a disable, because enabling an enabled queue is
 refused and a re-enable needs a second register access, which takes longer
 than two cycles. The write still makes both reads and is posted, so it never
-carries unknown entries (design review S8). The disabled queue's head, window
-and counts are written again by its next enable and init.
+carries unknown entries (design review S8). The last read's grant advances
+the disabled queue's head, on the disable's own edge too, and its window and
+counts are written again by its next enable and init.
 
 Second read and slips
 ^^^^^^^^^^^^^^^^^^^^^
