@@ -541,9 +541,10 @@ disables the queue: completions still in its window are dropped without
 being posted and without counting as errors, and writes already granted
 still leave. The count and deadline are discarded, so entries that have
 posted without their interrupt get none. The coalescing mode can therefore
-change only while the queue is disabled. Reset disables every queue. A disabled queue's ``ENABLE`` reads
-bit 0 clear, with bit 1 and bits 31:16 still showing the mode and head it
-had when it was disabled.
+change only while the queue is disabled. Reset disables every queue. A
+disabled queue's ``ENABLE`` reads bit 0 clear, with bit 1 still showing the
+mode it had, and bits 31:16 the head past every entry that posted, those of
+writes already granted at the disable included.
 
 Where requests meet
 -------------------
