@@ -73,7 +73,8 @@ package cae_model_pkg;
     OUT_RANGE,
     OUT_DISABLED,
     OUT_BEHIND,
-    OUT_DUPLICATE
+    OUT_DUPLICATE,
+    OUT_RACE         // meets a disable of its queue: accepted, then posted or not, or dropped as disabled
   } outcome_e;
 
   typedef struct {
@@ -120,6 +121,11 @@ package cae_model_pkg;
 
     function void add(longint now);
       pending.push_back(now);
+    endfunction
+
+    // a drop that may or may not happen
+    function void add_maybe();
+      maybe++;
     endfunction
 
     function void settle(longint now);
@@ -408,6 +414,25 @@ package cae_model_pkg;
           int kind = (item.outcome == OUT_DISABLED) ? 0 : (item.outcome == OUT_BEHIND) ? 1 : 2;
           slice_count[slice][kind].add(now);
           slice_flag[slice][kind].add(now);
+        end
+        OUT_RACE: begin
+          // Either side of the disable: counted as a possible drop, and kept as an optional entry of the
+          // incarnation, which a write may still carry.
+          slice_count[slice][0].add_maybe();
+          slice_flag[slice][0].add_maybe();
+          if (q >= QUEUES || ring[q] == null) return;
+          r = ring[q];
+          e.result = item.data[47:16];
+          e.status = item.data[15:0];
+          e.has_alt = 0;
+          e.alt_result = 0;
+          e.alt_status = 0;
+          e.outcome = OUT_MAYBE;
+          e.accept_cycle = now;
+          e.accept_eff = eff;
+          e.accept_writes = slice_writes[slice];
+          if (!r.pending.exists(id)) r.pending[id] = e;
+          if (q == trace_q || trace_q == 999) $display("trace %0d: q%0d took id %0d (%s)", now, q, id, item.outcome.name());
         end
         default: begin
           if (q >= QUEUES || !enabled[q]) begin

@@ -176,6 +176,68 @@ task automatic test_reset();
   traffic_stop();
   settle(3000, 1'b1, "after reset");
   read_all_status();
+  foreach (queues[i]) queue_close(queues[i]);
+
+  reset_pulse_trial(1);
+  reset_pulse_trial(2);
+endtask
+
+// Reset pulse (interface, Reset): rst_n low across exactly `edges` rising edges of clk, falling and rising 0.3
+// of a period after an edge, while every slice's clock is stopped. Before it, TICK, a queue in each slice with
+// posted entries, and a DROP_DISABLED count in each slice; after it, all at their reset values, and the queues set
+// up again as a driver does. The block is idle from well before the fall until it acts on the reset at the fifth
+// edge after the fall, so the model takes the reset at the fall and the bench judges from the first cycle out of
+// reset, as for a long reset.
+task automatic reset_pulse_trial(int edges);
+  int        queues[4] = '{20, 21, 22, 23};     // slices 0 to 3
+  int        dropped[4] = '{24, 25, 26, 27};    // never enabled since reset
+  string     what = $sformatf("reset pulse across %0d rising edge", edges);
+  bit [31:0] value;
+
+  if (edges != 1) what = {what, "s"};
+
+  set_tick(7);
+  foreach (queues[i]) queue_open(queues[i], 32, 1'b0, 0, 0, 16'(rnd()));
+  foreach (queues[i])
+    for (int j = 0; j < 3; j++) send_next(j % 2, queues[i]);
+  foreach (dropped[i]) send(i % 2, dropped[i], 16'(rnd()), OUT_DISABLED);
+  settle(300, 1'b0, {what, ", traffic before it"});
+  foreach (queues[i]) expect_posted(queues[i], 3, {what, ", traffic before it"});
+  cycles(SETTLE);
+  for (int k = 0; k < 4; k++) begin
+    reg_read(sreg(k, 1), value);
+    if (value == 0) fail($sformatf("bench: %s: slice %0d DROP_DISABLED counted nothing before it", what, k));
+  end
+  // The clock enable of a slice falls three edges after its last transfer, and the slices hold nothing.
+  cycles(40);
+
+  @(posedge clk);
+  reset_begin();
+  repeat (edges) @(posedge clk);
+  #(period_ns * 0.3);
+  rst_n = 1'b1;
+  wait_judge();
+
+  reg_expect(TICK, 32'd99);
+  reg_expect(STATUS, 32'h0);
+  reg_expect(DROP_RANGE, 32'h0);
+  for (int k = 0; k < 4; k++)
+    for (int i = 0; i < 4; i++) reg_expect(sreg(k, i), 32'h0);
+  foreach (queues[i]) reg_expect(qreg(queues[i], ENABLE), 32'h0);
+
+  // set up again, each with a new first identifier, and a short run of traffic
+  foreach (queues[i]) begin
+    queue_open(queues[i], 32, 1'b0, 0, 0, 16'(rnd()));
+    if (!ahb_err_log.exists(ahb_next_tag) || ahb_err_log[ahb_next_tag])
+      fail($sformatf("%s: q%0d ENABLE write of the new set-up answered ERROR", what, queues[i]));
+  end
+  foreach (queues[i])
+    if (m.enabled[queues[i]])
+      for (int j = 0; j < 6; j++) send_next(j % 2, queues[i]);
+  settle(300, 1'b0, {what, ", traffic after it"});
+  foreach (queues[i])
+    if (m.enabled[queues[i]]) expect_posted(queues[i], 6, {what, ", traffic after it"});
+  foreach (queues[i]) queue_close(queues[i]);
 endtask
 
 // LATENCY
@@ -706,6 +768,88 @@ task automatic test_lifecycle();
   settle(400, 1'b0, "fields written under traffic");
   foreach (traffic_list[i]) queue_close(traffic_list[i]);
   read_all_status();
+
+  // disable against grant, in slice 1, which is otherwise idle
+  disable_sweep(0, FL, 13, "disable against a coalescing-off write, fl_");
+  disable_sweep(0, NW, 13, "disable against a coalescing-off write, nw_");
+  disable_sweep(1, FL, 17, "disable against a forced write of THRESHOLD 0, fl_");
+  disable_sweep(1, NW, 17, "disable against a forced write of THRESHOLD 0, nw_");
+  disable_sweep(2, FL, 21, "disable against a line write, fl_");
+  disable_sweep(2, NW, 21, "disable against a line write, nw_");
+  read_all_status();
+endtask
+
+// Disable against grant (interface, Queue registers). A write of ENABLE = 0 whose address phase is taken at
+// edge t + d, d from -3 to 8, where t is the edge at which the completion that makes the queue's write is
+// accepted: kind 0, identifier F of a coalescing-off queue; kind 1, F of a coalescing queue of THRESHOLD 0, whose
+// force writes it; kind 2, F + 3 closing the line F to F + 3 of a coalescing queue (at a window of 16 a long
+// write, read over two cycles, with the grant at its last read). After each trial the head that ENABLE reads must
+// lie past every entry that posted and not past one that did not, every write of kind 0 and the forced write of
+// kind 1 is followed by one interrupt, and no interrupt comes without its write. The first identifiers run
+// across the wrap of 2^16.
+task automatic disable_sweep(int kind, int producer, int q, string what);
+  int    count = (kind == 2) ? 4 : 1;
+  int    posted_trials = 0;
+  int    dropped_trials = 0;
+  string line = "";
+
+  for (int d = -3; d <= 8; d++) begin
+    string     trial = (d < 0) ? $sformatf("%s, address phase at t%0d", what, d)
+                                   : $sformatf("%s, address phase at t+%0d", what, d);
+    bit [15:0] first = 16'(65532 + d);
+    bit [15:0] head;
+    bit [31:0] value;
+    cae_ring   old;
+    longint    t;
+    int        tag;
+
+    queue_open(q, 32, kind != 0, (kind == 1) ? 0 : 255, 255, first);
+    old = m.ring[q];
+    for (int i = 0; i < count - 1; i++) send(i % 2, q, first + 16'(i), OUT_ACCEPT);
+    cycles(20);
+    log_accepts = 1'b1;
+    accept_log.delete();
+    t = cyc + 8;
+    send(producer, q, first + 16'(count - 1), OUT_RACE, t);
+    while (cyc < t + d - 2) @(negedge clk);
+    tag = ahb_push(1'b1, qreg(q, ENABLE), 32'h0);
+    ahb_wait(tag);
+    cycles(60);
+    log_accepts = 1'b0;
+    if (accept_log.size() != 1 || accept_log[0].cycle != t)
+      fail($sformatf("bench: %s: completion not accepted at edge %0d", trial, t));
+    if (!ahb_taken_cycle.exists(tag) || ahb_taken_cycle[tag] != t + d)
+      fail($sformatf("bench: %s: address phase not taken at edge %0d", trial, t + d));
+
+    reg_read(qreg(q, ENABLE), value);
+    head = value[31:16];
+    // identifier first + count was never sent, so it never posts
+    for (int i = 0; i <= count; i++) begin
+      bit [15:0] id = first + 16'(i);
+      bit [15:0] past = head - id;
+      bit        behind = past != 0 && past < 16'h8000;
+      if (i < old.posted && !behind)
+        fail($sformatf("%s: ENABLE reads head %0d with id %0d posted", trial, head, id));
+      if (i >= old.posted && behind)
+        fail($sformatf("%s: ENABLE reads head %0d past id %0d, which did not post", trial, head, id));
+    end
+    if (kind == 2 && old.posted != 0 && old.posted != count)
+      fail($sformatf("%s: %0d of the line's %0d entries posted", trial, old.posted, count));
+    if (kind != 2 && old.irqs != old.writes)
+      fail($sformatf("%s: %0d writes and %0d interrupts", trial, old.writes, old.irqs));
+    if (kind == 2 && old.irqs != 0)
+      fail($sformatf("%s: %0d interrupts with no force", trial, old.irqs));
+    if (old.irqs != 0 && old.last_irq_cycle <= old.last_post_cycle)
+      fail($sformatf("%s: interrupt at %0d, not after its write at %0d", trial, old.last_irq_cycle,
+                     old.last_post_cycle));
+    if (old.posted != 0) posted_trials++;
+    else dropped_trials++;
+    line = {line, $sformatf(" %0d:%0d", d, old.posted)};
+  end
+  $display("%s: offset:entries posted%s", what, line);
+  if (posted_trials == 0 || dropped_trials == 0)
+    fail($sformatf("bench: %s: the sweep does not cross the grant (%0d trials posted, %0d did not)", what,
+                   posted_trials, dropped_trials));
 endtask
 
 // ERRORS
