@@ -117,15 +117,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/cae_slice/scan.tcl
 export PRE_IO_PLACEMENT_TCL          = flow/cae_slice/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/common/checks.tcl
 export POST_RESIZE_TCL               = flow/common/repair.tcl
-# A speed grade and the window derivatives put back the input buffers that repair removed
-# (flow/common/port_buffers.tcl), and the derivatives hold them, since the repair at global route can take a
-# restored buffer out again.
-ifneq ($(GRADE),)
+# Every configuration puts back the input buffers that repair removed (flow/common/port_buffers.tcl), and all
+# but the speed grade hold them, since the repair at global route can take a restored buffer out again. In the
+# default configuration the setup repair took out the buffer of post_ready, a late input, which left the port
+# on logic.
 export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
+ifeq ($(GRADE),)
+export PORT_BUFFER_HOLD              = 1
 endif
 ifneq ($(WINDOW_DEPTH),)
-export PORT_BUFFER_CELL              = BUFx4f_ASAP7_75t_L
-export PORT_BUFFER_HOLD              = 1
 export PRE_RESIZE_TCL                = flow/common/port_places.tcl
 export PORT_BUFFER_REACH             = 10
 endif
