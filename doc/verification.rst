@@ -172,7 +172,9 @@ it stands.
      - reset in mid-traffic with writes and interrupts held, four resets each
        followed by a completion on both producers and an AHB transfer to a
        rotating slice in the first cycle, register reset values, every queue
-       disabled, new incarnations with nothing from before the reset
+       disabled, new incarnations with nothing from before the reset. Then
+       two reset pulses of one and two edges with every slice's clock
+       stopped (see Reset pulse)
      -
      - pass
    * - ``test=latency``
@@ -208,7 +210,8 @@ it stands.
        changes while enabled, delete and re-create with completions in the
        window and with writes waiting at ``post_``, every field of a slice 3
        queue written and read back while traffic keeps that slice's loop
-       reading its configuration
+       reading its configuration. Then six sweeps of a disable against the
+       grant of a write (see Disable against grant)
      - R4
      - pass
    * - ``test=errors``
@@ -352,6 +355,177 @@ is the scan round, which the bound takes as 608 cycles for 32 queues with a
 count, where only queue 50 has one here. At both depths slice 2 wrote once
 every 4.4 cycles from the latest tick, against the 5 cycles that the bound
 allows each write of the other queues.
+
+Reset pulse
+-----------
+
+The reset run ends with two trials of a short reset (interface document,
+Reset: ``rst_n`` is asynchronous and has no minimum low time). Each trial
+drives and checks:
+
+- before the pulse: ``TICK`` written to 7, coalescing-off queues 20 to 23
+  (one in each slice) enabled, three entries posted on each, and one
+  completion of queues 24 to 27 dropped as disabled in each slice. Each
+  ``DROP_DISABLED`` is read 64 cycles later and must not read 0 (a bench
+  fault). Then 40 cycles without a transfer, in which every slice's clock
+  stops: a slice's clock enable falls three cycles after the last transfer
+  to it once the slice is idle,
+- the pulse: ``rst_n`` falls 0.3 of a period after a rising edge of ``clk``
+  and rises 0.3 of a period after the next edge (low across one rising
+  edge), and in the second trial after the edge after that (two edges),
+- after the pulse: ``TICK`` reads 99, ``STATUS`` and ``DROP_RANGE`` read 0,
+  each slice's ``STATUS`` and three counters read 0, and ``ENABLE`` of
+  queues 20 to 23 reads 0. The queues are then set up again as a driver
+  does (``BASE_LO``, ``BASE_HI``, ``SIZE``, ``VECTOR``, ``COALESCE`` and
+  ``ENABLE`` with a new first identifier), where an ERROR to any of them
+  fails, and six completions to each over both producers must post with
+  their interrupts within 300 cycles.
+
+The block acts on the reset from the fifth rising edge after ``rst_n``
+falls. It is idle from before the fall until then, so nothing reaches the
+pins in that time. The model therefore takes the reset at the fall, and the
+bench judges again from the cycle after the fifth edge that follows the
+rise, as after a long reset. The pins do not show whether a slice's clock
+runs. That the clocks were stopped at the pulse shows only in the failure on
+the RTL of ``cc0881c`` (below), which needs a stopped clock.
+
+Disable against grant
+---------------------
+
+The lifecycle run ends with six sweeps in slice 1, which is otherwise idle
+(interface document, Queue registers: a disable drops completions still in
+the window, writes already granted still leave, and the disabled queue's
+``ENABLE`` reads the head past every entry that posted). In each trial a
+queue is enabled with first identifier ``F``, the completion that makes its
+write is accepted at edge ``t``, and the address phase of an AHB write of
+``ENABLE`` = ``0x0000_0000`` is taken at edge ``t + d``, one trial for each
+``d`` from -3 to 8. The bench fails a trial as a bench fault where either
+edge is off. ``F`` runs from 65529 to 4 over a sweep, so that the
+identifiers and the head cross the wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - Sweep
+     - Write
+     - Posted at ``d`` (every depth)
+   * - Queue 13, coalescing off, ``F`` at ``t`` on ``fl_``, and on ``nw_``
+     - one entry, with its interrupt
+     - -1 to 8
+   * - Queue 17, coalescing with ``THRESHOLD`` 0, ``F`` at ``t`` on
+       ``fl_``, and on ``nw_``
+     - the force's write of one entry, with its interrupt
+     - 4 to 8
+   * - Queue 21, coalescing with ``THRESHOLD`` 255, ``F`` to ``F + 2``
+       first and ``F + 3`` at ``t`` on ``fl_``, and on ``nw_``
+     - the line of four entries, with no interrupt. At a window of 16 a
+       long write, read over two cycles, whose grant reaches the window at
+       its last read, so a disable at that read is among the trials
+     - 0 to 8
+
+After each trial the bench reads the queue's ``ENABLE`` and checks that
+every identifier that posted lies behind the head (``head - id`` mod 2^16
+from 1 to 2^15 - 1) and that none that did not post does, ``F + 1``
+(``F + 4`` for the line) included, that a line posts all four entries or
+none, that each write of the first two sweeps has one interrupt, after the
+write, and that the line has none. The completion at ``t`` goes in as a
+race with the disable: the model keeps it as an optional entry and as a
+possible ``DROP_DISABLED``, and its own checks (each coalescing-off write
+followed by its interrupt in order, no interrupt without a write, the
+disabled head's range) stay on. A sweep with no trial that posts, or none
+that does not, fails as not crossing the grant. The run prints the entries
+posted at each ``d``.
+
+Seen on the pre-mend RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the bench of ``1100aeb``, both tests fail on the RTL of commit
+``cc0881c``, before the mends of the spine (``e5d6159``) and of the window
+flops (``1d4bf9b``), and pass on the RTL of ``1d4bf9b``, which is unchanged
+since. The table gives the first message of each failing
+sweep or trial. The reset and lifecycle runs fail on the old RTL at 32, 16
+and 64 in the sign-off's bench check (in Verilator) and in the simulator,
+with the same messages but for one space. The other ten runs pass on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Test
+     - Depth
+     - First message on ``cc0881c``
+   * - Reset pulse of one edge (reset run)
+     - 32, 16, 64
+     - ``slice 0 STATUS bit 0 set (reads 00000001)``, then every slice's
+       ``DROP_DISABLED`` reads 2, queues 20 to 23 read enabled, and
+       ``reset pulse across 1 rising edge: q20 ENABLE write of the new
+       set-up answered ERROR``
+   * - Reset pulse of two edges, alone (scratch copy of the bench without
+       the first trial), in both simulators
+     - 32, 16, 64
+     - the same, then ``reset pulse across 2 rising edges: q20 ENABLE
+       write of the new set-up answered ERROR``
+   * - Disable against a coalescing-off write, ``fl_`` and ``nw_``
+     - 32, 16, 64
+     - ``address phase at t+1: ENABLE reads head 65533 with id 65533
+       posted``
+   * - Disable against a forced write, ``fl_`` and ``nw_``
+     - 32, 16, 64
+     - ``address phase at t+5: ENABLE reads head 1 with id 1 posted``
+   * - Disable against a line, ``fl_`` and ``nw_``
+     - 32, 64
+     - ``address phase at t+1: ENABLE reads head 65533 with id 65533
+       posted``
+   * - The same
+     - 16
+     - ``address phase at t+2: ENABLE reads head 65534 with id 65534
+       posted``, the disable meeting the long write's last read
+
+The checks that the old RTL does not reach were seen to fail on other bad
+inputs, in the simulator at 32:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Bad input
+     - First message
+   * - A disable advances the head by one where no write is granted
+       (scratch copy of the RTL)
+     - ``address phase at t-3: ENABLE reads head 65530 past id 65529,
+       which did not post``
+   * - ``THRESHOLD`` 1 in the forced sweep, so no force
+     - ``the sweep does not cross the grant (0 trials posted, 12 did not)``
+   * - ``THRESHOLD`` 3 in the line sweep, so the line is forced
+     - ``address phase at t+4: 1 interrupts with no force``
+   * - The line sweep held to one interrupt for each write
+     - ``address phase at t+0: 1 writes and 0 interrupts``
+   * - The completion sent a cycle late
+     - ``completion not accepted at edge 16016``
+   * - The ENABLE write pushed a cycle early
+     - ``address phase not taken at edge 16013``
+   * - No drops before the pulse
+     - ``reset pulse across 2 rising edges: slice 0 DROP_DISABLED counted
+       nothing before it``
+
+We did not see the check of an interrupt after its write, nor the check of
+a line posted in part, fail. The sweeps do not judge whether the completion
+at ``t`` itself was taken or dropped as disabled, only what follows from it
+at the head, at ``post_`` and at ``irq_``.
+
+On the RTL of ``1d4bf9b`` every run passes at 32, 16 and 64 and at the
+1.1 GHz grade in the sign-off's bench check (15 of 15 items in each of
+``cae_top``, ``cae_top_window16``, ``cae_top_window64`` and
+``cae_top_1100mhz``), and in the simulator, as do random seeds 4 to 13 in
+both. The reset run now takes 7,411 cycles at 32 (7,396 at 16, 7,369 at
+64), where it took 5,576, and the lifecycle run 27,733 (27,742 and 27,740),
+where it took 15,933. In Verilator, on the binary of the sign-off's bench
+check of ``cae_top``, three runs of each took 0.05 to 0.09 s for the reset
+run (0.05 to 0.08 s before) and 0.10 to 0.19 s for the lifecycle run (0.06
+to 0.09 s before). The twelve runs took 2.6 s together in that check (2.7 s
+at 16, 3.8 s at 64, 3.3 s at 1.1 GHz), and the check with its build 47 s
+(63 s at 16, 50 s at 64).
 
 Window depth
 ------------
