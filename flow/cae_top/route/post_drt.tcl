@@ -75,7 +75,10 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     set swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]
     utl::info FLW 972 [format "setup ECO on the routed top: worst slack %.1f ps before, %.1f ps after threshold swaps" $before $swapped]
 
-    if {$swapped < 0} {
+    # The sizing round runs below ECO_SIZING_BELOW (ps; 0 if unset), so a configuration may go on where the swaps
+    # meet timing but leave less than the margin.
+    set sizing_below [expr {[info exists ::env(ECO_SIZING_BELOW)] ? $::env(ECO_SIZING_BELOW) : 0}]
+    if {$swapped < $sizing_below} {
         set block [ord::get_db_block]
         set old [eco_cells]
         global_route -start_incremental
