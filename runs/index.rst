@@ -417,3 +417,14 @@ standard-cell area with the SRAMs.
      - 0
      - slice 53.54% placed utilization
      - window16-first-pass.rst
+   * - mended-rtl
+     - both levels, all four configurations
+     - 1d4bf9b
+     - ``RECORD=1 THREADS=8 make signoff`` on emptied builds (default at 700ba28, the others at dd16c76): SIGNOFF PASS at every level, every own check passes; grade and window 64 also pass ``RELEASE=1 make release`` at 700ba28
+     - slices +28.4 to +47.2, tops +24.7 to +42.4, flat +12.1 to +27.5
+     - 0
+     - slices +5.8 to +9.4, tops +2.3 to +7.3, flat +1.0 to +9.0 (FF)
+     - 0
+     - 0
+     - utilization 53.69% to 54.11% placed
+     - mended-rtl.rst

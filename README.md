@@ -8,7 +8,84 @@ interface, with coalesced interrupts behind them. It is built in ASAP7 at
 1.0 GHz as a hardened slice (`cae_slice`, seven SRAMs), placed four times
 around a spine (`cae_top`). Release 1.2 is a derivative with a 64-deep
 window, eleven SRAMs a slice; a window-16 derivative (release 1.3, two tag
-SRAMs and five SRAMs a slice) has had its first full pass.
+SRAMs and five SRAMs a slice) is in progress.
+
+## Mended RTL: every configuration signed off again
+
+Figures in this section are from the runs of commits dd16c76 and 700ba28
+(runs/mended-rtl.rst).
+
+Two defects in RTL that every configuration shares are mended:
+
+- A reset pulse across one or two rising edges of `clk` left a slice whose
+  clock was stopped out of reset: its queues stayed enabled and its status
+  and counters kept their values. The synchronizer's output now also holds
+  the slice clock enables on, so the stopped slice's clock runs while its
+  reset register is low (e5d6159; specification, Spine).
+- A disable on the edge at which a grant of its queue advanced the head kept
+  the old head, so the disabled queue's `ENABLE` read one write short. The
+  disable now takes the grant's advance (1d4bf9b; specification, Window and
+  write selection).
+
+The bench tests both (1100aeb): the reset run ends with pulses across one
+and two edges while every slice's clock is stopped, and the lifecycle run
+sweeps a disable edge by edge against the grant of a coalescing-off write,
+of a forced write and of a line (a long write at 16). Both fail on the RTL
+before the mends at windows 32, 16 and 64 and pass after them
+(doc/verification.rst). Both levels of all four configurations were laid
+out again from the RTL and signed off, with every own check
+(`RECORD=1 THREADS=8 make signoff`, emptied build folders, empty `HOME`):
+
+| Configuration | Commit | Sign-off, both levels | Own checks |
+| --- | --- | --- | --- |
+| default (release 1.0's) | 700ba28 | SIGNOFF PASS | all passed |
+| `GRADE=1100mhz` | dd16c76 | SIGNOFF PASS | all passed |
+| `WINDOW_DEPTH=64` | dd16c76 | SIGNOFF PASS | all passed |
+| `WINDOW_DEPTH=16` | dd16c76 | SIGNOFF PASS (the slice after its pending rows were removed) | all passed |
+
+| Figure | default | grade (909 ps) | window 64 | window 16 |
+| --- | --- | --- | --- | --- |
+| Slice setup, hold (SS, FF) | +34.0, +5.8 ps | +31.3, +9.1 ps | +47.2, +9.4 ps | +28.4, +9.3 ps |
+| Top setup, hold (slices as views) | +29.5, +6.8 ps | +24.7, +2.3 ps | +32.3, +4.4 ps | +42.4, +7.3 ps |
+| Flat timing, setup and hold | +26.2, +9.0 ps | +12.1, +1.0 ps | +27.5, +3.8 ps | +27.1, +8.0 ps |
+| Clock insertion, skew (SS), taps | 478.7, 58.0, 8.3 ps | 453.3, 35.0, 11.6 ps | 479.6, 46.7, 1.9 ps | 412.3, 35.5, 1.4 ps |
+| Idle against full-load power | 2.79% | 3.64% | 3.87% | 3.35% |
+| Static IR, slice and top (estimates) | 0.291%, 2.167% | 0.319%, 2.390% | 0.369%, 1.476% | 0.291%, 1.247% |
+| Power at TT, top (an estimate) | 187.0 mW | 206.4 mW | 312.0 mW | 124.8 mW |
+| Coverage top, lines and branches | 100%, 99.2% | 100%, 99.2% | 100%, 99.2% | 100%, 99.3% |
+| Mutants, slice and top (all of 30) | 28, 28 | 28, 28 | 27, 28 | 28, 28 |
+| Rate, latency | 2000, 32000 per kcycle; 13 | the same | the same | the same |
+
+The limits are those of the release sections below (window 16: section
+Release 1.3 in progress). The layouts of the grade and both derivatives built again at 700ba28 or
+7dbb81c were equal to those runs' (netlists, DEF, SPEF and GDS). The default
+configuration needed two flow changes: its slice puts back and holds the
+input buffers that repair removes, as the others did (eac6ae8), and its top
+repairs setup after routing to 40 ps in the flow's timing, with threshold
+swaps and then sizing (700ba28), since the reroute of the congested spine
+took `post_ready`'s paths 17.9 ps short at sign-off. No earlier ECO script or
+patch stands outside the flow; the steps after routing are flow stages that
+every build runs.
+
+The tags v1.0, v1.0.1, v1.1 and v1.2 hold the RTL before the mends, and the
+checksums in the release sections below are those of the tagged commits;
+make at this commit builds the mended layouts. Under the release bars, `RELEASE=1 make release` at 700ba28 gave SIGNOFF
+PASS at both levels of the grade and of window 64, with their hand-off views
+read back and new checksums (runs/mended-rtl.rst, Checksums); the default
+configuration was signed off without the release bars, and its hand-off
+views and checksums were built and read back on the signed-off layout. No
+new release is tagged.
+
+Open after the mends:
+
+- The default configuration was not run under the release bars, and no
+  release of the mended RTL is tagged.
+- The grade's flat hold (+1.0 ps) and its top's hold at sign-off (+2.3 ps),
+  and window 64's (+3.8 ps and +4.4 ps), are met with less margin than
+  their releases had; no margin beyond the flow's was added.
+- Slice mutant survivors 5 and 14 and control survivor 105 (6, 9, 14 and
+  106 at 64; 5, 14 and 106 at 16), top survivors 12, 20 and 93 (13, 20, 94
+  and 95 at 16) stand as analysed in doc/verification.rst; no new one.
 
 ## Release 1.3 in progress: the window-16 derivative
 
@@ -23,53 +100,50 @@ over two cycles, with a hold register, the head advancing only at the last
 read, a single slip of the second read for coalescing-off traffic and a kept
 credit for coalescing-off writes, and gives coalescing-off writes their
 entries beyond the second from a bypass of the six latest coalescing-off tag
-writes (specification, Window-16 derivative). The synthesized depth-32 and
-depth-64 netlists are bit-equal to releases 1.0 and 1.2. Outline A (release
-1.0's slice width, a shorter slice) was taken over outline B at both levels
+writes (specification, Window-16 derivative). Outline A (release 1.0's
+slice width, a shorter slice) was taken over outline B at both levels
 (runs/window16-outline.rst, runs/window16-top.rst).
 
-The first full pass, `WINDOW_DEPTH=16 make signoff` on a clean clone of
-3b2cfa9 (RTL of c05d446), routed both levels with no marker and passed every
-check of both sign-offs except the record rows that a first pass cannot have
-(and the top's levels check through the slice's record row), all listed in
-`signoff/pending`; every own check passed (runs/window16-first-pass.rst).
-This is not signed off.
+The first full pass (runs/window16-first-pass.rst, RTL of c05d446) failed
+only the record rows that a first pass cannot have. With the mended RTL,
+`RECORD=1 WINDOW_DEPTH=16 THREADS=8 make signoff` on an emptied build of
+dd16c76 gave **SIGNOFF PASS for `cae_slice_window16` and `cae_top_window16`**
+once the pending rows were removed, and every own check passed
+(runs/mended-rtl.rst). The pending list is empty. The derivative is not
+released: its outline goals, hand-off views and release run follow.
 
-| Target | Limit | Measured (first pass) |
+| Target | Limit | Measured (run of dd16c76) |
 | --- | --- | --- |
-| Slice setup and hold | >= 0 | +31.2 ps (SS), +9.0 ps (FF) |
-| Top setup and hold | >= 0 | +41.4 ps (SS), +9.0 ps (FF) |
-| Flat timing, every class and mode | >= 0 | +23.7 ps setup (output ports), +9.2 ps hold |
-| Clock insertion, skew, taps | 595, 100, 20 ps | 415.2, 37.3, 0.5 ps |
-| Idle against full-load power | at most 15% | 3.20% |
-| Static IR, slice and top (estimates) | 0.5% and 2.5% | 0.291% and 1.092% |
-| Hold buffers, SLVT | 10% of area, 32% of cells | 2.11% and 3.03%, 3.75% and 6.53% |
-| Slice utilization | 52% | 53.54% placed |
-| Die, slice and top | (goals join after this pass) | 66.528 x 168.480 um, 177.552 x 345.600 um |
-| Cells | plan about 22,500 a slice | 25,327 synthesized |
+| Slice setup and hold | >= 0 | +28.4 ps (SS), +9.3 ps (FF) |
+| Top setup and hold | >= 0 | +42.4 ps (SS), +7.3 ps (FF) |
+| Flat timing, every class and mode | >= 0 | +27.1 ps setup, +8.0 ps hold |
+| Clock insertion, skew, taps | 595, 100, 20 ps | 412.3, 35.5, 1.4 ps |
+| Idle against full-load power | at most 15% | 3.35% |
+| Static IR, slice and top (estimates) | 0.5% and 2.5% | 0.291% and 1.247% |
+| Power, workload at TT (an estimate) | | 124.8 mW, 30.3 mW a slice |
+| Hold buffers, SLVT | 10% of area, 32% of cells | 2.03% and 3.31%, 3.01% and 6.78% |
+| Slice utilization | 52% | 53.93% placed |
+| Die, slice and top | (goals not yet in the limits) | 66.528 x 166.320 um, 177.552 x 341.280 um |
+| Cells | plan about 22,500 a slice | 24,809 synthesized |
 | Rate (load spread evenly over the four slices, queue mod 4, as in the workload) and latency | 2000, 32000 per kcycle, 13 cycles | 2000, 32000, 13 |
-| Coverage, mutants (slice, top) | 90%; 26 of 30, 14 of 20 | 100%/100%, 100%/99.3%; 28 and 19, 26 and 17 |
+| Coverage, mutants (slice, top) | 90%; 26 of 30, 14 of 20 | 100%/100%, 100%/99.3%; 28 and 19, 28 and 18 |
 | Deadline to interrupt at 16 | 22,317 cycles (specification, Deadline bound at 16) | directed load 675 cycles against 2,333 |
-| Timer wait | 18 cycles | 12 longest in the probe runs |
-| Checksums of releases 1.0, 1.1 and 1.2 | equal | 12 of 12 each (rebuilds of 92a0d69, c05d446, c05d446) |
+| Timer wait, wait for a second read | 18 and 2 cycles | 17 and 2 longest in the probe runs |
 
 Closed at 16: the depth through every tool, the specification's window-16
 section with its latency, rate and deadline derivations, the interface and
 integration notes at 16, review rows S1 to S12, the cycle model at 16 and
 the timer-wait model at 16, the RTL at 16, the bench at 16 with the directed
 phases S1 to S8 and the model's cases, both outlines tried and A taken, the
-top's H-tree, balance, repeaters, straps, bump sites and IR, the first full
-pass with every own check, and CI's lock, design and bench checks of both
-window-16 configurations.
+top's H-tree, balance, repeaters, straps, bump sites and IR, SIGNOFF PASS
+at both levels with every own check, and CI's lock, design and bench checks
+of both window-16 configurations.
 
 Open at 16:
 
-- The sign-off record rows (and through them the top's levels check) wait
-  for closure; the slice's hold of +9.0 ps and the flat hold of +9.2 ps are
-  under the 10 ps that the slice keeps for the top.
 - The outline goals, the hand-off views and the release run are not done.
-- The bench asserted the deadline figures before c05d446 in the first pass
-  (18,523 cycles); the bench of 782b76a asserts 22,317.
+- The slice's hold of +9.3 ps and the flat hold of +8.0 ps are under the
+  10 ps that the slice keeps for the top.
 - The model's latency run at 16 (`pipeline16_latency`) gives no answer
   within five minutes since the kept credit as built; its 12-cycle result
   stands only at the span of 3 around the head (doc/model_checking.rst).
@@ -77,10 +151,8 @@ Open at 16:
   coalescing-off tag writes earlier; such a write stops short and the rest
   of the run goes in the next write, which the interface at 16 excludes
   from the 13-cycle bound.
-- The first pass left top mutant survivors 3, 13, 20, 21, 94, 95 and 104.
-  The bench of eecc282 kills 3, 21 and 104 (each seen to fail it); the
-  sign-off's mutant check has not run again on it. 95 only holds the kept
-  credit longer and changes no posted entry; the others are release 1.0's.
+- Top mutant survivors 13, 20, 94 and 95: 95 only holds the kept credit
+  longer and changes no posted entry; the others are release 1.0's.
 - The ring writer's pick path from the lane heads through the slip had
   about 9 ps of margin in synthesis's estimate.
 
@@ -306,6 +378,13 @@ run's `record` check matched.
 
 Closed:
 
+- the two mended RTL defects (short reset pulse, disable against a grant),
+  their bench tests, and the sign-off of both levels of every configuration
+  with every own check (section Mended RTL)
+- the interface, integration notes and specification on the latency burst,
+  reset entry, wait states of ENABLE writes and refused accesses, accesses
+  under traffic, drops at the lane merge, the disable of a coalescing queue,
+  the rate of one slice and the load behind the block's rate
 - specification, interface, integration notes, slice budgets, the design
   review table and the hand-off notes (`doc/`)
 - Murphi models of the message ordering and the slice pipeline (`model/`,
@@ -416,7 +495,11 @@ a report, a review finding or a failing test, named in its commit message
 (`doc/specification.rst`, RTL freeze). The window-64 derivative changed the slice RTL
 in commits 824c1ac to c14c7f9, each for a lint, synthesis or bench report at
 64 named in its message, and each left the synthesized depth-32 netlists
-bit-equal to release 1.0's.
+bit-equal to release 1.0's. The window-16 derivative changed it in d0998ce,
+dd0a7d4 and c05d446, each for a report named in its message. Commits e5d6159
+(spine) and 1d4bf9b (window flops) mend the two defects of section Mended
+RTL, each named in its message, and change the netlists of every
+configuration.
 
 ## Use
 
