@@ -266,7 +266,7 @@ lightly loaded slice ``706 + 26 W`` cycles. The derivation is in the
 Fallow-CAE specification, section Window-16 derivative.
 
 One slice takes 2/3 of a completion a cycle when it gets all the load in
-full lines of coalescing queues, against 4/5 in release 1.0. The block's rate
+full lines of coalescing queues, against at most 4/5 in release 1.0. The block's rate
 of two completions a cycle needs the load spread over the four slices
 (``q mod 4``), as the workload that sets it does. A producer that sends a
 long stream to the queues of one slice can be held to 2/3 a cycle by that

@@ -566,7 +566,9 @@ Where requests meet
      - Traffic goes first. An access of ``BASE_LO`` to ``COALESCE`` waits at
        most 9 cycles more than the table gives (10 at window 16), and an
        ``ENABLE`` write at most 3 more. The access then holds the slice's
-       posting for the cycles it needs
+       posting for the cycles it needs. A slice register access, a read of
+       ``ENABLE`` and an access that the slice refuses do not wait for
+       traffic
    * - ``ENABLE`` write and a completion of the same queue in one cycle
      - The completion is checked against the state before the write
    * - ``COALESCE`` or ``VECTOR`` write to an enabled queue
@@ -689,7 +691,7 @@ registers, wait states, reset behaviour and posting rules of release 1.0, at
      - ``706 + 26 W`` cycles
    * - Completions one slice takes when it gets all the load in full lines
        of coalescing queues
-     - 4/5 a cycle
+     - at most 4/5 a cycle
      - 2/3 a cycle
 
 The deadline figures hold under the conditions of section Coalescing.

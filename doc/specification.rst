@@ -1833,7 +1833,11 @@ read both banks, since a lane waits only for its own bank. A line of four
 entries is read over two cycles that take both banks, so a slice that gets
 all the load alone, in full lines of coalescing queues, takes 4 completions
 in 6 cycles, 2/3 of a completion a cycle. At 32 a four-entry read takes all
-four banks in one cycle, and the same slice takes 4 in 5, 4/5 a cycle. A long write takes five
+four banks in one cycle, and the same slice takes at most 4 in 5. The
+queue-state loop, which spends five slots on a line (four arrivals and a
+post), also gives a timer operation one slot in about 17 while all 32 queues
+hold counts, so at 32 and 64 the slice takes about 3/4 of a completion a
+cycle; at 16 that slot falls in the sixth cycle of a line. A long write takes five
 cycles from its pick to the output buffer, and the kept credit bars the next
 long write until the cycle after the first one leaves. A slice therefore
 posts at most one full line every six cycles, 2/3 of an entry a cycle, which
