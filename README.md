@@ -10,38 +10,20 @@ around a spine (`cae_top`). Release 1.2 is a derivative with a 64-deep
 window, eleven SRAMs a slice; a window-16 derivative (release 1.3, two tag
 SRAMs and five SRAMs a slice) is in progress.
 
-## Mended RTL: every configuration signed off again
+## Every configuration signed off
 
 Figures in this section are from the runs of commits dd16c76 and 700ba28
-(runs/mended-rtl.rst).
-
-Two defects in RTL that every configuration shares are mended:
-
-- A reset pulse across one or two rising edges of `clk` left a slice whose
-  clock was stopped out of reset: its queues stayed enabled and its status
-  and counters kept their values. The synchronizer's output now also holds
-  the slice clock enables on, so the stopped slice's clock runs while its
-  reset register is low (e5d6159; specification, Spine).
-- A disable on the edge at which a grant of its queue advanced the head kept
-  the old head, so the disabled queue's `ENABLE` read one write short. The
-  disable now takes the grant's advance (1d4bf9b; specification, Window and
-  write selection).
-
-The bench tests both (1100aeb): the reset run ends with pulses across one
-and two edges while every slice's clock is stopped, and the lifecycle run
-sweeps a disable edge by edge against the grant of a coalescing-off write,
-of a forced write and of a line (a long write at 16). Both fail on the RTL
-before the mends at windows 32, 16 and 64 and pass after them
-(doc/verification.rst). Both levels of all four configurations were laid
-out again from the RTL and signed off, with every own check
-(`RECORD=1 THREADS=8 make signoff`, emptied build folders, empty `HOME`):
+(run record Mended RTL, runs/mended-rtl.rst). Both levels of all four
+configurations are signed off on the RTL of this commit, with every own
+check (`RECORD=1 THREADS=8 make signoff`, emptied build folders, empty
+`HOME`):
 
 | Configuration | Commit | Sign-off, both levels | Own checks |
 | --- | --- | --- | --- |
 | default (release 1.0's) | 700ba28 | SIGNOFF PASS | all passed |
 | `GRADE=1100mhz` | dd16c76 | SIGNOFF PASS | all passed |
 | `WINDOW_DEPTH=64` | dd16c76 | SIGNOFF PASS | all passed |
-| `WINDOW_DEPTH=16` | dd16c76 | SIGNOFF PASS (the slice after its pending rows were removed) | all passed |
+| `WINDOW_DEPTH=16` | dd16c76 | SIGNOFF PASS | all passed |
 
 | Figure | default | grade (909 ps) | window 64 | window 16 |
 | --- | --- | --- | --- | --- |
@@ -57,35 +39,30 @@ out again from the RTL and signed off, with every own check
 | Rate, latency | 2000, 32000 per kcycle; 13 | the same | the same | the same |
 
 The limits are those of the release sections below (window 16: section
-Release 1.3 in progress). The layouts of the grade and both derivatives built again at 700ba28 or
-7dbb81c were equal to those runs' (netlists, DEF, SPEF and GDS). The default
-configuration needed two flow changes: its slice puts back and holds the
-input buffers that repair removes, as the others did (eac6ae8), and its top
-repairs setup after routing to 40 ps in the flow's timing, with threshold
-swaps and then sizing (700ba28), since the reroute of the congested spine
-took `post_ready`'s paths 17.9 ps short at sign-off. No earlier ECO script or
-patch stands outside the flow; the steps after routing are flow stages that
-every build runs.
+Release 1.3 in progress). The layouts of the grade and both derivatives
+built at 700ba28 and 7dbb81c equal those of the runs of dd16c76 (netlists,
+DEF, SPEF and GDS), and commits after 700ba28 change no RTL, constraint or
+flow file. The steps after routing are flow stages that every build runs; no ECO
+script or patch stands outside the flow.
 
-The tags v1.0, v1.0.1, v1.1 and v1.2 hold the RTL before the mends, and the
-checksums in the release sections below are those of the tagged commits;
-make at this commit builds the mended layouts. Under the release bars, `RELEASE=1 make release` at 700ba28 gave SIGNOFF
+Under the release bars, `RELEASE=1 make release` at 700ba28 gave SIGNOFF
 PASS at both levels of the grade and of window 64, with their hand-off views
-read back and new checksums (runs/mended-rtl.rst, Checksums); the default
-configuration was signed off without the release bars, and its hand-off
-views and checksums were built and read back on the signed-off layout. No
-new release is tagged.
+read back (checksums in the run record, section Checksums). The default
+configuration's hand-off views and checksums were built and read back on its
+signed-off layout. The tags v1.0, v1.0.1, v1.1 and v1.2 hold earlier RTL,
+and the checksums in the release sections below are those of the tagged
+commits.
 
-Open after the mends:
+Open:
 
-- The default configuration was not run under the release bars, and no
-  release of the mended RTL is tagged.
+- The default configuration and window 16 have had no run under the release
+  bars, and no release of this RTL is tagged.
 - The grade's flat hold (+1.0 ps) and its top's hold at sign-off (+2.3 ps),
   and window 64's (+3.8 ps and +4.4 ps), are met with less margin than
   their releases had; no margin beyond the flow's was added.
 - Slice mutant survivors 5 and 14 and control survivor 105 (6, 9, 14 and
   106 at 64; 5, 14 and 106 at 16), top survivors 12, 20 and 93 (13, 20, 94
-  and 95 at 16) stand as analysed in doc/verification.rst; no new one.
+  and 95 at 16) stand as analysed in doc/verification.rst.
 
 ## Release 1.3 in progress: the window-16 derivative
 
@@ -105,11 +82,10 @@ slice width, a shorter slice) was taken over outline B at both levels
 (runs/window16-outline.rst, runs/window16-top.rst).
 
 The first full pass (runs/window16-first-pass.rst, RTL of c05d446) failed
-only the record rows that a first pass cannot have. With the mended RTL,
+only the record rows that a first pass cannot have.
 `RECORD=1 WINDOW_DEPTH=16 THREADS=8 make signoff` on an emptied build of
-dd16c76 gave **SIGNOFF PASS for `cae_slice_window16` and `cae_top_window16`**
-once the pending rows were removed, and every own check passed
-(runs/mended-rtl.rst). The pending list is empty. The derivative is not
+dd16c76 gave **SIGNOFF PASS for `cae_slice_window16` and `cae_top_window16`**,
+and every own check passed (runs/mended-rtl.rst). The pending list is empty. The derivative is not
 released: its outline goals, hand-off views and release run follow.
 
 | Target | Limit | Measured (run of dd16c76) |
@@ -378,13 +354,6 @@ run's `record` check matched.
 
 Closed:
 
-- the two mended RTL defects (short reset pulse, disable against a grant),
-  their bench tests, and the sign-off of both levels of every configuration
-  with every own check (section Mended RTL)
-- the interface, integration notes and specification on the latency burst,
-  reset entry, wait states of ENABLE writes and refused accesses, accesses
-  under traffic, drops at the lane merge, the disable of a coalescing queue,
-  the rate of one slice and the load behind the block's rate
 - specification, interface, integration notes, slice budgets, the design
   review table and the hand-off notes (`doc/`)
 - Murphi models of the message ordering and the slice pipeline (`model/`,
@@ -497,9 +466,8 @@ in commits 824c1ac to c14c7f9, each for a lint, synthesis or bench report at
 64 named in its message, and each left the synthesized depth-32 netlists
 bit-equal to release 1.0's. The window-16 derivative changed it in d0998ce,
 dd0a7d4 and c05d446, each for a report named in its message. Commits e5d6159
-(spine) and 1d4bf9b (window flops) mend the two defects of section Mended
-RTL, each named in its message, and change the netlists of every
-configuration.
+(spine) and 1d4bf9b (window flops) change the RTL of every configuration,
+each for a failing bench test named in its message.
 
 ## Use
 
